@@ -1,0 +1,511 @@
+Bitterling-VCT interface
+========================
+
+This page gives what you see at the ports and registers of ``bvct_top`` and of
+the tracker partition ``bvct_trk``. It is written so that you can verify the
+block from it alone. Cycle numbers count rising edges of the clock named.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - west
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - west
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     - west
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - west
+     - async
+     - ring reset, active low
+   * - ``in_valid``
+     - 1
+     - in
+     - south
+     - ``clk``
+     - ingress word valid
+   * - ``in_ready``
+     - 1
+     - out
+     - south
+     - ``clk``
+     - ingress word taken when both are high at a rising edge
+   * - ``in_data``
+     - 173
+     - in
+     - south
+     - ``clk``
+     - ingress word
+   * - ``eg_valid``
+     - 1
+     - out
+     - south
+     - ``clk``
+     - egress word valid, no back-pressure
+   * - ``eg_data``
+     - 140
+     - out
+     - south
+     - ``clk``
+     - egress word
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 1, 48
+     - in
+     - west
+     - ``ring_clk``
+     - ring frame in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 1, 48
+     - out
+     - west
+     - ``ring_clk``
+     - ring frame out
+   * - ``scan_en``
+     - 1
+     - in
+     - west
+     - static in ``func``
+     - scan shift enable
+   * - ``scan_mode``
+     - 1
+     - in
+     - west
+     - static
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - 9, 9
+     - in, out
+     - west
+     - bit 8 ``ring_clk``, others ``clk``
+     - scan chains
+
+Hold ``scan_en`` and ``scan_mode`` low in functional operation.
+
+Ingress word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 40v+19 to 40v (v = 0 to 3)
+     - real part of the estimate of victim line v
+     - 20-bit two's complement
+   * - 40v+39 to 40v+20
+     - imaginary part of the estimate of victim line v
+     - 20-bit two's complement
+   * - 168 to 160
+     - tone
+     - unsigned, 0 to 511
+   * - 170 to 169
+     - disturber slot
+     - unsigned, 0 to 2
+   * - 171
+     - first flag, set on the first word of a sweep
+     -
+   * - 172
+     - last flag, set on the last word of a sweep
+     -
+
+A word with slot 3 is an order error (see Sweep order) and updates nothing.
+Every other accepted word updates the coefficient of each victim line v for
+that tone and slot, using the estimate in field v.
+
+Egress word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 32v+15 to 32v (v = 0 to 3)
+     - real part of the new coefficient of victim line v
+     - 16-bit two's complement
+   * - 32v+31 to 32v+16
+     - imaginary part
+     - 16-bit two's complement
+   * - 136 to 128
+     - tone
+     - copied from the ingress word
+   * - 138 to 137
+     - disturber slot
+     - copied from the ingress word
+   * - 139
+     - last flag
+     - copied from the ingress word
+
+Every accepted word with a slot of 0 to 2 gives exactly one egress word, in
+the order of acceptance. ``eg_valid`` is high for one cycle for each word.
+A word accepted at edge a, with no stall, is issued to the partitions after
+edge a + 1 and leaves at edge a + 24, that is
+``eg_valid`` rises after edge a + 24. Stalls delay it, never reorder it.
+
+South-edge pin order
+--------------------
+
+The pins follow the vectoring datapath, so that each victim line's estimate
+and coefficient lie under the partition that tracks it. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+   * - victim 0
+     - ``in_data[0]`` to ``in_data[39]``, then ``eg_data[0]`` to ``eg_data[31]``
+   * - victim 1
+     - ``in_data[40]`` to ``in_data[79]``, then ``eg_data[32]`` to ``eg_data[63]``
+   * - header
+     - ``in_valid``, ``in_ready``, ``in_data[160]`` to ``in_data[172]``,
+       ``eg_valid``, ``eg_data[128]`` to ``eg_data[139]``
+   * - victim 2
+     - ``in_data[80]`` to ``in_data[119]``, then ``eg_data[64]`` to ``eg_data[95]``
+   * - victim 3
+     - ``in_data[120]`` to ``in_data[159]``, then ``eg_data[96]`` to ``eg_data[127]``
+
+Each victim group is centred under its partition (``u_trk0`` to ``u_trk3``,
+west to east), and the header group is centred on the die.
+
+Sweep order and throughput
+--------------------------
+
+A sweep is 1,536 words in the order tone 0 slot 0, tone 0 slot 1, tone 0
+slot 2, tone 1 slot 0 and so on to tone 511 slot 2. Its first word has the
+first flag and its last word the last flag. You can pause the stream with
+``in_valid`` at any word.
+
+A word is in order when it has the first flag at tone 0 slot 0, or has no
+first flag and is the successor of the previous accepted word, and its last
+flag is set exactly at tone 511 slot 2. Any other word is an order error. An
+order error is counted in ``ORDER_ERRORS``. It still updates its tone and slot
+(a slot of 3 updates nothing and still gives no egress word), but it is issued
+only after every write-back in flight has landed, so that no update reads a
+stale word. A word with the first flag starts a sweep, and a word with the
+last flag ends it, whether in order or not. A first flag while a sweep is in
+progress (a sweep cut short) also waits for every write-back in flight.
+
+In a stream without gaps the block takes one word every cycle. After a gap, a
+word waits at most two cycles for its bank. After an order error or a sweep
+cut short it waits for the write-backs in flight (at most 20 cycles), and
+for the Q and R of its tone group when those are not yet fetched (at most 6
+more cycles). A sweep sent without gaps takes at most 1,562 cycles from the
+edge that accepts its first word to the edge after which its last egress word
+is valid, counting both.
+
+``in_ready`` is low while ``rst_n`` is asserted, during initialization and
+while a requested initialization waits. Otherwise it is high whenever the
+skid buffer of four words has room, so you may keep ``in_valid`` high.
+
+Update arithmetic
+-----------------
+
+Each victim line v, tone and slot has a coefficient x (two 20-bit two's
+complement parts) and a variance P (16-bit unsigned). Q and R (16-bit
+unsigned) come from the drift and noise table, for victim line v and tone
+group tone/4. With W = ``QUOTIENT_WIDTH`` and z the estimate, an update
+computes, in integers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - prior variance
+     - P1 = min(P + Q, 65535)
+   * - innovation variance
+     - S = P1 + R, 17 bits, exact
+   * - gain
+     - K = floor(P1 * 2^W / S), or 0 when S = 0. K lies in 0 to 2^W.
+   * - innovation
+     - e = z - x for each part, exact
+   * - correction
+     - c = floor((K * e + 2^(W-1)) / 2^W) for each part
+   * - new coefficient
+     - x' = x + c for each part, clipped to -524288 to 524287
+   * - new variance
+     - P' = P1 - floor((K * P1 + 2^(W-1)) / 2^W)
+   * - egress coefficient
+     - y = floor((x' + 8) / 16) for each part, clipped to -32768 to 32767
+
+The new coefficient x' and variance P' are stored and used by the next update
+of that victim line, tone and slot. An update whose new coefficient was
+clipped in either part counts once in ``SATURATIONS`` per victim line.
+``QUOTIENT_WIDTH`` is 16 in this design.
+
+Initialization
+--------------
+
+After ``rst_n`` is released, or after a write of 1 to ``CONTROL`` bit 1
+(REINIT) once every accepted word has left and every write-back has landed,
+the block runs a 512-cycle initialization. It sets every coefficient of every
+victim line, tone and slot to 0 and every variance to ``P_INIT``, and sets Q
+and R of every victim line and tone group in both tables to ``Q_INIT`` and
+``R_INIT``. Table 0 becomes active and a pending swap request is dropped.
+The values are those of the registers when the initialization starts, so you
+can write them and then start a REINIT. ``in_ready`` rises at the end of the
+initialization, at most 520 cycles after the synchronized reset is released.
+
+Drift and noise tables
+----------------------
+
+There are two tables, active and shadow. A table word, for victim line v and
+tone group g, is Q in bits 15 to 0 and R in bits 31 to 16, at address
+4g + v. Updates read the active table. You write the shadow table through
+``TABLE_ADDRESS`` and ``TABLE_DATA``. A write of 1 to ``CONTROL`` bit 0 (SWAP)
+requests a swap of the two tables.
+
+A sweep always uses one table. A pending swap request is taken at once when
+no sweep is in progress. During a sweep it is taken at the latest when the
+first update of tone 508 issues, which is when the next sweep's group 0 is
+fetched, and always before the first update of the next sweep. Every update
+of the next sweep then uses the new table. A request that comes between tone
+508 and the end of a sweep is taken when the sweep ends, and can delay the
+next sweep by up to 6 cycles while group 0 is fetched again. A sweep is in
+progress from the issue of a word with the first flag to the issue of a word
+with the last flag.
+
+From the swap request until the swap, writes to ``TABLE_DATA`` are answered
+not accepted and change nothing, and the master must retry them. A second
+swap request while one is pending changes nothing. After a swap the shadow
+table holds the previously active contents.
+
+Register ring
+-------------
+
+Every frame is 48 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47 to 44
+     - node, 3 for this block
+   * - 43 to 42
+     - operation: 1 write, 2 read, 3 response, 0 empty
+   * - 41 to 40
+     - status in a response: 0 accepted, 1 not accepted; 0 in a request
+   * - 39 to 32
+     - register address
+   * - 31 to 0
+     - data: write data, read data in a read's response, the write data in a
+       write's response
+
+A frame that ``ring_in`` shows in cycle n of ``ring_clk`` appears on
+``ring_out`` in cycle n + 2, unchanged, unless it is a write or read for node 3.
+Such a frame is taken by the block, and the block always sends one response
+for it. The response keeps the node, address and operation's data fields as
+described above.
+
+A request is answered not accepted, in its own slot at cycle n + 2, when the
+previous accepted request has not been answered and finished, when the core is
+in reset or initializing, or when it is a ``TABLE_DATA`` write while a swap
+is pending. Every not-accepted answer counts in ``OVERRUNS``. A request that is
+accepted crosses to the ``clk`` domain by a four-phase request and acknowledge
+handshake with held data, and its response leaves in the first ring cycle from
+n + 5 on in which no other frame leaves. With an idle ring it leaves by
+cycle n + 8. A request that comes 12 or more cycles after the previous
+accepted one, to a core that is running, is always accepted. Reads and writes
+of ``OVERRUNS`` are answered in their own slot at n + 2 and are never refused.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CONTROL``
+     - write
+     - 0
+     - bit 0 SWAP requests a table swap, bit 1 REINIT starts an
+       initialization; reads return 0
+   * - 0x01
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0 active table, bit 1 swap pending, bit 2 initializing or waiting
+       to, bit 3 sweep in progress
+   * - 0x02
+     - ``P_INIT``
+     - read, write
+     - 0x4000
+     - initial variance, bits 15 to 0
+   * - 0x03
+     - ``Q_INIT``
+     - read, write
+     - 0x0040
+     - initial drift term, bits 15 to 0
+   * - 0x04
+     - ``R_INIT``
+     - read, write
+     - 0x0400
+     - initial noise term, bits 15 to 0
+   * - 0x05
+     - ``TABLE_ADDRESS``
+     - read, write
+     - 0
+     - shadow table address, bits 8 to 0
+   * - 0x06
+     - ``TABLE_DATA``
+     - write
+     - none
+     - writes the shadow table word at ``TABLE_ADDRESS``, which then
+       increments modulo 512; reads return 0
+   * - 0x07
+     - ``ORDER_ERRORS``
+     - read, write clears
+     - 0
+     - order errors, 16 bits, saturating
+   * - 0x08
+     - ``SATURATIONS``
+     - read, write clears
+     - 0
+     - clipped coefficients, 16 bits, saturating
+   * - 0x10
+     - ``OVERRUNS``
+     - read, write clears
+     - 0
+     - not-accepted answers, 16 bits, saturating, kept in the ring domain
+
+Reads of other addresses return 0 and writes to them change nothing. Both are
+accepted. Unused bits read 0. The registers at 0x00 to 0x08 live in the
+``clk`` domain and are reset by ``rst_n``, ``OVERRUNS`` by ``ring_rst_n``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - 3 cycles of ``clk``
+     - the ingress buffer, words in flight (their egress words and
+       write-backs are lost), the sweep state, the table select (table 0
+       becomes active and a pending swap is dropped), the registers at 0x00 to
+       0x08, and the core side of the ring crossing. Initialization follows.
+   * - ``ring_rst_n``
+     - 3 cycles of ``ring_clk``
+     - the ring node, frames in its registers, ``OVERRUNS`` and the ring
+       side of the crossing
+   * - both
+     - 3 cycles of each clock
+     - both lists
+
+Both resets are asserted asynchronously and released on the second rising
+edge of their own clock. While ``rst_n`` is asserted ``eg_valid`` and
+``in_ready`` are low. While ``ring_rst_n`` is asserted and for two ring
+cycles after it is released, ``ring_out_valid`` is low and frames on
+``ring_in`` are dropped without an answer.
+
+A reset of one domain alone leaves the other running. After ``rst_n`` alone a
+request that was in the crossing is answered not accepted, and the ring keeps
+forwarding frames throughout. After ``ring_rst_n`` alone the core keeps
+updating. A write that had already crossed takes effect, and its response is
+lost. The ring side starts no new request until the core side has finished
+the previous handshake.
+
+Tracker partition ports
+-----------------------
+
+The partition's boundary is registered on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - in
+     - core clock and the top's synchronized core reset
+   * - ``bc_valid``
+     - 1
+     - in
+     - an operation is present
+   * - ``bc_init``
+     - 1
+     - in
+     - 1 initialization write, 0 update
+   * - ``bc_tone``, ``bc_slot``
+     - 9, 2
+     - in
+     - bank address and bank (slot 0 to 2)
+   * - ``bc_estimate``
+     - 40
+     - in
+     - estimate of this victim line, imaginary part high
+   * - ``bc_q``, ``bc_r``
+     - 16, 16
+     - in
+     - Q and R of this victim line and tone group; for an initialization
+       ``bc_q`` is the initial variance
+   * - ``rt_valid``
+     - 1
+     - out
+     - a result is present
+   * - ``rt_coefficient``
+     - 32
+     - out
+     - egress coefficient, imaginary part high
+   * - ``rt_saturated``
+     - 1
+     - out
+     - the new coefficient was clipped
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - scan chains
+
+Let edge b be the edge after which ``bc_valid`` is high. For an update the
+partition reads bank ``bc_slot`` at address ``bc_tone`` at edge b + 2, writes
+the new word back at edge b + 22, and gives ``rt_valid`` after edge b + 21.
+For an initialization it writes the word with coefficient 0 and variance
+``bc_q`` into all three banks at address ``bc_tone`` at edge b + 2 and
+returns nothing. The top never lets a bank be read and written at one edge,
+and issues an initialization only when no write-back is in flight.
+
+A bank word holds the real part of the coefficient in bits 19 to 0, the
+imaginary part in bits 39 to 20 and the variance in bits 55 to 40. Bits 63 to
+56 are written as 0.

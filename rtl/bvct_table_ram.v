@@ -1,0 +1,37 @@
+// Drift and noise table, 512 x 32
+
+module bvct_table_ram (
+    input  wire        clk,
+    input  wire        scan_mode,
+    input  wire        read_enable,
+    input  wire        write_enable,
+    input  wire [8:0]  address,
+    input  wire [31:0] write_data,
+    output wire [31:0] read_data
+);
+
+    // Disable the macro in test mode so shifting never writes it
+    wire memory_enable = (read_enable | write_enable) & ~scan_mode;
+
+    // Tie off the BIST port and tie A_DLY high, as the datasheet asks
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (memory_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule
