@@ -248,14 +248,15 @@ computes, in integers:
    * - correction
      - c = floor((K * e + 2^(W-1)) / 2^W) for each part
    * - new coefficient
-     - x' = x + c for each part, clipped to -524288 to 524287
+     - x' = x + c for each part. Because K is at most 2^W, x' lies between
+       x and z and always fits in 20 bits.
    * - new variance
      - P' = P1 - floor((K * P1 + 2^(W-1)) / 2^W)
    * - egress coefficient
      - y = floor((x' + 8) / 16) for each part, clipped to -32768 to 32767
 
 The new coefficient x' and variance P' are stored and used by the next update
-of that victim line, tone and slot. An update whose new coefficient was
+of that victim line, tone and slot. An update whose egress coefficient y was
 clipped in either part counts once in ``SATURATIONS`` per victim line.
 ``QUOTIENT_WIDTH`` is 16 in this design.
 
@@ -393,7 +394,7 @@ Registers
      - ``SATURATIONS``
      - read, write clears
      - 0
-     - clipped coefficients, 16 bits, saturating
+     - clipped egress coefficients, 16 bits, saturating
    * - 0x10
      - ``OVERRUNS``
      - read, write clears
@@ -488,7 +489,7 @@ The partition's boundary is registered on both sides.
    * - ``rt_saturated``
      - 1
      - out
-     - the new coefficient was clipped
+     - the egress coefficient was clipped in either part
    * - ``scan_en``, ``scan_mode``
      - 1, 1
      - in

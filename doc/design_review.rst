@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again by a second reading of the plan. Each finding below gives the
+failing case, its severity, the fix that the design carries and the test or
+run that covers it. Bench cases are named by the testbench run (``+test=``)
+and the ``CASE`` line that the run prints.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR1
+     - After ``rst_n`` nothing writes either Q and R table, so every sweep
+       runs on power-up contents and no gate-level run can be bit-exact. A
+       core reset alone leaves the table select on a half-loaded table.
+     - high
+     - The 512-cycle initialization writes both tables from ``Q_INIT`` and
+       ``R_INIT`` (nonzero reset values). ``rst_n`` selects table 0 and drops
+       a pending swap.
+     - bench ``core_reset`` (case DR1), gate-level runs of sign-off from
+       random and all-ones starts
+   * - DR2
+     - A sweep cut short after 1 to 6 tones and restarted reads tone 0
+       before its write-back from the cut sweep lands.
+     - medium
+     - A first flag while a sweep is in progress, or an order error, holds
+       issue until every write-back in flight has landed.
+     - bench ``cut`` (cases DR2 after 1, 3 and 6 tones)
+   * - DR3
+     - A fixed slot phase makes a sweep that starts in the wrong phase wait
+       one or two cycles, so it takes 1,561 or 1,562 cycles.
+     - high
+     - Issue by bank hazard with a rotation phase that is set by the first
+       word when nothing is in flight. The limit is 1,562 cycles.
+     - bench ``phases`` (case DR3 in each phase), ``workload`` (figure
+       ``sweep_cycles``)
+   * - DR4
+     - ``scan_en`` held by case analysis in both modes leaves every scan
+       enable pin untimed.
+     - medium
+     - ``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` holds only
+       ``scan_mode`` at 1 and times ``scan_en`` as an input.
+     - sign-off timing in ``shift``, scan shift simulation through every
+       chain
+   * - DR5
+     - A second ring frame one or two ring cycles after the first finds the
+       crossing busy and is lost, and a command pending across a core reset
+       lands in mid-initialization.
+     - medium
+     - A frame that cannot be taken is answered not accepted in its own slot
+       and counted in ``OVERRUNS``. The core side answers a request that it
+       finds after reset not accepted. The interface page states the frame
+       spacing and response slots.
+     - bench ``ring`` (cases DR5), ``core_reset``
+   * - DR6
+     - A swap taken at the last flag splits group 0, prefetched earlier, from
+       the rest of the next sweep.
+     - low
+     - The swap is taken when the prefetch of group 0 starts, and the ring
+       cannot write the shadow table while a swap is pending.
+     - bench ``swap`` (cases DR6)
+   * - DR7
+     - The rotated banks' Metal4 supply pins run parallel to Metal5, and the
+       table SRAMs' pins have no crossing in the top's grid.
+     - medium
+     - TopMetal1 straps with stacked vias over the rotated banks, and a
+       Metal5 macro grid over the table SRAMs.
+     - placement with the grid at both levels (supply check), sign-off
+       ``grid`` and ``ir``
+   * - DR8
+     - An SRAM clock lead sized from the address pin's 0.85 ns hold leaves
+       the data and mask pins 0.2 ns short.
+     - low
+     - Size the lead from 1.05 ns plus the 0.05 ns hold uncertainty, less
+       the flop's minimum clock-to-output.
+     - sign-off hold at the slow and fast corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R2.1
+     - With the rule "slot d unless bank d is written now", gaps in cycles
+       100, 105 and 121 to 123 followed by continuous input leave a stall of
+       three cycles in every 21 for as long as input runs.
+     - high
+     - While a write-back is in flight, slot d issues only in its cycle of
+       the rotation phase. A new phase is chosen only when nothing is in
+       flight.
+     - bench ``gaps`` (case R2.1)
+   * - R2.2
+     - A sweep stopped at tone 100 and restarted at tone 0 after 30 idle
+       cycles issues with the Q and R of group 25.
+     - high
+     - Issue waits until the four Q and R words of the waiting word's group
+       are loaded, also after initialization and order errors.
+     - bench ``cut`` (case R2.2)
+   * - R2.3
+     - A swap requested while idle, including before the first sweep after
+       reset, misses the next sweep.
+     - medium
+     - A request is taken at once while no sweep is in progress, and group 0
+       is fetched again from the new table.
+     - bench ``swap`` (case R2.3)
+   * - R2.4
+     - ``P_INIT``, ``Q_INIT`` and ``R_INIT`` are reset by the same reset that
+       starts initialization, so a written value is never used.
+     - medium
+     - A REINIT command drains the block and reruns initialization from the
+       registers' current values.
+     - bench ``extremes`` (case R2.4)
