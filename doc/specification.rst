@@ -158,3 +158,238 @@ with ``scan_en`` on the test enable, one for each register group with an
 enable. In ``func`` both ``scan_en`` and ``scan_mode`` are held low. In
 ``shift`` both clocks run at 25 MHz, ``scan_mode`` is held high and
 ``scan_en`` is timed as an input.
+
+Constraints
+-----------
+
+Each level has one SDC file for each mode, ``constraints/LEVEL.MODE.sdc``.
+Synthesis, layout and sign-off read the same files from the project root.
+Each file sets the clocks, the derates, the case analysis, the boundary drive
+and load, the port budgets and then the exceptions, grouped by clock and
+interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``func``
+     - ``shift``
+   * - ``clk`` period
+     - 8.333 ns
+     - 40 ns
+   * - ``ring_clk`` period (top only)
+     - 40 ns
+     - 40 ns
+   * - Clock uncertainty, setup and hold
+     - 0.25 ns and 0.05 ns
+     - 0.25 ns and 0.05 ns
+   * - Derates, early and late, on cells and nets
+     - 5%
+     - 5%
+   * - Case analysis
+     - ``scan_en`` and ``scan_mode`` at 0
+     - ``scan_mode`` at 1
+   * - Input driver and output load
+     - ``sg13g2_buf_4``, 10 fF at the top and 20 fF at the partition
+     - as in ``func``
+   * - Fan-out limit
+     - 8
+     - 8
+
+Port delays count from the mean clock arrival at the registers, through the
+sign-off helper ``at_mean_arrival``. Before the clock tree that is the clock
+itself. Once a layout step sets ``clock_tree_built`` to 1 and reads the file
+again, the clocks are propagated and each delay names a reference register
+near the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Largest delay in ``func``
+     - Largest delay in ``shift``
+   * - top
+     - ``in_valid``, ``in_data`` in, ``in_ready`` out
+     - ``clk``
+     - 3.3 ns in, 3.75 ns out
+     - as in ``func``
+   * - top
+     - ``eg_valid``, ``eg_data``
+     - ``clk``
+     - 3.75 ns
+     - as in ``func``
+   * - top
+     - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 18 ns
+     - 18 ns
+   * - top
+     - ``scan_in``, ``scan_out``, and ``scan_en`` in ``shift``
+     - bit 8 on ``ring_clk``, others on ``clk``
+     - a quarter of the period
+     - a quarter of the period
+   * - partition
+     - ``bc_*``, ``rst_n``, ``rt_*``, ``scan_in``, ``scan_out``, and
+       ``scan_en`` in ``shift``
+     - ``clk``
+     - 60% of the period, 5.0 ns
+     - 60% of the period, 24 ns
+
+Every smallest delay is 0. The top takes 60% of the period on each path across
+the partition's edge and the partition 40%, because the top's side crosses the
+channel to the broadcast and return registers while the partition's side ends
+at a register beside its pin. The partition's ``rst_n`` comes from the top's
+reset synchronizer, is released on a ``clk`` edge and is therefore timed like
+any other input.
+
+The exceptions are few, and each has its reason in a comment right above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Exception
+     - Reason
+   * - From ``rst_n`` and ``ring_rst_n`` at the top
+     - ``set_max_delay`` of one period with ``-ignore_clock_latency``, and no
+       hold check
+     - Both resets are asserted asynchronously. In ``func`` they reach only
+       their synchronizers, and in ``shift`` the bypass takes them to every
+       flip-flop of their domain.
+   * - ``ring_clk`` to the first stage of ``u_sync_request``, and ``clk`` to
+       the first stages of ``u_sync_acknowledge``, ``u_sync_core_ready`` and
+       ``u_sync_swap_pending``
+     - ``set_max_delay`` of one ``clk`` period with
+       ``-ignore_clock_latency``, and no hold check
+     - Two-stage synchronizers take these levels at any time.
+   * - From the ``held_*`` registers to ``clk``, and from the ``answer_*``
+       registers to ``ring_clk``
+     - as above
+     - The words stay still while the other side reads them, which it does
+       only after a synchronized request or acknowledge.
+
+The crossing registers are found by the names of their leaf instances, such
+as ``*u_ring_crossing.u_sync_request.stage1*/D``, which hold in the
+synthesized netlist and in the flat layout alike. There are no clock groups
+and no false paths of whole clocks.
+
+Synthesis adds two settings of its own to the ``func`` file. It derates late
+cell delays by 10%, so that the netlist keeps room for what layout loses, and
+it cuts the partition's RTL scan feedthrough from ``scan_in`` to
+``scan_out``, which the stitched chains replace after placement.
+
+Kit setup
+---------
+
+``flow/kit/make_kit.tcl`` reads the installed SG13G2 kit and writes
+``flow/kit/sg13g2.tcl``, which every layout step and synthesis source once
+the design is linked. Run it with ``make kit``. It reads the platform's
+technology LEF, its extraction rules ``rcx_patterns.rules`` and the slow
+Liberty at run time, so nothing of the kit is copied. Give it measured fit
+factors as ``KIT_FIT_CAPACITANCE`` and ``KIT_FIT_RESISTANCE``, each a list of
+layers and factors.
+
+.. list-table:: Don't-use cells
+   :header-rows: 1
+
+   * - Cells
+     - Steps
+     - Reason
+   * - ``sg13g2_sighold``
+     - all
+     - A bus keeper, and the design has no three-state net.
+   * - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+     - all
+     - A three-state driver leaves a net floating in scan and in the
+       equivalence check.
+   * - ``sg13g2_lgcp_1``
+     - all
+     - A clock gate without a test enable. Every gate takes ``scan_en``.
+   * - ``sg13g2_dfrbp_2``
+     - all
+     - Its scan twin is 18 um2 larger, and ``sg13g2_dfrbpq_2`` drives as
+       well.
+   * - ``sg13g2_sdfbbp_1``
+     - all
+     - No register needs both set and reset.
+   * - ``sg13g2_sdfrbp*``
+     - synthesis
+     - Scan flip-flops come from the swap after the floorplan.
+   * - ``sg13g2_dlh*``, ``sg13g2_dll*``
+     - synthesis
+     - The RTL has no latch. Layout keeps ``sg13g2_dllrq_1`` for lockups.
+   * - ``sg13g2_dlygate4sd*``
+     - synthesis
+     - Delay cells serve hold repair, which synthesis does not time.
+
+The file also lists the scan twin of each flip-flop that synthesis may use.
+
+The wire values come from the extraction rules. For each routing layer the
+generator takes the resistance of a minimum-width wire, and the capacitance
+of a wire with neighbours on both sides. A neighbour stands on the next track
+half the time and one track further the other half, and the layer above is
+covered half the time. The rules give coupling and fringe capacitance per
+side, so a wire counts both sides. A probe of three parallel 200 um wires on
+Metal3, extracted by OpenRCX with the same rules, gave the same coupling and
+fringe per side, which confirms how the rules are read. Via resistance comes
+from the technology LEF, as in extraction. Signal wires take the mean of
+Metal2 and Metal3, and clock wires the mean of Metal4 and Metal5.
+
+.. list-table:: Wire values before routing, without fit
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - Metal1
+     - 0.688
+     - 0.176
+   * - Metal2
+     - 0.440
+     - 0.197
+   * - Metal3
+     - 0.440
+     - 0.213
+   * - Metal4
+     - 0.440
+     - 0.196
+   * - Metal5
+     - 0.440
+     - 0.206
+   * - TopMetal1
+     - 0.011
+     - 0.214
+   * - TopMetal2
+     - 0.0055
+     - 0.153
+
+Once a level is routed, compare these values with the OpenRCX extraction of
+the same nets, and give each layer's ratio as its fit factor.
+
+The setup margins are derived from the slow Liberty. A typical stage of a
+repaired path is an ``sg13g2_nand2_2`` with a fan-out of three and 20 um of
+wire, since four such cells at 52% utilization fit in a square of about 8 um.
+It takes 0.126 ns, so 63 stages fill the period.
+
+.. list-table:: Setup margins
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Derivation
+   * - After routing
+     - 0.151 ns
+     - Sign-off extracts the slow corner with 12% more capacitance than the
+       rules. That costs each stage a little, 0.151 ns over the path.
+   * - After the clock tree
+     - 0.364 ns
+     - The routed wires also run about 15% longer than the placement's
+       estimate, 0.213 ns more. Once fit factors are given, they carry this
+       part and the margin equals the routed one.
+   * - At placement
+     - 0.510 ns
+     - The unbuilt tree hides one leaf stage of skew, an ``sg13g2_buf_8``
+       driving eight flip-flops over 60 um, and the 5% derates on two tree
+       stages below the common point, 0.146 ns more.

@@ -1,0 +1,44 @@
+# Tracker partition, scan shift
+
+# Core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode
+# Hold scan_mode high for the whole test, which keeps the banks disabled. scan_en is timed below.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Boundary drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets
+# The top owns 60% of the period on each boundary path and the partition 40%, as in functional mode.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set outside [expr {0.6 * 40.0}]
+
+# Broadcast inputs and reset
+set_input_delay {*}$core -max $outside [get_ports {bc_* rst_n}]
+set_input_delay {*}$core -min 0.0 [get_ports {bc_* rst_n}]
+
+# Return outputs
+set_output_delay {*}$core -max $outside [get_ports rt_*]
+set_output_delay {*}$core -min 0.0 [get_ports rt_*]
+
+# Scan enable and chains
+set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max $outside [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
