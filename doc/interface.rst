@@ -258,7 +258,7 @@ computes, in integers:
 The new coefficient x' and variance P' are stored and used by the next update
 of that victim line, tone and slot. An update whose egress coefficient y was
 clipped in either part counts once in ``SATURATIONS`` per victim line.
-``QUOTIENT_WIDTH`` is 16 in this design.
+``QUOTIENT_WIDTH`` is 18 in this design. The specification gives the reason.
 
 Initialization
 --------------

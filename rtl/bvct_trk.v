@@ -1,7 +1,7 @@
 // Tracker partition
 
 module bvct_trk #(
-    parameter QUOTIENT_WIDTH = 16
+    parameter QUOTIENT_WIDTH = 18
 ) (
     input  wire        clk,
     input  wire        rst_n,
