@@ -1,0 +1,248 @@
+Bitterling-VCT floorplan
+========================
+
+This page gives the floorplans of the tracker partition ``bvct_trk`` and of
+the top level ``bvct_top``, their power grids, pins and scan chains, and how
+you check a placed level against them. The data flow sets both floorplans.
+Every bus enters and leaves a partition on its south edge, and the four
+partitions stand in one row over a strip of top-level logic, so no bus passes
+a partition or an SRAM on its way to another partition.
+
+Tracker partition
+-----------------
+
+The partition is 830.40 um wide and 1,262.52 um high (1,730 sites by 334
+rows), with the core 4.80 um in from the east and west edges and 3.78 um from
+the north and south edges. Bank 0 lies along the north edge with its pins
+facing south, and a band 110 um high below it holds the bank's address, write
+and read registers. Banks 1 and 2 stand on end along the west and east edges,
+their pin edges facing the column of logic between them. The datapath fills
+the column and the band along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+     - Pins face
+   * - ``u_bank0.u_sram``
+     - R0
+     - 22.56, 1065.96
+     - south
+   * - ``u_bank1.u_sram``
+     - R90
+     - 4.80, 170.10
+     - east
+   * - ``u_bank2.u_sram``
+     - R270
+     - 634.08, 170.10
+     - west
+
+No placement row lies within 10 um of a bank, and rows shorter than 20 um
+beside a bank are removed. At placement the standard cells take 52% to 54% of
+the core less the banks and their halos, against the target of 52%.
+
+.. image:: images/bvct_trk_place.png
+   :width: 50%
+
+All 139 pins lie on Metal4 along the south edge, 4.8 um apart and centred on
+the edge, in the order of the partition's ports: ``clk``, ``rst_n``, the
+``bc_`` inputs, the ``rt_`` outputs, then ``scan_en``, ``scan_mode``,
+``scan_in`` and ``scan_out``.
+
+Top level
+---------
+
+The die is 3,460.32 um wide and 1,701.00 um high. The four partitions stand
+in one row along the north edge, ``u_trk0`` to ``u_trk3`` from west to east,
+in R0 so that their pins face the strip below. The channels between them are
+30.24 um wide, and a halo of 15.12 um keeps placement rows out of the
+channels and off the partitions' south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left corner (um)
+     - Pins face
+   * - ``u_trk0`` to ``u_trk3``
+     - R0
+     - 24.00, 884.64, 1745.28 and 2605.92 at 434.70
+     - south
+   * - ``u_qr_table.u_table0.u_sram``
+     - MX
+     - 437.76, 22.68
+     - north
+   * - ``u_qr_table.u_table1.u_sram``
+     - MX
+     - 884.16, 22.68
+     - north
+
+The two table SRAMs sit side by side at the south edge of the west half,
+centred under the channel between ``u_trk0`` and ``u_trk1``. They stand 20 um
+above the core's south edge, and a placement blockage keeps that strip free,
+so that the wires of the bus pins below them can run east and west on Metal3
+and Metal5 before they turn north.
+
+Each partition's broadcast and return registers (the sequencer's
+``g_broadcast[k]`` and the egress's ``g_return[k]``) are held in a band
+120 um deep directly south of partition k. The placer puts the ring node at
+the west end beside its pins, and the ingress, sequencer and egress in the
+middle of the strip behind the bus pins.
+
+.. image:: images/bvct_top_place.png
+   :width: 100%
+
+The bus pins lie on Metal4 along the south edge, 2.88 um apart, in the order
+of the Bitterling-VCT interface page, section "South-edge pin order". Each
+victim line's group is centred under its partition and the header group on
+the die. Clocks, resets, ring and scan pins lie on Metal3 along the west edge
+of the strip, 3.36 um apart, from ``clk`` at the top to ``scan_out[8]``.
+
+Power grid
+----------
+
+Both levels run Metal1 rails along the cell rows, and each SRAM's supply pins
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Purpose
+   * - partition
+     - TopMetal1
+     - 4.0
+     - 79.46
+     - straps over the whole core, stacked down to the rails, and the supply pins
+   * - partition
+     - Metal5
+     - 2.0
+     - 20.0
+     - straps over bank 0, crossing its upright Metal4 supply pins
+   * - top
+     - TopMetal1
+     - 4.0
+     - 75.6
+     - straps over the strip, stacked down to the rails and the tables' Metal5
+   * - top
+     - TopMetal2
+     - 8.0
+     - 50.4
+     - straps over the whole die, joined to each partition's TopMetal1 pins
+   * - top
+     - Metal5
+     - 2.0
+     - 20.0
+     - straps over each table SRAM, crossing its upright Metal4 supply pins
+
+The side banks' Metal4 supply pins run east to west, so the partition's
+TopMetal1 straps reach them through stacked vias with Metal5 landing pads.
+Their short ``VDD!`` pins end 39 um in from the pin edge, so the TopMetal1
+pitch is set from the placed banks to put a ``VDD`` strap over each bank's
+short pins. The top's TopMetal2 straps are wider than 5 um, and the gap
+between neighbouring straps is 17.2 um.
+
+Scan chains
+-----------
+
+After the floorplan, every flip-flop is swapped for its scan twin, and its
+``SCE`` pin is tied to ``scan_en``. After a first global placement the flops
+of each clock are split from west to east into strips of equal count, one a
+chain, and each chain runs up the west half of its strip and back down the
+east half. No chain ends on a synchronizer's first stage. The cells are then
+placed again around the new nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - From
+     - To
+   * - partition
+     - 8 on ``clk``
+     - ``scan_in[i]``
+     - ``scan_out[i]``
+   * - top
+     - 8 on ``clk``
+     - ``scan_in[i]``
+     - ``u_trk0/scan_in[i]``, then through ``u_trk1`` to ``u_trk3`` to ``scan_out[i]``
+   * - top
+     - 1 on ``ring_clk``
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+
+Running and checking
+--------------------
+
+Make runs each level's floorplan and placement stages (``make floorplan-trk``,
+``place-trk``, ``floorplan-top``, ``place-top``) and writes ``1_floorplan``
+and ``2_place`` databases with a DEF of each into the level's build folder.
+``make views-trk`` writes the placed partition's abstract and a timing model
+for each corner, one corner a session, from the functional constraints
+without driving cells and derates, since the top derates the model's arcs
+itself. The top is floorplanned and placed on these views. The placement stage reports timing at the slow corner with the
+functional constraints and 5% derates. A stage stops with an error on an
+endpoint without a constraint, a constraint that matches nothing, a macro
+that is not fixed, off the grid, outside the core or overlapping another, a
+supply pin on no net or a broken grid, or an illegal placement.
+
+Two scripts hold a placed level to this page. Run them with the
+place-and-route tool, with ``LEVEL``, ``BUILD`` and ``THREADS`` set as for
+the stages, and ``STAGE`` for a database other than ``2_place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+   * - ``scripts/check_floorplan.tcl``
+     - utilization against its target, cells inside halos and blockages,
+       macro orientation and the edge their pins face, pin edges, layers,
+       order and centring, every chain traced from input to output, routing
+       layers against the locked limits, channel widths at the top, and the
+       TopMetal2 spacing of wide straps
+   * - ``scripts/check_access.tcl``
+     - global routing overflow near each macro, access to every pin, global
+       routes to every macro signal pin, grid vias on every macro supply pin,
+       a trial detailed route, and the connectivity of each supply net
+
+Each prints its figures as it runs and exits with 1 on a miss.
+``scripts/layout_image.tcl`` draws a placed level with the open OpenROAD
+build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
+
+Results at placement
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst setup slack (ns)
+     - Worst hold slack (ns)
+     - Utilization
+     - Global route overflow
+     - Trial route violations
+   * - partition
+     - +0.988
+     - -0.436
+     - 53.2%
+     - 0
+     - 0
+   * - top
+     - +0.907
+     - +0.031
+     - 16.4%
+     - 0
+     - 0
+
+At both levels the worst setup path is an SRAM read into its capture register
+(6.45 ns of clock to output at the slow corner). The partition's hold misses
+are at the bank data inputs with ideal clocks, and the early SRAM clock of the
+clock tree stage covers them.

@@ -1,0 +1,9 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+stub-1,bvct_trk,place,0.000,0.000,-0.538,0,,253112,e0a6124+wt
+stub-1,bvct_top,place,-0.203,-0.203,-0.158,0,,90856,e0a6124+wt
+trk-place-1,bvct_trk,place,0.000,0.000,-0.438,0,,283669,e0a6124+wt
+top-place-1,bvct_top,place,0.000,0.000,-0.023,0,,202986,e0a6124+wt
+trk-place-2,bvct_trk,route trial,0.000,0.000,-0.467,0,0,279269,e0a6124+wt
+trk-place-3,bvct_trk,place,0.000,0.000,-0.436,0,0,288784,93fd9ca+wt
+top-place-2,bvct_top,place,0.000,0.000,0.031,0,0,204425,93fd9ca+wt
+check-bad-1,bvct_trk,place,,,,,,,93fd9ca+wt
