@@ -208,8 +208,10 @@ order error is counted in ``ORDER_ERRORS``. It still updates its tone and slot
 (a slot of 3 updates nothing and still gives no egress word), but it is issued
 only after every write-back in flight has landed, so that no update reads a
 stale word. A word with the first flag starts a sweep, and a word with the
-last flag ends it, whether in order or not. A first flag while a sweep is in
-progress (a sweep cut short) also waits for every write-back in flight.
+last flag ends it, whether in order or not. A word with the first flag also
+waits for every write-back in flight, unless the word before it was the last
+word of a sweep and in order. This covers a sweep cut short, and a sweep that
+ended with a misplaced last flag.
 
 In a stream without gaps the block takes one word every cycle. After a gap, a
 word waits at most two cycles for its bank. After an order error or a sweep
