@@ -86,3 +86,90 @@ build/bvct_trk/bvct_trk_%.lib: build/bvct_trk/views.sum
 	$(call run_layout,bvct_trk,abstract,CORNER=$*,abstract_$*)
 
 build/bvct_trk/bvct_trk_slow.lib: build/bvct_trk/bvct_trk_fast.lib build/bvct_trk/bvct_trk_typ.lib
+
+# Partition back end, stage by stage from the placement
+.PHONY: cts-trk route-trk eco-trk final-trk final-views-trk measure-trk image-trk
+
+cts-trk: build/bvct_trk/3_cts.odb
+route-trk: build/bvct_trk/5_route.odb
+eco-trk: build/bvct_trk/5_eco.odb
+final-trk: build/bvct_trk/6_final.gds
+final-views-trk: $(foreach corner,$(CORNERS),build/bvct_trk/final/bvct_trk_$(corner).lib)
+image-trk: doc/images/bvct_trk_route.png
+
+BACK_END_INPUTS = flow/lib/common.tcl $(KIT) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(eval $(call stamp,build/bvct_trk/3_cts.sum,build/bvct_trk/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_trk/clock.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/5_route.sum,build/bvct_trk/3_cts.odb flow/lib/route.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/6_final.sum,build/bvct_trk/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/final/views.sum,build/bvct_trk/6_final.odb flow/lib/abstract.tcl $(call BACK_END_INPUTS,bvct_trk),))
+
+build/%/3_cts.odb: build/%/3_cts.sum
+	$(call run_layout,$*,cts,,cts)
+
+build/%/5_route.odb: build/%/5_route.sum
+	$(call run_layout,$*,route,,route)
+
+build/%/5_eco.odb: build/%/5_eco.sum
+	$(call run_layout,$*,eco,,eco)
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.gds &: build/%/6_final.sum
+	$(call run_layout,$*,finish,,finish)
+
+# Write the routed partition's views, one corner a session, then the abstract with the slow one
+build/bvct_trk/final/bvct_trk_%.lib: build/bvct_trk/final/views.sum
+	$(call run_layout,bvct_trk,abstract,CORNER=$* STAGE=6_final VIEWS=build/bvct_trk/final,abstract_final_$*)
+
+build/bvct_trk/final/bvct_trk_slow.lib: build/bvct_trk/final/bvct_trk_fast.lib build/bvct_trk/final/bvct_trk_typ.lib
+
+# Measure the routed partition: the clock tree, the wire capacitance on global
+# routes against extraction, and the slack foretold on global routes against
+# that of the sign-off run in build/signoff_trk_partial
+measure-trk: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef
+	$(call run_layout_script,bvct_trk,scripts/clock_tree.tcl,STAGE=6_final,measure_clock_tree)
+	$(call run_layout_script,bvct_trk,scripts/rc_correlation.tcl,STAGE=6_final,measure_rc_correlation)
+	$(call run_layout_script,bvct_trk,scripts/stage_prediction.tcl,STAGE=6_final REPORT=build/signoff_trk_partial/report.json,measure_stage_prediction)
+
+# Extract the routed partition with OpenRCX, which reads its DEF, and draw it
+$(eval $(call stamp,build/bvct_trk/6_final.rcx.sum,build/bvct_trk/6_final.def scripts/extract_rcx.tcl,))
+$(eval $(call stamp,build/bvct_trk/image_route.sum,build/bvct_trk/6_final.def scripts/layout_image.tcl,))
+
+build/bvct_trk/6_final.rcx.spef: build/bvct_trk/6_final.rcx.sum
+	LEVEL=bvct_trk BUILD=build/bvct_trk THREADS=$(THREADS) STAGE=6_final \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee build/bvct_trk/extract_rcx.log
+
+doc/images/bvct_trk_route.png: build/bvct_trk/image_route.sum
+	LEVEL=bvct_trk BUILD=build/bvct_trk THREADS=$(THREADS) STAGE=6_final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/bvct_trk/image_route.log
+	convert $@ -colors 64 PNG8:$@
+
+# Top back end, stage by stage from the placement, on the routed partition's views
+.PHONY: cts-top route-top eco-top final-top measure-top image-top
+
+cts-top: build/bvct_top/3_cts.odb
+route-top: build/bvct_top/5_route.odb
+eco-top: build/bvct_top/5_eco.odb
+final-top: build/bvct_top/6_final.gds
+image-top: doc/images/bvct_top_route.png
+
+TRK_HANDOFF := $(foreach corner,$(CORNERS),build/bvct_trk/final/bvct_trk_$(corner).lib) build/bvct_trk/final/bvct_trk.lef
+TOP_VIEWS := PARTITION_VIEWS=build/bvct_trk/final
+TOP_BACK_END_INPUTS := $(call BACK_END_INPUTS,bvct_top) $(TRK_HANDOFF)
+
+$(eval $(call stamp,build/bvct_top/3_cts.sum,build/bvct_top/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_top/clock.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/5_route.sum,build/bvct_top/3_cts.odb flow/lib/route.tcl flow/bvct_top/route.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/6_final.sum,build/bvct_top/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
+
+build/bvct_top/3_cts.odb: build/bvct_top/3_cts.sum
+	$(call run_layout,bvct_top,cts,$(TOP_VIEWS),cts)
+
+build/bvct_top/5_route.odb: build/bvct_top/5_route.sum
+	$(call run_layout,bvct_top,route,$(TOP_VIEWS),route)
+
+build/bvct_top/5_eco.odb: build/bvct_top/5_eco.sum
+	$(call run_layout,bvct_top,eco,$(TOP_VIEWS),eco)
+
+build/bvct_top/6_final.odb build/bvct_top/6_final.def build/bvct_top/6_final.gds &: build/bvct_top/6_final.sum
+	$(call run_layout,bvct_top,finish,$(TOP_VIEWS),finish)

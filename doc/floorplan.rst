@@ -246,3 +246,164 @@ At both levels the worst setup path is an SRAM read into its capture register
 (6.45 ns of clock to output at the slow corner). The partition's hold misses
 are at the bank data inputs with ideal clocks, and the early SRAM clock of the
 clock tree stage covers them.
+
+Clock tree
+----------
+
+The partition has one tree, on ``clk``. The tree builder puts at most eight
+sinks under each leaf buffer, since the Liberty fanout limit of 8 holds for
+clock nets too, and keeps the skew within 0.15 ns. From the clock tree on,
+every stage estimates wires from the kit's extraction rules, which see each
+wire's neighbours. Those estimates come within 2% of the routed extraction,
+where the kit's wire values for placement run about 40% high.
+
+The three banks are clocked early. Their data and mask inputs need up to
+1.05 ns of hold at the slow corner, and the hold uncertainty adds 0.05 ns,
+while the shortest path from a register brings 0.26 ns. Each bank clock
+therefore leads the mean register clock by about 0.84 ns. The tree builder
+ignores clock latency on pins, so the stage takes the bank clock pins off
+the clock before it builds the tree. It then hangs each bank on a buffer of
+its own from a tree net. It tries every tree net that arrives early enough,
+every buffer from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, and a place beside
+the net's driver or beside the bank pin. It keeps the branch whose lead
+comes nearest 0.84 ns with an edge sharper than 0.15 ns at the pin. The
+branch has the plain routing rule of a leaf net, and later repairs leave it
+alone.
+
+Once the tree stands, the stage reads the constraints of both modes again
+with propagated clocks, so that the port delays count from the mean register
+clock. It repairs slew, load and fanout, on ports under case analysis too, so
+that ``scan_en`` drives its 2,986 scan enables through a buffer tree with a
+fanout of 8 at most. It then repairs setup with the kit's margin of 0.364 ns
+and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
+legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
+by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
+
+.. list-table:: Clock tree of the routed partition
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion delay (ns)
+     - Latest insertion delay (ns)
+     - Skew (ns)
+     - Bank leads (ns)
+   * - slow
+     - 1.477
+     - 1.519
+     - 0.093
+     - 0.794, 0.805, 0.809
+   * - fast
+     - 0.664
+     - 0.681
+     - 0.040
+     - 0.343, 0.355, 0.359
+
+Routing
+-------
+
+The routing stage first puts an ``sg13g2_antennanp`` diode beside each of the
+97 input pins. The top reaches these pins over up to 400 um of channel, and
+the diode's area, which the partition's abstract states, keeps those wires
+within the antenna ratio without diodes at the top.
+
+Signal and clock nets route on Metal2 to Metal5, within the partition's top
+routing layer Metal5, on tracks 0.48 um apart across and 0.42 um apart
+upwards, the pitch of the cells' pins. The global
+router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
+for the detailed router. The stage repairs timing on the global routes, with
+the routed setup margin of 0.151 ns and 0.1 ns of hold in hand, and routes
+the repaired nets again. It goes on to detailed routing only if no gcell
+edge overflows, the worst setup slack is above -0.1 ns and the worst hold
+slack above -0.05 ns. It then repairs antennas with 30% of each ratio in
+hand, routes in detail and mends the markers that are left. Plain fill cells
+close the rows. Decap cells are left out, since they break the Metal1
+spacing rule M1.b.
+
+The ECO stage times the routed partition on its extraction, with 12% more
+capacitance than the rules at the slow corner and 12% less at the fast, as
+sign-off does. It makes the level's edits among the routes and routes them.
+The partition's edit pads each bank input that comes within 0.1 ns of its
+hold time with a delay cell. On the present layout it finds none. The final
+stage checks the routes once more, writes ``6_final.odb`` and ``6_final.def``
+and merges the layouts of the cells and the banks into ``6_final.gds`` with
+KLayout. The kit's layer map puts each pin on its layer's drawing and pin
+purposes with a label, so the pins need no copy.
+
+.. list-table:: Back-end targets
+   :header-rows: 1
+
+   * - Target
+     - What it writes into ``build/bvct_trk``
+   * - ``make cts-trk``
+     - ``3_cts.odb``
+   * - ``make route-trk``
+     - ``5_route.odb``, and ``5_1_grt.odb`` after the global route
+   * - ``make eco-trk``
+     - ``5_eco.odb``
+   * - ``make final-trk``
+     - ``6_final.odb``, ``6_final.def`` and ``6_final.gds``
+   * - ``make final-views-trk``
+     - ``final/bvct_trk_slow.lib``, ``_typ.lib``, ``_fast.lib`` and
+       ``final/bvct_trk.lef``
+   * - ``make measure-trk``
+     - the logs of the three measurements below
+   * - ``make image-trk``
+     - the picture at the end of this section
+
+The views for the top come from the routed database, one corner a session,
+each timed on the extraction at that corner's capacitance, from the
+functional constraints without driving cells and derates.
+
+Three measurements hold the routed partition to its plan. Each prints its
+figures as it runs and exits with 1 on a miss. ``make measure-trk`` runs them
+after an OpenRCX extraction of ``6_final.def``, and it compares the slack
+with the sign-off run in ``build/signoff_trk_partial``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it measures
+     - Limit
+   * - ``scripts/clock_tree.tcl``
+     - insertion delay, skew and bank leads at the slow and fast corners
+     - skew 0.15 ns, latest insertion delay 1.6 ns, bank lead
+       0.84 +- 0.1 ns at the slow corner
+   * - ``scripts/rc_correlation.tcl``
+     - wire capacitance estimated on global routes against OpenRCX, in
+       total over the nets longer than 100 um
+     - 5%
+   * - ``scripts/stage_prediction.tcl``
+     - worst setup slack on global routes against sign-off, on the final
+       netlist
+     - 150 ps
+
+Results after routing
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, ``func`` and ``shift``, slow corner
+     - +1.640 ns and +12.654 ns
+   * - Worst hold slack, fast corner
+     - +0.087 ns
+   * - Global route overflow, router markers, DRC and LVS faults
+     - 0
+   * - Standard-cell area
+     - 300,133 um2
+   * - Signal wire
+     - 780,991 um
+   * - Capacitance on global routes against OpenRCX
+     - 59.00 pF against 59.02 pF
+   * - Worst setup slack on global routes against sign-off
+     - +1.672 ns against +1.640 ns
+
+The worst setup path is the read of bank 0 into its capture register. The
+worst hold paths run from the broadcast inputs, whose smallest input delay
+is 0, into the issue registers at the fast corner.
+
+.. image:: images/bvct_trk_route.png
+   :width: 50%

@@ -7,3 +7,9 @@ trk-place-2,bvct_trk,route trial,0.000,0.000,-0.467,0,0,279269,e0a6124+wt
 trk-place-3,bvct_trk,place,0.000,0.000,-0.436,0,0,288784,93fd9ca+wt
 top-place-2,bvct_top,place,0.000,0.000,0.031,0,0,204425,93fd9ca+wt
 check-bad-1,bvct_trk,place,,,,,,,93fd9ca+wt
+trk-route-1,bvct_trk,global route,0.000,0.000,0.100,1,,303644,00859f9+wt
+trk-route-2,bvct_trk,sign-off,0.000,0.000,0.078,0,0,304255,00859f9+wt
+trk-route-3,bvct_trk,sign-off,0.000,0.000,0.086,0,0,299472,00859f9+wt
+trk-eco-1,bvct_trk,eco trial,0.000,0.000,0.087,0,0,300024,00859f9+wt
+trk-route-4,bvct_trk,sign-off,0.000,0.000,0.087,0,0,300133,00859f9+wt
+check-bad-2,bvct_trk,final,,,,,,,00859f9+wt
