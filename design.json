@@ -48,9 +48,12 @@
   "bench": {
     "top": "bvct_tb",
     "files": [
+      "tb/bvct_tb_pkg.sv",
       "tb/bvct_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -59,20 +62,22 @@
       "+test=workload",
       "+test=gaps",
       "+test=phases",
-      "+test=cut",
+      "+test=cutshort",
       "+test=order",
       "+test=swap",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets",
-      "+test=extremes"
+      "+test=reset",
+      "+test=xcore",
+      "+test=xring",
+      "+test=vectors",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bvct_model.py",
   "macros": [
+    "bvct_trk",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],

@@ -36,9 +36,12 @@
       "rtl/bvct_ring_node.v",
       "rtl/bvct_egress.v",
       "rtl/bvct_top.v",
+      "tb/bvct_tb_pkg.sv",
       "tb/bvct_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -47,14 +50,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=phases",
-      "+test=cut",
+      "+test=cutshort",
       "+test=order",
       "+test=swap",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=resets",
-      "+test=extremes"
+      "+test=reset",
+      "+test=xcore",
+      "+test=xring",
+      "+test=vectors",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_trk0"

@@ -434,7 +434,9 @@ Both resets are asserted asynchronously and released on the second rising
 edge of their own clock. While ``rst_n`` is asserted ``eg_valid`` and
 ``in_ready`` are low. While ``ring_rst_n`` is asserted and for two ring
 cycles after it is released, ``ring_out_valid`` is low and frames on
-``ring_in`` are dropped without an answer.
+``ring_in`` are dropped without an answer. In the next two ring cycles frames
+are forwarded as usual, and a request for node 3 is answered not accepted,
+because the ring side cannot yet see the core's acknowledge.
 
 A reset of one domain alone leaves the other running. After ``rst_n`` alone a
 request that was in the crossing is answered not accepted, and the ring keeps

@@ -34,10 +34,10 @@ module bvct_ring_node (
     localparam [7:0] ADDRESS_DATA    = 8'h06;
     localparam [7:0] ADDRESS_OVERRUN = 8'h10;
 
-    // Drop frames for two cycles after reset
+    // Refuse requests for two cycles after reset
     // The acknowledge synchronizer restarts from zero with the ring reset and
-    // shows the core's real level only after two edges, so no request may be
-    // decided before then.
+    // shows the core's real level only after two edges, so no request may
+    // start before then. Other frames are forwarded at once.
     reg [1:0] live;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -56,7 +56,7 @@ module bvct_ring_node (
         if (!ring_rst_n) begin
             frame_valid <= 1'b0;
         end else begin
-            frame_valid <= ring_in_valid & live[1];
+            frame_valid <= ring_in_valid;
         end
     end
 
@@ -75,7 +75,7 @@ module bvct_ring_node (
     wire is_local     = (frame_address == ADDRESS_OVERRUN);
     wire busy         = request | answered;
     wire blocked      = is_write & (frame_address == ADDRESS_DATA) & swap_pending_synced;
-    wire refuse       = is_request & ~is_local & (busy | ~core_ready_synced | blocked);
+    wire refuse       = is_request & ~is_local & (busy | ~core_ready_synced | blocked | ~live[1]);
     wire local_access = is_request & is_local;
 
     assign start         = is_request & ~is_local & ~refuse;
