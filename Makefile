@@ -173,3 +173,18 @@ build/bvct_top/5_eco.odb: build/bvct_top/5_eco.sum
 
 build/bvct_top/6_final.odb build/bvct_top/6_final.def build/bvct_top/6_final.gds &: build/bvct_top/6_final.sum
 	$(call run_layout,bvct_top,finish,$(TOP_VIEWS),finish)
+
+# Measure the routed top: channel widths, its clock trees against the
+# partition's insertion delay, and TopMetal2 spacing beside wide lines
+measure-top: build/bvct_top/6_final.odb build/bvct_top/6_final.gds
+	$(call run_layout_script,bvct_top,scripts/channels_top.tcl,$(TOP_VIEWS) STAGE=6_final,measure_channels)
+	$(call run_layout_script,bvct_top,scripts/clock_tree_top.tcl,$(TOP_VIEWS) STAGE=6_final,measure_clock_tree)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py build/bvct_top/6_final.gds --top bvct_top 2>&1 | tee build/bvct_top/measure_topmetal2.log
+
+# Draw the routed top
+$(eval $(call stamp,build/bvct_top/image_route.sum,build/bvct_top/6_final.def scripts/layout_image.tcl,))
+
+doc/images/bvct_top_route.png: build/bvct_top/image_route.sum
+	LEVEL=bvct_top BUILD=build/bvct_top THREADS=$(THREADS) $(TOP_VIEWS) STAGE=6_final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/bvct_top/image_route.log
+	convert $@ -colors 64 PNG8:$@

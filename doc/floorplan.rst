@@ -407,3 +407,146 @@ is 0, into the issue registers at the fast corner.
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
+
+Top clock and routing
+---------------------
+
+From the clock tree on, the top reads the routed partition's views from
+``build/bvct_trk/final``, which make passes to each stage as
+``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
+at its clock pin, 1.45 ns at the slow corner and 0.62 ns at the fast, and the
+top's trees are balanced against it. Sign-off must read the same views.
+
+``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
+along the north edge of the strip to a middle point, splits to two branch
+points and ends in a tap below each partition's clock pin, so the four taps
+lie the same way down the trunk and the pins see the clock within 3 ps of each
+other. The tree builder then hangs the strip's registers and clock gates on
+the port as well. It counts the trunk and each partition's insertion delay,
+and balances the strip's registers against them, the broadcast and return
+registers south of each partition among them. Each leaf takes 8 sinks at
+most, the Liberty fanout limit, and the skew bound is 0.15 ns. ``ring_clk``
+gets a tree of its own at the west end.
+
+The two table SRAMs are clocked 0.84 ns ahead of the registers, like the
+partition's banks, so that their data and mask inputs meet 1.05 ns of hold.
+The stage takes their clock pins off the clock before the tree is built, and
+then hangs each on a buffer or an ``sg13g2_dlygate4sd1_1`` from a tree net
+within 800 um, placed at a share of the way from the net's driver to the
+pin. It keeps the branch whose lead comes nearest 0.84 ns and stops on a lead
+that misses by over 0.1 ns.
+
+Two settings of the placement change at this stage. The lanes that held the
+broadcast and return registers are released, because the legalizer keeps
+every other cell out of them and would push the leaf and repair buffers of
+those registers up to 120 um away. The cells are padded by two sites on each
+side, which spreads the clumps that placement left among the register file
+and the sequencer. The trunk routes on Metal4 and Metal5, and the trees on
+Metal2 to Metal5, whose wire values the estimates before routing use, so
+the balance struck at this stage holds once routed. Then the stage reads
+the constraints of both modes again with propagated clocks, repairs
+``scan_en``'s buffer tree and the limits, and repairs setup and hold at the
+slow and fast corners, as for the partition.
+
+Before global routing, the top puts an ``sg13g2_antennanp`` beside each
+partition input and beside each gate that a partition drives, 538 in all,
+besides the diodes at its own input ports. The partition's abstract in the
+database states no antenna figures, so the router sees neither the gates
+behind those inputs nor the wire in front of those outputs. It also blocks
+TopMetal2 for 3 um beside each of the 67 supply straps wider than 5 um. The
+kit wants 5 um between TopMetal2 lines where one of them is wider than 5 um
+and they run side by side for over 50 um, and the router keeps only the
+layer's 2 um from a blockage.
+
+Signal nets route on Metal2 to TopMetal2. Global and detailed routing,
+antenna repair, fill and the ECO stage run as for the partition. The top's
+ECO pads each table and partition input within 0.1 ns of its hold time with a
+delay cell, and finds none on the present layout. The final GDS holds the
+top's own layout, the kit's cells, the table SRAMs and four placements of
+the partition's ``6_final.gds``.
+
+.. list-table:: Top back-end targets
+   :header-rows: 1
+
+   * - Target
+     - What it writes into ``build/bvct_top``
+   * - ``make cts-top``
+     - ``3_cts.odb``
+   * - ``make route-top``
+     - ``5_route.odb``
+   * - ``make eco-top``
+     - ``5_eco.odb``
+   * - ``make final-top``
+     - ``6_final.odb``, ``6_final.def`` and ``6_final.gds``
+   * - ``make measure-top``
+     - the logs of the three measurements below
+   * - ``make image-top``
+     - the picture at the end of this section
+
+``make measure-top`` holds the routed top to its plan. Each measurement prints
+its figures as it runs and exits with 1 on a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it measures
+     - Limit
+   * - ``scripts/channels_top.tcl``
+     - the channels between neighbouring partitions and between the tables
+     - 40 um
+   * - ``scripts/clock_tree_top.tcl``
+     - insertion delay and skew of both clocks, each partition's clock pin
+       plus its insertion delay against its lane registers, and the table
+       leads, at the slow and fast corners
+     - skew 0.2 ns, insertion delay 3 ns, partitions within 0.15 ns,
+       table lead 0.84 +- 0.1 ns at the slow corner
+   * - ``scripts/topmetal2_spacing.py``
+     - the gaps in the final GDS between TopMetal2 lines that face each
+       other for over 50 um where one of them is wider than 5 um
+     - 5 um
+
+.. list-table:: Clocks of the routed top
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, mean and skew (ns)
+     - Partition clock pins (ns)
+     - Partitions against lanes (ns)
+     - Table leads (ns)
+     - ``ring_clk`` mean and skew (ns)
+   * - slow
+     - 2.499, 0.129
+     - 1.039 to 1.045
+     - -0.053 to +0.001
+     - 0.836, 0.859
+     - 0.551, 0.019
+   * - fast
+     - 1.102, 0.108
+     - 0.492 to 0.497
+     - +0.002 to +0.026
+     - 0.387, 0.395
+     - 0.238, 0.010
+
+.. list-table:: Results of the routed top
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, slow corner
+     - +1.608 ns
+   * - Worst hold slack, fast corner
+     - +0.095 ns
+   * - Global route overflow and router markers
+     - 0
+   * - Channels
+     - 30.24 um between partitions, 29.76 um between the tables
+   * - Closest TopMetal2 run beside a wide line
+     - 6.82 um
+   * - Standard-cell area
+     - 211,831 um2
+   * - Signal wire
+     - 1,005,288 um, of which 1,567 um on TopMetal1 and TopMetal2
+
+.. image:: images/bvct_top_route.png
+   :width: 100%

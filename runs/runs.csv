@@ -13,3 +13,12 @@ trk-route-3,bvct_trk,sign-off,0.000,0.000,0.086,0,0,299472,00859f9+wt
 trk-eco-1,bvct_trk,eco trial,0.000,0.000,0.087,0,0,300024,00859f9+wt
 trk-route-4,bvct_trk,sign-off,0.000,0.000,0.087,0,0,300133,00859f9+wt
 check-bad-2,bvct_trk,final,,,,,,,00859f9+wt
+top-cts-1,bvct_top,cts,,,,,,,47faa27+wt
+top-cts-2,bvct_top,cts,0.000,0.000,0.100,,,204078,47faa27+wt
+top-route-1,bvct_top,route global,0.000,0.000,0.100,2,,,47faa27+wt
+top-cts-3,bvct_top,cts,0.000,0.000,0.100,,,205161,47faa27+wt
+top-route-2,bvct_top,route,0.000,0.000,0.096,0,0,211831,dbdda79+wt
+top-eco-1,bvct_top,eco,0.000,0.000,0.095,0,0,211831,dbdda79+wt
+top-signoff-1,bvct_top,sign-off,0.000,0.000,-0.547,0,0,211830,dbdda79+wt
+top-signoff-2,bvct_top,sign-off routed views,0.000,0.000,0.095,0,0,211830,dbdda79+wt
+check-bad-3,bvct_top,final,,,,,,,dbdda79+wt

@@ -18,9 +18,9 @@ sdc = ["constraints/bvct_top.shift.sdc"]
 
 [[macro]]
 name = "bvct_trk"
-lef = "build/bvct_trk/bvct_trk.lef"
+lef = "build/bvct_trk/final/bvct_trk.lef"
 gds = "build/bvct_trk/6_final.gds"
-lib = { slow = "build/bvct_trk/bvct_trk_slow.lib", typical = "build/bvct_trk/bvct_trk_typ.lib", fast = "build/bvct_trk/bvct_trk_fast.lib" }
+lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,7 +5,12 @@ set design bvct_top
 # Views
 set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# Take the partition's placement views, or those of its routed database from
+# the folder that PARTITION_VIEWS names
 set partition_dir $root_dir/build/bvct_trk
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    set partition_dir $root_dir/$::env(PARTITION_VIEWS)
+}
 set table_master RM_IHPSG13_1P_512x32_c2_bm_bist
 set partition_master bvct_trk
 set lef_files [list \
@@ -25,6 +30,7 @@ set lib_files(fast) [list \
     $kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${table_master}_fast_1p32V_m55C.lib \
     $partition_dir/${partition_master}_fast.lib]
+set block_gds($partition_master) $root_dir/build/bvct_trk/6_final.gds
 
 # Netlist and constraints
 set netlist $build_dir/synth.v

@@ -1,0 +1,228 @@
+# Top level clock trees
+
+set block [ord::get_db_block]
+set clock_port clk
+
+# Release the lanes under the partitions. The legalizer keeps every cell
+# outside a lane out of it, and would push the leaf buffers of the lane
+# registers and the repair buffers of their paths up to 120 um away. The
+# registers stay where placement put them.
+foreach region [$block getRegions] {
+    puts "region [$region getName]: [llength [$region getRegionInsts]] cells released"
+    odb::dbRegion_destroy $region
+}
+
+# Spread the cells by two sites on each side for the rest of the stage.
+# Placement left clumps of up to 99% density among the sequencer and register
+# file registers, where single gcells came a track short in global routing.
+set_placement_padding -global -left 2 -right 2
+detailed_placement
+
+# Take the table clock pins off the clock, so that the tree leaves them out
+set table_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $table_master} {
+        [$inst findITerm A_CLK] disconnect
+        lappend table_pins [$inst getName]/A_CLK
+    }
+}
+set table_pins [lsort $table_pins]
+
+# Insert one trunk buffer at x on the trunk's line, driving the pins given
+proc trunk_buffer {loads x} {
+    return [insert_buffer -buffer_cell $::trunk_cell -load_pins $loads -location [list $x $::trunk_y] \
+        -buffer_name clock_trunk -net_name clock_trunk]
+}
+
+proc center_x {inst} {
+    return [lindex [inst_center $inst] 0]
+}
+
+# Build the trunk. A tap stands south of each partition's clock pin, a branch
+# point between each pair of taps and the middle point between the branch
+# points, so that the four taps lie the same way down the trunk. From the
+# middle point the trunk runs west to the port on the strip's north edge.
+set trunk_cell sg13g2_buf_16
+set trunk_step 460.0
+set trunk_y [expr {[lindex [inst_box [find_block u_trk0]] 1] - $macro_halo - 6.0}]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partitions [list [$inst getName] [center_x $inst]]
+    }
+}
+set taps {}
+foreach partition [lsort -real -index 1 $partitions] {
+    set pin [$block findITerm [lindex $partition 0]/$clock_port]
+    lappend taps [trunk_buffer [list [lindex $partition 0]/$clock_port] \
+        [ord::dbu_to_microns [[$pin getBBox] xCenter]]]
+}
+set branches {}
+foreach {west east} $taps {
+    lappend branches [trunk_buffer [list [$west getName]/A [$east getName]/A] \
+        [expr {0.5 * ([center_x $west] + [center_x $east])}]]
+}
+lassign $branches west east
+set head [trunk_buffer [list [$west getName]/A [$east getName]/A] \
+    [expr {0.5 * ([center_x $west] + [center_x $east])}]]
+for {set x [expr {[center_x $head] - $trunk_step}]} {$x > 0.5 * $trunk_step} {set x [expr {$x - $trunk_step}]} {
+    set head [trunk_buffer [list [$head getName]/A] $x]
+}
+detailed_placement
+
+# Keep the trunk on Metal4 and Metal5, whose wire values the clock estimate
+# takes, so that the balance struck on the placement holds once routed
+set trunk_cells {}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk* [$inst getName]]} {
+        lappend trunk_cells [$inst getName]
+        lappend trunk_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+puts "trunk: [llength $trunk_cells] buffers of $trunk_cell, taps at [lmap tap $taps {format %.1f [center_x $tap]}]"
+
+# Build the strip's trees and that of ring_clk. The tree builder counts the
+# trunk and each partition's insertion delay from its timing view, and
+# balances the strip's registers against them. The Liberty fanout limit of 8
+# binds clock nets too, so a leaf takes 8 sinks at most.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+estimate_parasitics -placement
+
+# Return the mean late arrival at the registers of clk
+proc mean_register_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $::clock_port -clock_pins] {
+        if {[get_property [get_property $pin instance] is_macro]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1000} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+foreach partition [lsort -index 0 $partitions] {
+    set pin [lindex $partition 0]/$clock_port
+    puts [format "partition clock %-10s arrives at %.3f ns, registers at %.3f ns on average" \
+        $pin [get_property [get_pins $pin] arrival_max_rise] [mean_register_arrival]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Hang a table clock pin on a tree net through a buffer at a share of the
+# way from the net's driver to the pin, and return its lead on the mean register
+proc hang_table {pin_name net_name cell share} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set pin [$block findITerm $pin_name]
+    $pin connect $net
+    lassign [inst_center [[net_driver $net] getInst]] driver_x driver_y
+    set box [$pin getBBox]
+    set pin_x [ord::dbu_to_microns [$box xCenter]]
+    set pin_y [ord::dbu_to_microns [$box yCenter]]
+    set location [list [expr {$driver_x + $share * ($pin_x - $driver_x)}] [expr {$driver_y + $share * ($pin_y - $driver_y)}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location $location \
+        -buffer_name table_clock -net_name table_clock]
+    estimate_parasitics -placement
+    return [list [expr {[mean_register_arrival] - [get_property [get_pins $pin_name] arrival_max_rise]}] $buffer]
+}
+
+# Clock each table early. Its data and mask inputs need up to 1.05 ns of hold
+# at the slow corner, the hold uncertainty adds 0.05 ns, and the shortest
+# path from a register brings 0.26 ns, so the table clock leads the registers
+# by 0.84 ns. The tree builder ignores clock latency on pins, so each table
+# gets its own buffer on a tree net within reach, and the net, cell and place
+# of the buffer that come nearest that lead are kept.
+set table_lead 0.84
+set table_reach 800.0
+set table_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+set tree_nets {}
+foreach net [lrange [buffered_nets [[$block findBTerm $clock_port] getNet]] 1 end] {
+    if {[$net getName] ni $trunk_nets} {
+        lappend tree_nets [$net getName]
+    }
+}
+foreach pin_name $table_pins {
+    set target [expr {[mean_register_arrival] - $table_lead}]
+    set box [[$block findITerm $pin_name] getBBox]
+    set pin_x [ord::dbu_to_microns [$box xCenter]]
+    set pin_y [ord::dbu_to_microns [$box yCenter]]
+    set best {}
+    foreach net_name $tree_nets {
+        set driver [net_driver [$block findNet $net_name]]
+        lassign [inst_center [$driver getInst]] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $table_reach
+            || [get_property [get_pins [$driver getName]] arrival_max_rise] > $target} {
+            continue
+        }
+        foreach cell $table_cells {
+            foreach share {0.0 0.25 0.5 0.75 1.0} {
+                begin_trial
+                set lead [lindex [hang_table $pin_name $net_name $cell $share] 0]
+                end_trial -undo
+                if {$best eq "" || abs($lead - $table_lead) < abs([lindex $best 0] - $table_lead)} {
+                    set best [list $lead $net_name $cell $share]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "no tree net within $table_reach um arrives early enough for $pin_name"
+    }
+    lassign $best lead net_name cell share
+    lassign [hang_table $pin_name $net_name $cell $share] lead buffer
+
+    # Give the branch the plain rule of a leaf net, since the table leaves
+    # few Metal2 tracks open beside its clock pin
+    set branch [get_nets -of_objects [get_pins $pin_name]]
+    [$block findNet [get_full_name $branch]] setNonDefaultRule NULL
+    set_dont_touch $buffer
+    set_dont_touch $branch
+    puts [format "table clock %-32s on %-22s through %-13s at %.2f of the way leads by %.3f ns" \
+        $pin_name $net_name $cell $share $lead]
+}
+
+# Keep the strip's trees on Metal2 to Metal5 too, through the clock gates
+set clock_nets {}
+foreach port [list $clock_port ring_clk] {
+    set nets [buffered_nets [[$block findBTerm $port] getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend nets {*}[buffered_nets [[$inst findITerm GCLK] getNet]]
+            }
+        }
+    }
+    foreach net $nets {
+        if {[$net getName] ni $trunk_nets} {
+            lappend clock_nets [$net getName]
+        }
+    }
+}
+set_net_routing -layers Metal2-Metal5 [get_nets $clock_nets]
+puts "tree nets on Metal2 to Metal5: [llength $clock_nets]"
+
+# Stop on a table whose lead misses by over 0.1 ns
+foreach pin_name $table_pins {
+    set lead [expr {[mean_register_arrival] - [get_property [get_pins $pin_name] arrival_max_rise]}]
+    if {abs($lead - $table_lead) > 0.1} {
+        fail [format "%s leads by %.3f ns, not %.2f" $pin_name $lead $table_lead]
+    }
+}
