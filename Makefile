@@ -51,8 +51,8 @@ build/%/synth.v: build/%/synth.sum
 equiv-trk: build/eq_bvct_trk/verdict.txt
 equiv-top: build/eq_bvct_top/verdict.txt
 
-$(eval $(call stamp,build/eq_bvct_trk/inputs.sum,build/bvct_trk/synth.v $(RTL) tools/eqcheck_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
-$(eval $(call stamp,build/eq_bvct_top/inputs.sum,build/bvct_top/synth.v $(RTL) tools/eqcheck_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
+$(eval $(call stamp,build/eq_bvct_trk/inputs.sum,build/bvct_trk/synth.v $(RTL) tools/equiv_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
+$(eval $(call stamp,build/eq_bvct_top/inputs.sum,build/bvct_top/synth.v $(RTL) tools/equiv_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
 
 build/eq_%/verdict.txt: build/eq_%/inputs.sum
 	$(call run_equivalence,$*)

@@ -12,7 +12,7 @@ run_synthesis = $(SYNTH) tools/synth.tcl $(1) build/$(1) $(THREADS) $(QUOTIENT_W
 run_layout = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit flow/lib/$(2).tcl 2>&1 | tee build/$(1)/$(4).log
 
 # Prove the synthesized netlist of level $(1) equal to its RTL
-run_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/eqcheck_job.sh $(1) $(THREADS) $(QUOTIENT_WIDTH) $(EQUIV_BUDGET)
+run_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv_job.sh $(1) $(THREADS) $(QUOTIENT_WIDTH) $(EQUIV_BUDGET)
 
 # Run script $(2) on level $(1) in the layout tool; $(3) adds environment words, $(4) names the log
 run_layout_script = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit $(2) 2>&1 | tee build/$(1)/$(4).log

@@ -14,12 +14,12 @@ work=$(readlink -f build)/eq_$level
 netlist=${NETLIST:-build/$level/synth.v}
 stages=build/$level/synth_stages
 for input in "$netlist" "$stages/ladder.txt"; do
-    [ -e "$input" ] || { echo "eqcheck_job: missing $input" >&2; exit 5; }
+    [ -e "$input" ] || { echo "equiv_job: missing $input" >&2; exit 5; }
 done
 mkdir -p "$work"
 rm -rf "$work/in" "$work/job.yaml" "$work/run.log" "$work/verdict.txt" "$work/report.json" "$work/eqcheck.log"
 mkdir "$work/in"
-echo "eqcheck_job: $level in $work"
+echo "equiv_job: $level in $work"
 
 # Pick the slow views, as synthesis read them
 platform=$FLOW_HOME/platforms/ihp-sg13g2
@@ -36,7 +36,7 @@ case $level in
         clocks="['clk', 'ring_clk']"
         ;;
     *)
-        echo "eqcheck_job: unknown level $level" >&2
+        echo "equiv_job: unknown level $level" >&2
         exit 4
         ;;
 esac
@@ -46,7 +46,7 @@ for library in "${libraries[@]}"; do
 done
 
 # Write the reference without the scan outputs, which the stitched chains rewire
-echo "eqcheck_job: writing the reference"
+echo "equiv_job: writing the reference"
 $SYNTH ref --top "$level" "${library_options[@]}" "${reference_options[@]}" --remove-port scan_out \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" rtl/*.v
 
@@ -94,7 +94,7 @@ fi
 
 # Run it and keep the verdict
 cd "$work"
-echo "eqcheck_job: running, at most $budget s"
+echo "equiv_job: running, at most $budget s"
 start=$(date +%s)
 set +e
 $EQUIV --config job.yaml > run.log 2>&1
