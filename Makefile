@@ -188,3 +188,37 @@ doc/images/bvct_top_route.png: build/bvct_top/image_route.sum
 	LEVEL=bvct_top BUILD=build/bvct_top THREADS=$(THREADS) $(TOP_VIEWS) STAGE=6_final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/bvct_top/image_route.log
 	convert $@ -colors 64 PNG8:$@
+
+# Placed partition netlist, proved equal to the RTL with scan held off
+.PHONY: equiv-place-trk check-trk early-trk early-top function-trk function-top ci
+$(eval $(call stamp,build/bvct_trk/2_place.v.sum,build/bvct_trk/2_place.odb scripts/write_netlist.tcl,))
+$(eval $(call stamp,build/eq_bvct_trk_place/inputs.sum,build/bvct_trk/2_place.v $(RTL) tools/equiv_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
+
+build/bvct_trk/2_place.v: build/bvct_trk/2_place.v.sum
+	$(call run_layout_script,bvct_trk,scripts/write_netlist.tcl,STAGE=2_place,write_netlist)
+
+build/eq_bvct_trk_place/verdict.txt: build/eq_bvct_trk_place/inputs.sum
+	EQUIV_NAME=bvct_trk_place NETLIST=build/bvct_trk/2_place.v $(call run_equivalence,bvct_trk)
+
+equiv-place-trk: build/eq_bvct_trk_place/verdict.txt
+
+# Hold the placed partition to the floorplan and scan targets
+check-trk: build/bvct_trk/2_place.odb
+	$(call run_layout_script,bvct_trk,scripts/check_floorplan.tcl,STAGE=2_place,check_floorplan)
+
+# Constraints and taps before routing, at both levels
+early-trk: build/bvct_trk/2_place.def
+	signoff run signoff/bvct_trk.toml --early build/bvct_trk/2_place.def --out build/ci/early_bvct_trk
+
+early-top: build/bvct_top/synth.v
+	signoff run signoff/bvct_top.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top
+
+# Testbench, coverage and mutants of each level
+function-top:
+	signoff run signoff/bvct_top.toml --only lock,design,bench,mutants --out build/ci/function_bvct_top
+
+function-trk:
+	signoff run signoff/bvct_trk.toml --only lock,design,bench,mutants --out build/ci/function_bvct_trk
+
+# Continuous integration: the test command of the README
+ci: function-top function-trk place-trk check-trk equiv-place-trk early-trk early-top

@@ -88,7 +88,10 @@ set strap_pitch_m5 20.0
 # Routing and placement
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
-set place_density 0.55
+# Spread the strip's logic. At 0.55 and without padding the register file and
+# ring crossing formed clumps that left global routing a track short.
+set place_density 0.45
+set place_padding 2
 set channel_limit 40.0
 
 # Scan chains: eight clk chains through a top segment into u_trk0, one ring_clk chain

@@ -14,6 +14,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Spread cells where the level asks for it
+if {[info exists place_padding]} {
+    set_placement_padding -global -left $place_padding -right $place_padding
+}
+
 # Place once to find where the flops lie
 stage_banner "global placement"
 global_placement -timing_driven -density $place_density
