@@ -10,7 +10,7 @@ SYNTH=${SYNTH:-gatesyn}
 EQUIV=${EQUIV:-eqcheck}
 
 # Work in the real folder behind build, since eqcheck refuses a path through a link
-work=$(readlink -f build)/eq_$level
+work=$(readlink -f build)/eq_${EQUIV_NAME:-$level}
 netlist=${NETLIST:-build/$level/synth.v}
 stages=build/$level/synth_stages
 for input in "$netlist" "$stages/ladder.txt"; do
