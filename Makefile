@@ -5,6 +5,7 @@ QUOTIENT_WIDTH ?= 18
 EQUIV_BUDGET ?= 3600
 KIT_FIT_CAPACITANCE ?=
 KIT_FIT_RESISTANCE ?=
+TRK_REPORT ?= build/signoff/bvct_trk/report.json
 
 include tools/tools.mk
 
@@ -129,7 +130,7 @@ build/bvct_trk/final/bvct_trk_slow.lib: build/bvct_trk/final/bvct_trk_fast.lib b
 measure-trk: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef
 	$(call run_layout_script,bvct_trk,scripts/clock_tree.tcl,STAGE=6_final,measure_clock_tree)
 	$(call run_layout_script,bvct_trk,scripts/rc_correlation.tcl,STAGE=6_final,measure_rc_correlation)
-	$(call run_layout_script,bvct_trk,scripts/stage_prediction.tcl,STAGE=6_final REPORT=build/signoff_trk_partial/report.json,measure_stage_prediction)
+	$(call run_layout_script,bvct_trk,scripts/stage_prediction.tcl,STAGE=6_final REPORT=$(TRK_REPORT),measure_stage_prediction)
 
 # Extract the routed partition with OpenRCX, which reads its DEF, and draw it
 $(eval $(call stamp,build/bvct_trk/6_final.rcx.sum,build/bvct_trk/6_final.def scripts/extract_rcx.tcl,))
@@ -222,3 +223,82 @@ function-trk:
 
 # Continuous integration: the test command of the README
 ci: function-top function-trk place-trk check-trk equiv-place-trk early-trk early-top
+
+# Project checks on the routed levels: scan shift, reset X check and flat timing
+.PHONY: scan-shift reset-xcheck flat-timing project-checks
+CHECK_THREADS ?= 4
+CHECKS := build/own
+FLAT_RUNS ?= func.slow func.fast shift.slow shift.fast
+FLAT_SDC ?=
+CHECK_TRK_NETLIST ?= $(CHECKS)/bvct_trk/6_final.v
+CHECK_TOP_NETLIST ?= $(CHECKS)/bvct_top/6_final.v
+XCHECK_DESIGN ?= design.json
+
+# Write each level's final netlist and extraction from links to its routed database and DEF
+$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.v.sum,build/bvct_trk/6_final.odb scripts/write_netlist.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.v.sum,build/bvct_top/6_final.odb scripts/write_netlist.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.rcx.sum,build/bvct_trk/6_final.def scripts/extract_rcx.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.rcx.sum,build/bvct_top/6_final.def build/bvct_trk/final/bvct_trk.lef scripts/extract_rcx.tcl,))
+
+$(CHECKS)/%/6_final.v: $(CHECKS)/%/6_final.v.sum
+	ln -sf $(abspath build/$*/6_final.odb) $(CHECKS)/$*/6_final.odb
+	$(call run_check_script,$*,$(CHECKS)/$*,STAGE=6_final,scripts/write_netlist.tcl,$(CHECKS)/$*/write_netlist.log)
+
+$(CHECKS)/%/6_final.rcx.spef: $(CHECKS)/%/6_final.rcx.sum
+	ln -sf $(abspath build/$*/6_final.def) $(CHECKS)/$*/6_final.def
+	LEVEL=$* BUILD=$(CHECKS)/$* THREADS=$(CHECK_THREADS) STAGE=6_final $(TOP_VIEWS) \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(CHECKS)/$*/extract_rcx.log
+
+CHECK_NETLISTS := $(CHECK_TRK_NETLIST) $(CHECK_TOP_NETLIST)
+CHECK_NETLIST_WORDS := --partition $(CHECK_TRK_NETLIST) --netlist $(CHECK_TOP_NETLIST)
+CHECK_SPEFS := $(CHECKS)/bvct_trk/6_final.rcx.spef $(CHECKS)/bvct_top/6_final.rcx.spef
+
+# Shift patterns through every scan chain of each level's final netlist
+define scan_shift_level
+	python3 scripts/scan_shift.py prepare --level $(1) $(CHECK_NETLIST_WORDS) --out $(CHECKS)/scan_$(1)
+	$(call run_check_simulation,$(CHECKS)/scan_$(1)/sim.f,scan_shift_tb,$(CHECKS)/scan_$(1)/sim.log) \
+		|| { echo "SCAN SHIFT FAIL: $(1): the simulation failed"; exit 1; }
+	python3 scripts/scan_shift.py judge --level $(1) --out $(CHECKS)/scan_$(1)
+endef
+
+scan-shift: $(CHECK_NETLISTS)
+	$(call scan_shift_level,bvct_trk)
+	$(call scan_shift_level,bvct_top)
+
+# Check the control outputs for X after reset, on the RTL and on the final netlists
+define reset_xcheck_view
+	python3 scripts/reset_xcheck.py prepare --view $(1) --design $(XCHECK_DESIGN) $(CHECK_NETLIST_WORDS) --out $(CHECKS)/xcheck_$(1)
+	$(call run_check_simulation,$(CHECKS)/xcheck_$(1)/sim.f,reset_xcheck_tb,$(CHECKS)/xcheck_$(1)/sim.log) \
+		|| { echo "XCHECK FAIL: $(1): the simulation failed"; exit 1; }
+	python3 scripts/reset_xcheck.py judge --view $(1) --out $(CHECKS)/xcheck_$(1)
+endef
+
+reset-xcheck: $(CHECK_NETLISTS)
+	$(call reset_xcheck_view,rtl)
+	$(call reset_xcheck_view,netlist)
+
+# Time the top flat with the partition's netlist, one mode and corner a session,
+# and list every run before failing on any
+flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
+	@mkdir -p $(CHECKS)/flat
+	@failed=""; \
+	for run in $(FLAT_RUNS); do \
+		$(call run_check_script,bvct_top,$(CHECKS)/flat,MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.log) \
+			| grep -E '^(====|linked|constrained|parasitics|setup|hold|FAIL|FLAT|wrote)' || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
+	echo "FLAT TIMING PASS: $(FLAT_RUNS)"
+
+project-checks: scan-shift reset-xcheck flat-timing
+
+# Full sign-off: both levels from a clean build to GDS, the sign-off command at
+# each level, then the project's own measurements. Run it with make -k so that
+# every failure shows.
+.PHONY: signoff signoff-trk signoff-top
+signoff-trk: final-trk
+	signoff run signoff/bvct_trk.toml --out build/signoff/bvct_trk
+
+signoff-top: final-top signoff-trk
+	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
+
+signoff: signoff-trk signoff-top measure-trk measure-top project-checks

@@ -550,3 +550,112 @@ its figures as it runs and exits with 1 on a miss.
 
 .. image:: images/bvct_top_route.png
    :width: 100%
+
+Project checks
+--------------
+
+Three checks cover what the sign-off command leaves out. The first shifts
+patterns through every scan chain of the final netlists, the second looks for
+X on the control outputs after reset, and the third times the whole chip
+with the partition's own netlist and extraction in place of its timing
+views. ``make project-checks`` runs all three, and ``make scan-shift``,
+``make reset-xcheck`` and ``make flat-timing`` run them one at a time. Each
+prints its progress and figures, ends with a PASS or FAIL line, and stops
+make on a miss or on anything it cannot run.
+
+The checks work on the routed databases of both levels. The place-and-route
+tool writes each level's final netlist to ``build/own/LEVEL/6_final.v``, and
+OpenRCX extracts each level's final DEF to ``6_final.rcx.spef`` beside it,
+with the extraction rules that the routed levels use. Both are written again
+only when the database or the DEF changes.
+
+The scan shift check starts with ``scripts/scan_shift.py``, which traces each
+chain in the netlist from ``scan_in[i]`` through buffers, inverters and the
+flops' ``SCD`` pins to ``scan_out[i]``. At the top it passes through
+``u_trk0`` to ``u_trk3`` with the partition's chain lengths. It stops on a
+chain that breaks, forks, ends at another output, crosses the partitions out
+of order or mixes clocks, and on a scan flop that no chain holds. The
+testbench ``tests/scan/scan_shift_tb.sv`` then holds ``scan_mode`` and
+``scan_en`` at 1, runs both clocks at 40 ns and shifts a walking one, a
+walking zero and 256 random bits into every chain at once. Each output must
+repeat its input exactly the chain's length later, with no X. The netlists
+run from X on the kit's cell and SRAM models, without timing.
+
+The reset check runs ``tests/reset/reset_xcheck_tb.sv`` in four states. It
+starts ``bvct_top`` from X with every input known, asserts ``rst_n`` and
+``ring_rst_n`` for three cycles of their clocks and then releases them. It
+sends in-order sweeps with random gaps, and a register request or a frame
+for another node on the ring every 10 to 18 ring cycles. From the first
+rising edge of each clock on, it checks ``in_ready`` and ``eg_valid`` in
+every ``clk`` cycle and ``ring_out_valid`` in every ``ring_clk`` cycle,
+over 4,000 ``clk`` cycles that include the initialization, one whole sweep
+and most of a second.
+It runs on the RTL of the design description and on the final netlists of
+both levels. A run in which no word leaves or no ring request is answered
+fails too, so that an idle design cannot pass.
+
+The flat timing check, ``scripts/flat_timing.tcl``, links the top's final
+netlist with the partition's for the four instances. It reads the top's
+extraction, the partition's once for each instance, and the top's
+constraints with the clocks propagated. The extracted capacitance is scaled
+by 1.12 at the slow corner and by 0.88 at the fast, as in the routed
+levels' own timing. Each session times one mode at one corner, with the
+slow or fast Liberty of the cells and SRAMs. The check stops on a
+constraint that matches nothing, an endpoint without a constraint or a
+loaded net without parasitics, and fails on negative setup or hold slack.
+The banks drive their unused data bits 63 to 56 onto nets with no load and
+no wire, so it leaves those 96 drivers out of the count. The worst path of
+each group and the ten worst endpoints of each go to
+``build/own/flat/flat_timing.MODE.CORNER.rpt``.
+
+.. list-table:: Settings of the project checks
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``CHECK_THREADS``
+     - 4
+     - threads of each simulation and timing session
+   * - ``FLAT_RUNS``
+     - ``func.slow func.fast shift.slow shift.fast``
+     - the modes and corners that the flat timing check runs
+   * - ``FLAT_SDC``
+     - empty
+     - constraints read in place of the mode's own
+   * - ``CHECK_TRK_NETLIST``, ``CHECK_TOP_NETLIST``
+     - the final netlists
+     - netlists that the simulations read instead
+   * - ``XCHECK_DESIGN``
+     - ``design.json``
+     - design description whose RTL the reset check reads
+
+.. list-table:: Results of the project checks on the routed levels
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan chains of ``bvct_trk``
+     - 8 chains of 373 or 374 flops, 2,986 in all, each shifts through
+   * - Scan chains of ``bvct_top``
+     - 8 ``clk`` chains of 1,784 or 1,789 flops, of which 292 or 293 in the
+       top segment, and a ``ring_clk`` chain of 166, each shifts through
+   * - X on control outputs, RTL and netlists
+     - none in 4,000 ``clk`` and 833 ``ring_clk`` cycles, with 3,016 words
+       in, 2,997 out and 52 ring responses
+   * - Flat worst setup slack, ``func``, slow and fast corners
+     - +1.639 ns, +3.784 ns
+   * - Flat worst setup slack, ``shift``, slow and fast corners
+     - +20.490 ns, +21.443 ns
+   * - Flat worst hold slack, both modes, slow and fast corners
+     - +0.191 ns, +0.004 ns
+
+The worst setup path lies inside each partition, in the middle stage of the
+real-part multiplier, within 1 ps of the partition's own sign-off figure.
+The worst hold
+paths run from the egress registers to ``eg_data`` at the fast corner. The
+port budgets count from the mean clock arrival over all registers, and timed
+flat that mean takes in the partitions' registers, whose clock arrives later
+than that of the strip. The reference moves about 0.09 ns later, and the
+egress outputs keep only 0.004 ns of hold at the fast corner, against
+0.095 ns with the partition's views.

@@ -22,3 +22,5 @@ top-eco-1,bvct_top,eco,0.000,0.000,0.095,0,0,211831,dbdda79+wt
 top-signoff-1,bvct_top,sign-off,0.000,0.000,-0.547,0,0,211830,dbdda79+wt
 top-signoff-2,bvct_top,sign-off routed views,0.000,0.000,0.095,0,0,211830,dbdda79+wt
 check-bad-3,bvct_top,final,,,,,,,dbdda79+wt
+own-checks-1,bvct_top,flat,0.000,0.000,0.004,,,,d938c0f+wt
+check-bad-4,bvct_top,final,,,,,,,d938c0f+wt
