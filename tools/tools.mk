@@ -16,3 +16,9 @@ run_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv_job.sh $(1) $(THREAD
 
 # Run script $(2) on level $(1) in the layout tool; $(3) adds environment words, $(4) names the log
 run_layout_script = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit $(2) 2>&1 | tee build/$(1)/$(4).log
+
+# Simulate file list $(1) with top $(2) in four states, cells without timing, into log $(3)
+run_check_simulation = $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(1) --top $(2) 2>&1 | tee $(3)
+
+# Run script $(4) of level $(1) in the layout tool on build folder $(2); $(3) adds environment words, $(5) names the log
+run_check_script = LEVEL=$(1) BUILD=$(2) THREADS=$(CHECK_THREADS) $(3) $(PNR) -exit $(4) 2>&1 | tee $(5)
