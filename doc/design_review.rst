@@ -27,23 +27,26 @@ First review
      - The 512-cycle initialization writes both tables from ``Q_INIT`` and
        ``R_INIT`` (nonzero reset values). ``rst_n`` selects table 0 and drops
        a pending swap.
-     - bench ``core_reset`` (case DR1), gate-level runs of sign-off from
-       random and all-ones starts
+     - bench ``reset`` (cases ``dr1_core_reset_mid_traffic_half_loaded_shadow``,
+       ``dr1_first_sweep_after_reset_bit_exact``, ``dr1_shadow_table_discarded``),
+       gate-level runs of sign-off from random and all-ones starts
    * - DR2
      - A sweep cut short after 1 to 6 tones and restarted reads tone 0
        before its write-back from the cut sweep lands.
      - medium
      - A first flag while a sweep is in progress, or an order error, holds
        issue until every write-back in flight has landed.
-     - bench ``cut`` (cases DR2 after 1, 3 and 6 tones)
+     - bench ``cutshort`` (cases ``dr2_cut_after_1_tone``, ``_3_tones``,
+       ``_6_tones``)
    * - DR3
      - A fixed slot phase makes a sweep that starts in the wrong phase wait
        one or two cycles, so it takes 1,561 or 1,562 cycles.
      - high
      - Issue by bank hazard with a rotation phase that is set by the first
        word when nothing is in flight. The limit is 1,562 cycles.
-     - bench ``phases`` (case DR3 in each phase), ``workload`` (figure
-       ``sweep_cycles``)
+     - bench ``phases`` (cases ``dr3_after_idle_phase_0`` to ``_2`` and
+       ``dr3_with_write_backs_in_flight_phase_0`` to ``_2``), ``workload``
+       (figure ``sweep_cycles``)
    * - DR4
      - ``scan_en`` held by case analysis in both modes leaves every scan
        enable pin untimed.
@@ -61,14 +64,19 @@ First review
        and counted in ``OVERRUNS``. The core side answers a request that it
        finds after reset not accepted. The interface page states the frame
        spacing and response slots.
-     - bench ``ring`` (cases DR5), ``core_reset``
+     - bench ``ring`` (cases ``ring_back_to_back_to_node_3``,
+       ``dr5_frame_during_reinit``), ``reset`` (case
+       ``dr5_frame_during_core_reset``), ``xcore`` (a core reset in each ring
+       cycle of one handshake)
    * - DR6
      - A swap taken at the last flag splits group 0, prefetched earlier, from
        the rest of the next sweep.
      - low
      - The swap is taken when the prefetch of group 0 starts, and the ring
        cannot write the shadow table while a swap is pending.
-     - bench ``swap`` (cases DR6)
+     - bench ``swap`` (cases ``dr6_swap_mid_sweep``,
+       ``dr6_table_data_refused_while_pending``,
+       ``dr6_swap_after_tone_508_back_to_back``)
    * - DR7
      - The rotated banks' Metal4 supply pins run parallel to Metal5, and the
        table SRAMs' pins have no crossing in the top's grid.
@@ -105,25 +113,27 @@ Second review
      - While a write-back is in flight, slot d issues only in its cycle of
        the rotation phase. A new phase is chosen only when nothing is in
        flight.
-     - bench ``gaps`` (case R2.1)
+     - bench ``gaps`` (case ``gaps_100_105_121_to_123``)
    * - R2.2
      - A sweep stopped at tone 100 and restarted at tone 0 after 30 idle
        cycles issues with the Q and R of group 25.
      - high
      - Issue waits until the four Q and R words of the waiting word's group
        are loaded, also after initialization and order errors.
-     - bench ``cut`` (case R2.2)
+     - bench ``cutshort`` (case ``dr2_stop_at_tone_100_idle_30_restart``)
    * - R2.3
      - A swap requested while idle, including before the first sweep after
        reset, misses the next sweep.
      - medium
      - A request is taken at once while no sweep is in progress, and group 0
        is fetched again from the new table.
-     - bench ``swap`` (case R2.3)
+     - bench ``swap`` (cases ``dr6_swap_idle_before_first_sweep``,
+       ``dr6_swap_idle_between_sweeps``)
    * - R2.4
      - ``P_INIT``, ``Q_INIT`` and ``R_INIT`` are reset by the same reset that
        starts initialization, so a written value is never used.
      - medium
      - A REINIT command drains the block and reruns initialization from the
        registers' current values.
-     - bench ``extremes`` (case R2.4)
+     - bench ``swap`` (case
+       ``reinit_drops_pending_swap_and_takes_new_values``)

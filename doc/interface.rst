@@ -217,9 +217,14 @@ In a stream without gaps the block takes one word every cycle. After a gap, a
 word waits at most two cycles for its bank. After an order error or a sweep
 cut short it waits for the write-backs in flight (at most 20 cycles), and
 for the Q and R of its tone group when those are not yet fetched (at most 6
-more cycles). A sweep sent without gaps takes at most 1,562 cycles from the
-edge that accepts its first word to the edge after which its last egress word
-is valid, counting both.
+more cycles, or 7 when a swap is taken before it). The Q and R of the next
+tone group are fetched only once the first word of a group issues, so the
+word that opens the next group after an order error can wait until 7 cycles
+after the error word issued. A word that waits for its Q and R while
+write-backs are in flight can then wait up to two more cycles for its bank.
+A sweep sent without gaps, and without a swap taken at its start, takes at
+most 1,562 cycles from the edge that accepts its first word to the edge after
+which its last egress word is valid, counting both.
 
 ``in_ready`` is low while ``rst_n`` is asserted, during initialization and
 while a requested initialization waits. Otherwise it is high whenever the
@@ -290,7 +295,10 @@ first update of tone 508 issues, which is when the next sweep's group 0 is
 fetched, and always before the first update of the next sweep. Every update
 of the next sweep then uses the new table. A request that comes between tone
 508 and the end of a sweep is taken when the sweep ends, and can delay the
-next sweep by up to 6 cycles while group 0 is fetched again. A sweep is in
+next sweep by up to 7 cycles, one to swap and six to fetch group 0 again
+from the new table, and by two more for its bank while write-backs are in
+flight. So can a request that is taken at once before the first word of a
+sweep that follows idle cycles. A sweep is in
 progress from the issue of a word with the first flag to the issue of a word
 with the last flag.
 

@@ -29,3 +29,7 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The table SRAM of the top, which the testbench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,0 +1,259 @@
+Bitterling-VCT verification
+===========================
+
+The testbench ``bvct_tb`` checks ``bvct_top`` against the Bitterling-VCT
+interface page alone. It drives the ingress port, the register ring and both
+resets, predicts every egress word and every ring frame from its own model,
+and checks the timing promises of the page as the traffic runs. The bench
+instantiates the top once as ``dut`` and sees only its ports. It uses no
+parameter override, hierarchical reference, DPI or file write.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/bvct_tb_pkg.sv``
+     - The update arithmetic, the word layouts and the register addresses.
+   * - ``tb/bvct_tb.sv``
+     - The top ``bvct_tb``, with the clocks, the drivers, the scoreboard and
+       the run selection.
+   * - ``tb/bvct_tb_cases.svh``
+     - The cases of every run, included by ``tb/bvct_tb.sv``.
+   * - ``model/bvct_model.py``
+     - The reference model in Python, bit-exact at transaction level.
+   * - ``tests/cases/generate.py``
+     - The vector generator, which writes the ``.hex`` files beside it.
+   * - ``tests/cases/*.hex``
+     - Generated scripts and expected egress words, read with ``$readmemh``.
+
+Running the bench
+-----------------
+
+Build the bench from the project root with every ``rtl/*.v`` file, the kit's
+``sg13g2_udp.v`` and ``sg13g2_stdcell.v`` models, the three SRAM models with
+``-DFUNCTIONAL``, ``+incdir+tb``, ``tb/bvct_tb_pkg.sv`` and
+``tb/bvct_tb.sv``, in that order:
+
+.. code-block:: sh
+
+   verilator --binary --timing -f files.f --top-module bvct_tb -Mdir obj -j 2
+   obj/Vbvct_tb +test=workload +period_ns=8.333
+
+Run it once for each entry of the table below, from the project root, with
+``+period_ns=8.333`` last. Each run prints ``CASE`` lines as it goes and ends
+with ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason and stops. The
+twelve runs take about four seconds together. The simulator of the team
+runs the same file list and plusargs, and ``tools/`` holds its command.
+
+You can add these plusargs while you debug a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+seed=N``
+     - Seeds the bench's own random numbers (default 1).
+   * - ``+trace``
+     - Prints every accepted word, egress word and ring frame with its cycle.
+   * - ``+keep_going``
+     - Goes on after a failure, up to 20, and fails at the end.
+
+Runs and cases
+--------------
+
+Cases named after a design review finding carry its id. Every run starts
+with both resets and the initialization that follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Cases
+     - What it covers
+   * - ``+test=workload``
+     - ``workload``
+     - Eight sweeps back to back with random estimates, a shadow table load,
+       a swap in the third sweep and register reads, on a ring carrying
+       other frames. It prints ``FIGURE sweep_cycles N``, the worst sweep.
+       Its activity gives the power figure.
+   * - ``+test=gaps``
+     - ``gaps_random_valid``, ``gaps_100_105_121_to_123``,
+       ``gaps_single_cycle_every_word``, ``backpressure_cut_short``,
+       ``backpressure_toggle_valid``
+     - Random ``in_valid`` patterns, the pattern with no word in cycles 100,
+       105 and 121 to 123 of a sweep, and a full skid buffer with ``in_valid``
+       toggling while ``in_ready`` is low.
+   * - ``+test=phases``
+     - ``dr3_first_sweep``, ``dr3_after_idle_phase_0`` to ``_2``,
+       ``dr3_with_write_backs_in_flight_phase_0`` to ``_2``
+     - Sweeps started after 40 to 42 idle cycles, which must take exactly
+       1,560 cycles, and after 1 to 3 idle cycles with write-backs still in
+       flight.
+   * - ``+test=cutshort``
+     - ``dr2_distinct_groups``, ``dr2_cut_after_1_tone``,
+       ``dr2_cut_after_3_tones``, ``dr2_cut_after_6_tones``,
+       ``dr2_stop_at_tone_100_idle_30_restart``
+     - Sweeps cut short and restarted back to back, then a sweep stopped at
+       tone 100 and restarted at tone 0 after 30 idle cycles, on a table
+       whose groups 0, 25 and 26 differ.
+   * - ``+test=order``
+     - ``order_wrong_successor_and_repeated_word``,
+       ``order_missing_first_flag``, ``order_misplaced_last_flag``,
+       ``order_slot_3``, ``order_missing_last_flag``, ``order_errors_clear``
+     - Each kind of order error, with ``ORDER_ERRORS`` read after each and
+       cleared by a write. ``SATURATIONS`` is cleared the same way.
+   * - ``+test=swap``
+     - ``dr6_swap_idle_before_first_sweep``, ``dr6_swap_mid_sweep``,
+       ``dr6_table_data_refused_while_pending``,
+       ``dr6_second_swap_changes_nothing``,
+       ``dr6_table_data_accepted_after_swap``,
+       ``dr6_swap_after_tone_508_back_to_back``,
+       ``dr6_swap_idle_between_sweeps``,
+       ``reinit_drops_pending_swap_and_takes_new_values``
+     - Swaps requested while idle, in mid-sweep and after tone 508, with
+       ``STATUS`` read at each step. The last case writes new ``P_INIT``,
+       ``Q_INIT`` and ``R_INIT`` and starts a REINIT while words stream in.
+   * - ``+test=ring``
+     - ``ring_reset_values``, ``ring_write_read``,
+       ``ring_forward_other_frames``, ``ring_responses_on_a_busy_ring``,
+       ``ring_back_to_back_to_node_3``, ``ring_overruns_answered_in_own_slot``,
+       ``ring_requests_12_cycles_apart``, ``dr5_frame_during_reinit``,
+       ``dr5_frame_during_core_reset``
+     - Register reset values and widths, forwarding of every other kind of
+       frame, responses on a ring 70% full, requests one to four cycles after
+       an accepted one, ``OVERRUNS`` reads and writes, and requests during an
+       initialization and during ``rst_n``.
+   * - ``+test=reset``
+     - ``dr1_core_reset_mid_traffic_half_loaded_shadow``,
+       ``reset_ingress_and_ring_frame_first_cycle_after``,
+       ``dr1_first_sweep_after_reset_bit_exact``,
+       ``dr1_shadow_table_discarded``, ``ring_reset_mid_traffic``,
+       ``ring_frame_first_cycle_after_ring_reset``,
+       ``both_resets_mid_traffic``, ``core_reset_minimum_length``,
+       ``ring_reset_minimum_length``, ``both_resets_minimum_length``
+     - ``rst_n`` alone with a sweep running, a table write in the crossing and
+       half of the shadow table loaded, then a full sweep checked bit for bit.
+       ``ring_rst_n`` alone with ring traffic, both resets together, and each
+       reset at its minimum length of three cycles.
+   * - ``+test=xcore``
+     - ``crossing_core_reset_at_ring_cycle_0`` to ``_13``
+     - A minimum ``rst_n`` started 0 to 13 ring cycles after a register write
+       enters the ring node, so that it falls in every cycle of the
+       handshake. The write must not survive the reset.
+   * - ``+test=xring``
+     - ``crossing_ring_reset_at_half_cycle_0`` to ``_27``,
+       ``crossing_both_resets_at_ring_cycle_0`` to ``_7``
+     - A minimum ``ring_rst_n`` started every half ring cycle across the
+       handshake while three sweeps run, then both resets together.
+   * - ``+test=vectors``
+     - ``vectors_extremes``, ``vectors_mixed``
+     - The scripts in ``tests/cases``, checked against the expected words in
+       the files and against the bench's own model.
+   * - ``+test=random +seed=3``
+     - ``random_mixture``
+     - Random segments of sweeps with gaps, restarts, stray words, register
+       accesses, idle swaps and REINITs.
+
+What the scoreboard checks
+--------------------------
+
+The bench keeps a model of the block at transaction level. It updates the
+model when a word is accepted and when a register write is answered
+accepted, and queues one expected egress word for every accepted word with a
+slot of 0 to 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Egress words
+     - Every field of every egress word equals the model's, in the order of
+       acceptance. An egress word with none expected, or one still missing
+       when its latest allowed cycle has passed, fails the run.
+   * - Latency and stalls
+     - A word accepted at edge a leaves at edge a + 24 plus its stall, and the
+       stall is 0 unless a rule of the page allows one. The allowances are
+       two cycles for the bank after a gap, the write-backs in flight and six
+       cycles for Q and R after an order error or a first flag that waits, and
+       six cycles after a swap while idle or after tone 508.
+   * - Sweep time
+     - A sweep sent without gaps takes at most 1,562 cycles, counted from the
+       edge that accepts its first word to the edge after which its last
+       egress word is valid. Sweeps started after idle take exactly 1,560.
+   * - ``in_ready``
+     - It is low while ``rst_n`` is asserted and during the initialization,
+       rises 511 to 520 cycles after the synchronized release, stays low
+       while a REINIT waits, and is never low with the block empty.
+   * - ``eg_valid``
+     - It is low while ``rst_n`` is asserted and never unknown.
+   * - Forwarding
+     - A frame that is not a read or write for node 3 leaves unchanged two
+       ring cycles after it enters.
+   * - Answers
+     - Each read or write for node 3 gets exactly one answer. A refused one
+       comes in its own slot two cycles later. An accepted one comes from the
+       fifth cycle on, and by the first free slot from the eighth. Requests
+       that the page says must be refused or accepted are checked for that,
+       and read data equal the model's registers.
+   * - ``OVERRUNS``
+     - It counts every refused answer the bench has seen since the ring
+       reset or the last write, and is answered in its own slot.
+   * - Ring reset
+     - ``ring_out_valid`` is low while ``ring_rst_n`` is asserted and for two
+       cycles after it is released, frames in those cycles get no answer, and
+       requests in the next two cycles are refused.
+
+Vectors
+-------
+
+``tests/cases/generate.py`` runs ``model/bvct_model.py`` to write a script and
+its expected egress words for each scenario. Run it with ``python3
+tests/cases/generate.py`` after a change of the model, and commit its output.
+``python3 model/bvct_model.py check`` tests the update on 200,000 random and
+extreme operands. Each script line is 192 bits, with its kind in bits 191 to
+188.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Line
+   * - 0
+     - An ingress word in bits 172 to 0, after the idle cycles in bits 187
+       to 180.
+   * - 1
+     - A register write, address in bits 39 to 32 and data in bits 31 to 0.
+       Bit 40 set means it must be answered not accepted.
+   * - 2
+     - A register read with its expected value.
+   * - 3
+     - Wait until every egress word has left, then idle for the cycles in
+       bits 31 to 0.
+   * - 4
+     - Wait for the initialization that a REINIT started.
+   * - 15
+     - End of the script.
+
+The ``extremes`` scenario sets P, Q and R to 0 and 65535, makes S zero and R
+zero, drives coefficients to both ends of their range and clips the egress
+coefficient at 32767. The ``mixed`` scenario runs two full sweeps from random
+initial values, with a table swap in mid-sweep and random gaps.
+
+What is not checked
+-------------------
+
+* ``ORDER_ERRORS``, ``SATURATIONS`` and ``OVERRUNS`` are not driven to their
+  saturation at 65535, which would take too long.
+* ``STATUS`` bit 2 is not read, because every request during an
+  initialization is refused.
+* The data of a read answered not accepted is not checked.
+* ``in_ready`` is checked against an empty block but not against the exact
+  fill of the skid buffer.
+* The scan ports are tied off, and scan is not exercised.

@@ -1,0 +1,269 @@
+# Bitterling-VCT reference model
+
+import sys
+
+QUOTIENT_WIDTH = 18
+LINES = 4
+TONES = 512
+SLOTS = 3
+GROUPS = TONES // 4
+
+COEFFICIENT_MIN = -(1 << 19)
+COEFFICIENT_MAX = (1 << 19) - 1
+EGRESS_MIN = -(1 << 15)
+EGRESS_MAX = (1 << 15) - 1
+VARIANCE_MAX = 0xFFFF
+COUNTER_MAX = 0xFFFF
+
+CONTROL = 0x00
+STATUS = 0x01
+P_INIT = 0x02
+Q_INIT = 0x03
+R_INIT = 0x04
+TABLE_ADDRESS = 0x05
+TABLE_DATA = 0x06
+ORDER_ERRORS = 0x07
+SATURATIONS = 0x08
+OVERRUNS = 0x10
+
+RESET_VALUES = {P_INIT: 0x4000, Q_INIT: 0x0040, R_INIT: 0x0400, TABLE_ADDRESS: 0}
+
+
+def clip(value, low, high):
+    if value < low:
+        return low, True
+    if value > high:
+        return high, True
+    return value, False
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def update(coefficient, variance, q, r, estimate, width=QUOTIENT_WIDTH):
+    """Run one scalar update and return (coefficient, variance, egress, saturated)."""
+    prior = min(variance + q, VARIANCE_MAX)
+    innovation_variance = prior + r
+    gain = 0 if innovation_variance == 0 else (prior << width) // innovation_variance
+    half = 1 << (width - 1)
+
+    new_coefficient = []
+    egress = []
+    saturated = False
+    for x, z in zip(coefficient, estimate):
+        innovation = z - x
+        value = x + ((gain * innovation + half) >> width)
+        output, clipped = clip((value + 8) >> 4, EGRESS_MIN, EGRESS_MAX)
+        saturated = saturated or clipped
+        new_coefficient.append(value)
+        egress.append(output)
+
+    new_variance = prior - ((gain * prior + half) >> width)
+    return tuple(new_coefficient), new_variance, tuple(egress), saturated
+
+
+def pack_ingress(estimates, tone, slot, first=False, last=False):
+    word = 0
+    for line, (real, imaginary) in enumerate(estimates):
+        word |= (real & 0xFFFFF) << (40 * line)
+        word |= (imaginary & 0xFFFFF) << (40 * line + 20)
+    word |= (tone & 0x1FF) << 160
+    word |= (slot & 0x3) << 169
+    word |= int(bool(first)) << 171
+    word |= int(bool(last)) << 172
+    return word
+
+
+def unpack_ingress(word):
+    estimates = []
+    for line in range(LINES):
+        real = signed(word >> (40 * line), 20)
+        imaginary = signed(word >> (40 * line + 20), 20)
+        estimates.append((real, imaginary))
+    tone = (word >> 160) & 0x1FF
+    slot = (word >> 169) & 0x3
+    first = bool((word >> 171) & 1)
+    last = bool((word >> 172) & 1)
+    return estimates, tone, slot, first, last
+
+
+def pack_egress(coefficients, tone, slot, last):
+    word = 0
+    for line, (real, imaginary) in enumerate(coefficients):
+        word |= (real & 0xFFFF) << (32 * line)
+        word |= (imaginary & 0xFFFF) << (32 * line + 16)
+    word |= (tone & 0x1FF) << 128
+    word |= (slot & 0x3) << 137
+    word |= int(bool(last)) << 139
+    return word
+
+
+def successor(tone, slot):
+    if slot > 2 or (tone == TONES - 1 and slot == 2):
+        return None
+    if slot < 2:
+        return tone, slot + 1
+    return tone + 1, 0
+
+
+class Block:
+    """Transaction-level model of bvct_top: words in acceptance order, register writes between them."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.registers = dict(RESET_VALUES)
+        self.order_errors = 0
+        self.saturations = 0
+        self.previous = None
+        self.sweep = False
+        self.initialize()
+
+    def initialize(self):
+        variance = self.registers[P_INIT]
+        table_word = (self.registers[R_INIT] << 16) | self.registers[Q_INIT]
+        self.coefficients = [(0, 0)] * (LINES * TONES * SLOTS)
+        self.variances = [variance] * (LINES * TONES * SLOTS)
+        self.tables = [[table_word] * TONES, [table_word] * TONES]
+        self.active = 0
+        self.sweep_table = 0
+        self.swap_pending = False
+
+    def request_swap(self):
+        if self.swap_pending:
+            return
+        if self.sweep:
+            self.swap_pending = True
+        else:
+            self.active ^= 1
+
+    def take_swap(self):
+        if self.swap_pending:
+            self.active ^= 1
+            self.swap_pending = False
+
+    def write(self, address, data):
+        """Apply a register write; return False when it is answered not accepted."""
+        data &= 0xFFFFFFFF
+        if address == CONTROL:
+            if data & 1:
+                self.request_swap()
+            if data & 2:
+                self.initialize()
+        elif address in (P_INIT, Q_INIT, R_INIT):
+            self.registers[address] = data & 0xFFFF
+        elif address == TABLE_ADDRESS:
+            self.registers[TABLE_ADDRESS] = data & 0x1FF
+        elif address == TABLE_DATA:
+            if self.swap_pending:
+                return False
+            shadow = self.tables[self.active ^ 1]
+            shadow[self.registers[TABLE_ADDRESS]] = data
+            self.registers[TABLE_ADDRESS] = (self.registers[TABLE_ADDRESS] + 1) % TONES
+        elif address == ORDER_ERRORS:
+            self.order_errors = 0
+        elif address == SATURATIONS:
+            self.saturations = 0
+        return True
+
+    def read(self, address):
+        if address == STATUS:
+            return self.active | (int(self.swap_pending) << 1) | (int(self.sweep) << 3)
+        if address in self.registers:
+            return self.registers[address]
+        if address == ORDER_ERRORS:
+            return self.order_errors
+        if address == SATURATIONS:
+            return self.saturations
+        return 0
+
+    def in_order(self, tone, slot, first, last):
+        if slot > 2:
+            return False
+        if last != (tone == TONES - 1 and slot == 2):
+            return False
+        if first:
+            return tone == 0 and slot == 0
+        if self.previous is None:
+            return False
+        return successor(*self.previous) == (tone, slot)
+
+    def accept(self, word):
+        """Take one ingress word; return its egress word, or None for slot 3."""
+        estimates, tone, slot, first, last = unpack_ingress(word)
+        if not self.in_order(tone, slot, first, last):
+            self.order_errors = min(self.order_errors + 1, COUNTER_MAX)
+        previous_group = None if self.previous is None else self.previous[0] // 4
+        self.previous = (tone, slot)
+
+        # Open a sweep on its table
+        if first:
+            self.take_swap()
+            self.sweep = True
+            self.sweep_table = self.active
+
+        # Take a pending swap with the prefetch of group 0
+        if self.sweep and tone // 4 == GROUPS - 1 and previous_group != GROUPS - 1:
+            self.take_swap()
+
+        egress = None
+        if slot < SLOTS:
+            table = self.tables[self.sweep_table if self.sweep else self.active]
+            results = []
+            for line in range(LINES):
+                index = (line * TONES + tone) * SLOTS + slot
+                table_word = table[4 * (tone // 4) + line]
+                q = table_word & 0xFFFF
+                r = table_word >> 16
+                coefficient, variance, output, saturated = update(
+                    self.coefficients[index], self.variances[index], q, r, estimates[line])
+                self.coefficients[index] = coefficient
+                self.variances[index] = variance
+                if saturated:
+                    self.saturations = min(self.saturations + 1, COUNTER_MAX)
+                results.append(output)
+            egress = pack_egress(results, tone, slot, last)
+
+        if last:
+            self.sweep = False
+            self.take_swap()
+        return egress
+
+
+def self_check(count=200000, seed=1):
+    """Check that x' stays between x and z and that only y clips, on random and extreme operands."""
+    import random
+    generator = random.Random(seed)
+    extremes = [COEFFICIENT_MIN, COEFFICIENT_MAX, 0, -1, 1]
+    variances = [0, 1, 0x7FFF, 0x8000, 0xFFFE, 0xFFFF]
+    for _ in range(count):
+        x = tuple(generator.choice(extremes) if generator.random() < 0.3
+                  else generator.randint(COEFFICIENT_MIN, COEFFICIENT_MAX) for _ in range(2))
+        z = tuple(generator.choice(extremes) if generator.random() < 0.3
+                  else generator.randint(COEFFICIENT_MIN, COEFFICIENT_MAX) for _ in range(2))
+        p, q, r = (generator.choice(variances) if generator.random() < 0.3
+                   else generator.randint(0, VARIANCE_MAX) for _ in range(3))
+        coefficient, variance, egress, saturated = update(x, p, q, r, z)
+        assert 0 <= variance <= VARIANCE_MAX
+        for old, new, target in zip(x, coefficient, z):
+            assert min(old, target) <= new <= max(old, target)
+        assert saturated == any(value >= COEFFICIENT_MAX - 7 for value in coefficient)
+    return True
+
+
+if __name__ == "__main__":
+    if len(sys.argv) > 1 and sys.argv[1] == "check":
+        self_check()
+        print("model check passed")
+    elif len(sys.argv) > 1 and sys.argv[1] == "generate":
+        import os
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+        import generate
+        generate.main()
+    else:
+        print("usage: bvct_model.py check|generate")

@@ -1,0 +1,798 @@
+// Bitterling-VCT bench cases
+
+  localparam int SWEEP_WORDS = TONES * SLOTS;
+
+  task automatic announce(input string name, input longint count);
+    wait_accepted(count);
+    start_case(name);
+  endtask
+
+  // Drop queued and offered words while rst_n is asserted
+  function automatic void flush_ingress();
+    items.delete();
+    offering = 1'b0;
+    idle_left = 0;
+  endfunction
+
+  task automatic write_nowait(input logic [7:0] address, input logic [31:0] data, input logic [2:0] outcome,
+                              input bit immediate, output int id);
+    ring_send(make_frame(NODE, OP_WRITE, 2'd0, address, data), outcome, DATA_ANY, 32'd0, immediate, 1'b0, 0, id);
+  endtask
+
+  task automatic read_nowait(input logic [7:0] address, input logic [2:0] outcome, input bit immediate,
+                             output int id, input logic [1:0] data_mode = DATA_MODEL);
+    ring_send(make_frame(NODE, OP_READ, 2'd0, address, 32'd0), outcome, data_mode, 32'd0, immediate, 1'b0, 0, id);
+  endtask
+
+  task automatic forward_nowait(input frame_t frame, input longint not_before, output int id);
+    ring_send(frame, EXPECT_AUTO, DATA_ANY, 32'd0, 1'b1, 1'b0, not_before, id);
+  endtask
+
+  task automatic expect_status(input int id, input int want, input string what);
+    int status;
+    logic [31:0] data;
+    ring_wait(id, status, data);
+    if (status != want)
+      fail($sformatf("%s: ring outcome %0d, expected %0d", what, status, want));
+  endtask
+
+  task automatic report_outcome(input int id);
+    int status;
+    logic [31:0] data;
+    ring_wait(id, status, data);
+    case (status)
+      STATUS_ACCEPTED: $display("request answered accepted in ring cycle %0d", result_label[id % RESULTS]);
+      STATUS_REFUSED: $display("request answered not accepted in ring cycle %0d", result_label[id % RESULTS]);
+      default: $display("request lost in the reset");
+    endcase
+  endtask
+
+  task automatic core_reset_at(input real delay, input int cycles);
+    #(delay);
+    rst_n = 1'b0;
+    flush_ingress();
+    wait_cycles(cycles);
+    @(negedge clk);
+    #1.3;
+    rst_n = 1'b1;
+    #0.01;
+  endtask
+
+  task automatic ring_reset_at(input real delay, input int cycles);
+    #(delay);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(cycles);
+    #3.1;
+    ring_rst_n = 1'b1;
+    #0.01;
+  endtask
+
+  // Sustained back-to-back sweeps for throughput and power
+  task automatic test_workload();
+    cycle_limit = 16000;
+    start_case("workload");
+    background_rate = 10;
+    for (int i = 0; i < 8; i++)
+      push_sweep(1562);
+
+    wait_accepted(300);
+    load_shadow(0, 16);
+    load_shadow(300, 8);
+    reg_check(P_INIT);
+
+    wait_accepted(2 * SWEEP_WORDS + 600);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hA);
+
+    wait_accepted(3 * SWEEP_WORDS + 300);
+    reg_expect(STATUS, 32'h9);
+    load_shadow(4, 8);
+
+    wait_accepted(5 * SWEEP_WORDS + 300);
+    reg_check(TABLE_ADDRESS);
+
+    drain();
+    reg_check(ORDER_ERRORS);
+    reg_check(SATURATIONS);
+    $display("FIGURE sweep_cycles %0d", worst_sweep);
+  endtask
+
+  // Gaps in in_valid and back-pressure
+  task automatic test_gaps();
+    int tag;
+    int index;
+    longint base;
+    cycle_limit = 12000;
+
+    start_case("gaps_random_valid");
+    push_tones(0, TONES - 1, 1'b1, 1'b1, new_tag(4000), 25, 4);
+    drain();
+
+    start_case("gaps_100_105_121_to_123");
+    tag = new_tag(1560 + 5 + 2 * 3);
+    index = 0;
+    for (int tone = 0; tone < TONES; tone++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (index == 100 || index == 104)
+          push_idle(1);
+        if (index == 119)
+          push_idle(3);
+        push_word(make_word(tone, slot, tone == 0 && slot == 0, tone == TONES - 1 && slot == 2), tag);
+        index++;
+      end
+    drain();
+
+    start_case("gaps_single_cycle_every_word");
+    for (int tone = 0; tone < 40; tone++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        push_word(make_word(tone, slot, tone == 0 && slot == 0, 1'b0), 0);
+        push_idle(1 + (tone + slot) % 3);
+      end
+    drain();
+
+    start_case("backpressure_cut_short");
+    base = ready_low_edges;
+    push_tones(0, 9, 1'b1, 1'b0, 0);
+    push_tones(0, 30, 1'b1, 1'b0, 0);
+    push_tones(0, 3, 1'b1, 1'b0, 0);
+    push_tones(0, 60, 1'b1, 1'b0, 0, 30, 2);
+    wait_ingress();
+    if (ready_low_edges == base)
+      fail("in_ready never went low under back-pressure");
+    drain();
+
+    start_case("backpressure_toggle_valid");
+    push_tones(0, 5, 1'b1, 1'b0, 0);
+    for (int tone = 0; tone < 20; tone++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        push_word(make_word(tone, slot, tone == 0 && slot == 0, 1'b0), 0);
+        if (slot == 1)
+          push_idle(1);
+      end
+    push_tones(20, TONES - 1, 1'b0, 1'b1, 0, 10, 2);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd0);
+  endtask
+
+  // DR3: sweeps started after idle in each rotation phase
+  task automatic test_phases();
+    cycle_limit = 14000;
+    start_case("dr3_first_sweep");
+    push_sweep(1562);
+    for (int k = 0; k < 3; k++) begin
+      push_idle(40 + k);
+      push_sweep(1560);
+    end
+    for (int k = 0; k < 3; k++) begin
+      push_idle(1 + k);
+      push_sweep(1562);
+    end
+    for (int k = 0; k < 3; k++)
+      announce($sformatf("dr3_after_idle_phase_%0d", k), (k + 1) * SWEEP_WORDS);
+    for (int k = 0; k < 3; k++)
+      announce($sformatf("dr3_with_write_backs_in_flight_phase_%0d", k), (k + 4) * SWEEP_WORDS);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd0);
+  endtask
+
+  // DR2: sweeps cut short and restarted
+  task automatic test_cutshort();
+    longint base;
+    cycle_limit = 8000;
+    start_case("dr2_distinct_groups");
+    load_shadow(0, 8);
+    load_shadow(100, 8);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'h1);
+
+    base = accepted_count;
+    push_tones(0, 0, 1'b1, 1'b0, 0);
+    push_tones(0, 2, 1'b1, 1'b0, 0);
+    push_tones(0, 5, 1'b1, 1'b0, 0);
+    push_tones(0, 100, 1'b1, 1'b0, 0);
+    push_idle(30);
+    push_tones(0, TONES - 1, 1'b1, 1'b1, new_tag(1560 + 26));
+    announce("dr2_cut_after_1_tone", base);
+    announce("dr2_cut_after_3_tones", base + 3);
+    announce("dr2_cut_after_6_tones", base + 12);
+    announce("dr2_stop_at_tone_100_idle_30_restart", base + 30 + 303);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd0);
+    reg_expect(STATUS, 32'h1);
+  endtask
+
+  // Order errors and ORDER_ERRORS
+  task automatic test_order();
+    cycle_limit = 9000;
+    start_case("order_wrong_successor_and_repeated_word");
+    for (int tone = 0; tone < TONES; tone++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (tone == 10 && slot == 1)
+          continue;
+        push_word(make_word(tone, slot, tone == 0 && slot == 0, tone == TONES - 1 && slot == 2), 0);
+        if (tone == 20 && slot == 1)
+          push_word(make_word(tone, slot, 1'b0, 1'b0), 0);
+      end
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd2);
+
+    start_case("order_missing_first_flag");
+    push_tones(0, 30, 1'b0, 1'b0, 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd3);
+
+    start_case("order_misplaced_last_flag");
+    push_word(make_word(31, 0, 1'b0, 1'b1), 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd4);
+
+    start_case("order_slot_3");
+    push_word(make_word(5, 3, 1'b0, 1'b0), 0);
+    push_tones(0, 4, 1'b1, 1'b0, 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd5);
+
+    start_case("order_missing_last_flag");
+    push_tones(5, TONES - 1, 1'b0, 1'b0, 0);
+    push_tones(0, 3, 1'b1, 1'b0, 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd6);
+    reg_check(ORDER_ERRORS);
+
+    start_case("order_errors_clear");
+    reg_write(ORDER_ERRORS, 32'hFFFF);
+    reg_expect(ORDER_ERRORS, 32'd0);
+    push_word(make_word(9, 0, 1'b0, 1'b0), 0);
+    push_word(make_word(9, 0, 1'b0, 1'b0), 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd2);
+    reg_expect(SATURATIONS, 32'd0);
+    reg_write(SATURATIONS, 32'd1);
+    reg_expect(SATURATIONS, 32'd0);
+  endtask
+
+  // DR6: table swaps against sweep boundaries
+  task automatic test_swap();
+    longint base;
+    cycle_limit = 12000;
+
+    start_case("dr6_swap_idle_before_first_sweep");
+    load_shadow(0, 16);
+    load_shadow(400, 8);
+    load_shadow(508, 4);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'h1);
+    base = accepted_count;
+    push_sweep(1560 + 9);
+    push_tones(0, 508, 1'b1, 1'b0, new_tag(100000));
+    push_word(make_word(509, 0, 1'b0, 1'b0), 0);
+
+    wait_accepted(base + 30);
+    load_shadow(0, 8);
+    load_shadow(508, 4);
+
+    start_case("dr6_swap_mid_sweep");
+    wait_accepted(base + 300 * SLOTS);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+
+    start_case("dr6_table_data_refused_while_pending");
+    reg_write(TABLE_DATA, 32'hDEAD_BEEF, EXPECT_REFUSE);
+    reg_check(TABLE_ADDRESS);
+
+    start_case("dr6_second_swap_changes_nothing");
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+
+    start_case("dr6_table_data_accepted_after_swap");
+    wait_accepted(base + SWEEP_WORDS + 100);
+    reg_expect(STATUS, 32'h8);
+    reg_write(TABLE_ADDRESS, 32'd4);
+    reg_write(TABLE_DATA, 32'h0001_0002);
+    reg_expect(TABLE_ADDRESS, 32'd5);
+
+    start_case("dr6_swap_after_tone_508_back_to_back");
+    wait_ingress();
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hA);
+    reg_write(TABLE_DATA, 32'h5555_AAAA, EXPECT_REFUSE);
+    push_word(make_word(509, 1, 1'b0, 1'b0), 0);
+    push_word(make_word(509, 2, 1'b0, 1'b0), 0);
+    push_tones(510, TONES - 1, 1'b0, 1'b1, 0);
+    push_sweep(1560 + 9);
+    wait_accepted(base + 3 * SWEEP_WORDS - 200);
+    reg_expect(STATUS, 32'h9);
+    drain();
+
+    start_case("dr6_swap_idle_between_sweeps");
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'h0);
+    push_tones(0, 40, 1'b1, 1'b0, 0);
+    drain();
+
+    start_case("reinit_drops_pending_swap_and_takes_new_values");
+    push_tones(0, 300, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 20);
+    reg_write(P_INIT, 32'h0000_7FFF);
+    reg_write(Q_INIT, 32'h0000_0003);
+    reg_write(R_INIT, 32'h0000_2000);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hA);
+    reg_write(CONTROL, 32'h2);
+    items.delete();
+    wait_running();
+    reg_expect(STATUS, 32'h0, 32'h7);
+    reg_check(P_INIT);
+    reg_write(ORDER_ERRORS, 32'd0);
+    push_tones(0, 60, 1'b1, 1'b0, 0);
+    drain();
+    reg_write(CONTROL, 32'h1);
+    reg_check(STATUS);
+    push_tones(0, 8, 1'b1, 1'b0, 0);
+    drain();
+    reg_check(STATUS);
+  endtask
+
+  // Register ring node
+  task automatic test_ring();
+    int id;
+    int first;
+    int second;
+    int status;
+    logic [31:0] data;
+    cycle_limit = 12000;
+
+    start_case("ring_reset_values");
+    reg_check(CONTROL);
+    reg_check(STATUS);
+    reg_check(P_INIT);
+    reg_check(Q_INIT);
+    reg_check(R_INIT);
+    reg_check(TABLE_ADDRESS);
+    reg_check(TABLE_DATA);
+    reg_check(ORDER_ERRORS);
+    reg_check(SATURATIONS);
+    reg_check(OVERRUNS);
+    reg_check(8'h09);
+    reg_check(8'h0F);
+    reg_check(8'h11);
+    reg_check(8'hFF);
+
+    start_case("ring_write_read");
+    reg_write(P_INIT, 32'hFFFF_1234);
+    reg_check(P_INIT);
+    reg_write(Q_INIT, 32'hABCD_0001);
+    reg_check(Q_INIT);
+    reg_write(R_INIT, 32'h0000_5678);
+    reg_check(R_INIT);
+    reg_write(TABLE_ADDRESS, 32'hFFFF_FFFF);
+    reg_check(TABLE_ADDRESS);
+    reg_write(TABLE_DATA, 32'h1234_5678);
+    reg_expect(TABLE_ADDRESS, 32'd0);
+    reg_write(8'h20, 32'hFFFF_FFFF);
+    reg_expect(8'h20, 32'd0);
+    reg_write(CONTROL, 32'd0);
+    reg_expect(STATUS, 32'd0);
+
+    start_case("ring_forward_other_frames");
+    push_sweep(1562);
+    for (int node = 0; node < 16; node++)
+      for (int op = 0; op < 4; op++)
+        if (node != 3 || op == 0 || op == 3)
+          forward_nowait(make_frame(node[3:0], op[1:0], op[1:0], 8'(node * 16 + op), next_random()), 0, id);
+    forward_nowait(48'hFFFF_FFFF_FFFF, 0, id);
+    forward_nowait(48'h0, 0, id);
+    expect_status(id, STATUS_FORWARDED, "last forwarded frame");
+
+    start_case("ring_responses_on_a_busy_ring");
+    background_rate = 70;
+    for (int i = 0; i < 6; i++) begin
+      reg_check(P_INIT);
+      reg_write(TABLE_ADDRESS, 32'(i * 7));
+    end
+    background_rate = 0;
+    wait_ring_idle();
+
+    start_case("ring_back_to_back_to_node_3");
+    read_nowait(P_INIT, EXPECT_ACCEPT, 1'b0, first);
+    read_nowait(Q_INIT, EXPECT_REFUSE, 1'b1, second);
+    expect_status(first, STATUS_ACCEPTED, "first of two back-to-back requests");
+    expect_status(second, STATUS_REFUSED, "second of two back-to-back requests");
+    for (int gap = 1; gap <= 3; gap++) begin
+      read_nowait(P_INIT, EXPECT_ACCEPT, 1'b0, first);
+      for (int i = 0; i < gap; i++)
+        forward_nowait(make_frame(4'd9, OP_WRITE, 2'd0, 8'(gap), next_random()), 0, id);
+      write_nowait(TABLE_ADDRESS, 32'd77, EXPECT_REFUSE, 1'b1, second);
+      expect_status(first, STATUS_ACCEPTED, "request ahead of a close second one");
+      expect_status(second, STATUS_REFUSED, "request while the previous is unanswered");
+    end
+    reg_check(TABLE_ADDRESS);
+    wait_ring_cycles(4);
+    reg_check(OVERRUNS);
+
+    start_case("ring_overruns_answered_in_own_slot");
+    read_nowait(P_INIT, EXPECT_ACCEPT, 1'b0, first);
+    read_nowait(OVERRUNS, EXPECT_AUTO, 1'b1, second);
+    expect_status(second, STATUS_ACCEPTED, "OVERRUNS read while a request is pending");
+    expect_status(first, STATUS_ACCEPTED, "request ahead of an OVERRUNS read");
+    write_nowait(OVERRUNS, 32'hFFFF_FFFF, EXPECT_AUTO, 1'b0, id);
+    expect_status(id, STATUS_ACCEPTED, "OVERRUNS write");
+    reg_check(OVERRUNS);
+
+    start_case("ring_requests_12_cycles_apart");
+    for (int i = 0; i < 8; i++)
+      read_nowait(R_INIT, EXPECT_ACCEPT, 1'b0, id);
+    expect_status(id, STATUS_ACCEPTED, "last paced request");
+    drain();
+
+    start_case("dr5_frame_during_reinit");
+    reg_write(CONTROL, 32'h2);
+    wait_cycles(100);
+    read_nowait(P_INIT, EXPECT_REFUSE, 1'b1, first);
+    forward_nowait(make_frame(4'd1, OP_READ, 2'd0, 8'h02, 32'h600D_CAFE), 0, id);
+    expect_status(first, STATUS_REFUSED, "request during initialization");
+    expect_status(id, STATUS_FORWARDED, "frame for another node during initialization");
+    wait_running();
+    reg_check(P_INIT);
+
+    start_case("dr5_frame_during_core_reset");
+    push_tones(0, 100, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 50);
+    background_rate = 30;
+    fork
+      core_reset_at(0.0, 60);
+      begin
+        wait_cycles(40);
+        read_nowait(Q_INIT, EXPECT_REFUSE, 1'b1, first);
+        expect_status(first, STATUS_REFUSED, "request while rst_n is asserted");
+      end
+    join
+    wait_cycles(200);
+    read_nowait(Q_INIT, EXPECT_REFUSE, 1'b1, second);
+    expect_status(second, STATUS_REFUSED, "request during initialization after rst_n");
+    wait_running();
+    background_rate = 0;
+    reg_check(Q_INIT);
+    reg_check(OVERRUNS);
+  endtask
+
+  // DR1 and reset behaviour
+  task automatic test_reset();
+    int id;
+    int first;
+    int tag;
+    cycle_limit = 14000;
+
+    start_case("dr1_core_reset_mid_traffic_half_loaded_shadow");
+    background_rate = 20;
+    push_tones(0, 400, 1'b1, 1'b0, 0);
+    reg_write(P_INIT, 32'h1111);
+    reg_write(R_INIT, 32'h0);
+    load_shadow(0, 10);
+    wait_accepted(600);
+    write_nowait(TABLE_DATA, 32'h7777_7777, EXPECT_EITHER, 1'b0, id);
+    while (ring_queue.size() > 0)
+      @(posedge ring_clk);
+    wait_ring_cycles(2);
+    core_reset_at(0.77, 10);
+
+    start_case("reset_ingress_and_ring_frame_first_cycle_after");
+    while (core_cycle < release_edge)
+      @(posedge clk);
+    tag = new_tag(1562);
+    push_tones(0, TONES - 1, 1'b1, 1'b1, tag);
+    read_nowait(P_INIT, EXPECT_REFUSE, 1'b1, first);
+    expect_status(first, STATUS_REFUSED, "ring frame in the first cycle after rst_n ends");
+
+    start_case("dr1_first_sweep_after_reset_bit_exact");
+    wait_running();
+    drain();
+    reg_check(P_INIT);
+    reg_check(R_INIT);
+    reg_expect(TABLE_ADDRESS, 32'd0);
+    reg_expect(STATUS, 32'd0);
+
+    start_case("dr1_shadow_table_discarded");
+    reg_write(CONTROL, 32'h1);
+    push_tones(0, 30, 1'b1, 1'b0, 0);
+    drain();
+    reg_expect(STATUS, 32'h9);
+
+    start_case("ring_reset_mid_traffic");
+    push_tones(0, 400, 1'b1, 1'b0, 0);
+    read_nowait(P_INIT, EXPECT_ACCEPT, 1'b0, first);
+    read_nowait(Q_INIT, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "back-to-back request ahead of the ring reset");
+    background_rate = 30;
+    wait_ring_cycles(6);
+    read_nowait(R_INIT, EXPECT_EITHER, 1'b0, first);
+    while (ring_queue.size() > 0)
+      @(posedge ring_clk);
+    wait_ring_cycles(3);
+    background_rate = 0;
+    ring_reset(10);
+
+    start_case("ring_frame_first_cycle_after_ring_reset");
+    forward_nowait(make_frame(4'd6, OP_WRITE, 2'd0, 8'h01, 32'h1), ring_r2 - 1, id);
+    read_nowait(Q_INIT, EXPECT_AUTO, 1'b1, id);
+    read_nowait(R_INIT, EXPECT_REFUSE, 1'b1, first);
+    forward_nowait(make_frame(4'd6, OP_WRITE, 2'd0, 8'h04, 32'h4), 0, id);
+    expect_status(first, STATUS_REFUSED, "request in the first ring cycle after the ring reset");
+    expect_status(id, STATUS_FORWARDED, "frame in the second ring cycle after the ring reset");
+    read_nowait(P_INIT, EXPECT_ACCEPT, 1'b1, first);
+    forward_nowait(make_frame(4'd7, OP_READ, 2'd0, 8'h02, 32'h2), 0, id);
+    expect_status(first, STATUS_ACCEPTED, "request in the third ring cycle after the ring reset");
+    expect_status(id, STATUS_FORWARDED, "frame in the fourth ring cycle after the ring reset");
+    reg_check(OVERRUNS);
+    drain();
+
+    start_case("both_resets_mid_traffic");
+    background_rate = 20;
+    push_tones(0, 200, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 100);
+    fork
+      core_reset_at(0.3, 12);
+      ring_reset_at(0.3, 4);
+    join
+    wait_running();
+    background_rate = 0;
+    push_tones(0, 20, 1'b1, 1'b0, 0);
+    reg_check(P_INIT);
+    reg_check(OVERRUNS);
+    drain();
+
+    start_case("core_reset_minimum_length");
+    reg_write(Q_INIT, 32'h2222);
+    push_tones(0, 50, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 40);
+    core_reset_at(0.4, 3);
+    wait_running();
+    reg_check(Q_INIT);
+    push_tones(0, 10, 1'b1, 1'b0, 0);
+    drain();
+
+    start_case("ring_reset_minimum_length");
+    read_nowait(P_INIT, EXPECT_ACCEPT, 1'b0, first);
+    read_nowait(P_INIT, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "refusal ahead of the minimum ring reset");
+    wait_ring_cycles(12);
+    reg_check(OVERRUNS);
+    ring_reset(3);
+    wait_ring_cycles(3);
+    reg_check(OVERRUNS);
+
+    start_case("both_resets_minimum_length");
+    reg_write(R_INIT, 32'h3333);
+    push_tones(0, 30, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 20);
+    fork
+      core_reset_at(0.9, 3);
+      ring_reset_at(0.9, 3);
+    join
+    wait_running();
+    reg_check(R_INIT);
+    reg_check(OVERRUNS);
+    push_tones(0, 30, 1'b1, 1'b0, 0);
+    drain();
+  endtask
+
+  // Core reset across one ring-to-core handshake
+  task automatic test_crossing_core();
+    int id;
+    logic [31:0] value;
+    cycle_limit = 14000;
+    background_rate = 15;
+    for (int k = 0; k < 14; k++) begin
+      start_case($sformatf("crossing_core_reset_at_ring_cycle_%0d", k));
+      push_tones(0, 20, 1'b1, 1'b0, 0);
+      wait_accepted(accepted_count + 10);
+      @(posedge ring_clk);
+      #1.0;
+      ring_send(make_frame(NODE, OP_WRITE, 2'd0, TABLE_ADDRESS, 32'(k + 1)), EXPECT_EITHER, DATA_ANY, 32'd0,
+                1'b1, 1'b1, 0, id);
+      @(posedge ring_clk);
+      core_reset_at(0.7 + 41.37 * k, 3);
+      report_outcome(id);
+      wait_running();
+      wait_ring_idle();
+      reg_read(TABLE_ADDRESS, value);
+      if (value != 0)
+        fail($sformatf("TABLE_ADDRESS reads %0d after rst_n, so a write in the crossing landed after the core reset", value));
+      drain();
+    end
+    background_rate = 0;
+  endtask
+
+  // Ring reset, and both resets, across one handshake
+  task automatic test_crossing_ring();
+    int id;
+    int status;
+    logic [31:0] value;
+    logic [31:0] previous_value;
+    cycle_limit = 14000;
+    background_rate = 15;
+    for (int i = 0; i < 3; i++)
+      push_sweep(1562);
+    for (int k = 0; k < 28; k++) begin
+      start_case($sformatf("crossing_ring_reset_at_half_cycle_%0d", k));
+      previous_value = model_table_address;
+      wait_ring_idle();
+      wait_ring_cycles(12);
+      @(posedge ring_clk);
+      #1.0;
+      ring_send(make_frame(NODE, OP_WRITE, 2'd0, TABLE_ADDRESS, 32'(k + 100)), EXPECT_EITHER, DATA_ANY, 32'd0,
+                1'b1, 1'b1, 0, id);
+      @(posedge ring_clk);
+      ring_reset_at(0.9 + 20.29 * k, 3);
+      wait_ring_cycles(14);
+      report_outcome(id);
+      reg_read(TABLE_ADDRESS, value);
+      if (value != previous_value && value != 32'(k + 100))
+        fail($sformatf("TABLE_ADDRESS reads %h after a ring reset, neither %h nor %h", value, previous_value, k + 100));
+      model_table_address = int'(value);
+    end
+    drain();
+    for (int k = 0; k < 8; k++) begin
+      start_case($sformatf("crossing_both_resets_at_ring_cycle_%0d", k));
+      push_tones(0, 20, 1'b1, 1'b0, 0);
+      wait_ring_idle();
+      wait_ring_cycles(12);
+      @(posedge ring_clk);
+      #1.0;
+      ring_send(make_frame(NODE, OP_WRITE, 2'd0, TABLE_ADDRESS, 32'(k + 1)), EXPECT_EITHER, DATA_ANY, 32'd0,
+                1'b1, 1'b1, 0, id);
+      @(posedge ring_clk);
+      fork
+        core_reset_at(0.7 + 41.37 * k, 3);
+        ring_reset_at(0.7 + 41.37 * k, 3);
+      join
+      wait_running();
+      wait_ring_idle();
+      reg_expect(TABLE_ADDRESS, 32'd0);
+      drain();
+    end
+    background_rate = 0;
+  endtask
+
+  // Play one tests/cases script
+  task automatic run_script(input string name);
+    logic [191:0] line;
+    logic [3:0] kind;
+    int id;
+    int status;
+    logic [31:0] data;
+    logic [31:0] want;
+    int count;
+    item_t item;
+
+    for (int i = 0; i < SCRIPT_LINES; i++)
+      script[i] = {4'hF, 188'd0};
+    $readmemh({"tests/cases/", name, ".hex"}, script);
+    $readmemh({"tests/cases/", name, "_egress.hex"}, script_egress);
+    file_next = 0;
+    count = 0;
+    for (int i = 0; i < SCRIPT_LINES; i++) begin
+      line = script[i];
+      kind = line[191:188];
+      if (kind == 4'hF)
+        break;
+      case (kind)
+        4'd0: begin
+          push_idle(int'(line[187:180]));
+          item = '0;
+          item.file_check = 1'b1;
+          item.word = line[172:0];
+          items.push_back(item);
+          count++;
+        end
+        4'd1: begin
+          wait_ingress();
+          if (line[39:32] == CONTROL && line[1])
+            reinit_in_flight = 1'b1;
+          ring_send(make_frame(NODE, OP_WRITE, 2'd0, line[39:32], line[31:0]),
+                    line[40] ? EXPECT_REFUSE : EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0, 0, id);
+          expect_status(id, line[40] ? STATUS_REFUSED : STATUS_ACCEPTED, $sformatf("%s line %0d", name, i));
+        end
+        4'd2: begin
+          wait_ingress();
+          want = model_read(line[39:32]);
+          if (want !== line[31:0])
+            fail($sformatf("bench model and tests/cases disagree on register %h: file %h, model %h",
+                           line[39:32], line[31:0], want));
+          reg_expect(line[39:32], line[31:0]);
+        end
+        4'd3: begin
+          drain();
+          wait_cycles(int'(line[31:0]));
+        end
+        4'd4: begin
+          wait_running();
+          wait_ring_cycles(6);
+        end
+        default: fail($sformatf("%s line %0d has unknown kind %0d", name, i, kind));
+      endcase
+    end
+    drain();
+    if (file_next == 0)
+      fail($sformatf("tests/cases/%s gave no egress word", name));
+    $display("%s: %0d ingress words, %0d egress words matched the file", name, count, file_next);
+  endtask
+
+  task automatic test_vectors();
+    cycle_limit = 16000;
+    start_case("vectors_extremes");
+    run_script("extremes");
+    start_case("vectors_mixed");
+    core_reset(4);
+    wait_running();
+    run_script("mixed");
+  endtask
+
+  // Random mixture of traffic, gaps, errors, swaps and register accesses
+  task automatic test_random();
+    int tone;
+    int slot;
+    bit in_sweep;
+    int length;
+    int action;
+    int id;
+    cycle_limit = 14000;
+    start_case("random_mixture");
+    tone = 0;
+    slot = 0;
+    in_sweep = 1'b0;
+    background_rate = random_range(0, 30);
+    while (core_cycle < 11000) begin
+      action = random_range(0, 99);
+      if (action < 60) begin
+        length = random_range(5, 400);
+        for (int i = 0; i < length; i++) begin
+          if (random_range(0, 99) < 15)
+            push_idle(random_range(1, 4));
+          push_word(make_word(tone, slot, tone == 0 && slot == 0, tone == TONES - 1 && slot == 2), 0);
+          if (slot == 2) begin
+            slot = 0;
+            tone = (tone + 1) % TONES;
+          end else begin
+            slot++;
+          end
+        end
+        wait_ingress();
+      end else if (action < 70) begin
+        tone = 0;
+        slot = 0;
+      end else if (action < 76) begin
+        slot = random_range(0, 3);
+        push_word(make_word(random_range(0, TONES - 1), slot, 1'b0, slot < 3 && random_range(0, 9) == 0), 0);
+        slot = 0;
+        tone = random_range(0, TONES - 1);
+      end else if (action < 86) begin
+        drain();
+        case (random_range(0, 4))
+          0: if (!model_pending) load_shadow(random_range(0, 500), random_range(1, 6));
+          1: reg_write(CONTROL, 32'h1);
+          2: reg_check(ORDER_ERRORS);
+          3: reg_check(STATUS);
+          default: reg_check(TABLE_ADDRESS);
+        endcase
+      end else if (action < 96) begin
+        read_nowait(8'(random_range(0, 9)), EXPECT_AUTO, 1'b0, id, DATA_ANY);
+        if (random_range(0, 1) == 0)
+          read_nowait(P_INIT, EXPECT_AUTO, 1'b1, id);
+      end else if (action < 98 && core_cycle < 9000) begin
+        drain();
+        reg_write(P_INIT, next_random());
+        reg_write(Q_INIT, next_random());
+        reg_write(R_INIT, next_random());
+        reg_write(CONTROL, 32'h2);
+        wait_running();
+        tone = 0;
+        slot = 0;
+      end else begin
+        background_rate = random_range(0, 60);
+      end
+    end
+    drain();
+    reg_check(ORDER_ERRORS);
+    reg_check(SATURATIONS);
+  endtask
