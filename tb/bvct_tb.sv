@@ -482,7 +482,8 @@ module bvct_tb;
     bit first_waits;
     bit late_refetch;
 
-    late_refetch = refetch_after_sweep && item.word[171];
+    // A first flag takes a swap still pending, also after a sweep cut short
+    late_refetch = (refetch_after_sweep || model_pending) && item.word[171];
     if (late_refetch)
       refetch_after_sweep = 1'b0;
     model_accept(item.word, egress, has_egress, order_error, first_waits);
