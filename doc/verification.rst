@@ -105,7 +105,8 @@ with both resets and the initialization that follows them.
    * - ``+test=order``
      - ``order_wrong_successor_and_repeated_word``,
        ``order_missing_first_flag``, ``order_misplaced_last_flag``,
-       ``order_slot_3``, ``order_missing_last_flag``, ``order_errors_clear``
+       ``order_slot_3``, ``order_missing_last_flag``, ``order_errors_clear``,
+       ``order_first_flag_off_tone_0``
      - Each kind of order error, with ``ORDER_ERRORS`` read after each and
        cleared by a write. ``SATURATIONS`` is cleared the same way.
    * - ``+test=swap``
@@ -142,10 +143,13 @@ with both resets and the initialization that follows them.
        ``ring_rst_n`` alone with ring traffic, both resets together, and each
        reset at its minimum length of three cycles.
    * - ``+test=xcore``
-     - ``crossing_core_reset_at_ring_cycle_0`` to ``_13``
+     - ``crossing_core_reset_at_ring_cycle_0`` to ``_13``,
+       ``crossing_core_reset_held_past_the_answer``
      - A minimum ``rst_n`` started 0 to 13 ring cycles after a register write
        enters the ring node, so that it falls in every cycle of the
-       handshake. The write must not survive the reset.
+       handshake. The write must not survive the reset. The last case holds
+       the reset for 60 cycles, so the ring side answers not accepted before
+       the core can.
    * - ``+test=xring``
      - ``crossing_ring_reset_at_half_cycle_0`` to ``_27``,
        ``crossing_both_resets_at_ring_cycle_0`` to ``_7``
@@ -257,3 +261,20 @@ What is not checked
 * ``in_ready`` is checked against an empty block but not against the exact
   fill of the skid buffer.
 * The scan ports are tied off, and scan is not exercised.
+
+Mutants that survive
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+bench catches 26 of the 30 and passes the control draw. Four survive, and
+none of them changes a value that the ports show within a short run.
+
+* A read enable of table 0 held on while table 1 is active only reads a word
+  that nothing selects.
+* Bit 7 of the divisor held at 1 in the last quotient digit of ``u_trk2``
+  changes the gain's lowest bit, which reaches the coefficient only through
+  rounding in rare operand pairs.
+* The saturation of ``SATURATIONS`` at 65535 is not reached.
+* The idle prefetch of group 0 running during a pending REINIT reads a word
+  that the initialization then replaces.
+

@@ -385,6 +385,7 @@ module bvct_tb;
   bit aw_valid;
   ring_record_t aw;
   bit aw_crossed_reset;
+  bit aw_reset_early;
   longint last_accepted_label;
   longint last_answer_label;
   longint ring_r2;
@@ -922,6 +923,9 @@ module bvct_tb;
         aw = record;
         aw_valid = 1'b1;
         aw_crossed_reset = last_core_reset_ps >= record.time_ps - 100000;
+
+        // A core reset before the core can sample the request leaves it no way to answer
+        aw_reset_early = aw_crossed_reset && last_core_reset_ps <= record.time_ps + 65000;
         last_accepted_label = record.label;
       end
     end
@@ -931,6 +935,9 @@ module bvct_tb;
           (frame[41:40] == 2'd0 || (frame[41:40] == 2'd1 && aw_crossed_reset))) begin
         ring_frames_checked++;
         aw_valid = 1'b0;
+        if (aw_reset_early && frame[41:40] != 2'd1)
+          fail($sformatf("request %h from ring cycle %0d, cut off by a core reset before it rose, answered accepted",
+                         aw.item.frame, aw.label));
         last_answer_label = label;
         if (frame[41:40] == 2'd1) begin
           refusals_seen++;
@@ -1350,6 +1357,7 @@ module bvct_tb;
     next_id = 0;
     aw_valid = 1'b0;
     aw_crossed_reset = 1'b0;
+    aw_reset_early = 1'b0;
     last_accepted_label = -100;
     last_answer_label = -100;
     ring_r2 = 1000000;

@@ -249,6 +249,13 @@
     reg_expect(SATURATIONS, 32'd0);
     reg_write(SATURATIONS, 32'd1);
     reg_expect(SATURATIONS, 32'd0);
+
+    start_case("order_first_flag_off_tone_0");
+    push_tones(0, 2, 1'b1, 1'b0, 0);
+    push_word(make_word(7, 0, 1'b1, 1'b0), 0);
+    push_word(make_word(7, 1, 1'b0, 1'b0), 0);
+    drain();
+    reg_expect(ORDER_ERRORS, 32'd3);
   endtask
 
   // DR6: table swaps against sweep boundaries
@@ -600,6 +607,21 @@
         fail($sformatf("TABLE_ADDRESS reads %0d after rst_n, so a write in the crossing landed after the core reset", value));
       drain();
     end
+
+    // Hold the core in reset until the ring side sees it, so the core never answers
+    start_case("crossing_core_reset_held_past_the_answer");
+    push_tones(0, 20, 1'b1, 1'b0, 0);
+    wait_accepted(accepted_count + 10);
+    @(posedge ring_clk);
+    #1.0;
+    ring_send(make_frame(NODE, OP_WRITE, 2'd0, TABLE_ADDRESS, 32'd99), EXPECT_EITHER, DATA_ANY, 32'd0,
+              1'b1, 1'b1, 0, id);
+    @(posedge ring_clk);
+    core_reset_at(0.7 + 41.37, 60);
+    report_outcome(id);
+    wait_running();
+    wait_ring_idle();
+    drain();
     background_rate = 0;
   endtask
 
