@@ -301,4 +301,18 @@ signoff-trk: final-trk
 signoff-top: final-top signoff-trk
 	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
 
-signoff: signoff-trk signoff-top measure-trk measure-top project-checks
+signoff: signoff-trk signoff-top measure-trk measure-top correlate-top project-checks
+
+# Correlate the routed top: wire capacitance on global routes against
+# OpenRCX, and the slack foretold on global routes against sign-off's
+.PHONY: correlate-top
+TOP_REPORT ?= build/signoff/bvct_top/report.json
+$(eval $(call stamp,build/bvct_top/6_final.rcx.sum,build/bvct_top/6_final.def scripts/extract_rcx.tcl,))
+
+build/bvct_top/6_final.rcx.spef: build/bvct_top/6_final.rcx.sum
+	LEVEL=bvct_top BUILD=build/bvct_top THREADS=$(THREADS) $(TOP_VIEWS) STAGE=6_final \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee build/bvct_top/extract_rcx.log
+
+correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
+	$(call run_layout_script,bvct_top,scripts/rc_correlation.tcl,$(TOP_VIEWS) STAGE=6_final,measure_rc_correlation)
+	$(call run_layout_script,bvct_top,scripts/stage_prediction.tcl,$(TOP_VIEWS) STAGE=6_final REPORT=$(TOP_REPORT),measure_stage_prediction)

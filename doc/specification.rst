@@ -99,6 +99,17 @@ edge a + 24. The read-to-write-back latency L is 20 cycles for every
      - 4
      - The sums are clipped and rounded, carried to the bank and written.
 
+Size and quotient width
+-----------------------
+
+The divider's quotient width moves the size most. Synthesis of the
+partition gives 8,975 cells at ``QUOTIENT_WIDTH`` 12, 10,768 at 16 and
+11,395 at 18, and the top's own logic about 4,900. Even at 18 the four
+partitions and the top come to about 50,500 synthesized cells, and about
+65,200 placed (14,397 placed in each partition and 7,621 at the top,
+before fill), so 18, the widest accepted width, comes nearest the planned
+69,000. The block uses 18. Throughput and L are the same at every width.
+
 Bank rotation
 -------------
 
@@ -393,3 +404,26 @@ It takes 0.126 ns, so 63 stages fill the period.
      - The unbuilt tree hides one leaf stage of skew, an ``sg13g2_buf_8``
        driving eight flip-flops over 60 um, and the 5% derates on two tree
        stages below the common point, 0.146 ns more.
+
+Outlines and RTL freeze
+-----------------------
+
+The RTL was frozen once the sign-off runs stopped calling for RTL changes.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The outlines follow from it.
+
+The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
+the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
+standard cells of the frozen netlist fill 52% of the core less the three
+banks and their halos. At placement the cells take 288,784 um2, the core is
+1,030,071 um2 and the banks with their halos take 487,225 um2, which leaves
+542,846 um2 and gives 53.2%. That makes 334 rows, 1,262.52 um, and a die of
+830.40 x 1,262.52 um (1,048,397 um2).
+
+The top's width is four partitions and three channels of 30.24 um
+(3,412.32 um) plus the margins and edge channels, 3,460.32 um or 7,209
+sites. Its height is one partition plus a strip of about 430 um for the
+broadcast and return lanes, the table SRAMs and the top's logic, 450 rows or
+1,701.00 um. The die is 3,460.32 x 1,701.00 um (5,886,004 um2), 2.03 to 1
+with its long side south.
+
