@@ -216,10 +216,10 @@ early-top: build/bvct_top/synth.v
 
 # Testbench, coverage and mutants of each level
 function-top:
-	signoff run signoff/bvct_top.toml --only lock,design,bench,mutants --out build/ci/function_bvct_top
+	signoff run signoff/bvct_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top
 
 function-trk:
-	signoff run signoff/bvct_trk.toml --only lock,design,bench,mutants --out build/ci/function_bvct_trk
+	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
 ci: function-top function-trk place-trk check-trk equiv-place-trk early-trk early-top

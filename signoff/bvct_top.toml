@@ -24,7 +24,7 @@ lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_t
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_trk*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
