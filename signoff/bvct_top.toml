@@ -23,10 +23,10 @@ gds = "build/bvct_trk/6_final.gds"
 lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_trk*/scan_in*"]
+hold = { scan_en = 0, "u_trk*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"
+reason = "scan flops are swapped in and stitched by location after the floorplan; the stitched top segments drive the partitions' scan inputs, which feed only scan muxes that scan_en holds off in functional mode"
 
 # Drive and load of every port
 [[timing.port]]
