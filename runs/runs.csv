@@ -24,3 +24,7 @@ top-signoff-2,bvct_top,sign-off routed views,0.000,0.000,0.095,0,0,211830,dbdda7
 check-bad-3,bvct_top,final,,,,,,,dbdda79+wt
 own-checks-1,bvct_top,flat,0.000,0.000,0.004,,,,d938c0f+wt
 check-bad-4,bvct_top,final,,,,,,,d938c0f+wt
+trk-signoff-1,bvct_trk,sign-off,0.000,0.000,0.087,0,0,300133,58d236e
+top-signoff-3,bvct_top,sign-off,0.000,0.000,0.078,0,0,217895,c8cc67a+wt
+top-signoff-4,bvct_top,sign-off,0.000,0.000,0.078,0,0,217909,80297b4
+own-checks-2,bvct_top,flat,0.000,0.000,0.004,,,,80297b4
