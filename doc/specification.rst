@@ -13,7 +13,9 @@ victim line.
 
 The ports, word layouts, registers, arithmetic and the outcome of every
 collision are given in the Bitterling-VCT interface page. This page gives the
-design behind them.
+design behind them. The Bitterling-VCT floorplan page gives the floorplans,
+power grids, clock trees and routing of both levels, and the Bitterling-VCT
+verification page the testbench.
 
 Units
 -----
@@ -208,7 +210,7 @@ interface.
      - 8
 
 Port delays count from the mean clock arrival at the registers, through the
-sign-off helper ``at_mean_arrival``. Before the clock tree that is the clock
+sign-off procedure ``at_mean_arrival``. Before the clock tree that is the clock
 itself. Once a layout step sets ``clock_tree_built`` to 1 and reads the file
 again, the clocks are propagated and each delay names a reference register
 near the mean.
