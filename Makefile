@@ -124,6 +124,9 @@ build/bvct_trk/final/bvct_trk_%.lib: build/bvct_trk/final/views.sum
 
 build/bvct_trk/final/bvct_trk_slow.lib: build/bvct_trk/final/bvct_trk_fast.lib build/bvct_trk/final/bvct_trk_typ.lib
 
+# The abstract comes with the slow view
+build/bvct_trk/final/bvct_trk.lef: build/bvct_trk/final/bvct_trk_slow.lib
+
 # Measure the routed partition: the clock tree, the wire capacitance on global
 # routes against extraction, and the slack foretold on global routes against
 # that of the sign-off run in build/signoff_trk_partial
