@@ -29,3 +29,4 @@ top-signoff-3,bvct_top,sign-off,0.000,0.000,0.078,0,0,217895,c8cc67a+wt
 top-signoff-4,bvct_top,sign-off,0.000,0.000,0.078,0,0,217909,80297b4
 own-checks-2,bvct_top,flat,0.000,0.000,0.004,,,,80297b4
 top-place-3,bvct_top,place,0.000,0.000,0.054,0,,217909,0d333bf
+clean-signoff-1,both,sign-off,0.000,0.000,0.078,0,0,,3893c62
