@@ -64,3 +64,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 1562
+
+# Outline frozen with the RTL: 3,460.32 x 1,701.00 um, four partitions in a row with 30.24 um channels over the strip, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 5886005

@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.25]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Outline frozen with the RTL: 830.40 x 1,262.52 um, from 52% starting utilization of the core less the banks and their halos
+[[goal]]
+figure = "die_area_um2"
+max = 1048397
