@@ -1,32 +1,32 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
-stub-1,bvct_trk,place,0.000,0.000,-0.538,0,,253112,e0a6124+wt
-stub-1,bvct_top,place,-0.203,-0.203,-0.158,0,,90856,e0a6124+wt
-trk-place-1,bvct_trk,place,0.000,0.000,-0.438,0,,283669,e0a6124+wt
-top-place-1,bvct_top,place,0.000,0.000,-0.023,0,,202986,e0a6124+wt
-trk-place-2,bvct_trk,route trial,0.000,0.000,-0.467,0,0,279269,e0a6124+wt
-trk-place-3,bvct_trk,place,0.000,0.000,-0.436,0,0,288784,93fd9ca+wt
-top-place-2,bvct_top,place,0.000,0.000,0.031,0,0,204425,93fd9ca+wt
+stub-1,bvct_trk,place,,,-0.538,0,,253112,e0a6124+wt
+stub-1,bvct_top,place,-0.203,,-0.158,0,,90856,e0a6124+wt
+trk-place-1,bvct_trk,place,0.891,0.000,-0.438,0,,283669,e0a6124+wt
+top-place-1,bvct_top,place,1.02,0.000,-0.023,0,,202986,e0a6124+wt
+trk-place-2,bvct_trk,route trial,,,-0.467,0,0,279269,e0a6124+wt
+trk-place-3,bvct_trk,place,0.988,0.000,-0.436,0,0,288784,93fd9ca+wt
+top-place-2,bvct_top,place,0.907,0.000,0.031,0,0,204425,93fd9ca+wt
 check-bad-1,bvct_trk,place,,,,,,,93fd9ca+wt
-trk-route-1,bvct_trk,global route,0.000,0.000,0.100,1,,303644,00859f9+wt
-trk-route-2,bvct_trk,sign-off,0.000,0.000,0.078,0,0,304255,00859f9+wt
-trk-route-3,bvct_trk,sign-off,0.000,0.000,0.086,0,0,299472,00859f9+wt
-trk-eco-1,bvct_trk,eco trial,0.000,0.000,0.087,0,0,300024,00859f9+wt
-trk-route-4,bvct_trk,sign-off,0.000,0.000,0.087,0,0,300133,00859f9+wt
+trk-route-1,bvct_trk,global route,1.506,0.000,0.100,1,,303644,00859f9+wt
+trk-route-2,bvct_trk,sign-off,1.618,0.000,0.078,0,0,304255,00859f9+wt
+trk-route-3,bvct_trk,sign-off,1.393,0.000,0.086,0,0,299472,00859f9+wt
+trk-eco-1,bvct_trk,eco trial,1.306,0.000,0.087,0,0,300024,00859f9+wt
+trk-route-4,bvct_trk,sign-off,1.640,0.000,0.087,0,0,300133,00859f9+wt
 check-bad-2,bvct_trk,final,,,,,,,00859f9+wt
 top-cts-1,bvct_top,cts,,,,,,,47faa27+wt
-top-cts-2,bvct_top,cts,0.000,0.000,0.100,,,204078,47faa27+wt
-top-route-1,bvct_top,route global,0.000,0.000,0.100,2,,,47faa27+wt
-top-cts-3,bvct_top,cts,0.000,0.000,0.100,,,205161,47faa27+wt
-top-route-2,bvct_top,route,0.000,0.000,0.096,0,0,211831,dbdda79+wt
-top-eco-1,bvct_top,eco,0.000,0.000,0.095,0,0,211831,dbdda79+wt
-top-signoff-1,bvct_top,sign-off,0.000,0.000,-0.547,0,0,211830,dbdda79+wt
-top-signoff-2,bvct_top,sign-off routed views,0.000,0.000,0.095,0,0,211830,dbdda79+wt
+top-cts-2,bvct_top,cts,,,0.100,,,204078,47faa27+wt
+top-route-1,bvct_top,route global,,,0.100,2,,,47faa27+wt
+top-cts-3,bvct_top,cts,1.565,0.000,0.100,,,205161,47faa27+wt
+top-route-2,bvct_top,route,,,0.096,0,0,211831,dbdda79+wt
+top-eco-1,bvct_top,eco,,,0.095,0,0,211831,dbdda79+wt
+top-signoff-1,bvct_top,sign-off,1.608,0.000,-0.547,0,0,211830,dbdda79+wt
+top-signoff-2,bvct_top,sign-off routed views,1.608,0.000,0.095,0,0,211830,dbdda79+wt
 check-bad-3,bvct_top,final,,,,,,,dbdda79+wt
-own-checks-1,bvct_top,flat,0.000,0.000,0.004,,,,d938c0f+wt
+own-checks-1,bvct_top,flat,1.639,0.000,0.004,,,,d938c0f+wt
 check-bad-4,bvct_top,final,,,,,,,d938c0f+wt
-trk-signoff-1,bvct_trk,sign-off,0.000,0.000,0.087,0,0,300133,58d236e
-top-signoff-3,bvct_top,sign-off,0.000,0.000,0.078,0,0,217895,c8cc67a+wt
-top-signoff-4,bvct_top,sign-off,0.000,0.000,0.078,0,0,217909,80297b4
-own-checks-2,bvct_top,flat,0.000,0.000,0.004,,,,80297b4
-top-place-3,bvct_top,place,0.000,0.000,0.054,0,,217909,0d333bf
-clean-signoff-1,both,sign-off,0.000,0.000,0.078,0,0,,3893c62
+trk-signoff-1,bvct_trk,sign-off,1.640,0.000,0.087,0,0,300133,58d236e
+top-signoff-3,bvct_top,sign-off,1.756,0.000,0.078,0,0,217895,c8cc67a+wt
+top-signoff-4,bvct_top,sign-off,1.756,0.000,0.078,0,0,217909,80297b4
+own-checks-2,bvct_top,flat,1.639,0.000,0.004,,,,80297b4
+top-place-3,bvct_top,place,1.023,0.000,0.054,0,,217909,0d333bf
+clean-signoff-1,both,sign-off,1.640,0.000,0.078,0,0,,3893c62
