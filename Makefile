@@ -3,8 +3,6 @@
 THREADS ?= 8
 QUOTIENT_WIDTH ?= 18
 EQUIV_BUDGET ?= 3600
-KIT_FIT_CAPACITANCE ?=
-KIT_FIT_RESISTANCE ?=
 TRK_REPORT ?= build/signoff/bvct_trk/report.json
 
 include tools/tools.mk
@@ -19,7 +17,7 @@ KIT := flow/kit/sg13g2.tcl
 STAGE_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl))
 CORNERS := fast typ slow
 
-.PHONY: synth synth-trk synth-top equiv-trk equiv-top kit
+.PHONY: synth synth-trk synth-top equiv-trk equiv-top kit fit-kit
 .PHONY: floorplan-trk place-trk views-trk floorplan-top place-top FORCE
 
 # Content stamps
@@ -32,9 +30,14 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
 endef
 
-# Kit setup, with fit factors such as KIT_FIT_CAPACITANCE="Metal2 1.05 Metal3 0.97"
+# Kit setup, fitted to the partition's measured routed run
 kit:
-	tclsh flow/kit/make_kit.tcl -fit_capacitance "$(KIT_FIT_CAPACITANCE)" -fit_resistance "$(KIT_FIT_RESISTANCE)"
+	tclsh flow/kit/make_kit.tcl -fit_from flow/kit/fit_bvct_trk.txt
+
+# Measure the routed partition's wire capacitance for the kit's fit. Run it on
+# a routed partition, then make kit, and every stage from placement on again.
+fit-kit: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef
+	$(call run_layout_script,bvct_trk,scripts/fit_layer_rc.tcl,STAGE=6_final OUTPUT=flow/kit/fit_bvct_trk.txt,fit_layer_rc)
 
 # Synthesis
 synth: synth-trk synth-top
@@ -319,3 +322,4 @@ build/bvct_top/6_final.rcx.spef: build/bvct_top/6_final.rcx.sum
 correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 	$(call run_layout_script,bvct_top,scripts/rc_correlation.tcl,$(TOP_VIEWS) STAGE=6_final,measure_rc_correlation)
 	$(call run_layout_script,bvct_top,scripts/stage_prediction.tcl,$(TOP_VIEWS) STAGE=6_final REPORT=$(TOP_REPORT),measure_stage_prediction)
+

@@ -104,9 +104,7 @@ if {$supply_faults > 0} {
 stage_banner "detailed route trial"
 set drc_report $build_dir/${stage}_drc.rpt
 file delete $drc_report
-with_output_to_variable route_log {
-    detailed_route -output_drc $drc_report -droute_time_limit 1800
-}
+set route_log [route_detailed_within 1800 -output_drc $drc_report]
 puts $route_log
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
 if {$violations eq ""} {

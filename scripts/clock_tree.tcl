@@ -47,7 +47,7 @@ foreach corner {slow fast} {
     define_scene func_$corner -mode func \
         -liberty [lmap file $lib_files($corner) {file rootname [file tail $file]}]
 }
-extract_parasitics -ext_model_file $rules_file -for_timing
+extract_for_timing $rules_file
 
 # Collect the flip-flop and bank clock pins
 set block [ord::get_db_block]

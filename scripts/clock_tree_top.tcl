@@ -89,10 +89,9 @@ foreach corner {slow fast} {
         -liberty [lmap file $lib_files($corner) {file rootname [file tail $file]}]
 }
 if {$stage in {2_place 3_cts}} {
-    set_extraction_rules_file $rules_file
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $rules_file -for_timing
+    extract_for_timing $rules_file
 }
 
 # Collect the sinks: flip-flops of each clock, partitions and tables

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] .. flow lib common.tcl]
 source $flow_dir/$level/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$stage.rcx.spef"}]
-set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Compare nets with over 100 um of routed wire, and allow 5% on their total
 set least_length 100.0
@@ -44,7 +43,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_extraction_rules_file $rules_file
 global_route
 estimate_parasitics -global_routing
 set estimated 0.0

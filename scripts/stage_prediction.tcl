@@ -5,7 +5,6 @@ source $flow_dir/$level/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set report $::env(REPORT)
 set shift_sdc $root_dir/constraints/$design.shift.sdc
-set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Allow 150 ps between the foretold and the signed-off worst setup slack
 set tolerance 0.15
@@ -47,7 +46,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_extraction_rules_file $rules_file
 global_route
 estimate_parasitics -global_routing
 set foretold 1e9

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
         lappend trunk_nets [[[$inst findITerm X] getNet] getName]
     }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+route_nets_on_layers Metal4-Metal5 [get_nets $trunk_nets]
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 puts "trunk: [llength $trunk_cells] buffers of $trunk_cell, taps at [lmap tap $taps {format %.1f [center_x $tap]}]"
@@ -89,7 +89,7 @@ puts "trunk: [llength $trunk_cells] buffers of $trunk_cell, taps at [lmap tap $t
 # trunk and each partition's insertion delay from its timing view, and
 # balances the strip's registers against them. The Liberty fanout limit of 8
 # binds clock nets too, so a leaf takes 8 sinks at most.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis_bounded 0.15 -sink_clustering_size 8
 estimate_parasitics -placement
 
 # Return the mean late arrival at the registers of clk
@@ -173,9 +173,9 @@ foreach pin_name $table_pins {
         }
         foreach cell $table_cells {
             foreach share {0.0 0.25 0.5 0.75 1.0} {
-                begin_trial
+                trial_begin
                 set lead [lindex [hang_table $pin_name $net_name $cell $share] 0]
-                end_trial -undo
+                trial_undo
                 if {$best eq "" || abs($lead - $table_lead) < abs([lindex $best 0] - $table_lead)} {
                     set best [list $lead $net_name $cell $share]
                 }
@@ -216,7 +216,7 @@ foreach port [list $clock_port ring_clk] {
         }
     }
 }
-set_net_routing -layers Metal2-Metal5 [get_nets $clock_nets]
+route_nets_on_layers Metal2-Metal5 [get_nets $clock_nets]
 puts "tree nets on Metal2 to Metal5: [llength $clock_nets]"
 
 # Stop on a table whose lead misses by over 0.1 ns

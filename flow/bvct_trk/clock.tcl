@@ -16,7 +16,7 @@ set bank_pins [lsort $bank_pins]
 # Build the tree. The Liberty fanout limit of 8 binds clock nets too, so a
 # leaf takes 8 sinks at most. Without a skew limit the builder spends skew on
 # timing, which the partition's port budgets cannot follow.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis_bounded 0.15 -sink_clustering_size 8
 estimate_parasitics -placement
 
 # Return the mean late arrival at the register clock pins, banks left out
@@ -91,9 +91,9 @@ foreach pin_name $bank_pins {
         }
         foreach cell $bank_cells {
             foreach place {driver pin} {
-                begin_trial
+                trial_begin
                 lassign [hang_bank $pin_name $net_name $cell $place] lead slew
-                end_trial -undo
+                trial_undo
                 if {$slew > $bank_slew} {
                     continue
                 }

@@ -4,12 +4,14 @@
 set output [file join [file dirname [file normalize [info script]]] sg13g2.tcl]
 set fit_capacitance {}
 set fit_resistance {}
+set fit_from ""
 foreach {option value} $argv {
     switch -- $option {
         -output { set output $value }
         -fit_capacitance { set fit_capacitance $value }
         -fit_resistance { set fit_resistance $value }
-        default { error "unknown option $option (use -output, -fit_capacitance {LAYER FACTOR ..}, -fit_resistance {LAYER FACTOR ..})" }
+        -fit_from { set fit_from $value }
+        default { error "unknown option $option (use -output, -fit_from FILE, -fit_capacitance {LAYER FACTOR ..}, -fit_resistance {LAYER FACTOR ..})" }
     }
 }
 
@@ -89,11 +91,45 @@ proc per_side {rows spacing} {
     return [expr {$c0 + $f0}]
 }
 
+# Read a routed level's measured capacitance: global-route estimates by layer
+# and by Steiner tree before fitting, and the OpenRCX extraction
+set measured {}
+if {$fit_from ne ""} {
+    foreach line [split [read_text $fit_from] "\n"] {
+        if {[regexp {^(\S+) (\S+)$} $line -> key value]} {
+            dict set measured $key $value
+        }
+    }
+    foreach key {level nets placement extracted} {
+        if {![dict exists $measured $key]} { error "$fit_from has no $key" }
+    }
+    puts "make_kit: reading $fit_from"
+}
+
 # Derive capacitance per um for a wire with neighbours on both sides.
 # Half the tracks beside a wire are taken, and half the layer above it is covered.
 set track_use 0.5
 set cover 0.5
 set layer_count [llength $routing_layers]
+
+# Fit every layer by one factor, the extraction over the global-route estimate
+# in total. A least-squares split by layer moved Metal2 from 0.80 on the
+# partition to 0.64 on the top, more than the layers differ from each other,
+# so the split is not taken.
+if {[dict size $measured] > 0} {
+    if {[llength $fit_capacitance]} { error "give -fit_from or -fit_capacitance, not both" }
+    set estimated 0.0
+    foreach layer $routing_layers {
+        if {![dict exists $measured $layer]} { error "$fit_from has no $layer" }
+        set estimated [expr {$estimated + [dict get $measured $layer]}]
+    }
+    set common_fit [expr {[dict get $measured extracted] / $estimated}]
+    foreach layer $routing_layers {
+        dict set fit_capacitance $layer [format %.3f $common_fit]
+    }
+    puts [format "make_kit: %s, %d nets, global route %.2f pF, extraction %.2f pF, fit C %.3f" \
+        [dict get $measured level] [dict get $measured nets] $estimated [dict get $measured extracted] $common_fit]
+}
 set layer_rc {}
 foreach layer $routing_layers {
     set level [expr {[lsearch $routing_layers $layer] + 1}]
@@ -225,8 +261,13 @@ set rc_spread 1.12
 lassign [stage $liberty $logic_cell A [expr {$pins + $rc_spread * $wire}]] spread_delay
 set route_margin [expr {$stages * ($spread_delay - $stage_delay)}]
 
-# Allow 15% of detour on the estimated wires until the fit factors are measured
-set detour [expr {[llength $fit_capacitance] ? 1.0 : 1.15}]
+# Charge the routed detour over the Steiner trees that placement and the clock
+# tree stage price: measured where the fit was, else 15%
+if {[dict size $measured] > 0} {
+    set detour [expr {[dict get $measured extracted] / ([dict get $measured placement] * $common_fit)}]
+} else {
+    set detour 1.15
+}
 lassign [stage $liberty $logic_cell A [expr {$pins + $rc_spread * $detour * $wire}]] detour_delay
 set clock_margin [expr {$route_margin + $stages * ($detour_delay - $spread_delay)}]
 
@@ -237,7 +278,7 @@ set leaf_load [expr {8 * [pin_capacitance $liberty sg13g2_dfrbpq_1 CLK] + 60.0 *
 lassign [stage $liberty $clock_cell A $leaf_load] leaf_delay
 set place_margin [expr {$clock_margin + $leaf_delay + 0.10 * 2 * $leaf_delay}]
 
-puts [format "make_kit: stage %.3f ns, %d stages a period, leaf %.3f ns" $stage_delay $stages $leaf_delay]
+puts [format "make_kit: stage %.3f ns, %d stages a period, leaf %.3f ns, detour %.3f" $stage_delay $stages $leaf_delay $detour]
 puts [format "make_kit: setup margins place %.3f, clock %.3f, route %.3f ns" $place_margin $clock_margin $route_margin]
 
 # Write the setup file
@@ -275,6 +316,13 @@ lappend lines ""
 lappend lines "# Wire values before routing"
 lappend lines [format "# From the kit's extraction rules, with half the neighbouring tracks taken and half the layer above covered."]
 lappend lines "# Units are kilohm and picofarad per um. The fit factors scale the rules to the extraction of a routed design."
+if {[dict size $measured] > 0} {
+    lappend lines [format "# Fitted on %s: on its %d nets over 100 um, OpenRCX gave %.2f pF against %.2f pF of global-route estimate." \
+        [dict get $measured level] [dict get $measured nets] [dict get $measured extracted] $estimated]
+    lappend lines "# The rules' neighbours, half the tracks taken and half the layer above covered, overstate the routed coupling."
+    lappend lines "# One factor serves every layer, since a least-squares split by layer did not hold from one level to the other."
+    lappend lines "# Resistance is not fitted, because it follows the drawn width and the rules give it directly."
+}
 foreach layer $routing_layers {
     lassign [dict get $layer_rc $layer] r c fit_r fit_c
     lappend lines [format "set_layer_rc -layer %-9s -resistance %s -capacitance %s ;# fit R %.3f C %.3f" $layer [rc $r] [rc $c] $fit_r $fit_c]
@@ -286,6 +334,11 @@ foreach {via ohms} $via_resistance {
 lappend lines "# Signal wires as the mean of [join $signal_layers { and }], clock wires as the mean of [join $clock_layers { and }]"
 lappend lines "set_wire_rc -signal -resistance [rc $signal_r] -capacitance [rc $signal_c]"
 lappend lines "set_wire_rc -clock -resistance [rc $clock_r] -capacitance [rc $clock_c]"
+set factors {}
+foreach layer $routing_layers {
+    lappend factors $layer [format %.3f [lindex [dict get $layer_rc $layer] 3]]
+}
+lappend lines "set ::kit_fit_capacitance {$factors}"
 lappend lines ""
 lappend lines "# Don't-use cells"
 lappend lines "set_dont_use \$::kit_dont_use"
@@ -293,10 +346,10 @@ lappend lines ""
 lappend lines "# Setup margins by stage, in ns"
 lappend lines "# A critical path holds $stages stages of $logic_cell at [ns $stage_delay] ns, each with a fan-out of three and [format %.0f $stage_wire_um] um of wire."
 lappend lines "# Routed: sign-off extracts the slow corner with [format %.0f [expr {($rc_spread - 1) * 100}]]% more capacitance than the rules, [ns $route_margin] ns over such a path."
-if {$detour > 1.0} {
-    lappend lines "# Clock tree built: the routed detour, 15% of wire until the fit factors are measured, adds [ns [expr {$clock_margin - $route_margin}]] ns."
+if {[dict size $measured] > 0} {
+    lappend lines "# Clock tree built: the routed detour over the Steiner trees, [format %.0f [expr {($detour - 1) * 100}]]% of wire as measured on [dict get $measured level], adds [ns [expr {$clock_margin - $route_margin}]] ns."
 } else {
-    lappend lines "# Clock tree built: the fit factors carry the routed detour, so nothing is added."
+    lappend lines "# Clock tree built: the routed detour, 15% of wire until the fit factors are measured, adds [ns [expr {$clock_margin - $route_margin}]] ns."
 }
 lappend lines "# Placed: the unbuilt tree hides one leaf stage of skew and the derates on two tree stages, [ns [expr {$place_margin - $clock_margin}]] ns more."
 lappend lines "set ::kit_setup_margin(place) [ns $place_margin]"

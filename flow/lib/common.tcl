@@ -5,6 +5,7 @@ set build_dir $::env(BUILD)
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set root_dir [file dirname $flow_dir]
 set_thread_count $::env(THREADS)
+source $root_dir/tools/hooks.tcl
 
 proc stage_banner {text} {
     puts "\n==== $::level: $text"

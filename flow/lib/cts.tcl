@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source $flow_dir/$level/setup.tcl
 set shift_sdc $root_dir/constraints/$design.shift.sdc
-set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Stop on a net of a port's buffer tree that drives more pins than the limit
 proc check_fanout_tree {port limit} {
@@ -50,10 +49,7 @@ foreach mode {func shift} {
 set_scene func_slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Estimate wires from the extraction rules, which see each wire's neighbours.
-# The kit's averages for placement overstate routed capacitance by about 40%,
-# and the bank clock leads are set on these estimates.
-set_extraction_rules_file $rules_file
+# Estimate wires with the kit's per-layer values
 estimate_parasitics -placement
 
 # Build the level's trees
@@ -71,7 +67,7 @@ estimate_parasitics -placement
 
 # Repair limits, ports under case analysis too, so that scan_en keeps its buffer tree
 stage_banner "repair"
-repair_design -case_ports
+repair_design_with_case_ports
 
 # Repair setup, then hold, in both modes at both corners. Hold keeps 0.1 ns in
 # hand, which the bank inputs needed once routed and extracted.

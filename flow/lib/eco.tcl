@@ -68,7 +68,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_extraction_rules_file $rules_file
 set block [ord::get_db_block]
 
 # Time the routes as extracted
@@ -87,8 +86,8 @@ global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestio
 # Route the edits in detail and mend what markers are left
 stage_banner "detailed route"
 detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
-set markers [finish_route]
-set faults [check_wiring]
+set markers [route_mend_markers]
+set faults [route_wiring_faults]
 set antennas [check_antennas]
 puts "detailed route: $markers markers, $faults wiring faults, $antennas antenna violations"
 

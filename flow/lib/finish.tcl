@@ -10,14 +10,8 @@ read_db $build_dir/5_eco.odb
 
 # Check the routing once more before the hand-off
 stage_banner "checks"
-with_output_to_variable route_log {
-    detailed_route -check_only
-}
-puts $route_log
-if {![regexp {Number of violations = (\d+)} $route_log -> markers]} {
-    fail "the routing check printed no count of violations"
-}
-set faults [check_wiring]
+set markers [route_violation_count]
+set faults [route_wiring_faults]
 set antennas [check_antennas]
 puts "final: $markers markers, $faults wiring faults, $antennas antenna violations"
 if {$markers > 0 || $faults > 0 || $antennas > 0} {

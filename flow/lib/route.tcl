@@ -91,11 +91,8 @@ if {[file exists $flow_dir/$level/route.tcl]} {
     source $flow_dir/$level/route.tcl
 }
 
-# Estimate global routes from the extraction rules, as at the clock tree
-stage_banner "global route"
-set_extraction_rules_file $rules_file
-
 # Route globally, keeping back the level's share of each layer for the detailed router
+stage_banner "global route"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -144,8 +141,8 @@ check_antennas
 # Route in detail and mend what markers are left
 stage_banner "detailed route"
 detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
-set markers [finish_route]
-set faults [check_wiring]
+set markers [route_mend_markers]
+set faults [route_wiring_faults]
 set antennas [check_antennas]
 puts "detailed route: $markers markers, $faults wiring faults, $antennas antenna violations"
 
@@ -157,7 +154,7 @@ check_placement -verbose
 
 # Report timing on the extracted routes
 stage_banner "timing"
-extract_parasitics -ext_model_file $rules_file -for_timing
+extract_for_timing $rules_file
 lassign [report_scene_slacks] setup hold
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
