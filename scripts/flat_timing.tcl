@@ -65,27 +65,87 @@ if {$partitions == 0} {
     fail "the partition netlist was not linked into the top"
 }
 
+# Read the extractions, the partition's once for each instance
+# Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast, as in
+# the routed levels' own timing, from one nominal extraction. The extractions
+# come ahead of the constraints, because at_mean_arrival picks its reference
+# register from the annotated clock arrivals.
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+set top_spef [corner_spef $own_dir/bvct_top/6_final.rcx.spef $build_dir/bvct_top.$corner.spef $scale]
+set trk_spef [corner_spef $own_dir/bvct_trk/6_final.rcx.spef $build_dir/bvct_trk.$corner.spef $scale]
+proc read_extractions {} {
+    read_spef $::top_spef
+    for {set k 0} {$k < 4} {incr k} {
+        read_spef -path u_trk$k $::trk_spef
+    }
+}
+read_extractions
+
 # Read the constraints with the clocks propagated
+# Hide the partitions' registers from all_registers while the file is read, so
+# that at_mean_arrival takes the mean over the top's own registers. Sign-off
+# times the top on the partition's views, where those registers are hidden.
 set sdc_file $root_dir/constraints/bvct_top.$mode.sdc
 if {[info exists ::env(SDC)]} {
     set sdc_file $::env(SDC)
 }
 set ::clock_tree_built 1
-read_constraints $sdc_file
+set register_queries 0
+rename ::all_registers ::all_registers_flat
+proc ::all_registers {args} {
+    incr ::register_queries
+    lmap object [all_registers_flat {*}$args] {
+        if {[string match {u_trk[0-3]/*} [get_full_name $object]]} {
+            continue
+        }
+        set object
+    }
+}
+try {
+    read_constraints $sdc_file
+    set constraint_queries $register_queries
+    set means {}
+    foreach clock [all_clocks] {
+        dict set means [get_name $clock] [mean_clock_arrival $clock]
+    }
+} finally {
+    rename ::all_registers {}
+    rename ::all_registers_flat ::all_registers
+}
 
 # Stop on endpoints that no constraint reaches
 check_constrained
 
-# Read the extractions, the partition's once for each instance
-# Capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast, as in
-# the routed levels' own timing, from one nominal extraction.
-set scale [dict get {slow 1.12 fast 0.88} $corner]
-set top_spef [corner_spef $own_dir/bvct_top/6_final.rcx.spef $build_dir/bvct_top.$corner.spef $scale]
-set trk_spef [corner_spef $own_dir/bvct_trk/6_final.rcx.spef $build_dir/bvct_trk.$corner.spef $scale]
-read_spef $top_spef
-for {set k 0} {$k < 4} {incr k} {
-    read_spef -path u_trk$k $trk_spef
+# Stop on a port budget that counts from a partition's register
+set constraints_file $build_dir/flat_constraints.$mode.$corner.sdc
+write_sdc -no_timestamp -digits 6 $constraints_file
+set handle [open $constraints_file]
+set written [read $handle]
+close $handle
+set references {}
+foreach {match clock pin} [regexp -all -inline -line -- {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $written] {
+    dict set references $clock $pin 1
 }
+if {$constraint_queries == 0} {
+    fail "the constraints never listed the registers, so the partitions' registers were not left out of the port budgets"
+}
+if {[dict size $references] == 0} {
+    fail "no port budget names a reference register"
+}
+dict for {clock pins} $references {
+    foreach pin [dict keys $pins] {
+        if {[string match {u_trk[0-3]/*} $pin]} {
+            fail "port budgets of $clock count from $pin, inside a partition"
+        }
+        puts [format "constrained: %s budgets count from %s, mean arrival %.3f ns over the top's registers" \
+            $clock $pin [dict get $means $clock]]
+    }
+}
+
+# Read the extractions again
+# Once the constraints have asked for arrivals the timer keeps each net's
+# reduced model, which a load set later would not reach.
+read_extractions
 
 # Stop on loaded nets that the extractions leave out
 # A bank drives its unused data bits 63 to 56 onto nets with no load and no
