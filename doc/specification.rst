@@ -14,8 +14,9 @@ victim line.
 The ports, word layouts, registers, arithmetic and the outcome of every
 collision are given in the Bitterling-VCT interface page. This page gives the
 design behind them. The Bitterling-VCT floorplan page gives the floorplans,
-power grids, clock trees and routing of both levels, and the Bitterling-VCT
-verification page the testbench.
+power grids, clock trees and routing of both levels, the Bitterling-VCT
+verification page the testbench, and the Bitterling-VCT integration page what
+the chip provides around the block.
 
 Units
 -----
@@ -104,13 +105,71 @@ edge a + 24. The read-to-write-back latency L is 20 cycles for every
 Size and quotient width
 -----------------------
 
-The divider's quotient width moves the size most. Synthesis of the
-partition gives 8,975 cells at ``QUOTIENT_WIDTH`` 12, 10,768 at 16 and
-11,395 at 18, and the top's own logic about 4,900. Even at 18 the four
-partitions and the top come to about 50,500 synthesized cells, and about
-65,200 placed (14,397 placed in each partition and 7,621 at the top,
-before fill), so 18, the widest accepted width, comes nearest the planned
-69,000. The block uses 18. Throughput and L are the same at every width.
+The plan was about 14,500 placed instances in each partition and 11,000 at
+the top, 69,000 in all. The divider's quotient width moves the size most, and
+widths of 12 to 18 bits were accepted. The partition synthesizes to 8,975
+cells at ``QUOTIENT_WIDTH`` 12, 10,768 at 16 and 11,395 at 18, its three
+banks included (the Tools page, section "Synthesis"). Throughput and L are
+the same at every width, so the block uses 18, the widest accepted width,
+which comes nearest the plan. No logic is added to reach a size.
+
+.. list-table:: Sizes at ``QUOTIENT_WIDTH`` 18
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Runs
+   * - ``bvct_trk``, each
+     - 14,500
+     - 11,392
+     - 14,397
+     - trk-signoff-1
+   * - ``bvct_top``, its own cells
+     - 11,000
+     - 4,882
+     - 9,179
+     - top-signoff-4
+   * - both levels, four partitions and the top
+     - 69,000
+     - 50,450
+     - 66,767
+     - trk-signoff-1, top-signoff-4
+
+The counts are of standard cells, without the 14 SRAMs and the fill cells.
+The placed counts take in what layout adds: buffers, the clock trees, hold
+cells and antenna diodes.
+
+The partitions come within 1% of the plan, and the top falls 1,821 short,
+which is most of the 2,233 by which the block misses 69,000. The top holds no
+arithmetic. Every multiply, divide and sum of the update lies in the
+partitions, and the Q and R tables are SRAMs. The top's synthesized netlist
+is 2,504 flip-flops and 2,378 other cells, and its largest operators are sums
+of 9 to 17 bits. Most of its flip-flops hold words in transit.
+
+.. list-table:: Word registers of the top
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+   * - Ingress skid buffer, four words
+     - 696
+   * - Broadcast registers, four partitions
+     - 376
+   * - Header delay line
+     - 276
+   * - Q and R words, current and next group
+     - 256
+   * - Ingress pin registers
+     - 173
+   * - Egress pin registers
+     - 140
+   * - Return registers, four partitions
+     - 132
+
+Layout then adds about 4,300 cells to the top, most of them repair and port
+buffers, the clock trees and antenna diodes.
 
 Bank rotation
 -------------

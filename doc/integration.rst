@@ -1,0 +1,451 @@
+Bitterling-VCT integration
+==========================
+
+``bvct_top`` goes into the vectoring chip as one hard block. It holds a strip
+of top-level logic, the two table SRAMs and four placements of the tracker
+partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
+Each figure on this page names the run that gave it, and the runs are
+recorded under ``runs/``.
+
+Outline and pins
+----------------
+
+The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
+(run top-signoff-4). The outline is frozen, as the specification gives in
+section "Outlines and RTL freeze". The four partitions stand in a row along
+the north edge, ``u_trk0`` to ``u_trk3`` from west to east, and the strip of
+top-level logic lies below them.
+
+Signal pins lie on the south and west edges only. Each is 0.20 um wide and
+reaches 0.72 um in from the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins
+   * - south
+     - Metal4
+     - 2.88
+     - ``in_valid``, ``in_ready``, ``in_data``, ``eg_valid`` and
+       ``eg_data``, 316 in all
+   * - west
+     - Metal3
+     - 3.36
+     - clocks, resets, ring, ``scan_en``, ``scan_mode`` and the scan chains,
+       122 in all
+   * - whole die
+     - TopMetal2
+     - 25.2
+     - ``VDD`` and ``VSS`` straps, given under Supply
+
+The south pins follow the order of the Bitterling-VCT interface page, section
+"South-edge pin order". Each victim line's group is centred under its
+partition and the header group on the die. The pin centres lie at these
+distances from the west edge (run top-signoff-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - First pin
+     - At (um)
+     - Last pin
+     - At (um)
+   * - victim 0
+     - ``in_data[0]``
+     - 336.96
+     - ``eg_data[31]``
+     - 541.44
+   * - victim 1
+     - ``in_data[40]``
+     - 1,197.60
+     - ``eg_data[63]``
+     - 1,402.08
+   * - header
+     - ``in_valid``
+     - 1,691.04
+     - ``eg_data[139]``
+     - 1,768.80
+   * - victim 2
+     - ``in_data[80]``
+     - 2,058.24
+     - ``eg_data[95]``
+     - 2,262.72
+   * - victim 3
+     - ``in_data[120]``
+     - 2,918.88
+     - ``eg_data[127]``
+     - 3,123.36
+
+The west pins run from north to south in the order below, within the strip.
+Their centres lie at these heights above the south edge (run top-signoff-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - At (um)
+   * - ``clk``
+     - 419.58
+   * - ``rst_n``
+     - 416.22
+   * - ``ring_clk``
+     - 412.86
+   * - ``ring_rst_n``
+     - 409.50
+   * - ``ring_in_valid``
+     - 406.14
+   * - ``ring_in_data[0]`` to ``ring_in_data[47]``
+     - 402.78 to 244.86
+   * - ``ring_out_valid``
+     - 241.50
+   * - ``ring_out_data[0]`` to ``ring_out_data[47]``
+     - 238.14 to 80.22
+   * - ``scan_en``
+     - 76.86
+   * - ``scan_mode``
+     - 73.50
+   * - ``scan_in[0]`` to ``scan_in[8]``
+     - 70.14 to 43.26
+   * - ``scan_out[0]`` to ``scan_out[8]``
+     - 39.90 to 13.02
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Inside it each
+SRAM's ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and its ``VSS!``
+to ``VSS``, so the arrays need no supply of their own.
+
+Both supply pins are TopMetal2 straps that run east to west across the whole
+die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-4). Each is 8.0 um
+wide. They alternate every 25.2 um, which leaves 17.2 um between
+neighbours, and start and end with ``VDD``. The lowest strap lies 9.78 um
+above the south edge and the highest 20.02 um below the north edge. The
+straps stop 4.80 um inside the west edge, and 4.80 um (``VDD``) or 3.72 um
+(``VSS``) inside the east edge. Your grid joins them on TopMetal2.
+
+Below the straps the strip has TopMetal1 straps, Metal5 straps over the
+tables and Metal1 rails. Each partition has its own grid on TopMetal1, Metal5
+and Metal1, joined to the TopMetal2 straps through its TopMetal1 pins. The
+Bitterling-VCT floorplan page, section "Power grid", gives their widths and
+pitches.
+
+On the testbench's workload the block draws 174 mW at the typical corner, of
+which 39.1 mW in each partition (runs top-signoff-4 and trk-signoff-1). The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 carries the 67 supply straps and 1,735 um of signal wire in the
+strip (run top-signoff-4). The partitions use no TopMetal2.
+
+The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
+is wider than 5 um and they run side by side for over 50 um. Every strap is
+wider than 5 um, so the rule applies beside each of them. The router is kept
+out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
+spacing to that blockage. The closest signal wire beside a strap is 5.22 um
+away, measured on the layout of run top-signoff-4 with the project's
+TopMetal2 spacing script.
+
+For the chip this means:
+
+* Route none of your own wires on TopMetal2 inside the outline.
+* A line of yours outside the outline stays at least 9.78 um from the
+  lowest strap and 20.02 um from the highest, so the rule holds along the
+  south and north edges without further care.
+* At the east and west edges the straps end head on, 8.0 um wide, so a line
+  of yours along those edges never runs beside one of them for 50 um.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block may drop 3% of the supply on each rail. Because the drops of the
+two levels add, the specification's limits give 1.5% of it to the top,
+counted from its TopMetal2 straps, and 1.5% to each partition, counted from
+its own TopMetal1 pins. Sign-off measures each level
+with ideal supplies on those pins and the power of the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Counted from
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - top
+     - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
+     - 1.5%
+     - 0.056%
+     - 0.056%
+     - top-signoff-4
+   * - partition
+     - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
+     - 1.5%
+     - 0.067%
+     - 0.049%
+     - trk-signoff-1
+   * - both levels, added
+     -
+     - 3%
+     - 0.123%
+     - 0.104%
+     - top-signoff-4, trk-signoff-1
+
+The two levels take the whole 3% between them, and none of it is set aside
+for the chip. The measurement holds every strap at the ideal supply along its
+whole length. The drop along the straps from the points where you feed them,
+and the drop in your grid and package, are therefore not in these figures.
+The block uses 0.123% of its 3% on the worse rail and leaves 2.877% unused.
+If the drop of your own grid counts within the same 3%, that is the most it
+may take at the block's straps.
+
+Clocks
+------
+
+``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz. Both enter on the west
+edge, at the heights given under Outline and pins, and they are asynchronous
+to each other, so don't balance one against the other.
+
+Inside the block ``clk`` runs along a trunk to the four partitions' clock
+pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
+of its own at the west end. The partitions' registers are balanced against
+the registers south of them, as the Bitterling-VCT floorplan page gives in
+section "Top clock and routing". The insertion delays below run from each
+clock pin to the strip's registers, 2,338 on ``clk`` and 166 on ``ring_clk``
+(run top-signoff-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 2.288
+     - 2.247
+     - 2.348
+     - 0.101
+   * - ``clk``
+     - fast
+     - 0.965
+     - 0.920
+     - 1.031
+     - 0.111
+   * - ``ring_clk``
+     - slow
+     - 0.548
+     - 0.538
+     - 0.575
+     - 0.037
+   * - ``ring_clk``
+     - fast
+     - 0.228
+     - 0.221
+     - 0.236
+     - 0.015
+
+To your tree each clock pin is a sink whose registers are reached this
+insertion delay later. Balance the chip's registers that exchange data with the
+block against the block's own, at the clock pin's arrival plus the reference
+arrival given under Port budgets. A clock pin that arrives early or late
+moves every port of that clock by the same amount.
+
+Port budgets
+------------
+
+The block is timed with the delays below outside its ports. A largest delay
+is what your side of a path may take, from your launching edge to an input
+pin, or from an output pin to your capturing register with its setup. Every
+smallest delay is 0. The ``clk`` period is 8.333 ns in functional operation
+and both periods are 40 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Largest delay, functional
+     - Largest delay, shift
+   * - ``in_valid``, ``in_data`` in
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``in_ready`` out
+     - ``clk``
+     - 3.75 ns
+     - 3.75 ns
+   * - ``eg_valid``, ``eg_data`` out
+     - ``clk``
+     - 3.75 ns
+     - 3.75 ns
+   * - ``ring_in_valid``, ``ring_in_data`` in
+     - ``ring_clk``
+     - 18 ns
+     - 18 ns
+   * - ``ring_out_valid``, ``ring_out_data`` out
+     - ``ring_clk``
+     - 18 ns
+     - 18 ns
+   * - ``scan_in``, ``scan_out``
+     - bit 8 ``ring_clk``, the others ``clk``
+     - a quarter of the period
+     - 10 ns
+   * - ``scan_en`` in
+     - both
+     - held at 0
+     - 10 ns against each clock
+
+The delays assume each input driven by an ``sg13g2_buf_4`` and each output
+loaded with 10 fF. Where your drivers are weaker or your loads larger, time
+the block's side of those paths again. The resets are asynchronous and have
+no budget.
+
+Each budget counts from the mean clock arrival at the top's own registers,
+outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
+mean. The partitions' registers are left out, because sign-off times the top
+on the partition's timing views, where they are hidden. The project's flat
+timing check takes the same mean. The arrivals of run top-signoff-4 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 2.288
+     - 1.439
+     - 0.965
+   * - ``ring_clk``
+     - 0.548
+     - 0.343
+     - 0.228
+
+When you time the block in the chip, count every port delay from the clock
+at the block's clock pin plus the arrival in this table for the corner. A
+mean taken over every register of a flat netlist takes in the partitions'
+registers, whose clock arrives later, and it moves the hold on ``eg_*`` at
+the fast corner from +0.149 ns to +0.004 ns.
+
+Resets
+------
+
+The block has two active-low resets, ``rst_n`` for the ``clk`` domain and
+``ring_rst_n`` for the ``ring_clk`` domain. Each is asserted asynchronously
+and released on the second rising edge of its own clock by a synchronizer in
+its domain, as the specification gives in section "Clocks, resets and
+test".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - 3 cycles of ``clk``
+     - the ``clk`` domain, the registers at 0x00 to 0x08 among it, after
+       which the block initializes
+   * - ``ring_rst_n``
+     - 3 cycles of ``ring_clk``
+     - the ``ring_clk`` domain, ``OVERRUNS`` among it
+
+The lengths count cycles of a running clock, so keep each clock running while
+its reset is held. The resets need no order. A reset of one domain alone
+leaves the other running, and the Bitterling-VCT interface page, section
+"Resets", gives what each does alone. At power-up:
+
+#. Start both clocks and assert both resets.
+#. Release each reset after at least three cycles of its clock, in either
+   order.
+#. Once ``rst_n`` is released the block initializes its banks and tables.
+   ``in_ready`` rises at most 520 ``clk`` cycles after the synchronized
+   release, and the block takes words from then on.
+#. Once ``ring_rst_n`` is released the ring node drops frames for two ring
+   cycles and answers requests for node 3 not accepted for two more. It also
+   answers them not accepted while the core is in reset or initializing, so
+   the ring master must retry them.
+
+Test mode
+---------
+
+Every flip-flop of the block is a scan flip-flop. In functional operation
+hold ``scan_en`` and ``scan_mode`` low.
+
+For a test, hold ``scan_mode`` high throughout. It bypasses both reset
+synchronizers, so each reset pin then reaches its flip-flops directly. Raise
+``scan_en`` to shift and lower it to capture. Every clock gate takes
+``scan_en`` on its test enable, so every register is clocked while you
+shift. Run both clocks at 25 MHz (40 ns) while you shift.
+
+The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
+Each ``clk`` chain passes through its segment of the strip and then through
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Of which in the strip and in each partition
+   * - 0, 1, 2, 4, 5 and 6
+     - ``clk``
+     - 1,784
+     - 292 and 373
+   * - 3 and 7
+     - ``clk``
+     - 1,789
+     - 293 and 374
+   * - 8
+     - ``ring_clk``
+     - 166
+     - 166 and none
+
+Each output repeats its chain's input exactly the chain's length later, with
+no inversion. The SRAMs' BIST ports are tied off in their wrappers, so the
+block offers no memory test of its own.
+
+Antennas at the pins
+--------------------
+
+Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it,
+inside the outline, and each of the 200 outputs is driven by a buffer or a
+delay cell (run top-signoff-4). When you check the antenna ratio of a chip
+wire that ends on an input pin, count that diode's diffusion like a driver's.
+Sign-off found no net inside the block over its antenna ratio (runs
+top-signoff-4 and trk-signoff-1).
+
+Left to the chip
+----------------
+
+Some checks were not run on the block, and they fall to the chip.
+
+* Density and fill. Sign-off ran no density rules at either level, and
+  neither level holds metal fill. The rows are closed with plain fill cells
+  and hold no decap cells, which break the Metal1 spacing rule M1.b. Density,
+  metal fill and supply decoupling are therefore left to the chip.
+* The SRAMs. The 12 banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``) and the two
+  tables (``RM_IHPSG13_1P_512x32_c2_bm_bist``) were judged on the kit's
+  views. DRC and LVS took them as black boxes, and timing read the kit's
+  Liberty.
+* The whole layout at once. DRC and LVS of the top took each partition as a
+  black box, and the partition passed both in a run of its own
+  (trk-signoff-1). No run has checked the merged layout of both levels in
+  one piece.
+* The supply beyond the straps. The static drop was measured with ideal
+  supplies on the pins, and no package or bump model was given, as described
+  under Static IR drop.
