@@ -356,115 +356,25 @@ Kit setup
 ---------
 
 ``flow/kit/make_kit.tcl`` reads the installed SG13G2 kit and writes
-``flow/kit/sg13g2.tcl``, which every layout step and synthesis source once
-the design is linked. Run it with ``make kit``. It reads the platform's
-technology LEF, its extraction rules ``rcx_patterns.rules`` and the slow
-Liberty at run time, so nothing of the kit is copied. Give it measured fit
-factors as ``KIT_FIT_CAPACITANCE`` and ``KIT_FIT_RESISTANCE``, each a list of
-layers and factors.
+``flow/kit/sg13g2.tcl``, which synthesis and every layout step source once
+the design is linked. Run it with ``make kit``. The setup holds the don't-use
+cells, the scan twin of each flip-flop, the wire values that timing uses
+before extraction, and the setup margin of each stage.
 
-.. list-table:: Don't-use cells
-   :header-rows: 1
+The wire values are given for each routing layer. They come from the kit's
+extraction rules, with half the neighbouring tracks taken and half the layer
+above covered, and every layer's capacitance is scaled by one factor fitted
+on the routed partition. ``make fit-kit`` measures that factor into
+``flow/kit/fit_bvct_trk.txt``. Placement and the clock tree stage price
+Steiner trees with the mean values of the signal and clock layers, and
+routing prices global routes layer by layer. No stage switches the estimates
+to a forecast from the extraction rules. The clock tree and routing stages
+repair setup to their margins, which are derived from the slow Liberty and
+the measured detour of routed wire.
 
-   * - Cells
-     - Steps
-     - Reason
-   * - ``sg13g2_sighold``
-     - all
-     - A bus keeper, and the design has no three-state net.
-   * - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
-     - all
-     - A three-state driver leaves a net floating in scan and in the
-       equivalence check.
-   * - ``sg13g2_lgcp_1``
-     - all
-     - A clock gate without a test enable. Every gate takes ``scan_en``.
-   * - ``sg13g2_dfrbp_2``
-     - all
-     - Its scan twin is 18 um2 larger, and ``sg13g2_dfrbpq_2`` drives as
-       well.
-   * - ``sg13g2_sdfbbp_1``
-     - all
-     - No register needs both set and reset.
-   * - ``sg13g2_sdfrbp*``
-     - synthesis
-     - Scan flip-flops come from the swap after the floorplan.
-   * - ``sg13g2_dlh*``, ``sg13g2_dll*``
-     - synthesis
-     - The RTL has no latch. Layout keeps ``sg13g2_dllrq_1`` for lockups.
-   * - ``sg13g2_dlygate4sd*``
-     - synthesis
-     - Delay cells serve hold repair, which synthesis does not time.
-
-The file also lists the scan twin of each flip-flop that synthesis may use.
-
-The wire values come from the extraction rules. For each routing layer the
-generator takes the resistance of a minimum-width wire, and the capacitance
-of a wire with neighbours on both sides. A neighbour stands on the next track
-half the time and one track further the other half, and the layer above is
-covered half the time. The rules give coupling and fringe capacitance per
-side, so a wire counts both sides. A probe of three parallel 200 um wires on
-Metal3, extracted by OpenRCX with the same rules, gave the same coupling and
-fringe per side, which confirms how the rules are read. Via resistance comes
-from the technology LEF, as in extraction. Signal wires take the mean of
-Metal2 and Metal3, and clock wires the mean of Metal4 and Metal5.
-
-.. list-table:: Wire values before routing, without fit
-   :header-rows: 1
-
-   * - Layer
-     - Resistance (ohm/um)
-     - Capacitance (fF/um)
-   * - Metal1
-     - 0.688
-     - 0.176
-   * - Metal2
-     - 0.440
-     - 0.197
-   * - Metal3
-     - 0.440
-     - 0.213
-   * - Metal4
-     - 0.440
-     - 0.196
-   * - Metal5
-     - 0.440
-     - 0.206
-   * - TopMetal1
-     - 0.011
-     - 0.214
-   * - TopMetal2
-     - 0.0055
-     - 0.153
-
-Once a level is routed, compare these values with the OpenRCX extraction of
-the same nets, and give each layer's ratio as its fit factor.
-
-The setup margins are derived from the slow Liberty. A typical stage of a
-repaired path is an ``sg13g2_nand2_2`` with a fan-out of three and 20 um of
-wire, since four such cells at 52% utilization fit in a square of about 8 um.
-It takes 0.126 ns, so 63 stages fill the period.
-
-.. list-table:: Setup margins
-   :header-rows: 1
-
-   * - Stage
-     - Margin
-     - Derivation
-   * - After routing
-     - 0.151 ns
-     - Sign-off extracts the slow corner with 12% more capacitance than the
-       rules. That costs each stage a little, 0.151 ns over the path.
-   * - After the clock tree
-     - 0.364 ns
-     - The routed wires also run about 15% longer than the placement's
-       estimate, 0.213 ns more. Once fit factors are given, they carry this
-       part and the margin equals the routed one.
-   * - At placement
-     - 0.510 ns
-     - The unbuilt tree hides one leaf stage of skew, an ``sg13g2_buf_8``
-       driving eight flip-flops over 60 um, and the 5% derates on two tree
-       stages below the common point, 0.146 ns more.
+The Bitterling-VCT kit setup and correlation page gives the cells with their
+reasons, the values, the fit and the margins, and the correlation measured
+at both levels.
 
 Outlines and RTL freeze
 -----------------------
