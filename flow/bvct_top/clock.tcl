@@ -126,7 +126,8 @@ proc net_driver {net} {
 }
 
 # Hang a table clock pin on a tree net through a buffer at a share of the
-# way from the net's driver to the pin, and return its lead on the mean register
+# way from the net's driver to the pin, and return its lead on the mean
+# register, the slew at the pin and the buffer
 proc hang_table {pin_name net_name cell share} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
@@ -140,7 +141,9 @@ proc hang_table {pin_name net_name cell share} {
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location $location \
         -buffer_name table_clock -net_name table_clock]
     estimate_parasitics -placement
-    return [list [expr {[mean_register_arrival] - [get_property [get_pins $pin_name] arrival_max_rise]}] $buffer]
+    set pin [get_pins $pin_name]
+    set lead [expr {[mean_register_arrival] - [get_property $pin arrival_max_rise]}]
+    return [list $lead [get_property $pin slew_max_rise] $buffer]
 }
 
 # Clock each table early. Its data and mask inputs need up to 1.05 ns of hold
@@ -148,8 +151,11 @@ proc hang_table {pin_name net_name cell share} {
 # path from a register brings 0.26 ns, so the table clock leads the registers
 # by 0.84 ns. The tree builder ignores clock latency on pins, so each table
 # gets its own buffer on a tree net within reach, and the net, cell and place
-# of the buffer that come nearest that lead are kept.
+# of the buffer that come nearest that lead are kept. A small buffer at the
+# driver's end of a long lead reaches it with a slow edge, so the branch keeps
+# to the 0.15 ns of slew that register clock pins are held to.
 set table_lead 0.84
+set table_slew 0.15
 set table_reach 800.0
 set table_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 set tree_nets {}
@@ -174,8 +180,11 @@ foreach pin_name $table_pins {
         foreach cell $table_cells {
             foreach share {0.0 0.25 0.5 0.75 1.0} {
                 trial_begin
-                set lead [lindex [hang_table $pin_name $net_name $cell $share] 0]
+                lassign [hang_table $pin_name $net_name $cell $share] lead slew
                 trial_undo
+                if {$slew > $table_slew} {
+                    continue
+                }
                 if {$best eq "" || abs($lead - $table_lead) < abs([lindex $best 0] - $table_lead)} {
                     set best [list $lead $net_name $cell $share]
                 }
@@ -186,7 +195,7 @@ foreach pin_name $table_pins {
         fail "no tree net within $table_reach um arrives early enough for $pin_name"
     }
     lassign $best lead net_name cell share
-    lassign [hang_table $pin_name $net_name $cell $share] lead buffer
+    lassign [hang_table $pin_name $net_name $cell $share] lead slew buffer
 
     # Give the branch the plain rule of a leaf net, since the table leaves
     # few Metal2 tracks open beside its clock pin
@@ -194,8 +203,8 @@ foreach pin_name $table_pins {
     [$block findNet [get_full_name $branch]] setNonDefaultRule NULL
     set_dont_touch $buffer
     set_dont_touch $branch
-    puts [format "table clock %-32s on %-22s through %-13s at %.2f of the way leads by %.3f ns" \
-        $pin_name $net_name $cell $share $lead]
+    puts [format "table clock %-32s on %-22s through %-13s at %.2f of the way leads by %.3f ns, slew %.3f ns" \
+        $pin_name $net_name $cell $share $lead $slew]
 }
 
 # Keep the strip's trees on Metal2 to Metal5 too, through the clock gates

@@ -61,6 +61,13 @@ lassign [inst_box [find_block *u_table1*]] - - table_x1
 create_blockage -region [list [expr {$table_x0 - $macro_halo}] $core_y0 \
     [expr {$table_x1 + $macro_halo}] $table_y0]
 
+# Hold the logic in a band along the tables' pin edge to 30%. The 188 signal
+# pins of each table run along that edge, and at 38% in one spot above
+# u_table1 the wires along it overflowed by one track.
+lassign [inst_box [find_block *u_table0*]] - - - table_y1
+create_blockage -region [list [expr {$table_x0 - $macro_halo}] $table_y1 \
+    [expr {$table_x1 + $macro_halo}] [expr {$table_y1 + 60.0}]] -max_density 30
+
 # Centre each victim line's bus pins under its partition and the header on
 # the die, and stack clocks, resets, ring and scan down the strip's west edge
 place_pin_groups $pin_targets $strip_top
