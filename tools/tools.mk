@@ -17,6 +17,9 @@ run_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv_job.sh $(1) $(THREAD
 # Run script $(2) on level $(1) in the layout tool; $(3) adds environment words, $(4) names the log
 run_layout_script = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit $(2) 2>&1 | tee build/$(1)/$(4).log
 
+# Run script $(2) on level $(1) in the layout tool with its log at path $(4), outside build/$(1); $(3) adds environment words
+run_layout_script_log = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit $(2) 2>&1 | tee $(4)
+
 # Simulate file list $(1) with top $(2) in four states, cells without timing, into log $(3)
 run_check_simulation = $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(1) --top $(2) 2>&1 | tee $(3)
 
