@@ -323,3 +323,82 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 	$(call run_layout_script,bvct_top,scripts/rc_correlation.tcl,$(TOP_VIEWS) STAGE=6_final,measure_rc_correlation)
 	$(call run_layout_script,bvct_top,scripts/stage_prediction.tcl,$(TOP_VIEWS) STAGE=6_final REPORT=$(TOP_REPORT),measure_stage_prediction)
 
+# Hand-off views
+# Each level's GDS, abstract, timing views, netlists, extractions and constraints go into a folder of its own
+# under HANDOFF, so that a chip can place the top as a hard macro. The top's views are built on the partition's.
+.PHONY: handoff handoff-unlist
+HANDOFF ?= build/handoff
+HANDOFF_LEVELS := bvct_trk bvct_top
+HANDOFF_MODES := func shift
+HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
+	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
+# The top's setup finds the partition's views relative to the repository, so name the folder that way.
+HANDOFF_PARTITION_VIEWS := PARTITION_VIEWS=$(shell realpath -m -s --relative-to=. $(HANDOFF)/bvct_trk)
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v \
+	$(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+# Stamp $(1) on final databases $(2) and inputs $(3). The databases are checksummed but never made
+# prerequisites, so that the hand-off takes them as they stand and never rebuilds a layout that sign-off
+# has not seen.
+define handoff_stamp
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
+endef
+
+# Views of level $(1) from its final database; $(2) adds environment words, $(3) lists the hand-off views of
+# its partitions, and $(4) the macros that its GDS must place
+define handoff_level
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/views.sum,build/$(1)/6_final.odb,flow/lib/abstract.tcl $(call BACK_END_INPUTS,$(1)) $(filter %.lib %.lef,$(3)))
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/netlist.sum,build/$(1)/6_final.odb,scripts/handoff_netlist.tcl flow/lib/common.tcl)
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/spef.sum,build/$(1)/6_final.def,scripts/handoff_spef.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(filter %.lef,$(3)))
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/gds.sum,build/$(1)/6_final.gds,scripts/handoff_gds.py $(filter %.gds,$(3)))
+
+$(HANDOFF)/work/$(1)/$(1)_%.lib: $(HANDOFF)/work/$(1)/views.sum
+	$(call run_layout_script_log,$(1),flow/lib/abstract.tcl,CORNER=$$* STAGE=6_final VIEWS=$(HANDOFF)/work/$(1) $(2),$(HANDOFF)/work/$(1)/abstract_$$*.log)
+
+$(HANDOFF)/work/$(1)/$(1)_slow.lib: $(HANDOFF)/work/$(1)/$(1)_fast.lib $(HANDOFF)/work/$(1)/$(1)_typ.lib
+$(HANDOFF)/work/$(1)/$(1).lef: $(HANDOFF)/work/$(1)/$(1)_slow.lib
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/work/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/work/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(HANDOFF)/work/$(1)/netlist.sum
+	@mkdir -p $$(@D)
+	$(call run_layout_script_log,$(1),scripts/handoff_netlist.tcl,OUT=$(HANDOFF)/$(1),$(HANDOFF)/work/$(1)/netlist.log)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/work/$(1)/spef.sum
+	@mkdir -p $$(@D)
+	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) CORNER=$$* SPEF=$$@ $(2) \
+		openroad -exit -no_init scripts/handoff_spef.tcl 2>&1 | tee $(HANDOFF)/work/$(1)/extract_$$*.log
+
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/work/$(1)/gds.sum
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/handoff_gds.py build/$(1)/6_final.gds --top $(1) $(addprefix --require ,$(4)) \
+		$(foreach gds,$(filter %.gds,$(3)),--block $(basename $(notdir $(gds)))=$(gds)) --out $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1)_slow.spef
+	@mkdir -p $$(@D)
+	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$$* SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ $(2),$(HANDOFF)/work/$(1)/sdc_$$*.log)
+endef
+
+$(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist))
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist))
+
+# Remove the manifest first, so that a run that fails leaves none
+handoff-unlist:
+	rm -f $(HANDOFF)/MANIFEST
+
+# Check that every view is there and list each with its checksum and the commit
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --out $@
+
+handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
