@@ -30,3 +30,9 @@ top-signoff-4,bvct_top,sign-off,1.756,0.000,0.078,0,0,217909,80297b4
 own-checks-2,bvct_top,flat,1.639,0.000,0.004,,,,80297b4
 top-place-3,bvct_top,place,1.023,0.000,0.054,0,,217909,0d333bf
 clean-signoff-1,both,sign-off,1.640,0.000,0.078,0,0,,3893c62
+top-flat-hold-1,bvct_top,flat,1.639,0.000,0.078,,,,ad34e2f+wt
+kit-fit-1,both,measure,,,,,,,26d08c7
+trk-route-5,bvct_trk,final,0.947,0.000,0.088,0,0,300830,26d08c7
+top-cts-4,bvct_top,cts,,,,,,,26d08c7
+top-route-3,bvct_top,route global,1.729,0.000,0.100,1,,,26d08c7+wt
+top-route-4,bvct_top,final,1.686,0.000,0.087,0,0,220230,dfd0081
