@@ -106,9 +106,15 @@ with both resets and the initialization that follows them.
      - ``order_wrong_successor_and_repeated_word``,
        ``order_missing_first_flag``, ``order_misplaced_last_flag``,
        ``order_slot_3``, ``order_missing_last_flag``, ``order_errors_clear``,
-       ``order_first_flag_off_tone_0``
+       ``order_first_flag_off_tone_0``, ``saturations_below_the_ceiling``,
+       ``saturations_step_over_the_ceiling``,
+       ``saturations_held_at_the_ceiling``
      - Each kind of order error, with ``ORDER_ERRORS`` read after each and
-       cleared by a write. ``SATURATIONS`` is cleared the same way.
+       cleared by a write. ``SATURATIONS`` is cleared the same way. Then a
+       REINIT with ``R_INIT`` at 0 makes the gain 1, so that a line estimated
+       at the top of the range clips on every update. 16,383 such words take
+       ``SATURATIONS`` to 65,532, one more steps it over its ceiling to
+       65,535, and two more leave it there.
    * - ``+test=swap``
      - ``dr6_swap_idle_before_first_sweep``, ``dr6_swap_mid_sweep``,
        ``dr6_table_data_refused_while_pending``,
@@ -116,10 +122,14 @@ with both resets and the initialization that follows them.
        ``dr6_table_data_accepted_after_swap``,
        ``dr6_swap_after_tone_508_back_to_back``,
        ``dr6_swap_idle_between_sweeps``,
-       ``reinit_drops_pending_swap_and_takes_new_values``
+       ``reinit_drops_pending_swap_and_takes_new_values``,
+       ``reinit_and_swap_as_write_backs_land_0`` to ``_11``
      - Swaps requested while idle, in mid-sweep and after tone 508, with
-       ``STATUS`` read at each step. The last case writes new ``P_INIT``,
-       ``Q_INIT`` and ``R_INIT`` and starts a REINIT while words stream in.
+       ``STATUS`` read at each step. Then new ``P_INIT``, ``Q_INIT`` and
+       ``R_INIT`` and a REINIT while words stream in. The last cases write
+       SWAP and REINIT together after a burst of 12 words outside a sweep, so
+       that the swap is taken at once and the REINIT arrives 1 to 12 cycles
+       before the last egress word.
    * - ``+test=ring``
      - ``ring_reset_values``, ``ring_write_read``,
        ``ring_forward_other_frames``, ``ring_responses_on_a_busy_ring``,
@@ -156,7 +166,7 @@ with both resets and the initialization that follows them.
      - A minimum ``ring_rst_n`` started every half ring cycle across the
        handshake while three sweeps run, then both resets together.
    * - ``+test=vectors``
-     - ``vectors_extremes``, ``vectors_mixed``
+     - ``vectors_extremes``, ``vectors_mixed``, ``vectors_rounding``
      - The scripts in ``tests/cases``, checked against the expected words in
        the files and against the bench's own model.
    * - ``+test=random +seed=3``
@@ -194,7 +204,10 @@ slot of 0 to 2.
    * - ``in_ready``
      - It is low while ``rst_n`` is asserted and during the initialization,
        rises 511 to 520 cycles after the synchronized release, stays low
-       while a REINIT waits, and is never low with the block empty.
+       while a REINIT waits, and is never low with the block empty. After a
+       REINIT it rises at most 513 cycles after the later of the edge where
+       it fell and the last egress word, which allows the 512 cycles of the
+       initialization and one to raise it.
    * - ``eg_valid``
      - It is low while ``rst_n`` is asserted and never unknown.
    * - Forwarding
@@ -250,11 +263,22 @@ zero, drives coefficients to both ends of their range and clips the egress
 coefficient at 32767. The ``mixed`` scenario runs two full sweeps from random
 initial values, with a table swap in mid-sweep and random gaps.
 
+The ``rounding`` scenario checks the last digit of the gain divider. The
+divider takes that digit from three compares of 4r against S, 2S and 3S,
+where r = (P1 x 2^16) mod S is the last partial remainder. The scenario sets
+``P_INIT`` to 0, so that P1 equals Q, and gives each of nine tone groups one
+pair of P1 and S on all four victim lines. In each pair 4r lies a few units
+above or below one of the three values, so that a wrong bit in that value
+moves the gain by one to three in its lowest bits. The generator picks the
+pairs to cover every such bit that an odd S can reach, and picks the
+estimates so that the egress coefficient of a first update changes when the
+last digit is one lower or one to three higher.
+
 What is not checked
 -------------------
 
-* ``ORDER_ERRORS``, ``SATURATIONS`` and ``OVERRUNS`` are not driven to their
-  saturation at 65535, which would take too long.
+* ``ORDER_ERRORS`` and ``OVERRUNS`` are not driven to their saturation at
+  65535, which would take too long.
 * ``STATUS`` bit 2 is not read, because every request during an
   initialization is refused.
 * The data of a read answered not accepted is not checked.
@@ -266,15 +290,40 @@ Mutants that survive
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 26 of the 30 and passes the control draw. Four survive, and
-none of them changes a value that the ports show within a short run.
+bench catches 28 of the 30, up from 26 before the ``rounding`` script and
+the last cases of the ``swap`` run were added, and all 20 of the control
+draw. Two survive, and neither changes a value at the ports.
 
-* A read enable of table 0 held on while table 1 is active only reads a word
-  that nothing selects.
+* ``saturations != 16'hffff`` held at 1 in the enable of the
+  ``SATURATIONS`` clock gate. At 65,535 a clipped update then clocks the
+  register, but the sum overflows and the overflow loads 65,535 again, so
+  the register holds the same value in every cycle and only the gate's
+  enable differs. The ``order`` run steps the counter over its ceiling and
+  holds it there, which catches a counter that wraps, but no test can tell
+  this mutant apart.
+* ``read_enable & ~active_table`` held at 1 in the read enable of table 0.
+  Table 0 is then read in every cycle without an initialization write, at
+  the prefetch address while it is active and at the ring address while
+  table 1 is active. These reads change only the macro's output and the
+  capture register behind it. The prefetch takes that register only two
+  edges after its own read of the active table, and it then holds the word
+  of that read in both designs, because the active table changes only while
+  no fetch is running. A ring write to table 0 in a cycle with the extra
+  read writes through and stores the same word. Because the bench sees only
+  the ports, it cannot check the read enable itself.
+
+Two former survivors are now caught:
+
 * Bit 7 of the divisor held at 1 in the last quotient digit of ``u_trk2``
-  changes the gain's lowest bit, which reaches the coefficient only through
-  rounding in rare operand pairs.
-* The saturation of ``SATURATIONS`` at 65535 is not reached.
-* The idle prefetch of group 0 running during a pending REINIT reads a word
-  that the initialization then replaces.
-
+  lowers the gain by one when bit 7 of S is 0 and 4r lies less than 128
+  above S. The first pair of the ``rounding`` script (P1 = 1, S = 3) puts
+  4r one above S, and ``vectors_rounding`` fails on victim line 2.
+* The idle prefetch of group 0 running during a pending REINIT. When SWAP
+  and REINIT come in one write while write-backs are in flight, the swap is
+  taken at once and the mutant starts a fetch of group 0. If that fetch is
+  still busy when the last write-back lands, the initialization starts up
+  to five cycles late. The REINIT bound on ``in_ready`` catches it in the
+  ``swap`` run, where ``in_ready`` falls for the REINIT 5 or 6 cycles
+  before the last egress word. The bound follows the Bitterling-VCT
+  interface page, section Initialization, where the 512-cycle
+  initialization runs once every accepted word has left.

@@ -420,6 +420,8 @@ module bvct_tb;
   longint core_running_from_ps;
   longint last_core_reset_ps;
   longint ready_low_edges;
+  longint ready_fall_edge;
+  bit ready_high;
   int ready_low_checks_edge[$];
   int ready_low_checks_seq[$];
 
@@ -619,6 +621,10 @@ module bvct_tb;
   endfunction
 
   function automatic void check_phase();
+    if (in_ready === 1'b0 && ready_high)
+      ready_fall_edge = core_cycle;
+    ready_high = in_ready === 1'b1;
+
     case (phase)
       PHASE_RESET: begin
         if (in_ready !== 1'b0)
@@ -642,9 +648,13 @@ module bvct_tb;
           if (core_cycle < reinit_edge + 400 || core_cycle < last_egress_edge + 500)
             fail($sformatf("in_ready high %0d cycles after REINIT, %0d after the last egress word",
                            core_cycle - reinit_edge, core_cycle - last_egress_edge));
-          if (core_cycle > reinit_edge + 600 && core_cycle > last_egress_edge + 540)
-            fail("initialization after REINIT took more than 520 cycles after the block drained");
-          $display("REINIT done, in_ready high %0d cycles after the last egress word", core_cycle - last_egress_edge);
+
+          // Allow 512 initialization cycles and one to raise in_ready, after the later of the REINIT and the drain
+          if (core_cycle > ready_fall_edge + 513 && core_cycle > last_egress_edge + 513)
+            fail($sformatf("in_ready high %0d cycles after it fell for REINIT and %0d after the last egress word, more than 513 after both",
+                           core_cycle - ready_fall_edge, core_cycle - last_egress_edge));
+          $display("REINIT done, in_ready high %0d cycles after it fell and %0d after the last egress word",
+                   core_cycle - ready_fall_edge, core_cycle - last_egress_edge);
           phase = PHASE_RUNNING;
           core_running_from_ps = now_ps();
           refetch_next = 1'b1;
@@ -1347,6 +1357,8 @@ module bvct_tb;
     core_running_from_ps = -1;
     last_core_reset_ps = 0;
     ready_low_edges = 0;
+    ready_fall_edge = 0;
+    ready_high = 1'b0;
     worst_sweep = 0;
     next_tag = 0;
     file_next = 0;

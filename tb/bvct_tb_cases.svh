@@ -201,9 +201,22 @@
     reg_expect(STATUS, 32'h1);
   endtask
 
+  // Queue words in sweep order whose first lines estimate the top of the range
+  function automatic void push_clipping_words(input int start, input int count, input int lines);
+    int values [8];
+    int position;
+    for (int part = 0; part < 8; part++)
+      values[part] = part < 2 * lines ? COEFFICIENT_MAX : 0;
+    for (int i = start; i < start + count; i++) begin
+      position = i % SWEEP_WORDS;
+      push_word(pack_ingress(values, position / SLOTS, position % SLOTS, position == 0,
+                             position == SWEEP_WORDS - 1), 0);
+    end
+  endfunction
+
   // Order errors and ORDER_ERRORS
   task automatic test_order();
-    cycle_limit = 9000;
+    cycle_limit = 28000;
     start_case("order_wrong_successor_and_repeated_word");
     for (int tone = 0; tone < TONES; tone++)
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -256,12 +269,35 @@
     push_word(make_word(7, 1, 1'b0, 1'b0), 0);
     drain();
     reg_expect(ORDER_ERRORS, 32'd3);
+
+    // With R at 0 the gain is 1, so a line estimated at the top clips on every update
+    start_case("saturations_below_the_ceiling");
+    reg_write(R_INIT, 32'd0);
+    reg_write(CONTROL, 32'h2);
+    wait_running();
+    reg_write(SATURATIONS, 32'd0);
+    push_clipping_words(0, 16383, 4);
+    drain();
+    reg_expect(SATURATIONS, 32'd65532);
+
+    start_case("saturations_step_over_the_ceiling");
+    push_clipping_words(16383, 1, 4);
+    drain();
+    reg_expect(SATURATIONS, 32'hFFFF);
+
+    start_case("saturations_held_at_the_ceiling");
+    push_clipping_words(16384, 2, 4);
+    drain();
+    reg_expect(SATURATIONS, 32'hFFFF);
+    reg_write(SATURATIONS, 32'd0);
+    reg_expect(SATURATIONS, 32'd0);
   endtask
 
   // DR6: table swaps against sweep boundaries
   task automatic test_swap();
     longint base;
-    cycle_limit = 12000;
+    int id;
+    cycle_limit = 24000;
 
     start_case("dr6_swap_idle_before_first_sweep");
     load_shadow(0, 16);
@@ -338,6 +374,26 @@
     push_tones(0, 8, 1'b1, 1'b0, 0);
     drain();
     reg_check(STATUS);
+
+    // End the sweep, so that each swap below is taken at once
+    push_word(make_word(TONES - 1, 2, 1'b0, 1'b1), 0);
+    drain();
+
+    // Move a short burst one cycle later each time against a write sent at a fixed ring cycle,
+    // so that the swap and REINIT arrive at every cycle around the last write-backs
+    for (int k = 0; k < 12; k++) begin
+      start_case($sformatf("reinit_and_swap_as_write_backs_land_%0d", k));
+      @(posedge ring_clk);
+      #1.0;
+      push_idle(k + 1);
+      push_tones(0, 3, 1'b0, 1'b0, 0);
+      reinit_in_flight = 1'b1;
+      ring_send(make_frame(NODE, OP_WRITE, 2'd0, CONTROL, 32'h3), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0,
+                ring_cycle + 6, id);
+      expect_status(id, STATUS_ACCEPTED, "swap and REINIT in one write");
+      wait_running();
+    end
+    reg_expect(STATUS, 32'h0);
   endtask
 
   // Register ring node
@@ -741,13 +797,17 @@
   endtask
 
   task automatic test_vectors();
-    cycle_limit = 16000;
+    cycle_limit = 22000;
     start_case("vectors_extremes");
     run_script("extremes");
     start_case("vectors_mixed");
     core_reset(4);
     wait_running();
     run_script("mixed");
+    start_case("vectors_rounding");
+    core_reset(4);
+    wait_running();
+    run_script("rounding");
   endtask
 
   // Random mixture of traffic, gaps, errors, swaps and register accesses

@@ -209,9 +209,109 @@ def mixed():
     script.save()
 
 
+# Operand pairs for the last quotient digit
+# The divider takes its last digit from three compares of 4 times the partial remainder
+# against S, 2S and 3S. A remainder a few units from one of these shows a wrong bit in it.
+def last_digit_faults(prior, innovation_variance):
+    """Return each (compare, bit, stuck value) of the compared multiple of S that changes the last digit."""
+    shifted = 4 * ((prior << (model.QUOTIENT_WIDTH - 2)) % innovation_variance)
+    digit = min(3, shifted // innovation_variance)
+    faults = set()
+    for compare, width in ((1, 17), (2, 18), (3, 19)):
+        threshold = compare * innovation_variance
+        for bit in range(width):
+            mask = 1 << bit
+            if compare == digit and not threshold & mask and shifted < threshold | mask:
+                faults.add((compare, bit, 1))
+            if compare > digit and threshold & mask and shifted >= threshold & ~mask:
+                faults.add((compare, bit, 0))
+    return faults
+
+
+def rounding_pairs():
+    """Pick pairs (P1, S) whose last partial remainder lies just above or below a digit boundary."""
+    divisors = set()
+    for power in range(2, 18):
+        for offset in (-3, -1, 1, 3):
+            divisors.add((1 << power) + offset)
+    divisors.update(0x1FFFF ^ (1 << bit) for bit in range(1, 17))
+    divisors.update([3, 5, 7, 9, 11, 0x15555, 0x0AAAB, 0x12493, 0x1B6DB])
+
+    # An odd S makes every remainder reachable, so P1 follows from the one wanted
+    candidates = []
+    for divisor in sorted(value for value in divisors if 3 <= value <= 0x1FFFE and value % 2 == 1):
+        inverse = pow(1 << (model.QUOTIENT_WIDTH - 2), -1, divisor)
+        for boundary in (1, 2, 3):
+            for remainder in ((boundary * divisor + 3) // 4, (boundary * divisor - 1) // 4):
+                prior = remainder * inverse % divisor
+                if 1 <= prior <= 0xFFFF and divisor - prior <= 0xFFFF:
+                    candidates.append((prior, divisor, last_digit_faults(prior, divisor)))
+
+    # Cover every reachable fault with few pairs
+    left = set().union(*(faults for _, _, faults in candidates))
+    pairs = []
+    while left:
+        prior, divisor, faults = max(candidates, key=lambda candidate: len(candidate[2] & left))
+        pairs.append((prior, divisor))
+        left -= faults
+    return pairs
+
+
+def egress_part(gain, estimate):
+    value = (gain * estimate + (1 << (model.QUOTIENT_WIDTH - 1))) >> model.QUOTIENT_WIDTH
+    return (value + 8) >> 4
+
+
+def telling_estimates(gain, count):
+    """Return estimates whose egress part, from a coefficient of 0, changes when the last digit does."""
+    # Keep the estimates near 500,000 in size, so that one step of K moves the correction by about two
+    values = []
+    for offset in (-1, 1, 2, 3):
+        found = 0
+        for step in range(1, 4000):
+            estimate = 500000 - 97 * step if step % 2 else -500000 + 89 * step
+            outputs = {egress_part(gain + offset, estimate), egress_part(gain, estimate)}
+            if len(outputs) == 2 and max(outputs) <= model.EGRESS_MAX and min(outputs) >= model.EGRESS_MIN:
+                values.append(estimate)
+                found += 1
+                if found == count // 4:
+                    break
+    assert len(values) == count
+    return values
+
+
+def rounding():
+    script = Script("rounding")
+
+    # Start every variance at 0, so that P1 equals Q
+    script.write(model.P_INIT, 0)
+    script.reinitialize()
+
+    # Give each tone group one pair, on every victim line
+    pairs = rounding_pairs()
+    script.load_table(0, [table_word(prior, divisor - prior) for prior, divisor in pairs
+                          for _ in range(model.LINES)])
+    script.write(model.CONTROL, 1)
+    script.read(model.STATUS)
+
+    # Update each tone and slot of those groups once
+    for group, (prior, divisor) in enumerate(pairs):
+        values = telling_estimates((prior << model.QUOTIENT_WIDTH) // divisor, 24)
+        for index in range(12):
+            tone = 4 * group + index // 3
+            estimates = [(values[(2 * index + 6 * line) % 24], values[(2 * index + 6 * line + 1) % 24])
+                         for line in range(model.LINES)]
+            script.word(estimates, tone, index % 3, first=(group == 0 and index == 0))
+    script.drain()
+    script.read(model.ORDER_ERRORS)
+    script.read(model.SATURATIONS)
+    script.save()
+
+
 def main():
     extremes()
     mixed()
+    rounding()
 
 
 if __name__ == "__main__":
