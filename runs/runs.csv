@@ -37,3 +37,6 @@ top-cts-4,bvct_top,cts,,,,,,,26d08c7
 top-route-3,bvct_top,route global,1.729,0.000,0.100,1,,,26d08c7+wt
 top-route-4,bvct_top,final,1.686,0.000,0.087,0,0,220230,dfd0081
 top-mutants-1,bvct_top,bench,,,,,,,12787fb
+trk-signoff-2,bvct_trk,sign-off,0.947,0.000,0.088,0,0,300826,1f35b0f
+top-signoff-5,bvct_top,sign-off,1.686,0.000,0.087,0,0,220228,1f35b0f
+own-checks-3,bvct_top,flat,0.947,0.000,0.087,,,,1f35b0f
