@@ -132,7 +132,7 @@ build/bvct_trk/final/bvct_trk.lef: build/bvct_trk/final/bvct_trk_slow.lib
 
 # Measure the routed partition: the clock tree, the wire capacitance on global
 # routes against extraction, and the slack foretold on global routes against
-# that of the sign-off run in build/signoff_trk_partial
+# that of the sign-off report that TRK_REPORT names
 measure-trk: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef
 	$(call run_layout_script,bvct_trk,scripts/clock_tree.tcl,STAGE=6_final,measure_clock_tree)
 	$(call run_layout_script,bvct_trk,scripts/rc_correlation.tcl,STAGE=6_final,measure_rc_correlation)

@@ -259,11 +259,6 @@ the top, and ``make signoff`` runs both.
 Results on the final runs
 -------------------------
 
-.. note::
-
-   The final runs of both levels are in progress. Every cell marked *to be
-   filled* is completed from the run's record.
-
 .. list-table:: Correlation on the final runs
    :header-rows: 1
 
@@ -277,23 +272,23 @@ Results on the final runs
      - Run
      - Commit
    * - ``bvct_trk``
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+     - 62.19
+     - 64.51
+     - -3.6%
+     - +1.037
+     - +0.947
+     - +90
+     - trk-signoff-2, own-checks-3
+     - 1f35b0f
    * - ``bvct_top``
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
-     - *to be filled*
+     - 114.87
+     - 113.59
+     - +1.1%
+     - +1.678
+     - +1.686
+     - -8
+     - top-signoff-5, own-checks-3
+     - 1f35b0f
 
 The factor was fitted on the partition's earlier layout. The final partition
 is a new layout of the same level, rebuilt with the fitted values, so its row

@@ -230,22 +230,29 @@ Results at placement
      - Global route overflow
      - Trial route violations
    * - partition
-     - +0.988
-     - -0.436
-     - 53.2%
+     - +0.996
+     - -0.474
+     - 53.1%
      - 0
      - 0
    * - top
-     - +0.907
-     - +0.031
+     - +1.003
+     - -0.074
      - 16.4%
      - 0
      - 0
 
+The slacks come from the placement stage of trk-route-5 and top-route-4,
+and the partition's utilization from ``make check-trk`` on the same
+placement. The top's utilization and the trial routes at both levels were
+measured on the placements of trk-place-3 and top-place-2, before the kit
+setup was fitted, and were not run again. The overflow is that of the
+routing stage's global route in trk-route-5 and top-route-4.
+
 At both levels the worst setup path is an SRAM read into its capture register
-(6.45 ns of clock to output at the slow corner). The partition's hold misses
-are at the bank data inputs with ideal clocks, and the early SRAM clock of the
-clock tree stage covers them.
+(6.45 ns of clock to output at the slow corner). The hold misses of both
+levels are at SRAM data inputs (the banks, and table 1 at the top) with ideal
+clocks, and the early SRAM clocks of the clock tree stage cover them.
 
 Clock tree
 ----------
@@ -253,9 +260,10 @@ Clock tree
 The partition has one tree, on ``clk``. The tree builder puts at most eight
 sinks under each leaf buffer, since the Liberty fanout limit of 8 holds for
 clock nets too, and keeps the skew within 0.15 ns. From the clock tree on,
-every stage estimates wires from the kit's extraction rules, which see each
-wire's neighbours. Those estimates come within 2% of the routed extraction,
-where the kit's wire values for placement run about 40% high.
+every stage estimates wires with the kit setup's fitted values for each
+layer, which the Bitterling-VCT kit setup and correlation page derives. On
+the routed partition the estimate on global routes comes within 3.6% of the
+extraction.
 
 The three banks are clocked early. Their data and mask inputs need up to
 1.05 ns of hold at the slow corner, and the hold uncertainty adds 0.05 ns,
@@ -274,7 +282,7 @@ Once the tree stands, the stage reads the constraints of both modes again
 with propagated clocks, so that the port delays count from the mean register
 clock. It repairs slew, load and fanout, on ports under case analysis too, so
 that ``scan_en`` drives its 2,986 scan enables through a buffer tree with a
-fanout of 8 at most. It then repairs setup with the kit's margin of 0.364 ns
+fanout of 8 at most. It then repairs setup with the kit's margin of 0.133 ns
 and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
 legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
 by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
@@ -286,17 +294,17 @@ by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
      - Mean insertion delay (ns)
      - Latest insertion delay (ns)
      - Skew (ns)
-     - Bank leads (ns)
+     - Leads of banks 0, 1 and 2 (ns)
    * - slow
-     - 1.477
-     - 1.519
-     - 0.093
-     - 0.794, 0.805, 0.809
+     - 1.166
+     - 1.207
+     - 0.086
+     - 0.749, 0.785, 0.758
    * - fast
-     - 0.664
-     - 0.681
-     - 0.040
-     - 0.343, 0.355, 0.359
+     - 0.563
+     - 0.607
+     - 0.074
+     - 0.343, 0.378, 0.352
 
 Routing
 -------
@@ -311,7 +319,7 @@ routing layer Metal5, on tracks 0.48 um apart across and 0.42 um apart
 upwards, the pitch of the cells' pins. The global
 router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
 for the detailed router. The stage repairs timing on the global routes, with
-the routed setup margin of 0.151 ns and 0.1 ns of hold in hand, and routes
+the routed setup margin of 0.108 ns and 0.1 ns of hold in hand, and routes
 the repaired nets again. It goes on to detailed routing only if no gcell
 edge overflows, the worst setup slack is above -0.1 ns and the worst hold
 slack above -0.05 ns. It then repairs antennas with 30% of each ratio in
@@ -323,11 +331,12 @@ The ECO stage times the routed partition on its extraction, with 12% more
 capacitance than the rules at the slow corner and 12% less at the fast, as
 sign-off does. It makes the level's edits among the routes and routes them.
 The partition's edit pads each bank input that comes within 0.1 ns of its
-hold time with a delay cell. On the present layout it finds none. The final
-stage checks the routes once more, writes ``6_final.odb`` and ``6_final.def``
-and merges the layouts of the cells and the banks into ``6_final.gds`` with
-KLayout. The kit's layer map puts each pin on its layer's drawing and pin
-purposes with a label, so the pins need no copy.
+hold time with a delay cell. On the present layout it pads three data
+inputs of bank 2. The final stage checks the routes once more, writes
+``6_final.odb`` and ``6_final.def`` and merges the layouts of the cells and
+the banks into ``6_final.gds`` with KLayout. The kit's layer map puts each
+pin on its layer's drawing and pin purposes with a label, so the pins need
+no copy.
 
 .. list-table:: Back-end targets
    :header-rows: 1
@@ -357,7 +366,8 @@ functional constraints without driving cells and derates.
 Three measurements hold the routed partition to its plan. Each prints its
 figures as it runs and exits with 1 on a miss. ``make measure-trk`` runs them
 after an OpenRCX extraction of ``6_final.def``, and it compares the slack
-with the sign-off run in ``build/signoff_trk_partial``.
+with the sign-off report ``build/signoff/bvct_trk/report.json``, or the one
+that ``TRK_REPORT`` names.
 
 .. list-table::
    :header-rows: 1
@@ -387,23 +397,23 @@ Results after routing
    * - Figure
      - Value
    * - Worst setup slack, ``func`` and ``shift``, slow corner
-     - +1.640 ns and +12.654 ns
+     - +0.947 ns and +10.537 ns
    * - Worst hold slack, fast corner
-     - +0.087 ns
+     - +0.088 ns
    * - Global route overflow, router markers, DRC and LVS faults
      - 0
    * - Standard-cell area
-     - 300,133 um2
+     - 300,826 um2
    * - Signal wire
-     - 780,991 um
+     - 796,697 um
    * - Capacitance on global routes against OpenRCX
-     - 59.00 pF against 59.02 pF
+     - 62.19 pF against 64.51 pF
    * - Worst setup slack on global routes against sign-off
-     - +1.672 ns against +1.640 ns
+     - +1.037 ns against +0.947 ns
 
-The worst setup path is the read of bank 0 into its capture register. The
-worst hold paths run from the broadcast inputs, whose smallest input delay
-is 0, into the issue registers at the fast corner.
+The worst setup path ends in the middle stage of the real-part multiplier.
+The worst hold paths run from the broadcast inputs, whose smallest input
+delay is 0, into the issue registers at the fast corner.
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
@@ -414,13 +424,13 @@ Top clock and routing
 From the clock tree on, the top reads the routed partition's views from
 ``build/bvct_trk/final``, which make passes to each stage as
 ``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
-at its clock pin, 1.45 ns at the slow corner and 0.62 ns at the fast, and the
+at its clock pin, 1.15 ns at the slow corner and 0.55 ns at the fast, and the
 top's trees are balanced against it. Sign-off must read the same views.
 
 ``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
 along the north edge of the strip to a middle point, splits to two branch
 points and ends in a tap below each partition's clock pin, so the four taps
-lie the same way down the trunk and the pins see the clock within 3 ps of each
+lie the same way down the trunk and the pins see the clock within 4 ps of each
 other. The tree builder then hangs the strip's registers and clock gates on
 the port as well. It counts the trunk and each partition's insertion delay,
 and balances the strip's registers against them, the broadcast and return
@@ -449,7 +459,7 @@ the constraints of both modes again with propagated clocks, repairs
 slow and fast corners, as for the partition.
 
 Before global routing, the top puts an ``sg13g2_antennanp`` beside each
-partition input and beside each gate that a partition drives, 538 in all,
+partition input and beside each gate that a partition drives, 546 in all,
 besides the diodes at its own input ports. The partition's abstract in the
 database states no antenna figures, so the router sees neither the gates
 behind those inputs nor the wire in front of those outputs. It also blocks
@@ -516,17 +526,17 @@ its figures as it runs and exits with 1 on a miss.
      - Table leads (ns)
      - ``ring_clk`` mean and skew (ns)
    * - slow
-     - 2.499, 0.129
-     - 1.039 to 1.045
-     - -0.053 to +0.001
-     - 0.836, 0.859
-     - 0.551, 0.019
+     - 2.115, 0.121
+     - 0.938 to 0.942
+     - -0.053 to +0.000
+     - 0.809, 0.833
+     - 0.578, 0.016
    * - fast
-     - 1.102, 0.108
-     - 0.492 to 0.497
-     - +0.002 to +0.026
-     - 0.387, 0.395
-     - 0.238, 0.010
+     - 0.975, 0.143
+     - 0.451 to 0.452
+     - +0.016 to +0.064
+     - 0.386, 0.401
+     - 0.252, 0.011
 
 .. list-table:: Results of the routed top
    :header-rows: 1
@@ -534,19 +544,19 @@ its figures as it runs and exits with 1 on a miss.
    * - Figure
      - Value
    * - Worst setup slack, slow corner
-     - +1.608 ns
+     - +1.686 ns
    * - Worst hold slack, fast corner
-     - +0.095 ns
+     - +0.087 ns
    * - Global route overflow and router markers
      - 0
    * - Channels
      - 30.24 um between partitions, 29.76 um between the tables
    * - Closest TopMetal2 run beside a wide line
-     - 6.82 um
+     - 5.62 um
    * - Standard-cell area
-     - 211,831 um2
+     - 220,228 um2
    * - Signal wire
-     - 1,005,288 um, of which 1,567 um on TopMetal1 and TopMetal2
+     - 1,120,841 um, of which 1,875 um on TopMetal1 and TopMetal2
 
 .. image:: images/bvct_top_route.png
    :width: 100%
@@ -644,18 +654,16 @@ each group and the ten worst endpoints of each go to
      - none in 4,000 ``clk`` and 833 ``ring_clk`` cycles, with 3,016 words
        in, 2,997 out and 52 ring responses
    * - Flat worst setup slack, ``func``, slow and fast corners
-     - +1.639 ns, +3.784 ns
+     - +0.947 ns, +3.691 ns
    * - Flat worst setup slack, ``shift``, slow and fast corners
-     - +20.490 ns, +21.443 ns
+     - +18.319 ns, +21.411 ns
    * - Flat worst hold slack, both modes, slow and fast corners
-     - +0.191 ns, +0.004 ns
+     - +0.218 ns, +0.087 ns
 
 The worst setup path lies inside each partition, in the middle stage of the
 real-part multiplier, within 1 ps of the partition's own sign-off figure.
-The worst hold
-paths run from the egress registers to ``eg_data`` at the fast corner. The
-port budgets count from the mean clock arrival over all registers, and timed
-flat that mean takes in the partitions' registers, whose clock arrives later
-than that of the strip. The reference moves about 0.09 ns later, and the
-egress outputs keep only 0.004 ns of hold at the fast corner, against
-0.095 ns with the partition's views.
+The worst hold paths run from ``in_data`` into the ingress pin registers at
+both corners. The port budgets count from the mean clock arrival at the
+top's own registers, as in sign-off, so the check leaves the partitions'
+registers out of that mean while it reads the constraints. Its worst hold
+slack then equals the top's sign-off figure at both corners.

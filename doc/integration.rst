@@ -11,7 +11,7 @@ Outline and pins
 ----------------
 
 The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
-(run top-signoff-4). The outline is frozen, as the specification gives in
+(run top-signoff-5). The outline is frozen, as the specification gives in
 section "Outlines and RTL freeze". The four partitions stand in a row along
 the north edge, ``u_trk0`` to ``u_trk3`` from west to east, and the strip of
 top-level logic lies below them.
@@ -44,7 +44,7 @@ reaches 0.72 um in from the edge.
 The south pins follow the order of the Bitterling-VCT interface page, section
 "South-edge pin order". Each victim line's group is centred under its
 partition and the header group on the die. The pin centres lie at these
-distances from the west edge (run top-signoff-4).
+distances from the west edge (run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ distances from the west edge (run top-signoff-4).
      - 3,123.36
 
 The west pins run from north to south in the order below, within the strip.
-Their centres lie at these heights above the south edge (run top-signoff-4).
+Their centres lie at these heights above the south edge (run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ SRAM's ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and its ``VSS!``
 to ``VSS``, so the arrays need no supply of their own.
 
 Both supply pins are TopMetal2 straps that run east to west across the whole
-die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-4). Each is 8.0 um
+die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-5). Each is 8.0 um
 wide. They alternate every 25.2 um, which leaves 17.2 um between
 neighbours, and start and end with ``VDD``. The lowest strap lies 9.78 um
 above the south edge and the highest 20.02 um below the north edge. The
@@ -134,24 +134,24 @@ and Metal1, joined to the TopMetal2 straps through its TopMetal1 pins. The
 Bitterling-VCT floorplan page, section "Power grid", gives their widths and
 pitches.
 
-On the testbench's workload the block draws 174 mW at the typical corner, of
-which 39.1 mW in each partition (runs top-signoff-4 and trk-signoff-1). The
+On the testbench's workload the block draws 173 mW at the typical corner, of
+which 38.9 mW in each partition (runs top-signoff-5 and trk-signoff-2). The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
 TopMetal2
 ~~~~~~~~~
 
-TopMetal2 carries the 67 supply straps and 1,735 um of signal wire in the
-strip (run top-signoff-4). The partitions use no TopMetal2.
+TopMetal2 carries the 67 supply straps and 805 um of signal wire in the
+strip (run top-signoff-5). The partitions use no TopMetal2.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
 is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
-spacing to that blockage. The closest signal wire beside a strap is 5.22 um
-away, measured on the layout of run top-signoff-4 with the project's
-TopMetal2 spacing script.
+spacing to that blockage. The closest signal wire beside a strap is 5.62 um
+away, measured on the layout of run top-signoff-5 with the project's
+TopMetal2 spacing script (run own-checks-3).
 
 For the chip this means:
 
@@ -183,27 +183,27 @@ with ideal supplies on those pins and the power of the workload.
    * - top
      - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
      - 1.5%
-     - 0.056%
-     - 0.056%
-     - top-signoff-4
+     - 0.044%
+     - 0.048%
+     - top-signoff-5
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
-     - 0.067%
-     - 0.049%
-     - trk-signoff-1
+     - 0.056%
+     - 0.060%
+     - trk-signoff-2
    * - both levels, added
      -
      - 3%
-     - 0.123%
-     - 0.104%
-     - top-signoff-4, trk-signoff-1
+     - 0.100%
+     - 0.107%
+     - top-signoff-5, trk-signoff-2
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
 whole length. The drop along the straps from the points where you feed them,
 and the drop in your grid and package, are therefore not in these figures.
-The block uses 0.123% of its 3% on the worse rail and leaves 2.877% unused.
+The block uses 0.107% of its 3% on the worse rail and leaves 2.893% unused.
 If the drop of your own grid counts within the same 3%, that is the most it
 may take at the block's straps.
 
@@ -220,7 +220,7 @@ of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
 section "Top clock and routing". The insertion delays below run from each
 clock pin to the strip's registers, 2,338 on ``clk`` and 166 on ``ring_clk``
-(run top-signoff-4).
+(run top-signoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -233,28 +233,28 @@ clock pin to the strip's registers, 2,338 on ``clk`` and 166 on ``ring_clk``
      - Skew (ns)
    * - ``clk``
      - slow
-     - 2.288
-     - 2.247
-     - 2.348
-     - 0.101
+     - 2.067
+     - 2.003
+     - 2.113
+     - 0.110
    * - ``clk``
      - fast
-     - 0.965
-     - 0.920
-     - 1.031
-     - 0.111
+     - 0.890
+     - 0.821
+     - 0.946
+     - 0.125
    * - ``ring_clk``
      - slow
-     - 0.548
-     - 0.538
-     - 0.575
-     - 0.037
+     - 0.563
+     - 0.557
+     - 0.570
+     - 0.013
    * - ``ring_clk``
      - fast
-     - 0.228
-     - 0.221
-     - 0.236
-     - 0.015
+     - 0.233
+     - 0.229
+     - 0.239
+     - 0.011
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -316,7 +316,7 @@ Each budget counts from the mean clock arrival at the top's own registers,
 outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
 mean. The partitions' registers are left out, because sign-off times the top
 on the partition's timing views, where they are hidden. The project's flat
-timing check takes the same mean. The arrivals of run top-signoff-4 are:
+timing check takes the same mean. The arrivals of run top-signoff-5 are:
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +326,20 @@ timing check takes the same mean. The arrivals of run top-signoff-4 are:
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.288
-     - 1.439
-     - 0.965
+     - 2.067
+     - 1.319
+     - 0.890
    * - ``ring_clk``
-     - 0.548
-     - 0.343
-     - 0.228
+     - 0.563
+     - 0.353
+     - 0.233
 
 When you time the block in the chip, count every port delay from the clock
 at the block's clock pin plus the arrival in this table for the corner. A
 mean taken over every register of a flat netlist takes in the partitions'
-registers, whose clock arrives later, and it moves the hold on ``eg_*`` at
-the fast corner from +0.149 ns to +0.004 ns.
+registers. On the layout of run top-signoff-4 their clocks arrived later
+than the strip's, and such a mean moved the hold on ``eg_*`` at the fast
+corner from +0.149 ns to +0.004 ns.
 
 Resets
 ------
@@ -393,7 +394,7 @@ shift. Run both clocks at 25 MHz (40 ns) while you shift.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
-the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-2).
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-3).
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +425,10 @@ Antennas at the pins
 
 Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it,
 inside the outline, and each of the 200 outputs is driven by a buffer or a
-delay cell (run top-signoff-4). When you check the antenna ratio of a chip
+delay cell (run top-signoff-5). When you check the antenna ratio of a chip
 wire that ends on an input pin, count that diode's diffusion like a driver's.
 Sign-off found no net inside the block over its antenna ratio (runs
-top-signoff-4 and trk-signoff-1).
+top-signoff-5 and trk-signoff-2).
 
 Left to the chip
 ----------------
@@ -444,7 +445,7 @@ Some checks were not run on the block, and they fall to the chip.
   Liberty.
 * The whole layout at once. DRC and LVS of the top took each partition as a
   black box, and the partition passed both in a run of its own
-  (trk-signoff-1). No run has checked the merged layout of both levels in
+  (trk-signoff-2). No run has checked the merged layout of both levels in
   one piece.
 * The supply beyond the straps. The static drop was measured with ideal
   supplies on the pins, and no package or bump model was given, as described

@@ -123,29 +123,29 @@ which comes nearest the plan. No logic is added to reach a size.
      - Runs
    * - ``bvct_trk``, each
      - 14,500
-     - 11,392
-     - 14,397
-     - trk-signoff-1
+     - 11,368
+     - 14,497
+     - trk-signoff-2
    * - ``bvct_top``, its own cells
      - 11,000
-     - 4,882
-     - 9,179
-     - top-signoff-4
+     - 4,897
+     - 9,321
+     - top-signoff-5
    * - both levels, four partitions and the top
      - 69,000
-     - 50,450
-     - 66,767
-     - trk-signoff-1, top-signoff-4
+     - 50,369
+     - 67,309
+     - trk-signoff-2, top-signoff-5
 
 The counts are of standard cells, without the 14 SRAMs and the fill cells.
 The placed counts take in what layout adds: buffers, the clock trees, hold
 cells and antenna diodes.
 
-The partitions come within 1% of the plan, and the top falls 1,821 short,
-which is most of the 2,233 by which the block misses 69,000. The top holds no
+The partitions come within 1% of the plan, and the top falls 1,679 short,
+which is most of the 1,691 by which the block misses 69,000. The top holds no
 arithmetic. Every multiply, divide and sum of the update lies in the
 partitions, and the Q and R tables are SRAMs. The top's synthesized netlist
-is 2,504 flip-flops and 2,378 other cells, and its largest operators are sums
+is 2,504 flip-flops and 2,393 other cells, and its largest operators are sums
 of 9 to 17 bits. Most of its flip-flops hold words in transit.
 
 .. list-table:: Word registers of the top
@@ -168,7 +168,7 @@ of 9 to 17 bits. Most of its flip-flops hold words in transit.
    * - Return registers, four partitions
      - 132
 
-Layout then adds about 4,300 cells to the top, most of them repair and port
+Layout then adds about 4,400 cells to the top, most of them repair and port
 buffers, the clock trees and antenna diodes.
 
 Bank rotation

@@ -42,4 +42,4 @@ tables' pin edge to 30%. The floorplan and every later stage ran again
      - 114.87 against 113.59 pF (+1.1%)
    * - Global-route WNS against sign-off
      -
-     - +8 ps
+     - -8 ps
