@@ -7,6 +7,44 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
 Each figure on this page names the run that gave it, and the runs are
 recorded under ``runs/``.
 
+Views
+-----
+
+``make handoff`` writes the views of both levels from their signed-off
+databases into ``build/handoff/bvct_top/`` and ``build/handoff/bvct_trk/``.
+Use the top's views to place the block. The partition's views are there for
+a flat check of the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout, the top with the partitions and SRAMs in it
+   * - ``LEVEL.lef``
+     - the abstract, with pins, obstructions by layer and supply pins
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, written one corner a session from the ``func``
+       constraints without driving cells
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the final netlist, without and with supply pins, fill and diode
+       cells included
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the OpenRCX extraction, with capacitance scaled by 1.12, 1 and 0.88
+       as sign-off takes its corners
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, written out resolved, so that each port
+       budget names its reference register
+   * - ``MANIFEST``
+     - each file with its level, corner or mode, size, checksum and the
+       commit that built it
+
+The layout tool leaves the path exceptions that use ``-to`` out of the top's
+timing views. Those exceptions bound the crossings between ``clk`` and
+``ring_clk`` inside the block, so the views can only be tighter than the
+block there, and sign-off times those paths with the exceptions in place.
+
 Outline and pins
 ----------------
 
