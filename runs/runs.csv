@@ -40,3 +40,5 @@ top-mutants-1,bvct_top,bench,,,,,,,12787fb
 trk-signoff-2,bvct_trk,sign-off,0.947,0.000,0.088,0,0,300826,1f35b0f
 top-signoff-5,bvct_top,sign-off,1.686,0.000,0.087,0,0,220228,1f35b0f
 own-checks-3,bvct_top,flat,0.947,0.000,0.087,,,,1f35b0f
+release-1,bvct_trk,release,0.947,0.000,0.088,0,0,300826,b26f7b2
+release-1,bvct_top,release,1.686,0.000,0.087,0,0,220228,b26f7b2
