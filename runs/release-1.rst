@@ -54,6 +54,12 @@ with ``build`` linked to an empty folder and an empty ``HOME``, ran
    FLAT TIMING PASS: func.slow func.fast shift.slow shift.fast
    HANDOFF PASS: 24 views of 2 levels in build/handoff/MANIFEST
 
+``make handoff`` built, for each level, the GDS, the LEF abstract, Liberty
+at the slow, typical and fast corners, the netlist with and without supply
+pins, the SPEF of the three sign-off corners and the resolved SDC of
+``func`` and ``shift``, 12 views a level, and the manifest with their
+checksums and commit 61f58e8.
+
 .. list-table::
    :header-rows: 1
 
