@@ -41,8 +41,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the RTL
-set sources [lsort [glob rtl/*.v]]
+# Read the RTL, from rtl/ or from the folder in RTL_DIR (a patched copy)
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sources [lsort [glob $rtl_dir/*.v]]
 if {$level eq "bvct_trk"} {
     read_rtl -top bvct_trk -parameter QUOTIENT_WIDTH=$quotient_width $sources
 } else {
