@@ -238,20 +238,23 @@ FLAT_RUNS ?= func.slow func.fast shift.slow shift.fast
 FLAT_SDC ?=
 CHECK_TRK_NETLIST ?= $(CHECKS)/bvct_trk/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECKS)/bvct_top/6_final.v
+CHECK_SOURCE_bvct_trk ?= build/bvct_trk
+CHECK_SOURCE_bvct_top ?= build/bvct_top
 XCHECK_DESIGN ?= design.json
 
-# Write each level's final netlist and extraction from links to its routed database and DEF
-$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.v.sum,build/bvct_trk/6_final.odb scripts/write_netlist.tcl,))
-$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.v.sum,build/bvct_top/6_final.odb scripts/write_netlist.tcl,))
-$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.rcx.sum,build/bvct_trk/6_final.def scripts/extract_rcx.tcl,))
-$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.rcx.sum,build/bvct_top/6_final.def build/bvct_trk/final/bvct_trk.lef scripts/extract_rcx.tcl,))
+# Write each level's final netlist and extraction from links to its routed database and DEF, in the
+# folder that CHECK_SOURCE_level names
+$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.v.sum,$(CHECK_SOURCE_bvct_trk)/6_final.odb scripts/write_netlist.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.v.sum,$(CHECK_SOURCE_bvct_top)/6_final.odb scripts/write_netlist.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_trk/6_final.rcx.sum,$(CHECK_SOURCE_bvct_trk)/6_final.def scripts/extract_rcx.tcl,))
+$(eval $(call stamp,$(CHECKS)/bvct_top/6_final.rcx.sum,$(CHECK_SOURCE_bvct_top)/6_final.def build/bvct_trk/final/bvct_trk.lef scripts/extract_rcx.tcl,))
 
 $(CHECKS)/%/6_final.v: $(CHECKS)/%/6_final.v.sum
-	ln -sf $(abspath build/$*/6_final.odb) $(CHECKS)/$*/6_final.odb
+	ln -sf $(abspath $(CHECK_SOURCE_$*)/6_final.odb) $(CHECKS)/$*/6_final.odb
 	$(call run_check_script,$*,$(CHECKS)/$*,STAGE=6_final,scripts/write_netlist.tcl,$(CHECKS)/$*/write_netlist.log)
 
 $(CHECKS)/%/6_final.rcx.spef: $(CHECKS)/%/6_final.rcx.sum
-	ln -sf $(abspath build/$*/6_final.def) $(CHECKS)/$*/6_final.def
+	ln -sf $(abspath $(CHECK_SOURCE_$*)/6_final.def) $(CHECKS)/$*/6_final.def
 	LEVEL=$* BUILD=$(CHECKS)/$* THREADS=$(CHECK_THREADS) STAGE=6_final $(TOP_VIEWS) \
 		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(CHECKS)/$*/extract_rcx.log
 
@@ -402,3 +405,77 @@ $(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(le
 		--corners $(CORNERS) --modes $(HANDOFF_MODES) --out $@
 
 handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
+
+# Release 1.1: the line initialization, an ECO on release 1.0's routed top
+# The patches in eco/ change copies of the RTL, testbench and model in
+# build/eco/src, so that the sources above still rebuild release 1.0.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
+.PHONY: eco-src
+
+$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
+	cp -r rtl tb model $(ECO)/src/
+	cp -r tests/cases $(ECO)/src/tests/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-src: $(ECO)/src/applied
+
+# Synthesize the patched RTL, for the ECO's equivalence
+$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
+	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
+
+# Edit release 1.0's routed top, then check it and write its GDS
+.PHONY: eco-synth eco-top final-eco signoff-eco measure-eco correlate-eco project-checks-eco
+ECO_TOP := $(ECO)/bvct_top
+ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
+ECO_REPORT ?= build/signoff/bvct_top_eco/report.json
+
+eco-synth: $(ECO)/synth/synth.v
+eco-top: $(ECO_TOP)/5_eco.odb
+final-eco: $(ECO_TOP)/6_final.gds
+
+$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,build/bvct_top/6_final.odb $(sort $(wildcard flow/eco/*.tcl)) $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,$(ECO_TOP)/6_final.sum,$(ECO_TOP)/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
+
+$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco.sum
+	$(call run_layout_script_log,bvct_top,flow/eco/functional_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top/6_final.odb EDITS=flow/eco/line_reinit.tcl,$(ECO_TOP)/eco.log)
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/6_final.sum
+	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
+
+# Sign off the ECO'd top on the partition's views, with its own configuration
+signoff-eco: final-eco eco-synth eco-src signoff-trk
+	signoff run signoff/bvct_top_eco.toml --out build/signoff/bvct_top_eco
+
+# Measure the ECO'd top as the released one
+measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds
+	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
+	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_clock_tree.log)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
+
+$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
+
+$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
+	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
+
+correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
+	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
+	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
+
+# Run the project's own checks on the ECO'd top, with the patched RTL for the RTL view
+project-checks-eco: final-eco eco-src
+	$(MAKE) project-checks CHECKS=build/own_eco CHECK_SOURCE_bvct_top=$(ECO_TOP) XCHECK_DESIGN=designs/bvct_top_eco.json
+
+# Testbench, coverage and mutants of the ECO's patched copy
+.PHONY: function-eco
+function-eco: eco-src
+	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
