@@ -228,7 +228,7 @@ function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
-ci: function-top function-trk place-trk check-trk equiv-place-trk early-trk early-top
+ci: function-top function-trk function-eco place-trk check-trk equiv-place-trk early-trk early-top
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing
 .PHONY: scan-shift reset-xcheck flat-timing project-checks
@@ -292,7 +292,7 @@ flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 	@mkdir -p $(CHECKS)/flat
 	@failed=""; \
 	for run in $(FLAT_RUNS); do \
-		$(call run_check_script,bvct_top,$(CHECKS)/flat,MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.log) \
+		$(call run_check_script,bvct_top,$(CHECKS)/flat,CHECKS=$(CHECKS) MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.log) \
 			| grep -E '^(====|linked|constrained|parasitics|setup|hold|FAIL|FLAT|wrote)' || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
@@ -301,7 +301,8 @@ flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 project-checks: scan-shift reset-xcheck flat-timing
 
 # Full sign-off: both levels from a clean build to GDS, the sign-off command at
-# each level, then the project's own measurements. Run it with make -k so that
+# each level, then the project's own measurements, and the same for the line
+# initialization ECO on the routed top. Run it with make -k so that
 # every failure shows.
 .PHONY: signoff signoff-trk signoff-top
 signoff-trk: final-trk
@@ -310,7 +311,8 @@ signoff-trk: final-trk
 signoff-top: final-top signoff-trk
 	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
 
-signoff: signoff-trk signoff-top measure-trk measure-top correlate-top project-checks
+signoff: signoff-trk signoff-top measure-trk measure-top correlate-top project-checks \
+	signoff-eco measure-eco correlate-eco project-checks-eco
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
@@ -333,6 +335,7 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func shift
+HANDOFF_RELEASE := 1.1
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -351,16 +354,16 @@ $(1): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
 endef
 
-# Views of level $(1) from its final database; $(2) adds environment words, $(3) lists the hand-off views of
-# its partitions, and $(4) the macros that its GDS must place
+# Views of level $(1) from its final database in folder $(5); $(2) adds environment words, $(3) lists the
+# hand-off views of its partitions, and $(4) the macros that its GDS must place
 define handoff_level
-$(call handoff_stamp,$(HANDOFF)/work/$(1)/views.sum,build/$(1)/6_final.odb,flow/lib/abstract.tcl $(call BACK_END_INPUTS,$(1)) $(filter %.lib %.lef,$(3)))
-$(call handoff_stamp,$(HANDOFF)/work/$(1)/netlist.sum,build/$(1)/6_final.odb,scripts/handoff_netlist.tcl flow/lib/common.tcl)
-$(call handoff_stamp,$(HANDOFF)/work/$(1)/spef.sum,build/$(1)/6_final.def,scripts/handoff_spef.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(filter %.lef,$(3)))
-$(call handoff_stamp,$(HANDOFF)/work/$(1)/gds.sum,build/$(1)/6_final.gds,scripts/handoff_gds.py $(filter %.gds,$(3)))
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/views.sum,$(5)/6_final.odb,flow/lib/abstract.tcl $(call BACK_END_INPUTS,$(1)) $(filter %.lib %.lef,$(3)))
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/netlist.sum,$(5)/6_final.odb,scripts/handoff_netlist.tcl flow/lib/common.tcl)
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/spef.sum,$(5)/6_final.def,scripts/handoff_spef.tcl flow/lib/common.tcl flow/$(1)/setup.tcl $(filter %.lef,$(3)))
+$(call handoff_stamp,$(HANDOFF)/work/$(1)/gds.sum,$(5)/6_final.gds,scripts/handoff_gds.py $(filter %.gds,$(3)))
 
 $(HANDOFF)/work/$(1)/$(1)_%.lib: $(HANDOFF)/work/$(1)/views.sum
-	$(call run_layout_script_log,$(1),flow/lib/abstract.tcl,CORNER=$$* STAGE=6_final VIEWS=$(HANDOFF)/work/$(1) $(2),$(HANDOFF)/work/$(1)/abstract_$$*.log)
+	$(call run_layout_script_log,$(1),flow/lib/abstract.tcl,CORNER=$$* STAGE=6_final VIEWS=$(HANDOFF)/work/$(1) BUILD=$(5) $(2),$(HANDOFF)/work/$(1)/abstract_$$*.log)
 
 $(HANDOFF)/work/$(1)/$(1)_slow.lib: $(HANDOFF)/work/$(1)/$(1)_fast.lib $(HANDOFF)/work/$(1)/$(1)_typ.lib
 $(HANDOFF)/work/$(1)/$(1).lef: $(HANDOFF)/work/$(1)/$(1)_slow.lib
@@ -375,25 +378,26 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/work/$(1)/$(1).lef
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(HANDOFF)/work/$(1)/netlist.sum
 	@mkdir -p $$(@D)
-	$(call run_layout_script_log,$(1),scripts/handoff_netlist.tcl,OUT=$(HANDOFF)/$(1),$(HANDOFF)/work/$(1)/netlist.log)
+	$(call run_layout_script_log,$(1),scripts/handoff_netlist.tcl,OUT=$(HANDOFF)/$(1) BUILD=$(5),$(HANDOFF)/work/$(1)/netlist.log)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/work/$(1)/spef.sum
 	@mkdir -p $$(@D)
-	LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) CORNER=$$* SPEF=$$@ $(2) \
+	LEVEL=$(1) BUILD=$(5) THREADS=$(THREADS) CORNER=$$* SPEF=$$@ $(2) \
 		openroad -exit -no_init scripts/handoff_spef.tcl 2>&1 | tee $(HANDOFF)/work/$(1)/extract_$$*.log
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/work/$(1)/gds.sum
 	@mkdir -p $$(@D)
-	$(PYTHON_EXE) scripts/handoff_gds.py build/$(1)/6_final.gds --top $(1) $(addprefix --require ,$(4)) \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(5)/6_final.gds --top $(1) $(addprefix --require ,$(4)) \
 		$(foreach gds,$(filter %.gds,$(3)),--block $(basename $(notdir $(gds)))=$(gds)) --out $$@
 
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1)_slow.spef
 	@mkdir -p $$(@D)
-	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$$* SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ $(2),$(HANDOFF)/work/$(1)/sdc_$$*.log)
+	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$$* SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ BUILD=$(5) $(2),$(HANDOFF)/work/$(1)/sdc_$$*.log)
 endef
 
-$(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist))
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist))
+# Release 1.1 hands off the top as the line initialization ECO left it, with the unchanged partition
+$(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
@@ -402,9 +406,9 @@ handoff-unlist:
 # Check that every view is there and list each with its checksum and the commit
 $(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
-		--corners $(CORNERS) --modes $(HANDOFF_MODES) --out $@
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
 
-handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
+handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
 
 # Release 1.1: the line initialization, an ECO on release 1.0's routed top
 # The patches in eco/ change copies of the RTL, testbench and model in

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set own_dir $root_dir/build/own
+set own_dir [expr {[info exists ::env(CHECKS)] ? [file normalize $::env(CHECKS)] : "$root_dir/build/own"}]
 
 # Take the views of both levels at this corner, all but the partition's own
 source $flow_dir/bvct_trk/setup.tcl

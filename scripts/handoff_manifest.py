@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True, choices=sorted(CORNER_NAMES))
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -92,7 +93,8 @@ def main():
                 faults.append(f"{path} {fault}")
                 continue
             size = os.path.getsize(path)
-            rows.append([os.path.join(level, file_name), level, view, corner, mode, size, sha256(path), commit])
+            rows.append([os.path.join(level, file_name), level, view, corner, mode, size, sha256(path),
+                         args.release, commit])
             print(f"handoff: {level:9} {view:22} {corner or mode:16} {size:>10} bytes")
         known = {view[0] for view in views}
         if os.path.isdir(folder):
@@ -107,9 +109,9 @@ def main():
     # Write the manifest
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit"])
+        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "release", "commit"])
         writer.writerows(rows)
-    print(f"HANDOFF PASS: {len(rows)} views of {len(args.levels)} levels in {args.out}")
+    print(f"HANDOFF PASS: {len(rows)} views of {len(args.levels)} levels of release {args.release} in {args.out}")
 
 
 if __name__ == "__main__":
