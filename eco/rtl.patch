@@ -1,6 +1,5 @@
-diff -ru a/rtl/bvct_qr_table.v b/rtl/bvct_qr_table.v
---- a/rtl/bvct_qr_table.v	2026-12-25 13:17:04.432380606 +0000
-+++ b/rtl/bvct_qr_table.v	2026-12-25 13:17:16.175807820 +0000
+--- a/rtl/bvct_qr_table.v
++++ b/rtl/bvct_qr_table.v
 @@ -10,8 +10,9 @@
      input  wire [8:0]  read_address,
      output wire [31:0] read_data,
@@ -23,9 +22,8 @@ diff -ru a/rtl/bvct_qr_table.v b/rtl/bvct_qr_table.v
      wire [8:0] access_0  = init_write ? init_address : (active_table ? ring_address : read_address);
      wire [8:0] access_1  = init_write ? init_address : (active_table ? read_address : ring_address);
      wire [31:0] write_data = init_write ? init_data : ring_data;
-diff -ru a/rtl/bvct_registers.v b/rtl/bvct_registers.v
---- a/rtl/bvct_registers.v	2026-12-25 13:17:04.432428395 +0000
-+++ b/rtl/bvct_registers.v	2026-12-25 13:17:16.175484555 +0000
+--- a/rtl/bvct_registers.v
++++ b/rtl/bvct_registers.v
 @@ -31,6 +31,8 @@
      output wire [31:0] table_data,
      output wire        swap_request,
@@ -46,9 +44,8 @@ diff -ru a/rtl/bvct_registers.v b/rtl/bvct_registers.v
      // Signal a running core to the ring side
      // The level falls one edge after the access that starts a REINIT, so the ring
      // side always sees that access acknowledged before it sees the core busy.
-diff -ru a/rtl/bvct_sequencer.v b/rtl/bvct_sequencer.v
---- a/rtl/bvct_sequencer.v	2026-12-25 13:17:04.432634601 +0000
-+++ b/rtl/bvct_sequencer.v	2026-12-25 13:17:16.175130121 +0000
+--- a/rtl/bvct_sequencer.v
++++ b/rtl/bvct_sequencer.v
 @@ -18,6 +18,8 @@
      input  wire [15:0]  r_init,
      input  wire         swap_request,
@@ -223,9 +220,8 @@ diff -ru a/rtl/bvct_sequencer.v b/rtl/bvct_sequencer.v
                  end
              end
  
-diff -ru a/rtl/bvct_top.v b/rtl/bvct_top.v
---- a/rtl/bvct_top.v	2026-12-25 13:17:04.432795833 +0000
-+++ b/rtl/bvct_top.v	2026-12-25 13:17:16.176149950 +0000
+--- a/rtl/bvct_top.v
++++ b/rtl/bvct_top.v
 @@ -71,6 +71,8 @@
      wire [15:0]  r_init;
      wire         swap_request;
