@@ -137,3 +137,71 @@ Second review
        registers' current values.
      - bench ``swap`` (case
        ``reinit_drops_pending_swap_and_takes_new_values``)
+
+Line initialization ECO
+-----------------------
+
+Release 1.1 adds the line initialization to release 1.0's routed top as an
+ECO. The review of the change gave the five findings below. The bench runs
+are those of the ECO's testbench, on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Table 1 is active after a SWAP, and line 0 is initialized between
+       sweeps. Release 1.0's start of an initialization resets the table
+       select and drops a pending swap.
+     - high
+     - A line initialization leaves the table select, the shadow table and a
+       pending swap as they are.
+     - bench ``line_between`` and ``line_cut``, with table 1 active and a
+       swap pending, checked against the model
+   * - E2
+     - The start of an initialization loads the prefetched group words with
+       ``Q_INIT`` and ``R_INIT``.
+     - high
+     - A line initialization keeps the prefetched group words and their
+       tags.
+     - bench ``line_between`` and ``line_cut``, on a table whose group 0
+       differs from the initial values, with an in-order resume
+   * - E3
+     - Every ring access is refused from an accepted initialization request
+       until the initialization ends, so only requests in one write can
+       meet.
+     - medium
+     - A line initialization refuses ring requests as a REINIT does, and
+       the interface page gives the refusal and the retry.
+     - bench ``line_refused`` (a request refused during an initialization,
+       retried, and counted in ``OVERRUNS``)
+   * - E4
+     - SWAP and LINE_REINIT come in one write during a sweep, which the
+       drain cuts short.
+     - medium
+     - The cut sweep is still in progress, so the swap stays pending through
+       the line initialization and then waits for tone 508 or the end of the
+       sweep.
+     - bench ``line_swap`` (idle, an in-order resume of a cut sweep, and a
+       new sweep)
+   * - E5
+     - Every empty site of the routed top holds a fill cell, so the new
+       cells have nowhere to go.
+     - low
+     - The ECO removes the fill cells where new cells go and legalizes only
+       the new cells. The ``[frozen]`` table names the five new flops, which
+       hang on existing clock leaves, as its exception, and a goal allows 0
+       start cells moved.
+     - the ECO's own sign-off (configuration ``bvct_top-eco``, with its
+       ``[frozen]`` table and goals)
+
+The ECO's bench also runs ``line_reinit`` (REINIT with LINE_REINIT in one
+write), ``line_ingress`` (the first ingress word in the cycle after the end),
+``line_workload`` (a sustained workload with a line initialization between
+two sweeps, whose sweep time of 1,560 cycles is within the limit of 1,562)
+and ``line_reset`` (a core reset during a line initialization).

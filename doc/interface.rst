@@ -280,6 +280,144 @@ The values are those of the registers when the initialization starts, so you
 can write them and then start a REINIT. ``in_ready`` rises at the end of the
 initialization, at most 520 cycles after the synchronized reset is released.
 
+Line initialization
+-------------------
+
+The line initialization is new in release 1.1. It restarts the tracking of
+the victim lines that you choose, while the other lines keep their
+coefficients. Release 1.0 ignores ``CONTROL`` bits 5 to 2.
+
+To start one, write ``CONTROL`` with bit 1 clear and bit 2 + v set for each
+victim line v to restart. A write with bit 1 set runs the full
+initialization of the previous section, whatever bits 5 to 2 hold. A write
+with bits 5 to 1 all clear starts neither.
+
+The block takes the request as it takes a REINIT. ``in_ready`` falls, every
+accepted word is issued and updated with the active table, and every
+write-back lands. The block then runs 512 cycles of initialization writes
+with ``in_ready`` low. Each chosen line's partition gets one write per tone,
+which sets the coefficient of all three slots to 0 and the variance to
+``P_INIT``, as the register holds it when the writes start. The other
+partitions get no operation in those cycles (``bc_valid`` stays low). The
+line initialization ends exactly as a REINIT does. ``STATUS`` bit 2 is set
+from the request to the end.
+
+.. list-table:: State after a line initialization
+   :header-rows: 1
+
+   * - State
+     - After the line initialization
+   * - Coefficients and variances of the chosen lines
+     - 0 and ``P_INIT`` on every tone and slot
+   * - Coefficients and variances of the other lines
+     - unchanged
+   * - Both drift and noise tables
+     - unchanged, neither is written
+   * - Table select
+     - unchanged, the active table stays active
+   * - A pending swap request
+     - still pending, taken after the end as given below
+   * - Prefetched Q and R words of the current and next tone group, with
+       their tags
+     - unchanged, neither reloaded with ``Q_INIT`` and ``R_INIT`` nor read
+       again
+   * - Sweep state and the sweep order check
+     - unchanged
+   * - Registers at 0x02 to 0x08
+     - unchanged
+
+Every update after a line initialization therefore uses the Q and R of the
+active table for every line and tone group, exactly as if no initialization
+had run, and a sweep cut short by the drain can resume in order.
+
+From the accepted request until the line initialization ends, every ring
+request other than those of ``OVERRUNS`` is answered not accepted and counts
+in ``OVERRUNS``, as during a REINIT, and you must retry it. Two
+initialization requests therefore never meet, and only requests in one
+write combine. A REINIT and a line initialization in one write run the full
+initialization.
+
+Swaps
+~~~~~
+
+A swap request that is pending when a line initialization is requested, or
+that comes with it in the same ``CONTROL`` write, stays pending until the
+line initialization ends. It is taken neither at once nor at tone 508 in the
+meantime. After the end it is taken by the rules of the section Drift and
+noise tables. A sweep cut short by the drain is still in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the line initialization
+     - The pending swap is taken
+   * - No sweep in progress
+     - at once, after edge e + 1 (e is defined below). Group 0 is then
+       fetched again from the new table.
+   * - A cut sweep in progress, resumed in order
+     - when the first update of tone 508 issues, or when the sweep ends if
+       that update issued before the line initialization
+   * - A cut sweep in progress, followed by a new sweep with a first flag
+     - before its first word, after edge a + 1, where a is the edge that
+       accepts that word. The word then waits for group 0 of the new table.
+
+Timing after the end
+~~~~~~~~~~~~~~~~~~~~
+
+Let edge e be the edge after which ``in_ready`` is high again at the end of
+a line initialization, the same edge as at the end of a REINIT. The 512
+initialization writes are presented to the partitions after edges e - 511 to
+e, so the banks take the last one at edge e + 2. With ``in_valid`` held high
+through the line initialization, the first word is accepted at edge e + 1.
+
+The table gives when the first word after a line initialization issues, for
+a first word accepted at edge a (a > e). Its egress word is valid 23 edges
+after the edge after which it issues, as for every word. The last column
+gives the edge after which that egress word is valid when a = e + 1.
+
+.. list-table:: First word after a line initialization
+   :header-rows: 1
+   :widths: 34 14 22 10 20
+
+   * - First word
+     - SWAP in the same write
+     - Issued after edge
+     - Stall
+     - Egress word valid after edge, for a = e + 1
+   * - Successor of a cut sweep, resumed in order
+     - no or yes
+     - a + 1
+     - 0
+     - e + 25
+   * - First flag, group 0 prefetched, as when the last update before the
+       line initialization was of tone 508 or later
+     - no
+     - a + 1
+     - 0
+     - e + 25
+   * - First flag, group 0 not prefetched
+     - no
+     - a + 7
+     - 6
+     - e + 31
+   * - First flag, a cut sweep in progress
+     - yes
+     - a + 8
+     - 7
+     - e + 32
+   * - First flag, no sweep in progress
+     - yes
+     - the later of a + 1 and e + 8
+     - 0 to 6
+     - e + 31
+
+A sweep sent without gaps after a line initialization between two sweeps,
+without a swap, takes 1,560 cycles, as a sweep after idle cycles does.
+
+A core reset (``rst_n``) during a line initialization ends it, and the
+initialization that follows every reset runs in full (see Resets). A REINIT
+after a line initialization is the full initialization again.
+
 Drift and noise tables
 ----------------------
 
@@ -306,6 +444,20 @@ From the swap request until the swap, writes to ``TABLE_DATA`` are answered
 not accepted and change nothing, and the master must retry them. A second
 swap request while one is pending changes nothing. After a swap the shadow
 table holds the previously active contents.
+
+A table SRAM is read only for a prefetch read of the active table. A
+prefetch reads the four words of one tone group g, at addresses 4g to
+4g + 3, in four consecutive cycles. It starts when the first update of a
+group issues, for the next group (group 0 after group 127), when the word
+waiting to issue finds its group neither current nor prefetched, and, with
+no word waiting, after a swap taken at once, for group 0 of the new table.
+The shadow table is never read, and is enabled only for ``TABLE_DATA``
+writes and initialization writes. Neither table is read during an initialization. No prefetch starts
+while an initialization runs, an initialization starts only when no
+prefetch is running, and its writes hold both read enables low. After a full
+initialization the prefetched group is loaded with ``Q_INIT`` and ``R_INIT``
+without a read, and a line initialization neither reads nor writes either
+table.
 
 Register ring
 -------------
@@ -362,7 +514,8 @@ Registers
      - write
      - 0
      - bit 0 SWAP requests a table swap, bit 1 REINIT starts an
-       initialization; reads return 0
+       initialization, bit 2 + v (LINE_REINIT, bits 5 to 2, release 1.1)
+       starts a line initialization of victim line v; reads return 0
    * - 0x01
      - ``STATUS``
      - read

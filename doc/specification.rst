@@ -208,6 +208,13 @@ partitions, and writes the same address of both table SRAMs in the same
 cycle. The control registers ``P_INIT``, ``Q_INIT`` and ``R_INIT`` are kept
 through a REINIT, so REINIT is how new initial values take effect.
 
+Release 1.1 adds the line initialization (``CONTROL`` bits 5 to 2) as an ECO
+of release 1.0's routed layout, without new ports. It runs the same
+512-cycle sequence, but writes only the partitions of the chosen victim
+lines and neither table SRAM, and it keeps the table select, a pending swap
+and the prefetched Q and R words. The Bitterling-VCT interface page, section
+"Line initialization", gives its outcome in every case.
+
 Clocks, resets and test
 -----------------------
 

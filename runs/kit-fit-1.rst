@@ -8,12 +8,25 @@ correlation targets then compared the rules with themselves. This run
 measured the kit setup's own per-layer values on the signed-off layouts of
 trk-signoff-1 and top-signoff-4, with the forecast taken out.
 
+The capacitance check (``scripts/rc_correlation.tcl``) on the partition,
+``bvct_trk``, on the layout of trk-signoff-1:
+
 .. code-block:: text
 
    global route estimate 86.51 pF, extraction 59.02 pF, ratio 1.466
    MISS: the estimate is +46.6% off the extraction, over 5%
+
+The slack check (``scripts/stage_prediction.tcl``) on the top, ``bvct_top``,
+on the layout of top-signoff-4:
+
+.. code-block:: text
+
    worst setup slack on global routes 0.739 ns, at sign-off 1.756 ns, difference -1.017 ns
    MISS: the foretold slack is 1017 ps off sign-off's, over 150 ps
+
+Both are from this run, with the unfitted per-layer values. The other two
+figures of the run, the top's capacitance and the partition's slack, are in
+the first table below.
 
 The rules' values assume half the neighbouring tracks taken and half the
 layer above covered, which overstates the coupling of routed wire by about
