@@ -129,3 +129,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 200
+
+# Each fault leaves out one gating of the line initialization in the patched copy
+[[fault]]
+patch = "tests/faults/eco_table_select_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_swap_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_prefetch_reloaded.patch"
+fails = "bench"
