@@ -28,3 +28,6 @@ run_check_simulation = $(SIM) sim -nospecify --threads $(CHECK_THREADS) -f $(1) 
 
 # Run script $(4) of level $(1) in the layout tool on build folder $(2); $(3) adds environment words, $(5) names the log
 run_check_script = LEVEL=$(1) BUILD=$(2) THREADS=$(CHECK_THREADS) $(3) $(PNR) -exit $(4) 2>&1 | tee $(5)
+
+# Run the testbench of file list $(1) with top $(2) and timescale $(3), plusargs $(4), into log $(5), for at most $(6) seconds
+run_bench_simulation = timeout $(6) $(SIM) sim -nospecify --threads $(CHECK_THREADS) --timescale $(3) -f $(1) --top $(2) $(4) > $(5) 2>&1
