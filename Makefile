@@ -228,10 +228,11 @@ function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
-ci: function-top function-trk function-eco place-trk check-trk equiv-place-trk early-trk early-top
+ci: function-top function-trk function-eco table-reads table-reads-eco place-trk check-trk equiv-place-trk early-trk early-top
 
-# Project checks on the routed levels: scan shift, reset X check and flat timing
-.PHONY: scan-shift reset-xcheck flat-timing project-checks
+# Project checks on the routed levels: scan shift, reset X check and flat timing,
+# and the table read check on the RTL
+.PHONY: scan-shift reset-xcheck table-reads flat-timing project-checks
 CHECK_THREADS ?= 4
 CHECKS := build/own
 FLAT_RUNS ?= func.slow func.fast shift.slow shift.fast
@@ -241,6 +242,8 @@ CHECK_TOP_NETLIST ?= $(CHECKS)/bvct_top/6_final.v
 CHECK_SOURCE_bvct_trk ?= build/bvct_trk
 CHECK_SOURCE_bvct_top ?= build/bvct_top
 XCHECK_DESIGN ?= design.json
+TABLE_READS_DESIGN ?= design.json
+TABLE_READS_SECONDS ?= 120
 
 # Write each level's final netlist and extraction from links to its routed database and DEF, in the
 # folder that CHECK_SOURCE_level names
@@ -286,6 +289,19 @@ reset-xcheck: $(CHECK_NETLISTS)
 	$(call reset_xcheck_view,rtl)
 	$(call reset_xcheck_view,netlist)
 
+# Run every bench test on the RTL with the table read checker bound in, and judge all runs
+# before failing on any. A run that hangs is stopped after TABLE_READS_SECONDS.
+TABLE_READS := $(CHECKS)/table_reads
+
+table-reads:
+	python3 scripts/table_reads.py prepare --design $(TABLE_READS_DESIGN) --out $(TABLE_READS)
+	@while read -r run top timescale plusargs; do \
+		$(call run_bench_simulation,$(TABLE_READS)/sim.f,$$top,$$timescale,$$plusargs,$(TABLE_READS)/$$run.log,$(TABLE_READS_SECONDS)); \
+		status=$$?; echo $$status > $(TABLE_READS)/$$run.exit; \
+		echo "table reads: ran $$run, exit status $$status"; \
+	done < $(TABLE_READS)/runs.txt
+	python3 scripts/table_reads.py judge --out $(TABLE_READS)
+
 # Time the top flat with the partition's netlist, one mode and corner a session,
 # and list every run before failing on any
 flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
@@ -298,7 +314,7 @@ flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
 	echo "FLAT TIMING PASS: $(FLAT_RUNS)"
 
-project-checks: scan-shift reset-xcheck flat-timing
+project-checks: scan-shift reset-xcheck table-reads flat-timing
 
 # Full sign-off: both levels from a clean build to GDS, the sign-off command at
 # each level, then the project's own measurements, and the same for the line
@@ -477,7 +493,13 @@ correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
 
 # Run the project's own checks on the ECO'd top, with the patched RTL for the RTL view
 project-checks-eco: final-eco eco-src
-	$(MAKE) project-checks CHECKS=build/own_eco CHECK_SOURCE_bvct_top=$(ECO_TOP) XCHECK_DESIGN=designs/bvct_top_eco.json
+	$(MAKE) project-checks CHECKS=build/own_eco CHECK_SOURCE_bvct_top=$(ECO_TOP) XCHECK_DESIGN=designs/bvct_top_eco.json \
+		TABLE_READS_DESIGN=designs/bvct_top_eco.json
+
+# The table read check alone on the ECO's patched copy
+.PHONY: table-reads-eco
+table-reads-eco: eco-src
+	$(MAKE) table-reads CHECKS=build/own_eco TABLE_READS_DESIGN=designs/bvct_top_eco.json
 
 # Testbench, coverage and mutants of the ECO's patched copy
 .PHONY: function-eco
