@@ -561,15 +561,65 @@ its figures as it runs and exits with 1 on a miss.
 .. image:: images/bvct_top_route.png
    :width: 100%
 
+Line initialization ECO
+-----------------------
+
+Release 1.1 adds the line initialization to the routed top of release 1.0 as
+an all-layer ECO, since the top holds no spare cells. ``make final-eco`` runs
+``flow/eco/functional_eco.tcl`` on ``build/bvct_top/6_final.odb`` with the
+gate list in ``flow/eco/line_reinit.tcl`` and writes the result to
+``build/eco/bvct_top/``. The partitions and the released databases do not
+change.
+
+The gate list names the release's own cells and nets, so it serves only that
+database. It adds 54 gates and five scan flops. The flops take the names
+that synthesis gives the patched RTL's registers, so the equivalence check
+matches them, and each gate sits in front of one register or macro input, or
+decodes the write to ``CONTROL`` from the ring crossing's registers. The new
+flops join scan chain 3 ahead of ``u_sequencer.reinit_pending``.
+
+The stage takes out the fill, places each new cell at the mean of the placed
+pins on its nets (a gate in front of a macro pin at the pin itself), hangs
+each new flop on the nearest clock leaf, reset and scan enable net with room
+under the fanout limit of 8, and legalizes with every other cell locked. It
+then puts back under its own name every fill cell that no new cell covers,
+routes the touched nets again from scratch, fills the rest of the gaps and
+counts what changed against the start. It stops if any start cell moved, was
+resized or was removed other than fill.
+
+.. list-table:: Results of the ECO'd top (runs eco-top-3 and eco-signoff-1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added, of them scan flops
+     - 59, 5
+   * - Fill cells removed where the new cells stand
+     - 115
+   * - Start cells moved, resized or removed
+     - 0
+   * - Nets routed again
+     - 151 (132 touched, 19 changed by the router beside them)
+   * - Worst setup slack, slow corner
+     - +0.831 ns, ``init_active`` to table 0's ``A_MEN``
+   * - Worst hold slack, fast corner
+     - +0.087 ns
+   * - Signal wire
+     - 1,147,747 um, 26,906 um more than before the ECO
+
 Project checks
 --------------
 
-Three checks cover what the sign-off command leaves out. The first shifts
+Four checks cover what the sign-off command leaves out. The first shifts
 patterns through every scan chain of the final netlists, the second looks for
 X on the control outputs after reset, and the third times the whole chip
 with the partition's own netlist and extraction in place of its timing
-views. ``make project-checks`` runs all three, and ``make scan-shift``,
-``make reset-xcheck`` and ``make flat-timing`` run them one at a time. Each
+views. The fourth runs the testbench with a checker bound into the drift and
+noise table, which fails a run when a table SRAM is read other than for a
+prefetch read of the active table, a fault that no port shows.
+``make project-checks`` runs all four, and ``make scan-shift``,
+``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
+one at a time. ``make project-checks-eco`` runs them on the ECO'd top. Each
 prints its progress and figures, ends with a PASS or FAIL line, and stops
 make on a miss or on anything it cannot run.
 

@@ -7,6 +7,21 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
 Each figure on this page names the run that gave it, and the runs are
 recorded under ``runs/``.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the line initialization, which ``CONTROL`` bits 5 to 2
+start, as the Bitterling-VCT interface page gives in section "Line
+initialization". It was made as an ECO on the routed top of release 1.0, and
+the partition ``bvct_trk`` is unchanged. The ECO kept the outline, the pins
+and their order and the clock tree of release 1.0, and left every cell where
+it stood, apart from fill cells that made room. It added 59 cells, five of
+them scan flip-flops on existing clock leaves. ``make handoff`` writes the
+top's views from the ECO'd top and the partition's from release 1.0's
+partition. Figures that the ECO changed come from its sign-off, run
+eco-signoff-1. Where a figure stayed as it was, the page names that run
+beside the one of release 1.0.
+
 Views
 -----
 
@@ -49,10 +64,11 @@ Outline and pins
 ----------------
 
 The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
-(run top-signoff-5). The outline is frozen, as the specification gives in
-section "Outlines and RTL freeze". The four partitions stand in a row along
-the north edge, ``u_trk0`` to ``u_trk3`` from west to east, and the strip of
-top-level logic lies below them.
+(run top-signoff-5, left as it was by the ECO in run eco-signoff-1). The
+outline is frozen, as the specification gives in section "Outlines and RTL
+freeze". The four partitions stand in a row along the north edge,
+``u_trk0`` to ``u_trk3`` from west to east, and the strip of top-level logic
+lies below them.
 
 Signal pins lie on the south and west edges only. Each is 0.20 um wide and
 reaches 0.72 um in from the edge.
@@ -82,7 +98,8 @@ reaches 0.72 um in from the edge.
 The south pins follow the order of the Bitterling-VCT interface page, section
 "South-edge pin order". Each victim line's group is centred under its
 partition and the header group on the die. The pin centres lie at these
-distances from the west edge (run top-signoff-5).
+distances from the west edge (run top-signoff-5, left as they were by the
+ECO in run eco-signoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +136,8 @@ distances from the west edge (run top-signoff-5).
      - 3,123.36
 
 The west pins run from north to south in the order below, within the strip.
-Their centres lie at these heights above the south edge (run top-signoff-5).
+Their centres lie at these heights above the south edge (run top-signoff-5,
+left as they were by the ECO in run eco-signoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -159,12 +177,13 @@ SRAM's ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and its ``VSS!``
 to ``VSS``, so the arrays need no supply of their own.
 
 Both supply pins are TopMetal2 straps that run east to west across the whole
-die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-5). Each is 8.0 um
-wide. They alternate every 25.2 um, which leaves 17.2 um between
-neighbours, and start and end with ``VDD``. The lowest strap lies 9.78 um
-above the south edge and the highest 20.02 um below the north edge. The
-straps stop 4.80 um inside the west edge, and 4.80 um (``VDD``) or 3.72 um
-(``VSS``) inside the east edge. Your grid joins them on TopMetal2.
+die, 34 for ``VDD`` and 33 for ``VSS`` (runs top-signoff-5 and
+eco-signoff-1). Each is 8.0 um wide. They alternate every 25.2 um, which
+leaves 17.2 um between neighbours, and start and end with ``VDD``. The
+lowest strap lies 9.78 um above the south edge and the highest 20.02 um
+below the north edge. The straps stop 4.80 um inside the west edge, and
+4.80 um (``VDD``) or 3.72 um (``VSS``) inside the east edge. Your grid joins
+them on TopMetal2.
 
 Below the straps the strip has TopMetal1 straps, Metal5 straps over the
 tables and Metal1 rails. Each partition has its own grid on TopMetal1, Metal5
@@ -173,7 +192,8 @@ Bitterling-VCT floorplan page, section "Power grid", gives their widths and
 pitches.
 
 On the testbench's workload the block draws 173 mW at the typical corner, of
-which 38.9 mW in each partition (runs top-signoff-5 and trk-signoff-2). The
+which 38.9 mW in each partition (runs eco-signoff-1 and trk-signoff-2). The
+ECO added 0.04 mW to the 173.14 mW of release 1.0 (run top-signoff-5). The
 activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -181,15 +201,17 @@ TopMetal2
 ~~~~~~~~~
 
 TopMetal2 carries the 67 supply straps and 805 um of signal wire in the
-strip (run top-signoff-5). The partitions use no TopMetal2.
+strip (runs top-signoff-5 and eco-signoff-1). The partitions use no
+TopMetal2.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
 is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
 spacing to that blockage. The closest signal wire beside a strap is 5.62 um
-away, measured on the layout of run top-signoff-5 with the project's
-TopMetal2 spacing script (run own-checks-3).
+away, measured with the project's TopMetal2 spacing script on the layouts
+of run top-signoff-5 (run own-checks-3) and of the ECO'd top (run
+own-checks-4).
 
 For the chip this means:
 
@@ -223,7 +245,7 @@ with ideal supplies on those pins and the power of the workload.
      - 1.5%
      - 0.044%
      - 0.048%
-     - top-signoff-5
+     - top-signoff-5, eco-signoff-1
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
@@ -235,7 +257,7 @@ with ideal supplies on those pins and the power of the workload.
      - 3%
      - 0.100%
      - 0.107%
-     - top-signoff-5, trk-signoff-2
+     - eco-signoff-1, trk-signoff-2
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
@@ -257,8 +279,8 @@ pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
 of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
 section "Top clock and routing". The insertion delays below run from each
-clock pin to the strip's registers, 2,338 on ``clk`` and 166 on ``ring_clk``
-(run top-signoff-5).
+clock pin to the strip's registers, 2,343 on ``clk`` and 166 on ``ring_clk``
+(run eco-signoff-1).
 
 .. list-table::
    :header-rows: 1
@@ -271,28 +293,28 @@ clock pin to the strip's registers, 2,338 on ``clk`` and 166 on ``ring_clk``
      - Skew (ns)
    * - ``clk``
      - slow
-     - 2.067
-     - 2.003
-     - 2.113
-     - 0.110
+     - 2.069
+     - 2.004
+     - 2.119
+     - 0.115
    * - ``clk``
      - fast
-     - 0.890
-     - 0.821
-     - 0.946
-     - 0.125
+     - 0.891
+     - 0.823
+     - 0.949
+     - 0.126
    * - ``ring_clk``
      - slow
      - 0.563
      - 0.557
-     - 0.570
-     - 0.013
+     - 0.571
+     - 0.015
    * - ``ring_clk``
      - fast
      - 0.233
      - 0.229
-     - 0.239
-     - 0.011
+     - 0.240
+     - 0.012
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -354,7 +376,7 @@ Each budget counts from the mean clock arrival at the top's own registers,
 outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
 mean. The partitions' registers are left out, because sign-off times the top
 on the partition's timing views, where they are hidden. The project's flat
-timing check takes the same mean. The arrivals of run top-signoff-5 are:
+timing check takes the same mean. The arrivals of run eco-signoff-1 are:
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +386,17 @@ timing check takes the same mean. The arrivals of run top-signoff-5 are:
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.067
-     - 1.319
-     - 0.890
+     - 2.069
+     - 1.321
+     - 0.891
    * - ``ring_clk``
      - 0.563
      - 0.353
      - 0.233
+
+The ECO moved the ``clk`` arrivals by at most 0.003 ns from those of
+release 1.0 (run top-signoff-5), and left those of ``ring_clk`` as they
+were.
 
 When you time the block in the chip, count every port delay from the clock
 at the block's clock pin plus the arrival in this table for the corner. A
@@ -432,7 +458,7 @@ shift. Run both clocks at 25 MHz (40 ns) while you shift.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
-the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-3).
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-4).
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +471,11 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-3).
      - ``clk``
      - 1,784
      - 292 and 373
-   * - 3 and 7
+   * - 3
+     - ``clk``
+     - 1,794
+     - 298 and 374
+   * - 7
      - ``clk``
      - 1,789
      - 293 and 374
@@ -454,19 +484,24 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-3).
      - 166
      - 166 and none
 
-Each output repeats its chain's input exactly the chain's length later, with
-no inversion. The SRAMs' BIST ports are tied off in their wrappers, so the
-block offers no memory test of its own.
+The ECO stitched its five flip-flops, ``u_sequencer.line_only`` and
+``u_sequencer.line_skip[0]`` to ``[3]`` in that order, into the strip
+segment of chain 3 just ahead of ``u_sequencer.reinit_pending``, which made
+that chain five longer than in release 1.0. Each output repeats its chain's
+input exactly the chain's length later, with no inversion. The SRAMs' BIST
+ports are tied off in their wrappers, so the block offers no memory test of
+its own.
 
 Antennas at the pins
 --------------------
 
 Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it,
 inside the outline, and each of the 200 outputs is driven by a buffer or a
-delay cell (run top-signoff-5). When you check the antenna ratio of a chip
-wire that ends on an input pin, count that diode's diffusion like a driver's.
+delay cell (run top-signoff-5, left as they were by the ECO). When you check
+the antenna ratio of a chip wire that ends on an input pin, count that
+diode's diffusion like a driver's.
 Sign-off found no net inside the block over its antenna ratio (runs
-top-signoff-5 and trk-signoff-2).
+eco-signoff-1 and trk-signoff-2).
 
 Left to the chip
 ----------------

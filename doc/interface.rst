@@ -373,14 +373,16 @@ through the line initialization, the first word is accepted at edge e + 1.
 The table gives when the first word after a line initialization issues, for
 a first word accepted at edge a (a > e). Its egress word is valid 23 edges
 after the edge after which it issues, as for every word. The last column
-gives the edge after which that egress word is valid when a = e + 1.
+gives the edge after which that egress word is valid when a = e + 1. A swap
+is pending at the end whether it came in the same write as the line
+initialization or was requested before it.
 
 .. list-table:: First word after a line initialization
    :header-rows: 1
    :widths: 34 14 22 10 20
 
    * - First word
-     - SWAP in the same write
+     - Swap pending at the end
      - Issued after edge
      - Stall
      - Egress word valid after edge, for a = e + 1

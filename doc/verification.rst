@@ -29,6 +29,12 @@ Files
      - The vector generator, which writes the ``.hex`` files beside it.
    * - ``tests/cases/*.hex``
      - Generated scripts and expected egress words, read with ``$readmemh``.
+   * - ``tb/bvct_tb_table_reads.sv``
+     - The table read check, bound into ``bvct_qr_table`` outside sign-off.
+   * - ``eco/tb.patch``, ``eco/model.patch``
+     - The line initialization of release 1.1 in the bench and the model.
+   * - ``tests/faults/eco_*.patch``
+     - Faults of release 1.1 that the bench must catch.
 
 Running the bench
 -----------------
@@ -285,6 +291,27 @@ What is not checked
 * ``in_ready`` is checked against an empty block but not against the exact
   fill of the skid buffer.
 * The scan ports are tied off, and scan is not exercised.
+* The bench does not see the read enables of the table SRAMs. The table
+  read check below covers them.
+
+Table read check
+----------------
+
+A table SRAM may be read only for a prefetch read of the active table, as
+the Bitterling-VCT interface page gives in section "Drift and noise tables".
+An extra read need not change any port, but the macro draws read power in
+every cycle that it is enabled. The checker
+``tb/bvct_tb_table_reads.sv`` is bound into ``bvct_qr_table`` and stops the
+run with ``BENCH FAIL table N read ...`` when either macro is enabled for a
+read outside that rule, or during an initialization.
+
+Sign-off's bench refuses a bind and any reference inside the design, so the
+check is one of the project's own checks. ``make table-reads`` runs every run
+of the bench with the checker bound in, on the RTL of release 1.0, and fails
+unless each ends with ``BENCH PASS``. ``make table-reads-eco`` does the same
+on the patched copy of release 1.1. The project checks of each release
+(``make project-checks`` and ``make project-checks-eco``) include them, and
+so does ``make ci``.
 
 Mutants that survive
 --------------------
@@ -292,7 +319,8 @@ Mutants that survive
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 bench catches 28 of the 30, up from 26 before the ``rounding`` script and
 the last cases of the ``swap`` run were added, and all 20 of the control
-draw. Two survive, and neither changes a value at the ports.
+draw. Two survive. Neither changes a value at the ports, but only the first
+is equivalent.
 
 * ``saturations != 16'hffff`` held at 1 in the enable of the
   ``SATURATIONS`` clock gate. At 65,535 a clipped update then clocks the
@@ -304,13 +332,16 @@ draw. Two survive, and neither changes a value at the ports.
 * ``read_enable & ~active_table`` held at 1 in the read enable of table 0.
   Table 0 is then read in every cycle without an initialization write, at
   the prefetch address while it is active and at the ring address while
-  table 1 is active. These reads change only the macro's output and the
-  capture register behind it. The prefetch takes that register only two
-  edges after its own read of the active table, and it then holds the word
-  of that read in both designs, because the active table changes only while
-  no fetch is running. A ring write to table 0 in a cycle with the extra
-  read writes through and stores the same word. Because the bench sees only
-  the ports, it cannot check the read enable itself.
+  table 1 is active. The prefetch takes the capture register behind the
+  macro only two edges after its own read of the active table, and the
+  active table changes only while no fetch is running. A ring write to table
+  0 in a cycle with an extra read writes through and stores the same word.
+  No egress word or register read differs, so the bench cannot see the
+  mutant. It is still a fault and not equivalent, because it reads a table
+  that must stay idle and wastes power in every cycle. The table read check
+  catches it at the first read of table 0 outside a prefetch. That check
+  runs outside sign-off, so sign-off's count still lists the mutant as a
+  survivor and gives 28 of 30.
 
 Two former survivors are now caught:
 
@@ -327,3 +358,192 @@ Two former survivors are now caught:
   before the last egress word. The bound follows the Bitterling-VCT
   interface page, section Initialization, where the 512-cycle
   initialization runs once every accepted word has left.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the line initialization, which the Bitterling-VCT
+interface page gives in section "Line initialization". Its changes to the
+RTL, the bench and the model are patches in ``eco/``, so that ``rtl/``,
+``tb/`` and ``model/`` still build release 1.0.
+
+Building the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``
+into ``build/eco/src/`` and applies every ``eco/*.patch`` there. It runs
+again whenever a source or a patch changes. The design file
+``designs/bvct_top_eco.json`` points the bench, the coverage and the mutants
+at that copy, and ``make function-eco`` runs the three. To build the bench
+by hand, take the file list of `Running the bench`_ from
+``build/eco/src/``.
+
+Runs
+~~~~
+
+Sign-off takes at most 12 runs. The ECO's bench keeps every run of release
+1.0 and groups tests to stay within that number. ``+test=`` takes a
+comma-separated list and runs its tests one after another. Before each test
+after the first the bench lets the block empty, resets both domains and
+waits for the initialization, so that each test starts as a run of its own
+does, and the watchdog counts from the start of each test. The grouped
+runs are:
+
+.. code-block:: text
+
+   +test=xcore,xring
+   +test=line_between,line_cut,line_refused,line_swap,line_reinit,line_ingress,line_workload,line_reset
+
+You can run any line test alone, for example ``+test=line_swap``. The
+bench's model restarts the chosen lines when a line initialization is
+answered accepted, with coefficients of 0 and the variance ``P_INIT``, and
+holds a swap requested with it or before it until the line initialization
+ends. The ``in_ready`` bounds of a REINIT apply to a line initialization.
+After each one the bench prints the cycles from the rise of ``in_ready`` to
+the acceptance and to the issue of the first word, and the cases compare
+them with the table "First word after a line initialization" of the
+interface page. The ids E1 to E4 are findings of the design review, section
+"Line initialization ECO".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Test
+     - Cases
+     - What it covers
+   * - ``line_between``
+     - ``line_between_setup_table_1_active``,
+       ``line_between_keeps_table_select_and_group_0``,
+       ``line_between_holds_a_swap_pending_at_the_sweep_end``
+     - Both tables get words of their own in the groups that the cases
+       read, and a SWAP leaves table 1 active. A line initialization of line
+       1 between sweeps must keep table 1 and the prefetched group 0. Then a
+       swap requested after tone 508 is still pending when the next line
+       initialization is requested, the sweep ends during the drain, and the
+       swap must wait for the end (E1, E2).
+   * - ``line_cut``
+     - ``line_cut_setup_table_1_active``,
+       ``line_cut_new_sweep_fetches_group_0``,
+       ``line_cut_in_order_resume_keeps_the_swap_and_group_words``,
+       ``line_cut_resume_takes_the_swap_at_tone_508``,
+       ``line_cut_new_sweep_on_table_0``
+     - Sweeps cut short by the drain. A new sweep after the line
+       initialization must fetch group 0 and stall six cycles. An in-order
+       resume must issue at once with the kept group words, and a swap
+       pending before the request must wait for tone 508 (E1, E2).
+   * - ``line_refused``
+     - ``line_refused_while_waiting_for_the_drain``,
+       ``line_refused_while_running``,
+       ``line_refused_requests_retried``
+     - A read while the line initialization waits for the drain, then
+       LINE_REINIT, REINIT, SWAP, ``P_INIT`` and ``TABLE_DATA`` writes and a
+       ``STATUS`` read while it runs. Each must be refused and counted in
+       ``OVERRUNS``, which is read meanwhile, and must take effect when
+       retried (E3).
+   * - ``line_swap``
+     - ``line_swap_setup_table_1_active``,
+       ``line_swap_idle_taken_at_the_end``,
+       ``line_swap_in_order_resume_taken_at_tone_508``,
+       ``line_swap_resume_past_tone_508_taken_at_the_end``,
+       ``line_swap_new_sweep_taken_before_its_first_word``
+     - SWAP and LINE_REINIT in one write while idle, before an in-order
+       resume short of tone 508 and past it, and before a new sweep.
+       ``STATUS`` is read where the swap must be taken (E4).
+   * - ``line_reinit``
+     - ``line_reinit_setup_table_1_active_swap_pending``,
+       ``line_reinit_with_line_bits_in_one_write``,
+       ``line_reinit_every_bit_in_one_write_while_idle``,
+       ``line_reinit_after_a_line_initialization``,
+       ``line_reinit_control_write_without_requests``
+     - REINIT with LINE_REINIT bits, and with bits 5 to 0 all set, must run
+       the full initialization from new initial values, select table 0 and
+       drop a pending swap, and so must a REINIT after a line
+       initialization. A write with bits 5 to 0 clear and every higher bit
+       set must start nothing.
+   * - ``line_ingress``
+     - ``line_ingress_first_word_after_the_end``
+     - A line initialization of all four lines with ``in_valid`` held high.
+       The first word must be accepted at the first edge after ``in_ready``
+       rises and issue at the next.
+   * - ``line_workload``
+     - ``line_workload``
+     - Three sweeps back to back on a ring carrying other frames, with a
+       shadow table load and a SWAP, then a line initialization of lines 0
+       and 2 and two more sweeps. The sweep after the line initialization
+       may take no more than 1,560 cycles. The run prints
+       ``FIGURE sweep_cycles N``.
+   * - ``line_reset``
+     - ``line_reset_setup_table_1_active_swap_pending``,
+       ``line_reset_during_the_line_initialization``,
+       ``line_reset_while_the_line_initialization_waits``
+     - A core reset while a line initialization runs, and while one waits
+       for the drain. The full initialization must follow, with table 0
+       selected, no swap pending and the registers at their reset values.
+
+On the patched copy all 12 runs pass, and the worst sweep is 1,560 cycles
+(run eco-signoff-1).
+
+Faults
+~~~~~~
+
+``signoff/bvct_top_eco.toml`` lists three faults in ``tests/faults/``. Each is
+a patch on the patched copy that leaves out one gating of the line
+initialization, and sign-off passes only if the bench then fails, as it
+does for all three (run eco-signoff-1). Run alone, the line tests fail as
+below on each fault, and the others pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Fault
+     - Left out
+     - Tests that fail
+   * - ``eco_table_select_cleared``
+     - The start of a line initialization no longer keeps the table select,
+       so table 0 becomes active as after a REINIT (E1).
+     - ``line_between``, ``line_cut``, ``line_swap`` and ``line_workload``
+       on egress data, ``line_reinit`` on ``STATUS`` (0 read, 1 expected)
+   * - ``eco_swap_dropped``
+     - The start no longer keeps a pending swap (E1).
+     - ``line_between`` and ``line_swap`` on egress data, ``line_cut`` on
+       ``STATUS`` (9 read, B expected)
+   * - ``eco_prefetch_reloaded``
+     - The prefetched group words are loaded with ``Q_INIT`` and ``R_INIT``
+       and the current group tag is cleared, as after a REINIT (E2).
+     - ``line_between``, ``line_cut`` and ``line_workload`` on egress data,
+       ``line_swap`` on a stall past its allowance
+
+Release 1.0 fails every line test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the patched bench on release 1.0's RTL every line test fails. Release
+1.0 ignores ``CONTROL`` bits 5 to 2, so no initialization starts. Seven of
+the tests stop at the ``in_ready`` bound with ``in_ready high 0 cycles after
+a line initialization`` (or 1 cycle). ``line_refused`` fails because the
+read that must be refused while the line initialization waits is accepted.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+On the patched copy the bench covers every line (405 of 405) and 99.1% of
+the branches (221 of 223, run eco-signoff-1). The two branches left are the
+two of release 1.0, in the reset synchronizer and the ring crossing.
+
+Sign-off's draw catches 28 of 30 mutants and all 20 of the control draw
+(run eco-signoff-1).
+The two survivors are those of release 1.0 given under `Mutants that
+survive`_. A second draw (``--seed 1``) catches 29 of 30 and 19 of 20, and
+two survive.
+
+* ``~active_table`` held at 1 in the read enable of table 0, in the control
+  draw. While table 1 is active, every prefetch then reads table 0 as well.
+  It is of the same kind as the read enable survivor of the first draw,
+  invisible at the ports and not equivalent. The table read check's rule
+  forbids any read of table 0 while table 1 is active.
+* ``g_broadcast[0].init_copy`` never reset. The register is clocked in every
+  cycle and loads ``init_active_next``, which is 1 while the core reset is
+  asserted. A reset lasts at least three cycles with the clock running, so
+  the register loads 1, its reset value, before the reset ends. Within the
+  reset rules of the interface page the mutant is equivalent.

@@ -42,3 +42,8 @@ top-signoff-5,bvct_top,sign-off,1.686,0.000,0.087,0,0,220228,1f35b0f
 own-checks-3,bvct_top,flat,0.947,0.000,0.087,,,,1f35b0f
 release-1,bvct_trk,release,0.947,0.000,0.088,0,0,300826,b26f7b2
 release-1,bvct_top,release,1.686,0.000,0.087,0,0,220228,b26f7b2
+eco-top-1,bvct_top,eco,-1.226,,0.085,0,0,,817287c+wt
+eco-top-2,bvct_top,eco,0.264,0.000,0.085,0,0,,817287c+wt
+eco-top-3,bvct_top,eco,0.783,0.000,0.085,0,0,,2d7d3c8
+eco-signoff-1,bvct_top,sign-off,0.831,0.000,0.087,0,0,221223,e76526b
+own-checks-4,bvct_top,flat,0.875,0.000,0.086,,,,56e21ad
