@@ -585,7 +585,9 @@ under the fanout limit of 8, and legalizes with every other cell locked. It
 then puts back under its own name every fill cell that no new cell covers,
 routes the touched nets again from scratch, fills the rest of the gaps and
 counts what changed against the start. It stops if any start cell moved, was
-resized or was removed other than fill.
+resized or was removed other than fill. The stage repeats the two timing
+procedures of ``flow/lib/eco.tcl`` rather than share them, because the
+released layout scripts stay exactly as release 1.0 built them.
 
 .. list-table:: Results of the ECO'd top (runs eco-top-3 and eco-signoff-1)
    :header-rows: 1

@@ -47,3 +47,6 @@ eco-top-2,bvct_top,eco,0.264,0.000,0.085,0,0,,817287c+wt
 eco-top-3,bvct_top,eco,0.783,0.000,0.085,0,0,,2d7d3c8
 eco-signoff-1,bvct_top,sign-off,0.831,0.000,0.087,0,0,221223,e76526b
 own-checks-4,bvct_top,flat,0.875,0.000,0.086,,,,56e21ad
+release-2,bvct_trk,release,0.947,0.000,0.088,0,0,300826,723bcf6
+release-2,bvct_top,release,1.686,0.000,0.087,0,0,220228,723bcf6
+release-2,bvct_top,release-eco,0.831,0.000,0.087,0,0,221223,723bcf6
