@@ -94,6 +94,9 @@ set place_density 0.45
 set place_padding 2
 set channel_limit 40.0
 
+# Spare cell clusters, one on each grid point with room
+set spare_pitch 150.0
+
 # Scan chains: eight clk chains through a top segment into u_trk0, one ring_clk chain
 set scan_enable scan_en
 set scan_chains {}

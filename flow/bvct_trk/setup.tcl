@@ -66,6 +66,9 @@ set place_density 0.62
 set utilization_target 52.0
 set utilization_tolerance 4.0
 
+# Spare cell clusters, one on each grid point with room
+set spare_pitch 150.0
+
 # Scan chains: clock, first scan input, last scan output
 set scan_enable scan_en
 set scan_chains {}

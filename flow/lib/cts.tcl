@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $flow_dir/$level/setup.tcl
 set shift_sdc $root_dir/constraints/$design.shift.sdc
 
@@ -105,5 +106,6 @@ check_constrained
 check_macros
 global_connect
 check_supplies
+check_spares
 
 write_stage 3_cts

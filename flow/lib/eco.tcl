@@ -1,6 +1,7 @@
 # ECO stage on the routed design
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $flow_dir/$level/setup.tcl
 set shift_sdc $root_dir/constraints/$design.shift.sdc
 source $flow_dir/lib/eco_timing.tcl
@@ -83,5 +84,6 @@ if {$over_limits > 0} {
 }
 check_macros
 check_supplies
+check_spares
 
 write_stage 5_eco

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $flow_dir/$level/setup.tcl
 
 # Read the floorplan, the functional constraints and the 5% derates
@@ -27,6 +28,10 @@ global_placement -timing_driven -density $place_density
 stage_banner "scan chains"
 stitch_scan_chains $scan_chains
 global_placement -incremental -timing_driven -density $place_density
+
+# Add the spare clusters once the chains are stitched, so that no chain takes a spare flop
+stage_banner "spare cells"
+insert_spares
 
 # Buffer the ports, then repair slew, load and fanout
 stage_banner "repair"
@@ -56,5 +61,7 @@ stage_banner "checks"
 check_constrained
 check_macros
 check_supplies
+report_spares
+check_spares
 
 write_stage 2_place

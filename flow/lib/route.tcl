@@ -1,6 +1,7 @@
 # Routing stage
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source $flow_dir/$level/setup.tcl
 set shift_sdc $root_dir/constraints/$design.shift.sdc
 set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -109,7 +110,10 @@ stage_banner "repair on global routes"
 estimate_parasitics -global_routing
 report_scene_slacks
 global_route -start_incremental
-repair_design
+
+# Repair the nets of ports under case analysis too. Both modes hold scan_mode
+# constant, and a plain repair leaves the slew of its tree alone.
+repair_design_with_case_ports
 repair_timing -setup -setup_margin $::kit_setup_margin(route)
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -174,5 +178,6 @@ if {$over_limits > 0} {
 }
 check_macros
 check_supplies
+check_spares
 
 write_stage 5_route

@@ -1,0 +1,476 @@
+# Spare cell clusters
+
+# Cluster content: kind, cell and count, in layout order
+set spare_kinds {
+    flop  sg13g2_sdfrbpq_1 1
+    mux   sg13g2_mux2_1    2
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    2
+    inv   sg13g2_inv_2     2
+    nand3 sg13g2_nand3_1   1
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+}
+set spare_tie_master sg13g2_tielo
+set spare_tie_fanout 8
+set spare_cluster_width 19.2
+
+# List a cluster's gates as name and cell
+proc spare_gates {} {
+    set gates {}
+    foreach {kind master count} $::spare_kinds {
+        for {set k 0} {$k < $count} {incr k} {
+            lappend gates [list $kind$k $master]
+        }
+    }
+    return $gates
+}
+
+# List the input pins of a cell, supplies left out
+proc spare_inputs {master_name} {
+    set pins {}
+    foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return $pins
+}
+
+# Share the gates' inputs among tie cells, the fanout limit to each, and
+# return a list of gate and pin lists, one list a tie cell
+proc spare_tie_loads {} {
+    set ties {}
+    set loads {}
+    foreach gate [spare_gates] {
+        lassign $gate name master
+        foreach pin [spare_inputs $master] {
+            lappend loads [list $name $pin]
+            if {[llength $loads] == $::spare_tie_fanout} {
+                lappend ties $loads
+                set loads {}
+            }
+        }
+    }
+    if {[llength $loads] > 0} {
+        lappend ties $loads
+    }
+    return $ties
+}
+
+# Lay a cluster out in rows of the cluster width, each tie cell behind the
+# last gate it feeds, and return name, cell, x offset and row of each cell
+proc spare_layout {} {
+    set order {}
+    set ties [spare_tie_loads]
+    foreach gate [spare_gates] {
+        lappend order $gate
+        for {set k 0} {$k < [llength $ties]} {incr k} {
+            if {[lindex $ties $k end 0] eq [lindex $gate 0]} {
+                lappend order [list tie$k $::spare_tie_master]
+            }
+        }
+    }
+    set limit [ord::microns_to_dbu $::spare_cluster_width]
+    set layout {}
+    set x 0
+    set row 0
+    foreach cell $order {
+        lassign $cell name master
+        set width [[[ord::get_db] findMaster $master] getWidth]
+        if {$x > 0 && $x + $width > $limit} {
+            set x 0
+            incr row
+        }
+        lappend layout [list $name $master $x $row]
+        incr x $width
+    }
+    return $layout
+}
+
+# Return a database box as a list of its corners
+proc box_corners {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Return the boxes that no cluster may touch. Regions count too, because
+# the legalizer moves every cell that is not a member out of a region.
+proc spare_keep_outs {} {
+    set block [ord::get_db_block]
+    set default_halo [ord::microns_to_dbu $::macro_halo]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_corners [$inst getBBox]] x0 y0 x1 y1
+        set halo [$inst getHalo]
+        if {$halo eq "NULL"} {
+            set margins [lrepeat 4 $default_halo]
+        } else {
+            set margins [box_corners $halo]
+        }
+        lassign $margins left bottom right top
+        lappend boxes [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [box_corners [$blockage getBBox]]
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [box_corners $box]
+        }
+    }
+    return $boxes
+}
+
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Return the orientation of the row that covers x0 to x1 at height y, or
+# nothing where no row does
+proc spare_row_orient {y x0 x1} {
+    if {![dict exists $::spare_rows $y]} {
+        return ""
+    }
+    foreach span [dict get $::spare_rows $y] {
+        lassign $span row_x0 row_x1 orient
+        if {$row_x0 <= $x0 && $x1 <= $row_x1} {
+            return $orient
+        }
+    }
+    return ""
+}
+
+# Make cluster number at a lower left corner, with its cells on the rows,
+# tie nets wired and every cell but the flop kept from repair
+proc make_spare_cluster {number x y} {
+    set block [ord::get_db_block]
+    set prefix spare_c$number
+    foreach cell $::spare_layout {
+        lassign $cell name master dx row
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$name]
+        set row_y [expr {$y + $row * $::spare_row_height}]
+        $inst setOrient [spare_row_orient $row_y [expr {$x + $dx}] [expr {$x + $dx + 1}]]
+        $inst setLocation [expr {$x + $dx}] $row_y
+        $inst setPlacementStatus PLACED
+    }
+
+    # Tie every input low
+    set kept {}
+    set nets {}
+    set k 0
+    foreach loads [spare_tie_loads] {
+        set tie [$block findInst ${prefix}_tie$k]
+        set net [odb::dbNet_create $block ${prefix}_tie${k}_net]
+        [$tie getFirstOutput] connect $net
+        foreach load $loads {
+            lassign $load name pin
+            [[$block findInst ${prefix}_$name] findITerm $pin] connect $net
+        }
+        lappend kept ${prefix}_tie$k
+        lappend nets ${prefix}_tie${k}_net
+        incr k
+    }
+    foreach gate [spare_gates] {
+        if {![string match flop* [lindex $gate 0]]} {
+            lappend kept ${prefix}_[lindex $gate 0]
+        }
+    }
+
+    # Keep repair off the gates, ties and tie nets. The flop stays free,
+    # because a dont_touch flop has been seen to stop the tree builder (ODB-0370).
+    set_dont_touch [get_cells $kept]
+    set_dont_touch [get_nets $nets]
+}
+
+# Place a cluster on each point of a grid over the rows that has room for it
+proc insert_spares {} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    if {[llength $rows] == 0} {
+        fail "no rows for spare cells"
+    }
+    set site [[lindex $rows 0] getSite]
+    set site_width [$site getWidth]
+    set ::spare_row_height [$site getHeight]
+
+    # Map the rows by height, and find their extent
+    set ::spare_rows [dict create]
+    lassign [box_corners [[lindex $rows 0] getBBox]] x_min y_min x_max y_max
+    foreach row $rows {
+        lassign [box_corners [$row getBBox]] x0 y0 x1 y1
+        dict lappend ::spare_rows $y0 [list $x0 $x1 [$row getOrient]]
+        set x_min [expr {min($x_min, $x0)}]
+        set y_min [expr {min($y_min, $y0)}]
+        set x_max [expr {max($x_max, $x1)}]
+        set y_max [expr {max($y_max, $y1)}]
+    }
+
+    # Size one cluster
+    set ::spare_layout [spare_layout]
+    set width 0
+    set height 0
+    foreach cell $::spare_layout {
+        lassign $cell name master dx row
+        set width [expr {max($width, $dx + [[[ord::get_db] findMaster $master] getWidth])}]
+        set height [expr {max($height, ($row + 1) * $::spare_row_height)}]
+    }
+
+    # Centre the grid on the rows' extent
+    set pitch [ord::microns_to_dbu $::spare_pitch]
+    set columns [expr {max(1, ($x_max - $x_min) / $pitch)}]
+    set lines [expr {max(1, ($y_max - $y_min) / $pitch)}]
+    set x_first [expr {$x_min + (($x_max - $x_min) - ($columns - 1) * $pitch) / 2}]
+    set y_first [expr {$y_min + (($y_max - $y_min) - ($lines - 1) * $pitch) / 2}]
+    puts [format "spare grid: %d x %d points at %.1f um pitch from %.1f %.1f" $columns $lines \
+        $::spare_pitch [ord::dbu_to_microns $x_first] [ord::dbu_to_microns $y_first]]
+
+    # Put a cluster on each point where it lies on rows clear of every keep-out
+    set keep_outs [spare_keep_outs]
+    set number 0
+    for {set j 0} {$j < $lines} {incr j} {
+        for {set i 0} {$i < $columns} {incr i} {
+            set grid_x [expr {$x_first + $i * $pitch}]
+            set grid_y [expr {$y_first + $j * $pitch}]
+            set x [expr {$x_min + (($grid_x - $width / 2 - $x_min) / $site_width) * $site_width}]
+            set y [expr {$y_min + round(double($grid_y - $height / 2 - $y_min) / $::spare_row_height) * $::spare_row_height}]
+            set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+            set point [format "%.1f %.1f" [ord::dbu_to_microns $grid_x] [ord::dbu_to_microns $grid_y]]
+
+            set on_rows 1
+            for {set row_y $y} {$row_y < $y + $height} {incr row_y $::spare_row_height} {
+                if {[spare_row_orient $row_y $x [expr {$x + $width}]] eq ""} {
+                    set on_rows 0
+                }
+            }
+            if {!$on_rows} {
+                puts "spare point $point: off the rows"
+                continue
+            }
+            set clear 1
+            foreach keep_out $keep_outs {
+                if {[boxes_overlap $box $keep_out]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                puts "spare point $point: in a keep-out"
+                continue
+            }
+
+            make_spare_cluster $number $x $y
+            puts [format "spare cluster %2d at %s" $number $point]
+            incr number
+        }
+    }
+    if {$number == 0} {
+        fail "no grid point has room for a spare cluster"
+    }
+
+    # Record the count for the later stages' checks
+    odb::dbIntProperty_create $block spare_clusters $number
+    global_connect
+    puts "spares: $number clusters inserted"
+}
+
+# Return the area in square microns of the union of boxes, clipped to the core
+proc spare_union_area {boxes} {
+    lassign [box_corners [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+    set clipped {}
+    set xs [list $core_x0 $core_x1]
+    set ys [list $core_y0 $core_y1]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $core_x0)}]
+        set y0 [expr {max($y0, $core_y0)}]
+        set x1 [expr {min($x1, $core_x1)}]
+        set y1 [expr {min($y1, $core_y1)}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            lappend clipped [list $x0 $y0 $x1 $y1]
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set cell [list [lindex $xs $i] [lindex $ys $j] [lindex $xs $i+1] [lindex $ys $j+1]]
+            foreach box $clipped {
+                if {[boxes_overlap $cell $box]} {
+                    set area [expr {$area + [ord::dbu_to_microns [expr {[lindex $cell 2] - [lindex $cell 0]}]]
+                        * [ord::dbu_to_microns [expr {[lindex $cell 3] - [lindex $cell 1]}]]}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# Report the clusters, their cells by kind, and the utilization of the core
+# less the macros and their halos with and without the spares
+proc report_spares {} {
+    set block [ord::get_db_block]
+    set kinds [join [concat [lmap {kind master count} $::spare_kinds {set kind}] tie] |]
+    set cell_area 0.0
+    set spare_area 0.0
+    set counts [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+            || [regexp {fill|decap} [$master getName]]} {
+            continue
+        }
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp "^spare_c\\d+_($kinds)\\d+\$" [$inst getName] -> kind]} {
+            dict incr counts "$kind [$master getName]"
+            set spare_area [expr {$spare_area + $area}]
+        }
+    }
+    set halos {}
+    set default_halo [ord::microns_to_dbu $::macro_halo]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lassign [box_corners [$inst getBBox]] x0 y0 x1 y1
+            lappend halos [list [expr {$x0 - $default_halo}] [expr {$y0 - $default_halo}] \
+                [expr {$x1 + $default_halo}] [expr {$y1 + $default_halo}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core getDX]] * [ord::dbu_to_microns [$core getDY]]}]
+    set free_area [expr {$core_area - [spare_union_area $halos]}]
+
+    set clusters [[odb::dbIntProperty_find $block spare_clusters] getValue]
+    puts "spares: $clusters clusters"
+    foreach {kind master -} [concat $::spare_kinds tie $::spare_tie_master 0] {
+        set count [expr {[dict exists $counts "$kind $master"] ? [dict get $counts "$kind $master"] : 0}]
+        puts [format "  %-6s %-18s %5d" $kind $master $count]
+    }
+    puts [format "spares: %d cells, %.0f um2" [tcl::mathop::+ {*}[dict values $counts]] $spare_area]
+    puts [format "utilization: %.1f %% with the spares, %.1f %% without, of %.0f um2 free of macros and halos" \
+        [expr {100.0 * $cell_area / $free_area}] [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $free_area]
+}
+
+# Stop unless every cluster holds its cells as inserted: each cell present
+# with its master, every input on a tie net of its cluster, every output
+# open, each tie net driven by its own tie cell within the fanout limit, and
+# dont_touch where it was set
+proc check_spares {} {
+    set block [ord::get_db_block]
+    set property [odb::dbIntProperty_find $block spare_clusters]
+    if {$property eq "NULL"} {
+        fail "the database records no spare clusters"
+    }
+    set clusters [$property getValue]
+    set ties [spare_tie_loads]
+    set faults 0
+    set cells 0
+    set tie_nets 0
+    set largest_fanout 0
+    for {set number 0} {$number < $clusters} {incr number} {
+        set prefix spare_c$number
+
+        # Gates
+        foreach gate [spare_gates] {
+            lassign $gate name master
+            set inst [$block findInst ${prefix}_$name]
+            if {$inst eq "NULL"} {
+                puts "spare ${prefix}_$name is missing"
+                incr faults
+                continue
+            }
+            incr cells
+            if {[[$inst getMaster] getName] ne $master} {
+                puts "spare ${prefix}_$name is [[$inst getMaster] getName], not $master"
+                incr faults
+            }
+            if {[$inst isDoNotTouch] == [string match flop* $name]} {
+                puts "spare ${prefix}_$name has dont_touch [$inst isDoNotTouch]"
+                incr faults
+            }
+            if {![$inst isPlaced]} {
+                puts "spare ${prefix}_$name is not placed"
+                incr faults
+            }
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+                    puts "spare ${prefix}_$name/[$mterm getName] drives $net_name"
+                    incr faults
+                }
+                if {[$mterm getIoType] eq "INPUT" && ![string match ${prefix}_tie*_net $net_name]} {
+                    puts "spare ${prefix}_$name/[$mterm getName] is on $net_name"
+                    incr faults
+                }
+            }
+        }
+
+        # Tie cells and their nets
+        for {set k 0} {$k < [llength $ties]} {incr k} {
+            set inst [$block findInst ${prefix}_tie$k]
+            set net [$block findNet ${prefix}_tie${k}_net]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                puts "spare ${prefix}_tie$k or its net is missing"
+                incr faults
+                continue
+            }
+            incr cells
+            incr tie_nets
+            if {[[$inst getMaster] getName] ne $::spare_tie_master || ![$inst isDoNotTouch] || ![$net isDoNotTouch]} {
+                puts "spare ${prefix}_tie$k is [[$inst getMaster] getName] with dont_touch [$inst isDoNotTouch], net [$net isDoNotTouch]"
+                incr faults
+            }
+            set expected [lsort [lmap load [lindex $ties $k] {join [list ${prefix}_[lindex $load 0] [lindex $load 1]] /}]]
+            set found {}
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers $pin
+                } else {
+                    lappend found $pin
+                }
+            }
+            if {$drivers ne [list ${prefix}_tie$k/[[[$inst getFirstOutput] getMTerm] getName]]
+                || [lsort $found] ne $expected || [llength [$net getBTerms]] > 0} {
+                puts "spare net ${prefix}_tie${k}_net has drivers {$drivers} and loads {[lsort $found]}"
+                incr faults
+            }
+            set largest_fanout [expr {max($largest_fanout, [llength $found])}]
+        }
+    }
+
+    # No other cell may carry a spare's name
+    set named 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr named
+        }
+    }
+    if {$named != $cells} {
+        puts "[expr {$named - $cells}] more cells are named spare_*"
+        incr faults
+    }
+    if {$largest_fanout > $::spare_tie_fanout} {
+        puts "a spare tie net drives more than $::spare_tie_fanout pins"
+        incr faults
+    }
+    puts "spares: $clusters clusters, $cells cells, $tie_nets tie nets, largest tie fanout $largest_fanout"
+    if {$faults > 0} {
+        fail "$faults spare faults"
+    }
+    puts "spares: every cluster as inserted"
+}
