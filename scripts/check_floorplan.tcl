@@ -77,29 +77,45 @@ proc overlaps {a b} {
 # Measure utilization over the core less macros and their halos
 stage_banner "utilization"
 set cell_area 0.0
+set spare_area 0.0
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
         || [regexp {fill|decap} [$master getName]]} {
         continue
     }
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares $inst
+    }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set kept_out [union_area [lmap inst $macros {grow [inst_box $inst] $macro_halo}]]
 set free_area [expr {$core_area - $kept_out}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
+set design_utilization [expr {100.0 * ($cell_area - $spare_area) / $free_area}]
 puts [format "core %.0f um2, macros and halos %.0f um2, free %.0f um2" $core_area $kept_out $free_area]
-puts [format "standard cells: %d, %.0f um2" [llength $cells] $cell_area]
-if {[info exists utilization_target]} {
-    puts [format "utilization: %.1f %% (target %.1f +- %.1f)" $utilization $utilization_target $utilization_tolerance]
+puts [format "standard cells: %d, %.0f um2, of which spares %d, %.0f um2" \
+    [llength $cells] $cell_area [llength $spares] $spare_area]
+puts [format "utilization without the spares: %.1f %%" $design_utilization]
+
+# Judge the target with the spares, which take row space like any other cell.
+# The target holds at placement only, before the clock tree and hold buffers.
+if {[info exists utilization_target] && $stage eq "2_place"} {
+    puts [format "utilization with the spares: %.1f %% (target %.1f +- %.1f)" $utilization $utilization_target $utilization_tolerance]
     if {abs($utilization - $utilization_target) > $utilization_tolerance} {
         miss [format "utilization %.1f %% is off its target" $utilization]
     }
+} elseif {[info exists utilization_target]} {
+    puts [format "utilization with the spares: %.1f %% (the target of %.1f +- %.1f holds at 2_place)" \
+        $utilization $utilization_target $utilization_tolerance]
 } else {
-    puts [format "utilization: %.1f %% (no target at this level)" $utilization]
+    puts [format "utilization with the spares: %.1f %% (no target at this level)" $utilization]
 }
 
 # Count cells inside the macros' halos and the placement blockages
@@ -307,25 +323,299 @@ if {[info exists scan_links]} {
         }
     }
 }
+
+# Count the design's flops. The spare flops are left out by name, since they
+# are on no chain and their clock is tied low.
 set scan_total 0
 set plain_total 0
+set spare_flops 0
+set first_stages 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^sg13g2_sdf} [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[$master isSequential]} {
+            incr spare_flops
+        }
+    } elseif {[regexp {^sg13g2_sdf} [$master getName]]} {
         incr scan_total
+        if {[synchronizer_first_stage $inst $clock_map]} {
+            incr first_stages
+        }
     } elseif {[$master isSequential] && ![$master isBlock] && ![regexp {^sg13g2_slgcp} [$master getName]]} {
         incr plain_total
     }
 }
-set first_stages 0
-foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && [synchronizer_first_stage $inst $clock_map]} {
-        incr first_stages
-    }
-}
 puts "scan flops: $scan_total, on chains: $traced, plain flops: $plain_total, synchronizer first stages: $first_stages"
+puts "spare flops left out by name: $spare_flops"
 if {$traced != $scan_total || $plain_total > 0} {
     miss "[expr {$scan_total - $traced}] scan flops off the chains, $plain_total plain flops"
+}
+
+# Group the spares into clusters and hold each to the mix
+stage_banner "spare clusters"
+set spare_mix {
+    flop  sg13g2_sdfrbpq_1 1
+    mux   sg13g2_mux2_1    2
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    2
+    inv   sg13g2_inv_2     2
+    nand3 sg13g2_nand3_1   1
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    tie   sg13g2_tielo     4
+}
+set spare_kinds {}
+foreach {kind master count} $spare_mix {
+    lappend spare_kinds $kind
+    set spare_master($kind) $master
+    set spare_count($kind) $count
+}
+set clusters [dict create]
+set off_scheme {}
+foreach inst $spares {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp "^spare_c(\\d+)_([join $spare_kinds |])(\\d+)\$" $name -> cluster kind index]
+        || $master ne $spare_master($kind) || $index >= $spare_count($kind)} {
+        lappend off_scheme "$name ($master)"
+        continue
+    }
+    dict lappend clusters $cluster $kind $inst
+}
+if {[llength $off_scheme] > 0} {
+    miss "[llength $off_scheme] spares are off the naming scheme or the mix: [lrange $off_scheme 0 4]"
+}
+
+# Count each cluster's kinds and find its centre
+set cluster_centers [dict create]
+set complete 0
+foreach kind $spare_kinds {
+    set total($kind) 0
+}
+foreach cluster [lsort -integer [dict keys $clusters]] {
+    set held [dict create]
+    set sum_x 0.0
+    set sum_y 0.0
+    set members [dict get $clusters $cluster]
+    foreach {kind inst} $members {
+        dict incr held $kind
+        incr total($kind)
+        lassign [inst_center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set size [expr {[llength $members] / 2}]
+    dict set cluster_centers $cluster [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    set short {}
+    foreach kind $spare_kinds {
+        set count [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+        if {$count < $spare_count($kind)} {
+            lappend short "$kind ($count of $spare_count($kind))"
+        }
+    }
+    if {[llength $short] > 0} {
+        miss "spare cluster $cluster is short of [join $short {, }]"
+    } else {
+        incr complete
+    }
+}
+foreach kind $spare_kinds {
+    puts [format "%-6s %-17s %d a cluster, %4d in all" $kind $spare_master($kind) $spare_count($kind) $total($kind)]
+}
+puts "clusters: [dict size $clusters], complete: $complete"
+if {[dict size $clusters] == 0} {
+    miss "no spare clusters at this level"
+}
+
+# Return the distance from a point to the nearest cluster centre, and that cluster
+proc nearest_cluster {x y centers} {
+    set best ""
+    set best_cluster ""
+    dict for {cluster center} $centers {
+        lassign $center cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set best_cluster $cluster
+        }
+    }
+    return [list $best $best_cluster]
+}
+
+# Measure the straight line from each register of the design to the centre
+# of its nearest cluster
+stage_banner "spare distance"
+if {[info exists spare_pitch]} {
+    puts "limit: spare_pitch $spare_pitch um"
+} else {
+    miss "spare_pitch is not set for $level, so the distance has no limit"
+}
+set registers {}
+foreach inst $cells {
+    if {![string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+if {[dict size $cluster_centers] == 0} {
+    miss "no cluster to measure the [llength $registers] registers from"
+} else {
+    set worst 0.0
+    set worst_register ""
+    set worst_cluster ""
+    set beyond 0
+    foreach inst $registers {
+        lassign [inst_center $inst] x y
+        lassign [nearest_cluster $x $y $cluster_centers] distance cluster
+        if {$distance > $worst} {
+            set worst $distance
+            set worst_register [$inst getName]
+            set worst_cluster $cluster
+        }
+        if {[info exists spare_pitch] && $distance > $spare_pitch} {
+            incr beyond
+        }
+    }
+    puts [format "registers: %d, largest distance to a cluster %.1f um (%s to cluster %s)" \
+        [llength $registers] $worst $worst_register $worst_cluster]
+    if {[info exists spare_pitch] && $worst > $spare_pitch} {
+        miss [format "%d registers lie over %.0f um from a cluster, the farthest %.1f um" $beyond $spare_pitch $worst]
+    }
+}
+
+# Spare cells that release 1.1's line initialization (54 gates, 5 flops)
+# takes when built from the mix, by kind:
+#
+#   gate in 1.1        count   cells from the mix       cells
+#   MUX2                  17   MUX2                        17
+#   NOR2, B inverted      15   NOR2, INV                   30
+#   NOR2                   6   NOR2                         6
+#   OR2                    6   NOR2, INV                   12
+#   AND2                   2   NAND2, INV                   4
+#   AND3                   1   NAND3, INV                   2
+#   NOR4                   2   2 NOR2, NAND2, INV           8
+#   AND4                   1   2 NAND2, NOR2                3
+#   OR4                    1   2 NOR2, NAND2                3
+#   NAND3                  1   NAND3                        1
+#   INV                    2   INV                          2
+#   all                   54                               88
+#
+# Synthesis keeps the hierarchy only in register and clock gate names
+# (u_sequencer.reinit_pending$_DFFE_PP0P_), so those cells mark the blocks.
+set reach_radius 150.0
+set reach_blocks {bvct_top {u_sequencer u_registers u_ring_crossing}}
+set reach_need {flop 5 mux 17 nand2 7 nor2 34 inv 28 nand3 2 aoi21 0 oai21 0}
+if {[dict exists $reach_blocks $level]} {
+    stage_banner "spare reach"
+    set reached {}
+    foreach prefix [dict get $reach_blocks $level] {
+        set points {}
+        foreach inst $cells {
+            if {[string match "$prefix.*" [$inst getName]]} {
+                lappend points [inst_center $inst]
+            }
+        }
+        set near {}
+        dict for {cluster center} $cluster_centers {
+            lassign $center x y
+            foreach point $points {
+                lassign $point px py
+                if {hypot($x - $px, $y - $py) <= $reach_radius} {
+                    lappend near $cluster
+                    break
+                }
+            }
+        }
+        puts [format "%-16s %4d cells, %3d clusters within %.0f um" $prefix [llength $points] [llength $near] $reach_radius]
+        if {[llength $points] == 0} {
+            miss "no cell of $prefix to measure the reach from"
+        }
+        set reached [lsort -unique [concat $reached $near]]
+    }
+    set held [dict create]
+    foreach cluster $reached {
+        foreach {kind inst} [dict get $clusters $cluster] {
+            dict incr held $kind
+        }
+    }
+    puts [format "clusters within %.0f um: %d of %d" $reach_radius [llength $reached] [dict size $clusters]]
+    foreach {kind need} $reach_need {
+        set count [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+        puts [format "%-6s %4d in reach, %3d needed" $kind $count $need]
+        if {$count < $need} {
+            miss "only $count spare $kind cells within [format %.0f $reach_radius] um of the control logic, $need needed"
+        }
+    }
+}
+
+# Check that every spare input is tied low, every output open, and the tie fanout
+stage_banner "spare ties"
+set tie_fanout_limit 8
+set ties 0
+set worst_fanout 0
+set worst_tie ""
+set over_limit 0
+set inputs 0
+set untied {}
+set outputs 0
+set connected {}
+foreach inst $spares {
+    set is_tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {$is_tie} {
+            incr ties
+            set fanout 0
+            if {$net ne "NULL"} {
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr fanout
+                    }
+                }
+                incr fanout [llength [$net getBTerms]]
+            }
+            if {$fanout > $worst_fanout} {
+                set worst_fanout $fanout
+                set worst_tie [$inst getName]
+            }
+            if {$fanout > $tie_fanout_limit} {
+                incr over_limit
+            }
+        } elseif {[$iterm isInputSignal]} {
+            incr inputs
+            set low 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                        set low 1
+                    }
+                }
+            }
+            if {!$low} {
+                lappend untied $pin
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+            if {$net ne "NULL"} {
+                lappend connected "$pin on [$net getName]"
+            }
+        }
+    }
+}
+puts "spare inputs: $inputs, tied low: [expr {$inputs - [llength $untied]}]"
+puts "spare outputs: $outputs, open: [expr {$outputs - [llength $connected]}]"
+puts "tie cells: $ties, largest fanout $worst_fanout at [expr {$worst_tie eq "" ? "none" : $worst_tie}] (limit $tie_fanout_limit)"
+if {[llength $untied] > 0} {
+    miss "[llength $untied] spare inputs are not tied low: [lrange $untied 0 4]"
+}
+if {[llength $connected] > 0} {
+    miss "[llength $connected] spare outputs are on a net: [lrange $connected 0 4]"
+}
+if {$over_limit > 0} {
+    miss "$over_limit spare tie cells drive over $tie_fanout_limit inputs, $worst_tie drives $worst_fanout"
 }
 
 # Hold the routing layers to the locked limits

@@ -49,19 +49,27 @@ foreach corner {slow fast} {
 }
 extract_for_timing $rules_file
 
-# Collect the flip-flop and bank clock pins
+# Collect the flip-flop and bank clock pins. Every flop is a sink but the
+# spare flops, which are left out by name because their clock is tied low.
+# A register of the design that no clock reaches still fails below.
 set block [ord::get_db_block]
 set flop_pins {}
 set bank_pins {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend bank_pins [get_pins [$inst getName]/A_CLK]
     } elseif {[$master isSequential] && [regexp {^sg13g2_s?df} [$master getName]]} {
-        lappend flop_pins [get_pins [$inst getName]/CLK]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend flop_pins [get_pins [$inst getName]/CLK]
+        }
     }
 }
 puts "sinks: [llength $flop_pins] flip-flops, [llength $bank_pins] banks"
+puts "spare flops left out by name: $spare_flops"
 if {[llength $flop_pins] == 0 || [llength $bank_pins] == 0} {
     fail "no clock sinks found"
 }

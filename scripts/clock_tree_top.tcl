@@ -107,18 +107,41 @@ foreach inst [$block getInsts] {
     }
 }
 set partitions [lsort $partitions]
+
+# Take each clock's sinks from its registers. A flop on neither clock must
+# be a spare, named spare_*, whose clock is tied low, and any other fails.
+set clocked [dict create]
 foreach clock {clk ring_clk} {
     set flop_pins($clock) {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        set master [$inst getMaster]
         if {![$master isBlock] && [regexp {^sg13g2_s?df} [$master getName]]} {
             lappend flop_pins($clock) $pin
+            dict set clocked [$inst getName] $clock
         }
     }
     puts "sinks of $clock: [llength $flop_pins($clock)] flip-flops"
     if {[llength $flop_pins($clock)] == 0} {
         fail "no flip-flop on $clock"
     }
+}
+set spare_flops 0
+set unclocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_s?df} [$master getName]] || [dict exists $clocked [$inst getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend unclocked [$inst getName]
+    }
+}
+puts "flops on no clock: $spare_flops spares, left out by name, and [llength $unclocked] others"
+if {[llength $unclocked] > 0} {
+    fail "[llength $unclocked] flops are on no clock: [lrange $unclocked 0 4]"
 }
 puts "sinks of clk: [llength $partitions] partitions, [llength $table_pins] tables"
 if {[llength $partitions] != 4 || [llength $table_pins] != 2} {

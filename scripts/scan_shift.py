@@ -10,6 +10,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+SPARE = re.compile(r"^spare_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -255,8 +256,12 @@ def trace_chains(netlist, chain_count, through):
         clocks = sorted({netlist.clock_root(flop) for flop in flops})
         chains.append({"index": index, "length": length, "inverted": inverted,
                        "own": len(flops), "path": path, "clocks": clocks})
+
+    # Leave the spare flops out by name: they are on no chain, and their clock is tied low
     all_flops = [name for name, (cell, _) in netlist.module.instances.items() if SCAN_FLOP.match(cell)]
-    orphans = [name for name in all_flops if name not in taken]
+    spares = [name for name in all_flops if name not in taken and SPARE.match(name)]
+    orphans = [name for name in all_flops if name not in taken and not SPARE.match(name)]
+    print(f"{netlist.module.name}: {len(taken)} flops on chains, {len(spares)} spare flops left out by name")
     return chains, orphans
 
 
