@@ -41,7 +41,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the RTL, from rtl/ or from the folder in RTL_DIR (a patched copy)
+# Read the RTL, from rtl/ or from the folder in RTL_DIR
 set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set sources [lsort [glob $rtl_dir/*.v]]
 if {$level eq "bvct_trk"} {

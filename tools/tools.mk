@@ -11,11 +11,11 @@ run_synthesis = $(SYNTH) tools/synth.tcl $(1) build/$(1) $(THREADS) $(QUOTIENT_W
 # Run layout stage $(2) of level $(1); $(3) adds environment words, $(4) names the log
 run_layout = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit flow/lib/$(2).tcl 2>&1 | tee build/$(1)/$(4).log
 
-# Synthesize level $(1) from the RTL folder $(2) into folder $(3)
-run_eco_synthesis = mkdir -p $(3) && RTL_DIR=$(2) $(SYNTH) tools/synth.tcl $(1) $(3) $(THREADS) $(QUOTIENT_WIDTH) 2>&1 | tee $(3)/synth.log
-
 # Prove the synthesized netlist of level $(1) equal to its RTL
 run_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv_job.sh $(1) $(THREADS) $(QUOTIENT_WIDTH) $(EQUIV_BUDGET)
+
+# Prove the top's RTL equal to release 1.1's, which the script rebuilds from the repository's history
+run_rtl_equivalence = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv_rtl.sh build/eq_rtl $(THREADS) $(EQUIV_BUDGET)
 
 # Run script $(2) on level $(1) in the layout tool; $(3) adds environment words, $(4) names the log
 run_layout_script = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit $(2) 2>&1 | tee build/$(1)/$(4).log
