@@ -61,6 +61,12 @@ $(eval $(call stamp,build/eq_bvct_top/inputs.sum,build/bvct_top/synth.v $(RTL) t
 build/eq_%/verdict.txt: build/eq_%/inputs.sum
 	$(call run_equivalence,$*)
 
+# Prove the top's RTL equal to release 1.1's, whose line initialization was a patch. Run once for
+# release 2.0; it needs the repository's history back to release 1.1.
+.PHONY: equiv-rtl
+equiv-rtl:
+	$(call run_rtl_equivalence)
+
 # Partition layout
 floorplan-trk: build/bvct_trk/1_floorplan.odb
 place-trk: build/bvct_trk/2_place.odb
@@ -101,11 +107,11 @@ final-trk: build/bvct_trk/6_final.gds
 final-views-trk: $(foreach corner,$(CORNERS),build/bvct_trk/final/bvct_trk_$(corner).lib)
 image-trk: doc/images/bvct_trk_route.png
 
-BACK_END_INPUTS = flow/lib/common.tcl $(KIT) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+BACK_END_INPUTS = flow/lib/common.tcl flow/lib/spares.tcl $(KIT) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(eval $(call stamp,build/bvct_trk/3_cts.sum,build/bvct_trk/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_trk/clock.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_route.sum,build/bvct_trk/3_cts.odb flow/lib/route.tcl $(call BACK_END_INPUTS,bvct_trk),))
-$(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/6_final.sum,build/bvct_trk/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/final/views.sum,build/bvct_trk/6_final.odb flow/lib/abstract.tcl $(call BACK_END_INPUTS,bvct_trk),))
 
@@ -166,7 +172,7 @@ TOP_BACK_END_INPUTS := $(call BACK_END_INPUTS,bvct_top) $(TRK_HANDOFF)
 
 $(eval $(call stamp,build/bvct_top/3_cts.sum,build/bvct_top/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_top/clock.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/5_route.sum,build/bvct_top/3_cts.odb flow/lib/route.tcl flow/bvct_top/route.tcl $(TOP_BACK_END_INPUTS),))
-$(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/6_final.sum,build/bvct_top/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
 
 build/bvct_top/3_cts.odb: build/bvct_top/3_cts.sum
@@ -197,7 +203,7 @@ doc/images/bvct_top_route.png: build/bvct_top/image_route.sum
 	convert $@ -colors 64 PNG8:$@
 
 # Placed partition netlist, proved equal to the RTL with scan held off
-.PHONY: equiv-place-trk check-trk early-trk early-top function-trk function-top ci
+.PHONY: equiv-place-trk check-trk check-top check-final early-trk early-top function-trk function-top ci
 $(eval $(call stamp,build/bvct_trk/2_place.v.sum,build/bvct_trk/2_place.odb scripts/write_netlist.tcl,))
 $(eval $(call stamp,build/eq_bvct_trk_place/inputs.sum,build/bvct_trk/2_place.v $(RTL) tools/equiv_job.sh,$(QUOTIENT_WIDTH) $(EQUIV_BUDGET)))
 
@@ -212,6 +218,14 @@ equiv-place-trk: build/eq_bvct_trk_place/verdict.txt
 # Hold the placed partition to the floorplan and scan targets
 check-trk: build/bvct_trk/2_place.odb
 	$(call run_layout_script,bvct_trk,scripts/check_floorplan.tcl,STAGE=2_place,check_floorplan)
+
+check-top: build/bvct_top/2_place.odb
+	$(call run_layout_script,bvct_top,scripts/check_floorplan.tcl,STAGE=2_place,check_floorplan)
+
+# The same checks on the routed levels, with the spare clusters as legalized
+check-final: build/bvct_trk/6_final.odb build/bvct_top/6_final.odb
+	$(call run_layout_script,bvct_trk,scripts/check_floorplan.tcl,STAGE=6_final,check_floorplan_final)
+	$(call run_layout_script,bvct_top,scripts/check_floorplan.tcl,$(TOP_VIEWS) STAGE=6_final,check_floorplan_final)
 
 # Constraints and taps before routing, at both levels
 early-trk: build/bvct_trk/2_place.def
@@ -228,7 +242,7 @@ function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
-ci: function-top function-trk function-eco table-reads table-reads-eco place-trk check-trk equiv-place-trk early-trk early-top
+ci: function-top function-trk table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
@@ -317,8 +331,7 @@ flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 project-checks: scan-shift reset-xcheck table-reads flat-timing
 
 # Full sign-off: both levels from a clean build to GDS, the sign-off command at
-# each level, then the project's own measurements, and the same for the line
-# initialization ECO on the routed top. Run it with make -k so that
+# each level, then the project's own measurements. Run it with make -k so that
 # every failure shows.
 .PHONY: signoff signoff-trk signoff-top
 signoff-trk: final-trk
@@ -327,8 +340,7 @@ signoff-trk: final-trk
 signoff-top: final-top signoff-trk
 	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
 
-signoff: signoff-trk signoff-top measure-trk measure-top correlate-top project-checks \
-	signoff-eco measure-eco correlate-eco project-checks-eco
+signoff: signoff-trk signoff-top measure-trk measure-top correlate-top check-final project-checks
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
@@ -351,7 +363,7 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func shift
-HANDOFF_RELEASE := 1.1
+HANDOFF_RELEASE := 2.0
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -411,9 +423,8 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HAN
 	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$$* SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ BUILD=$(5) $(2),$(HANDOFF)/work/$(1)/sdc_$$*.log)
 endef
 
-# Release 1.1 hands off the top as the line initialization ECO left it, with the unchanged partition
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
@@ -424,84 +435,4 @@ $(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(le
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
 		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
 
-handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
-
-# Release 1.1: the line initialization, an ECO on release 1.0's routed top
-# The patches in eco/ change copies of the RTL, testbench and model in
-# build/eco/src, so that the sources above still rebuild release 1.0.
-ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
-.PHONY: eco-src
-
-$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
-
-$(ECO)/src/applied: $(ECO)/src.sum
-	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
-	cp -r rtl tb model $(ECO)/src/
-	cp -r tests/cases $(ECO)/src/tests/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-eco-src: $(ECO)/src/applied
-
-# Synthesize the patched RTL, for the ECO's equivalence
-$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
-
-$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
-	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
-
-# Edit release 1.0's routed top, then check it and write its GDS
-.PHONY: eco-synth eco-top final-eco signoff-eco measure-eco correlate-eco project-checks-eco
-ECO_TOP := $(ECO)/bvct_top
-ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
-ECO_REPORT ?= build/signoff/bvct_top_eco/report.json
-
-eco-synth: $(ECO)/synth/synth.v
-eco-top: $(ECO_TOP)/5_eco.odb
-final-eco: $(ECO_TOP)/6_final.gds
-
-$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,build/bvct_top/6_final.odb $(sort $(wildcard flow/eco/*.tcl)) $(TOP_BACK_END_INPUTS),))
-$(eval $(call stamp,$(ECO_TOP)/6_final.sum,$(ECO_TOP)/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
-
-$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/5_eco.sum
-	$(call run_layout_script_log,bvct_top,flow/eco/functional_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top/6_final.odb EDITS=flow/eco/line_reinit.tcl,$(ECO_TOP)/eco.log)
-
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/6_final.sum
-	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
-
-# Sign off the ECO'd top on the partition's views, with its own configuration
-signoff-eco: final-eco eco-synth eco-src signoff-trk
-	signoff run signoff/bvct_top_eco.toml --out build/signoff/bvct_top_eco
-
-# Measure the ECO'd top as the released one
-measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds
-	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
-	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_clock_tree.log)
-	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
-
-$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
-
-$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
-	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
-		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
-
-correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
-	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
-	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
-
-# Run the project's own checks on the ECO'd top, with the patched RTL for the RTL view
-project-checks-eco: final-eco eco-src
-	$(MAKE) project-checks CHECKS=build/own_eco CHECK_SOURCE_bvct_top=$(ECO_TOP) XCHECK_DESIGN=designs/bvct_top_eco.json \
-		TABLE_READS_DESIGN=designs/bvct_top_eco.json
-
-# The table read check alone on the ECO's patched copy
-.PHONY: table-reads-eco
-table-reads-eco: eco-src
-	$(MAKE) table-reads CHECKS=build/own_eco TABLE_READS_DESIGN=designs/bvct_top_eco.json
-
-# Testbench, coverage and mutants of the ECO's patched copy
-.PHONY: function-eco
-function-eco: eco-src
-	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
+handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST

@@ -67,10 +67,10 @@
       "+test=swap",
       "+test=ring",
       "+test=reset",
-      "+test=xcore",
-      "+test=xring",
+      "+test=xcore,xring",
       "+test=vectors",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=line_between,line_cut,line_refused,line_swap,line_reinit,line_ingress,line_workload,line_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,7 +10,8 @@ module bvct_qr_table (
     input  wire [8:0]  read_address,
     output wire [31:0] read_data,
 
-    // Initialization writes of both tables
+    // Initialization, which writes both tables unless it is a line initialization
+    input  wire        init_active,
     input  wire        init_write,
     input  wire [8:0]  init_address,
     input  wire [31:0] init_data,
@@ -37,13 +38,16 @@ module bvct_qr_table (
     end
 
     // Port controls
-    wire       read_0    = read_enable & ~active_table & ~init_write;
-    wire       read_1    = read_enable & active_table & ~init_write;
+    // Keep init_write straight from its register in the sequencer, with only the
+    // OR before A_WEN and A_MEN. A gate there set the top's worst setup slack at
+    // the slow corner.
+    wire       read_0    = read_enable & ~active_table & ~init_active;
+    wire       read_1    = read_enable & active_table & ~init_active;
     wire       write_0   = init_write | (ring_write & active_table);
     wire       write_1   = init_write | (ring_write & ~active_table);
-    wire [8:0] access_0  = init_write ? init_address : (active_table ? ring_address : read_address);
-    wire [8:0] access_1  = init_write ? init_address : (active_table ? read_address : ring_address);
-    wire [31:0] write_data = init_write ? init_data : ring_data;
+    wire [8:0] access_0  = init_active ? init_address : (active_table ? ring_address : read_address);
+    wire [8:0] access_1  = init_active ? init_address : (active_table ? read_address : ring_address);
+    wire [31:0] write_data = init_active ? init_data : ring_data;
 
     wire [31:0] dout_0;
     wire [31:0] dout_1;

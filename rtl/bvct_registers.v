@@ -31,6 +31,8 @@ module bvct_registers (
     output wire [31:0] table_data,
     output wire        swap_request,
     output wire        reinit_request,
+    output wire        line_request,
+    output wire [3:0]  line_mask,
     output reg         core_ready
 );
 
@@ -53,6 +55,10 @@ module bvct_registers (
     assign table_data     = access_data;
     assign swap_request   = write & select_control & access_data[0];
     assign reinit_request = write & select_control & access_data[1];
+
+    // Request a line initialization for a nonzero mask in bits 5 to 2 without REINIT
+    assign line_request   = write & select_control & ~access_data[1] & (|access_data[5:2]);
+    assign line_mask      = access_data[5:2];
 
     // Signal a running core to the ring side
     // The level falls one edge after the access that starts a REINIT, so the ring

@@ -18,6 +18,8 @@ module bvct_sequencer (
     input  wire [15:0]  r_init,
     input  wire         swap_request,
     input  wire         reinit_request,
+    input  wire         line_request,
+    input  wire [3:0]   line_mask,
     output reg          swap_pending,
     output wire         init_busy,
     output wire         init_ending,
@@ -28,6 +30,7 @@ module bvct_sequencer (
     output wire [8:0]   table_read_address,
     input  wire [31:0]  table_read_data,
     output wire         table_init,
+    output wire         table_init_write,
     output wire [8:0]   table_init_address,
     output wire [31:0]  table_init_data,
     output wire         table_init_start,
@@ -59,8 +62,11 @@ module bvct_sequencer (
 
     // Sequencer state
     reg        init_active;
+    reg        init_write;
     reg [8:0]  init_address;
     reg        reinit_pending;
+    reg        line_only;
+    reg [3:0]  line_skip;
     reg [18:0] issued;
     reg        in_flight;
     reg [1:0]  phase;
@@ -94,8 +100,11 @@ module bvct_sequencer (
     wire bank_free   = ~in_flight | (head_slot == phase);
     wire order_ready = need_drain ? ~in_flight : bank_free;
 
+    // Hold a pending swap while a line initialization waits or runs
+    wire swap_ready = swap_pending & ~(line_only & init_busy);
+
     // Take a pending swap at once outside a sweep or before a first flag
-    wire swap_due = swap_pending & (~sweep_active | (head_valid & head_first));
+    wire swap_due = swap_ready & (~sweep_active | (head_valid & head_first));
     wire swap_now = swap_due & ~fetch_busy;
 
     // Issue
@@ -103,7 +112,7 @@ module bvct_sequencer (
 
     wire issue        = consume & head_update;
     wire group_change = issue & ~cur_hit;
-    wire swap_at_wrap = group_change & swap_pending & (next_group == 7'd127);
+    wire swap_at_wrap = group_change & swap_ready & (next_group == 7'd127);
 
     // Start a fetch for a missing group, or for group 0 when idle
     wire fetch_free  = ~fetch_busy & ~init_active & ~swap_due;
@@ -115,6 +124,7 @@ module bvct_sequencer (
 
     // Start an initialization once drained
     wire init_start = reinit_pending & ~head_valid & ~in_flight & ~fetch_busy;
+    wire full_start = init_start & ~line_only;
 
     assign init_busy = init_active | reinit_pending;
 
@@ -125,35 +135,56 @@ module bvct_sequencer (
     assign init_ending = init_active & (init_address[8:3] == 6'h3f);
 
     // Close the ingress for an initialization
-    assign hold_next = (init_active & ~init_last) | reinit_pending | reinit_request;
+    wire init_request = reinit_request | line_request;
+
+    assign hold_next = (init_active & ~init_last) | reinit_pending | init_request;
 
     // Table port
     assign table_read         = fetch_active | start_now;
     assign table_read_address = fetch_active ? {next_group, fetch_count} : {start_group, 2'b00};
     assign table_init         = init_active;
+    assign table_init_write   = init_write;
     assign table_init_address = init_address;
     assign table_init_data    = {r_init, q_init};
-    assign table_init_start   = init_start;
+    assign table_init_start   = full_start;
     assign table_swap         = swap_now | swap_at_wrap;
 
     // Initialization sequence
+    // A line request runs the sequence as a REINIT does, but line_only keeps
+    // both tables, the table select, a pending swap and the prefetched group.
+    // init_write is init_active outside a line initialization, held in a
+    // register of its own so that no gate follows it to the table SRAMs.
     wire init_active_next = init_start | (init_active & ~init_last);
+    wire line_only_next   = ~reinit_request & (line_request | line_only);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_active    <= 1'b1;
+            init_write     <= 1'b1;
             init_address   <= 9'd0;
             reinit_pending <= 1'b0;
+            line_only      <= 1'b0;
         end else begin
             init_active <= init_active_next;
+            init_write  <= init_active_next & ~line_only_next;
+            line_only   <= line_only_next;
             if (init_active) begin
                 init_address <= init_address + 9'd1;
             end
             if (init_start) begin
                 reinit_pending <= 1'b0;
-            end else if (reinit_request) begin
+            end else if (init_request) begin
                 reinit_pending <= 1'b1;
             end
+        end
+    end
+
+    // Partitions that a line initialization leaves alone
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_skip <= 4'd0;
+        end else if (init_request) begin
+            line_skip <= reinit_request ? 4'd0 : ~line_mask;
         end
     end
 
@@ -161,7 +192,7 @@ module bvct_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             swap_pending <= 1'b0;
-        end else if (init_start | table_swap) begin
+        end else if (full_start | table_swap) begin
             swap_pending <= 1'b0;
         end else if (swap_request) begin
             swap_pending <= 1'b1;
@@ -224,7 +255,7 @@ module bvct_sequencer (
     end
 
     // Current group tag
-    wire       cur_clear      = init_start | swap_now;
+    wire       cur_clear      = full_start | swap_now;
     wire       cur_valid_next = ~cur_clear & (group_change | cur_valid);
     wire [6:0] cur_group_next = group_change ? next_group : cur_group;
 
@@ -244,12 +275,14 @@ module bvct_sequencer (
             next_tagged <= 1'b1;
             next_valid  <= 1'b0;
             next_group  <= 7'd0;
-        end else if (init_start) begin
-            next_tagged <= 1'b1;
-            next_valid  <= 1'b0;
-            next_group  <= 7'd0;
-        end else if (init_active) begin
-            next_valid <= init_last;
+        end else if (init_start | init_active) begin
+            if (full_start) begin
+                next_tagged <= 1'b1;
+                next_valid  <= 1'b0;
+                next_group  <= 7'd0;
+            end else if (init_write) begin
+                next_valid <= init_last;
+            end
         end else if (swap_now) begin
             next_tagged <= 1'b0;
             next_valid  <= 1'b0;
@@ -266,9 +299,9 @@ module bvct_sequencer (
     end
 
     // Next group words
-    // Every table word holds the initial Q and R after an initialization, so the
-    // next group is shifted full of them during the initialization instead of
-    // being read, and the first sweep starts without a fetch.
+    // Every table word holds the initial Q and R after a full initialization,
+    // so the next group is shifted full of them while the tables are written
+    // instead of being read, and the first sweep starts without a fetch.
     reg [31:0] next_word_0;
     reg [31:0] next_word_1;
     reg [31:0] next_word_2;
@@ -277,7 +310,7 @@ module bvct_sequencer (
 
     bvct_clock_gate u_gate_next (
         .clk         (clk),
-        .enable      (fill_due | init_active),
+        .enable      ((fill_due & ~init_active) | init_write),
         .test_enable (scan_en),
         .gated_clk   (next_clk)
     );
@@ -336,6 +369,9 @@ module bvct_sequencer (
                 end
             end
 
+            // Skip the partitions outside a line initialization's lines
+            wire init_here = init_copy & ~line_skip[v];
+
             wire        tag_hit = tag_valid & (tag_group == head_group);
             wire [31:0] qr      = tag_hit ? cur_words[32*v +: 32] : next_words[32*v +: 32];
 
@@ -352,8 +388,8 @@ module bvct_sequencer (
                     valid_q <= 1'b0;
                     init_q  <= 1'b0;
                 end else begin
-                    valid_q <= issue | init_copy;
-                    init_q  <= init_copy;
+                    valid_q <= issue | init_here;
+                    init_q  <= init_here;
                 end
             end
 

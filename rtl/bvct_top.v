@@ -71,6 +71,8 @@ module bvct_top (
     wire [15:0]  r_init;
     wire         swap_request;
     wire         reinit_request;
+    wire         line_request;
+    wire [3:0]   line_mask;
     wire         swap_pending;
     wire         init_busy;
     wire         init_ending;
@@ -79,6 +81,7 @@ module bvct_top (
     wire [8:0]   table_read_address;
     wire [31:0]  table_read_data;
     wire         table_init;
+    wire         table_init_write;
     wire [8:0]   table_init_address;
     wire [31:0]  table_init_data;
     wire         table_init_start;
@@ -109,6 +112,8 @@ module bvct_top (
         .r_init             (r_init),
         .swap_request       (swap_request),
         .reinit_request     (reinit_request),
+        .line_request       (line_request),
+        .line_mask          (line_mask),
         .swap_pending       (swap_pending),
         .init_busy          (init_busy),
         .init_ending        (init_ending),
@@ -117,6 +122,7 @@ module bvct_top (
         .table_read_address (table_read_address),
         .table_read_data    (table_read_data),
         .table_init         (table_init),
+        .table_init_write   (table_init_write),
         .table_init_address (table_init_address),
         .table_init_data    (table_init_data),
         .table_init_start   (table_init_start),
@@ -147,7 +153,8 @@ module bvct_top (
         .read_enable  (table_read),
         .read_address (table_read_address),
         .read_data    (table_read_data),
-        .init_write   (table_init),
+        .init_active  (table_init),
+        .init_write   (table_init_write),
         .init_address (table_init_address),
         .init_data    (table_init_data),
         .init_start   (table_init_start),
@@ -366,6 +373,8 @@ module bvct_top (
         .table_data           (table_data),
         .swap_request         (swap_request),
         .reinit_request       (reinit_request),
+        .line_request         (line_request),
+        .line_mask            (line_mask),
         .core_ready           (core_ready)
     );
 

@@ -99,3 +99,20 @@ scheme = "other"
 modes = ["shift"]
 from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
 reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
+
+# Line initialization faults, each leaving out one of its gatings
+[[fault]]
+patch = "tests/faults/line_table_select_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_swap_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_prefetch_reloaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_tables_overwritten.patch"
+fails = "bench"

@@ -224,6 +224,7 @@ module bvct_tb;
   int model_saturations;
   longint swap_request_ps;
   longint swap_taken_ps;
+  bit model_line_hold;
 
   function automatic void model_initialize();
     logic [31:0] table_word;
@@ -240,6 +241,18 @@ module bvct_tb;
     model_active = 0;
     model_sweep_table = 0;
     model_pending = 1'b0;
+    model_line_hold = 1'b0;
+  endfunction
+
+  // Restart chosen victim lines
+  function automatic void model_initialize_lines(input logic [3:0] lines);
+    for (int line = 0; line < LINES; line++)
+      if (lines[line])
+        for (int i = line * TONES * SLOTS; i < (line + 1) * TONES * SLOTS; i++) begin
+          model_real[i] = 0;
+          model_imaginary[i] = 0;
+          model_variance[i] = model_p_init;
+        end
   endfunction
 
   // Clear the sweep state, which only rst_n does
@@ -405,6 +418,7 @@ module bvct_tb;
   longint last_egress_edge;
   longint last_accept_edge;
   longint accepted_count;
+  longint test_start_cycle;
   longint egress_count;
   int sequence_number;
   bit refetch_next;
@@ -424,6 +438,14 @@ module bvct_tb;
   bit ready_high;
   int ready_low_checks_edge[$];
   int ready_low_checks_seq[$];
+
+  // Line initialization bookkeeping
+  bit line_init;
+  longint line_end_edge;
+  bit line_first_due;
+  int line_first_accept;
+  int line_first_issue;
+  longint last_flag_issue;
 
   longint sweep_first_accept [TAGS];
   int sweep_limit [TAGS];
@@ -535,7 +557,7 @@ module bvct_tb;
     swap_request_ps = now_ps();
     if (model_pending)
       return;
-    if (!model_sweep) begin
+    if (!model_sweep && !model_line_hold) begin
       model_active ^= 1;
       swap_taken_ps = now_ps();
       refetch_next = 1'b1;
@@ -580,6 +602,17 @@ module bvct_tb;
       if (issue > bound)
         fail($sformatf("egress word for tone %0d slot %0d stalled %0d cycles, the promise allows %0d (accepted at edge %0d, left at edge %0d)",
                        entry.tone, entry.slot, issue - base, bound - base, entry.accept, core_cycle));
+
+      // Time the first word after a line initialization
+      if (line_first_due && entry.accept > line_end_edge) begin
+        line_first_due = 1'b0;
+        line_first_accept = int'(entry.accept - line_end_edge);
+        line_first_issue = int'(issue - line_end_edge);
+        $display("first word after the line initialization: tone %0d slot %0d accepted %0d and issued %0d cycles after in_ready rose",
+                 entry.tone, entry.slot, line_first_accept, line_first_issue);
+      end
+      if (entry.last)
+        last_flag_issue = issue;
       if (entry.waits || entry.refetch || !have_issue ||
           (int'(entry.tone) / 4 != last_issue_group && int'(entry.tone) / 4 != (last_issue_group + 1) % GROUPS)) begin
         fetch_issue = issue;
@@ -620,6 +653,20 @@ module bvct_tb;
     end
   endfunction
 
+  // Close a line initialization, and take a swap it held at once outside a sweep
+  function automatic void end_line_init();
+    line_init = 1'b0;
+    model_line_hold = 1'b0;
+    line_end_edge = core_cycle;
+    line_first_due = 1'b1;
+    line_first_accept = -1;
+    line_first_issue = -1;
+    if (model_pending && !model_sweep) begin
+      model_take_swap();
+      refetch_next = 1'b1;
+    end
+  endfunction
+
   function automatic void check_phase();
     if (in_ready === 1'b0 && ready_high)
       ready_fall_edge = core_cycle;
@@ -646,20 +693,28 @@ module bvct_tb;
       PHASE_REINIT: begin
         if (in_ready === 1'b1) begin
           if (core_cycle < reinit_edge + 400 || core_cycle < last_egress_edge + 500)
-            fail($sformatf("in_ready high %0d cycles after REINIT, %0d after the last egress word",
-                           core_cycle - reinit_edge, core_cycle - last_egress_edge));
+            fail($sformatf("in_ready high %0d cycles after %s, %0d after the last egress word",
+                           core_cycle - reinit_edge, line_init ? "a line initialization" : "REINIT",
+                           core_cycle - last_egress_edge));
 
           // Allow 512 initialization cycles and one to raise in_ready, after the later of the REINIT and the drain
           if (core_cycle > ready_fall_edge + 513 && core_cycle > last_egress_edge + 513)
-            fail($sformatf("in_ready high %0d cycles after it fell for REINIT and %0d after the last egress word, more than 513 after both",
-                           core_cycle - ready_fall_edge, core_cycle - last_egress_edge));
-          $display("REINIT done, in_ready high %0d cycles after it fell and %0d after the last egress word",
-                   core_cycle - ready_fall_edge, core_cycle - last_egress_edge);
+            fail($sformatf("in_ready high %0d cycles after it fell for %s and %0d after the last egress word, more than 513 after both",
+                           core_cycle - ready_fall_edge, line_init ? "a line initialization" : "REINIT",
+                           core_cycle - last_egress_edge));
+          if (line_init) begin
+            $display("line initialization done, in_ready high %0d cycles after it fell and %0d after the last egress word",
+                     core_cycle - ready_fall_edge, core_cycle - last_egress_edge);
+            end_line_init();
+          end else begin
+            $display("REINIT done, in_ready high %0d cycles after it fell and %0d after the last egress word",
+                     core_cycle - ready_fall_edge, core_cycle - last_egress_edge);
+            refetch_next = 1'b1;
+          end
           phase = PHASE_RUNNING;
           core_running_from_ps = now_ps();
-          refetch_next = 1'b1;
         end else if (core_cycle > reinit_edge + 700) begin
-          fail("in_ready still low 700 cycles after REINIT");
+          fail($sformatf("in_ready still low 700 cycles after %s", line_init ? "a line initialization" : "REINIT"));
         end
       end
       default: begin
@@ -713,7 +768,7 @@ module bvct_tb;
         check_phase();
       end
       ingress_step();
-      if (core_cycle > cycle_limit)
+      if (core_cycle - test_start_cycle > cycle_limit)
         fail($sformatf("watchdog: %0d core cycles", cycle_limit));
       @(negedge clk);
     end
@@ -734,6 +789,8 @@ module bvct_tb;
       previous_was_slot3 = 1'b0;
       refetch_after_sweep = 1'b0;
       reinit_in_flight = 1'b0;
+      line_init = 1'b0;
+      line_first_due = 1'b0;
       core_busy_from_ps = now_ps();
       last_core_reset_ps = now_ps();
       if (aw_valid)
@@ -808,9 +865,14 @@ module bvct_tb;
 
   function automatic void apply_write(input frame_t frame);
     logic [31:0] data;
+    bit line_request;
     data = frame[31:0];
     case (frame[39:32])
       CONTROL: begin
+        // A line initialization holds a swap requested in the same write
+        line_request = !data[1] && data[5:2] != 4'd0;
+        if (line_request)
+          model_line_hold = 1'b1;
         if (data[0])
           request_swap();
         if (data[1]) begin
@@ -820,6 +882,14 @@ module bvct_tb;
           reinit_in_flight = 1'b0;
           core_busy_from_ps = now_ps() + 500000;
           refetch_next = 1'b1;
+          line_first_due = 1'b0;
+        end else if (line_request) begin
+          model_initialize_lines(data[5:2]);
+          line_init = 1'b1;
+          phase = PHASE_REINIT;
+          reinit_edge = core_cycle;
+          reinit_in_flight = 1'b0;
+          core_busy_from_ps = now_ps() + 500000;
         end
       end
       P_INIT: model_p_init = int'(data[15:0]);
@@ -1217,11 +1287,15 @@ module bvct_tb;
     ring_wait(id, status, read_data);
   endtask
 
+  function automatic bit starts_initialization(input logic [31:0] data);
+    return data[1] || data[5:2] != 4'd0;
+  endfunction
+
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data,
                            input logic [2:0] outcome = EXPECT_ACCEPT);
     int status;
     logic [31:0] read_data;
-    if (address == CONTROL && data[1])
+    if (address == CONTROL && starts_initialization(data))
       reinit_in_flight = 1'b1;
     ring_access(OP_WRITE, address, data, outcome, DATA_ANY, 32'd0, status, read_data);
     if (outcome == EXPECT_ACCEPT && status != STATUS_ACCEPTED)
@@ -1294,8 +1368,50 @@ module bvct_tb;
 
   `include "bvct_tb_cases.svh"
 
-  // Run the selected test
+  // Run one test by name
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "phases": test_phases();
+      "cutshort": test_cutshort();
+      "order": test_order();
+      "swap": test_swap();
+      "ring": test_ring();
+      "reset": test_reset();
+      "xcore": test_crossing_core();
+      "xring": test_crossing_ring();
+      "vectors": test_vectors();
+      "random": test_random();
+      "line_between": test_line_between();
+      "line_cut": test_line_cut();
+      "line_refused": test_line_refused();
+      "line_swap": test_line_swap();
+      "line_reinit": test_line_reinit();
+      "line_ingress": test_line_ingress();
+      "line_workload": test_line_workload();
+      "line_reset": test_line_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Start the next test of a run from both resets
+  task automatic restart();
+    drain();
+    background_rate = 0;
+    wait_ring_idle();
+    core_reset(6);
+    ring_reset(3);
+    wait_running();
+    wait_ring_cycles(4);
+    accepted_count = 0;
+    test_start_cycle = core_cycle;
+  endtask
+
+  // Run the selected tests
   initial begin : sequencer
+    string names[$];
+    int start;
     checks_on = 1'b0;
     test_name = "workload";
     seed = 1;
@@ -1339,6 +1455,12 @@ module bvct_tb;
     release_edge = 0;
     reinit_edge = 0;
     reinit_in_flight = 1'b0;
+    test_start_cycle = 0;
+    line_init = 1'b0;
+    line_first_due = 1'b0;
+    line_first_accept = -1;
+    line_first_issue = -1;
+    last_flag_issue = 0;
     last_egress_edge = 0;
     last_accept_edge = 0;
     accepted_count = 0;
@@ -1395,21 +1517,19 @@ module bvct_tb;
     wait_running();
     wait_ring_cycles(4);
 
-    case (test_name)
-      "workload": test_workload();
-      "gaps": test_gaps();
-      "phases": test_phases();
-      "cutshort": test_cutshort();
-      "order": test_order();
-      "swap": test_swap();
-      "ring": test_ring();
-      "reset": test_reset();
-      "xcore": test_crossing_core();
-      "xring": test_crossing_ring();
-      "vectors": test_vectors();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Split a comma-separated list and run its tests in turn
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0)
+        restart();
+      $display("bench: running %s", names[i]);
+      run_test(names[i]);
+    end
 
     // Drain and close
     drain();

@@ -765,7 +765,7 @@
         end
         4'd1: begin
           wait_ingress();
-          if (line[39:32] == CONTROL && line[1])
+          if (line[39:32] == CONTROL && starts_initialization(line[31:0]))
             reinit_in_flight = 1'b1;
           ring_send(make_frame(NODE, OP_WRITE, 2'd0, line[39:32], line[31:0]),
                     line[40] ? EXPECT_REFUSE : EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0, 0, id);
@@ -877,4 +877,382 @@
     drain();
     reg_check(ORDER_ERRORS);
     reg_check(SATURATIONS);
+  endtask
+
+  function automatic logic [31:0] line_bits(input logic [3:0] lines);
+    return {26'd0, lines, 2'b00};
+  endfunction
+
+  // Give both tables words of their own where the line cases read, and leave table 1 active
+  task automatic distinct_tables();
+    for (int pass = 0; pass < 2; pass++) begin
+      load_shadow(0, 8);
+      load_shadow(100, 12);
+      load_shadow(300, 12);
+      load_shadow(500, 12);
+      if (pass == 0) begin
+        reg_write(CONTROL, 32'h1);
+        reg_expect(STATUS, 32'h1);
+      end
+    end
+  endtask
+
+  // Check when the first word after the last line initialization was accepted and issued
+  task automatic expect_after_line(input int accept, input int issue);
+    if (line_first_issue < 0)
+      fail("no word was issued after the line initialization");
+    else if (line_first_accept != accept || line_first_issue != issue)
+      fail($sformatf("first word after the line initialization accepted %0d and issued %0d cycles after in_ready rose, expected %0d and %0d",
+                     line_first_accept, line_first_issue, accept, issue));
+  endtask
+
+  // Queue repeats of one word, each an order error that waits for the write-backs, to stretch a drain
+  function automatic void push_repeats(input int tone, input int slot, input int count);
+    for (int i = 0; i < count; i++)
+      push_word(make_word(tone, slot, 1'b0, 1'b0), 0);
+  endfunction
+
+  // E1 and E2: line initializations between sweeps, with table 1 active and a swap pending
+  task automatic test_line_between();
+    longint base;
+    cycle_limit = 30000;
+    start_case("line_between_setup_table_1_active");
+    distinct_tables();
+    push_sweep(1562);
+    drain();
+
+    start_case("line_between_keeps_table_select_and_group_0");
+    reg_write(CONTROL, line_bits(4'b0010));
+    push_sweep(1562);
+    wait_running();
+    drain();
+    expect_after_line(1, 2);
+    reg_expect(STATUS, 32'h1);
+
+    // The swap waits for the sweep's end, which comes while the line initialization waits for the drain
+    start_case("line_between_holds_a_swap_pending_at_the_sweep_end");
+    base = accepted_count;
+    push_tones(0, 510, 1'b1, 1'b0, 0);
+    wait_ingress();
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+    push_word(make_word(511, 0, 1'b0, 1'b0), 0);
+    push_word(make_word(511, 1, 1'b0, 1'b0), 0);
+    push_repeats(511, 1, 8);
+    push_word(make_word(511, 2, 1'b0, 1'b1), 0);
+    wait_accepted(base + SWEEP_WORDS + 8);
+    reg_write(CONTROL, line_bits(4'b0100));
+    push_sweep(1562 + 7);
+    wait_running();
+    drain();
+    if (last_flag_issue <= reinit_edge)
+      fail("the sweep ended before the line initialization was requested");
+    expect_after_line(1, 8);
+    reg_expect(STATUS, 32'h0);
+    reg_expect(ORDER_ERRORS, 32'd8);
+  endtask
+
+  // E1 and E2: line initializations of sweeps cut short, followed by a new sweep and by an in-order resume
+  task automatic test_line_cut();
+    cycle_limit = 30000;
+    start_case("line_cut_setup_table_1_active");
+    distinct_tables();
+
+    start_case("line_cut_new_sweep_fetches_group_0");
+    push_tones(0, 100, 1'b1, 1'b0, 0);
+    push_word(make_word(101, 0, 1'b0, 1'b0), 0);
+    push_word(make_word(101, 1, 1'b0, 1'b0), 0);
+    drain();
+    reg_write(CONTROL, line_bits(4'b0100));
+    push_tones(0, 301, 1'b1, 1'b0, 0);
+    push_word(make_word(302, 0, 1'b0, 1'b0), 0);
+    wait_running();
+    drain();
+    expect_after_line(1, 8);
+    reg_expect(STATUS, 32'h9);
+
+    start_case("line_cut_in_order_resume_keeps_the_swap_and_group_words");
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+    reg_write(CONTROL, line_bits(4'b0001));
+    push_word(make_word(302, 1, 1'b0, 1'b0), 0);
+    push_word(make_word(302, 2, 1'b0, 1'b0), 0);
+    push_tones(303, 507, 1'b0, 1'b0, 0);
+    wait_running();
+    reg_expect(STATUS, 32'hB);
+    drain();
+    expect_after_line(1, 2);
+
+    start_case("line_cut_resume_takes_the_swap_at_tone_508");
+    push_tones(508, 508, 1'b0, 1'b0, 0);
+    drain();
+    reg_expect(STATUS, 32'h8);
+    push_tones(509, TONES - 1, 1'b0, 1'b1, 0);
+    drain();
+    reg_expect(STATUS, 32'h0);
+
+    start_case("line_cut_new_sweep_on_table_0");
+    push_sweep(1562);
+    drain();
+    reg_expect(STATUS, 32'h0);
+    reg_expect(ORDER_ERRORS, 32'd0);
+  endtask
+
+  // E3: ring requests while a line initialization waits or runs are refused, and pass when retried
+  task automatic test_line_refused();
+    int id;
+    longint base;
+    cycle_limit = 20000;
+    start_case("line_refused_while_waiting_for_the_drain");
+    base = accepted_count;
+    push_tones(0, 40, 1'b1, 1'b0, 0);
+    push_repeats(41, 0, 10);
+    wait_accepted(base + 41 * SLOTS + 3);
+    reg_write(CONTROL, line_bits(4'b0110));
+    read_nowait(P_INIT, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "read while the line initialization waits");
+    if (expected.size() == 0)
+      fail("the read was answered after the drain, not while the line initialization waited");
+
+    start_case("line_refused_while_running");
+    wait_cycles(200);
+    write_nowait(CONTROL, line_bits(4'b1111), EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "line initialization request during a line initialization");
+    wait_ring_cycles(3);
+    write_nowait(CONTROL, 32'h2, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "REINIT during a line initialization");
+    wait_ring_cycles(3);
+    write_nowait(CONTROL, 32'h1, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "SWAP during a line initialization");
+    wait_ring_cycles(3);
+    write_nowait(P_INIT, 32'h1234, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "P_INIT write during a line initialization");
+    wait_ring_cycles(3);
+    write_nowait(TABLE_DATA, 32'h5A5A_A5A5, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "TABLE_DATA write during a line initialization");
+    wait_ring_cycles(3);
+    read_nowait(STATUS, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "STATUS read during a line initialization");
+    wait_ring_cycles(3);
+    read_nowait(OVERRUNS, EXPECT_AUTO, 1'b1, id);
+    expect_status(id, STATUS_ACCEPTED, "OVERRUNS read during a line initialization");
+    wait_running();
+    reg_check(OVERRUNS);
+
+    start_case("line_refused_requests_retried");
+    reg_check(STATUS);
+    reg_check(TABLE_ADDRESS);
+    reg_write(P_INIT, 32'h1234);
+    reg_check(P_INIT);
+    reg_write(TABLE_DATA, 32'h5A5A_A5A5);
+    reg_check(TABLE_ADDRESS);
+    reg_write(CONTROL, line_bits(4'b1001));
+    wait_running();
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hA);
+    push_sweep(1562 + 7);
+    drain();
+    reg_check(OVERRUNS);
+    reg_expect(ORDER_ERRORS, 32'd9);
+    reg_write(CONTROL, 32'h2);
+    wait_running();
+    reg_expect(STATUS, 32'h0);
+    push_sweep(1562);
+    drain();
+  endtask
+
+  // E4: SWAP and LINE_REINIT in one write, idle, before an in-order resume and before a new sweep
+  task automatic test_line_swap();
+    cycle_limit = 40000;
+    start_case("line_swap_setup_table_1_active");
+    distinct_tables();
+    push_sweep(1562);
+    drain();
+
+    start_case("line_swap_idle_taken_at_the_end");
+    reg_write(CONTROL, line_bits(4'b0001) | 32'h1);
+    push_sweep(1562 + 7);
+    wait_running();
+    reg_expect(STATUS, 32'h8);
+    drain();
+    expect_after_line(1, 8);
+
+    start_case("line_swap_in_order_resume_taken_at_tone_508");
+    push_tones(0, 199, 1'b1, 1'b0, 0);
+    push_word(make_word(200, 0, 1'b0, 1'b0), 0);
+    drain();
+    reg_write(CONTROL, line_bits(4'b0010) | 32'h1);
+    push_word(make_word(200, 1, 1'b0, 1'b0), 0);
+    push_word(make_word(200, 2, 1'b0, 1'b0), 0);
+    push_tones(201, 507, 1'b0, 1'b0, 0);
+    wait_running();
+    drain();
+    expect_after_line(1, 2);
+    reg_expect(STATUS, 32'hA);
+    push_tones(508, 508, 1'b0, 1'b0, 0);
+    drain();
+    reg_expect(STATUS, 32'h9);
+    push_tones(509, TONES - 1, 1'b0, 1'b1, 0);
+    drain();
+    reg_expect(STATUS, 32'h1);
+
+    start_case("line_swap_resume_past_tone_508_taken_at_the_end");
+    push_tones(0, 509, 1'b1, 1'b0, 0);
+    push_word(make_word(510, 0, 1'b0, 1'b0), 0);
+    drain();
+    reg_write(CONTROL, line_bits(4'b0100) | 32'h1);
+    push_word(make_word(510, 1, 1'b0, 1'b0), 0);
+    push_word(make_word(510, 2, 1'b0, 1'b0), 0);
+    push_word(make_word(511, 0, 1'b0, 1'b0), 0);
+    push_word(make_word(511, 1, 1'b0, 1'b0), 0);
+    wait_running();
+    drain();
+    expect_after_line(1, 2);
+    reg_expect(STATUS, 32'hB);
+    push_word(make_word(511, 2, 1'b0, 1'b1), 0);
+    drain();
+    reg_expect(STATUS, 32'h0);
+
+    start_case("line_swap_new_sweep_taken_before_its_first_word");
+    push_tones(0, 50, 1'b1, 1'b0, 0);
+    drain();
+    reg_write(CONTROL, line_bits(4'b1000) | 32'h1);
+    push_sweep(1562 + 7);
+    wait_running();
+    drain();
+    expect_after_line(1, 9);
+    reg_expect(STATUS, 32'h1);
+    reg_expect(ORDER_ERRORS, 32'd0);
+  endtask
+
+  // REINIT with LINE_REINIT bits is the full initialization, and so is a REINIT after a line initialization
+  task automatic test_line_reinit();
+    cycle_limit = 40000;
+    start_case("line_reinit_setup_table_1_active_swap_pending");
+    distinct_tables();
+    push_tones(0, 200, 1'b1, 1'b0, 0);
+    drain();
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+
+    start_case("line_reinit_with_line_bits_in_one_write");
+    reg_write(P_INIT, 32'h2345);
+    reg_write(Q_INIT, 32'h0011);
+    reg_write(R_INIT, 32'h0222);
+    reg_write(CONTROL, 32'h2 | line_bits(4'b0001));
+    wait_running();
+    reg_expect(STATUS, 32'h8);
+    push_sweep(1562 + 7);
+    drain();
+
+    start_case("line_reinit_every_bit_in_one_write_while_idle");
+    load_shadow(0, 8);
+    reg_write(CONTROL, 32'h3F);
+    wait_running();
+    reg_expect(STATUS, 32'h0);
+    push_sweep(1562 + 7);
+    drain();
+
+    start_case("line_reinit_after_a_line_initialization");
+    load_shadow(0, 8);
+    load_shadow(300, 8);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'h1);
+    reg_write(CONTROL, line_bits(4'b0110));
+    wait_running();
+    reg_expect(STATUS, 32'h1);
+    reg_write(CONTROL, 32'h2);
+    wait_running();
+    reg_expect(STATUS, 32'h0);
+    push_sweep(1562 + 7);
+    drain();
+
+    start_case("line_reinit_control_write_without_requests");
+    reg_write(CONTROL, 32'hFFFF_FFC0);
+    wait_cycles(100);
+    reg_expect(STATUS, 32'h0);
+    push_sweep(1562);
+    drain();
+  endtask
+
+  // The first ingress word after a line initialization
+  task automatic test_line_ingress();
+    cycle_limit = 12000;
+    start_case("line_ingress_first_word_after_the_end");
+    push_sweep(1562);
+    drain();
+    reg_write(CONTROL, line_bits(4'b1111));
+    push_sweep(1560);
+    wait_running();
+    drain();
+    expect_after_line(1, 2);
+  endtask
+
+  // Sustained sweeps with a line initialization between two of them
+  task automatic test_line_workload();
+    int tags [6];
+    cycle_limit = 16000;
+    start_case("line_workload");
+    worst_sweep = 0;
+    background_rate = 10;
+    for (int i = 0; i < 3; i++)
+      push_sweep(1562);
+    wait_accepted(300);
+    load_shadow(0, 16);
+    reg_check(P_INIT);
+    wait_accepted(SWEEP_WORDS + 600);
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hA);
+    wait_ingress();
+    reg_write(CONTROL, line_bits(4'b0101));
+    push_sweep(1560);
+    for (int i = 0; i < 2; i++)
+      push_sweep(1562);
+    wait_running();
+    wait_accepted(4 * SWEEP_WORDS + 300);
+    reg_check(STATUS);
+    drain();
+    reg_check(ORDER_ERRORS);
+    reg_check(SATURATIONS);
+    $display("FIGURE sweep_cycles %0d", worst_sweep);
+  endtask
+
+  // A core reset during a line initialization, and while one waits, is followed by the full initialization
+  task automatic test_line_reset();
+    longint base;
+    cycle_limit = 30000;
+    start_case("line_reset_setup_table_1_active_swap_pending");
+    distinct_tables();
+    reg_write(P_INIT, 32'h0123);
+    push_tones(0, 150, 1'b1, 1'b0, 0);
+    drain();
+    reg_write(CONTROL, 32'h1);
+    reg_expect(STATUS, 32'hB);
+
+    start_case("line_reset_during_the_line_initialization");
+    reg_write(CONTROL, line_bits(4'b0010));
+    wait_cycles(200);
+    core_reset_at(0.4, 4);
+    wait_running();
+    reg_expect(STATUS, 32'h0);
+    reg_check(P_INIT);
+    push_sweep(1562 + 7);
+    drain();
+
+    start_case("line_reset_while_the_line_initialization_waits");
+    reg_write(P_INIT, 32'h0321);
+    distinct_tables();
+    base = accepted_count;
+    push_tones(0, 20, 1'b1, 1'b0, 0);
+    push_repeats(21, 0, 10);
+    wait_accepted(base + 21 * SLOTS + 3);
+    reg_write(CONTROL, line_bits(4'b1000));
+    if (expected.size() == 0)
+      fail("the drain ended before the core reset");
+    core_reset_at(0.4, 4);
+    wait_running();
+    reg_expect(STATUS, 32'h0);
+    reg_check(P_INIT);
+    push_sweep(1562 + 7);
+    drain();
   endtask
