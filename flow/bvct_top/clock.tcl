@@ -153,10 +153,11 @@ proc hang_table {pin_name net_name cell share} {
 # gets its own buffer on a tree net within reach, and the net, cell and place
 # of the buffer that come nearest that lead are kept. A small buffer at the
 # driver's end of a long lead reaches it with a slow edge, so the branch keeps
-# to the 0.15 ns of slew that register clock pins are held to.
+# to the 0.15 ns of slew that register clock pins are held to. The tree's
+# early nets can run over 1,100 um from table 0, so the reach is 1,200 um.
 set table_lead 0.84
 set table_slew 0.15
-set table_reach 800.0
+set table_reach 1200.0
 set table_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 set tree_nets {}
 foreach net [lrange [buffered_nets [[$block findBTerm $clock_port] getNet]] 1 end] {
