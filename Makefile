@@ -202,6 +202,18 @@ doc/images/bvct_top_route.png: build/bvct_top/image_route.sum
 		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/bvct_top/image_route.log
 	convert $@ -colors 64 PNG8:$@
 
+# Draw each routed level with its spare cells marked
+.PHONY: image-spares
+image-spares: doc/images/bvct_trk_spares.png doc/images/bvct_top_spares.png
+
+$(eval $(call stamp,build/bvct_trk/image_spares.sum,build/bvct_trk/6_final.def scripts/spares_image.tcl,))
+$(eval $(call stamp,build/bvct_top/image_spares.sum,build/bvct_top/6_final.def scripts/spares_image.tcl,))
+
+doc/images/%_spares.png: build/%/image_spares.sum
+	LEVEL=$* BUILD=build/$* THREADS=$(THREADS) $(TOP_VIEWS) STAGE=6_final IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/spares_image.tcl 2>&1 | tee build/$*/image_spares.log
+	convert $@ -resize '960x960>' -colors 64 PNG8:$@
+
 # Placed partition netlist, proved equal to the RTL with scan held off
 .PHONY: equiv-place-trk check-trk check-top check-final early-trk early-top function-trk function-top ci
 $(eval $(call stamp,build/bvct_trk/2_place.v.sum,build/bvct_trk/2_place.odb scripts/write_netlist.tcl,))

@@ -40,13 +40,15 @@ foreach row [$block getRows] {
 set area [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]
 set resolution [expr {max([ord::dbu_to_microns [expr {$x1 - $x0}]], [ord::dbu_to_microns [expr {$y1 - $y0}]]) / 1600.0}]
 
-# Highlight the spares over the cells, macros and pins. Highlights need the
+# Highlight the spares over the cells, macros and pins, without the wires. Highlights need the
 # GUI, which draws the picture and closes again.
 gui::show {
     set ::highlighted [select -type Inst -name spare_* -highlight 1]
     save_image -area $::area -resolution $::resolution \
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} \
+        -display_option {Nets/Clock false} \
         -display_option {Rows/CoreSite false} \
         $::image
 } false
