@@ -57,7 +57,7 @@ build folder hold only the latest run of each stage.
      - the page gives +1.622 ns at global routing only, while the row's
        hold slack (0.096 ns, against 0.100 ns there) comes from a later
        point of the run
-   * - top-cts-1 and check-bad-1 to check-bad-4
+   * - top-cts-1, top-cts-5 and check-bad-1 to check-bad-5
      - the run stopped before timing or ran on spoiled inputs, so it has no
        figures at all
 

@@ -50,3 +50,10 @@ own-checks-4,bvct_top,flat,0.875,0.000,0.086,,,,56e21ad
 release-2,bvct_trk,release,0.947,0.000,0.088,0,0,300826,723bcf6
 release-2,bvct_top,release,1.686,0.000,0.087,0,0,220228,723bcf6
 release-2,bvct_top,release-eco,0.831,0.000,0.087,0,0,221223,723bcf6
+spares-1,bvct_trk,sign-off,0.971,0.000,0.087,0,0,305667,3bef2b8+wt
+spares-1,bvct_top,sign-off,1.627,0.000,0.082,0,0,,3bef2b8+wt
+check-bad-5,both,final,,,,,,,d9b5474
+top-cts-5,bvct_top,cts,,,,,,,054b64f
+trk-signoff-3,bvct_trk,sign-off,0.971,0.000,0.087,0,0,305667,bbd238c
+top-signoff-6,bvct_top,sign-off,1.632,0.000,0.060,0,0,227150,91fcef6
+own-checks-5,both,flat,0.971,0.000,0.060,,,,91fcef6
