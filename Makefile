@@ -202,6 +202,18 @@ doc/images/bvct_top_route.png: build/bvct_top/image_route.sum
 		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/bvct_top/image_route.log
 	convert $@ -colors 64 PNG8:$@
 
+# Draw each placed level
+.PHONY: image-place
+image-place: doc/images/bvct_trk_place.png doc/images/bvct_top_place.png
+
+$(eval $(call stamp,build/bvct_trk/image_place.sum,build/bvct_trk/2_place.def scripts/layout_image.tcl,))
+$(eval $(call stamp,build/bvct_top/image_place.sum,build/bvct_top/2_place.def scripts/layout_image.tcl,))
+
+doc/images/%_place.png: build/%/image_place.sum
+	LEVEL=$* BUILD=build/$* THREADS=$(THREADS) STAGE=2_place IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/layout_image.tcl 2>&1 | tee build/$*/image_place.log
+	convert $@ -colors 64 PNG8:$@
+
 # Draw each routed level with its spare cells marked
 .PHONY: image-spares
 image-spares: doc/images/bvct_trk_spares.png doc/images/bvct_top_spares.png

@@ -272,23 +272,28 @@ Results on the final runs
      - Run
      - Commit
    * - ``bvct_trk``
-     - 62.19
-     - 64.51
-     - -3.6%
-     - +1.037
-     - +0.947
-     - +90
-     - trk-signoff-2, own-checks-3
-     - 1f35b0f
+     - 62.96
+     - 65.18
+     - -3.4%
+     - +1.039
+     - +0.971
+     - +67
+     - trk-signoff-3, own-checks-5
+     - bbd238c
    * - ``bvct_top``
-     - 114.87
-     - 113.59
-     - +1.1%
-     - +1.678
-     - +1.686
-     - -8
-     - top-signoff-5, own-checks-3
-     - 1f35b0f
+     - 116.47
+     - 113.57
+     - +2.6%
+     - +1.653
+     - +1.632
+     - +21
+     - top-signoff-6, own-checks-5
+     - 91fcef6
+
+These are release 2.0's layouts, with the spare cells. Release 1.0's final
+runs gave -3.6% and +90 ps at the partition (trk-signoff-2) and +1.1% and
+-8 ps at the top (top-signoff-5), and release 1.1's ECO'd top +0.8% and
++86 ps (eco-signoff-1).
 
 The factor was fitted on the partition's earlier layout. The final partition
 is a new layout of the same level, rebuilt with the fitted values, so its row

@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again by a second reading of the plan. Each finding below gives the
-failing case, its severity, the fix that the design carries and the test or
-run that covers it. Bench cases are named by the testbench run (``+test=``)
-and the ``CASE`` line that the run prints.
+and again by a second reading of the plan. The line initialization of
+release 1.1 and the revision of release 2.0 were reviewed in the same way
+before their work started. Each finding below gives the failing case, its
+severity, the fix that the design carries and the test or run that covers
+it. Bench cases are named by the test (``+test=``) and the ``CASE`` line
+that the bench prints.
 
 First review
 ------------
@@ -138,12 +140,14 @@ Second review
      - bench ``swap`` (case
        ``reinit_drops_pending_swap_and_takes_new_values``)
 
-Line initialization ECO
------------------------
+Line initialization
+-------------------
 
-Release 1.1 adds the line initialization to release 1.0's routed top as an
-ECO. The review of the change gave the five findings below. The bench runs
-are those of the ECO's testbench, on the patched RTL.
+Release 1.1 added the line initialization to release 1.0's routed top as an
+ECO, and release 2.0 carries it in the RTL. The review of the change gave
+the five findings below. The tests of E1 to E4 are part of the top's own
+bench, in its line initialization run. E5 concerned the ECO of release 1.1
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +166,9 @@ are those of the ECO's testbench, on the patched RTL.
      - A line initialization leaves the table select, the shadow table and a
        pending swap as they are.
      - bench ``line_between`` and ``line_cut``, with table 1 active and a
-       swap pending, checked against the model
+       swap pending, checked against the model, and the faults
+       ``line_table_select_cleared``, ``line_swap_dropped`` and
+       ``line_tables_overwritten``
    * - E2
      - The start of an initialization loads the prefetched group words with
        ``Q_INIT`` and ``R_INIT``.
@@ -170,7 +176,8 @@ are those of the ECO's testbench, on the patched RTL.
      - A line initialization keeps the prefetched group words and their
        tags.
      - bench ``line_between`` and ``line_cut``, on a table whose group 0
-       differs from the initial values, with an in-order resume
+       differs from the initial values, with an in-order resume, and the
+       fault ``line_prefetch_reloaded``
    * - E3
      - Every ring access is refused from an accepted initialization request
        until the initialization ends, so only requests in one write can
@@ -193,15 +200,97 @@ are those of the ECO's testbench, on the patched RTL.
      - Every empty site of the routed top holds a fill cell, so the new
        cells have nowhere to go.
      - low
-     - The ECO removes the fill cells where new cells go and legalizes only
-       the new cells. The ``[frozen]`` table names the five new flops, which
-       hang on existing clock leaves, as its exception, and a goal allows 0
-       start cells moved.
-     - the ECO's own sign-off (configuration ``bvct_top-eco``, with its
-       ``[frozen]`` table and goals)
+     - The ECO removed the fill cells where new cells went and legalized
+       only the new cells. Its ``[frozen]`` table named the five new flops,
+       which hung on existing clock leaves, as its exception, and a goal
+       allowed 0 start cells moved. Release 2.0 builds the top from its RTL
+       again, and the flow library keeps the same handling of fill for an
+       all-layer change (S4).
+     - release 1.1's sign-off of the ECO, with its ``[frozen]`` table and
+       goals (run eco-signoff-1)
 
-The ECO's bench also runs ``line_reinit`` (REINIT with LINE_REINIT in one
-write), ``line_ingress`` (the first ingress word in the cycle after the end),
-``line_workload`` (a sustained workload with a line initialization between
-two sweeps, whose sweep time of 1,560 cycles is within the limit of 1,562)
-and ``line_reset`` (a core reset during a line initialization).
+The line initialization run also holds ``line_reinit`` (REINIT with
+LINE_REINIT in one write), ``line_ingress`` (the first ingress word in the
+cycle after the end), ``line_workload`` (a sustained workload with a line
+initialization between two sweeps, whose sweep time of 1,560 cycles is
+within the limit of 1,562) and ``line_reset`` (a core reset during a line
+initialization).
+
+Release 2.0
+-----------
+
+Release 2.0 moves the line initialization into the RTL and adds clusters of
+spare cells at both levels. The review of the revision gave the five
+findings below. The floorplan check counts the spares at each level, and
+the Bitterling-VCT floorplan page, section "Spare cells", gives the mix, the
+pitch and the mapping of release 1.1's change onto the mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A floor of 60 gates and 5 flops near the top's control logic is met
+       by 7 clusters with one MUX2 each. Release 1.1's change needs 17 muxes
+       and 4 four-input gates, and built from two- and three-input gates it
+       takes about 90 gates, so a layout that passes the floor cannot take
+       a change of that size.
+     - high
+     - Every cluster holds two MUX2. The clusters within 150 um of the
+       sequencer, the register file and the ring crossing (the reach at the
+       top) are counted kind by kind against release 1.1's gate list mapped
+       onto the mix, about 90 gates with 17 muxes, and 5 flops.
+     - floorplan check, reach by kind at the top (run own-checks-5), seen
+       to fail on a layout with too few clusters near the control logic
+       (run check-bad-5)
+   * - S2
+     - A share of 2% to 3% of the top's 9,380 cells gives 16 to 23
+       clusters, but a pitch of 100 to 150 um over the top's rows of
+       3,451 x 416 um needs about 55, so the top cannot meet both rules.
+     - medium
+     - The pitch sets the amount at both levels, one cluster about every
+       150 um. That is 2% to 3% of the partition's cells, and about 55
+       clusters at the top, under one point of its utilization. The grid
+       holds whole pitches and the tables take six points, so the top has
+       40 (the floorplan page, section "Spare cells").
+     - floorplan check, largest distance from a register to its nearest
+       cluster at each level (run own-checks-5), seen to fail on a layout
+       with a region far from every cluster (run check-bad-5)
+   * - S3
+     - The partition's clock tree measurement takes every ``sg13g2_sdf*``
+       instance as a sink and fails where no rising clock arrives. A spare
+       flop's clock is tied low, so ``make signoff`` fails at the
+       partition.
+     - medium
+     - Every project check that lists registers takes its sinks from the
+       clock's registers or leaves ``spare_*`` out by name, and its output
+       says which.
+     - ``make signoff`` from a clean checkout with the spares in, where the
+       clock tree, scan shift and reset X checks pass at both levels (run
+       release-3)
+   * - S4
+     - The ECO procedures kept from release 1.1 create new cells, remove
+       fill, legalize and move a new flop beside its clock leaf. A change
+       made with them rewrites every layer again and uses no spare.
+     - medium
+     - The procedures stay in the flow library for all-layer changes only.
+       Procedures that take unused spares and move no cell come with the
+       first metal-only change.
+     - the first metal-only change, signed off with a ``[frozen]`` table
+       that keeps the base layers (open until that change)
+   * - S5
+     - Tying a cluster's spare inputs to one tie-low and one tie-high cell
+       puts 12 or more loads on one tie cell, over the fanout limit of 8,
+       and no stage or sign-off check reports the fanout of a tie net.
+     - low
+     - Every spare input is tied low through the tie-low cells of its own
+       cluster, with at most 8 loads on each (four tie cells for the 30
+       inputs of a cluster).
+     - floorplan check, largest tie-cell fanout among the spares (run
+       own-checks-5), seen to fail on a layout with a tie cell over the
+       limit (run check-bad-5)

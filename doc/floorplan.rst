@@ -2,11 +2,11 @@ Bitterling-VCT floorplan
 ========================
 
 This page gives the floorplans of the tracker partition ``bvct_trk`` and of
-the top level ``bvct_top``, their power grids, pins and scan chains, and how
-you check a placed level against them. The data flow sets both floorplans.
-Every bus enters and leaves a partition on its south edge, and the four
-partitions stand in one row over a strip of top-level logic, so no bus passes
-a partition or an SRAM on its way to another partition.
+the top level ``bvct_top``, their power grids, pins, scan chains and spare
+cells, and how you check a placed level against them. The data flow sets
+both floorplans. Every bus enters and leaves a partition on its south edge,
+and the four partitions stand in one row over a strip of top-level logic, so
+no bus passes a partition or an SRAM on its way to another partition.
 
 Tracker partition
 -----------------
@@ -40,8 +40,10 @@ the column and the band along the south edge.
      - west
 
 No placement row lies within 10 um of a bank, and rows shorter than 20 um
-beside a bank are removed. At placement the standard cells take 52% to 54% of
-the core less the banks and their halos, against the target of 52%.
+beside a bank are removed. At placement the standard cells take 54.0% of the
+core less the banks and their halos, or 53.1% without the spare cells,
+against the target of 52% +- 4. The target is judged with the spares,
+because they take row space like any other cell.
 
 .. image:: images/bvct_trk_place.png
    :width: 50%
@@ -84,7 +86,9 @@ The two table SRAMs sit side by side at the south edge of the west half,
 centred under the channel between ``u_trk0`` and ``u_trk1``. They stand 20 um
 above the core's south edge, and a placement blockage keeps that strip free,
 so that the wires of the bus pins below them can run east and west on Metal3
-and Metal5 before they turn north.
+and Metal5 before they turn north. A second blockage holds the logic in a
+band 60 um deep along the tables' pin edge to 30% density, because the 188
+signal pins of each table run along that edge.
 
 Each partition's broadcast and return registers (the sequencer's
 ``g_broadcast[k]`` and the egress's ``g_return[k]``) are held in a band
@@ -156,7 +160,8 @@ After the floorplan, every flip-flop is swapped for its scan twin, and its
 of each clock are split from west to east into strips of equal count, one a
 chain, and each chain runs up the west half of its strip and back down the
 east half. No chain ends on a synchronizer's first stage. The cells are then
-placed again around the new nets.
+placed again around the new nets, and only after that are the spare cells
+inserted, so that no chain holds a spare flop.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +183,245 @@ placed again around the new nets.
      - ``scan_in[8]``
      - ``scan_out[8]``
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a late fix can be made in
+the metal layers alone. A cluster holds twelve gates and four tie-low cells.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Reason
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - The design's own scan flop with reset, so that a new register can
+       take the reset net and join a chain like any other.
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 2
+     - A multiplexer made of the other gates takes three NAND2 and an
+       inverter, and control changes need many of them (17 of the 54 gates
+       of release 1.1's change).
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - With the inverters they make any function.
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - Drive 2, so that an inverter can also drive a longer net or several
+       loads.
+   * - ``nand3``, ``aoi21``, ``oai21``
+     - ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - Three-input terms in one cell. An AOI21 can also stand in for a NOR2
+       or an inverter, and an OAI21 for a NAND2 or an inverter.
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 4
+     - The 30 inputs of the gates, 8, 8, 8 and 6 on the four cells, within
+       the fanout limit of 8.
+
+Each spare is named ``spare_c<N>_<kind><k>``, with the cluster N and the
+count k within the kind from 0, for example ``spare_c3_mux1``. The tie nets
+are ``spare_c<N>_tie<k>_net``. Every input of a spare is tied low and every
+output is left open. The flop's clock, reset, data, scan data and scan
+enable are all low, so it sits in reset with its clock low, and no chain
+holds it.
+
+The placement stage inserts the clusters with ``flow/lib/spares.tcl`` after
+the incremental global placement that follows scan stitching. A cluster goes
+in as a block 19.2 um wide and 11.3 um high (three rows), and the detailed
+placer legalizes it with the other cells. It spreads a cluster to at most
+about 44 x 27 um in the partition and 57 x 30 um at the top (run spares-1).
+The gates, tie cells and tie nets are ``dont_touch``, so repair and resizing
+leave them alone. The flops are not, because a ``dont_touch`` flop has been
+seen to stop the tree builder (ODB-0370). The placement stage and every
+later stage (clock tree, routing and ECO) check each cluster as inserted and
+stop if a spare, its cell, a tie or a tie net has changed, or if a spare
+output has been connected.
+
+Pitch and count
+~~~~~~~~~~~~~~~
+
+The clusters stand on a grid of 150 um pitch, which each level's setup gives
+as ``spare_pitch``. At that pitch the spares come to 2.7% of the
+partition's placed cells and less than one point of the top's utilization.
+A fix anywhere in the rows then finds a cluster within about one pitch, and
+the floorplan check holds the distance from every register to its nearest
+cluster to the pitch.
+
+The grid holds as many points in each direction as the rows' extent holds
+whole pitches, and it is centred on the rows. A cluster goes on every point
+where it lies on rows clear of every macro, halo, blockage and region.
+Points over a macro stay empty, and no cluster moves to make up for them.
+
+.. list-table:: Spare cells of the routed levels (runs trk-signoff-3,
+   top-signoff-6 and own-checks-5)
+   :header-rows: 1
+
+   * - Level
+     - Grid and first point (um)
+     - Points off the rows
+     - Clusters
+     - Cells
+     - Area (um2)
+     - Farthest register (um)
+   * - partition
+     - 5 x 7 from 115.2, 79.2
+     - 10, on banks 1 and 2
+     - 25
+     - 400
+     - 4,990
+     - 106.6
+   * - top
+     - 23 x 2 from 80.2, 136.7
+     - 6, over the tables
+     - 40
+     - 640
+     - 7,983
+     - 149.3
+   * - chip, four partitions and the top
+     -
+     -
+     - 140
+     - 2,240
+     - 27,943
+     -
+
+The spares raise the partition's utilization at placement from 53.1% to
+54.0% and the top's from 17.0% to 17.6%. The plan estimated about 55
+clusters at the top from the area of its rows. The grid holds two lines in
+the top's 416 um of rows, though, and the tables take six points, so the top
+has 40. Its farthest register, ``u_ingress.pin_data[47]``, lies 149.3 um from
+cluster 3, only 0.7 um inside the limit. A grid rounded to the nearest
+count (23 x 3 at the top) put its outer lines in the lanes and in the band
+along the tables, gave 35 clusters and left the farthest register 529.5 um
+from a cluster, so it was not used (run spares-1).
+
+Reach at the top
+~~~~~~~~~~~~~~~~
+
+A change at the top lands mostly in the sequencer, the register file and the
+ring crossing. The floorplan check takes the clusters whose centre lies
+within 150 um of a register or clock gate of ``u_sequencer``,
+``u_registers`` or ``u_ring_crossing``, and counts their spares kind by kind
+against release 1.1's line initialization mapped onto the mix. That change
+added 54 gates and five flops. Built from the mix, the gates take 88 cells.
+A NOR2 with an inverted input becomes a NOR2 behind an inverter, an AND or
+OR gate the inverted NAND or NOR, and a four-input gate a two-level tree of
+NAND2 and NOR2.
+
+.. list-table:: Release 1.1's change built from the mix
+   :header-rows: 1
+
+   * - Gate in release 1.1
+     - Count
+     - Cells from the mix
+     - Cells in all
+   * - MUX2
+     - 17
+     - MUX2
+     - 17
+   * - NOR2 with an inverted input
+     - 15
+     - NOR2, INV
+     - 30
+   * - NOR2
+     - 6
+     - NOR2
+     - 6
+   * - OR2
+     - 6
+     - NOR2, INV
+     - 12
+   * - AND2
+     - 2
+     - NAND2, INV
+     - 4
+   * - AND3
+     - 1
+     - NAND3, INV
+     - 2
+   * - NOR4
+     - 2
+     - 2 NOR2, NAND2, INV
+     - 8
+   * - AND4
+     - 1
+     - 2 NAND2, NOR2
+     - 3
+   * - OR4
+     - 1
+     - 2 NOR2, NAND2
+     - 3
+   * - NAND3
+     - 1
+     - NAND3
+     - 1
+   * - INV
+     - 2
+     - INV
+     - 2
+   * - All
+     - 54
+     -
+     - 88
+
+On the routed top 33 of the 40 clusters lie within reach, 29 of them near
+the sequencer, 11 near the register file and 10 near the ring crossing
+(run own-checks-5). A cluster near two blocks counts once.
+
+.. list-table:: Spares within reach at the top against the need
+   :header-rows: 1
+
+   * - Kind
+     - Needed
+     - Within reach
+   * - flop
+     - 5
+     - 33
+   * - MUX2
+     - 17
+     - 66
+   * - NAND2
+     - 7
+     - 66
+   * - NOR2
+     - 34
+     - 66
+   * - INV
+     - 28
+     - 66
+   * - NAND3
+     - 2
+     - 33
+   * - AOI21, OAI21
+     - none
+     - 33 each
+
+NOR2 sets the number of clusters that must lie within reach, 17 with two
+NOR2 each. The AOI21 and OAI21 are left out of the need and serve as margin.
+
+Pictures
+~~~~~~~~
+
+``make image-spares`` draws each routed level with its spare cells
+highlighted, into ``doc/images/bvct_trk_spares.png`` and
+``doc/images/bvct_top_spares.png``.
+
+.. image:: images/bvct_trk_spares.png
+   :width: 50%
+
+.. image:: images/bvct_top_spares.png
+   :width: 100%
+
 Running and checking
 --------------------
 
@@ -187,8 +431,9 @@ and ``2_place`` databases with a DEF of each into the level's build folder.
 ``make views-trk`` writes the placed partition's abstract and a timing model
 for each corner, one corner a session, from the functional constraints
 without driving cells and derates, since the top derates the model's arcs
-itself. The top is floorplanned and placed on these views. The placement stage reports timing at the slow corner with the
-functional constraints and 5% derates. A stage stops with an error on an
+itself. The top is floorplanned and placed on these views. The placement
+stage reports timing at the slow corner with the functional constraints and
+5% derates. A stage stops with an error on an
 endpoint without a constraint, a constraint that matches nothing, a macro
 that is not fixed, off the grid, outside the core or overlapping another, a
 supply pin on no net or a broken grid, or an illegal placement.
@@ -196,6 +441,10 @@ supply pin on no net or a broken grid, or an illegal placement.
 Two scripts hold a placed level to this page. Run them with the
 place-and-route tool, with ``LEVEL``, ``BUILD`` and ``THREADS`` set as for
 the stages, and ``STAGE`` for a database other than ``2_place``.
+``make check-trk`` and ``make check-top`` run the floorplan check on each
+placement, and ``make check-final`` runs it on both routed levels
+(``6_final``), where the spares have been legalized and the utilization
+target no longer applies.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +452,15 @@ the stages, and ``STAGE`` for a database other than ``2_place``.
    * - Script
      - What it checks
    * - ``scripts/check_floorplan.tcl``
-     - utilization against its target, cells inside halos and blockages,
-       macro orientation and the edge their pins face, pin edges, layers,
-       order and centring, every chain traced from input to output, routing
-       layers against the locked limits, channel widths at the top, and the
-       TopMetal2 spacing of wide straps
+     - utilization with and without the spares against its target, cells
+       inside halos and blockages, macro orientation and the edge their pins
+       face, pin edges, layers, order and centring, every chain traced from
+       input to output with the spare flops left out by name, the spare
+       clusters kind by kind, the distance from every register to its
+       nearest cluster against ``spare_pitch``, the reach at the top, every
+       spare input tied low and every output open, the tie fanout against 8,
+       routing layers against the locked limits, channel widths at the top,
+       and the TopMetal2 spacing of wide straps
    * - ``scripts/check_access.tcl``
      - global routing overflow near each macro, access to every pin, global
        routes to every macro signal pin, grid vias on every macro supply pin,
@@ -220,39 +473,37 @@ build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
 Results at placement
 --------------------
 
-.. list-table::
+.. list-table:: Placements of runs trk-signoff-3 and top-signoff-6
    :header-rows: 1
 
    * - Level
      - Worst setup slack (ns)
      - Worst hold slack (ns)
-     - Utilization
+     - Utilization with the spares (without)
      - Global route overflow
-     - Trial route violations
    * - partition
      - +0.996
-     - -0.474
-     - 53.1%
-     - 0
+     - -0.492
+     - 54.0% (53.1%)
      - 0
    * - top
-     - +1.003
-     - -0.074
-     - 16.4%
-     - 0
+     - +0.996
+     - -0.033
+     - 17.6% (17.0%)
      - 0
 
-The slacks come from the placement stage of trk-route-5 and top-route-4,
-and the partition's utilization from ``make check-trk`` on the same
-placement. The top's utilization and the trial routes at both levels were
-measured on the placements of trk-place-3 and top-place-2, before the kit
-setup was fitted, and were not run again. The overflow is that of the
-routing stage's global route in trk-route-5 and top-route-4.
+The slacks and the utilization come from the placement stage, with ideal
+clocks, and the overflow from the routing stage's global route. The stage
+measures the utilization as the floorplan check does. The access check with
+its trial route was last run on the placements of trk-place-3 and
+top-place-2, during the work on release 1.0, where it found no violation. It
+was not run on release 2.0's placements.
 
 At both levels the worst setup path is an SRAM read into its capture register
-(6.45 ns of clock to output at the slow corner). The hold misses of both
-levels are at SRAM data inputs (the banks, and table 1 at the top) with ideal
-clocks, and the early SRAM clocks of the clock tree stage cover them.
+(6.45 ns of clock to output at the slow corner), which is why both levels
+show the same slack. The hold misses of both levels are at SRAM data inputs
+(bank 2, and table 1 at the top) with ideal clocks, and the early SRAM
+clocks of the clock tree stage cover them.
 
 Clock tree
 ----------
@@ -262,8 +513,9 @@ sinks under each leaf buffer, since the Liberty fanout limit of 8 holds for
 clock nets too, and keeps the skew within 0.15 ns. From the clock tree on,
 every stage estimates wires with the kit setup's fitted values for each
 layer, which the Bitterling-VCT kit setup and correlation page derives. On
-the routed partition the estimate on global routes comes within 3.6% of the
-extraction.
+the routed partition the estimate on global routes comes within 3.4% of the
+extraction (run own-checks-5). The spare flops' clock pins lie on tie nets,
+so the tree leaves them out.
 
 The three banks are clocked early. Their data and mask inputs need up to
 1.05 ns of hold at the slow corner, and the hold uncertainty adds 0.05 ns,
@@ -287,7 +539,7 @@ and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
 legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
 by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
 
-.. list-table:: Clock tree of the routed partition
+.. list-table:: Clock tree of the routed partition (run own-checks-5)
    :header-rows: 1
 
    * - Corner
@@ -296,15 +548,15 @@ by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
      - Skew (ns)
      - Leads of banks 0, 1 and 2 (ns)
    * - slow
-     - 1.166
-     - 1.207
-     - 0.086
-     - 0.749, 0.785, 0.758
+     - 1.170
+     - 1.230
+     - 0.114
+     - 0.747, 0.769, 0.752
    * - fast
-     - 0.563
-     - 0.607
-     - 0.074
-     - 0.343, 0.378, 0.352
+     - 0.549
+     - 0.592
+     - 0.071
+     - 0.329, 0.350, 0.334
 
 Routing
 -------
@@ -316,23 +568,29 @@ within the antenna ratio without diodes at the top.
 
 Signal and clock nets route on Metal2 to Metal5, within the partition's top
 routing layer Metal5, on tracks 0.48 um apart across and 0.42 um apart
-upwards, the pitch of the cells' pins. The global
-router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
-for the detailed router. The stage repairs timing on the global routes, with
-the routed setup margin of 0.108 ns and 0.1 ns of hold in hand, and routes
-the repaired nets again. It goes on to detailed routing only if no gcell
-edge overflows, the worst setup slack is above -0.1 ns and the worst hold
-slack above -0.05 ns. It then repairs antennas with 30% of each ratio in
-hand, routes in detail and mends the markers that are left. Plain fill cells
-close the rows. Decap cells are left out, since they break the Metal1
-spacing rule M1.b.
+upwards, the pitch of the cells' pins. The global router keeps back 65% of
+Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.
+On the global routes the stage repairs slew, load and fanout, on the nets of
+ports under case analysis too, then repairs timing with the routed setup
+margin of 0.108 ns and 0.1 ns of hold in hand, and routes the repaired nets
+again. It goes on to detailed routing only if no gcell edge overflows, the
+worst setup slack is above -0.1 ns and the worst hold slack above -0.05 ns.
+It then repairs antennas with 30% of each ratio in hand, routes in detail
+and mends the markers that are left. Plain fill cells close the rows. Decap
+cells are left out, since they break the Metal1 spacing rule M1.b.
+
+The repair on global routes takes in the nets of ports under case analysis
+because both modes hold ``scan_mode`` constant. A plain repair then leaves
+its buffer tree alone, while sign-off judges its slew. On the first trial
+top with spares, seven pins of that tree were over their slew limit, the
+worst ``u_trk0/scan_mode`` at 3.295 ns against 2.405 ns (run spares-1).
 
 The ECO stage times the routed partition on its extraction, with 12% more
 capacitance than the rules at the slow corner and 12% less at the fast, as
 sign-off does. It makes the level's edits among the routes and routes them.
 The partition's edit pads each bank input that comes within 0.1 ns of its
-hold time with a delay cell. On the present layout it pads three data
-inputs of bank 2. The final stage checks the routes once more, writes
+hold time with a delay cell. On the present layout it pads two data inputs
+of bank 2. The final stage checks the routes once more, writes
 ``6_final.odb`` and ``6_final.def`` and merges the layouts of the cells and
 the banks into ``6_final.gds`` with KLayout. The kit's layer map puts each
 pin on its layer's drawing and pin purposes with a label, so the pins need
@@ -391,29 +649,37 @@ that ``TRK_REPORT`` names.
 Results after routing
 ---------------------
 
-.. list-table::
+.. list-table:: The routed partition (runs trk-signoff-3 and own-checks-5)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack, ``func`` and ``shift``, slow corner
-     - +0.947 ns and +10.537 ns
+     - +0.971 ns and +10.488 ns
    * - Worst hold slack, fast corner
-     - +0.088 ns
+     - +0.087 ns
    * - Global route overflow, router markers, DRC and LVS faults
      - 0
-   * - Standard-cell area
-     - 300,826 um2
+   * - Standard-cell area, of which spares
+     - 305,667 um2, 4,990 um2
+   * - Utilization with the spares (without)
+     - 56.3% (55.4%)
    * - Signal wire
-     - 796,697 um
+     - 806,533 um
    * - Capacitance on global routes against OpenRCX
-     - 62.19 pF against 64.51 pF
+     - 62.96 pF against 65.18 pF
    * - Worst setup slack on global routes against sign-off
-     - +1.037 ns against +0.947 ns
+     - +1.039 ns against +0.971 ns
 
-The worst setup path ends in the middle stage of the real-part multiplier.
-The worst hold paths run from the broadcast inputs, whose smallest input
-delay is 0, into the issue registers at the fast corner.
+The worst setup path, and the one that limits the block's speed, is the
+middle stage of the real-part multiplier, from ``u_multiply_re.u_low.q[0]``
+to ``u_multiply_re.u_mid.q[48]``. It is a ripple-carry chain of 42 gates.
+At the slow corner the data arrive 6.67 ns after the launching clock pin
+(0.43 ns of clock to output and 6.23 ns of logic), against a setup time of
+0.35 ns and the 0.25 ns uncertainty, which leaves +0.971 ns at 120 MHz
+(run trk-signoff-3). A faster clock would need that stage split or a faster
+adder. The worst hold paths run from the broadcast inputs, whose smallest
+input delay is 0, into the issue registers at the fast corner.
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
@@ -424,13 +690,13 @@ Top clock and routing
 From the clock tree on, the top reads the routed partition's views from
 ``build/bvct_trk/final``, which make passes to each stage as
 ``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
-at its clock pin, 1.15 ns at the slow corner and 0.55 ns at the fast, and the
+at its clock pin, 1.17 ns at the slow corner and 0.53 ns at the fast, and the
 top's trees are balanced against it. Sign-off must read the same views.
 
 ``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
 along the north edge of the strip to a middle point, splits to two branch
 points and ends in a tap below each partition's clock pin, so the four taps
-lie the same way down the trunk and the pins see the clock within 4 ps of each
+lie the same way down the trunk and the pins see the clock within 6 ps of each
 other. The tree builder then hangs the strip's registers and clock gates on
 the port as well. It counts the trunk and each partition's insertion delay,
 and balances the strip's registers against them, the broadcast and return
@@ -442,9 +708,16 @@ The two table SRAMs are clocked 0.84 ns ahead of the registers, like the
 partition's banks, so that their data and mask inputs meet 1.05 ns of hold.
 The stage takes their clock pins off the clock before the tree is built, and
 then hangs each on a buffer or an ``sg13g2_dlygate4sd1_1`` from a tree net
-within 800 um, placed at a share of the way from the net's driver to the
-pin. It keeps the branch whose lead comes nearest 0.84 ns and stops on a lead
-that misses by over 0.1 ns.
+whose driver lies within 1,200 um of the pin, placed at a share of the way
+from the net's driver to the pin. It keeps the branch whose lead comes
+nearest 0.84 ns and stops on a lead that misses by over 0.1 ns.
+
+The search reach was 800 um in release 1.1. On release 2.0's top the tree's
+early nets run 886 to 1,133 um from table 0, so within 800 um only two nets
+near the root (0.21 and 0.39 ns) arrived early enough, and the best branch
+led by 1.784 ns. With the reach at 1,200 um table 0 hangs on an
+``sg13g2_buf_4`` at 0.75 of the way along ``clknet_8_0__f_clk`` and leads by
+0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5).
 
 Two settings of the placement change at this stage. The lanes that held the
 broadcast and return registers are released, because the legalizer keeps
@@ -459,7 +732,7 @@ the constraints of both modes again with propagated clocks, repairs
 slow and fast corners, as for the partition.
 
 Before global routing, the top puts an ``sg13g2_antennanp`` beside each
-partition input and beside each gate that a partition drives, 546 in all,
+partition input and beside each gate that a partition drives, 542 in all,
 besides the diodes at its own input ports. The partition's abstract in the
 database states no antenna figures, so the router sees neither the gates
 behind those inputs nor the wire in front of those outputs. It also blocks
@@ -516,7 +789,7 @@ its figures as it runs and exits with 1 on a miss.
        other for over 50 um where one of them is wider than 5 um
      - 5 um
 
-.. list-table:: Clocks of the routed top
+.. list-table:: Clocks of the routed top (run own-checks-5)
    :header-rows: 1
 
    * - Corner
@@ -526,88 +799,95 @@ its figures as it runs and exits with 1 on a miss.
      - Table leads (ns)
      - ``ring_clk`` mean and skew (ns)
    * - slow
-     - 2.115, 0.121
-     - 0.938 to 0.942
-     - -0.053 to +0.000
-     - 0.809, 0.833
-     - 0.578, 0.016
+     - 2.459, 0.157
+     - 1.191 to 1.197
+     - -0.112 to -0.073
+     - 0.800, 0.743
+     - 0.561, 0.056
    * - fast
-     - 0.975, 0.143
-     - 0.451 to 0.452
-     - +0.016 to +0.064
-     - 0.386, 0.401
-     - 0.252, 0.011
+     - 1.101, 0.123
+     - 0.586 to 0.591
+     - -0.006 to +0.037
+     - 0.343, 0.331
+     - 0.242, 0.025
 
-.. list-table:: Results of the routed top
+Table 1's lead of 0.743 ns at the slow corner lies 0.003 ns inside its limit
+of 0.84 +- 0.1 ns. The top's hold at the tables still passed at sign-off
+(run top-signoff-6).
+
+.. list-table:: Results of the routed top (runs top-signoff-6 and own-checks-5)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Worst setup slack, slow corner
-     - +1.686 ns
+     - +1.632 ns
    * - Worst hold slack, fast corner
-     - +0.087 ns
+     - +0.060 ns
    * - Global route overflow and router markers
      - 0
    * - Channels
      - 30.24 um between partitions, 29.76 um between the tables
    * - Closest TopMetal2 run beside a wide line
-     - 5.62 um
-   * - Standard-cell area
-     - 220,228 um2
+     - 6.42 um, over 72 runs
+   * - Standard-cell area, of which spares
+     - 227,150 um2, 7,983 um2
+   * - Utilization with the spares (without)
+     - 18.2% (17.6%)
    * - Signal wire
-     - 1,120,841 um, of which 1,875 um on TopMetal1 and TopMetal2
+     - 1,132,462 um, of which 2,773 um on TopMetal1 and TopMetal2
+   * - Capacitance on global routes against OpenRCX
+     - 116.47 pF against 113.57 pF
+   * - Worst setup slack on global routes against sign-off
+     - +1.653 ns against +1.632 ns
+
+The worst setup path runs from table 1's clock through its 6.78 ns read
+into ``u_qr_table.capture_1``. Release 1.1 had put a gate between
+``init_active`` and each table's ``A_MEN``, which set its figure of
++0.831 ns. Release 2.0 takes the table write enable from a register of its
+own, so that gate is gone. The worst hold path at the fast corner runs from
+``scan_in[2]`` into the scan input of ``u_egress.eg_data[46]``.
 
 .. image:: images/bvct_top_route.png
    :width: 100%
 
-Line initialization ECO
------------------------
+ECO procedures
+--------------
 
-Release 1.1 adds the line initialization to the routed top of release 1.0 as
-an all-layer ECO, since the top holds no spare cells. ``make final-eco`` runs
-``flow/eco/functional_eco.tcl`` on ``build/bvct_top/6_final.odb`` with the
-gate list in ``flow/eco/line_reinit.tcl`` and writes the result to
-``build/eco/bvct_top/``. The partitions and the released databases do not
-change.
+Release 1.1 added the line initialization to release 1.0's routed top as an
+all-layer ECO, because that layout had no spare cells. The procedures of
+that ECO stay in the flow as a library for later all-layer changes.
 
-The gate list names the release's own cells and nets, so it serves only that
-database. It adds 54 gates and five scan flops. The flops take the names
-that synthesis gives the patched RTL's registers, so the equivalence check
-matches them, and each gate sits in front of one register or macro input, or
-decodes the write to ``CONTROL`` from the ring crossing's registers. The new
-flops join scan chain 3 ahead of ``u_sequencer.reinit_pending``.
-
-The stage takes out the fill, places each new cell at the mean of the placed
-pins on its nets (a gate in front of a macro pin at the pin itself), hangs
-each new flop on the nearest clock leaf, reset and scan enable net with room
-under the fanout limit of 8, and legalizes with every other cell locked. It
-then puts back under its own name every fill cell that no new cell covers,
-routes the touched nets again from scratch, fills the rest of the gaps and
-counts what changed against the start. It stops if any start cell moved, was
-resized or was removed other than fill. The stage repeats the two timing
-procedures of ``flow/lib/eco.tcl`` rather than share them, because the
-released layout scripts stay exactly as release 1.0 built them.
-
-.. list-table:: Results of the ECO'd top (runs eco-top-3 and eco-signoff-1)
+.. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Cells added, of them scan flops
-     - 59, 5
-   * - Fill cells removed where the new cells stand
-     - 115
-   * - Start cells moved, resized or removed
-     - 0
-   * - Nets routed again
-     - 151 (132 touched, 19 changed by the router beside them)
-   * - Worst setup slack, slow corner
-     - +0.831 ns, ``init_active`` to table 0's ``A_MEN``
-   * - Worst hold slack, fast corner
-     - +0.087 ns
-   * - Signal wire
-     - 1,147,747 um, 26,906 um more than before the ECO
+   * - File
+     - Content
+   * - ``flow/lib/eco_edit.tcl``
+     - procedures that add a cell or a scan flop, put a new gate in front
+       of a pin, move a pin to another net, stitch new flops into a chain
+       ahead of a given flop, place each new cell at the mean of the pins on
+       its nets, and hang a new flop on the nearest clock leaf, reset and
+       scan enable net with room under the fanout limit
+   * - ``flow/lib/functional_eco.tcl``
+     - the stage that reads a routed database (``START``), takes out the
+       fill, sources a file of edits (``EDITS``), legalizes the new cells
+       with every other cell locked, puts back the fill that no new cell
+       covers, routes the touched nets again and counts the changes. It
+       stops if a start cell moved, was resized or was removed other than
+       fill.
+   * - ``flow/lib/eco_timing.tcl``
+     - the timing procedures that the ECO stage of the build and the
+       functional ECO share
+
+Run the stage with the place-and-route tool, with ``LEVEL``, ``BUILD``,
+``START`` and ``EDITS`` set. The procedures create new cells and legalize
+them, so they serve all-layer changes only and take no spare cell.
+Procedures that use the spares and move no cell will come with the first
+metal-only change. Release 1.1's ECO, run again with this library, gave a
+database identical byte for byte to release 1.1's. The Bitterling-VCT
+specification, section "Releases", gives the history of the releases, and
+runs eco-top-3 and eco-signoff-1 record release 1.1's ECO.
 
 Project checks
 --------------
@@ -621,9 +901,8 @@ noise table, which fails a run when a table SRAM is read other than for a
 prefetch read of the active table, a fault that no port shows.
 ``make project-checks`` runs all four, and ``make scan-shift``,
 ``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
-one at a time. ``make project-checks-eco`` runs them on the ECO'd top. Each
-prints its progress and figures, ends with a PASS or FAIL line, and stops
-make on a miss or on anything it cannot run.
+one at a time. Each prints its progress and figures, ends with a PASS or
+FAIL line, and stops make on a miss or on anything it cannot run.
 
 The checks work on the routed databases of both levels. The place-and-route
 tool writes each level's final netlist to ``build/own/LEVEL/6_final.v``, and
@@ -636,7 +915,9 @@ chain in the netlist from ``scan_in[i]`` through buffers, inverters and the
 flops' ``SCD`` pins to ``scan_out[i]``. At the top it passes through
 ``u_trk0`` to ``u_trk3`` with the partition's chain lengths. It stops on a
 chain that breaks, forks, ends at another output, crosses the partitions out
-of order or mixes clocks, and on a scan flop that no chain holds. The
+of order or mixes clocks, and on a scan flop that no chain holds. It
+leaves the spare flops out by name (``spare_*``) and prints how many, so
+that any other flop off the chains still fails. The
 testbench ``tests/scan/scan_shift_tb.sv`` then holds ``scan_mode`` and
 ``scan_en`` at 1, runs both clocks at 40 ns and shifts a walking one, a
 walking zero and 256 random bits into every chain at once. Each output must
@@ -665,8 +946,10 @@ levels' own timing. Each session times one mode at one corner, with the
 slow or fast Liberty of the cells and SRAMs. The check stops on a
 constraint that matches nothing, an endpoint without a constraint or a
 loaded net without parasitics, and fails on negative setup or hold slack.
-The banks drive their unused data bits 63 to 56 onto nets with no load and
-no wire, so it leaves those 96 drivers out of the count. The worst path of
+It leaves out of that count the drivers of nets with no load and no wire,
+1,776 in all. They are the banks' unused data bits 63 to 56 (96 drivers)
+and the open outputs of the spare cells (300 in each partition and 480 at
+the top). The worst path of
 each group and the ten worst endpoints of each go to
 ``build/own/flat/flat_timing.MODE.CORNER.rpt``.
 
@@ -692,30 +975,37 @@ each group and the ten worst endpoints of each go to
      - ``design.json``
      - design description whose RTL the reset check reads
 
-.. list-table:: Results of the project checks on the routed levels
+.. list-table:: Project checks on the routed levels (run own-checks-5)
    :header-rows: 1
 
    * - Check
      - Result
    * - Scan chains of ``bvct_trk``
-     - 8 chains of 373 or 374 flops, 2,986 in all, each shifts through
+     - 8 chains of 373 or 374 flops, 2,986 in all, each shifts through, 25
+       spare flops left out by name
    * - Scan chains of ``bvct_top``
-     - 8 ``clk`` chains of 1,784 or 1,789 flops, of which 292 or 293 in the
-       top segment, and a ``ring_clk`` chain of 166, each shifts through
+     - 8 ``clk`` chains of 1,785 or 1,789 flops, of which 293 in the top
+       segment, and a ``ring_clk`` chain of 166, each shifts through, 40
+       spare flops left out by name
    * - X on control outputs, RTL and netlists
      - none in 4,000 ``clk`` and 833 ``ring_clk`` cycles, with 3,016 words
        in, 2,997 out and 52 ring responses
+   * - Table reads, the 12 bench runs on the RTL
+     - no read outside a prefetch of the active table
    * - Flat worst setup slack, ``func``, slow and fast corners
-     - +0.947 ns, +3.691 ns
+     - +0.971 ns, +3.674 ns
    * - Flat worst setup slack, ``shift``, slow and fast corners
-     - +18.319 ns, +21.411 ns
+     - +18.418 ns, +21.423 ns
    * - Flat worst hold slack, both modes, slow and fast corners
-     - +0.218 ns, +0.087 ns
+     - +0.284 ns, +0.060 ns
+   * - Floorplan check on both routed levels
+     - all targets met
 
 The worst setup path lies inside each partition, in the middle stage of the
-real-part multiplier, within 1 ps of the partition's own sign-off figure.
-The worst hold paths run from ``in_data`` into the ingress pin registers at
-both corners. The port budgets count from the mean clock arrival at the
+real-part multiplier, and equals the partition's own sign-off figure. At the
+slow corner the worst hold path runs inside a partition into the data input
+of bank 1 and equals the partition's sign-off figure. At the fast corner it
+runs from ``scan_in[2]`` into the scan input of ``u_egress.eg_data[46]`` and
+equals the top's. The port budgets count from the mean clock arrival at the
 top's own registers, as in sign-off, so the check leaves the partitions'
-registers out of that mean while it reads the constraints. Its worst hold
-slack then equals the top's sign-off figure at both corners.
+registers out of that mean while it reads the constraints.

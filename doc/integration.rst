@@ -7,28 +7,43 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
 Each figure on this page names the run that gave it, and the runs are
 recorded under ``runs/``.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds the line initialization, which ``CONTROL`` bits 5 to 2
-start, as the Bitterling-VCT interface page gives in section "Line
-initialization". It was made as an ECO on the routed top of release 1.0, and
-the partition ``bvct_trk`` is unchanged. The ECO kept the outline, the pins
-and their order and the clock tree of release 1.0, and left every cell where
-it stood, apart from fill cells that made room. It added 59 cells, five of
-them scan flip-flops on existing clock leaves. ``make handoff`` writes the
-top's views from the ECO'd top and the partition's from release 1.0's
-partition. Figures that the ECO changed come from its sign-off, run
-eco-signoff-1. Where a figure stayed as it was, the page names that run
-beside the one of release 1.0.
+Release 2.0 carries the line initialization, which ``CONTROL`` bits 5 to 2
+start, in its RTL. Release 1.1 had added it as an all-layer ECO on release
+1.0's routed top. Both levels were laid out again from the RTL on release
+1.1's outlines, power grids, clock plans and pin order, so the outline, the
+pins and the supply straps that you see are as before. The figures on this
+page come from the sign-off runs trk-signoff-3 and top-signoff-6 and the
+project checks of run own-checks-5, and run release-3 records the release
+runs and the hand-off built from a clean checkout.
+
+What changed for the chip since release 1.1:
+
+* The function is exactly release 1.1's. The top's RTL was proved equal to
+  release 1.1's patched RTL (run rtl-equiv-1).
+* The sequencer holds the tables' write enable in a register of its own, so
+  the gate that release 1.1 put in front of each table's ``A_MEN`` and
+  ``A_WEN`` is gone. The top's worst setup slack rose from +0.831 ns to
+  +1.632 ns.
+* Both levels hold spare cells, 140 clusters in the chip, described under
+  `Spare cells`_.
+* The clock trees are new, and the ``clk`` arrivals are later than release
+  1.1's. Take the figures under `Port budgets`_.
+* Every ``clk`` chain holds 293 flip-flops of the strip, so the chains are
+  1,785 or 1,789 long (1,784 to 1,794 before).
+* The static IR drop of the top rose from 0.048% to 0.101%, and the power
+  fell from 173.2 mW to 172.9 mW.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels from their signed-off
 databases into ``build/handoff/bvct_top/`` and ``build/handoff/bvct_trk/``.
-Use the top's views to place the block. The partition's views are there for
-a flat check of the hierarchy.
+Run release-3 records the hand-off of release 2.0. Use the top's views to
+place the block. The partition's views are there for a flat check of the
+hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +58,8 @@ a flat check of the hierarchy.
      - timing views, written one corner a session from the ``func``
        constraints without driving cells
    * - ``LEVEL.v``, ``LEVEL.pg.v``
-     - the final netlist, without and with supply pins, fill and diode
-       cells included
+     - the final netlist, without and with supply pins, fill, diode and
+       spare cells included
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - the OpenRCX extraction, with capacitance scaled by 1.12, 1 and 0.88
        as sign-off takes its corners
@@ -64,7 +79,7 @@ Outline and pins
 ----------------
 
 The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
-(run top-signoff-5, left as it was by the ECO in run eco-signoff-1). The
+(run top-signoff-6, as in release 1.1). The
 outline is frozen, as the specification gives in section "Outlines and RTL
 freeze". The four partitions stand in a row along the north edge,
 ``u_trk0`` to ``u_trk3`` from west to east, and the strip of top-level logic
@@ -98,8 +113,7 @@ reaches 0.72 um in from the edge.
 The south pins follow the order of the Bitterling-VCT interface page, section
 "South-edge pin order". Each victim line's group is centred under its
 partition and the header group on the die. The pin centres lie at these
-distances from the west edge (run top-signoff-5, left as they were by the
-ECO in run eco-signoff-1).
+distances from the west edge (run top-signoff-6, as in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +150,8 @@ ECO in run eco-signoff-1).
      - 3,123.36
 
 The west pins run from north to south in the order below, within the strip.
-Their centres lie at these heights above the south edge (run top-signoff-5,
-left as they were by the ECO in run eco-signoff-1).
+Their centres lie at these heights above the south edge (run top-signoff-6,
+as in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +191,9 @@ SRAM's ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD`` and its ``VSS!``
 to ``VSS``, so the arrays need no supply of their own.
 
 Both supply pins are TopMetal2 straps that run east to west across the whole
-die, 34 for ``VDD`` and 33 for ``VSS`` (runs top-signoff-5 and
-eco-signoff-1). Each is 8.0 um wide. They alternate every 25.2 um, which
-leaves 17.2 um between neighbours, and start and end with ``VDD``. The
+die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-6). Each is 8.0 um
+wide. They alternate every 25.2 um, which leaves 17.2 um between neighbours,
+and start and end with ``VDD``. The
 lowest strap lies 9.78 um above the south edge and the highest 20.02 um
 below the north edge. The straps stop 4.80 um inside the west edge, and
 4.80 um (``VDD``) or 3.72 um (``VSS``) inside the east edge. Your grid joins
@@ -191,27 +205,24 @@ and Metal1, joined to the TopMetal2 straps through its TopMetal1 pins. The
 Bitterling-VCT floorplan page, section "Power grid", gives their widths and
 pitches.
 
-On the testbench's workload the block draws 173 mW at the typical corner, of
-which 38.9 mW in each partition (runs eco-signoff-1 and trk-signoff-2). The
-ECO added 0.04 mW to the 173.14 mW of release 1.0 (run top-signoff-5). The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+On the testbench's workload the block draws 172.9 mW at the typical corner,
+of which 38.8 mW in each partition (runs top-signoff-6 and trk-signoff-3).
+Release 1.1 drew 173.2 mW. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
 TopMetal2
 ~~~~~~~~~
 
-TopMetal2 carries the 67 supply straps and 805 um of signal wire in the
-strip (runs top-signoff-5 and eco-signoff-1). The partitions use no
-TopMetal2.
+TopMetal2 carries the 67 supply straps and 1,886 um of signal wire in the
+strip (run top-signoff-6). The partitions use no TopMetal2.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
 is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
-spacing to that blockage. The closest signal wire beside a strap is 5.62 um
-away, measured with the project's TopMetal2 spacing script on the layouts
-of run top-signoff-5 (run own-checks-3) and of the ECO'd top (run
-own-checks-4).
+spacing to that blockage. The closest signal wire beside a strap is 6.42 um
+away over 72 runs, measured with the project's TopMetal2 spacing script on
+the layout of run top-signoff-6 (run own-checks-5).
 
 For the chip this means:
 
@@ -228,8 +239,8 @@ Static IR drop
 The block may drop 3% of the supply on each rail. Because the drops of the
 two levels add, the specification's limits give 1.5% of it to the top,
 counted from its TopMetal2 straps, and 1.5% to each partition, counted from
-its own TopMetal1 pins. Sign-off measures each level
-with ideal supplies on those pins and the power of the workload.
+its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
+those pins and the power of the workload.
 
 .. list-table::
    :header-rows: 1
@@ -243,29 +254,33 @@ with ideal supplies on those pins and the power of the workload.
    * - top
      - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
      - 1.5%
-     - 0.044%
-     - 0.048%
-     - top-signoff-5, eco-signoff-1
+     - 0.101%
+     - 0.053%
+     - top-signoff-6
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
-     - 0.056%
-     - 0.060%
-     - trk-signoff-2
+     - 0.063%
+     - 0.059%
+     - trk-signoff-3
    * - both levels, added
      -
      - 3%
-     - 0.100%
-     - 0.107%
-     - eco-signoff-1, trk-signoff-2
+     - 0.164%
+     - 0.112%
+     - top-signoff-6, trk-signoff-3
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
 whole length. The drop along the straps from the points where you feed them,
 and the drop in your grid and package, are therefore not in these figures.
-The block uses 0.107% of its 3% on the worse rail and leaves 2.893% unused.
-If the drop of your own grid counts within the same 3%, that is the most it
-may take at the block's straps.
+The block uses 0.164% of its 3% on the worse rail, ``VDD``, and leaves
+2.836% unused. If the drop of your own grid counts within the same 3%, that
+is the most it may take at the block's straps.
+
+The top's worst ``VDD`` point is an input buffer at the south edge beside
+table 1. Its drop doubled from release 1.1's 0.044% with almost the same
+power, and run top-signoff-6 did not find which cells moved it.
 
 Clocks
 ------
@@ -279,8 +294,8 @@ pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
 of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
 section "Top clock and routing". The insertion delays below run from each
-clock pin to the strip's registers, 2,343 on ``clk`` and 166 on ``ring_clk``
-(run eco-signoff-1).
+clock pin to the strip's registers, 2,344 on ``clk`` and 166 on ``ring_clk``
+(run top-signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -293,28 +308,28 @@ clock pin to the strip's registers, 2,343 on ``clk`` and 166 on ``ring_clk``
      - Skew (ns)
    * - ``clk``
      - slow
-     - 2.069
-     - 2.004
-     - 2.119
-     - 0.115
+     - 2.404
+     - 2.341
+     - 2.501
+     - 0.160
    * - ``clk``
      - fast
-     - 0.891
-     - 0.823
-     - 0.949
-     - 0.126
+     - 1.016
+     - 0.965
+     - 1.070
+     - 0.106
    * - ``ring_clk``
      - slow
-     - 0.563
-     - 0.557
-     - 0.571
-     - 0.015
+     - 0.545
+     - 0.535
+     - 0.586
+     - 0.052
    * - ``ring_clk``
      - fast
-     - 0.233
-     - 0.229
+     - 0.224
+     - 0.216
      - 0.240
-     - 0.012
+     - 0.024
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -376,7 +391,7 @@ Each budget counts from the mean clock arrival at the top's own registers,
 outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
 mean. The partitions' registers are left out, because sign-off times the top
 on the partition's timing views, where they are hidden. The project's flat
-timing check takes the same mean. The arrivals of run eco-signoff-1 are:
+timing check takes the same mean. The arrivals of run top-signoff-6 are:
 
 .. list-table::
    :header-rows: 1
@@ -386,17 +401,18 @@ timing check takes the same mean. The arrivals of run eco-signoff-1 are:
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.069
-     - 1.321
-     - 0.891
+     - 2.404
+     - 1.508
+     - 1.016
    * - ``ring_clk``
-     - 0.563
-     - 0.353
-     - 0.233
+     - 0.545
+     - 0.340
+     - 0.224
 
-The ECO moved the ``clk`` arrivals by at most 0.003 ns from those of
-release 1.0 (run top-signoff-5), and left those of ``ring_clk`` as they
-were.
+Release 2.0's clock trees are new. Its ``clk`` arrivals are 0.335 ns (slow),
+0.187 ns (typical) and 0.125 ns (fast) later than release 1.1's, and its
+``ring_clk`` arrivals 0.009 to 0.018 ns earlier, so time the block with
+these figures and not with release 1.1's.
 
 When you time the block in the chip, count every port delay from the clock
 at the block's clock pin plus the arrival in this table for the corner. A
@@ -458,7 +474,7 @@ shift. Run both clocks at 25 MHz (40 ns) while you shift.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
-the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-4).
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-5).
 
 .. list-table::
    :header-rows: 1
@@ -469,13 +485,9 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-4).
      - Of which in the strip and in each partition
    * - 0, 1, 2, 4, 5 and 6
      - ``clk``
-     - 1,784
-     - 292 and 373
-   * - 3
-     - ``clk``
-     - 1,794
-     - 298 and 374
-   * - 7
+     - 1,785
+     - 293 and 373
+   * - 3 and 7
      - ``clk``
      - 1,789
      - 293 and 374
@@ -484,24 +496,143 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-4).
      - 166
      - 166 and none
 
-The ECO stitched its five flip-flops, ``u_sequencer.line_only`` and
-``u_sequencer.line_skip[0]`` to ``[3]`` in that order, into the strip
-segment of chain 3 just ahead of ``u_sequencer.reinit_pending``, which made
-that chain five longer than in release 1.0. Each output repeats its chain's
-input exactly the chain's length later, with no inversion. The SRAMs' BIST
-ports are tied off in their wrappers, so the block offers no memory test of
-its own.
+Each output repeats its chain's input exactly the chain's length later, with
+no inversion. The spare flip-flops lie on no chain. The SRAMs' BIST ports
+are tied off in their wrappers, so the block offers no memory test of its
+own.
+
+Spare cells
+-----------
+
+The block holds clusters of spare cells, so that a late fix can be made in
+the metal layers alone. Each partition holds 25 clusters and the strip 40,
+140 in the chip. The Bitterling-VCT floorplan page, section "Spare cells",
+gives the grid, the reach and the reason for each kind, and draws each level
+with its spares marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In each partition
+     - In the strip
+     - In the chip
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 25
+     - 40
+     - 140
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 2
+     - 50
+     - 80
+     - 280
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 50
+     - 80
+     - 280
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 50
+     - 80
+     - 280
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - 50
+     - 80
+     - 280
+   * - ``nand3``
+     - ``sg13g2_nand3_1``
+     - 1
+     - 25
+     - 40
+     - 140
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 25
+     - 40
+     - 140
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 25
+     - 40
+     - 140
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 4
+     - 100
+     - 160
+     - 560
+   * - all
+     -
+     - 16
+     - 400
+     - 640
+     - 2,240
+
+Each spare is named ``spare_c<N>_<kind><k>``, for example ``spare_c3_mux1``,
+and its tie net ``spare_c<N>_tie<k>_net``. Inside a partition the names take
+the instance's prefix, as in ``u_trk2/spare_c3_mux1``. The clusters stand on
+a grid of 150 um pitch over the rows, where no macro is in the way. No
+register lies farther than 106.6 um from a cluster in a partition or
+149.3 um in the strip (run own-checks-5).
+
+Every spare input is tied low and every output is left open. A spare flop's
+clock, reset and scan enable are therefore low, so it sits in reset with its
+clock low, and no chain holds it. The project's clock tree and scan shift
+checks leave the spare flops out by name and fail on any other flop that no
+clock reaches or no chain holds.
+
+In the hand-off views the spares are ordinary cells. The netlists
+(``LEVEL.v`` and ``LEVEL.pg.v``) list each spare with its inputs on its tie
+net and no net on its outputs, the GDS holds their layout, and the SPEF
+holds their tie nets. The abstract and the timing views show nothing of
+them, because no path runs through them. Sign-off's DRC and LVS took them in
+like any other cell (runs trk-signoff-3 and top-signoff-6).
+
+To use a spare gate in a metal-only change, take the inputs you need off its
+tie net, connect them and the output to the nets of the fix, and route the
+changed nets. A tie cell may be left with fewer loads. To use a spare flop,
+also connect its clock to a nearby clock leaf net with room under the
+fanout limit of 8, its reset to the reset net of its domain and its scan
+enable to the ``scan_en`` tree, and stitch it into a chain of its clock. That
+chain then grows by one. A change inside the partition changes all four
+placements, since the partition is hardened once. The flow has no
+procedures for such a change yet. Its all-layer ECO procedures create new
+cells and legalize them, so they use no spare, and procedures that take the
+spares will come with the first metal-only change.
+
+Speed
+-----
+
+The block meets 120 MHz at the slow corner with +0.971 ns of setup slack
+(run trk-signoff-3). That worst path lies inside every partition, in the
+middle stage of the real-part multiplier, from ``u_multiply_re.u_low.q[0]``
+to ``u_multiply_re.u_mid.q[48]``. It is a ripple-carry chain of 42 gates,
+whose data arrive 6.67 ns after the launching clock pin, and it limits the
+block's speed. The strip's own worst path, a read of table 1 with 6.78 ns of
+access time, has +1.632 ns (run top-signoff-6). The flat timing of the whole
+block finds the partition's path with the same slack (run own-checks-5).
 
 Antennas at the pins
 --------------------
 
 Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it,
 inside the outline, and each of the 200 outputs is driven by a buffer or a
-delay cell (run top-signoff-5, left as they were by the ECO). When you check
-the antenna ratio of a chip wire that ends on an input pin, count that
-diode's diffusion like a driver's.
-Sign-off found no net inside the block over its antenna ratio (runs
-eco-signoff-1 and trk-signoff-2).
+delay cell (run top-signoff-6). When you check the antenna ratio of a chip
+wire that ends on an input pin, count that diode's diffusion like a
+driver's. Sign-off found no net inside the block over its antenna ratio
+(runs top-signoff-6 and trk-signoff-3).
 
 Left to the chip
 ----------------
@@ -518,7 +649,7 @@ Some checks were not run on the block, and they fall to the chip.
   Liberty.
 * The whole layout at once. DRC and LVS of the top took each partition as a
   black box, and the partition passed both in a run of its own
-  (trk-signoff-2). No run has checked the merged layout of both levels in
+  (trk-signoff-3). No run has checked the merged layout of both levels in
   one piece.
 * The supply beyond the straps. The static drop was measured with ideal
   supplies on the pins, and no package or bump model was given, as described

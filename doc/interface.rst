@@ -283,9 +283,9 @@ initialization, at most 520 cycles after the synchronized reset is released.
 Line initialization
 -------------------
 
-The line initialization is new in release 1.1. It restarts the tracking of
-the victim lines that you choose, while the other lines keep their
-coefficients. Release 1.0 ignores ``CONTROL`` bits 5 to 2.
+The line initialization restarts the tracking of the victim lines that you
+choose, while the other lines keep their coefficients. It was added in
+release 1.1, and release 1.0 ignores ``CONTROL`` bits 5 to 2.
 
 To start one, write ``CONTROL`` with bit 1 clear and bit 2 + v set for each
 victim line v to restart. A write with bit 1 set runs the full
@@ -454,9 +454,10 @@ group issues, for the next group (group 0 after group 127), when the word
 waiting to issue finds its group neither current nor prefetched, and, with
 no word waiting, after a swap taken at once, for group 0 of the new table.
 The shadow table is never read, and is enabled only for ``TABLE_DATA``
-writes and initialization writes. Neither table is read during an initialization. No prefetch starts
-while an initialization runs, an initialization starts only when no
-prefetch is running, and its writes hold both read enables low. After a full
+writes and initialization writes. Neither table is read during an
+initialization. No prefetch starts while an initialization runs, an
+initialization starts only when no prefetch is running, and its writes hold
+both read enables low. After a full
 initialization the prefetched group is loaded with ``Q_INIT`` and ``R_INIT``
 without a read, and a line initialization neither reads nor writes either
 table.

@@ -61,6 +61,8 @@ Units
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``bvct_bank_ram``, ``bvct_table_ram``, ``bvct_clock_gate``, ``bvct_sync`` and
 ``bvct_reset_sync``. The SRAM wrappers tie the BIST port off and ``A_DLY`` to 1.
+Both levels also hold clusters of spare cells for later changes (see
+`Spare cells`_).
 
 Update pipeline
 ---------------
@@ -124,29 +126,32 @@ which comes nearest the plan. No logic is added to reach a size.
    * - ``bvct_trk``, each
      - 14,500
      - 11,368
-     - 14,497
-     - trk-signoff-2
+     - 14,959
+     - trk-signoff-3
    * - ``bvct_top``, its own cells
      - 11,000
-     - 4,897
-     - 9,321
-     - top-signoff-5
+     - 4,932
+     - 9,786
+     - top-signoff-6
    * - both levels, four partitions and the top
      - 69,000
-     - 50,369
-     - 67,309
-     - trk-signoff-2, top-signoff-5
+     - 50,404
+     - 69,622
+     - trk-signoff-3, top-signoff-6
 
 The counts are of standard cells, without the 14 SRAMs and the fill cells.
 The placed counts take in what layout adds: buffers, the clock trees, hold
-cells and antenna diodes.
+cells, antenna diodes and the spare cells. The spares are 400 cells of each
+partition and 640 of the top. Sign-off's own count of all levels, 49,899,
+leaves buffers and tie cells aside.
 
-The partitions come within 1% of the plan, and the top falls 1,679 short,
-which is most of the 1,691 by which the block misses 69,000. The top holds no
-arithmetic. Every multiply, divide and sum of the update lies in the
-partitions, and the Q and R tables are SRAMs. The top's synthesized netlist
-is 2,504 flip-flops and 2,393 other cells, and its largest operators are sums
-of 9 to 17 bits. Most of its flip-flops hold words in transit.
+Without its spares the partition comes within 0.4% of the plan (14,559
+cells), and the top falls 1,854 cells short, so that the block without
+spares misses 69,000 by 1,618. The top holds no arithmetic. Every multiply,
+divide and sum of the update lies in the partitions, and the Q and R tables
+are SRAMs. The top's synthesized netlist is 2,510 flip-flops and 2,422 other
+cells, and its largest operators are sums of 9 to 17 bits. Most of its
+flip-flops hold words in transit.
 
 .. list-table:: Word registers of the top
    :header-rows: 1
@@ -168,8 +173,9 @@ of 9 to 17 bits. Most of its flip-flops hold words in transit.
    * - Return registers, four partitions
      - 132
 
-Layout then adds about 4,400 cells to the top, most of them repair and port
-buffers, the clock trees and antenna diodes.
+Layout then adds about 4,850 cells to the top, most of them
+repair and port buffers, the clock trees, antenna diodes and the spare
+cells.
 
 Bank rotation
 -------------
@@ -208,12 +214,19 @@ partitions, and writes the same address of both table SRAMs in the same
 cycle. The control registers ``P_INIT``, ``Q_INIT`` and ``R_INIT`` are kept
 through a REINIT, so REINIT is how new initial values take effect.
 
-Release 1.1 adds the line initialization (``CONTROL`` bits 5 to 2) as an ECO
-of release 1.0's routed layout, without new ports. It runs the same
-512-cycle sequence, but writes only the partitions of the chosen victim
-lines and neither table SRAM, and it keeps the table select, a pending swap
-and the prefetched Q and R words. The Bitterling-VCT interface page, section
-"Line initialization", gives its outcome in every case.
+A line initialization (``CONTROL`` bits 5 to 2) runs the same 512-cycle
+sequence, but writes only the partitions of the chosen victim lines and
+neither table SRAM, and it keeps the table select, a pending swap and the
+prefetched Q and R words. Each partition has its own ``bc_valid`` and
+``bc_init``, so the top alone decides which partitions receive the writes,
+and the partition needs no change. The Bitterling-VCT interface page,
+section "Line initialization", gives its outcome in every case.
+
+The table SRAMs' ``A_MEN`` and ``A_WEN`` need about 1 ns of setup at the
+slow corner. The sequencer therefore gives the tables the write enable of
+an initialization from a register of its own (``init_write``), which is set
+only for a full initialization, so that no gate for the line initialization
+sits between a register and those pins.
 
 Clocks, resets and test
 -----------------------
@@ -232,11 +245,11 @@ released on the second clock edge) and bypassed when ``scan_mode`` is high.
 Every flip-flop is a scan flip-flop. The partition has eight chains, stitched
 by location. The top has eight ``clk`` chains, each through its own top
 segment and then through the matching chain of ``u_trk0`` to ``u_trk3``, and
-one ``ring_clk`` chain on bit 8. Clock gates are ``sg13g2_slgcp_1`` cells
-with ``scan_en`` on the test enable, one for each register group with an
-enable. In ``func`` both ``scan_en`` and ``scan_mode`` are held low. In
-``shift`` both clocks run at 25 MHz, ``scan_mode`` is held high and
-``scan_en`` is timed as an input.
+one ``ring_clk`` chain on bit 8. The spare flops lie on no chain. Clock
+gates are ``sg13g2_slgcp_1`` cells with ``scan_en`` on the test enable, one
+for each register group with an enable. In ``func`` both ``scan_en`` and
+``scan_mode`` are held low. In ``shift`` both clocks run at 25 MHz,
+``scan_mode`` is held high and ``scan_en`` is timed as an input.
 
 Constraints
 -----------
@@ -388,7 +401,8 @@ Outlines and RTL freeze
 
 The RTL was frozen once the sign-off runs stopped calling for RTL changes.
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test. The outlines follow from it.
+failing test. The outlines follow from it. Release 2.0 changes the top's RTL
+for the line initialization and keeps both outlines.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
@@ -396,7 +410,8 @@ standard cells of the frozen netlist fill 52% of the core less the three
 banks and their halos. At placement the cells take 288,784 um2, the core is
 1,030,071 um2 and the banks with their halos take 487,225 um2, which leaves
 542,846 um2 and gives 53.2%. That makes 334 rows, 1,262.52 um, and a die of
-830.40 x 1,262.52 um (1,048,397 um2).
+830.40 x 1,262.52 um (1,048,397 um2). With the spare cells of release 2.0
+the placed utilization in the same outline is 54.0% (trk-signoff-3).
 
 The top's width is four partitions and three channels of 30.24 um
 (3,412.32 um) plus the margins and edge channels, 3,460.32 um or 7,209
@@ -405,3 +420,43 @@ broadcast and return lanes, the table SRAMs and the top's logic, 450 rows or
 1,701.00 um. The die is 3,460.32 x 1,701.00 um (5,886,004 um2), 2.03 to 1
 with its long side south.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a late fix can be made in
+the metal layers alone. Release 1.1's change had to rewrite every layer of
+the top, because that layout had no free gates. The clusters are placed on
+a regular grid after global placement and scan stitching, so that no spare
+joins a chain, and the detailed placer legalizes them with the other cells.
+Every spare input is tied low and every output is left open, so a spare flop
+sits in reset with its clock low. Repair and resizing leave the spare gates
+alone. Every spare instance name begins with ``spare_`` and gives the
+cluster and the kind, so that a change and a sign-off exception can find the
+spares by pattern. The Bitterling-VCT floorplan page, section "Spare cells",
+gives the mix of a cluster, the pitch, the count at each level and the
+reason for each.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - b26f7b2
+     - The first design. Both levels are implemented from the RTL.
+   * - 1.1
+     - 723bcf6
+     - The line initialization, made as an all-layer ECO on release 1.0's
+       routed top. The RTL, testbench and model changes were kept as
+       patches, and the partition did not change.
+   * - 2.0
+     - named in the release record (release-3)
+     - The line initialization in the RTL, with the table write enable
+       taken from a register of its own, and spare cells at both levels.
+       Both levels are implemented again from the RTL, with release 1.1's
+       outlines, power grids, clock plans, pin orders and limits.

@@ -31,10 +31,8 @@ Files
      - Generated scripts and expected egress words, read with ``$readmemh``.
    * - ``tb/bvct_tb_table_reads.sv``
      - The table read check, bound into ``bvct_qr_table`` outside sign-off.
-   * - ``eco/tb.patch``, ``eco/model.patch``
-     - The line initialization of release 1.1 in the bench and the model.
-   * - ``tests/faults/eco_*.patch``
-     - Faults of release 1.1 that the bench must catch.
+   * - ``tests/faults/line_*.patch``
+     - Faults of the line initialization that the bench must catch.
 
 Running the bench
 -----------------
@@ -49,11 +47,21 @@ Build the bench from the project root with every ``rtl/*.v`` file, the kit's
    verilator --binary --timing -f files.f --top-module bvct_tb -Mdir obj -j 2
    obj/Vbvct_tb +test=workload +period_ns=8.333
 
-Run it once for each entry of the table below, from the project root, with
-``+period_ns=8.333`` last. Each run prints ``CASE`` lines as it goes and ends
-with ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason and stops. The
-twelve runs take about four seconds together. The simulator of the team
-runs the same file list and plusargs, and ``tools/`` holds its command.
+Run it once for each of the 12 runs in the table below, from the project
+root, with ``+period_ns=8.333`` last. These are the bench runs of the design
+description ``design.json``, which sign-off reads. Each run prints ``CASE``
+lines as it goes and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with
+the reason and stops. The 12 runs take about 4 seconds together (run
+top-signoff-6). The simulator of the team runs the same file list and
+plusargs, and ``tools/`` holds its command.
+
+Sign-off takes at most 12 runs, so two runs group several tests.
+``+test=`` takes a comma-separated list and runs its tests one after
+another. Before each test after the first the bench lets the block empty,
+resets both domains and waits for the initialization, so that each test
+starts as a run of its own does, and the watchdog counts from the start of
+each test. You can run any test alone, for example ``+test=xring`` or
+``+test=line_swap``.
 
 You can add these plusargs while you debug a run.
 
@@ -158,19 +166,18 @@ with both resets and the initialization that follows them.
        half of the shadow table loaded, then a full sweep checked bit for bit.
        ``ring_rst_n`` alone with ring traffic, both resets together, and each
        reset at its minimum length of three cycles.
-   * - ``+test=xcore``
+   * - ``+test=xcore,xring``
      - ``crossing_core_reset_at_ring_cycle_0`` to ``_13``,
-       ``crossing_core_reset_held_past_the_answer``
-     - A minimum ``rst_n`` started 0 to 13 ring cycles after a register write
-       enters the ring node, so that it falls in every cycle of the
-       handshake. The write must not survive the reset. The last case holds
-       the reset for 60 cycles, so the ring side answers not accepted before
-       the core can.
-   * - ``+test=xring``
-     - ``crossing_ring_reset_at_half_cycle_0`` to ``_27``,
+       ``crossing_core_reset_held_past_the_answer``, then
+       ``crossing_ring_reset_at_half_cycle_0`` to ``_27``,
        ``crossing_both_resets_at_ring_cycle_0`` to ``_7``
-     - A minimum ``ring_rst_n`` started every half ring cycle across the
-       handshake while three sweeps run, then both resets together.
+     - Test ``xcore`` starts a minimum ``rst_n`` 0 to 13 ring cycles after a
+       register write enters the ring node, so that it falls in every cycle
+       of the handshake. The write must not survive the reset. Its last case
+       holds the reset for 60 cycles, so the ring side answers not accepted
+       before the core can. Test ``xring`` starts a minimum ``ring_rst_n``
+       every half ring cycle across the handshake while three sweeps run,
+       then both resets together.
    * - ``+test=vectors``
      - ``vectors_extremes``, ``vectors_mixed``, ``vectors_rounding``
      - The scripts in ``tests/cases``, checked against the expected words in
@@ -179,6 +186,102 @@ with both resets and the initialization that follows them.
      - ``random_mixture``
      - Random segments of sweeps with gaps, restarts, stray words, register
        accesses, idle swaps and REINITs.
+   * - ``+test=line_between,line_cut,line_refused,line_swap,line_reinit,line_ingress,line_workload,line_reset``
+     - the cases of `Line initialization tests`_
+     - The line initialization of the Bitterling-VCT interface page, section
+       "Line initialization", in every case that the page gives.
+
+All 12 runs pass, and the worst sweep of ``workload`` and ``line_workload``
+is 1,560 cycles (run top-signoff-6).
+
+Line initialization tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's model restarts the chosen lines when a line initialization is
+answered accepted, with coefficients of 0 and the variance ``P_INIT``, and
+holds a swap requested with it or before it until the line initialization
+ends. The ``in_ready`` bounds of a REINIT apply to a line initialization.
+After each one the bench prints the cycles from the rise of ``in_ready`` to
+the acceptance and to the issue of the first word, and the cases compare
+them with the table "First word after a line initialization" of the
+interface page. The ids E1 to E4 are findings of the design review, section
+"Line initialization".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Test
+     - Cases
+     - What it covers
+   * - ``line_between``
+     - ``line_between_setup_table_1_active``,
+       ``line_between_keeps_table_select_and_group_0``,
+       ``line_between_holds_a_swap_pending_at_the_sweep_end``
+     - Both tables get words of their own in the groups that the cases
+       read, and a SWAP leaves table 1 active. A line initialization of line
+       1 between sweeps must keep table 1 and the prefetched group 0. Then a
+       swap requested after tone 508 is still pending when the next line
+       initialization is requested, the sweep ends during the drain, and the
+       swap must wait for the end (E1, E2).
+   * - ``line_cut``
+     - ``line_cut_setup_table_1_active``,
+       ``line_cut_new_sweep_fetches_group_0``,
+       ``line_cut_in_order_resume_keeps_the_swap_and_group_words``,
+       ``line_cut_resume_takes_the_swap_at_tone_508``,
+       ``line_cut_new_sweep_on_table_0``
+     - Sweeps cut short by the drain. A new sweep after the line
+       initialization must fetch group 0 and stall six cycles. An in-order
+       resume must issue at once with the kept group words, and a swap
+       pending before the request must wait for tone 508 (E1, E2).
+   * - ``line_refused``
+     - ``line_refused_while_waiting_for_the_drain``,
+       ``line_refused_while_running``,
+       ``line_refused_requests_retried``
+     - A read while the line initialization waits for the drain, then
+       LINE_REINIT, REINIT, SWAP, ``P_INIT`` and ``TABLE_DATA`` writes and a
+       ``STATUS`` read while it runs. Each must be refused and counted in
+       ``OVERRUNS``, which is read meanwhile, and must take effect when
+       retried (E3).
+   * - ``line_swap``
+     - ``line_swap_setup_table_1_active``,
+       ``line_swap_idle_taken_at_the_end``,
+       ``line_swap_in_order_resume_taken_at_tone_508``,
+       ``line_swap_resume_past_tone_508_taken_at_the_end``,
+       ``line_swap_new_sweep_taken_before_its_first_word``
+     - SWAP and LINE_REINIT in one write while idle, before an in-order
+       resume short of tone 508 and past it, and before a new sweep.
+       ``STATUS`` is read where the swap must be taken (E4).
+   * - ``line_reinit``
+     - ``line_reinit_setup_table_1_active_swap_pending``,
+       ``line_reinit_with_line_bits_in_one_write``,
+       ``line_reinit_every_bit_in_one_write_while_idle``,
+       ``line_reinit_after_a_line_initialization``,
+       ``line_reinit_control_write_without_requests``
+     - REINIT with LINE_REINIT bits, and with bits 5 to 0 all set, must run
+       the full initialization from new initial values, select table 0 and
+       drop a pending swap, and so must a REINIT after a line
+       initialization. A write with bits 5 to 0 clear and every higher bit
+       set must start nothing.
+   * - ``line_ingress``
+     - ``line_ingress_first_word_after_the_end``
+     - A line initialization of all four lines with ``in_valid`` held high.
+       The first word must be accepted at the first edge after ``in_ready``
+       rises and issue at the next.
+   * - ``line_workload``
+     - ``line_workload``
+     - Three sweeps back to back on a ring carrying other frames, with a
+       shadow table load and a SWAP, then a line initialization of lines 0
+       and 2 and two more sweeps. The sweep after the line initialization
+       may take no more than 1,560 cycles. The run prints
+       ``FIGURE sweep_cycles N``.
+   * - ``line_reset``
+     - ``line_reset_setup_table_1_active_swap_pending``,
+       ``line_reset_during_the_line_initialization``,
+       ``line_reset_while_the_line_initialization_waits``
+     - A core reset while a line initialization runs, and while one waits
+       for the drain. The full initialization must follow, with table 0
+       selected, no swap pending and the registers at their reset values.
 
 What the scoreboard checks
 --------------------------
@@ -307,20 +410,71 @@ read outside that rule, or during an initialization.
 
 Sign-off's bench refuses a bind and any reference inside the design, so the
 check is one of the project's own checks. ``make table-reads`` runs every run
-of the bench with the checker bound in, on the RTL of release 1.0, and fails
-unless each ends with ``BENCH PASS``. ``make table-reads-eco`` does the same
-on the patched copy of release 1.1. The project checks of each release
-(``make project-checks`` and ``make project-checks-eco``) include them, and
-so does ``make ci``.
+of the bench with the checker bound in, on the RTL, and fails unless each
+ends with ``BENCH PASS``. ``make project-checks`` and ``make ci`` include
+it.
 
-Mutants that survive
+Faults
+------
+
+Four faults in ``tests/faults/`` each leave out one gating of the line
+initialization, and the top's sign-off configuration lists them. Each is a
+patch on the RTL, and sign-off passes only if the bench then fails, as it
+does for all four (run top-signoff-6). Run test by test on release 1.1's
+RTL, the line tests failed as below on the first three faults, and the other
+tests passed. The fourth was added with release 2.0 and has been run only
+in sign-off, where the line run failed on egress data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Fault
+     - Left out
+     - Tests that fail
+   * - ``line_table_select_cleared``
+     - The start of a line initialization no longer keeps the table select,
+       so table 0 becomes active as after a REINIT (E1).
+     - ``line_between``, ``line_cut``, ``line_swap`` and ``line_workload``
+       on egress data, ``line_reinit`` on ``STATUS`` (0 read, 1 expected)
+   * - ``line_swap_dropped``
+     - The start no longer keeps a pending swap (E1).
+     - ``line_between`` and ``line_swap`` on egress data, ``line_cut`` on
+       ``STATUS`` (9 read, B expected)
+   * - ``line_prefetch_reloaded``
+     - The prefetched group words are loaded with ``Q_INIT`` and ``R_INIT``
+       and the current group tag is cleared, as after a REINIT (E2).
+     - ``line_between``, ``line_cut`` and ``line_workload`` on egress data,
+       ``line_swap`` on a stall past its allowance
+   * - ``line_tables_overwritten``
+     - A line initialization writes ``Q_INIT`` and ``R_INIT`` into both
+       tables as a REINIT does, while it keeps the table select and the
+       prefetched group (E1).
+     - the line run in sign-off, on the egress word of tone 4, slot 0. Not
+       run test by test.
+
+The line tests also fail on release 1.0's RTL, which ignores ``CONTROL``
+bits 5 to 2, so no initialization starts. Seven of them stop at the
+``in_ready`` bound with ``in_ready high 0 cycles after a line
+initialization`` (or 1 cycle). ``line_refused`` fails because the read that
+must be refused while the line initialization waits is accepted.
+
+Coverage and mutants
 --------------------
 
+The bench covers all 403 lines and 221 of the 223 branches (99.1%) of the
+top's RTL (run top-signoff-6). The two branches left lie in the reset
+synchronizer and the ring crossing, as on release 1.1's RTL, where it
+covered 405 of 405 lines and 221 of 223 branches.
+
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 28 of the 30, up from 26 before the ``rounding`` script and
-the last cases of the ``swap`` run were added, and all 20 of the control
-draw. Two survive. Neither changes a value at the ports, but only the first
-is equivalent.
+bench catches 29 of the 30 and all 20 of the control draw (run
+top-signoff-6), after it proved two more mutants equivalent and left them
+out of the draw. The one survivor is the first of the two below. On the RTL
+of releases 1.0 and 1.1 it caught 28 of the 30, up from 26 before the
+``rounding`` script and the last cases of the ``swap`` run were added, and
+all 20 of the control draw. Two survived. Neither changes a value at the
+ports, but only the first is equivalent.
 
 * ``saturations != 16'hffff`` held at 1 in the enable of the
   ``SATURATIONS`` clock gate. At 65,535 a clipped update then clocks the
@@ -341,7 +495,21 @@ is equivalent.
   that must stay idle and wastes power in every cycle. The table read check
   catches it at the first read of table 0 outside a prefetch. That check
   runs outside sign-off, so sign-off's count still lists the mutant as a
-  survivor and gives 28 of 30.
+  survivor.
+
+A second draw (``--seed 1``) on release 1.1's RTL caught 29 of 30 and 19 of
+20, and two survived.
+
+* ``~active_table`` held at 1 in the read enable of table 0, in the control
+  draw. While table 1 is active, every prefetch then reads table 0 as well.
+  It is of the same kind as the read enable survivor above, invisible at the
+  ports and not equivalent. The table read check's rule forbids any read of
+  table 0 while table 1 is active.
+* ``g_broadcast[0].init_copy`` never reset. The register is clocked in every
+  cycle and loads ``init_active_next``, which is 1 while the core reset is
+  asserted. A reset lasts at least three cycles with the clock running, so
+  the register loads 1, its reset value, before the reset ends. Within the
+  reset rules of the interface page the mutant is equivalent.
 
 Two former survivors are now caught:
 
@@ -359,191 +527,73 @@ Two former survivors are now caught:
   interface page, section Initialization, where the 512-cycle
   initialization runs once every accepted word has left.
 
-Release 1.1
------------
+RTL equivalence with release 1.1
+--------------------------------
 
-Release 1.1 adds the line initialization, which the Bitterling-VCT
-interface page gives in section "Line initialization". Its changes to the
-RTL, the bench and the model are patches in ``eco/``, so that ``rtl/``,
-``tb/`` and ``model/`` still build release 1.0.
-
-Building the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``
-into ``build/eco/src/`` and applies every ``eco/*.patch`` there. It runs
-again whenever a source or a patch changes. The design file
-``designs/bvct_top_eco.json`` points the bench, the coverage and the mutants
-at that copy, and ``make function-eco`` runs the three. To build the bench
-by hand, take the file list of `Running the bench`_ from
-``build/eco/src/``.
-
-Runs
-~~~~
-
-Sign-off takes at most 12 runs. The ECO's bench keeps every run of release
-1.0 and groups tests to stay within that number. ``+test=`` takes a
-comma-separated list and runs its tests one after another. Before each test
-after the first the bench lets the block empty, resets both domains and
-waits for the initialization, so that each test starts as a run of its own
-does, and the watchdog counts from the start of each test. The grouped
-runs are:
-
-.. code-block:: text
-
-   +test=xcore,xring
-   +test=line_between,line_cut,line_refused,line_swap,line_reinit,line_ingress,line_workload,line_reset
-
-You can run any line test alone, for example ``+test=line_swap``. The
-bench's model restarts the chosen lines when a line initialization is
-answered accepted, with coefficients of 0 and the variance ``P_INIT``, and
-holds a swap requested with it or before it until the line initialization
-ends. The ``in_ready`` bounds of a REINIT apply to a line initialization.
-After each one the bench prints the cycles from the rise of ``in_ready`` to
-the acceptance and to the issue of the first word, and the cases compare
-them with the table "First word after a line initialization" of the
-interface page. The ids E1 to E4 are findings of the design review, section
-"Line initialization ECO".
+Release 2.0 must keep the function of release 1.1 exactly. Its RTL holds the
+line initialization, and the gating of the table writes now comes from a
+register of its own, so that the registers of the two releases do not
+match one to one. ``make equiv-rtl`` therefore proves the top's RTL equal to
+release 1.1's RTL (commit 723bcf6, release 1.0's RTL with the line
+initialization applied) by comparing outputs. The equivalence tool runs
+twice on ``bvct_top``, once with each design as the golden, with the
+partitions as black boxes, and leaves every register free after reset. The
+job builds release 1.1's RTL from the repository's history, and ``tools/``
+holds its command. Only a proof passes, and a run that ends without an
+answer fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
 
-   * - Test
-     - Cases
-     - What it covers
-   * - ``line_between``
-     - ``line_between_setup_table_1_active``,
-       ``line_between_keeps_table_select_and_group_0``,
-       ``line_between_holds_a_swap_pending_at_the_sweep_end``
-     - Both tables get words of their own in the groups that the cases
-       read, and a SWAP leaves table 1 active. A line initialization of line
-       1 between sweeps must keep table 1 and the prefetched group 0. Then a
-       swap requested after tone 508 is still pending when the next line
-       initialization is requested, the sweep ends during the drain, and the
-       swap must wait for the end (E1, E2).
-   * - ``line_cut``
-     - ``line_cut_setup_table_1_active``,
-       ``line_cut_new_sweep_fetches_group_0``,
-       ``line_cut_in_order_resume_keeps_the_swap_and_group_words``,
-       ``line_cut_resume_takes_the_swap_at_tone_508``,
-       ``line_cut_new_sweep_on_table_0``
-     - Sweeps cut short by the drain. A new sweep after the line
-       initialization must fetch group 0 and stall six cycles. An in-order
-       resume must issue at once with the kept group words, and a swap
-       pending before the request must wait for tone 508 (E1, E2).
-   * - ``line_refused``
-     - ``line_refused_while_waiting_for_the_drain``,
-       ``line_refused_while_running``,
-       ``line_refused_requests_retried``
-     - A read while the line initialization waits for the drain, then
-       LINE_REINIT, REINIT, SWAP, ``P_INIT`` and ``TABLE_DATA`` writes and a
-       ``STATUS`` read while it runs. Each must be refused and counted in
-       ``OVERRUNS``, which is read meanwhile, and must take effect when
-       retried (E3).
-   * - ``line_swap``
-     - ``line_swap_setup_table_1_active``,
-       ``line_swap_idle_taken_at_the_end``,
-       ``line_swap_in_order_resume_taken_at_tone_508``,
-       ``line_swap_resume_past_tone_508_taken_at_the_end``,
-       ``line_swap_new_sweep_taken_before_its_first_word``
-     - SWAP and LINE_REINIT in one write while idle, before an in-order
-       resume short of tone 508 and past it, and before a new sweep.
-       ``STATUS`` is read where the swap must be taken (E4).
-   * - ``line_reinit``
-     - ``line_reinit_setup_table_1_active_swap_pending``,
-       ``line_reinit_with_line_bits_in_one_write``,
-       ``line_reinit_every_bit_in_one_write_while_idle``,
-       ``line_reinit_after_a_line_initialization``,
-       ``line_reinit_control_write_without_requests``
-     - REINIT with LINE_REINIT bits, and with bits 5 to 0 all set, must run
-       the full initialization from new initial values, select table 0 and
-       drop a pending swap, and so must a REINIT after a line
-       initialization. A write with bits 5 to 0 clear and every higher bit
-       set must start nothing.
-   * - ``line_ingress``
-     - ``line_ingress_first_word_after_the_end``
-     - A line initialization of all four lines with ``in_valid`` held high.
-       The first word must be accepted at the first edge after ``in_ready``
-       rises and issue at the next.
-   * - ``line_workload``
-     - ``line_workload``
-     - Three sweeps back to back on a ring carrying other frames, with a
-       shadow table load and a SWAP, then a line initialization of lines 0
-       and 2 and two more sweeps. The sweep after the line initialization
-       may take no more than 1,560 cycles. The run prints
-       ``FIGURE sweep_cycles N``.
-   * - ``line_reset``
-     - ``line_reset_setup_table_1_active_swap_pending``,
-       ``line_reset_during_the_line_initialization``,
-       ``line_reset_while_the_line_initialization_waits``
-     - A core reset while a line initialization runs, and while one waits
-       for the drain. The full initialization must follow, with table 0
-       selected, no swap pending and the registers at their reset values.
+   * - Figure
+     - Result
+   * - Verdict
+     - equivalent, with each design as the golden in turn (run rtl-equiv-1)
+   * - Run time
+     - 3 s and 13 s for the two jobs, 16 s for the whole script on 4
+       threads
+   * - Seen to fail on a changed RTL
+     - not equivalent in both jobs, exit 1, on a copy where the current
+       group tag is cleared by ``init_start`` instead of ``full_start``. A
+       folder without RTL stops the script with exit 5.
 
-On the patched copy all 12 runs pass, and the worst sweep is 1,560 cycles
-(run eco-signoff-1).
+Clock domain crossings are not judged by this proof. Sign-off's crossing
+check covers them.
 
-Faults
-~~~~~~
+Spare cells in the project checks
+---------------------------------
 
-``signoff/bvct_top_eco.toml`` lists three faults in ``tests/faults/``. Each is
-a patch on the patched copy that leaves out one gating of the line
-initialization, and sign-off passes only if the bench then fails, as it
-does for all three (run eco-signoff-1). Run alone, the line tests fail as
-below on each fault, and the others pass.
+Both levels hold clusters of spare cells (the Bitterling-VCT floorplan page,
+section "Spare cells"), and the name of every spare instance begins with
+``spare_``. A spare flop is a scan flop held in reset with its clock tied
+low, and no chain holds it. A check that lists every scan flop, or every
+clock pin of a flop, as a register would therefore fail on it. Each project
+check that lists registers takes its sinks from the registers that the
+clock reaches, or leaves ``spare_*`` out by name, and its output says which
+and how many spares it left out. None leaves out more than ``spare_*``, so a
+design register that no clock reaches, or that no chain holds, still fails
+the check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
 
-   * - Fault
-     - Left out
-     - Tests that fail
-   * - ``eco_table_select_cleared``
-     - The start of a line initialization no longer keeps the table select,
-       so table 0 becomes active as after a REINIT (E1).
-     - ``line_between``, ``line_cut``, ``line_swap`` and ``line_workload``
-       on egress data, ``line_reinit`` on ``STATUS`` (0 read, 1 expected)
-   * - ``eco_swap_dropped``
-     - The start no longer keeps a pending swap (E1).
-     - ``line_between`` and ``line_swap`` on egress data, ``line_cut`` on
-       ``STATUS`` (9 read, B expected)
-   * - ``eco_prefetch_reloaded``
-     - The prefetched group words are loaded with ``Q_INIT`` and ``R_INIT``
-       and the current group tag is cleared, as after a REINIT (E2).
-     - ``line_between``, ``line_cut`` and ``line_workload`` on egress data,
-       ``line_swap`` on a stall past its allowance
+   * - Check
+     - Registers taken from
+     - Spares left out
+   * - Clock tree measurement of ``bvct_trk``
+     - every flip-flop of the level, spares left out by name
+     - 25
+   * - Clock tree measurement of ``bvct_top``
+     - the flip-flops that each clock reaches, and it fails on any other
+       flip-flop that is not a spare
+     - 40
+   * - Scan shift
+     - every scan flop of the final netlist must lie on a chain, spares
+       left out by name
+     - 25 in the partition, 40 at the top
+   * - Reset X check
+     - none, because it judges the control outputs only
+     - none
 
-Release 1.0 fails every line test
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With the patched bench on release 1.0's RTL every line test fails. Release
-1.0 ignores ``CONTROL`` bits 5 to 2, so no initialization starts. Seven of
-the tests stop at the ``in_ready`` bound with ``in_ready high 0 cycles after
-a line initialization`` (or 1 cycle). ``line_refused`` fails because the
-read that must be refused while the line initialization waits is accepted.
-
-Coverage and mutants
-~~~~~~~~~~~~~~~~~~~~
-
-On the patched copy the bench covers every line (405 of 405) and 99.1% of
-the branches (221 of 223, run eco-signoff-1). The two branches left are the
-two of release 1.0, in the reset synchronizer and the ring crossing.
-
-Sign-off's draw catches 28 of 30 mutants and all 20 of the control draw
-(run eco-signoff-1).
-The two survivors are those of release 1.0 given under `Mutants that
-survive`_. A second draw (``--seed 1``) catches 29 of 30 and 19 of 20, and
-two survive.
-
-* ``~active_table`` held at 1 in the read enable of table 0, in the control
-  draw. While table 1 is active, every prefetch then reads table 0 as well.
-  It is of the same kind as the read enable survivor of the first draw,
-  invisible at the ports and not equivalent. The table read check's rule
-  forbids any read of table 0 while table 1 is active.
-* ``g_broadcast[0].init_copy`` never reset. The register is clocked in every
-  cycle and loads ``init_active_next``, which is 1 while the core reset is
-  asserted. A reset lasts at least three cycles with the clock running, so
-  the register loads 1, its reset value, before the reset ends. Within the
-  reset rules of the interface page the mutant is equivalent.
+The figures are those of run own-checks-5. Each changed check was seen to
+fail once on a bad input (run check-bad-5).

@@ -45,7 +45,7 @@ Against release 1.1's top (eco-signoff-1, the ECO'd top of release 1.0):
      - 227,150 um2
    * - Utilization at placement, with and without spares
      - 16.9%
-     - 17.5%, 16.9%
+     - 17.6%, 17.0%
    * - Power, static IR drop
      - 173.19 mW, 0.048%
      - 172.92 mW, 0.101%
