@@ -455,7 +455,7 @@ Releases
        routed top. The RTL, testbench and model changes were kept as
        patches, and the partition did not change.
    * - 2.0
-     - named in the release record (release-3)
+     - e76f3d3
      - The line initialization in the RTL, with the table write enable
        taken from a register of its own, and spare cells at both levels.
        Both levels are implemented again from the RTL, with release 1.1's

@@ -57,3 +57,5 @@ top-cts-5,bvct_top,cts,,,,,,,054b64f
 trk-signoff-3,bvct_trk,sign-off,0.971,0.000,0.087,0,0,305667,bbd238c
 top-signoff-6,bvct_top,sign-off,1.632,0.000,0.060,0,0,227150,91fcef6
 own-checks-5,both,flat,0.971,0.000,0.060,,,,91fcef6
+release-3,bvct_trk,release,0.971,0.000,0.087,0,0,305667,e76f3d3
+release-3,bvct_top,release,1.632,0.000,0.060,0,0,227150,e76f3d3
