@@ -31,3 +31,6 @@ run_check_script = LEVEL=$(1) BUILD=$(2) THREADS=$(CHECK_THREADS) $(3) $(PNR) -e
 
 # Run the testbench of file list $(1) with top $(2) and timescale $(3), plusargs $(4), into log $(5), for at most $(6) seconds
 run_bench_simulation = timeout $(6) $(SIM) sim -nospecify --threads $(CHECK_THREADS) --timescale $(3) -f $(1) --top $(2) $(4) > $(5) 2>&1
+
+# Synthesize level $(1) from the RTL folder $(2) (a patched copy) into folder $(3)
+run_eco_synthesis = mkdir -p $(3) && RTL_DIR=$(2) $(SYNTH) tools/synth.tcl $(1) $(3) $(THREADS) $(QUOTIENT_WIDTH) 2>&1 | tee $(3)/synth.log
