@@ -460,3 +460,36 @@ $(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(le
 		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
 
 handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
+
+# Release 2.1: the clip flags, a metal-only change on release 2.0's routed top
+# The patches in eco/ change copies of the RTL, testbench and model in
+# build/eco/src, so that the sources above still rebuild release 2.0.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
+.PHONY: eco-src eco-synth function-eco
+
+$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
+	cp -r rtl tb model $(ECO)/src/
+	cp -r tests/cases $(ECO)/src/tests/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-src: $(ECO)/src/applied
+
+# Synthesize the patched RTL: the new netlist that the change's cones come from, and the
+# reference of the change's equivalence
+$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
+	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
+
+eco-synth: $(ECO)/synth/synth.v
+
+# Testbench, coverage and mutants of the patched copy
+function-eco: eco-src
+	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
