@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
 source [file join [file dirname [info script]] .. flow lib scan.tcl]
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
 source $flow_dir/$level/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "2_place"}]
 
@@ -18,6 +19,13 @@ apply_kit_setup
 read_constraints $func_sdc
 set block [ord::get_db_block]
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+# Read the spare map of a metal-only change, if one is given
+set spare_map [dict create]
+set map_given [info exists ::env(SPARE_MAP)]
+if {$map_given} {
+    set spare_map [read_spare_map $::env(SPARE_MAP)]
+}
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -74,10 +82,12 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-# Measure utilization over the core less macros and their halos
+# Measure utilization over the core less macros and their halos. A used
+# spare counts as a cell of the design.
 stage_banner "utilization"
 set cell_area 0.0
 set spare_area 0.0
+set unused_count 0
 set cells {}
 set spares {}
 foreach inst [$block getInsts] {
@@ -90,8 +100,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
     if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $area}]
         lappend spares $inst
+        if {![dict exists $spare_map [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr unused_count
+        }
     }
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
@@ -100,8 +113,8 @@ set free_area [expr {$core_area - $kept_out}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set design_utilization [expr {100.0 * ($cell_area - $spare_area) / $free_area}]
 puts [format "core %.0f um2, macros and halos %.0f um2, free %.0f um2" $core_area $kept_out $free_area]
-puts [format "standard cells: %d, %.0f um2, of which spares %d, %.0f um2" \
-    [llength $cells] $cell_area [llength $spares] $spare_area]
+puts [format "standard cells: %d, %.0f um2, of which %sspares %d, %.0f um2" \
+    [llength $cells] $cell_area [expr {$map_given ? "unused " : ""}] $unused_count $spare_area]
 puts [format "utilization without the spares: %.1f %%" $design_utilization]
 
 # Judge the target with the spares, which take row space like any other cell.
@@ -325,14 +338,19 @@ if {[info exists scan_links]} {
 }
 
 # Count the design's flops. The spare flops are left out by name, since they
-# are on no chain and their clock is tied low.
+# are on no chain and their clock is tied low. A spare flop that the map uses
+# is a register of the design and must be on a chain.
 set scan_total 0
 set plain_total 0
 set spare_flops 0
+set used_flops 0
 set first_stages 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $spare_map [$inst getName]] && [$master isSequential]} {
+        incr used_flops
+    }
+    if {[string match spare_* [$inst getName]] && ![dict exists $spare_map [$inst getName]]} {
         if {[$master isSequential]} {
             incr spare_flops
         }
@@ -346,7 +364,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan flops: $scan_total, on chains: $traced, plain flops: $plain_total, synchronizer first stages: $first_stages"
-puts "spare flops left out by name: $spare_flops"
+if {$map_given} {
+    puts "unused spare flops left out by name: $spare_flops, used spare flops counted as scan flops: $used_flops"
+} else {
+    puts "spare flops left out by name: $spare_flops"
+}
 if {$traced != $scan_total || $plain_total > 0} {
     miss "[expr {$scan_total - $traced}] scan flops off the chains, $plain_total plain flops"
 }
@@ -364,9 +386,9 @@ set spare_mix {
     oai21 sg13g2_o21ai_1   1
     tie   sg13g2_tielo     4
 }
-set spare_kinds {}
+set mix_kinds {}
 foreach {kind master count} $spare_mix {
-    lappend spare_kinds $kind
+    lappend mix_kinds $kind
     set spare_master($kind) $master
     set spare_count($kind) $count
 }
@@ -375,7 +397,7 @@ set off_scheme {}
 foreach inst $spares {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![regexp "^spare_c(\\d+)_([join $spare_kinds |])(\\d+)\$" $name -> cluster kind index]
+    if {![regexp "^spare_c(\\d+)_([join $mix_kinds |])(\\d+)\$" $name -> cluster kind index]
         || $master ne $spare_master($kind) || $index >= $spare_count($kind)} {
         lappend off_scheme "$name ($master)"
         continue
@@ -386,11 +408,13 @@ if {[llength $off_scheme] > 0} {
     miss "[llength $off_scheme] spares are off the naming scheme or the mix: [lrange $off_scheme 0 4]"
 }
 
-# Count each cluster's kinds and find its centre
+# Count each cluster's kinds and find its centre. The centre takes every cell
+# as inserted, used or not, because cells never move in a metal-only change.
 set cluster_centers [dict create]
 set complete 0
-foreach kind $spare_kinds {
+foreach kind $mix_kinds {
     set total($kind) 0
+    set left($kind) 0
 }
 foreach cluster [lsort -integer [dict keys $clusters]] {
     set held [dict create]
@@ -400,6 +424,9 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
     foreach {kind inst} $members {
         dict incr held $kind
         incr total($kind)
+        if {![dict exists $spare_map [$inst getName]]} {
+            incr left($kind)
+        }
         lassign [inst_center $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
@@ -407,7 +434,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
     set size [expr {[llength $members] / 2}]
     dict set cluster_centers $cluster [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
     set short {}
-    foreach kind $spare_kinds {
+    foreach kind $mix_kinds {
         set count [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
         if {$count < $spare_count($kind)} {
             lappend short "$kind ($count of $spare_count($kind))"
@@ -419,8 +446,16 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
         incr complete
     }
 }
-foreach kind $spare_kinds {
-    puts [format "%-6s %-17s %d a cluster, %4d in all" $kind $spare_master($kind) $spare_count($kind) $total($kind)]
+foreach kind $mix_kinds {
+    if {$map_given} {
+        puts [format "%-6s %-17s %d a cluster, %4d in all, %4d left unused" \
+            $kind $spare_master($kind) $spare_count($kind) $total($kind) $left($kind)]
+    } else {
+        puts [format "%-6s %-17s %d a cluster, %4d in all" $kind $spare_master($kind) $spare_count($kind) $total($kind)]
+    }
+}
+if {$map_given} {
+    puts "used spares: [dict size $spare_map], [tcl::mathop::+ {*}[lmap kind $mix_kinds {set left($kind)}]] left unused"
 }
 puts "clusters: [dict size $clusters], complete: $complete"
 if {[dict size $clusters] == 0} {
@@ -451,10 +486,20 @@ if {[info exists spare_pitch]} {
     miss "spare_pitch is not set for $level, so the distance has no limit"
 }
 set registers {}
+set used_registers 0
 foreach inst $cells {
-    if {![string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-        lappend registers $inst
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
     }
+    if {[dict exists $spare_map [$inst getName]]} {
+        incr used_registers
+    } elseif {[string match spare_* [$inst getName]]} {
+        continue
+    }
+    lappend registers $inst
+}
+if {$map_given} {
+    puts "used spare flops among the registers: $used_registers"
 }
 if {[dict size $cluster_centers] == 0} {
     miss "no cluster to measure the [llength $registers] registers from"
@@ -501,6 +546,8 @@ if {[dict size $cluster_centers] == 0} {
 #
 # Synthesis keeps the hierarchy only in register and clock gate names
 # (u_sequencer.reinit_pending$_DFFE_PP0P_), so those cells mark the blocks.
+# A used spare flop marks the block of the register it implements, and only
+# the spares that no map uses count towards the need.
 set reach_radius 150.0
 set reach_blocks {bvct_top {u_sequencer u_registers u_ring_crossing}}
 set reach_need {flop 5 mux 17 nand2 7 nor2 34 inv 28 nand3 2 aoi21 0 oai21 0}
@@ -510,7 +557,11 @@ if {[dict exists $reach_blocks $level]} {
     foreach prefix [dict get $reach_blocks $level] {
         set points {}
         foreach inst $cells {
-            if {[string match "$prefix.*" [$inst getName]]} {
+            set name [$inst getName]
+            if {[dict exists $spare_map $name] && [dict get $spare_map $name kind] eq "flop"} {
+                set name [dict get $spare_map $name target]
+            }
+            if {[string match "$prefix.*" $name]} {
                 lappend points [inst_center $inst]
             }
         }
@@ -534,20 +585,23 @@ if {[dict exists $reach_blocks $level]} {
     set held [dict create]
     foreach cluster $reached {
         foreach {kind inst} [dict get $clusters $cluster] {
-            dict incr held $kind
+            if {![dict exists $spare_map [$inst getName]]} {
+                dict incr held $kind
+            }
         }
     }
     puts [format "clusters within %.0f um: %d of %d" $reach_radius [llength $reached] [dict size $clusters]]
     foreach {kind need} $reach_need {
         set count [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
-        puts [format "%-6s %4d in reach, %3d needed" $kind $count $need]
+        puts [format "%-6s %4d %sin reach, %3d needed" $kind $count [expr {$map_given ? "unused " : ""}] $need]
         if {$count < $need} {
             miss "only $count spare $kind cells within [format %.0f $reach_radius] um of the control logic, $need needed"
         }
     }
 }
 
-# Check that every spare input is tied low, every output open, and the tie fanout
+# Check that every spare input is tied low, every output open, and the tie
+# fanout. A used spare is held to its map by the stages' own spare check instead.
 stage_banner "spare ties"
 set tie_fanout_limit 8
 set ties 0
@@ -558,7 +612,12 @@ set inputs 0
 set untied {}
 set outputs 0
 set connected {}
+set used_spares 0
 foreach inst $spares {
+    if {[dict exists $spare_map [$inst getName]]} {
+        incr used_spares
+        continue
+    }
     set is_tie [expr {[[$inst getMaster] getName] eq "sg13g2_tielo"}]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
@@ -616,6 +675,12 @@ if {[llength $connected] > 0} {
 }
 if {$over_limit > 0} {
     miss "$over_limit spare tie cells drive over $tie_fanout_limit inputs, $worst_tie drives $worst_fanout"
+}
+if {$map_given} {
+    puts "used spares left out above: $used_spares"
+    if {[catch {check_spares $::env(SPARE_MAP)} message]} {
+        miss "the used spares are not as mapped, or the unused ones not as inserted: $message"
+    }
 }
 
 # Hold the routing layers to the locked limits

@@ -1,6 +1,7 @@
 # Clock tree measurement
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
 source $flow_dir/$level/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -51,17 +52,26 @@ extract_for_timing $rules_file
 
 # Collect the flip-flop and bank clock pins. Every flop is a sink but the
 # spare flops, which are left out by name because their clock is tied low.
-# A register of the design that no clock reaches still fails below.
+# A spare flop that the spare map uses is a register like any other. A
+# register of the design that no clock reaches still fails below.
 set block [ord::get_db_block]
+set spare_map [dict create]
+if {[info exists ::env(SPARE_MAP)]} {
+    set spare_map [read_spare_map $::env(SPARE_MAP)]
+}
 set flop_pins {}
 set bank_pins {}
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend bank_pins [get_pins [$inst getName]/A_CLK]
     } elseif {[$master isSequential] && [regexp {^sg13g2_s?df} [$master getName]]} {
-        if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $spare_map [$inst getName]]} {
+            incr used_flops
+            lappend flop_pins [get_pins [$inst getName]/CLK]
+        } elseif {[string match spare_* [$inst getName]]} {
             incr spare_flops
         } else {
             lappend flop_pins [get_pins [$inst getName]/CLK]
@@ -69,7 +79,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "sinks: [llength $flop_pins] flip-flops, [llength $bank_pins] banks"
-puts "spare flops left out by name: $spare_flops"
+if {[info exists ::env(SPARE_MAP)]} {
+    puts "unused spare flops left out by name: $spare_flops, used spare flops among the sinks: $used_flops"
+} else {
+    puts "spare flops left out by name: $spare_flops"
+}
 if {[llength $flop_pins] == 0 || [llength $bank_pins] == 0} {
     fail "no clock sinks found"
 }

@@ -1,6 +1,7 @@
 # Top level clock tree measurement
 
 source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
 source $flow_dir/$level/setup.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 set rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -110,6 +111,12 @@ set partitions [lsort $partitions]
 
 # Take each clock's sinks from its registers. A flop on neither clock must
 # be a spare, named spare_*, whose clock is tied low, and any other fails.
+# A spare flop that the spare map uses must be on a clock, and with a map an
+# unused one must not.
+set spare_map [dict create]
+if {[info exists ::env(SPARE_MAP)]} {
+    set spare_map [read_spare_map $::env(SPARE_MAP)]
+}
 set clocked [dict create]
 foreach clock {clk ring_clk} {
     set flop_pins($clock) {}
@@ -128,20 +135,41 @@ foreach clock {clk ring_clk} {
 }
 set spare_flops 0
 set unclocked {}
+set used_clocked {}
+set unused_clocked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![regexp {^sg13g2_s?df} [$master getName]] || [dict exists $clocked [$inst getName]]} {
+    set name [$inst getName]
+    if {[$master isBlock] || ![regexp {^sg13g2_s?df} [$master getName]]} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $spare_map $name]} {
+        if {[dict exists $clocked $name]} {
+            lappend used_clocked "$name on [dict get $clocked $name]"
+        } else {
+            lappend unclocked $name
+        }
+    } elseif {[dict exists $clocked $name]} {
+        if {[info exists ::env(SPARE_MAP)] && [string match spare_* $name]} {
+            lappend unused_clocked $name
+        }
+    } elseif {[string match spare_* $name]} {
         incr spare_flops
     } else {
-        lappend unclocked [$inst getName]
+        lappend unclocked $name
     }
 }
-puts "flops on no clock: $spare_flops spares, left out by name, and [llength $unclocked] others"
+if {[info exists ::env(SPARE_MAP)]} {
+    puts [string trimright "used spare flops among the sinks: [llength $used_clocked] [join [lrange $used_clocked 0 4] {, }]"]
+    puts "flops on no clock: $spare_flops unused spares, left out by name, and [llength $unclocked] others"
+} else {
+    puts "flops on no clock: $spare_flops spares, left out by name, and [llength $unclocked] others"
+}
 if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] flops are on no clock: [lrange $unclocked 0 4]"
+}
+if {[llength $unused_clocked] > 0} {
+    fail "[llength $unused_clocked] spare flops that the map leaves unused are on a clock: [lrange $unused_clocked 0 4]"
 }
 puts "sinks of clk: [llength $partitions] partitions, [llength $table_pins] tables"
 if {[llength $partitions] != 4 || [llength $table_pins] != 2} {

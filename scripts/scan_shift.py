@@ -11,6 +11,8 @@ INVERTER = re.compile(r"^sg13g2_inv_")
 CLOCK_GATE = re.compile(r"^sg13g2_(s?lgcp)_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SPARE = re.compile(r"^spare_")
+SPARE_KINDS = ("flop", "mux", "nand2", "nor2", "inv", "nand3", "aoi21", "oai21")
+MAP_PIN = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)=(\S+)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -211,7 +213,64 @@ class Netlist:
         return "unknown"
 
 
-def trace_chains(netlist, chain_count, through):
+def read_spare_map(path):
+    """Read a spare map into {instance: {"kind", "target", "pins"}}, one used spare a line."""
+    used = {}
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path} line {number}"
+            if len(words) < 4:
+                faults.append(f"{where} does not parse")
+                continue
+            name, kind, target = words[:3]
+            if kind not in SPARE_KINDS or not re.match(rf"^spare_c\d+_{kind}\d+$", name):
+                faults.append(f"{where}: unknown spare {name} of kind {kind}")
+                continue
+            if name in used:
+                faults.append(f"{where}: {name} is mapped twice")
+                continue
+            pins = {}
+            for word in words[3:]:
+                match = MAP_PIN.match(word)
+                if not match or match.group(1) in pins:
+                    faults.append(f"{where} does not parse at {word}")
+                    break
+                pins[match.group(1)] = match.group(2)
+            else:
+                used[name] = {"kind": kind, "target": target, "pins": pins}
+    if faults:
+        raise ChainError(f"{len(faults)} faults in the spare map: {'; '.join(faults[:4])}")
+    print(f"read {path}: {len(used)} used spares")
+    return used
+
+
+def check_spare_map(module, used):
+    """Hold each used spare of a netlist to the nets that the map gives its pins."""
+    faults = []
+    for name, entry in sorted(used.items()):
+        if name not in module.instances:
+            faults.append(f"{name} is not in {module.name}")
+            continue
+        cell, connections = module.instances[name]
+        if entry["kind"] == "flop" and not SCAN_FLOP.match(cell):
+            faults.append(f"{name} is {cell}, not a scan flop")
+        # The map gives nets as the layout database names them, with escaped brackets
+        mapped = {pin: re.sub(r"\\(.)", r"\1", net) for pin, net in entry["pins"].items()}
+        found = {pin: nets[0] for pin, nets in connections.items() if len(nets) == 1}
+        for pin in sorted(set(mapped) | set(found)):
+            if pin not in mapped:
+                faults.append(f"{name}/{pin} is on {found[pin]}, and the map leaves the pin out")
+            elif mapped[pin] != found.get(pin):
+                faults.append(f"{name}/{pin} is on {found.get(pin, 'no net')}, not {mapped[pin]}")
+    if faults:
+        raise ChainError(f"{len(faults)} used spares of {module.name} are not as mapped: {'; '.join(faults[:4])}")
+
+
+def trace_chains(netlist, chain_count, through, used=None):
     """Trace each chain from scan_in[i] to a scan output; return a list of chain records."""
     chains = []
     taken = {}
@@ -259,9 +318,21 @@ def trace_chains(netlist, chain_count, through):
 
     # Leave the spare flops out by name: they are on no chain, and their clock is tied low
     all_flops = [name for name, (cell, _) in netlist.module.instances.items() if SCAN_FLOP.match(cell)]
-    spares = [name for name in all_flops if name not in taken and SPARE.match(name)]
-    orphans = [name for name in all_flops if name not in taken and not SPARE.match(name)]
-    print(f"{netlist.module.name}: {len(taken)} flops on chains, {len(spares)} spare flops left out by name")
+    if used is None:
+        spares = [name for name in all_flops if name not in taken and SPARE.match(name)]
+        orphans = [name for name in all_flops if name not in taken and not SPARE.match(name)]
+        print(f"{netlist.module.name}: {len(taken)} flops on chains, {len(spares)} spare flops left out by name")
+        return chains, orphans
+
+    # With a spare map, a used spare flop is a register and must be on a chain, and an unused one must not
+    spares = [name for name in all_flops if name not in taken and SPARE.match(name) and name not in used]
+    orphans = [name for name in all_flops if name not in taken and (name in used or not SPARE.match(name))]
+    on_chains = [name for name in taken if name in used]
+    stray = [name for name in taken if SPARE.match(name) and name not in used]
+    print(f"{netlist.module.name}: {len(taken)} flops on chains, {len(on_chains)} of them used spares, "
+          f"{len(spares)} unused spare flops left out by name")
+    if stray:
+        raise ChainError(f"{len(stray)} spare flops that the map leaves unused are on a chain, first {stray[0]}")
     return chains, orphans
 
 
@@ -277,9 +348,13 @@ def prepare(args):
     log = os.path.join(args.out, "sim.log")
     if os.path.exists(log):
         os.remove(log)
+    used = read_spare_map(args.spare_map) if args.spare_map else None
     partition = read_netlist(args.partition)["bvct_trk"]
     print(f"read {args.partition}: {len(partition.instances)} instances")
-    trk_chains, orphans = trace_chains(Netlist(partition, {}), scan_ports(partition), {})
+    trk_used = used if args.level == "bvct_trk" else None
+    if trk_used is not None:
+        check_spare_map(partition, trk_used)
+    trk_chains, orphans = trace_chains(Netlist(partition, {}), scan_ports(partition), {}, trk_used)
     if orphans:
         raise ChainError(f"{len(orphans)} scan flops of bvct_trk are on no chain, first {orphans[0]}")
     chains = trk_chains
@@ -289,7 +364,9 @@ def prepare(args):
         top = modules["bvct_top"]
         print(f"read {args.netlist}: {len(top.instances)} instances")
         through = {chain["index"]: (chain["length"], chain["inverted"]) for chain in trk_chains}
-        chains, orphans = trace_chains(Netlist(top, {"bvct_trk": partition}), scan_ports(top), through)
+        if used is not None:
+            check_spare_map(top, used)
+        chains, orphans = trace_chains(Netlist(top, {"bvct_trk": partition}), scan_ports(top), through, used)
         if orphans:
             raise ChainError(f"{len(orphans)} scan flops of bvct_top are on no chain, first {orphans[0]}")
         expected_clocks = {chain["index"]: ["clk"] for chain in chains}
@@ -367,6 +444,7 @@ def main():
     parser.add_argument("--partition", default="build/own/bvct_trk/6_final.v")
     parser.add_argument("--netlist", default="build/own/bvct_top/6_final.v")
     parser.add_argument("--testbench", default="tests/scan/scan_shift_tb.sv")
+    parser.add_argument("--spare-map", help="spare map of a metal-only change to the level's netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

@@ -359,17 +359,142 @@ proc report_spares {} {
         [expr {100.0 * $cell_area / $free_area}] [expr {100.0 * ($cell_area - $spare_area) / $free_area}] $free_area]
 }
 
+# Read a spare map, one used spare a line (instance, kind, the register or
+# gate it implements, then PIN=NET for every signal pin), and return a dict
+# from each instance to its kind, target and pin nets. Stop on a line that
+# does not parse, an unknown spare or pin, or a pin left out.
+proc read_spare_map {file} {
+    if {![file readable $file]} {
+        fail "spare map $file is missing"
+    }
+    set handle [open $file]
+    set lines [split [read $handle] \n]
+    close $handle
+
+    # Look instances up only where a database is loaded
+    set block [ord::get_db_block]
+    set clusters ""
+    if {$block ne "NULL" && $block ne ""} {
+        set property [odb::dbIntProperty_find $block spare_clusters]
+        if {$property ne "NULL"} {
+            set clusters [$property getValue]
+        }
+    }
+
+    set map [dict create]
+    set faults 0
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set where "spare map line $number"
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] < 4} {
+            puts "$where does not parse: $line"
+            incr faults
+            continue
+        }
+        lassign $words name kind target
+
+        # Check the instance against the kind and the mix
+        set master ""
+        foreach {mix_kind mix_master count} $::spare_kinds {
+            if {$mix_kind eq $kind} {
+                set master $mix_master
+                set limit $count
+            }
+        }
+        if {$master eq ""} {
+            puts "$where: unknown kind $kind"
+            incr faults
+            continue
+        }
+        if {![regexp "^spare_c(\\d+)_${kind}(\\d+)\$" $name -> cluster index] || $index >= $limit
+            || ($clusters ne "" && $cluster >= $clusters)
+            || ($block ne "NULL" && $block ne "" && [$block findInst $name] eq "NULL")} {
+            puts "$where: unknown spare $name of kind $kind"
+            incr faults
+            continue
+        }
+        if {[dict exists $map $name]} {
+            puts "$where: $name is mapped twice"
+            incr faults
+            continue
+        }
+
+        # Check the pins against the cell's signal pins
+        set pins [dict create]
+        set parsed 1
+        foreach word [lrange $words 3 end] {
+            if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(\S+)$} $word -> pin net]} {
+                puts "$where does not parse at $word"
+                set parsed 0
+            } elseif {[dict exists $pins $pin]} {
+                puts "$where: $name/$pin is listed twice"
+                set parsed 0
+            } else {
+                dict set pins $pin $net
+            }
+        }
+        set expected {}
+        foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+            if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+                lappend expected [$mterm getName]
+            }
+        }
+        set unknown {}
+        foreach pin [dict keys $pins] {
+            if {$pin ni $expected} {
+                lappend unknown $pin
+            }
+        }
+        set missing {}
+        foreach pin $expected {
+            if {![dict exists $pins $pin]} {
+                lappend missing $pin
+            }
+        }
+        if {[llength $unknown] > 0} {
+            puts "$where: $master has no pin [join $unknown {, }]"
+            set parsed 0
+        }
+        if {[llength $missing] > 0} {
+            puts "$where: $name leaves out [join $missing {, }]"
+            set parsed 0
+        }
+        if {!$parsed} {
+            incr faults
+            continue
+        }
+        dict set map $name [dict create kind $kind target $target pins $pins]
+    }
+    if {$faults > 0} {
+        fail "$faults faults in spare map $file"
+    }
+    puts "spare map $file: [dict size $map] used spares"
+    return $map
+}
+
 # Stop unless every cluster holds its cells as inserted: each cell present
 # with its master, every input on a tie net of its cluster, every output
 # open, each tie net driven by its own tie cell within the fanout limit, and
-# dont_touch where it was set
-proc check_spares {} {
+# dont_touch where it was set. With a spare map, a used spare must keep its
+# master and place, lose dont_touch and have each pin on exactly its mapped
+# net, and a tie net may lose the pins that the map moves off it, never gain.
+proc check_spares {{map_file ""}} {
     set block [ord::get_db_block]
     set property [odb::dbIntProperty_find $block spare_clusters]
     if {$property eq "NULL"} {
         fail "the database records no spare clusters"
     }
     set clusters [$property getValue]
+    set used [dict create]
+    if {$map_file ne ""} {
+        set used [read_spare_map $map_file]
+    }
     set ties [spare_tie_loads]
     set faults 0
     set cells 0
@@ -392,12 +517,36 @@ proc check_spares {} {
                 puts "spare ${prefix}_$name is [[$inst getMaster] getName], not $master"
                 incr faults
             }
-            if {[$inst isDoNotTouch] == [string match flop* $name]} {
-                puts "spare ${prefix}_$name has dont_touch [$inst isDoNotTouch]"
-                incr faults
-            }
             if {![$inst isPlaced]} {
                 puts "spare ${prefix}_$name is not placed"
+                incr faults
+            }
+
+            # Hold a used spare to its map
+            if {[dict exists $used ${prefix}_$name]} {
+                if {[$inst isDoNotTouch]} {
+                    puts "used spare ${prefix}_$name still has dont_touch"
+                    incr faults
+                }
+                dict for {pin mapped} [dict get $used ${prefix}_$name pins] {
+                    set iterm [$inst findITerm $pin]
+                    if {$iterm eq "NULL"} {
+                        puts "used spare ${prefix}_$name has no pin $pin"
+                        incr faults
+                        continue
+                    }
+                    set net [$iterm getNet]
+                    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                    if {$net_name ne $mapped} {
+                        puts "used spare ${prefix}_$name/$pin is on $net_name, not $mapped"
+                        incr faults
+                    }
+                }
+                continue
+            }
+
+            if {[$inst isDoNotTouch] == [string match flop* $name]} {
+                puts "spare ${prefix}_$name has dont_touch [$inst isDoNotTouch]"
                 incr faults
             }
             foreach iterm [$inst getITerms] {
@@ -433,7 +582,18 @@ proc check_spares {} {
                 puts "spare ${prefix}_tie$k is [[$inst getMaster] getName] with dont_touch [$inst isDoNotTouch], net [$net isDoNotTouch]"
                 incr faults
             }
-            set expected [lsort [lmap load [lindex $ties $k] {join [list ${prefix}_[lindex $load 0] [lindex $load 1]] /}]]
+
+            # Drop the loads that the map moves off this net
+            set expected {}
+            foreach load [lindex $ties $k] {
+                lassign $load name pin
+                if {[dict exists $used ${prefix}_$name]
+                    && [dict get $used ${prefix}_$name pins $pin] ne [$net getName]} {
+                    continue
+                }
+                lappend expected ${prefix}_$name/$pin
+            }
+            set expected [lsort $expected]
             set found {}
             set drivers {}
             foreach iterm [$net getITerms] {
@@ -472,5 +632,9 @@ proc check_spares {} {
     if {$faults > 0} {
         fail "$faults spare faults"
     }
-    puts "spares: every cluster as inserted"
+    if {$map_file eq ""} {
+        puts "spares: every cluster as inserted"
+    } else {
+        puts "spares: [dict size $used] used as mapped, every other cell as inserted"
+    }
 }
