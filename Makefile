@@ -14,7 +14,9 @@ SHELL := /bin/bash
 
 RTL := $(sort $(wildcard rtl/*.v))
 KIT := flow/kit/sg13g2.tcl
-STAGE_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl))
+# The metal-only ECO's own scripts are no input of the stages that build a release
+ECO_SCRIPTS := flow/lib/eco_spares.tcl flow/lib/metal_eco.tcl flow/lib/eco_route.tcl flow/lib/metal_eco_check.tcl
+STAGE_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 CORNERS := fast typ slow
 
 .PHONY: synth synth-trk synth-top equiv-trk equiv-top kit fit-kit
@@ -493,3 +495,60 @@ eco-synth: $(ECO)/synth/synth.v
 # Testbench, coverage and mutants of the patched copy
 function-eco: eco-src
 	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
+
+# Release 2.1's layout: the clip flags on spares of release 2.0's routed top
+# The edit writes the spare map, which is committed: the check stage holds the
+# routed change to the committed map, and eco-map-check fails when the two differ.
+.PHONY: eco-top final-eco eco-map-check
+ECO_TOP := $(ECO)/bvct_top
+ECO_MAP := eco/spare_map.txt
+ECO_CHANGE := flow/eco/clip_flags.tcl
+ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
+ECO_LEFS := $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef build/bvct_trk/final/bvct_trk.lef)
+ECO_INPUTS := build/bvct_top/6_final.odb $(ECO_SCRIPTS) flow/lib/spares.tcl flow/lib/eco_timing.tcl flow/lib/held_wires.py \
+	flow/eco/find_taps.py $(ECO_CHANGE) $(TOP_BACK_END_INPUTS)
+
+eco-top: $(ECO_TOP)/5_eco.odb
+final-eco: $(ECO_TOP)/6_final.gds
+
+# Find the nets of release 2.0 that carry the strobes the change taps
+$(eval $(call stamp,$(ECO_TOP)/taps.sum,build/bvct_top/6_final.odb flow/eco/find_taps.py scripts/write_netlist.tcl,))
+
+$(ECO_TOP)/taps.txt: $(ECO_TOP)/taps.sum
+	ln -sf $(abspath build/bvct_top/6_final.odb) $(ECO_TOP)/start.odb
+	$(call run_layout_script_log,bvct_top,scripts/write_netlist.tcl,BUILD=$(ECO_TOP) STAGE=start,$(ECO_TOP)/write_netlist.log)
+	python3 flow/eco/find_taps.py --netlist $(ECO_TOP)/start.v \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $@ 2>&1 | tee $(ECO_TOP)/taps.log
+
+# Edit the netlist on spares, with hold timed before routing
+$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,$(ECO_INPUTS),))
+
+$(ECO_TOP)/eco_edited.def: $(ECO_TOP)/5_eco.sum $(ECO_TOP)/taps.txt
+	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top CHANGE=$(ECO_CHANGE) TAPS=$(ECO_TOP)/taps.txt,$(ECO_TOP)/metal_eco.log)
+
+eco-map-check: $(ECO_TOP)/map.ok
+
+$(ECO_TOP)/map.ok: $(ECO_TOP)/eco_edited.def $(ECO_MAP)
+	@diff -u $(ECO_MAP) $(ECO_TOP)/spare_map.txt && echo "SPARE MAP PASS: the edit matches $(ECO_MAP)" \
+		|| { echo "SPARE MAP FAIL: the edit differs from $(ECO_MAP)"; exit 1; }
+	@touch $@
+
+# Hold the old wires, cut back those of pins that moved, route the new ones among them, and splice
+$(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
+	python3 flow/lib/held_wires.py prepare --edited $< --plan $(ECO_TOP)/eco_plan.txt $(ECO_LEFS) \
+		--pruned $(ECO_TOP)/eco_pruned.def --scratch $(ECO_TOP)/eco_scratch.def \
+		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
+	$(call run_layout_script_log,bvct_top,flow/lib/eco_route.tcl,$(ECO_LAYOUT),$(ECO_TOP)/eco_route.log)
+	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
+		--branches $(ECO_TOP)/eco_branches.txt --out $@
+	python3 flow/lib/held_wires.py compare --before build/bvct_top/6_final.def --after $@ $(ECO_LEFS) \
+		2>&1 | tee $(ECO_TOP)/wiring.log
+
+# Check the routed change against the start and the committed map, and time it
+$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
+	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco_check.tcl,$(ECO_LAYOUT) SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/eco.log)
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/5_eco.odb
+	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
