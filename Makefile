@@ -281,6 +281,8 @@ CHECK_TRK_NETLIST ?= $(CHECKS)/bvct_trk/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECKS)/bvct_top/6_final.v
 CHECK_SOURCE_bvct_trk ?= build/bvct_trk
 CHECK_SOURCE_bvct_top ?= build/bvct_top
+CHECK_SPARE_MAP_bvct_trk ?=
+CHECK_SPARE_MAP_bvct_top ?=
 XCHECK_DESIGN ?= design.json
 TABLE_READS_DESIGN ?= design.json
 TABLE_READS_SECONDS ?= 120
@@ -307,7 +309,8 @@ CHECK_SPEFS := $(CHECKS)/bvct_trk/6_final.rcx.spef $(CHECKS)/bvct_top/6_final.rc
 
 # Shift patterns through every scan chain of each level's final netlist
 define scan_shift_level
-	python3 scripts/scan_shift.py prepare --level $(1) $(CHECK_NETLIST_WORDS) --out $(CHECKS)/scan_$(1)
+	python3 scripts/scan_shift.py prepare --level $(1) $(CHECK_NETLIST_WORDS) \
+		$(if $(CHECK_SPARE_MAP_$(1)),--spare-map $(CHECK_SPARE_MAP_$(1))) --out $(CHECKS)/scan_$(1)
 	$(call run_check_simulation,$(CHECKS)/scan_$(1)/sim.f,scan_shift_tb,$(CHECKS)/scan_$(1)/sim.log) \
 		|| { echo "SCAN SHIFT FAIL: $(1): the simulation failed"; exit 1; }
 	python3 scripts/scan_shift.py judge --level $(1) --out $(CHECKS)/scan_$(1)
@@ -366,7 +369,8 @@ signoff-trk: final-trk
 signoff-top: final-top signoff-trk
 	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
 
-signoff: signoff-trk signoff-top measure-trk measure-top correlate-top check-final project-checks
+signoff: signoff-trk signoff-top measure-trk measure-top correlate-top check-final project-checks \
+	signoff-eco measure-eco correlate-eco check-eco project-checks-eco
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
@@ -552,3 +556,36 @@ $(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/5_eco.odb
 	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
+
+# Sign off the changed top on the partition's views, with its own configuration
+.PHONY: signoff-eco measure-eco correlate-eco check-eco project-checks-eco
+ECO_REPORT ?= build/signoff/bvct_top_eco/report.json
+
+signoff-eco: final-eco eco-synth eco-src signoff-trk
+	signoff run signoff/bvct_top_eco.toml --out build/signoff/bvct_top_eco
+
+# Measure the changed top as the released one, its used spares counted by the map
+measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
+	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
+	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
+
+# Hold the changed top to the floorplan, with the spares left kind by kind
+check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)
+	$(call run_check_script,bvct_top,$(ECO_TOP),$(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),scripts/check_floorplan.tcl,$(ECO_TOP)/check_floorplan_final.log)
+
+# Correlate the changed top's extraction and stage prediction
+$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
+
+$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
+	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
+
+correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
+	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
+	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
+
+# Run the project's own checks on the changed top, with the patched RTL for the RTL views
+project-checks-eco: final-eco eco-src
+	$(MAKE) project-checks CHECKS=$(ECO)/own CHECK_SOURCE_bvct_top=$(ECO_TOP) CHECK_SPARE_MAP_bvct_top=$(ECO_MAP) \
+		XCHECK_DESIGN=designs/bvct_top_eco.json TABLE_READS_DESIGN=designs/bvct_top_eco.json

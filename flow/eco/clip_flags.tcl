@@ -54,7 +54,7 @@ for {set line 0} {$line < 4} {incr line} {
     lappend gates [list event_next$line mux u_egress.clip_event_next\[$line\] \
         [list A0 $clipped A1 TIE S eco_header_valid_n X eco_event_next$line]]
     lappend gates [list event$line flop u_egress.clip_event\[$line\] \
-        [list D eco_event_next$line Q eco_event$line]]
+        [list D eco_event_next$line Q eco_event$line] [list $clipped_flop $header_flop]]
 
     # Flag: set by the event, cleared by a STATUS write with its bit at 1
     lappend gates [list clear_n$line nand2 u_registers.clipped_clear_n\[$line\] \
@@ -64,11 +64,12 @@ for {set line 0} {$line < 4} {incr line} {
     lappend gates [list flag_next$line inv u_registers.clipped_next\[$line\] \
         [list A eco_flag_next_n$line Y eco_flag_next$line]]
     lappend gates [list flag$line flop u_registers.clipped_flags\[$line\] \
-        [list D eco_flag_next$line Q eco_flag$line]]
+        [list D eco_flag_next$line Q eco_flag$line] [list $clipped_flop $header_flop]]
 
-    # Read data: the bit's release 2.0 value or the flag on a STATUS read
-    # The gate that drove the bit moves onto a new net, and the new gate
-    # takes over the bit's wire towards the crossing.
+    # Read data: the flag on a STATUS read, else the bit's release 2.0 value
+    # Release 2.0 reads STATUS bits 7 to 4 as 0, so a mux on the STATUS read
+    # strobe serves. The gate that drove the bit moves onto a new net, and the
+    # mux takes over the bit's wire towards the crossing.
     set answer [format {u_ring_crossing.answer_data\[%d\]$_DFF_P_} $bit]
     set bit_net [eco_net_of $answer D]
     while {[string match sg13g2_buf_* [[[eco_inst [lindex [eco_driver_of $bit_net] 0]] getMaster] getName]]} {
@@ -76,20 +77,19 @@ for {set line 0} {$line < 4} {incr line} {
     }
     lassign [eco_driver_of $bit_net] bit_gate bit_pin
     eco_move_pin $bit_gate $bit_pin eco_read_old$line
-    lappend gates [list read_n$line aoi21 u_registers.read_value_n\[$bit\] \
-        [list A1 eco_flag$line A2 eco_status_read B1 eco_read_old$line Y eco_read_n$line]]
-    lappend gates [list read$line inv u_registers.read_value\[$bit\] \
-        [list A eco_read_n$line Y $bit_net]]
-    set launch(event$line) [list $clipped_flop $header_flop]
+    lappend gates [list read$line mux u_registers.read_value\[$bit\] \
+        [list A0 eco_read_old$line A1 eco_flag$line S eco_status_read X $bit_net]]
 }
-eco_map_gates $gates
-
-# Clock, reset, scan enable and chain of each new register
+# Clock, reset and scan enable nets with room; each new register is hung on
+# them and stitched into a chain as soon as it is mapped
 set core_flops {^u_(sequencer|ingress|egress|registers|qr_table)\..*\$_DFFE?_P[PN][01]}
 set eco_core_flops $core_flops
+set eco_reset_nets [eco_tree_nets RESET_B $core_flops .]
+set eco_scan_enables [eco_tree_nets SCE $core_flops .]
+
 # Clock nets with room: every net of the clk tree under the fanout limit,
 # but for the tables' early branch and the partitions' clock pins
-set clock_leaves {}
+set eco_clock_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^clkbuf_.*_clk$} [$inst getName]] || [string match *ring_clk [$inst getName]]} {
         continue
@@ -103,18 +103,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     if {$kept} {
-        lappend clock_leaves [$net getName]
+        lappend eco_clock_nets [$net getName]
     }
 }
-set reset_nets [eco_tree_nets RESET_B $core_flops .]
-set scan_enables [eco_tree_nets SCE $core_flops .]
-for {set line 0} {$line < 4} {incr line} {
-    set event $eco_gate_inst(event$line)
-    set flag $eco_gate_inst(flag$line)
-    eco_clock_and_chain $event $launch(event$line) $clock_leaves
-    eco_clock_and_chain $flag [list $event] $clock_leaves
-    foreach flop [list $event $flag] {
-        eco_attach $flop RESET_B $reset_nets
-        eco_attach $flop SCE $scan_enables
-    }
-}
+
+eco_map_gates $gates

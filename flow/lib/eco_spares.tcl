@@ -164,27 +164,74 @@ proc eco_free_spares {kind} {
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
         set parts [eco_spare_kind [$inst getName]]
-        if {$parts ne "" && [lindex $parts 1] eq $kind && ![info exists ::eco_used([$inst getName])]} {
+        if {$parts ne "" && [lindex $parts 1] eq $kind && ![info exists ::eco_used([$inst getName])]
+} {
             lappend free $inst
         }
     }
     return $free
 }
 
-# Return the free spare of a kind whose centre lies nearest a point
+# Return the free spare of a kind whose centre lies nearest a point. A flop
+# goes to a cluster that still has two free inverters if one lies within
+# 150 um more, so that a clock pair can stand beside it.
 proc eco_nearest_spare {kind x y} {
-    set best ""
-    set best_distance 1e18
+    set ranked {}
     foreach inst [eco_free_spares $kind] {
         set box [$inst getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        lappend ranked [list $distance $inst]
+    }
+    if {[llength $ranked] == 0} {
+        fail "no free spare of kind $kind"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    if {$kind eq "flop"} {
+        set limit [expr {[lindex $ranked 0 0] + [ord::microns_to_dbu 150.0]}]
+        foreach entry $ranked {
+            lassign $entry distance inst
+            if {$distance > $limit} {
+                break
+            }
+            set cluster [lindex [eco_spare_kind [$inst getName]] 0]
+            set inverters 0
+            foreach free [concat [eco_free_spares inv] [eco_free_spares nor2]] {
+                if {[lindex [eco_spare_kind [$free getName]] 0] == $cluster} {
+                    incr inverters
+                }
+            }
+            if {$inverters >= 2} {
+                return $inst
+            }
+        }
+    }
+    return [lindex $ranked 0 1]
+}
+
+# Return two free inverting spares, inverters or NOR2 gates whose second
+# input stays tied low, from the cluster nearest a point that has two
+proc eco_nearest_pair {x y} {
+    set clusters [dict create]
+    foreach kind {inv nor2} {
+        foreach inst [eco_free_spares $kind] {
+            dict lappend clusters [lindex [eco_spare_kind [$inst getName]] 0] $inst
+        }
+    }
+    set best ""
+    set best_distance 1e18
+    dict for {cluster insts} $clusters {
+        if {[llength $insts] < 2} {
+            continue
+        }
+        set box [[lindex $insts 0] getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
         if {$distance < $best_distance} {
-            set best $inst
+            set best [lrange $insts 0 1]
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        fail "no free spare of kind $kind"
+        fail "no cluster has two free inverting spares"
     }
     return $best
 }
@@ -306,7 +353,7 @@ proc eco_map_gates {gates} {
         if {$best < 0} {
             fail "gates without placed neighbours: [lmap gate $waiting {lindex $gate 0}]"
         }
-        lassign [lindex $waiting $best] name kind implements pins
+        lassign [lindex $waiting $best] name kind implements pins launch
         set inst [eco_nearest_spare $kind $best_x $best_y]
         eco_take_spare $inst $implements
         set ::eco_gate_inst($name) [$inst getName]
@@ -314,6 +361,14 @@ proc eco_map_gates {gates} {
             if {$net ne "TIE"} {
                 eco_move_pin [$inst getName] $pin $net
             }
+        }
+
+        # Clock, chain, reset and scan enable of a new register, while the
+        # inverters beside it are still free for a clock pair
+        if {$kind eq "flop"} {
+            eco_clock_and_chain [$inst getName] $launch $::eco_clock_nets
+            eco_attach [$inst getName] RESET_B $::eco_reset_nets
+            eco_attach [$inst getName] SCE $::eco_scan_enables
         }
         set waiting [lreplace $waiting $best $best]
     }
@@ -390,6 +445,16 @@ proc eco_nearest_copy {net_names} {
     return $best
 }
 
+# Tell whether a clock net drives registers alone, as a leaf of the tree does
+proc eco_true_leaf {net_name} {
+    foreach iterm [[eco_net $net_name] getITerms] {
+        if {![$iterm isOutputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Return the fast corner's clock arrival at a register
 proc eco_clock_arrival {inst_name} {
     set scene [get_name [sta::cmd_scene]]
@@ -418,6 +483,9 @@ proc eco_clock_and_chain {flop launch_flops leaves} {
     foreach leaf $leaves {
         # Leave out nets high in the tree, which arrive far earlier than the registers around
         if {[eco_loads $leaf] >= 8 || $limit - [eco_leaf_arrival $leaf] > 0.1} {
+            continue
+        }
+        if {![eco_true_leaf $leaf] && $limit - [eco_leaf_arrival $leaf] > 0.08} {
             continue
         }
         set late [expr {[eco_leaf_arrival $leaf] > $limit}]
@@ -457,6 +525,10 @@ proc eco_clock_and_chain {flop launch_flops leaves} {
         if {$link eq ""} {
             continue
         }
+        # A leaf needs no clock pair, so it wins over a nearer net within 200 um
+        if {![eco_true_leaf $leaf]} {
+            set distance [expr {$distance + [ord::microns_to_dbu 200.0]}]
+        }
         if {$distance < [lindex $best_key 1]} {
             set best $leaf
             set best_link $link
@@ -471,10 +543,26 @@ proc eco_clock_and_chain {flop launch_flops leaves} {
         puts [format "eco: the nearest leaf with room arrives after %.3f ns for %s, so hold is timed" $limit $flop]
     }
     lassign $best_link previous next
+
+    # A net above the leaves arrives early: a pair of spare inverters brings
+    # the register's clock nearer to that of the registers around it
+    set clock_net $best
+    if {![eco_true_leaf $best]} {
+        lassign [[eco_inst $flop] getLocation] x y
+        lassign [eco_nearest_pair $x $y] first second
+        foreach inst [list $first $second] {
+            eco_take_spare $inst $::eco_implements($flop).clock_pair
+        }
+        eco_move_pin [$first getName] A $best
+        eco_move_pin [$first getName] Y eco_clock_${flop}_n
+        eco_move_pin [$second getName] A eco_clock_${flop}_n
+        eco_move_pin [$second getName] Y eco_clock_$flop
+        set clock_net eco_clock_$flop
+    }
     if {$best_rank == 3} {
         puts "eco: no chain link on $best, so $flop goes into the nearest link of another leaf"
     }
-    eco_move_pin $flop CLK $best
+    eco_move_pin $flop CLK $clock_net
     eco_move_pin $flop SCD [eco_net_of $previous Q]
     eco_move_pin $next SCD [eco_net_of $flop Q]
     puts [format "eco: %s on %s (fast arrival %.3f ns, launch at %.3f ns, driver %.1f um away), chain %s -> %s -> %s" \

@@ -368,6 +368,11 @@ def prune(elements, element_shapes_list, nodes_list, pins, anchors, removed_pins
     return alive
 
 
+def intersection(box, hole):
+    part = (max(box[0], hole[0]), max(box[1], hole[1]), min(box[2], hole[2]), min(box[3], hole[3]))
+    return part if part[2] > part[0] and part[3] > part[1] else None
+
+
 def subtract(box, hole):
     if not touches(box, hole) or box[2] <= hole[0] or hole[2] <= box[0] or box[3] <= hole[1] or hole[3] <= box[1]:
         return [box]
@@ -468,7 +473,7 @@ def prepare(args):
                     continue
                 # A via serves as a tap at its centre, so that the branch ends on a joint
                 via = re.match(r'(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)$', element)
-                if via and via.group(4) in vias:
+                if via and via.group(4) in vias and int(via.group(2)) % 10 == 0 and int(via.group(3)) % 10 == 0:
                     x, y = int(via.group(2)), int(via.group(3))
                     for layer, box in shapes[index]:
                         if layer in ('Metal2', 'Metal3'):
@@ -481,7 +486,7 @@ def prepare(args):
                 alive = prune(net['elements'], shapes, nodes_list, kept_pins, anchors | {index}, removed_pins, keep_high=True)
                 ends = open_ends(nodes_list, alive, kept_pins)
                 own = [node for node in ends if node[1] == index]
-                if len(segment) == 3 and len(own) == 2:
+                if len(segment) == 3 and (len(own) == 2 or any(node[0][1] % 10 or node[0][2] % 10 for node in own)):
                     continue
                 cost = (len(ends) - len(own), lost_high, distance)
                 if best is None or cost < best[0]:
@@ -513,6 +518,17 @@ def prepare(args):
             report.append(f'tap {name} for {" ".join(f"{i}/{p}" for i, p in new_pins)} on {layer} element {index}, {distance / 1000:.1f} um away'
                           + (f', leaving {lost_high} elements above Metal3 dangling' if lost_high else ''))
         alive = prune(net['elements'], shapes, nodes_list, kept_pins, anchors, removed_pins, keep_high=True)
+
+        # A held wire that still runs over a pin which left the net would block
+        # that pin's new wire: route such a net again whole, if it lies below Metal4
+        over = any(connected([shape for shape in shapes[index] if shape[0] == 'Metal2'],
+                             [('Metal2', box) for pin in removed_pins for layer, box in pin])
+                   for index in alive)
+        if over and not any(protected(shape) for shape in shapes):
+            report.append(f'reroute {name}: its wire runs over a pin that left it')
+            net['elements'] = []
+            route_new.add(name)
+            continue
         removed = [index for index in range(len(shapes)) if index not in alive]
         for index in removed:
             report.append(f'cut {name} element {index}: {net["elements"][index]}')
@@ -558,6 +574,7 @@ def prepare(args):
         keepouts.setdefault(tap['net'], []).append(
             (layer, (x0 - TAP_GAP, y0 - TAP_GAP, x1 + TAP_GAP, y1 + TAP_GAP), kind))
     blockages = []
+    tap_cover = {}
     for net in nets:
         for index, element in enumerate(net['elements']):
             for layer, box in element_shapes(element, net, geometry):
@@ -567,6 +584,8 @@ def prepare(args):
                 for keep_layer, keep, kind in keepouts.get(net['name'], []):
                     if layer != keep_layer:
                         continue
+                    inside = [intersection(piece, keep) for piece in pieces]
+                    tap_cover.setdefault((net['name'], keep), []).extend(part for part in inside if part)
                     pieces = [part for piece in pieces for part in subtract(piece, keep)]
                 for piece in pieces:
                     blockages.append((layer, piece))
@@ -585,7 +604,12 @@ def prepare(args):
     pin_lines = []
     route_nets = []
     for name in sorted(route_new):
-        route_nets.append((name, [c for c in by_name[name]['connections'] if c[0] != 'PIN'], [], by_name[name]))
+        pins = [c for c in by_name[name]['connections'] if c[0] != 'PIN']
+        # A tie net left with its tie cell alone needs no wire
+        if len(pins) < 2:
+            report.append(f'unrouted {name}: {len(pins)} pin left')
+            continue
+        route_nets.append((name, pins, [], by_name[name]))
     branch_names = {}
     for number, name in enumerate(sorted(set(tap['net'] for tap in taps))):
         branch = f'eco_branch_{number}'
@@ -600,8 +624,12 @@ def prepare(args):
             layer, box, kind = tap['tap']
             pin_name = f'eco_tap_{tap_number}'
             cx, cy = (box[0] + box[2]) // 10 * 5, (box[1] + box[3]) // 10 * 5
+            # The pin covers the held wire within the tap's gap too, so that no other net takes it
+            keep = (box[0] - TAP_GAP, box[1] - TAP_GAP, box[2] + TAP_GAP, box[3] + TAP_GAP)
+            shapes_text = ''.join(f'\n        + LAYER {layer} ( {part[0] - cx} {part[1] - cy} ) ( {part[2] - cx} {part[3] - cy} )'
+                                  for part in [box] + tap_cover.get((name, keep), []))
             pin_lines.append(f'    - {pin_name} + NET {branch} + DIRECTION INOUT + USE SIGNAL\n'
-                             f'      + PORT\n        + LAYER {layer} ( {box[0] - cx} {box[1] - cy} ) ( {box[2] - cx} {box[3] - cy} )\n'
+                             f'      + PORT{shapes_text}\n'
                              f'        + FIXED ( {cx} {cy} ) N ;')
             tap_pins.append(pin_name)
         route_nets.append((branch, pins, tap_pins, by_name[name]))
@@ -641,7 +669,8 @@ def splice(args):
     added = {}
     for net in routed_nets:
         name = branch_names.get(net['name'], net['name'])
-        if not any(instance != 'PIN' for instance, pin in net['connections']):
+        if sum(1 for instance, pin in net['connections'] if instance != 'PIN') + \
+                sum(1 for instance, pin in net['connections'] if instance == 'PIN') < 2:
             continue
         if not net['elements']:
             fail(f'the router left net {net["name"]} unrouted')
