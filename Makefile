@@ -268,7 +268,7 @@ function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
-ci: function-top function-trk table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
+ci: function-top function-trk function-eco table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
@@ -393,7 +393,7 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func shift
-HANDOFF_RELEASE := 2.0
+HANDOFF_RELEASE := 2.1
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -454,18 +454,31 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HAN
 endef
 
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
+# Release 2.1 hands off the top as the clip flag change left it, with its spare map and its list of
+# changed masks, and the unchanged partition
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
+HANDOFF_EXTRA := $(HANDOFF)/bvct_top/bvct_top.spare_map.txt $(HANDOFF)/bvct_top/bvct_top.masks.txt
+
+$(HANDOFF)/bvct_top/bvct_top.spare_map.txt: eco/spare_map.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bvct_top/bvct_top.masks.txt: build/eco/bvct_top/6_final.gds
+	@mkdir -p $(@D)
+	cp build/eco/bvct_top/masks.txt $@
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
 	rm -f $(HANDOFF)/MANIFEST
 
 # Check that every view is there and list each with its checksum and the commit
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_EXTRA) scripts/handoff_manifest.py FORCE | handoff-unlist
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
-		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) \
+		--extra bvct_top bvct_top.spare_map.txt "spare map" '^# Spare map' \
+		--extra bvct_top bvct_top.masks.txt "changed masks" '^# Masks' --out $@
 
-handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
+handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
 
 # Release 2.1: the clip flags, a metal-only change on release 2.0's routed top
 # The patches in eco/ change copies of the RTL, testbench and model in
@@ -548,7 +561,7 @@ $(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
 	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
 		--branches $(ECO_TOP)/eco_branches.txt --out $@
 	python3 flow/lib/held_wires.py compare --before build/bvct_top/6_final.def --after $@ $(ECO_LEFS) \
-		2>&1 | tee $(ECO_TOP)/wiring.log
+		--masks $(ECO_TOP)/masks.txt 2>&1 | tee $(ECO_TOP)/wiring.log
 
 # Check the routed change against the start and the committed map, and time it
 $(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
@@ -569,6 +582,8 @@ measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
 	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
 	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
+	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,BUILD=build/bvct_top $(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals_start.log)
+	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals.log)
 
 # Hold the changed top to the floorplan, with the spares left kind by kind
 check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)

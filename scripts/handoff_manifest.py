@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--extra", nargs=4, action="append", default=[], metavar=("LEVEL", "FILE", "VIEW", "PATTERN"),
+                        help="a further file of a level, such as a spare map, with the pattern of its first lines")
     args = parser.parse_args()
 
     # Remove the earlier manifest, so that a failed check leaves none behind
@@ -86,6 +88,8 @@ def main():
     for level in args.levels:
         folder = os.path.join(args.dir, level)
         views = expected_views(level, args.corners, args.modes)
+        views += [(file_name, view, "", "", pattern) for extra_level, file_name, view, pattern in args.extra
+                  if extra_level == level]
         for file_name, view, corner, mode, pattern in views:
             path = os.path.join(folder, file_name)
             fault = check_view(path, pattern)

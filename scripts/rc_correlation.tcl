@@ -44,7 +44,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
-estimate_parasitics -global_routing
+
+# A database read back from a DEF keeps no routing grid, and the global
+# router then leaves its routed nets alone: take their wires off and route again
+if {[catch {estimate_parasitics -global_routing}]} {
+    puts "global routes missing: the signal wires are taken off and routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route
+    estimate_parasitics -global_routing
+}
 set estimated 0.0
 foreach name $long_nets {
     set estimated [expr {$estimated + [[get_nets $name] wire_capacitance $scene max]}]

@@ -47,7 +47,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route
-estimate_parasitics -global_routing
+
+# A database read back from a DEF keeps no routing grid, and the global
+# router then leaves its routed nets alone: take their wires off and route again
+if {[catch {estimate_parasitics -global_routing}]} {
+    puts "global routes missing: the signal wires are taken off and routed again"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route
+    estimate_parasitics -global_routing
+}
 set foretold 1e9
 foreach scene [get_scenes] {
     set slack [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
