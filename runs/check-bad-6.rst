@@ -123,3 +123,13 @@ clock tree figures of the fixtures say nothing about a real change. A used
 spare flop lies inside its own cluster, so no bad input can make it the
 farthest register, and that part of the floorplan check was seen to pass
 only.
+
+The clip flag change hangs some of its registers behind a pair of inverting
+spares, and a pair may use a NOR2 whose second input stays tied low. The scan
+shift check now follows a clock through a NOR2 only where that input is
+driven by a tie-low cell. On the changed top's netlist with
+``spare_c25_nor20/B`` moved from its tie net to ``eco_flag0``, in the netlist
+and the map alike, the check stops with ``FAIL: chain 1 is clocked by
+['clk', 'sg13g2_nor2_1 spare_c25_nor20'], not ['clk']`` and ``SCAN SHIFT
+FAIL: bvct_top: 1 chains are clocked or routed wrongly``; on the unchanged
+netlist it writes the chain table and passes.

@@ -195,6 +195,13 @@ class Netlist:
                     pending.append((self.pins[(name, "Y")], not inverted))
         return sinks
 
+    def tied_low(self, name, pin):
+        """Tell whether a cell's input is driven by a tie-low cell."""
+        net = self.pins.get((name, pin))
+        if net not in self.driver:
+            return False
+        return self.cell(self.driver[net][0]).startswith("sg13g2_tielo")
+
     def clock_root(self, flop):
         net = self.pins.get((flop, "CLK"))
         for _ in range(200):
@@ -208,6 +215,9 @@ class Netlist:
                 net = self.pins[(name, "A")]
             elif CLOCK_GATE.match(cell):
                 net = self.pins[(name, "CLK")]
+            elif re.match(r"^sg13g2_nor2_", cell) and self.tied_low(name, "B"):
+                # A NOR2 whose other input is tied low inverts, as a spare in a clock pair does
+                net = self.pins[(name, "A")]
             else:
                 return f"{cell} {name}"
         return "unknown"
