@@ -526,13 +526,15 @@ proc eco_clock_and_chain {flop launch_flops leaves} {
             continue
         }
         # A leaf needs no clock pair, so it wins over a nearer net within 200 um
+        set rank $distance
         if {![eco_true_leaf $leaf]} {
-            set distance [expr {$distance + [ord::microns_to_dbu 200.0]}]
+            set rank [expr {$distance + [ord::microns_to_dbu 200.0]}]
         }
-        if {$distance < [lindex $best_key 1]} {
+        if {$rank < [lindex $best_key 1]} {
+            set best_distance $distance
             set best $leaf
             set best_link $link
-            set best_key [list $late $distance]
+            set best_key [list $late $rank]
             set best_rank $link_rank
         }
     }
@@ -566,7 +568,7 @@ proc eco_clock_and_chain {flop launch_flops leaves} {
     eco_move_pin $flop SCD [eco_net_of $previous Q]
     eco_move_pin $next SCD [eco_net_of $flop Q]
     puts [format "eco: %s on %s (fast arrival %.3f ns, launch at %.3f ns, driver %.1f um away), chain %s -> %s -> %s" \
-        $flop $best [eco_leaf_arrival $best] $limit [ord::dbu_to_microns [lindex $best_key 1]] $previous $flop $next]
+        $flop $best [eco_leaf_arrival $best] $limit [ord::dbu_to_microns $best_distance] $previous $flop $next]
 }
 
 # Return the chain link nearest a register: a core register and the register
