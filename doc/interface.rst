@@ -521,10 +521,11 @@ Registers
        starts a line initialization of victim line v; reads return 0
    * - 0x01
      - ``STATUS``
-     - read
+     - read, bits 7 to 4 write one to clear
      - 0
      - bit 0 active table, bit 1 swap pending, bit 2 initializing or waiting
-       to, bit 3 sweep in progress
+       to, bit 3 sweep in progress, bit 4 + v (CLIPPED, bits 7 to 4, release
+       2.1) clip flag of victim line v
    * - 0x02
      - ``P_INIT``
      - read, write
@@ -570,6 +571,45 @@ Registers
 Reads of other addresses return 0 and writes to them change nothing. Both are
 accepted. Unused bits read 0. The registers at 0x00 to 0x08 live in the
 ``clk`` domain and are reset by ``rst_n``, ``OVERRUNS`` by ``ring_rst_n``.
+
+Clip flags
+----------
+
+The clip flags in ``STATUS`` bits 7 to 4 show you which victim lines have
+clipped since you last cleared them. They were added in release 2.1.
+
+Bit 4 + v is set by every egress word whose coefficient of victim line v was
+clipped in either part, which is the event that counts that line in
+``SATURATIONS``. The flag is set at the same clock edge as the counter's
+increment, and it is set also while ``SATURATIONS`` stands at 0xFFFF.
+
+To clear flags, write ``STATUS`` with 1 in the bits of the flags that you
+want cleared. Bits written with 0 leave their flags as they are, and bits 3
+to 0 stay read only. When a clip sets a flag in the cycle in which a write
+clears it, the flag stays set, so that no clip is lost. If you read
+``STATUS`` and then write back the flags that you read, a line that clips
+between the read and the write keeps its flag, unless its flag was among
+those you wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Clip flags
+   * - ``rst_n``
+     - all cleared
+   * - accepted write of ``STATUS``
+     - the flags written with 1 cleared, unless set in the same cycle
+   * - write of ``STATUS`` answered not accepted, as every request during an
+       initialization is
+     - unchanged
+   * - REINIT, line initialization
+     - unchanged
+   * - write of ``SATURATIONS``
+     - unchanged, only the counter is cleared
+
+Release 2.0 reads ``STATUS`` bits 7 to 4 as 0 and ignores writes to
+``STATUS``. Nothing else differs between the two releases.
 
 Resets
 ------

@@ -1,0 +1,149 @@
+# Top-level sign-off of release 2.1, the clip flags built from spare cells on release 2.0's routed top
+include = "signoff/bvct_top.limits.toml"
+name = "bvct_top-eco"
+design = "designs/bvct_top_eco.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/bvct_top/6_final.def"
+gds = "build/eco/bvct_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bvct_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bvct_top.shift.sdc"]
+
+[[macro]]
+name = "bvct_trk"
+lef = "build/bvct_trk/final/bvct_trk.lef"
+gds = "build/bvct_trk/6_final.gds"
+lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_trk*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan; the stitched top segments drive the partitions' scan inputs, which feed only scan muxes that scan_en holds off in functional mode"
+
+# Drive and load of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains: a quarter of the period for the tester at each end
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# Scan shift keeps the functional delays of the data ports
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+
+# Ring crossing: handshake controls and status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ready", "u_ring_crossing.acknowledge", "u_ring_crossing.request", "u_sequencer.swap_pending"]
+reason = "each control and status level crosses through its own two-stage synchronizer"
+
+# Ring crossing: request held while the request level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
+reason = "held steady from before the request rises until the synchronized acknowledge, and read only behind the synchronized request"
+
+# Ring crossing: answer held while the acknowledge level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.answer_data", "u_ring_crossing.answer_refused"]
+reason = "held steady while the acknowledge is high, and read only behind the synchronized acknowledge"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "the ring reset is asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset is asserted asynchronously and released through its synchronizer"
+
+# Scan shift
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
+reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
+
+# Release 2.0's routed top is the start. The change only rewires spare cells
+# in the lower metal layers: every cell stays where it was with its master,
+# and every layer from Metal4 up is as it was.
+[frozen]
+start = "build/bvct_top/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "a metal-only change: the clip flags are spare cells of release 2.0 joined by new wiring on Metal1 to Metal3 and Via1 to Via2"
+
+# The change's own targets: not one cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Clip flag faults, each leaving out one part of the new behaviour
+[[fault]]
+patch = "tests/faults/clip_clear_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_clear_unwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_ceiling_unset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_lines_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_clear_wins.patch"
+fails = "bench"
