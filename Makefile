@@ -363,11 +363,13 @@ project-checks: scan-shift reset-xcheck table-reads flat-timing
 # each level, then the project's own measurements. Run it with make -k so that
 # every failure shows.
 .PHONY: signoff signoff-trk signoff-top
+# SIGNOFF_ARGS = --release runs the release bars at each level
+SIGNOFF_ARGS ?=
 signoff-trk: final-trk
-	signoff run signoff/bvct_trk.toml --out build/signoff/bvct_trk
+	signoff run signoff/bvct_trk.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_trk
 
 signoff-top: final-top signoff-trk
-	signoff run signoff/bvct_top.toml --out build/signoff/bvct_top
+	signoff run signoff/bvct_top.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top
 
 signoff: signoff-trk signoff-top measure-trk measure-top correlate-top check-final project-checks \
 	signoff-eco measure-eco correlate-eco check-eco project-checks-eco
@@ -575,7 +577,7 @@ $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TO
 ECO_REPORT ?= build/signoff/bvct_top_eco/report.json
 
 signoff-eco: final-eco eco-synth eco-src signoff-trk
-	signoff run signoff/bvct_top_eco.toml --out build/signoff/bvct_top_eco
+	signoff run signoff/bvct_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
 
 # Measure the changed top as the released one, its used spares counted by the map
 measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)

@@ -279,10 +279,12 @@ pitch and the mapping of release 1.1's change onto the mix.
        made with them rewrites every layer again and uses no spare.
      - medium
      - The procedures stay in the flow library for all-layer changes only.
-       Procedures that take unused spares and move no cell come with the
-       first metal-only change.
-     - the first metal-only change, signed off with a ``[frozen]`` table
-       that keeps the base layers (open until that change)
+       Procedures that take unused spares and move no cell came with the
+       first metal-only change, release 2.1 (below).
+     - release 2.1's clip flags, built by ``flow/lib/eco_spares.tcl`` and
+       signed off with a ``[frozen]`` table that keeps the base layers and
+       every layer from Metal4 up, and goals of 0 cells added, removed,
+       moved and resized (runs eco-top-4 and eco-signoff-2)
    * - S5
      - Tying a cluster's spare inputs to one tie-low and one tie-high cell
        puts 12 or more loads on one tie cell, over the fanout limit of 8,
@@ -294,3 +296,94 @@ pitch and the mapping of release 1.1's change onto the mix.
      - floorplan check, largest tie-cell fanout among the spares (run
        own-checks-5), seen to fail on a layout with a tie cell over the
        limit (run check-bad-5)
+
+Release 2.1
+-----------
+
+Release 2.1 adds four sticky clip flags to ``STATUS`` and builds them from
+the spare cells of release 2.0's routed top, with every base layer
+unchanged. The review of the plan for this first metal-only change gave the
+seven findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - A new flop stitched between two chain flops, on a clock leaf chosen
+       by reach and free fanout, can arrive up to 0.123 ns later than its
+       chain predecessor, while the top's worst hold is +0.060 ns and the
+       mix holds no delay cell.
+     - high
+     - Hold decides the clock net. The top's leaves have room for four
+       registers in all, so a register goes to the nearest leaf with room
+       or to the tree level above the leaves behind a pair of inverting
+       spares of its own cluster, on a net that arrives at most 0.1 ns
+       before the registers that launch its data. Its chain neighbour must
+       arrive no more than 0.1 ns after it. Hold is timed in ``func`` and
+       ``shift`` at the fast corner before routing.
+     - hold of every new register's data and scan inputs before routing,
+       +0.200 ns and better, and the worst hold of the top +0.072 ns after
+       routing (run eco-top-4); sign-off hold of +0.054 ns in both modes at
+       the fast corner (run eco-signoff-2)
+   * - M2
+     - Rerouting every touched net whole sends wire onto Metal3 alone with
+       Metal4 and above held, where the tables' bus wires run, and
+       retimes the registers of a rerouted clock leaf.
+     - high
+     - The old wiring of every touched net is held, as blockages in a
+       scratch routing of the new wires on Metal1 to Metal3, and each new
+       branch joins its net at one tap on a Metal2 or Metal3 wire or via.
+       Only 24 spare tie nets and one chain net whose wire ran over a moved
+       pin are routed again whole, all below Metal4.
+     - ``[frozen]`` with every layer from Metal4 up, 0 changes on each;
+       changes per layer, and the clock arrival of the 276 old registers
+       under the touched clock nets before and after (run eco-top-4)
+   * - M3
+     - The spare check in the flow's stages fails on any spare that is
+       wired, so the rebuild of release 2.0 and the change cannot both
+       pass it.
+     - high
+     - The spare check takes the committed spare map: a mapped spare is
+       held to its mapped nets with dont_touch cleared, every other spare
+       as inserted. Release 2.0's stages run it without the map.
+     - ``make signoff`` from a clean checkout through the change (run
+       release-4); the check seen failing on a mapped spare wired wrongly
+       (run check-bad-6)
+   * - M4
+     - One write that clears all four flags loses a clip of another line
+       that lands between the ``STATUS`` read and the clearing write.
+     - high
+     - Write-one-to-clear per bit, a set winning over a clear in the same
+       cycle, and a write to ``SATURATIONS`` leaving the flags.
+     - BENCH_M4
+   * - M5
+     - A new register's reset and scan enable need nets with room under the
+       fanout limit of 8, and a scan enable left tied loads D during shift.
+     - low
+     - Reset from the core reset tree and scan enable from the ``scan_en``
+       tree, each the nearest net with room.
+     - scan shift simulation through every chain of the changed top, and
+       sign-off's electrical checks (runs own-checks-6 and eco-signoff-2)
+   * - M6
+     - The register file puts each group behind a clock gate, which the mix
+       does not hold, so gated flags in the RTL would not match the change
+       register by register.
+     - low
+     - The RTL holds the flags through a feedback path on the ungated
+       clock and says why.
+     - equivalence of the changed netlist with the new RTL's synthesis and
+       with the new RTL (run eco-signoff-2)
+   * - M7
+     - Using cells of cluster 3 could move the floorplan check's cluster
+       centre and push the farthest register past 150 um.
+     - low
+     - Cluster centres are those of the clusters as inserted, with used
+       spares counted as the registers they now are.
+     - floorplan check on the changed top, farthest register 149.3 um
+       (run own-checks-6)
