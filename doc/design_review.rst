@@ -361,7 +361,12 @@ seven findings below.
      - high
      - Write-one-to-clear per bit, a set winning over a clear in the same
        cycle, and a write to ``SATURATIONS`` leaving the flags.
-     - BENCH_M4
+     - bench ``clip_flags`` (a clip between the ``STATUS`` read and the
+       write-back of the value read, the clear of one bit leaving the
+       others, a ``SATURATIONS`` write) and ``clip_timing`` (a set and a
+       clear in one cycle), and the faults ``clip_clear_dropped``,
+       ``clip_clear_unwritten`` and ``clip_clear_wins`` caught (run
+       eco-signoff-2)
    * - M5
      - A new register's reset and scan enable need nets with room under the
        fanout limit of 8, and a scan enable left tied loads D during shift.
