@@ -245,7 +245,8 @@ leave them alone. The flops are not, because a ``dont_touch`` flop has been
 seen to stop the tree builder (ODB-0370). The placement stage and every
 later stage (clock tree, routing and ECO) check each cluster as inserted and
 stop if a spare, its cell, a tie or a tie net has changed, or if a spare
-output has been connected.
+output has been connected. A metal-only change runs the same check against
+its spare map, as described under `Using the spares`_.
 
 Pitch and count
 ~~~~~~~~~~~~~~~
@@ -408,6 +409,199 @@ the sequencer, 11 near the register file and 10 near the ring crossing
 
 NOR2 sets the number of clusters that must lie within reach, 17 with two
 NOR2 each. The AOI21 and OAI21 are left out of the need and serve as margin.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+Release 2.1 is the first change made with the spares. It builds the clip
+flags of ``STATUS`` from 41 spares of release 2.0's routed top, and every
+cell keeps its place and master (run eco-top-4). The partition's spares are
+not used.
+
+A change is written as a Tcl file such as ``flow/eco/clip_flags.tcl``. It
+lists each gate and register of the new logic in a kind of the mix, with the
+name of the gate or register that it implements and the net on each pin. The
+nets of the start that carry the register file's strobes are found by
+simulating the start's netlist (``flow/eco/find_taps.py``). The metal-only
+ECO stage (``flow/lib/metal_eco.tcl``) reads the routed start, sources the
+change with the procedures of ``flow/lib/eco_spares.tcl``, and stops if a
+cell was added, removed, moved or resized.
+
+Gates
+^^^^^
+
+The change names an anchor where its signals meet. For the clip flags it
+lies midway between ``u_registers.saturations[0]`` and
+``u_egress.saturation_increment[0]``. Where buffers copy a signal of the
+start onto several nets, the copy with a pin nearest the anchor is tapped.
+The gate with the most placed neighbours is mapped first. Each gate goes
+onto the free spare of its kind whose centre lies nearest the centre of its
+placed pins, and a net of the start counts there with its pin nearest the
+anchor only. An input that the logic holds low stays on its cluster's tie
+net.
+
+Registers
+^^^^^^^^^
+
+A new register takes a free spare flop in a cluster that still has two
+free inverting spares, if one lies within 150 um more than the nearest free
+flop. Hold decides its clock net. The candidates are the nets of the ``clk``
+tree with room under the fanout limit of 8, other than the tables' early
+branches and the partitions' clock pins, that arrive at most 0.1 ns before
+the registers that launch the new register's data at the fast corner.
+A leaf wins over a net of the level above the leaves unless that net lies
+over 200 um nearer. A register on a net above the leaves hangs behind a pair
+of inverting spares of its own cluster, which brings its clock back among
+its neighbours'. A NOR2 whose second input stays tied low serves as the
+second inverter where the cluster has no second free inverter.
+
+Release 2.0's top had room on four leaves only. Three new registers hang on
+leaves and the other five behind a pair. Pairs taken from far clusters, or no
+pairs at all, widened the ``clk`` skew past the limit of 0.20 ns in trials
+(run eco-top-4). With pairs of their own clusters the skew at the slow corner
+is 0.194 ns, against 0.157 ns before, and table 1's clock leads by 0.746 ns
+(run own-checks-6).
+
+Each new register goes into a ``clk`` chain in front of a register on the
+same clock net, best one whose chain predecessor is on that net too or
+arrives at most 0.05 ns earlier. Where no register on the net serves, it goes
+in front of the nearest core register whose clock arrives no more than 0.1 ns
+after its own. The chain grows by one. The register takes its reset from the
+nearest net of the core reset tree with room under the fanout limit, and its
+scan enable from the nearest such net of the ``scan_en`` tree.
+
+Before routing, the stage times the edited netlist in both modes, with the
+start's extraction on every old net and no wire on the new ones, which makes
+the new nets' hold pessimistic. It stops on negative hold slack and on a pin
+over its fanout limit.
+
+Wiring
+^^^^^^
+
+``flow/lib/held_wires.py`` keeps every old wire. It cuts back the stub of
+each pin that left a net and holds every other old wire as a blockage.
+``flow/lib/eco_route.tcl`` then routes only the new nets and branches, on
+Metal2 and Metal3 with pin access on Metal1, and each branch joins its old
+net at one tap on a Metal2 or Metal3 wire or via. A spare tie net that lost
+loads is routed again whole on Metal1 to Metal3, because its old wire
+crosses the pins that the used spares now need. So is an old net whose wire
+runs over a pin that left it, if the net lies below Metal4. Wires from
+Metal4 up are never cut. The check stage (``flow/lib/metal_eco_check.tcl``)
+reads the result back, holds it to the
+start's cells and to the committed spare map, and checks its routes,
+antennas, timing and electrical limits. For the clip flags 113 nets changed
+on Metal1 to Metal3 and Via1 to Via2 alone, with no router marker
+(run eco-top-4).
+
+``make final-eco`` runs these steps on release 2.0's routed top in
+``build/eco/bvct_top`` and writes its ``6_final`` database, DEF and GDS.
+
+Spare map
+^^^^^^^^^
+
+The stage writes a spare map of every spare that the change used, and
+``eco/spare_map.txt`` holds the committed copy. Lines that begin with ``#``
+are comments. Every other line gives the spare, its kind, the cell that it
+implements and each signal pin as ``pin=net``, sorted by pin, for example::
+
+   spare_c4_nand20 nand2 u_registers.clipped_clear_n[3] A=eco_status_write B=net1616 Y=eco_clear_n3
+
+A spare of a clock pair implements the register's name followed by
+``.clock_pair``. A spare that the map does not list is unused and must stay
+as inserted. The build stops with ``SPARE MAP FAIL`` when the written map
+(``build/eco/bvct_top/spare_map.txt``) differs from the committed one, so a
+change of the flow or the start that moves a gate onto another spare shows
+at once.
+
+The checks in the table below read the map. A used spare is held to the nets
+of its line and counted as the register or gate that it implements, and every
+other spare is held as inserted. Without a map each check works as on release
+2.0. A level changed with its spares then fails the spare check and the
+floorplan check, but passes the clock tree measurement and the scan shift
+check, which count a used flop as a register (run check-bad-6). Always check
+such a level against its map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does with the map
+   * - spare check of the ECO stages
+     - holds each used spare to the nets of its line with ``dont_touch``
+       cleared, and every other spare, tie cell and tie net as inserted
+   * - floorplan check (``make check-eco``)
+     - counts the used flops as registers on the chains, and the spares
+       left kind by kind
+   * - clock tree measurement of the top (``make measure-eco``)
+     - takes the used flops as sinks, and fails on an unused flop that a
+       clock reaches
+   * - scan shift (``make project-checks-eco``)
+     - requires every used flop on a chain, and fails on an unused flop that
+       a chain holds
+   * - clock arrivals on touched nets (``make measure-eco``)
+     - lists the clock arrival of every old register under the clock nets
+       that the map's registers and clock pairs hang on, on release 2.0's
+       top (``leaf_arrivals_start.log``) and on the changed one
+       (``leaf_arrivals.log``)
+
+The first four were seen to fail on bad inputs, among them a used spare
+wired against its map, a map line that does not parse and a map that leaves
+a used flop unused (run check-bad-6). The arrival lists judge nothing and
+are compared by reading them.
+
+The floorplan check keeps each cluster's centre as inserted, so using a
+spare moves no centre. The farthest register of the changed top,
+``u_ingress.pin_data[47]``, still lies 149.3 um from cluster 3, which now
+holds a used flop with its two clock pair inverters, an AOI21 and two
+multiplexers (run own-checks-6).
+
+.. list-table:: Spares of the top after release 2.1 (run own-checks-6)
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Left
+     - Left within 150 um of the control logic
+   * - flop
+     - 8
+     - 32
+     - 25
+   * - MUX2
+     - 8
+     - 72
+     - 58
+   * - NAND2
+     - 4
+     - 76
+     - 62
+   * - NOR2
+     - 5
+     - 75
+     - 61
+   * - INV
+     - 12
+     - 68
+     - 54
+   * - NAND3
+     - 0
+     - 40
+     -
+   * - AOI21
+     - 4
+     - 36
+     -
+   * - OAI21
+     - 0
+     - 40
+     -
+   * - all, with the 160 tie cells
+     - 41
+     - 599
+     -
+
+Reach is counted for the kinds of release 1.1's change only, and every one
+of them still covers that change's need. The 160 tie cells all stay, and
+hold every unused input low.
 
 Pictures
 ~~~~~~~~
@@ -882,12 +1076,12 @@ that ECO stay in the flow as a library for later all-layer changes.
 
 Run the stage with the place-and-route tool, with ``LEVEL``, ``BUILD``,
 ``START`` and ``EDITS`` set. The procedures create new cells and legalize
-them, so they serve all-layer changes only and take no spare cell.
-Procedures that use the spares and move no cell will come with the first
-metal-only change. Release 1.1's ECO, run again with this library, gave a
-database identical byte for byte to release 1.1's. The Bitterling-VCT
-specification, section "Releases", gives the history of the releases, and
-runs eco-top-3 and eco-signoff-1 record release 1.1's ECO.
+them, so they serve all-layer changes only and take no spare cell. A
+metal-only change uses the procedures of ``flow/lib/eco_spares.tcl`` instead,
+which move no cell (`Using the spares`_). Release 1.1's ECO, run again with
+this library, gave a database identical byte for byte to release 1.1's. The
+Bitterling-VCT specification, section "Releases", gives the history of the
+releases, and runs eco-top-3 and eco-signoff-1 record release 1.1's ECO.
 
 Project checks
 --------------
@@ -901,7 +1095,10 @@ noise table, which fails a run when a table SRAM is read other than for a
 prefetch read of the active table, a fault that no port shows.
 ``make project-checks`` runs all four, and ``make scan-shift``,
 ``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
-one at a time. Each prints its progress and figures, ends with a PASS or
+one at a time. ``make project-checks-eco`` runs all four on release 2.1's
+changed top, with its spare map and the patched RTL and bench, as the
+Bitterling-VCT verification page gives in section "Project checks on the
+changed top". Each prints its progress and figures, ends with a PASS or
 FAIL line, and stops make on a miss or on anything it cannot run.
 
 The checks work on the routed databases of both levels. The place-and-route

@@ -7,6 +7,79 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
 Each figure on this page names the run that gave it, and the runs are
 recorded under ``runs/``.
 
+Release 2.1
+-----------
+
+Release 2.1 adds four sticky clip flags in ``STATUS`` bits 7 to 4, which
+show the victim lines that have clipped since you last cleared them. The
+Bitterling-VCT interface page gives them in section "Clip flags". The flags
+are a metal-only change of release 2.0's routed top. They are built from 41
+of the top's spare cells, every cell keeps its place and master, and only
+the wiring on Metal1 to Metal3 changes (run eco-top-4). The partition
+``bvct_trk`` is release 2.0's.
+
+The top's figures on this page come from the change of run eco-top-4, its
+sign-off run eco-signoff-2 and the project checks of run own-checks-6, and
+the partition's from run trk-signoff-3. Run release-4 records the release
+runs and the hand-off built from a clean checkout.
+
+What changed for the chip since release 2.0:
+
+* ``STATUS`` bits 7 to 4 read the clip flags, and a write of ``STATUS``
+  clears the flags whose bits it writes with 1. Release 2.0 reads these
+  bits as 0 and ignores writes of ``STATUS``. Nothing else of the function
+  differs. The changed netlist was proved equal to the synthesis of the new
+  RTL and to the new RTL itself (run eco-signoff-2).
+* Five of the top's masks change, those of Metal1, Via1, Metal2, Via2 and
+  Metal3. Every other mask of the top and every mask of the partition is
+  release 2.0's. The table below gives the shapes.
+* Chains 1 to 4 hold the eight new registers and are one to three
+  flip-flops longer, as given under `Test mode`_.
+* The worst setup slack is +1.632 ns, as before. The worst hold slack at the
+  fast corner fell from +0.060 ns to +0.054 ns, on the same path from
+  ``scan_in[2]`` into ``u_egress.eg_data[46]``, whose clock net gained
+  loads (run eco-signoff-2).
+* Five new registers hang one level above the clock tree's leaves, behind a
+  pair of inverting spares. This widens the ``clk`` skew of the strip's
+  registers at the slow corner from 0.157 ns to 0.194 ns, within the
+  floorplan's limit of 0.20 ns, and tables 0 and 1 lead the registers by
+  0.804 ns and 0.746 ns (run own-checks-6). The ``clk`` arrivals that the
+  port budgets count from are up to 0.004 ns later, as given under
+  `Port budgets`_.
+* The power rose from 172.9 mW to 173.0 mW and the signal wire from
+  1,132,462 um to 1,142,488 um. The static IR drop of the top stays at
+  0.101%, as explained under `Static IR drop`_ (run eco-signoff-2).
+
+.. list-table:: Layers of the top against release 2.0 (run eco-top-4)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+   * - Metal1
+     - 327
+     - 174
+   * - Via1
+     - 203
+     - 164
+   * - Metal2
+     - 1,025
+     - 493
+   * - Via2
+     - 321
+     - 104
+   * - Metal3
+     - 616
+     - 221
+   * - Via3 to TopMetal2
+     - 0
+     - 0
+
+The shapes belong to 113 nets. Every layer below Metal1 is unchanged,
+because no cell was added, removed, moved or resized, and sign-off held the
+base layers and every layer from Via3 up to release 2.0's (run
+eco-signoff-2).
+
 Release 2.0
 -----------
 
@@ -14,9 +87,9 @@ Release 2.0 carries the line initialization, which ``CONTROL`` bits 5 to 2
 start, in its RTL. Release 1.1 had added it as an all-layer ECO on release
 1.0's routed top. Both levels were laid out again from the RTL on release
 1.1's outlines, power grids, clock plans and pin order, so the outline, the
-pins and the supply straps that you see are as before. The figures on this
-page come from the sign-off runs trk-signoff-3 and top-signoff-6 and the
-project checks of run own-checks-5, and run release-3 records the release
+pins and the supply straps that you see are as before. Release 2.0's
+figures come from the sign-off runs trk-signoff-3 and top-signoff-6 and the
+project checks of run own-checks-5, and run release-3 records its release
 runs and the hand-off built from a clean checkout.
 
 What changed for the chip since release 1.1:
@@ -41,9 +114,11 @@ Views
 
 ``make handoff`` writes the views of both levels from their signed-off
 databases into ``build/handoff/bvct_top/`` and ``build/handoff/bvct_trk/``.
-Run release-3 records the hand-off of release 2.0. Use the top's views to
-place the block. The partition's views are there for a flat check of the
-hierarchy.
+The top's views are release 2.1's, written from the changed top in
+``build/eco/bvct_top``, and the partition's are release 2.0's, which release
+2.1 keeps. Run release-4 records the hand-off of release 2.1. Use the top's
+views to place the block. The partition's views are there for a flat check
+of the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +141,13 @@ hierarchy.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of each mode, written out resolved, so that each port
        budget names its reference register
+   * - ``bvct_top.spare_map.txt``
+     - the top's committed spare map, one line for each used spare with the
+       cell that it implements and the net on each pin, as the
+       Bitterling-VCT floorplan page gives in section "Spare cells"
+   * - ``bvct_top.masks.txt``
+     - each layer of the top, changed or unchanged against release 2.0, with
+       the shapes added and removed
    * - ``MANIFEST``
      - each file with its level, corner or mode, size, checksum and the
        commit that built it
@@ -83,7 +165,8 @@ The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
 outline is frozen, as the specification gives in section "Outlines and RTL
 freeze". The four partitions stand in a row along the north edge,
 ``u_trk0`` to ``u_trk3`` from west to east, and the strip of top-level logic
-lies below them.
+lies below them. Release 2.1 changes neither the outline nor any pin (run
+eco-signoff-2).
 
 Signal pins lie on the south and west edges only. Each is 0.20 um wide and
 reaches 0.72 um in from the edge.
@@ -197,7 +280,8 @@ and start and end with ``VDD``. The
 lowest strap lies 9.78 um above the south edge and the highest 20.02 um
 below the north edge. The straps stop 4.80 um inside the west edge, and
 4.80 um (``VDD``) or 3.72 um (``VSS``) inside the east edge. Your grid joins
-them on TopMetal2.
+them on TopMetal2. Release 2.1 leaves every layer from Via3 up as in release
+2.0 (run eco-signoff-2).
 
 Below the straps the strip has TopMetal1 straps, Metal5 straps over the
 tables and Metal1 rails. Each partition has its own grid on TopMetal1, Metal5
@@ -205,16 +289,17 @@ and Metal1, joined to the TopMetal2 straps through its TopMetal1 pins. The
 Bitterling-VCT floorplan page, section "Power grid", gives their widths and
 pitches.
 
-On the testbench's workload the block draws 172.9 mW at the typical corner,
-of which 38.8 mW in each partition (runs top-signoff-6 and trk-signoff-3).
-Release 1.1 drew 173.2 mW. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+On the testbench's workload the block draws 173.0 mW at the typical corner,
+of which 38.8 mW in each partition (runs eco-signoff-2 and trk-signoff-3).
+Release 2.0 drew 172.9 mW and release 1.1 173.2 mW. The activity comes from
+a simulation without cell delays, so glitch power is left out.
 
 TopMetal2
 ~~~~~~~~~
 
 TopMetal2 carries the 67 supply straps and 1,886 um of signal wire in the
-strip (run top-signoff-6). The partitions use no TopMetal2.
+strip (runs top-signoff-6 and eco-signoff-2). The partitions use no
+TopMetal2.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
 is wider than 5 um and they run side by side for over 50 um. Every strap is
@@ -222,7 +307,7 @@ wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
 spacing to that blockage. The closest signal wire beside a strap is 6.42 um
 away over 72 runs, measured with the project's TopMetal2 spacing script on
-the layout of run top-signoff-6 (run own-checks-5).
+the layouts of releases 2.0 and 2.1 (runs own-checks-5 and own-checks-6).
 
 For the chip this means:
 
@@ -256,7 +341,7 @@ those pins and the power of the workload.
      - 1.5%
      - 0.101%
      - 0.053%
-     - top-signoff-6
+     - eco-signoff-2
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
@@ -268,7 +353,7 @@ those pins and the power of the workload.
      - 3%
      - 0.164%
      - 0.112%
-     - top-signoff-6, trk-signoff-3
+     - eco-signoff-2, trk-signoff-3
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
@@ -278,9 +363,21 @@ The block uses 0.164% of its 3% on the worse rail, ``VDD``, and leaves
 2.836% unused. If the drop of your own grid counts within the same 3%, that
 is the most it may take at the block's straps.
 
-The top's worst ``VDD`` point is an input buffer at the south edge beside
-table 1. Its drop doubled from release 1.1's 0.044% with almost the same
-power, and run top-signoff-6 did not find which cells moved it.
+The top's worst ``VDD`` point is the input buffer ``input3330`` at the
+south edge beside table 1, at the dead end of a Metal1 rail fed from one
+strap stack. Its figure doubled from release 1.1's 0.044% with almost the
+same power, and the cause is the analysis, not the grid or the load (run
+top-ir-1). Release 2.0 placed ``input3349`` and
+``u_ingress.pin_data[55]`` so that their ``VDD`` pin tabs overlap by 5 nm on
+that rail, 0.9 um west of the strap stack. The analysis merges rail and tabs
+into one polygon and slices it, and the 5 nm slice becomes a link of
+24 ohm in series with the whole 59 um stub. With ``input3349`` moved one
+site west, the same analysis gives 0.044% again.
+
+The top's figure of 0.101% stands as signed off. It is pessimistic, and the
+drop of both levels added on ``VDD`` lies about 0.057% below the table's
+0.164%. Release 2.1 keeps every cell in place, so the overlap stays and the
+top's drop of both rails is release 2.0's (run eco-signoff-2).
 
 Clocks
 ------
@@ -294,8 +391,8 @@ pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
 of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
 section "Top clock and routing". The insertion delays below run from each
-clock pin to the strip's registers, 2,344 on ``clk`` and 166 on ``ring_clk``
-(run top-signoff-6).
+clock pin to the strip's registers, 2,352 on ``clk`` with the eight new
+ones, and 166 on ``ring_clk`` (run eco-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -303,33 +400,28 @@ clock pin to the strip's registers, 2,344 on ``clk`` and 166 on ``ring_clk``
    * - Clock
      - Corner
      - Mean (ns)
-     - Earliest (ns)
      - Latest (ns)
-     - Skew (ns)
    * - ``clk``
      - slow
-     - 2.404
-     - 2.341
-     - 2.501
-     - 0.160
+     - 2.408
+     - 2.541
    * - ``clk``
      - fast
-     - 1.016
-     - 0.965
-     - 1.070
-     - 0.106
+     - 1.017
+     - 1.078
    * - ``ring_clk``
      - slow
      - 0.545
-     - 0.535
      - 0.586
-     - 0.052
    * - ``ring_clk``
      - fast
      - 0.224
-     - 0.216
      - 0.240
-     - 0.024
+
+At the slow corner the ``clk`` arrivals spread over 0.198 ns, against
+0.160 ns in release 2.0 (runs eco-signoff-2 and top-signoff-6). The latest
+is now ``spare_c4_flop0``, a new register on a leaf. The ``ring_clk`` tree
+is release 2.0's.
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -391,7 +483,7 @@ Each budget counts from the mean clock arrival at the top's own registers,
 outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
 mean. The partitions' registers are left out, because sign-off times the top
 on the partition's timing views, where they are hidden. The project's flat
-timing check takes the same mean. The arrivals of run top-signoff-6 are:
+timing check takes the same mean. The arrivals of run eco-signoff-2 are:
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +493,9 @@ timing check takes the same mean. The arrivals of run top-signoff-6 are:
      - Typical (ns)
      - Fast (ns)
    * - ``clk``
-     - 2.404
-     - 1.508
-     - 1.016
+     - 2.408
+     - 1.511
+     - 1.017
    * - ``ring_clk``
      - 0.545
      - 0.340
@@ -411,8 +503,11 @@ timing check takes the same mean. The arrivals of run top-signoff-6 are:
 
 Release 2.0's clock trees are new. Its ``clk`` arrivals are 0.335 ns (slow),
 0.187 ns (typical) and 0.125 ns (fast) later than release 1.1's, and its
-``ring_clk`` arrivals 0.009 to 0.018 ns earlier, so time the block with
-these figures and not with release 1.1's.
+``ring_clk`` arrivals 0.009 to 0.018 ns earlier. In release 2.1 the new
+registers and the old ones on the clock nets that gained loads move the
+``clk`` arrivals 0.004 ns (slow), 0.003 ns (typical) and 0.001 ns (fast)
+later than release 2.0's, and the ``ring_clk`` arrivals stay. Time the
+block with the figures in this table.
 
 When you time the block in the chip, count every port delay from the clock
 at the block's clock pin plus the arrival in this table for the corner. A
@@ -474,7 +569,9 @@ shift. Run both clocks at 25 MHz (40 ns) while you shift.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
-the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-5).
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn. Release 2.1 stitched
+its eight new registers into chains 1 to 4 of the strip, and the
+partitions' chains are as before (run own-checks-6).
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +580,23 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-5).
      - Clock
      - Flip-flops
      - Of which in the strip and in each partition
-   * - 0, 1, 2, 4, 5 and 6
+   * - 0, 5 and 6
      - ``clk``
      - 1,785
      - 293 and 373
-   * - 3 and 7
+   * - 1 and 2
+     - ``clk``
+     - 1,787
+     - 295 and 373
+   * - 3
+     - ``clk``
+     - 1,792
+     - 296 and 374
+   * - 4
+     - ``clk``
+     - 1,786
+     - 294 and 373
+   * - 7
      - ``clk``
      - 1,789
      - 293 and 374
@@ -496,8 +605,9 @@ the matching chain of ``u_trk0`` to ``u_trk3`` in turn (run own-checks-5).
      - 166
      - 166 and none
 
-Each output repeats its chain's input exactly the chain's length later, with
-no inversion. The spare flip-flops lie on no chain. The SRAMs' BIST ports
+Release 2.0's chains were 1,785 long, or 1,789 for chains 3 and 7. Each
+output repeats its chain's input exactly the chain's length later, with no
+inversion. The unused spare flip-flops lie on no chain. The SRAMs' BIST ports
 are tied off in their wrappers, so the block offers no memory test of its
 own.
 
@@ -506,11 +616,14 @@ Spare cells
 
 The block holds clusters of spare cells, so that a late fix can be made in
 the metal layers alone. Each partition holds 25 clusters and the strip 40,
-140 in the chip. The Bitterling-VCT floorplan page, section "Spare cells",
-gives the grid, the reach and the reason for each kind, and draws each level
-with its spares marked.
+140 in the chip. Release 2.1 used 41 spares of the strip for the clip flags,
+and the spares left are the chip's ECO resource. The Bitterling-VCT
+floorplan page, section "Spare cells", gives the grid, the reach, the reason
+for each kind and how release 2.1 used them, and draws each level with its
+spares marked.
 
-.. list-table::
+.. list-table:: Spares as inserted, and left after release 2.1 (runs
+   own-checks-5 and own-checks-6)
    :header-rows: 1
 
    * - Kind
@@ -518,41 +631,48 @@ with its spares marked.
      - In a cluster
      - In each partition
      - In the strip
-     - In the chip
+     - Left in the strip
+     - Left in the chip
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 1
      - 25
      - 40
-     - 140
+     - 32
+     - 132
    * - ``mux``
      - ``sg13g2_mux2_1``
      - 2
      - 50
      - 80
-     - 280
+     - 72
+     - 272
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 2
      - 50
      - 80
-     - 280
+     - 76
+     - 276
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 2
      - 50
      - 80
-     - 280
+     - 75
+     - 275
    * - ``inv``
      - ``sg13g2_inv_2``
      - 2
      - 50
      - 80
-     - 280
+     - 68
+     - 268
    * - ``nand3``
      - ``sg13g2_nand3_1``
      - 1
      - 25
+     - 40
      - 40
      - 140
    * - ``aoi21``
@@ -560,11 +680,13 @@ with its spares marked.
      - 1
      - 25
      - 40
-     - 140
+     - 36
+     - 136
    * - ``oai21``
      - ``sg13g2_o21ai_1``
      - 1
      - 25
+     - 40
      - 40
      - 140
    * - ``tie``
@@ -572,45 +694,55 @@ with its spares marked.
      - 4
      - 100
      - 160
+     - 160
      - 560
    * - all
      -
      - 16
      - 400
      - 640
-     - 2,240
+     - 599
+     - 2,199
 
 Each spare is named ``spare_c<N>_<kind><k>``, for example ``spare_c3_mux1``,
 and its tie net ``spare_c<N>_tie<k>_net``. Inside a partition the names take
 the instance's prefix, as in ``u_trk2/spare_c3_mux1``. The clusters stand on
 a grid of 150 um pitch over the rows, where no macro is in the way. No
 register lies farther than 106.6 um from a cluster in a partition or
-149.3 um in the strip (run own-checks-5).
+149.3 um in the strip (runs own-checks-5 and own-checks-6).
 
-Every spare input is tied low and every output is left open. A spare flop's
-clock, reset and scan enable are therefore low, so it sits in reset with its
-clock low, and no chain holds it. The project's clock tree and scan shift
-checks leave the spare flops out by name and fail on any other flop that no
-clock reaches or no chain holds.
+Every input of an unused spare is tied low and every output is left open.
+An unused spare flop's clock, reset and scan enable are therefore low, so it
+sits in reset with its clock low, and no chain holds it. The used spares
+are listed in the spare map ``bvct_top.spare_map.txt``, each with the cell
+that it implements and the net on each pin. The project's checks count the
+used spare flops as registers, leave the unused ones out by name, and fail
+on any other flop that no clock reaches or no chain holds.
 
 In the hand-off views the spares are ordinary cells. The netlists
-(``LEVEL.v`` and ``LEVEL.pg.v``) list each spare with its inputs on its tie
-net and no net on its outputs, the GDS holds their layout, and the SPEF
-holds their tie nets. The abstract and the timing views show nothing of
-them, because no path runs through them. Sign-off's DRC and LVS took them in
-like any other cell (runs trk-signoff-3 and top-signoff-6).
+(``LEVEL.v`` and ``LEVEL.pg.v``) list each unused spare with its inputs on
+its tie net and no net on its outputs, and each used spare on the nets of
+its map line. The GDS holds their layout, and the SPEF holds their nets. The
+abstract and the timing views show no spare. Sign-off's DRC and LVS took
+them in like any other cell (runs trk-signoff-3 and eco-signoff-2).
 
-To use a spare gate in a metal-only change, take the inputs you need off its
-tie net, connect them and the output to the nets of the fix, and route the
-changed nets. A tie cell may be left with fewer loads. To use a spare flop,
-also connect its clock to a nearby clock leaf net with room under the
-fanout limit of 8, its reset to the reset net of its domain and its scan
-enable to the ``scan_en`` tree, and stitch it into a chain of its clock. That
-chain then grows by one. A change inside the partition changes all four
-placements, since the partition is hardened once. The flow has no
-procedures for such a change yet. Its all-layer ECO procedures create new
-cells and legalize them, so they use no spare, and procedures that take the
-spares will come with the first metal-only change.
+To make a metal-only change, write it as a Tcl file like
+``flow/eco/clip_flags.tcl``. It lists the new gates and registers in the
+kinds of the mix, with the nets of their pins, and the procedures of
+``flow/lib/eco_spares.tcl`` map each onto the nearest free spare of its kind.
+They hang a new register on a clock net chosen for hold, with a pair of
+inverting spares where that net lies above the leaves, and take its reset and
+scan enable from nets with room under the fanout limit of 8. They stitch it
+into a chain of its clock, which then grows by one. The metal-only ECO stage
+runs the change on the routed top, routes only the new wiring on Metal1 to
+Metal3 among the held old wires, and writes the spare map, which must match
+the committed ``eco/spare_map.txt``. The stage checks the start's spares as
+inserted, and the procedures take as free every spare that the change itself
+has not used, so the stage works on release 2.0's top only. A change on top
+of release 2.1 needs both to read release 2.1's spare map first, so that no
+used spare is taken again. The make targets run the stage on the top only.
+The partitions' 1,600 spares are all unused. A change inside the partition
+changes all four placements, since the partition is hardened once.
 
 Speed
 -----
@@ -621,8 +753,9 @@ middle stage of the real-part multiplier, from ``u_multiply_re.u_low.q[0]``
 to ``u_multiply_re.u_mid.q[48]``. It is a ripple-carry chain of 42 gates,
 whose data arrive 6.67 ns after the launching clock pin, and it limits the
 block's speed. The strip's own worst path, a read of table 1 with 6.78 ns of
-access time, has +1.632 ns (run top-signoff-6). The flat timing of the whole
-block finds the partition's path with the same slack (run own-checks-5).
+access time, has +1.632 ns in releases 2.0 and 2.1 (runs top-signoff-6 and
+eco-signoff-2). The flat timing of the whole block finds the partition's
+path with the same slack (runs own-checks-5 and own-checks-6).
 
 Antennas at the pins
 --------------------
@@ -632,7 +765,7 @@ inside the outline, and each of the 200 outputs is driven by a buffer or a
 delay cell (run top-signoff-6). When you check the antenna ratio of a chip
 wire that ends on an input pin, count that diode's diffusion like a
 driver's. Sign-off found no net inside the block over its antenna ratio
-(runs top-signoff-6 and trk-signoff-3).
+(runs eco-signoff-2 and trk-signoff-3).
 
 Left to the chip
 ----------------

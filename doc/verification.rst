@@ -6,7 +6,9 @@ interface page alone. It drives the ingress port, the register ring and both
 resets, predicts every egress word and every ring frame from its own model,
 and checks the timing promises of the page as the traffic runs. The bench
 instantiates the top once as ``dut`` and sees only its ports. It uses no
-parameter override, hierarchical reference, DPI or file write.
+parameter override, hierarchical reference, DPI or file write. Release
+2.1's bench is this bench with the clip flag tests added, as given under
+`Release 2.1 bench`_.
 
 Files
 -----
@@ -33,6 +35,11 @@ Files
      - The table read check, bound into ``bvct_qr_table`` outside sign-off.
    * - ``tests/faults/line_*.patch``
      - Faults of the line initialization that the bench must catch.
+   * - ``eco/rtl.patch``, ``eco/tb.patch``, ``eco/model.patch``
+     - Release 2.1's changes to the RTL, the bench and the model, which
+       ``make eco-src`` applies to copies in ``build/eco/src``.
+   * - ``tests/faults/clip_*.patch``
+     - Faults of the clip flags that the release 2.1 bench must catch.
 
 Running the bench
 -----------------
@@ -527,6 +534,209 @@ Two former survivors are now caught:
   interface page, section Initialization, where the 512-cycle
   initialization runs once every accepted word has left.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 adds the clip flags of ``STATUS`` bits 7 to 4, as the
+Bitterling-VCT interface page gives in section "Clip flags". Its RTL, bench
+and model are patches on release 2.0's (``eco/rtl.patch``, ``eco/tb.patch``
+and ``eco/model.patch``), so that ``rtl/``, ``tb/`` and ``model/`` still
+build release 2.0. ``make eco-src`` applies them to copies in
+``build/eco/src``, which the design description ``designs/bvct_top_eco.json``
+and the sign-off configuration ``signoff/bvct_top_eco.toml`` read. Build and
+run the bench from those copies as under `Running the bench`_.
+
+The bench's model sets a line's flag when it checks an egress word whose
+coefficient of that line was clipped, one edge after ``eg_valid``, and clears
+the flags written with 1 when an accepted ``STATUS`` write is answered. The
+flags are checked against the model at every accepted ``STATUS`` read of
+every run. Wherever the bench compares a whole ``STATUS`` value, as a
+case's expected value, against the model or against a script of
+``tests/cases``, it leaves bits 7 to 4 out, so that only the flag check
+judges them. ``python3 build/eco/src/model/bvct_model.py check`` also runs
+the model's own clip flag check and prints ``model: clip flag check
+passed``. That check was seen to fail on a model in which the clear wins.
+
+A flag that rose after a read was sent is not judged at that read, because
+the read may have crossed before or after the set. A flag that was set after
+an accepted clear was sent is not judged until the next set or clear
+decides it, because the clear may have landed before or after the set. Each
+run ends with ``checked the clip flags at N STATUS reads, M flags left
+unjudged while they rose or were cleared``.
+
+Sign-off takes at most 12 runs, so the three new tests join the ``order``
+run, which becomes ``+test=order,clip_flags,clip_ceiling,clip_timing``. The
+other 11 runs are release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Test
+     - Cases
+     - What it covers
+   * - ``clip_flags``
+     - ``clip_reset_value``, ``clip_line_0_alone`` to ``_3``,
+       ``clip_lines_with_others``,
+       ``clip_clear_of_line_0_keeps_the_others`` to ``_3``,
+       ``clip_clear_of_two_lines``, ``clip_writes_with_bits_7_to_4_clear``,
+       ``clip_kept_by_reinit``, ``clip_kept_by_line_initialization``,
+       ``clip_kept_by_saturations_write``,
+       ``clip_kept_by_clears_refused_during_initializations``,
+       ``clip_set_between_read_and_clear``, ``clip_cleared_by_core_reset``
+     - The reset value 0, then each line alone, with even lines clipped in
+       the real part and odd lines in the imaginary part, and lines together
+       (0101, 0111 and 1111). A clear of one line's bit keeps the other
+       three, and a clear of two bits keeps the other two. Writes of 0,
+       0x0F and 0xFFFFFF0F clear nothing, and 0xFFFFFFFF clears every flag
+       and leaves the low bits. The flags survive a REINIT, two line
+       initializations and a ``SATURATIONS`` write, after which the counter
+       reads 0. A clear refused during a REINIT and one refused during a line
+       initialization clear nothing. A clip between a ``STATUS`` read and the
+       write-back of the value read survives, and a core reset clears every
+       flag.
+   * - ``clip_ceiling``
+     - ``clip_ceiling_approach``, ``clip_below_the_ceiling``,
+       ``clip_step_over_the_ceiling``, ``clip_line_0_at_the_ceiling`` to
+       ``_3``, ``clip_every_line_at_the_ceiling``
+     - 16,383 words that clip all four lines take ``SATURATIONS`` to 65,532,
+       two more clips take it to 65,534, and the next step holds it at
+       0xFFFF. Each line alone, then all four, must set their flags with the
+       counter at 0xFFFF.
+   * - ``clip_timing``
+     - ``clip_timing_setup``, ``clip_timing_pass_0_delay_0`` to
+       ``clip_timing_pass_1_delay_6``
+     - A set wins over a clear in the same cycle, and a flag is set at the
+       edge of the counter's increment. The bench sends its requests at one
+       fixed phase of the ring clock and moves a clip word through delays 0
+       to 6, twice. At each delay it reads ``STATUS``, reads
+       ``SATURATIONS``, clears the flag and reads ``STATUS`` again. A delay
+       is judged only where the two ``STATUS`` reads agree, and then the
+       counter and the clear must find the clip on the same side of the
+       access as the read. At least one pair of judged delays must cross the
+       access edge.
+
+The ``clip_timing`` test was seen to fail on a flag set one edge late
+(``SATURATIONS took the clip before the access, the flag after it``) and
+with the request timing moved so that the delays miss the access edge
+(``no judged pair of delays crossed the access``).
+
+Results
+~~~~~~~
+
+.. list-table:: The release 2.1 bench in sign-off (run eco-signoff-2)
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Runs
+     - all 12 pass, and the bench check passes 16 of 16 items
+   * - Flag checks
+     - 155 ``STATUS`` reads over the 12 runs, 90 of them in the ``order``
+       run, and none in ``gaps``, ``phases`` and ``xcore,xring``
+   * - Flags left unjudged
+     - 168 in the ``order`` run, none in any other run
+   * - ``clip_timing``
+     - 14 delays judged, 2 crossings of the access
+   * - Faults
+     - 5 of 5 caught, each in the ``order`` run, as given under
+       `Clip flag faults`_
+   * - Line and branch coverage
+     - 413 of 413 lines, 227 of 229 branches (99.1%)
+   * - Mutants caught
+     - 29 of 30 (96.7%), with 2 more proved equivalent, and 20 of 20 in
+       the control draw
+   * - Run time of the 12 runs
+     - 4.9 s, against 4.0 s for release 2.0's bench (run top-signoff-6)
+       and the design description's budget of 40 s
+
+Release 2.0's configuration, which CI still runs, passes release 2.0's
+bench on release 2.0's sources. Run on the release 2.1 RTL, that bench fails
+only in the ``vectors`` run, on a ``STATUS`` read whose flag bits are set.
+
+Clip flag faults
+~~~~~~~~~~~~~~~~
+
+Five faults in ``tests/faults/`` each break one rule of the clip flags. The
+configuration ``signoff/bvct_top_eco.toml`` lists them, and sign-off passes
+only if the bench fails on each. Every one stops the ``order`` run, in
+which the clip tests run (run eco-signoff-2). The four faults of the line
+initialization are listed in release 2.0's configuration only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Fault
+     - What it breaks
+     - How the bench fails
+   * - ``clip_clear_dropped``
+     - A ``STATUS`` write clears no flag.
+     - A ``STATUS`` read shows line 0's flag set where it was cleared.
+   * - ``clip_clear_unwritten``
+     - A ``STATUS`` write clears every flag, also those whose bits it writes
+       with 0.
+     - A ``STATUS`` read shows line 1's flag cleared where it was kept.
+   * - ``clip_ceiling_unset``
+     - No flag is set while ``SATURATIONS`` stands at 0xFFFF.
+     - A ``STATUS`` read shows line 0's flag clear at the ceiling.
+   * - ``clip_lines_swapped``
+     - Lines 0 and 1 set each other's flags.
+     - A ``STATUS`` read shows line 1's flag where line 0's is expected.
+   * - ``clip_clear_wins``
+     - A clear wins over a set of the same flag in the same cycle.
+     - ``clip_timing`` stops with ``a clear in the cycle of a set removed
+       the flag``.
+
+The fault patches are diffs against the patched RTL. A change of
+``eco/rtl.patch`` around ``bvct_registers.v`` must therefore regenerate
+them.
+
+Release 2.1 coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench covers every line and all but two branches of the release 2.1
+RTL. The two branches left are release 2.0's, in the reset synchronizer and
+the ring crossing. The one surviving mutant of the main draw is release
+2.0's known one, ``saturations != 16'hffff`` held at 1 in the enable of the
+``SATURATIONS`` clock gate, which changes no register (run eco-signoff-2).
+
+A second draw with ``--seed 1`` passed the bars as well. Its mutant in the
+new logic, ``clip_event[1]`` stuck at 1, was caught. Of its survivors, the
+``init_copy`` reset and the ``~active_table`` read enable of table 0 are the
+known ones above, and ``full_start`` stuck at 0 in the sequencer's
+next-group tag has not been examined.
+
+Release 2.1 vectors
+~~~~~~~~~~~~~~~~~~~
+
+``tests/cases`` keeps release 2.0's files. Generated again with the release
+2.1 model, one line of ``extremes.hex`` changes, where the final ``STATUS``
+0x09 becomes 0xF9. The bench leaves bits 7 to 4 out of that comparison and
+accepts either value, but it has not been run with regenerated files.
+
+Weaknesses
+~~~~~~~~~~
+
+* The ``clip_timing`` test rests on requests sent at one ring clock phase
+  reaching the register file a fixed number of ``clk`` cycles later. A
+  change of the clocks or of the ring timing can move the access edge
+  outside delays 0 to 6. The test then fails rather than passes, because it
+  requires a judged crossing.
+* The ``gaps``, ``phases`` and ``xcore,xring`` runs never read ``STATUS``,
+  so the flag check judges nothing in them.
+
+In CI
+~~~~~
+
+``make function-eco`` applies the patches and runs sign-off's lock, design,
+bench, coverage and mutant checks on the patched copy, into
+``build/ci/function_bvct_top_eco``. ``make ci`` includes it beside the
+release 2.0 jobs, so a change that breaks either release fails CI. The
+clip flag faults are not among these checks and run with the sign-off of
+the change (``make signoff-eco``). CI's table read check runs release 2.0's
+bench, and ``make project-checks-eco`` runs it on the patched one.
+
 RTL equivalence with release 1.1
 --------------------------------
 
@@ -597,3 +807,82 @@ the check.
 
 The figures are those of run own-checks-5. Each changed check was seen to
 fail once on a bad input (run check-bad-5).
+
+Project checks on the changed top
+---------------------------------
+
+``make project-checks-eco`` runs the four project checks on release 2.1's
+changed top, with the committed spare map, and with the patched RTL and
+bench for the reset check and the table read check. The partition is
+release 2.0's. ``make measure-eco``, ``make correlate-eco`` and
+``make check-eco`` measure the changed top as the released one, and
+``make signoff`` runs all four besides the sign-off of the change.
+
+Each check that lists registers reads the spare map. It counts the used
+spare flops as the registers that they implement and leaves the unused ones
+out by name. The scan shift check traces a used flop's clock through its
+pair of inverting spares, and follows a NOR2 there only where its second
+input is driven by a tie-low cell. On the changed netlist with that input
+moved to a signal, the check stops with ``SCAN SHIFT FAIL: bvct_top: 1
+chains are clocked or routed wrongly`` (run check-bad-6). Run check-bad-6
+also records the bad inputs on which each check that reads the map was seen
+to fail, as the Bitterling-VCT floorplan page gives in section "Spare
+cells".
+
+.. list-table:: Project checks on the changed top (run own-checks-6)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan chains of ``bvct_top``, with the map
+     - 2,518 flops on chains, 8 of them used spares, and 32 unused spare
+       flops left out by name. All 9 chains shift through, the ``clk``
+       chains 1,785 to 1,792 flops long and the ``ring_clk`` chain 166.
+   * - X on control outputs, patched RTL and netlist
+     - pass on both
+   * - Table reads, the 12 runs of the patched bench on the patched RTL
+     - no read outside a prefetch of the active table
+   * - Flat timing, both modes at the slow and fast corners
+     - pass, the worst setup path inside each partition as before and the
+       worst hold path from ``scan_in[2]`` into ``u_egress.eg_data[46]``
+   * - ``clk`` tree at the slow corner
+     - mean insertion delay 2.463 ns, skew and table leads within their
+       limits
+   * - Channels, TopMetal2 spacing
+     - within 40 um, closest 6.42 um over 72 runs
+   * - Floorplan check with the map
+     - all targets met, farthest register 149.3 um from cluster 3
+
+.. list-table:: Figures that moved, release 2.0 against release 2.1 (runs
+   own-checks-5 and own-checks-6)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Flat setup, flat hold (ns)
+     - +0.971, +0.060
+     - +0.971, +0.054
+   * - ``clk`` skew at the slow corner, limit 0.20 ns
+     - 0.157 ns
+     - 0.194 ns
+   * - Table 0 and table 1 clock lead, slow corner, 0.84 +- 0.1 ns
+     - 0.800, 0.743 ns
+     - 0.804, 0.746 ns
+   * - Spares used, left
+     - 0, 640
+     - 41, 599
+   * - Global-route capacitance against OpenRCX
+     - +2.6%
+     - +1.95%
+
+The flat hold fell by 6 ps on the scan path into ``eg_data[46]``, whose
+clock net is among the eight that gained loads. The 276 old registers under
+those nets are clocked 0.009 to 0.082 ns later at the slow corner and 0.003
+to 0.026 ns later at the fast one (``leaf_arrivals.log`` against
+``leaf_arrivals_start.log``). The skew rose because five of the new
+registers hang one level above the leaves behind their clock pairs. The
+stage prediction of ``make correlate-eco`` reads the changed top's sign-off
+report, so run it after the sign-off of the change. Its worst setup slack on
+global routes lies 22 ps above sign-off's, against 21 ps on release 2.0
+(run eco-signoff-2).
