@@ -603,6 +603,15 @@ Reach is counted for the kinds of release 1.1's change only, and every one
 of them still covers that change's need. The 160 tie cells all stay, and
 hold every unused input low.
 
+The picture shows the part of the changed top that holds the used spares,
+marked, and the change's new nets (``make image-eco``). The registers and
+gates gather in clusters 3 to 5 and 25 to 29, between the register file and
+the egress, and the long vertical runs on Metal2 join the clusters of the
+two cell rows.
+
+.. image:: images/bvct_top_eco.png
+   :width: 100%
+
 Pictures
 ~~~~~~~~
 
