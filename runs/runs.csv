@@ -62,3 +62,5 @@ release-3,bvct_top,release,1.632,0.000,0.060,0,0,227150,e76f3d3
 eco-top-4,bvct_top,eco,1.633,0.000,0.072,0,0,227150,02cbf6a
 eco-signoff-2,bvct_top,signoff,1.632,0.000,0.054,0,0,227150,95e0f83
 own-checks-6,both,flat,0.971,0.000,0.054,,,,95e0f83
+release-4,bvct_trk,release,0.971,0.000,0.087,0,0,305667,52bb152
+release-4,bvct_top,release,1.632,0.000,0.054,0,0,227150,52bb152
