@@ -583,10 +583,21 @@ clipped in either part, which is the event that counts that line in
 ``SATURATIONS``. The flag is set at the same clock edge as the counter's
 increment, and it is set also while ``SATURATIONS`` stands at 0xFFFF.
 
+A ring access reaches the register file at one edge of ``clk``, after the
+edge of ``ring_clk`` that takes the request and before the one that sends its
+response; the ports fix no closer edge. A read of ``STATUS`` or
+``SATURATIONS`` taken at the edge that sets a flag returns the flag and the
+count as they stood before that clip, and a read taken at any later edge
+returns both after it. So a clip between the request and its response may be
+seen by the read or not, and every later read sees it until the flag is
+cleared.
+
 To clear flags, write ``STATUS`` with 1 in the bits of the flags that you
 want cleared. Bits written with 0 leave their flags as they are, and bits 3
-to 0 stay read only. When a clip sets a flag in the cycle in which a write
-clears it, the flag stays set, so that no clip is lost. If you read
+to 0 stay read only. When a clip sets a flag at the edge at which a write
+clears it, the flag stays set, so that no clip is lost. A clip between a
+clearing write's request and its response may therefore leave its flag set
+or cleared, and the next read of ``STATUS`` shows which. If you read
 ``STATUS`` and then write back the flags that you read, a line that clips
 between the read and the write keeps its flag, unless its flag was among
 those you wrote.

@@ -133,9 +133,17 @@ module bvct_tb;
   end
 
   // Start the ring clock at an odd offset so the two clocks never line up
+  // +ring_offset_ns moves that first edge, and with it the phase of ring_clk against clk.
   initial begin
+    string text;
+    real ring_offset;
+    ring_offset = 3.717;
+    if ($value$plusargs("ring_offset_ns=%s", text))
+      ring_offset = text.atoreal();
+    if (ring_offset < 0.0 || ring_offset >= 40.0)
+      $fatal(1, "ring_offset_ns %0.3f lies outside one ring_clk period", ring_offset);
     ring_clk = 1'b0;
-    #3.717;
+    #(ring_offset);
     forever begin
       #20.0;
       ring_clk = ~ring_clk;
@@ -156,8 +164,12 @@ module bvct_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
+  // The time in ps. $realtime goes through a real variable: Verilator drops the fraction of a ns
+  // where $realtime stands inside a wider expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   // Failure and progress
@@ -760,6 +772,27 @@ module bvct_tb;
     sample_epoch = reset_epoch;
   endtask
 
+  // Stop a test that hangs. Each test's limit is given in core cycles at the 8.333 ns
+  // period. A test paced by ring_clk takes more core cycles at a shorter core period, and
+  // one paced by clk takes longer at a longer period, so the watchdog fires only once
+  // both the core cycles and the time of that many cycles at 8.333 ns have passed.
+  localparam real WATCHDOG_PERIOD_NS = 8.333;
+  longint test_start_ps;
+  longint watchdog_peak;
+
+  function automatic void watchdog();
+    longint cycles;
+    longint scaled;
+    cycles = core_cycle - test_start_cycle;
+    scaled = longint'($ceil(real'(now_ps() - test_start_ps) / (WATCHDOG_PERIOD_NS * 1000.0)));
+    if (cycles < scaled)
+      scaled = cycles;
+    if (scaled > watchdog_peak)
+      watchdog_peak = scaled;
+    if (scaled > cycle_limit)
+      fail($sformatf("watchdog: %0d core cycles and %0.1f us", cycle_limit, cycle_limit * WATCHDOG_PERIOD_NS / 1000.0));
+  endfunction
+
   initial begin : core_loop
     @(negedge clk);
     forever begin
@@ -768,8 +801,7 @@ module bvct_tb;
         check_phase();
       end
       ingress_step();
-      if (core_cycle - test_start_cycle > cycle_limit)
-        fail($sformatf("watchdog: %0d core cycles", cycle_limit));
+      watchdog();
       @(negedge clk);
     end
   end
@@ -1406,6 +1438,8 @@ module bvct_tb;
     wait_ring_cycles(4);
     accepted_count = 0;
     test_start_cycle = core_cycle;
+    test_start_ps = now_ps();
+    watchdog_peak = 0;
   endtask
 
   // Run the selected tests
@@ -1456,6 +1490,8 @@ module bvct_tb;
     reinit_edge = 0;
     reinit_in_flight = 1'b0;
     test_start_cycle = 0;
+    test_start_ps = 0;
+    watchdog_peak = 0;
     line_init = 1'b0;
     line_first_due = 1'b0;
     line_first_accept = -1;
@@ -1529,6 +1565,7 @@ module bvct_tb;
         restart();
       $display("bench: running %s", names[i]);
       run_test(names[i]);
+      $display("bench: %s took %0d of the watchdog's %0d core cycles", names[i], watchdog_peak, cycle_limit);
     end
 
     // Drain and close
