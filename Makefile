@@ -268,7 +268,7 @@ function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
 # Continuous integration: the test command of the README
-ci: function-top function-trk function-eco table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
+ci: function-top function-trk function-eco bench-period table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
@@ -514,6 +514,56 @@ eco-synth: $(ECO)/synth/synth.v
 # Testbench, coverage and mutants of the patched copy
 function-eco: eco-src
 	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
+
+# The benches at the 140 MHz grade's clk period: copies of the partition's, release 2.0's and
+# release 2.1's configurations that differ only in that period, run side by side. Each run's
+# last lines and the clip run's counts are printed, and any failing configuration fails the target.
+.PHONY: bench-period faults-period clip-sweep
+BENCH_PERIOD := 7.142
+BENCH_PERIOD_OUT = build/ci/period_$(subst .,_,$(BENCH_PERIOD))
+BENCH_PERIOD_CONFIGS := bvct_trk bvct_top bvct_top_eco
+CLIP_RUN_LINES := 'delays judged|met the access|checked the clip flags|BENCH (PASS|FAIL)'
+
+bench-period: eco-src
+	@rm -rf $(BENCH_PERIOD_OUT) && mkdir -p $(BENCH_PERIOD_OUT)
+	@for config in $(BENCH_PERIOD_CONFIGS); do \
+		python3 scripts/bench_period.py signoff/$$config.toml $(BENCH_PERIOD) $(BENCH_PERIOD_OUT)/config >/dev/null || exit 1; \
+	done
+	@pids=""; for config in $(BENCH_PERIOD_CONFIGS); do \
+		signoff run $(BENCH_PERIOD_OUT)/config/$$config.toml --only bench --out $(BENCH_PERIOD_OUT)/$$config \
+			> $(BENCH_PERIOD_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(BENCH_PERIOD_CONFIGS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for config in $(BENCH_PERIOD_CONFIGS); do \
+		echo "== $$config, bench at $(BENCH_PERIOD) ns"; \
+		grep -E '^(PASS|FAIL) |^ +fail |^SIGNOFF' $(BENCH_PERIOD_OUT)/$$config.log || failed="$$failed $$config"; \
+	done; \
+	for log in $(BENCH_PERIOD_OUT)/bvct_top_eco/bench/run.*clip_timing*.log; do \
+		echo "== $$log"; grep -E $(CLIP_RUN_LINES) $$log || failed="$$failed clip-run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH AT $(BENCH_PERIOD) NS FAIL:$$failed"; exit 1; fi; \
+	echo "BENCH AT $(BENCH_PERIOD) NS PASS: $(BENCH_PERIOD_CONFIGS)"
+
+# The clip faults of release 2.1 against its bench at the same period
+faults-period: bench-period
+	signoff run $(BENCH_PERIOD_OUT)/config/bvct_top_eco.toml --only faults --out $(BENCH_PERIOD_OUT)/faults
+
+# The clip timing test alone at clk periods across 7.0 to 8.4 ns and eight phases of ring_clk,
+# four periods at a time. Each period's configuration copy holds one run per phase.
+CLIP_SWEEP_PERIODS := 7.0 7.142 7.3 7.5 7.7 7.9 8.0 8.2 8.333 8.4
+CLIP_SWEEP_OFFSETS := 0.5,3.717,9.1,15.3,21.7,28.9,34.2,39.6
+CLIP_SWEEP_OUT := build/clip_sweep
+
+clip-sweep: eco-src
+	@rm -rf $(CLIP_SWEEP_OUT) && mkdir -p $(CLIP_SWEEP_OUT)
+	@for period in $(CLIP_SWEEP_PERIODS); do \
+		python3 scripts/bench_period.py --test clip_timing --ring-offsets $(CLIP_SWEEP_OFFSETS) \
+			--name clip_$$period signoff/bvct_top_eco.toml $$period $(CLIP_SWEEP_OUT)/config >/dev/null || exit 1; \
+	done
+	@printf '%s\n' $(CLIP_SWEEP_PERIODS) | xargs -P 4 -I PERIOD sh -c \
+		'signoff run $(CLIP_SWEEP_OUT)/config/clip_PERIOD.toml --only bench --out $(CLIP_SWEEP_OUT)/PERIOD > $(CLIP_SWEEP_OUT)/PERIOD.log 2>&1' || true
+	python3 scripts/clip_sweep.py $(CLIP_SWEEP_OUT) $(CLIP_SWEEP_PERIODS)
 
 # Release 2.1's layout: the clip flags on spares of release 2.0's routed top
 # The edit writes the spare map, which is committed: the check stage holds the
