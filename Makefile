@@ -518,19 +518,24 @@ function-eco: eco-src
 # The benches at the 140 MHz grade's clk period: copies of the partition's, release 2.0's and
 # release 2.1's configurations that differ only in that period, run side by side. Each run's
 # last lines and the clip run's counts are printed, and any failing configuration fails the target.
-.PHONY: bench-period faults-period clip-sweep
+.PHONY: bench-period-config bench-period faults-period clip-sweep
 BENCH_PERIOD := 7.142
-BENCH_PERIOD_OUT = build/ci/period_$(subst .,_,$(BENCH_PERIOD))
+BENCH_PERIOD_NAME = period_$(subst .,_,$(BENCH_PERIOD))
+BENCH_PERIOD_CONFIG = build/ci/$(BENCH_PERIOD_NAME)_config
+BENCH_PERIOD_OUT = build/ci/$(BENCH_PERIOD_NAME)
 BENCH_PERIOD_CONFIGS := bvct_trk bvct_top bvct_top_eco
 CLIP_RUN_LINES := 'delays judged|met the access|checked the clip flags|BENCH (PASS|FAIL)'
 
-bench-period: eco-src
-	@rm -rf $(BENCH_PERIOD_OUT) && mkdir -p $(BENCH_PERIOD_OUT)
+bench-period-config: eco-src
+	@rm -rf $(BENCH_PERIOD_CONFIG)
 	@for config in $(BENCH_PERIOD_CONFIGS); do \
-		python3 scripts/bench_period.py signoff/$$config.toml $(BENCH_PERIOD) $(BENCH_PERIOD_OUT)/config >/dev/null || exit 1; \
+		python3 scripts/bench_period.py signoff/$$config.toml $(BENCH_PERIOD) $(BENCH_PERIOD_CONFIG) || exit 1; \
 	done
+
+bench-period: bench-period-config
+	@rm -rf $(BENCH_PERIOD_OUT) && mkdir -p $(BENCH_PERIOD_OUT)
 	@pids=""; for config in $(BENCH_PERIOD_CONFIGS); do \
-		signoff run $(BENCH_PERIOD_OUT)/config/$$config.toml --only bench --out $(BENCH_PERIOD_OUT)/$$config \
+		signoff run $(BENCH_PERIOD_CONFIG)/$$config.toml --only bench --out $(BENCH_PERIOD_OUT)/$$config \
 			> $(BENCH_PERIOD_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=""; set -- $(BENCH_PERIOD_CONFIGS); \
@@ -546,8 +551,8 @@ bench-period: eco-src
 	echo "BENCH AT $(BENCH_PERIOD) NS PASS: $(BENCH_PERIOD_CONFIGS)"
 
 # The clip faults of release 2.1 against its bench at the same period
-faults-period: bench-period
-	signoff run $(BENCH_PERIOD_OUT)/config/bvct_top_eco.toml --only faults --out $(BENCH_PERIOD_OUT)/faults
+faults-period: bench-period-config
+	signoff run $(BENCH_PERIOD_CONFIG)/bvct_top_eco.toml --only faults --out build/ci/faults_$(BENCH_PERIOD_NAME)
 
 # The clip timing test alone at clk periods across 7.0 to 8.4 ns and eight phases of ring_clk,
 # four periods at a time. Each period's configuration copy holds one run per phase.
