@@ -81,7 +81,7 @@
        P_INIT: return model_p_init;
        Q_INIT: return model_q_init;
        R_INIT: return model_r_init;
-@@ -396,6 +417,129 @@
+@@ -396,6 +417,134 @@
      endcase
    endfunction
  
@@ -170,6 +170,7 @@
 +    bit may0;
 +    bit may1;
 +    bit set_inside;
++    string allowed;
 +    low = record.time_ps + RING_HALF_PS;
 +    high = answer_ps - RING_HALF_PS;
 +    for (int line = 0; line < LINES; line++) begin
@@ -189,8 +190,12 @@
 +      else
 +        clipped_judged_one++;
 +      if (!(data[4 + line] === 1'b0 && may0 || data[4 + line] === 1'b1 && may1)) begin
++        if (may0 && may1)
++          allowed = "0 or 1";
++        else
++          allowed = may1 ? "1" : "0";
 +        fail($sformatf("STATUS read %h: the clip flag of victim line %0d (bit %0d) is %b, the ports allow %s",
-+                       data, line, 4 + line, data[4 + line], may0 && may1 ? "0 or 1" : may1 ? "1" : "0"));
++                       data, line, 4 + line, data[4 + line], allowed));
 +      end
 +
 +      // Hold later reads to what this one saw, unless a set since the request was taken stands over it
@@ -211,7 +216,7 @@
    // Ring-side bookkeeping
    ring_item_t ring_queue[$];
    ring_record_t sent [RING_SLOTS];
-@@ -518,12 +662,13 @@
+@@ -518,12 +667,13 @@
      bit order_error;
      bit first_waits;
      bit late_refetch;
@@ -226,7 +231,7 @@
      accepted_count++;
      last_accept_edge = edge_number;
  
-@@ -552,6 +697,7 @@
+@@ -552,6 +702,7 @@
        entry.tag = item.tag;
        entry.first = item.word[171];
        entry.last = item.word[172];
@@ -234,7 +239,7 @@
        entry.seq = sequence_number;
        sequence_number++;
        refetch_next = 1'b0;
-@@ -602,6 +748,8 @@
+@@ -602,6 +753,8 @@
          fail($sformatf("egress word for tone %0d slot %0d: expected %h, got %h",
                         entry.tone, entry.slot, entry.word, eg_data));
        end
@@ -243,7 +248,7 @@
        // Infer the issue edge, which the egress edge follows by 23 cycles
        issue = core_cycle - 23;
        bound = issue_bound(entry, base);
-@@ -895,7 +1043,7 @@
+@@ -895,7 +1048,7 @@
      return EXPECT_EITHER;
    endfunction
  
@@ -252,7 +257,7 @@
      logic [31:0] data;
      bit line_request;
      data = frame[31:0];
-@@ -936,20 +1084,23 @@
+@@ -936,20 +1089,23 @@
        end
        ORDER_ERRORS: model_order_errors = 0;
        SATURATIONS: model_saturations = 0;
@@ -278,7 +283,7 @@
            fail($sformatf("read of register %h returned %h, expected %h under mask %h", record.item.frame[39:32],
                           data, record.item.expected, record.item.mask));
        end
-@@ -1057,10 +1208,14 @@
+@@ -1057,10 +1213,14 @@
              overrun_count++;
            finish_result(aw.item.id, STATUS_REFUSED, frame[31:0], label);
          end else begin
@@ -294,7 +299,7 @@
            finish_result(aw.item.id, STATUS_ACCEPTED, frame[31:0], label);
          end
        end else begin
-@@ -1124,6 +1279,8 @@
+@@ -1124,6 +1284,8 @@
        record.label = label;
        record.time_ps = now_ps();
        record.dropped = ring_rst_n !== 1'b1 || label <= ring_r2;
@@ -303,7 +308,7 @@
        record.lost = 1'b0;
        sent[slot] = record;
        if (trace)
-@@ -1150,10 +1307,17 @@
+@@ -1150,10 +1312,17 @@
    initial begin : ring_reset_watch
      forever begin
        wait (ring_rst_n === 1'b0);
@@ -322,7 +327,7 @@
          aw_valid = 1'b0;
          finish_result(aw.item.id, STATUS_LOST, 32'd0, ring_cycle);
        end
-@@ -1423,6 +1587,9 @@
+@@ -1423,6 +1592,9 @@
        "line_ingress": test_line_ingress();
        "line_workload": test_line_workload();
        "line_reset": test_line_reset();
@@ -332,7 +337,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -1537,6 +1704,10 @@
+@@ -1537,6 +1709,10 @@
      refusals_seen = 0;
      swap_request_ps = 0;
      swap_taken_ps = 0;
@@ -343,7 +348,7 @@
      model_reset();
  
      $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
-@@ -1577,6 +1748,11 @@
+@@ -1577,6 +1753,11 @@
        fail("egress words missing at the end");
      $display("checked %0d egress words, %0d ring frames, %0d not-accepted answers, in_ready low on %0d edges",
               egress_count, ring_frames_checked, refusals_seen, ready_low_edges);
