@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again by a second reading of the plan. The line initialization of
-release 1.1 and the revision of release 2.0 were reviewed in the same way
-before their work started. Each finding below gives the failing case, its
+release 1.1, the revision of release 2.0, the clip flags of release 2.1 and
+the 140 MHz grade of release 3.0 were reviewed in the same way before their
+work started. Each finding below gives the failing case, its
 severity, the fix that the design carries and the test or run that covers
 it. Bench cases are named by the test (``+test=``) and the ``CASE`` line
 that the bench prints.
@@ -392,3 +393,46 @@ seven findings below.
        spares counted as the registers they now are.
      - floorplan check on the changed top, farthest register 149.3 um
        (run own-checks-6)
+
+Release 3.0
+-----------
+
+Release 3.0 is to be a 140 MHz grade of the block (``clk`` at 7.142 ns) on
+one layout that still meets every 120 MHz limit. The review of its plan gave
+five findings. F5 concerns the bench, which must be ready for both periods
+before it is locked, and is closed here; F1 to F4 belong to the 140 MHz
+work itself and follow with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F5
+     - Release 2.1's bench at a ``clk`` period of 7.142 ns: the clip run
+       fails in ``clip_timing`` with ``14 delays judged, 0 crossings of the
+       access``. The test stepped a clip through seven fixed ``clk`` delays
+       from a ``ring_clk`` edge, and with more ``clk`` cycles in each ring
+       cycle the range no longer reached the clearing write. Its anchor, every
+       fifth ring cycle, also kept one phase against ``clk`` only where 200 ns
+       is close to a whole number of ``clk`` cycles (8.333 and 7.142 ns, not
+       7.9 or 8.4 ns). At 8.333 ns the clip run left 168 flags unjudged.
+     - high
+     - ``clip_timing`` searches for the access: each trial's request goes on
+       a ``ring_clk`` edge of one phase class against ``clk``, and the clip
+       is placed in ``clk`` cycles from the first ``clk`` edge after it. The
+       search steps the clip towards the access until three judged delays in
+       a row show both sides of it, and fails if a pass does not close. Every
+       clip flag of every ``STATUS`` read is judged against the values that
+       the interface page allows, and a value seen settles any open one; the
+       run fails on a flag left unjudged. The interface page now says what a
+       read at the edge of a clip returns. The bench's watchdog scales with
+       the clock that paces the test, and its time is read in ps.
+     - the clip run at 7.142 and 8.333 ns in CI (``make bench-period`` and
+       ``make function-eco``); the clip test at ten periods from 7.0 to
+       8.4 ns and eight phases of ``ring_clk`` (``make clip-sweep``); the five
+       clip faults at 7.142 ns (``make faults-period``); run bench-periods-1

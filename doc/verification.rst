@@ -70,6 +70,17 @@ starts as a run of its own does, and the watchdog counts from the start of
 each test. You can run any test alone, for example ``+test=xring`` or
 ``+test=line_swap``.
 
+``+period_ns`` sets the ``clk`` period, 8.333 ns in the design description;
+the first value given counts. Each test's watchdog limit is a count of
+``clk`` cycles at 8.333 ns, and the watchdog fires only once both that many
+``clk`` cycles and that many cycles' time at 8.333 ns have passed, so a test
+paced by ``ring_clk`` gets its time at a shorter period and one paced by
+``clk`` its cycles at a longer one. Each test prints ``bench: TEST took N of
+the watchdog's L core cycles``, N being the smaller of the two counts. The
+bench reads all times in ps. Every run of the partition's, release 2.0's
+and release 2.1's benches passes at 7.142 ns as well as at 8.333 ns (run
+bench-periods-1); ``make bench-period`` runs the three at 7.142 ns.
+
 You can add these plusargs while you debug a run.
 
 .. list-table::
@@ -83,6 +94,9 @@ You can add these plusargs while you debug a run.
      - Prints every accepted word, egress word and ring frame with its cycle.
    * - ``+keep_going``
      - Goes on after a failure, up to 20, and fails at the end.
+   * - ``+ring_offset_ns=T``
+     - Starts ``ring_clk`` T ns later (0 to 40, default 3.717), which sets
+       its phase against ``clk``.
 
 Runs and cases
 --------------
@@ -546,23 +560,31 @@ build release 2.0. ``make eco-src`` applies them to copies in
 and the sign-off configuration ``signoff/bvct_top_eco.toml`` read. Build and
 run the bench from those copies as under `Running the bench`_.
 
-The bench's model sets a line's flag when it checks an egress word whose
-coefficient of that line was clipped, one edge after ``eg_valid``, and clears
-the flags written with 1 when an accepted ``STATUS`` write is answered. The
-flags are checked against the model at every accepted ``STATUS`` read of
-every run. Wherever the bench compares a whole ``STATUS`` value, as a
+The bench's model sets a line's flag at the rising edge of ``clk`` after an
+egress word whose coefficient of that line was clipped, and keeps the time
+of each set. It holds, for each flag, the values that the flag may have: one
+value, or both where the ports leave the outcome open. Every flag of every
+accepted ``STATUS`` read of every run is judged against them. Wherever the bench compares a whole ``STATUS`` value, as a
 case's expected value, against the model or against a script of
 ``tests/cases``, it leaves bits 7 to 4 out, so that only the flag check
 judges them. ``python3 build/eco/src/model/bvct_model.py check`` also runs
 the model's own clip flag check and prints ``model: clip flag check
 passed``. That check was seen to fail on a model in which the clear wins.
 
-A flag that rose after a read was sent is not judged at that read, because
-the read may have crossed before or after the set. A flag that was set after
-an accepted clear was sent is not judged until the next set or clear
-decides it, because the clear may have landed before or after the set. Each
-run ends with ``checked the clip flags at N STATUS reads, M flags left
-unjudged while they rose or were cleared``.
+The interface page, section "Clip flags", fixes a ring access only to an
+edge of ``clk`` after the ``ring_clk`` edge that takes the request and before
+the one that sends its response. A read sees a set made before that window,
+not one made after it, and either value for a set inside it. An accepted
+clear leaves a flag cleared if it was set before the window, set if it was
+set after it, and either if it was set inside it, since a set at the edge of
+the clear wins. A read that crossed a core reset may also see the flags
+cleared, and a clear whose answer a ring reset lost may have cleared its
+flags or not. Where a read sees one of two allowed values on a flag whose
+value was open, that value holds for every later read until the next set or
+clear. Each run ends with ``checked the clip flags at N STATUS reads: J flags
+judged, A against one allowed value and B against two, D open values decided
+by a read, U flags left unjudged``; the bench counts the reads as their
+answers arrive, apart from the judging, and fails if U is not 0.
 
 Sign-off takes at most 12 runs, so the three new tests join the ``order``
 run, which becomes ``+test=order,clip_flags,clip_ceiling,clip_timing``. The
@@ -604,54 +626,90 @@ other 11 runs are release 2.0's.
        0xFFFF. Each line alone, then all four, must set their flags with the
        counter at 0xFFFF.
    * - ``clip_timing``
-     - ``clip_timing_setup``, ``clip_timing_pass_0_delay_0`` to
-       ``clip_timing_pass_1_delay_6``
+     - ``clip_timing_setup``, ``clip_timing_pass_P_step_S_delay_D`` for each
+       step of the two passes
      - A set wins over a clear in the same cycle, and a flag is set at the
-       edge of the counter's increment. The bench sends its requests at one
-       fixed phase of the ring clock and moves a clip word through delays 0
-       to 6, twice. At each delay it reads ``STATUS``, reads
-       ``SATURATIONS``, clears the flag and reads ``STATUS`` again. A delay
-       is judged only where the two ``STATUS`` reads agree, and then the
-       counter and the clear must find the clip on the same side of the
-       access as the read. At least one pair of judged delays must cross the
-       access edge.
+       edge of the counter's increment. Each trial sends its request on a
+       ``ring_clk`` edge of one phase class against ``clk`` (below) and has
+       a clip word taken ``D - 32`` ``clk`` cycles after the first rising
+       edge of ``clk`` that follows that ring edge. At each delay the bench
+       reads ``STATUS``, reads ``SATURATIONS``, clears the flag and reads
+       ``STATUS`` again. A delay is judged only where the two ``STATUS`` reads
+       agree, and then the counter and the clear must find the clip on the
+       same side of the access as the read. Each pass starts at delay 16 (the
+       second at the first's end), steps one cycle later while the clip comes
+       before the access and one earlier while it comes after, and closes
+       when three judged delays in a row show ``d``, ``d + 1`` (or
+       ``d - 1``) and ``d`` again on alternate sides: the later delay then
+       puts the clip at the access edge. A pass that does not close within
+       24 delays, or leaves delays 0 to 64, fails the test, and so does a
+       run with fewer than two closed passes. The second pass takes another
+       phase class where one exists.
 
-The ``clip_timing`` test was seen to fail on a flag set one edge late
-(``SATURATIONS took the clip before the access, the flag after it``) and
-with the request timing moved so that the delays miss the access edge
-(``no judged pair of delays crossed the access``).
+A request taken at a ``ring_clk`` edge reaches the register file a fixed
+number of ``clk`` edges after the first ``clk`` edge that follows, unless an
+edge of ``clk`` coincides with that ring edge or with one of the next four,
+which the crossing may wait for. The bench therefore cuts the ``clk`` period
+at each phase where a rising or falling ``clk`` edge meets one of those ring
+edges, and takes all trials of a pass from ring edges whose phase lies in
+one arc between two cuts, or exactly on one cut. It reads the phase from
+the edges' times in ps, so the classes hold at any ``clk`` period and any
+phase of ``ring_clk``; ``+ring_offset_ns`` moves the first ``ring_clk`` edge
+(3.717 ns by default). Across ten periods from 7.0 to 8.4 ns and eight
+phases of ``ring_clk``, every pass closed, the access edge lay at delay 13,
+14 or 15 depending on the phase class, and every delay tried was judged
+(run bench-periods-1).
+
+The ``clip_timing`` test of release 2.1 was seen to fail on a flag set one
+edge late (``SATURATIONS took the clip before the access, the flag after
+it``). The search was seen to fail with its passes cut to one delay
+(``+clip_steps=1``: ``pass 0 found no edge where the clip meets the access
+within 1 delays``), the fault ``clip_clear_wins`` stops it at both periods
+(``a clear in the cycle of a set removed the flag``), and the count of
+unjudged flags was seen to fail on a copy of the bench that skips the flags
+of one read (run bench-periods-1).
 
 Results
 ~~~~~~~
 
-.. list-table:: The release 2.1 bench in sign-off (run eco-signoff-2)
+.. list-table:: The release 2.1 bench through sign-off's checks (run bench-periods-1)
    :header-rows: 1
 
    * - Figure
-     - Result
+     - 8.333 ns
+     - 7.142 ns
    * - Runs
-     - all 12 pass, and the bench check passes 16 of 16 items
-   * - Flag checks
-     - 155 ``STATUS`` reads over the 12 runs, 90 of them in the ``order``
-       run, and none in ``gaps``, ``phases`` and ``xcore,xring``
+     - all 12 pass, 16 of 16 items
+     - all 12 pass, 16 of 16 items
+   * - ``STATUS`` reads judged
+     - 140, 75 of them in the ``order`` run
+     - 137, 72 of them in the ``order`` run
+   * - Flags in the ``order`` run judged against one value, against two
+     - 192, 108 (36 open values settled by a read)
+     - 192, 96 (32 settled)
    * - Flags left unjudged
-     - 168 in the ``order`` run, none in any other run
+     - 0
+     - 0
    * - ``clip_timing``
-     - 14 delays judged, 2 crossings of the access
+     - 9 delays judged, 2 crossings, access edge at delays 14 and 13
+     - 8 delays judged, 2 crossings, access edge at delays 15 and 14
    * - Faults
-     - 5 of 5 caught, each in the ``order`` run, as given under
-       `Clip flag faults`_
+     - 5 of 5 caught, each in the ``order`` run
+     - 5 of 5 caught, each in the ``order`` run
    * - Line and branch coverage
      - 413 of 413 lines, 227 of 229 branches (99.1%)
+     - not run
    * - Mutants caught
      - 29 of 30 (96.7%), with 2 more proved equivalent, and 20 of 20 in
        the control draw
+     - not run
    * - Run time of the 12 runs
-     - 4.9 s, against 4.0 s for release 2.0's bench (run top-signoff-6)
-       and the design description's budget of 40 s
+     - 4.4 s, against the design description's budget of 40 s
+     - 5.3 s
 
-Release 2.0's configuration, which CI still runs, passes release 2.0's
-bench on release 2.0's sources. Run on the release 2.1 RTL, that bench fails
+The faults are listed under `Clip flag faults`_. Release 2.0's
+configuration, which CI still runs, passes release 2.0's bench on release
+2.0's sources at both periods, and so does the partition's. Run on the release 2.1 RTL, that bench fails
 only in the ``vectors`` run, on a ``STATUS`` read whose flag bits are set.
 
 Clip flag faults
@@ -660,7 +718,8 @@ Clip flag faults
 Five faults in ``tests/faults/`` each break one rule of the clip flags. The
 configuration ``signoff/bvct_top_eco.toml`` lists them, and sign-off passes
 only if the bench fails on each. Every one stops the ``order`` run, in
-which the clip tests run (run eco-signoff-2). The four faults of the line
+which the clip tests run, at 8.333 ns and at 7.142 ns (``make
+faults-period``, run bench-periods-1). The four faults of the line
 initialization are listed in release 2.0's configuration only.
 
 .. list-table::
@@ -718,11 +777,17 @@ accepts either value, but it has not been run with regenerated files.
 Weaknesses
 ~~~~~~~~~~
 
-* The ``clip_timing`` test rests on requests sent at one ring clock phase
-  reaching the register file a fixed number of ``clk`` cycles later. A
-  change of the clocks or of the ring timing can move the access edge
-  outside delays 0 to 6. The test then fails rather than passes, because it
-  requires a judged crossing.
+* The phase classes of ``clip_timing`` assume that the crossing reaches the
+  register file within four ``ring_clk`` edges of taking a request and
+  samples on ``clk`` edges. A crossing that waited longer would need more
+  cuts of the ``clk`` period; the test would then fail on a judged delay
+  rather than pass, since every trial of a pass must agree.
+* The flag check places each read and clear anywhere between the
+  ``ring_clk`` edge that takes its request and the one that answers it, as
+  the ports allow. A clip inside that span passes with either value (108 of
+  300 flag judgements in the clip run at 8.333 ns), and a flag set or
+  cleared one ``clk`` edge late within it would pass there. The
+  ``clip_timing`` search, not the flag check, pins the edge.
 * The ``gaps``, ``phases`` and ``xcore,xring`` runs never read ``STATUS``,
   so the flag check judges nothing in them.
 
@@ -731,8 +796,15 @@ In CI
 
 ``make function-eco`` applies the patches and runs sign-off's lock, design,
 bench, coverage and mutant checks on the patched copy, into
-``build/ci/function_bvct_top_eco``. ``make ci`` includes it beside the
-release 2.0 jobs, so a change that breaks either release fails CI. The
+``build/ci/function_bvct_top_eco``. ``make bench-period`` writes copies of
+the partition's, release 2.0's and release 2.1's configurations that differ
+only in a ``clk`` period of 7.142 ns (``scripts/bench_period.py``), runs the
+three benches side by side into ``build/ci/period_7_142`` and prints the
+clip run's counts. ``make ci`` includes both beside the release 2.0 jobs, so
+a change that breaks either release at either period fails CI.
+``make clip-sweep`` runs ``clip_timing`` at ten periods and eight phases of
+``ring_clk`` and judges the runs with ``scripts/clip_sweep.py``; it takes
+about 7 minutes and is not part of CI. The
 clip flag faults are not among these checks and run with the sign-off of
 the change (``make signoff-eco``). CI's table read check runs release 2.0's
 bench, and ``make project-checks-eco`` runs it on the patched one.
