@@ -698,11 +698,11 @@ Results
      - 5 of 5 caught, each in the ``order`` run
    * - Line and branch coverage
      - 413 of 413 lines, 227 of 229 branches (99.1%)
-     - not run
+     - the same
    * - Mutants caught
      - 29 of 30 (96.7%), with 2 more proved equivalent, and 20 of 20 in
        the control draw
-     - not run
+     - the same
    * - Run time of the 12 runs
      - 4.4 s, against the design description's budget of 40 s
      - 5.3 s

@@ -172,6 +172,11 @@ Sign-off's checks with ``--only`` on each configuration at 8.333 ns
      - 3.2 s
      - 2.8 s
 
+At 7.142 ns the patched configuration's coverage and mutants
+(``signoff run`` on the copy that ``make bench-period-config`` writes, with
+``--only coverage,mutants``) give the same figures as at 8.333 ns: 413 of 413
+lines, 227 of 229 branches, 29 of 30 mutants and 20 of 20 control mutants.
+
 The five clip faults (``signoff run ... --only faults``, at 8.333 ns on
 ``signoff/bvct_top_eco.toml`` and at 7.142 ns through ``make
 faults-period``) are each caught at both periods, every one in the clip run:
