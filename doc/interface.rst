@@ -497,7 +497,11 @@ is pending. Every not-accepted answer counts in ``OVERRUNS``. A request that is
 accepted crosses to the ``clk`` domain by a four-phase request and acknowledge
 handshake with held data, and its response leaves in the first ring cycle from
 n + 5 on in which no other frame leaves. With an idle ring it leaves by
-cycle n + 8. A request that comes 12 or more cycles after the previous
+cycle n + 8. The ``clk`` edge at which an accepted request reaches the
+register file depends only on where the ``ring_clk`` edge that takes it falls
+against ``clk``: requests of every kind and register whose ``ring_clk`` edges
+fall at the same phase of ``clk`` reach it the same number of ``clk`` edges
+after their ``ring_clk`` edge. A request that comes 12 or more cycles after the previous
 accepted one, to a core that is running, is always accepted. Reads and writes
 of ``OVERRUNS`` are answered in their own slot at n + 2 and are never refused.
 

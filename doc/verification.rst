@@ -603,7 +603,7 @@ other 11 runs are release 2.0's.
        ``clip_clear_of_line_0_keeps_the_others`` to ``_3``,
        ``clip_clear_of_two_lines``, ``clip_writes_with_bits_7_to_4_clear``,
        ``clip_kept_by_reinit``, ``clip_kept_by_line_initialization``,
-       ``clip_kept_by_saturations_write``,
+       ``clip_kept_by_saturations_write``, ``clip_kept_by_reads_with_data``,
        ``clip_kept_by_clears_refused_during_initializations``,
        ``clip_set_between_read_and_clear``, ``clip_cleared_by_core_reset``
      - The reset value 0, then each line alone, with even lines clipped in
@@ -613,7 +613,8 @@ other 11 runs are release 2.0's.
        0x0F and 0xFFFFFF0F clear nothing, and 0xFFFFFFFF clears every flag
        and leaves the low bits. The flags survive a REINIT, two line
        initializations and a ``SATURATIONS`` write, after which the counter
-       reads 0. A clear refused during a REINIT and one refused during a line
+       reads 0, and reads of ``STATUS`` and ``SATURATIONS`` whose data field
+       is all ones. A clear refused during a REINIT and one refused during a line
        initialization clear nothing. A clip between a ``STATUS`` read and the
        write-back of the value read survives, and a core reset clears every
        flag.
@@ -633,15 +634,21 @@ other 11 runs are release 2.0's.
        ``ring_clk`` edge of one phase class against ``clk`` (below) and has
        a clip word taken ``D - 32`` ``clk`` cycles after the first rising
        edge of ``clk`` that follows that ring edge. At each delay the bench
-       reads ``STATUS``, reads ``SATURATIONS``, clears the flag and reads
-       ``STATUS`` again. A delay is judged only where the two ``STATUS`` reads
-       agree, and then the counter and the clear must find the clip on the
+       reads ``STATUS``, reads ``SATURATIONS``, clears the flags, writes
+       ``SATURATIONS``, clears the flags again and reads ``STATUS`` again.
+       The first clear's word clips lines 0 and 2 and the second's lines 1
+       and 3, each with all four flags set, so the other two lines must come
+       out cleared. After the ``SATURATIONS`` write all four flags must be
+       set. The bench takes the edge at which each word set its flags from
+       its own record of the sets. A delay is judged only where all six
+       words set their flags at the same edge and the two ``STATUS`` reads
+       agree, and then the counter and both clears must find the clip on the
        same side of the access as the read. Each pass starts at delay 16 (the
        second at the first's end), steps one cycle later while the clip comes
        before the access and one earlier while it comes after, and closes
-       when three judged delays in a row show ``d``, ``d + 1`` (or
-       ``d - 1``) and ``d`` again on alternate sides: the later delay then
-       puts the clip at the access edge. A pass that does not close within
+       when three judged delays in a row set the flags at edges ``e``,
+       ``e + 1`` (or ``e - 1``) and ``e`` again, on alternate sides of the
+       access: the later edge is then the access edge. A pass that does not close within
        24 delays, or leaves delays 0 to 64, fails the test, and so does a
        run with fewer than two closed passes. The second pass takes another
        phase class where one exists.
@@ -649,7 +656,8 @@ other 11 runs are release 2.0's.
 A request taken at a ``ring_clk`` edge reaches the register file a fixed
 number of ``clk`` edges after the first ``clk`` edge that follows, unless an
 edge of ``clk`` coincides with that ring edge or with one of the next four,
-which the crossing may wait for. The bench therefore cuts the ``clk`` period
+which the crossing may wait for, and the same for every kind of request
+(the interface page, section "Register ring"). The bench therefore cuts the ``clk`` period
 at each phase where a rising or falling ``clk`` edge meets one of those ring
 edges, and takes all trials of a pass from ring edges whose phase lies in
 one arc between two cuts, or exactly on one cut. It reads the phase from
@@ -782,6 +790,12 @@ Weaknesses
   samples on ``clk`` edges. A crossing that waited longer would need more
   cuts of the ``clk`` period; the test would then fail on a judged delay
   rather than pass, since every trial of a pass must agree.
+* Every accepted ``STATUS`` answer goes through the flag check, so the count
+  of unjudged flags is 0 by construction. It guards against a change that
+  skips the check for some reads, and it was seen to fail on such a copy.
+* A ``STATUS`` write whose answer a ring reset lost may have cleared its
+  flags, also those set in the next two ring cycles. No test sends such a
+  write, so this rule has not run.
 * The flag check places each read and clear anywhere between the
   ``ring_clk`` edge that takes its request and the one that answers it, as
   the ports allow. A clip inside that span passes with either value (108 of

@@ -17,7 +17,7 @@
    } ring_record_t;
  
    // Ports
-@@ -238,6 +241,19 @@
+@@ -238,6 +241,20 @@
    longint swap_taken_ps;
    bit model_line_hold;
  
@@ -29,6 +29,7 @@
 +  logic [3:0] clipped_due;
 +  int clipped_due_epoch;
 +  longint clipped_set_times [LINES][$];
++  longint clipped_lost_until [LINES];
 +  longint clipped_answers;
 +  longint clipped_judged_one;
 +  longint clipped_judged_two;
@@ -37,7 +38,7 @@
    function automatic void model_initialize();
      logic [31:0] table_word;
      for (int i = 0; i < ENTRIES; i++) begin
-@@ -279,6 +295,9 @@
+@@ -279,6 +296,9 @@
      model_table_address = 0;
      model_order_errors = 0;
      model_saturations = 0;
@@ -47,7 +48,7 @@
      model_initialize();
    endfunction
  
-@@ -310,7 +329,7 @@
+@@ -310,7 +330,7 @@
  
    // Update the model with one accepted word
    function automatic void model_accept(input ingress_t word, output egress_t egress, output bit has_egress,
@@ -56,7 +57,7 @@
      int tone;
      int slot;
      bit first;
-@@ -354,6 +373,7 @@
+@@ -354,6 +374,7 @@
      end
  
      egress = '0;
@@ -64,7 +65,7 @@
      has_egress = slot < SLOTS;
      if (has_egress) begin
        table_select = model_sweep ? model_sweep_table : model_active;
-@@ -369,6 +389,7 @@
+@@ -369,6 +390,7 @@
          model_variance[index] = new_variance;
          if (saturated && model_saturations < 'hFFFF)
            model_saturations++;
@@ -72,7 +73,7 @@
          egress[32 * line +: 16] = y_real[15:0];
          egress[32 * line + 16 +: 16] = y_imaginary[15:0];
        end
-@@ -385,7 +406,7 @@
+@@ -385,7 +407,7 @@
  
    function automatic logic [31:0] model_read(input logic [7:0] address);
      case (address)
@@ -81,7 +82,7 @@
        P_INIT: return model_p_init;
        Q_INIT: return model_q_init;
        R_INIT: return model_r_init;
-@@ -396,6 +417,134 @@
+@@ -396,6 +418,139 @@
      endcase
    endfunction
  
@@ -101,7 +102,7 @@
 +      if (rst_n === 1'b1 && clipped_due_epoch == reset_epoch)
 +        for (int line = 0; line < LINES; line++)
 +          if (clipped_due[line]) begin
-+            clipped_may0[line] = 1'b0;
++            clipped_may0[line] = now_ps() <= clipped_lost_until[line];
 +            clipped_may1[line] = 1'b1;
 +            clipped_set_times[line].push_back(now_ps());
 +            // Keep the sets that a request still in flight can meet
@@ -153,9 +154,14 @@
 +      end
 +  endfunction
 +
-+  // A STATUS write whose answer a ring reset lost may have cleared its flags or not
++  // A STATUS write whose answer a ring reset lost may have cleared its flags or not. A request
++  // that had already crossed can still reach the register file a few clk edges after the reset,
++  // so a set in the next two ring cycles may be cleared as well.
 +  function automatic void clear_clipped_lost(input logic [3:0] lines);
 +    clipped_may0 |= lines;
++    for (int line = 0; line < LINES; line++)
++      if (lines[line])
++        clipped_lost_until[line] = now_ps() + 2 * 2 * RING_HALF_PS;
 +  endfunction
 +
 +  // Judge every clip flag of every accepted STATUS read. The read sees the flags as they stood
@@ -216,7 +222,7 @@
    // Ring-side bookkeeping
    ring_item_t ring_queue[$];
    ring_record_t sent [RING_SLOTS];
-@@ -518,12 +667,13 @@
+@@ -518,12 +673,13 @@
      bit order_error;
      bit first_waits;
      bit late_refetch;
@@ -231,7 +237,7 @@
      accepted_count++;
      last_accept_edge = edge_number;
  
-@@ -552,6 +702,7 @@
+@@ -552,6 +708,7 @@
        entry.tag = item.tag;
        entry.first = item.word[171];
        entry.last = item.word[172];
@@ -239,7 +245,7 @@
        entry.seq = sequence_number;
        sequence_number++;
        refetch_next = 1'b0;
-@@ -602,6 +753,8 @@
+@@ -602,6 +759,8 @@
          fail($sformatf("egress word for tone %0d slot %0d: expected %h, got %h",
                         entry.tone, entry.slot, entry.word, eg_data));
        end
@@ -248,7 +254,7 @@
        // Infer the issue edge, which the egress edge follows by 23 cycles
        issue = core_cycle - 23;
        bound = issue_bound(entry, base);
-@@ -895,7 +1048,7 @@
+@@ -895,7 +1054,7 @@
      return EXPECT_EITHER;
    endfunction
  
@@ -257,7 +263,7 @@
      logic [31:0] data;
      bit line_request;
      data = frame[31:0];
-@@ -936,20 +1089,23 @@
+@@ -936,20 +1095,23 @@
        end
        ORDER_ERRORS: model_order_errors = 0;
        SATURATIONS: model_saturations = 0;
@@ -283,7 +289,7 @@
            fail($sformatf("read of register %h returned %h, expected %h under mask %h", record.item.frame[39:32],
                           data, record.item.expected, record.item.mask));
        end
-@@ -1057,10 +1213,14 @@
+@@ -1057,10 +1219,14 @@
              overrun_count++;
            finish_result(aw.item.id, STATUS_REFUSED, frame[31:0], label);
          end else begin
@@ -299,7 +305,7 @@
            finish_result(aw.item.id, STATUS_ACCEPTED, frame[31:0], label);
          end
        end else begin
-@@ -1124,6 +1284,8 @@
+@@ -1124,6 +1290,8 @@
        record.label = label;
        record.time_ps = now_ps();
        record.dropped = ring_rst_n !== 1'b1 || label <= ring_r2;
@@ -308,7 +314,7 @@
        record.lost = 1'b0;
        sent[slot] = record;
        if (trace)
-@@ -1150,10 +1312,17 @@
+@@ -1150,10 +1318,17 @@
    initial begin : ring_reset_watch
      forever begin
        wait (ring_rst_n === 1'b0);
@@ -327,7 +333,7 @@
          aw_valid = 1'b0;
          finish_result(aw.item.id, STATUS_LOST, 32'd0, ring_cycle);
        end
-@@ -1423,6 +1592,9 @@
+@@ -1423,6 +1598,9 @@
        "line_ingress": test_line_ingress();
        "line_workload": test_line_workload();
        "line_reset": test_line_reset();
@@ -337,7 +343,7 @@
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -1537,6 +1709,10 @@
+@@ -1537,6 +1715,10 @@
      refusals_seen = 0;
      swap_request_ps = 0;
      swap_taken_ps = 0;
@@ -348,7 +354,7 @@
      model_reset();
  
      $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
-@@ -1577,6 +1753,11 @@
+@@ -1577,6 +1759,11 @@
        fail("egress words missing at the end");
      $display("checked %0d egress words, %0d ring frames, %0d not-accepted answers, in_ready low on %0d edges",
               egress_count, ring_frames_checked, refusals_seen, ready_low_edges);
@@ -371,7 +377,7 @@
              fail($sformatf("bench model and tests/cases disagree on register %h: file %h, model %h",
                             line[39:32], line[31:0], want));
            reg_expect(line[39:32], line[31:0]);
-@@ -1256,3 +1256,462 @@
+@@ -1256,3 +1256,537 @@
      push_sweep(1562 + 7);
      drain();
    endtask
@@ -380,6 +386,8 @@
 +  localparam int CLIP_READ = 0;
 +  localparam int CLIP_COUNT = 1;
 +  localparam int CLIP_CLEAR = 2;
++  localparam int CLIP_COUNT_WRITE = 3;
++  localparam int CLIP_CLEAR_ODD = 4;
 +  localparam int CLIP_BACK = 32;
 +  localparam int CLIP_FIRST_DELAY = 16;
 +  localparam int CLIP_DELAY_MAX = 64;
@@ -448,6 +456,7 @@
 +  // Flags of each line, their clears, and what keeps and clears them
 +  task automatic test_clip_flags();
 +    int id;
++    int status;
 +    logic [31:0] value;
 +    cycle_limit = 20000;
 +    start_case("clip_reset_value");
@@ -519,6 +528,16 @@
 +    start_case("clip_kept_by_saturations_write");
 +    reg_write(SATURATIONS, 32'h0000_FFFF);
 +    reg_expect(SATURATIONS, 32'd0);
++    expect_clipped(4'b0110);
++
++    // A read's data field is not a write
++    start_case("clip_kept_by_reads_with_data");
++    ring_access(OP_READ, STATUS, 32'hFFFF_FFFF, EXPECT_ACCEPT, DATA_MODEL, 32'd0, status, value);
++    if (status != STATUS_ACCEPTED)
++      fail("STATUS read with data not accepted");
++    ring_access(OP_READ, SATURATIONS, 32'hFFFF_FFFF, EXPECT_ACCEPT, DATA_MODEL, 32'd0, status, value);
++    if (status != STATUS_ACCEPTED)
++      fail("SATURATIONS read with data not accepted");
 +    expect_clipped(4'b0110);
 +
 +    start_case("clip_kept_by_clears_refused_during_initializations");
@@ -661,22 +680,29 @@
 +    return -1;
 +  endfunction
 +
-+  // Send one request after a word that clips every line, and tell whether the clip came before
-+  // the request reached the register file. The word is taken delay - CLIP_BACK clk cycles after the
-+  // first rising edge of clk that follows the request's ring_clk edge, so its flag rises a fixed
-+  // number of clk edges later in every trial of one class.
-+  task automatic clip_trial(input int kind, input int delay, output bit early);
++  // Send one request after a word that clips, and tell whether the clip came before the request
++  // reached the register file. The word is taken delay - CLIP_BACK clk cycles after the first rising
++  // edge of clk that follows the request's ring_clk edge. flag_edge returns the rising edge of clk,
++  // counted from that same first edge, at which the clip set its flags, as the bench saw it.
++  // Read trials clip all four lines. A clear trial clips lines 0 and 2, or 1 and 3, with all four
++  // flags set, so the other two must be cleared whatever the timing. A SATURATIONS write must leave
++  // the flags set.
++  task automatic clip_trial(input int kind, input int delay, output bit early, output int flag_edge);
 +    logic [7:0] address;
 +    logic [31:0] data;
 +    logic [31:0] value;
++    logic [3:0] lines;
 +    int count;
 +    longint label;
 +    longint edge_ps;
++    longint first_edge_ps;
 +    longint accept_ps;
++    longint set_ps;
++    int line;
 +    int id;
 +    int status;
 +
-+    // Start every clip word on slot 0 of an empty block, so that it leaves 24 cycles after it is taken
++    // Start every clip word on slot 0 of an empty block
 +    while (clip_position % SLOTS != 0)
 +      push_clip_word(4'b0000);
 +    drain();
@@ -690,25 +716,49 @@
 +    if (label < 0) begin
 +      fail($sformatf("no ring_clk edge of phase class %0d within %0d cycles", clip_class, CLIP_RING_LOOKS));
 +      early = 1'b0;
++      flag_edge = -1;
 +      return;
 +    end
 +    edge_ps = clip_ring_edge_ps + (label - ring_cycle) * CLIP_RING_PERIOD_PS;
-+    accept_ps = edge_ps - clip_theta_ps + clip_core_period_ps + longint'(delay - CLIP_BACK) * clip_core_period_ps;
-+    address = kind == CLIP_COUNT ? SATURATIONS : STATUS;
-+    ring_send(make_frame(NODE, kind == CLIP_CLEAR ? OP_WRITE : OP_READ, 2'd0, address,
-+                         kind == CLIP_CLEAR ? 32'h0000_00F0 : 32'd0),
-+              EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0, label, id);
++    first_edge_ps = edge_ps - clip_theta_ps + clip_core_period_ps;
++    accept_ps = first_edge_ps + longint'(delay - CLIP_BACK) * clip_core_period_ps;
++    case (kind)
++      CLIP_READ: ring_send(make_frame(NODE, OP_READ, 2'd0, STATUS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0,
++                           label, id);
++      CLIP_COUNT: ring_send(make_frame(NODE, OP_READ, 2'd0, SATURATIONS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0,
++                            1'b0, label, id);
++      CLIP_CLEAR, CLIP_CLEAR_ODD: ring_send(make_frame(NODE, OP_WRITE, 2'd0, STATUS, 32'h0000_00F0), EXPECT_ACCEPT,
++                                            DATA_ANY, 32'd0, 1'b0, 1'b0, label, id);
++      default: ring_send(make_frame(NODE, OP_WRITE, 2'd0, SATURATIONS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0,
++                         1'b0, label, id);
++    endcase
 +
 +    // Queue the word at the rising edge of clk before the one that takes it
 +    while (now_ps() < accept_ps - clip_core_period_ps)
 +      @(posedge clk);
 +    if (now_ps() != accept_ps - clip_core_period_ps)
 +      fail($sformatf("the clip word missed its edge at %0d ps (now %0d ps)", accept_ps - clip_core_period_ps, now_ps()));
-+    push_clip_word(4'b1111);
++    case (kind)
++      CLIP_CLEAR: lines = 4'b0101;
++      CLIP_CLEAR_ODD: lines = 4'b1010;
++      default: lines = 4'b1111;
++    endcase
++    push_clip_word(lines);
 +    ring_wait(id, status, data);
 +    if (status != STATUS_ACCEPTED || last_accepted_label != label)
 +      fail($sformatf("request not accepted in ring cycle %0d", label));
 +    drain();
++
++    // Find the edge at which the word set the flag of its first clipped line
++    flag_edge = -1;
++    line = kind == CLIP_CLEAR_ODD ? 1 : 0;
++    if (clipped_set_times[line].size() > 0) begin
++      set_ps = clipped_set_times[line][clipped_set_times[line].size() - 1];
++      if (set_ps > accept_ps)
++        flag_edge = int'((set_ps - first_edge_ps) / clip_core_period_ps);
++    end
++    if (flag_edge < 0)
++      fail("the bench saw no flag set by the clip word");
 +
 +    case (kind)
 +      CLIP_READ: value = data;
@@ -717,17 +767,35 @@
 +          fail($sformatf("SATURATIONS read %0d, expected %0d or %0d", data, count, count + 4));
 +        value = data == count + 4 ? 32'hF0 : 32'h0;
 +      end
++      CLIP_CLEAR: begin
++        reg_read(STATUS, value);
++        if (value[5] !== 1'b0 || value[7] !== 1'b0)
++          fail($sformatf("a clear near a clip of lines 0 and 2 left the flags of lines 1 and 3 at %b%b",
++                         value[7], value[5]));
++        value = ~{24'd0, {2{value[6], value[4]}}, 4'd0};
++      end
++      CLIP_CLEAR_ODD: begin
++        reg_read(STATUS, value);
++        if (value[4] !== 1'b0 || value[6] !== 1'b0)
++          fail($sformatf("a clear near a clip of lines 1 and 3 left the flags of lines 0 and 2 at %b%b",
++                         value[6], value[4]));
++        value = ~{24'd0, {2{value[7], value[5]}}, 4'd0};
++      end
 +      default: begin
 +        reg_read(STATUS, value);
-+        value = ~value;
++        if (value[7:4] !== 4'b1111)
++          fail($sformatf("a SATURATIONS write near a clip left the clip flags at %b", value[7:4]));
++
++        // Clear the counter again, since the write and the clip's count meet at an edge the bench cannot see
++        reg_write(SATURATIONS, 32'd0);
 +      end
 +    endcase
 +    if (value[7:4] != 4'b0000 && value[7:4] != 4'b1111)
-+      fail($sformatf("the four lines clipped in one word disagree: %b", value[7:4]));
++      fail($sformatf("the lines clipped in one word disagree: %b", value[7:4]));
 +    early = value[4];
 +    if (trace)
-+      $display("trace: clip kind %0d delay %0d ring cycle %0d phase %0d ps class %0d early %0d", kind, delay,
-+               label, clip_theta_ps, clip_class, early);
++      $display("trace: clip kind %0d delay %0d ring cycle %0d phase %0d ps class %0d flag edge %0d early %0d", kind,
++               delay, label, clip_theta_ps, clip_class, flag_edge, early);
 +  endtask
 +
 +  function automatic string clip_side(input bit early);
@@ -761,7 +829,15 @@
 +    int seen_delay [3];
 +    bit seen_early [3];
 +    int steps_allowed;
-+    cycle_limit = 50000;
++    bit write_early;
++    bit clear_odd_early;
++    int clear_odd_edge;
++    int read_edge;
++    int count_edge;
++    int clear_edge;
++    int write_edge;
++    int read_again_edge;
++    cycle_limit = 60000;
 +    // +clip_steps=N cuts each pass short, to see the test fail when a pass does not close
 +    steps_allowed = CLIP_STEPS;
 +    void'($value$plusargs("clip_steps=%d", steps_allowed));
@@ -784,14 +860,19 @@
 +        end
 +        steps++;
 +        start_case($sformatf("clip_timing_pass_%0d_step_%0d_delay_%0d", pass, steps, delay));
-+        clip_trial(CLIP_READ, delay, read_early);
-+        clip_trial(CLIP_COUNT, delay, count_early);
-+        clip_trial(CLIP_CLEAR, delay, clear_early);
-+        clip_trial(CLIP_READ, delay, read_again_early);
-+        $display("clip %s the STATUS read, %s the SATURATIONS read, %s the clear, %s the second read (phase class %0d, last phase %0d ps of %0d)",
-+                 clip_side(read_early), clip_side(count_early), clip_side(clear_early), clip_side(read_again_early),
-+                 clip_class, clip_theta_ps, clip_core_period_ps);
-+        if (read_early != read_again_early) begin
++        clip_trial(CLIP_READ, delay, read_early, read_edge);
++        clip_trial(CLIP_COUNT, delay, count_early, count_edge);
++        clip_trial(CLIP_CLEAR, delay, clear_early, clear_edge);
++        clip_trial(CLIP_COUNT_WRITE, delay, write_early, write_edge);
++        clip_trial(CLIP_CLEAR_ODD, delay, clear_odd_early, clear_odd_edge);
++        clip_trial(CLIP_READ, delay, read_again_early, read_again_edge);
++        $display("clip %s the STATUS read, %s the SATURATIONS read, %s the clears, %s the second read, flags at edge %0d (phase class %0d, last phase %0d ps of %0d)",
++                 clip_side(read_early), clip_side(count_early), clear_early == clear_odd_early ? clip_side(clear_early) : "on both sides of",
++                 clip_side(read_again_early), read_edge, clip_class, clip_theta_ps, clip_core_period_ps);
++
++        // Judge a delay only where every trial set its flags at the same edge and both reads agree
++        if (count_edge != read_edge || clear_edge != read_edge || write_edge != read_edge ||
++            clear_odd_edge != read_edge || read_again_edge != read_edge || read_early != read_again_early) begin
 +          unjudged++;
 +          continue;
 +        end
@@ -799,9 +880,9 @@
 +        if (count_early != read_early)
 +          fail($sformatf("SATURATIONS took the clip %s the access, the flag %s it",
 +                         clip_side(count_early), clip_side(read_early)));
-+        if (clear_early && !read_early)
++        if ((clear_early || clear_odd_early) && !read_early)
 +          fail("a clear in the cycle of a set removed the flag");
-+        else if (clear_early != read_early)
++        else if (clear_early != read_early || clear_odd_early != read_early)
 +          fail("a clear left a flag that was set before it");
 +
 +        // Keep the last three judged delays and close the pass on d, d + 1 or d - 1, d
@@ -809,14 +890,14 @@
 +        seen_early[0] = seen_early[1];
 +        seen_delay[1] = seen_delay[2];
 +        seen_early[1] = seen_early[2];
-+        seen_delay[2] = delay;
++        seen_delay[2] = read_edge;
 +        seen_early[2] = read_early;
 +        if (seen < 3)
 +          seen++;
 +        if (seen == 3 && seen_delay[0] == seen_delay[2] && seen_early[0] == seen_early[2] &&
 +            seen_early[1] != seen_early[0] && seen_delay[1] == seen_delay[0] + (seen_early[0] ? 1 : -1)) begin
 +          crossings++;
-+          $display("pass %0d: the clip met the access at its edge at delay %0d, and came before it at delay %0d (phase class %0d)",
++          $display("pass %0d: the clip met the access at its edge at flag edge %0d, and came before it at flag edge %0d (phase class %0d)",
 +                   pass, seen_early[0] ? seen_delay[1] : seen_delay[0], seen_early[0] ? seen_delay[0] : seen_delay[1],
 +                   clip_class);
 +          clip_avoid_class = clip_class;
