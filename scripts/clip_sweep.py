@@ -13,8 +13,8 @@ import pathlib
 import re
 import sys
 
-PASS_LINE = re.compile(r"^pass (\d): the clip met the access at its edge at delay (\d+), "
-                       r"and came before it at delay (\d+) \(phase class (-?\d+)\)$")
+PASS_LINE = re.compile(r"^pass (\d): the clip met the access at its edge at flag edge (\d+), "
+                       r"and came before it at flag edge (\d+) \(phase class (-?\d+)\)$")
 DELAYS_LINE = re.compile(r"^(\d+) delays judged, (\d+) left unjudged, (\d+) crossings of the access in (\d+) passes$")
 FLAGS_LINE = re.compile(r"^checked the clip flags at (\d+) STATUS reads: (\d+) flags judged, .* (\d+) flags left unjudged$")
 OFFSET = re.compile(r"ring_offset_ns=([0-9.]+)")
@@ -56,7 +56,7 @@ def main():
         sys.exit("usage: clip_sweep.py OUT_DIR PERIOD...")
     out_dir = pathlib.Path(sys.argv[1])
     periods = sys.argv[2:]
-    lines = ["period_ns  ring_offset_ns  edge_delays  classes        delays_judged  delays_unjudged  flags_judged  result"]
+    lines = ["period_ns  ring_offset_ns  access_edges  classes        delays_judged  delays_unjudged  flags_judged  result"]
     failures = []
     for period in periods:
         bench = out_dir / period / "bench"
@@ -71,7 +71,7 @@ def main():
                 continue
             row, problems = judge_run(log)
             result = "pass" if not problems else "FAIL " + "; ".join(problems)
-            lines.append(f"{period:<10} {offset.group(1):<15} {row['edges']:<12} {row['classes']:<14} "
+            lines.append(f"{period:<10} {offset.group(1):<15} {row['edges']:<13} {row['classes']:<14} "
                          f"{row['judged']:<14} {row['unjudged']:<16} {row['flags']:<13} {result}")
             if problems:
                 failures.append(f"{period} ns, ring offset {offset.group(1)} ns: " + "; ".join(problems))
