@@ -664,9 +664,9 @@ one arc between two cuts, or exactly on one cut. It reads the phase from
 the edges' times in ps, so the classes hold at any ``clk`` period and any
 phase of ``ring_clk``; ``+ring_offset_ns`` moves the first ``ring_clk`` edge
 (3.717 ns by default). Across ten periods from 7.0 to 8.4 ns and eight
-phases of ``ring_clk``, every pass closed, the access edge lay at delay 13,
-14 or 15 depending on the phase class, and every delay tried was judged
-(run bench-periods-1).
+phases of ``ring_clk``, every pass closed, the access came at flag edge 6, 7
+or 8 depending on the period and the phase class, and every step tried was
+judged (run bench-periods-1).
 
 The ``clip_timing`` test of release 2.1 was seen to fail on a flag set one
 edge late (``SATURATIONS took the clip before the access, the flag after
@@ -690,17 +690,17 @@ Results
      - all 12 pass, 16 of 16 items
      - all 12 pass, 16 of 16 items
    * - ``STATUS`` reads judged
-     - 140, 75 of them in the ``order`` run
-     - 137, 72 of them in the ``order`` run
+     - 155, 90 of them in the ``order`` run
+     - 155, 90 of them in the ``order`` run
    * - Flags in the ``order`` run judged against one value, against two
-     - 192, 108 (36 open values settled by a read)
-     - 192, 96 (32 settled)
+     - 264, 96 (32 open values settled by a read)
+     - 264, 96 (32 settled)
    * - Flags left unjudged
      - 0
      - 0
    * - ``clip_timing``
-     - 9 delays judged, 2 crossings, access edge at delays 14 and 13
-     - 8 delays judged, 2 crossings, access edge at delays 15 and 14
+     - 8 steps judged, 2 crossings, access at flag edges 7 and 7
+     - 8 steps judged, 2 crossings, access at flag edges 7 and 8
    * - Faults
      - 5 of 5 caught, each in the ``order`` run
      - 5 of 5 caught, each in the ``order`` run
@@ -712,8 +712,8 @@ Results
        the control draw
      - the same
    * - Run time of the 12 runs
-     - 4.4 s, against the design description's budget of 40 s
-     - 5.3 s
+     - 4.3 s, against the design description's budget of 40 s
+     - 4.4 s
 
 The faults are listed under `Clip flag faults`_. Release 2.0's
 configuration, which CI still runs, passes release 2.0's bench on release
@@ -798,8 +798,8 @@ Weaknesses
   write, so this rule has not run.
 * The flag check places each read and clear anywhere between the
   ``ring_clk`` edge that takes its request and the one that answers it, as
-  the ports allow. A clip inside that span passes with either value (108 of
-  300 flag judgements in the clip run at 8.333 ns), and a flag set or
+  the ports allow. A clip inside that span passes with either value (96 of
+  360 flag judgements in the clip run at each period), and a flag set or
   cleared one ``clk`` edge late within it would pass there. The
   ``clip_timing`` search, not the flag check, pins the edge.
 * The ``gaps``, ``phases`` and ``xcore,xring`` runs never read ``STATUS``,
@@ -818,7 +818,7 @@ clip run's counts. ``make ci`` includes both beside the release 2.0 jobs, so
 a change that breaks either release at either period fails CI.
 ``make clip-sweep`` runs ``clip_timing`` at ten periods and eight phases of
 ``ring_clk`` and judges the runs with ``scripts/clip_sweep.py``; it takes
-about 7 minutes and is not part of CI. The
+about 6 minutes and is not part of CI. The
 clip flag faults are not among these checks and run with the sign-off of
 the change (``make signoff-eco``). CI's table read check runs release 2.0's
 bench, and ``make project-checks-eco`` runs it on the patched one.

@@ -59,18 +59,28 @@ the model, ``tests/cases`` and the layouts unchanged.
   arcs of the ``clk`` period between the phases where a ``clk`` edge meets the
   request's ring edge or one of the next four. The clip word is taken a given
   number of ``clk`` cycles after the first ``clk`` edge that follows the ring
-  edge. Each pass steps that number towards the access until three judged
-  delays in a row show both sides of it, and fails if it does not close
-  within 24 delays; the second pass takes another class.
+  edge, and the bench reads the edge at which it set its flags from its own
+  record of the sets. Each step reads ``STATUS``, reads ``SATURATIONS``,
+  clears at a clip of lines 0 and 2, writes ``SATURATIONS``, clears at a clip
+  of lines 1 and 3 and reads ``STATUS`` again, and is judged only where all
+  six words set their flags at the same edge. Each pass steps the delay
+  towards the access until three judged steps show both sides of it, and
+  fails if it does not close within 24 delays; the second pass takes
+  another class.
+* ``eco/tb.patch``, ``clip_flags``: reads of ``STATUS`` and ``SATURATIONS``
+  whose data field is all ones must leave the flags.
 * Interface page, section "Clip flags": a read taken at the edge of a clip
   returns the flag and count from before it, and the ports place an access
   between the edge that takes the request and the one that answers it.
+  Section "Register ring": requests of every kind whose ``ring_clk`` edges
+  fall at one phase of ``clk`` reach the register file the same number of
+  ``clk`` edges later, which the search relies on.
 
 Results
 -------
 
 Release 2.1's clip run (``+test=order,clip_flags,clip_ceiling,clip_timing``)
-with the bench of commit d51ef26, as CI runs it (``make function-eco`` at
+with the bench of commit de8133e, as CI runs it (``make function-eco`` at
 8.333 ns, ``make bench-period`` at 7.142 ns):
 
 .. list-table::
@@ -88,27 +98,27 @@ with the bench of commit d51ef26, as CI runs it (``make function-eco`` at
      - pass
    * - ``clip_timing`` delays judged
      - 14
-     - 9, none unjudged
+     - 8, none unjudged
      - 14
      - 8, none unjudged
    * - Crossings of the access
      - 2
-     - 2 (delays 14 and 13, classes 7507 and 843)
+     - 2 (flag edges 7 and 7, classes 5010 and 6680)
      - 0
-     - 2 (delays 15 and 14, classes 4266 and 1414)
+     - 2 (flag edges 7 and 8, classes 2852 and 0)
    * - ``STATUS`` reads judged
      - 90
-     - 75
+     - 90
      - not printed
-     - 72
+     - 90
    * - Flags judged against one value, against two
      - not counted
-     - 192, 108
+     - 264, 96
      - not printed
-     - 192, 96
+     - 264, 96
    * - Open values settled by a read
      - none
-     - 36
+     - 32
      - none
      - 32
    * - Flags left unjudged
@@ -119,13 +129,13 @@ with the bench of commit d51ef26, as CI runs it (``make function-eco`` at
 
 .. code-block:: text
 
-   pass 0: the clip met the access at its edge at delay 15, and came before it at delay 14 (phase class 4266)
-   pass 1: the clip met the access at its edge at delay 14, and came before it at delay 13 (phase class 1414)
+   pass 0: the clip met the access at its edge at flag edge 7, and came before it at flag edge 6 (phase class 2852)
+   pass 1: the clip met the access at its edge at flag edge 8, and came before it at flag edge 7 (phase class 0)
    8 delays judged, 0 left unjudged, 2 crossings of the access in 2 passes
-   checked the clip flags at 72 STATUS reads: 288 flags judged, 192 against one allowed value and 96 against two, 32 open values decided by a read, 0 flags left unjudged
+   checked the clip flags at 90 STATUS reads: 360 flags judged, 264 against one allowed value and 96 against two, 32 open values decided by a read, 0 flags left unjudged
 
-The other runs judge 65 ``STATUS`` reads at 7.142 ns and at 8.333 ns; the
-``gaps``, ``phases`` and ``xcore,xring`` runs read none.
+The other runs judge 65 ``STATUS`` reads at each period; the ``gaps``,
+``phases`` and ``xcore,xring`` runs read none.
 
 Every bench run of the three configurations, at both periods:
 
@@ -142,21 +152,22 @@ Every bench run of the three configurations, at both periods:
      - 12 runs pass, sweep 1,560
      - 12 runs pass, sweep 1,560
    * - ``bvct_top-eco``, release 2.1 patched
-     - 12 runs pass, sweep 1,560
-     - 12 runs pass, sweep 1,560
+     - 12 runs pass, sweep 1,560, 4.3 s
+     - 12 runs pass, sweep 1,560, 4.4 s
 
 At 7.142 ns the partition's ``xring`` test now takes 12,048 of the watchdog's
 14,000 cycles, and the tightest other tests are ``vectors`` (15,999 of
 22,000) and ``order`` (19,166 of 28,000).
 
-Sign-off's checks with ``--only`` on each configuration at 8.333 ns
-(``make function-eco``, ``function-top``, ``function-trk``):
+Sign-off's coverage and mutant checks hold their bars on every
+configuration (``make function-eco``, ``function-top`` and ``function-trk``
+at 8.333 ns, and the patched configuration's copy at 7.142 ns):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``bvct_top-eco``
+     - ``bvct_top-eco``, both periods
      - ``bvct_top``
      - ``bvct_trk``
    * - Lines, branches
@@ -167,23 +178,55 @@ Sign-off's checks with ``--only`` on each configuration at 8.333 ns
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 17 of 20
-   * - Bench time of the 12 runs
-     - 4.4 s
-     - 3.2 s
-     - 2.8 s
-
-At 7.142 ns the patched configuration's coverage and mutants
-(``signoff run`` on the copy that ``make bench-period-config`` writes, with
-``--only coverage,mutants``) give the same figures as at 8.333 ns: 413 of 413
-lines, 227 of 229 branches, 29 of 30 mutants and 20 of 20 control mutants.
 
 The five clip faults (``signoff run ... --only faults``, at 8.333 ns on
 ``signoff/bvct_top_eco.toml`` and at 7.142 ns through ``make
 faults-period``) are each caught at both periods, every one in the clip run:
 ``clip_clear_dropped``, ``clip_clear_unwritten``, ``clip_ceiling_unset`` and
-``clip_lines_swapped`` by the flag check in ``clip_flags``, and
-``clip_clear_wins`` by ``a clear in the cycle of a set removed the flag`` in
-``clip_timing``.
+``clip_lines_swapped`` by the flag check, and ``clip_clear_wins`` by ``a
+clear in the cycle of a set removed the flag`` in ``clip_timing``.
+
+The team's simulator ran the same bench (``make table-reads`` on release
+2.1's design description, at 8.333 ns): its 12 runs passed with no stray
+table read, and the clip run printed the same crossings and counts as
+sign-off's simulator.
+
+Probe
+-----
+
+A probe of the first version of the change (commit d51ef26) ran seven RTL
+faults in scratch copies through ``clip_flags,clip_timing`` at both periods.
+Four were caught. Three passed, each breaking a rule of the interface page
+that no test reached: a ``STATUS`` read whose data field clears flags, a
+clear dropped at an edge where any line clips, and a clip lost at the edge of
+a ``SATURATIONS`` write. The probe also found that the search took a
+trial's flag edge on trust and rested on an unstated rule that every kind of
+request lands at the same edge. Commit de8133e adds the tests and checks
+above and the rule to the interface page. With it, all seven fail the run at
+both periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure, at 7.142 and at 8.333 ns
+   * - a ``STATUS`` read takes the flag's next value
+     - ``SATURATIONS took the clip after the access, the flag before it``
+   * - the flags set one edge after the counter
+     - ``SATURATIONS took the clip before the access, the flag after it``
+   * - the clear mask registered
+     - ``a clear in the cycle of a set removed the flag``
+   * - a set at the edge of a clear lost on line 3
+     - ``the lines clipped in one word disagree: 1010``
+   * - a read's data field clears flags
+     - ``STATUS read 00000008: the clip flag of victim line 1 (bit 5) is 0,
+       the ports allow 1`` in ``clip_kept_by_reads_with_data``
+   * - a clear dropped at an edge where any line clips
+     - ``STATUS read 000000f8: the clip flag of victim line 1 (bit 5) is 1,
+       the ports allow 0`` in ``clip_timing``
+   * - a clip lost at the edge of a ``SATURATIONS`` write
+     - ``STATUS read 00000058: the clip flag of victim line 1 (bit 5) is 0,
+       the ports allow 1`` in ``clip_timing``
 
 The sweep
 ---------
@@ -193,26 +236,22 @@ The sweep
 sign-off's bench check, and ``scripts/clip_sweep.py`` judges the 80 runs. Its
 table is in ``build/clip_sweep/summary.txt``.
 
-All 80 runs pass (``CLIP SWEEP PASS: 80 runs at 10 periods``), with the
-benches of commits 7b7d1e4 and 0a08328, which differ only in a failure
-message. Every pass closed, and every delay tried was judged (none left
-unjudged). The access edge lay at delay 13 in 9 passes, 14 in 110 and 15 in
-41, set by the period and the phase class. At 8.0 ns, where 40 ns is exactly
+All 80 runs pass (``CLIP SWEEP PASS: 80 runs at 10 periods``) with the
+bench of commit de8133e, in 6 minutes. Every pass closed, and every step
+tried was judged. The access came at flag edge 6 in 9 passes, 7 in 111 and
+8 in 40, counted from the first ``clk`` edge after the request's ring edge,
+set by the period and the phase class. At 8.0 ns, where 40 ns is exactly
 five ``clk`` cycles, the phase never moves and both passes share one class.
 
 .. code-block:: text
 
-   period_ns  ring_offset_ns  edge_delays  classes        delays_judged  delays_unjudged  flags_judged  result
-   7.0        0.5             15 15        3500 5500      7              0                84            pass
-   7.142      0.5             15 14        4266 1414      8              0                96            pass
-   7.9        21.7            14 14        7400 5900      8              0                96            pass
-   8.0        15.3            14 14        0 0            8              0                96            pass
-   8.333      3.717           14 13        7507 843       9              0                108           pass
-   8.4        34.2            13 14        1800 8000      9              0                108           pass
-
-The same run through the team's simulator (``make table-reads`` on release
-2.1's design description, at 8.333 ns) printed the same crossings and counts
-as sign-off's simulator, and its 12 runs passed with no stray table read.
+   period_ns  ring_offset_ns  access_edges  classes        delays_judged  delays_unjudged  flags_judged  result
+   7.0        0.5             8 8           3500 5500      7              0                140           pass
+   7.142      0.5             8 7           4266 2133      8              0                160           pass
+   7.9        21.7            7 7           7400 2950      8              0                160           pass
+   8.0        15.3            7 7           0 0            8              0                160           pass
+   8.333      3.717           7 7           7507 0         8              0                160           pass
+   8.4        34.2            6 7           1800 8000      9              0                180           pass
 
 Checks seen failing
 -------------------
@@ -225,11 +264,12 @@ Checks seen failing
      - Result
    * - ``clip_timing`` search
      - ``+clip_steps=1``, which cuts each pass to one delay, at 8.333 ns
+       (bench of commit d51ef26)
      - ``BENCH FAIL pass 0 found no edge where the clip meets the access
        within 1 delays``
    * - unjudged flag count
-     - a scratch copy of the bench that skips the flag check of reads whose
-       data the case does not compare
+     - a scratch copy of the bench of commit d51ef26 that skips the flag
+       check of reads whose data the case does not compare
      - ``BENCH FAIL 112 clip flags left unjudged``
    * - same-edge set and clear
      - fault ``clip_clear_wins``, at both periods
@@ -239,7 +279,8 @@ Checks seen failing
        by a ``BENCH FAIL`` line, and a period with no run logs
      - exit 1 with ``CLIP SWEEP FAIL:`` and ``8.4 ns, ring offset 9.1 ns:
        BENCH FAIL a clear left a flag that was set before it``, and exit 1
-       with ``9.9 ns: no run logs``
+       with ``9.9 ns: no run logs``; the first version's pass lines also
+       fail the present script (``0 passes closed, 2 wanted``)
 
 What was not run
 ----------------
@@ -248,5 +289,8 @@ The flag check and the search were not run on a gate-level netlist, and the
 sweep covers ``clip_timing`` alone, not the whole clip run. The phase classes
 rest on the crossing reaching the register file within four ``ring_clk``
 edges of taking a request and on ``clk`` edges alone; a crossing that waited
-longer would need more cuts. The layouts, timing and sign-off of release 2.1
+longer would need more cuts. The rule that a ``STATUS`` write lost in a ring reset may
+have cleared its flags never ran, since no test sends such a write. The
+probe's seven faults were run in scratch copies and are not among the
+configuration's faults. The layouts, timing and sign-off of release 2.1
 were not run again, since no RTL or layout file changed.
