@@ -155,6 +155,9 @@ Every bench run of the three configurations, at both periods:
      - 12 runs pass, sweep 1,560, 4.3 s
      - 12 runs pass, sweep 1,560, 4.4 s
 
+``make ci``, which runs ``make bench-period`` beside ``make function-eco``,
+passed on a clean clone of commit fd4ad81 with an empty ``HOME`` in 609 s.
+
 At 7.142 ns the partition's ``xring`` test now takes 12,048 of the watchdog's
 14,000 cycles, and the tightest other tests are ``vectors`` (15,999 of
 22,000) and ``order`` (19,166 of 28,000).
