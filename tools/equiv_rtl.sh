@@ -1,11 +1,13 @@
 #!/bin/bash
-# Equivalence of the top's RTL with release 1.1's
+# Equivalence of one level's RTL with a release's, its patches applied
 
 set -euo pipefail
 work=${1:-build/eq_rtl}
 threads=${2:-4}
 budget=${3:-1800}
-release=${RELEASE:-723bcf6}
+level=${LEVEL:-bvct_top}
+quotient_width=${QUOTIENT_WIDTH:-18}
+release=${RELEASE:-52bb152}
 revision_rtl=${REVISION_RTL:-rtl}
 SYNTH=${SYNTH:-gatesyn}
 EQUIV=${EQUIV:-eqcheck}
@@ -28,28 +30,45 @@ mkdir -p "$work"
 work=$(readlink -f "$work")
 rm -rf "$work/release" "$work/in" "$work"/job_*.yaml "$work"/*.log "$work"/report_*.json "$work/verdict.txt"
 mkdir -p "$work/release" "$work/in"
-echo "equiv_rtl: $revision_rtl against release $release in $work"
+echo "equiv_rtl: $level of $revision_rtl against release $release in $work"
 
-# Rebuild release 1.1's RTL, which carried the line initialization as a patch
-echo "equiv_rtl: extracting $release and applying eco/rtl.patch"
+# Rebuild the release's RTL, with the change that its eco/rtl.patch carried
+echo "equiv_rtl: extracting $release and applying its eco/rtl.patch"
 git archive "$release" rtl eco | tar -x -C "$work/release"
+[ -f "$work/release/eco/rtl.patch" ] || fail "release $release has no eco/rtl.patch"
 patch -s -p1 -d "$work/release" < "$work/release/eco/rtl.patch"
 
-# Pick the slow views, as synthesis reads them
+# Pick the slow views, as synthesis reads them, and the level's clocks and resets
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-           "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib")
+libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+case $level in
+    bvct_top)
+        libraries+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib")
+        reference_options=(--blackbox bvct_trk)
+        clocks="['clk', 'ring_clk']"
+        resets="{rst_n: 0, ring_rst_n: 0}"
+        ;;
+    bvct_trk)
+        libraries+=("$platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")
+        reference_options=(-G "QUOTIENT_WIDTH=$quotient_width")
+        clocks="['clk']"
+        resets="{rst_n: 0}"
+        ;;
+    *)
+        fail "unknown level $level"
+        ;;
+esac
 library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
 
-# Write both references with the partitions as black boxes
+# Write both references, the top's with the partitions as black boxes
 write_reference() {
     local name=$1
     shift
     echo "equiv_rtl: writing the reference of $name"
-    $SYNTH ref --top bvct_top "${library_options[@]}" --blackbox bvct_trk \
+    $SYNTH ref --top "$level" "${library_options[@]}" "${reference_options[@]}" \
         --findings "$work/in/$name.findings" --json "$work/in/$name.json" -o "$work/in/$name.v" "$@" \
         > "$work/ref_$name.log" 2>&1 || { cat "$work/ref_$name.log"; fail "no reference of $name"; }
 }
@@ -68,7 +87,7 @@ lower() {
         done
         echo "read_verilog -lib $work/in/$name.v.boxes"
         echo "read_json $work/in/$name.json"
-        echo "hierarchy -top bvct_top"
+        echo "hierarchy -top $level"
         echo "techmap"
         echo "opt_clean"
         echo "write_verilog -noattr -noexpr $work/in/${name}_cells.v"
@@ -91,17 +110,17 @@ write_job() {
         echo "input_paths:"
         echo "  - ['in/$golden.v', 'in/$golden.v.boxes']"
         echo "  - ['in/${candidate}_cells.v', 'in/$candidate.v.boxes']"
-        echo "verilog_design1_top: 'bvct_top'"
-        echo "verilog_design2_top: 'bvct_top'"
+        echo "verilog_design1_top: '$level'"
+        echo "verilog_design2_top: '$level'"
         echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
         echo "mode: reset"
         echo "registers: free"
-        echo "reset: {rst_n: 0, ring_rst_n: 0}"
+        echo "reset: $resets"
         echo "reset_cycles: 4"
         echo "golden_x: $golden_x"
         echo "coarse_cells: true"
         echo "fine_cells: both"
-        echo "clock: ['clk', 'ring_clk']"
+        echo "clock: $clocks"
         echo "constants: {scan_en: 0}"
         echo "control_rule: off"
         echo "threads: $threads"
