@@ -1,6 +1,11 @@
 # Bitterling-VCT build
 
 THREADS ?= 8
+
+# Build the layout at the 140 MHz grade's clk period, whose constraints are the tighter in every mode, so that
+# the 120 MHz grade signs off on the same layout. The functional constraints read the period from CLK_PERIOD.
+FLOW_PERIOD := 7.142
+export CLK_PERIOD := $(FLOW_PERIOD)
 QUOTIENT_WIDTH ?= 18
 EQUIV_BUDGET ?= 3600
 TRK_REPORT ?= build/signoff/bvct_trk/report.json
@@ -28,7 +33,7 @@ CORNERS := fast typ slow
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo 'settings $(3)'; } > $$@.new
+	@{ sha256sum $(2); echo 'settings $(3)'; echo 'period $(FLOW_PERIOD)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
 endef
 
@@ -63,11 +68,16 @@ $(eval $(call stamp,build/eq_bvct_top/inputs.sum,build/bvct_top/synth.v $(RTL) t
 build/eq_%/verdict.txt: build/eq_%/inputs.sum
 	$(call run_equivalence,$*)
 
-# Prove the top's RTL equal to release 1.1's, whose line initialization was a patch. Run once for
-# release 2.0; it needs the repository's history back to release 1.1.
-.PHONY: equiv-rtl
-equiv-rtl:
-	$(call run_rtl_equivalence)
+# Prove each level's RTL equal to release 2.1's, whose clip flags were a patch. Run for release 3.0's
+# fold-in and after each timing change; it needs the repository's history back to release 2.1.
+.PHONY: equiv-rtl equiv-rtl-top equiv-rtl-trk
+equiv-rtl: equiv-rtl-top equiv-rtl-trk
+
+equiv-rtl-top:
+	$(call run_rtl_equivalence,bvct_top)
+
+equiv-rtl-trk:
+	$(call run_rtl_equivalence,bvct_trk)
 
 # Partition layout
 floorplan-trk: build/bvct_trk/1_floorplan.odb
@@ -98,6 +108,12 @@ build/bvct_trk/bvct_trk_%.lib: build/bvct_trk/views.sum
 	$(call run_layout,bvct_trk,abstract,CORNER=$*,abstract_$*)
 
 build/bvct_trk/bvct_trk_slow.lib: build/bvct_trk/bvct_trk_fast.lib build/bvct_trk/bvct_trk_typ.lib
+
+# List each placed level's worst paths by unit and path class, with the SRAM branches' planned lead
+.PHONY: worst-paths
+worst-paths: build/bvct_trk/2_place.odb build/bvct_top/2_place.odb
+	$(call run_layout_script,bvct_trk,scripts/worst_paths.tcl,STAGE=2_place,worst_paths)
+	$(call run_layout_script,bvct_top,scripts/worst_paths.tcl,STAGE=2_place,worst_paths)
 
 # Partition back end, stage by stage from the placement
 .PHONY: cts-trk route-trk eco-trk final-trk final-views-trk measure-trk image-trk
@@ -253,22 +269,46 @@ check-final: build/bvct_trk/6_final.odb build/bvct_top/6_final.odb
 	$(call run_layout_script,bvct_trk,scripts/check_floorplan.tcl,STAGE=6_final,check_floorplan_final)
 	$(call run_layout_script,bvct_top,scripts/check_floorplan.tcl,$(TOP_VIEWS) STAGE=6_final,check_floorplan_final)
 
-# Constraints and taps before routing, at both levels
+# Constraints and taps before routing, at both levels and both grades
 early-trk: build/bvct_trk/2_place.def
+	signoff run signoff/bvct_trk_140.toml --early build/bvct_trk/2_place.def --out build/ci/early_bvct_trk_140
 	signoff run signoff/bvct_trk.toml --early build/bvct_trk/2_place.def --out build/ci/early_bvct_trk
 
 early-top: build/bvct_top/synth.v
+	signoff run signoff/bvct_top_140.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top_140
 	signoff run signoff/bvct_top.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top
 
-# Testbench, coverage and mutants of each level
+# Testbench, coverage and mutants of each level at 120 MHz, and the testbench of each level at 140 MHz
+.PHONY: function-top-140 function-trk-140 designs check-designs
 function-top:
 	signoff run signoff/bvct_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top
 
 function-trk:
 	signoff run signoff/bvct_trk.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_trk
 
+function-top-140:
+	signoff run signoff/bvct_top_140.toml --only lock,design,bench --out build/ci/function_bvct_top_140
+
+function-trk-140:
+	signoff run signoff/bvct_trk_140.toml --only lock,design,bench --out build/ci/function_bvct_trk_140
+
+# The 140 MHz grade's design files, generated from the 120 MHz grade's and committed
+GRADE_DESIGNS := designs/bvct_top_140.json:design.json designs/bvct_trk_140.json:designs/bvct_trk.json
+
+designs:
+	@for pair in $(GRADE_DESIGNS); do python3 scripts/grade_design.py $${pair#*:} 7.142 $${pair%%:*} || exit 1; done
+
+check-designs:
+	@mkdir -p build/ci/designs
+	@for pair in $(GRADE_DESIGNS); do \
+		python3 scripts/grade_design.py $${pair#*:} 7.142 build/ci/designs/$$(basename $${pair%%:*}) > /dev/null || exit 1; \
+		diff -u $${pair%%:*} build/ci/designs/$$(basename $${pair%%:*}) \
+			|| { echo "DESIGNS FAIL: $${pair%%:*} differs from its generator's output"; exit 1; }; \
+	done; echo "DESIGNS PASS: $(foreach pair,$(GRADE_DESIGNS),$(firstword $(subst :, ,$(pair))))"
+
 # Continuous integration: the test command of the README
-ci: function-top function-trk function-eco bench-period table-reads place-trk check-trk check-top equiv-place-trk early-trk early-top
+ci: check-designs function-top function-trk function-top-140 function-trk-140 table-reads place-trk check-trk check-top \
+	equiv-place-trk early-trk early-top
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
@@ -276,6 +316,7 @@ ci: function-top function-trk function-eco bench-period table-reads place-trk ch
 CHECK_THREADS ?= 4
 CHECKS := build/own
 FLAT_RUNS ?= func.slow func.fast shift.slow shift.fast
+FLAT_PERIODS ?= 8.333 7.142
 FLAT_SDC ?=
 CHECK_TRK_NETLIST ?= $(CHECKS)/bvct_trk/6_final.v
 CHECK_TOP_NETLIST ?= $(CHECKS)/bvct_top/6_final.v
@@ -350,12 +391,15 @@ table-reads:
 flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 	@mkdir -p $(CHECKS)/flat
 	@failed=""; \
-	for run in $(FLAT_RUNS); do \
-		$(call run_check_script,bvct_top,$(CHECKS)/flat,CHECKS=$(CHECKS) MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.log) \
-			| grep -E '^(====|linked|constrained|parasitics|setup|hold|FAIL|FLAT|wrote)' || failed="$$failed $$run"; \
+	for period in $(FLAT_PERIODS); do \
+		for run in $(FLAT_RUNS); do \
+			echo "==== clk at $$period ns"; \
+			$(call run_check_script,bvct_top,$(CHECKS)/flat,CLK_PERIOD=$$period CHECKS=$(CHECKS) MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.$$period.log) \
+				| grep -E '^(====|linked|constrained|parasitics|setup|hold|FAIL|FLAT|wrote)' || failed="$$failed $$run.$$period"; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \
-	echo "FLAT TIMING PASS: $(FLAT_RUNS)"
+	echo "FLAT TIMING PASS: $(FLAT_RUNS) at $(FLAT_PERIODS) ns"
 
 project-checks: scan-shift reset-xcheck table-reads flat-timing
 
@@ -371,8 +415,16 @@ signoff-trk: final-trk
 signoff-top: final-top signoff-trk
 	signoff run signoff/bvct_top.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top
 
-signoff: signoff-trk signoff-top measure-trk measure-top correlate-top check-final project-checks \
-	signoff-eco measure-eco correlate-eco check-eco project-checks-eco
+# The 140 MHz grade on the same layouts
+.PHONY: signoff-trk-140 signoff-top-140
+signoff-trk-140: final-trk signoff-trk
+	signoff run signoff/bvct_trk_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_trk_140
+
+signoff-top-140: final-top signoff-top signoff-trk-140
+	signoff run signoff/bvct_top_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_140
+
+signoff: signoff-trk signoff-top signoff-trk-140 signoff-top-140 measure-trk measure-top correlate-top check-final \
+	project-checks
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
@@ -395,7 +447,7 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func shift
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 3.0
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -456,219 +508,32 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HAN
 endef
 
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
-# Release 2.1 hands off the top as the clip flag change left it, with its spare map and its list of
-# changed masks, and the unchanged partition
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
-HANDOFF_EXTRA := $(HANDOFF)/bvct_top/bvct_top.spare_map.txt $(HANDOFF)/bvct_top/bvct_top.masks.txt
-
-$(HANDOFF)/bvct_top/bvct_top.spare_map.txt: eco/spare_map.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/bvct_top/bvct_top.masks.txt: build/eco/bvct_top/6_final.gds
-	@mkdir -p $(@D)
-	cp build/eco/bvct_top/masks.txt $@
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
 	rm -f $(HANDOFF)/MANIFEST
 
 # Check that every view is there and list each with its checksum and the commit
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_EXTRA) scripts/handoff_manifest.py FORCE | handoff-unlist
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
-		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) \
-		--extra bvct_top bvct_top.spare_map.txt "spare map" '^# Spare map' \
-		--extra bvct_top bvct_top.masks.txt "changed masks" '^# Masks' --out $@
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
 
-handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
-
-# Release 2.1: the clip flags, a metal-only change on release 2.0's routed top
-# The patches in eco/ change copies of the RTL, testbench and model in
-# build/eco/src, so that the sources above still rebuild release 2.0.
-ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
-.PHONY: eco-src eco-synth function-eco
-
-$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
-
-$(ECO)/src/applied: $(ECO)/src.sum
-	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
-	cp -r rtl tb model $(ECO)/src/
-	cp -r tests/cases $(ECO)/src/tests/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-eco-src: $(ECO)/src/applied
-
-# Synthesize the patched RTL: the new netlist that the change's cones come from, and the
-# reference of the change's equivalence
-$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
-
-$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
-	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
-
-eco-synth: $(ECO)/synth/synth.v
-
-# Testbench, coverage and mutants of the patched copy
-function-eco: eco-src
-	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
-
-# The benches at the 140 MHz grade's clk period: copies of the partition's, release 2.0's and
-# release 2.1's configurations that differ only in that period, run side by side. Each run's
-# last lines and the clip run's counts are printed, and any failing configuration fails the target.
-.PHONY: bench-period-config bench-period faults-period clip-sweep
-BENCH_PERIOD := 7.142
-BENCH_PERIOD_NAME = period_$(subst .,_,$(BENCH_PERIOD))
-BENCH_PERIOD_CONFIG = build/ci/$(BENCH_PERIOD_NAME)_config
-BENCH_PERIOD_OUT = build/ci/$(BENCH_PERIOD_NAME)
-BENCH_PERIOD_CONFIGS := bvct_trk bvct_top bvct_top_eco
-CLIP_RUN_LINES := 'delays judged|met the access|checked the clip flags|BENCH (PASS|FAIL)'
-
-bench-period-config: eco-src
-	@rm -rf $(BENCH_PERIOD_CONFIG)
-	@for config in $(BENCH_PERIOD_CONFIGS); do \
-		python3 scripts/bench_period.py signoff/$$config.toml $(BENCH_PERIOD) $(BENCH_PERIOD_CONFIG) || exit 1; \
-	done
-
-bench-period: bench-period-config
-	@rm -rf $(BENCH_PERIOD_OUT) && mkdir -p $(BENCH_PERIOD_OUT)
-	@pids=""; for config in $(BENCH_PERIOD_CONFIGS); do \
-		signoff run $(BENCH_PERIOD_CONFIG)/$$config.toml --only bench --out $(BENCH_PERIOD_OUT)/$$config \
-			> $(BENCH_PERIOD_OUT)/$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	failed=""; set -- $(BENCH_PERIOD_CONFIGS); \
-	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
-	for config in $(BENCH_PERIOD_CONFIGS); do \
-		echo "== $$config, bench at $(BENCH_PERIOD) ns"; \
-		grep -E '^(PASS|FAIL) |^ +fail |^SIGNOFF' $(BENCH_PERIOD_OUT)/$$config.log || failed="$$failed $$config"; \
-	done; \
-	for log in $(BENCH_PERIOD_OUT)/bvct_top_eco/bench/run.*clip_timing*.log; do \
-		echo "== $$log"; grep -E $(CLIP_RUN_LINES) $$log || failed="$$failed clip-run"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "BENCH AT $(BENCH_PERIOD) NS FAIL:$$failed"; exit 1; fi; \
-	echo "BENCH AT $(BENCH_PERIOD) NS PASS: $(BENCH_PERIOD_CONFIGS)"
-
-# The clip faults of release 2.1 against its bench at the same period
-faults-period: bench-period-config
-	signoff run $(BENCH_PERIOD_CONFIG)/bvct_top_eco.toml --only faults --out build/ci/faults_$(BENCH_PERIOD_NAME)
+handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
 
 # The clip timing test alone at clk periods across 7.0 to 8.4 ns and eight phases of ring_clk,
 # four periods at a time. Each period's configuration copy holds one run per phase.
+.PHONY: clip-sweep
 CLIP_SWEEP_PERIODS := 7.0 7.142 7.3 7.5 7.7 7.9 8.0 8.2 8.333 8.4
 CLIP_SWEEP_OFFSETS := 0.5,3.717,9.1,15.3,21.7,28.9,34.2,39.6
 CLIP_SWEEP_OUT := build/clip_sweep
 
-clip-sweep: eco-src
+clip-sweep:
 	@rm -rf $(CLIP_SWEEP_OUT) && mkdir -p $(CLIP_SWEEP_OUT)
 	@for period in $(CLIP_SWEEP_PERIODS); do \
 		python3 scripts/bench_period.py --test clip_timing --ring-offsets $(CLIP_SWEEP_OFFSETS) \
-			--name clip_$$period signoff/bvct_top_eco.toml $$period $(CLIP_SWEEP_OUT)/config >/dev/null || exit 1; \
+			--name clip_$$period signoff/bvct_top.toml $$period $(CLIP_SWEEP_OUT)/config >/dev/null || exit 1; \
 	done
 	@printf '%s\n' $(CLIP_SWEEP_PERIODS) | xargs -P 4 -I PERIOD sh -c \
 		'signoff run $(CLIP_SWEEP_OUT)/config/clip_PERIOD.toml --only bench --out $(CLIP_SWEEP_OUT)/PERIOD > $(CLIP_SWEEP_OUT)/PERIOD.log 2>&1' || true
 	python3 scripts/clip_sweep.py $(CLIP_SWEEP_OUT) $(CLIP_SWEEP_PERIODS)
-
-# Release 2.1's layout: the clip flags on spares of release 2.0's routed top
-# The edit writes the spare map, which is committed: the check stage holds the
-# routed change to the committed map, and eco-map-check fails when the two differ.
-.PHONY: eco-top final-eco eco-map-check
-ECO_TOP := $(ECO)/bvct_top
-ECO_MAP := eco/spare_map.txt
-ECO_CHANGE := flow/eco/clip_flags.tcl
-ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
-ECO_LEFS := $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef build/bvct_trk/final/bvct_trk.lef)
-ECO_INPUTS := build/bvct_top/6_final.odb $(ECO_SCRIPTS) flow/lib/spares.tcl flow/lib/eco_timing.tcl flow/lib/held_wires.py \
-	flow/eco/find_taps.py $(ECO_CHANGE) $(TOP_BACK_END_INPUTS)
-
-eco-top: $(ECO_TOP)/5_eco.odb
-final-eco: $(ECO_TOP)/6_final.gds
-
-# Find the nets of release 2.0 that carry the strobes the change taps
-$(eval $(call stamp,$(ECO_TOP)/taps.sum,build/bvct_top/6_final.odb flow/eco/find_taps.py scripts/write_netlist.tcl,))
-
-$(ECO_TOP)/taps.txt: $(ECO_TOP)/taps.sum
-	ln -sf $(abspath build/bvct_top/6_final.odb) $(ECO_TOP)/start.odb
-	$(call run_layout_script_log,bvct_top,scripts/write_netlist.tcl,BUILD=$(ECO_TOP) STAGE=start,$(ECO_TOP)/write_netlist.log)
-	python3 flow/eco/find_taps.py --netlist $(ECO_TOP)/start.v \
-		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $@ 2>&1 | tee $(ECO_TOP)/taps.log
-
-# Edit the netlist on spares, with hold timed before routing
-$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,$(ECO_INPUTS),))
-
-$(ECO_TOP)/eco_edited.def: $(ECO_TOP)/5_eco.sum $(ECO_TOP)/taps.txt
-	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top CHANGE=$(ECO_CHANGE) TAPS=$(ECO_TOP)/taps.txt,$(ECO_TOP)/metal_eco.log)
-
-eco-map-check: $(ECO_TOP)/map.ok
-
-$(ECO_TOP)/map.ok: $(ECO_TOP)/eco_edited.def $(ECO_MAP)
-	@diff -u $(ECO_MAP) $(ECO_TOP)/spare_map.txt && echo "SPARE MAP PASS: the edit matches $(ECO_MAP)" \
-		|| { echo "SPARE MAP FAIL: the edit differs from $(ECO_MAP)"; exit 1; }
-	@touch $@
-
-# Hold the old wires, cut back those of pins that moved, route the new ones among them, and splice
-$(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
-	python3 flow/lib/held_wires.py prepare --edited $< --plan $(ECO_TOP)/eco_plan.txt $(ECO_LEFS) \
-		--pruned $(ECO_TOP)/eco_pruned.def --scratch $(ECO_TOP)/eco_scratch.def \
-		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
-	$(call run_layout_script_log,bvct_top,flow/lib/eco_route.tcl,$(ECO_LAYOUT),$(ECO_TOP)/eco_route.log)
-	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
-		--branches $(ECO_TOP)/eco_branches.txt --out $@
-	python3 flow/lib/held_wires.py compare --before build/bvct_top/6_final.def --after $@ $(ECO_LEFS) \
-		--masks $(ECO_TOP)/masks.txt 2>&1 | tee $(ECO_TOP)/wiring.log
-
-# Check the routed change against the start and the committed map, and time it
-$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
-	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco_check.tcl,$(ECO_LAYOUT) SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/eco.log)
-
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/5_eco.odb
-	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
-
-# Sign off the changed top on the partition's views, with its own configuration
-.PHONY: signoff-eco measure-eco correlate-eco check-eco project-checks-eco
-ECO_REPORT ?= build/signoff/bvct_top_eco/report.json
-
-signoff-eco: final-eco eco-synth eco-src signoff-trk
-	signoff run signoff/bvct_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
-
-# Measure the changed top as the released one, its used spares counted by the map
-measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
-	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
-	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
-	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
-	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,BUILD=build/bvct_top $(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals_start.log)
-	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals.log)
-
-# Hold the changed top to the floorplan, with the spares left kind by kind
-check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)
-	$(call run_check_script,bvct_top,$(ECO_TOP),$(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),scripts/check_floorplan.tcl,$(ECO_TOP)/check_floorplan_final.log)
-
-# Correlate the changed top's extraction and stage prediction
-$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
-
-$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
-	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
-		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
-
-correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
-	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
-	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
-
-# Run the project's own checks on the changed top, with the patched RTL for the RTL views
-project-checks-eco: final-eco eco-src
-	$(MAKE) project-checks CHECKS=$(ECO)/own CHECK_SOURCE_bvct_top=$(ECO_TOP) CHECK_SPARE_MAP_bvct_top=$(ECO_MAP) \
-		XCHECK_DESIGN=designs/bvct_top_eco.json TABLE_READS_DESIGN=designs/bvct_top_eco.json
-
-# Draw the changed top around its used spares and new nets
-.PHONY: image-eco
-$(eval $(call stamp,$(ECO_TOP)/image_eco.sum,$(ECO_TOP)/6_final.def $(ECO_MAP) scripts/eco_image.tcl,))
-
-image-eco: doc/images/bvct_top_eco.png
-
-doc/images/bvct_top_eco.png: $(ECO_TOP)/image_eco.sum
-	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) IMAGE=$@ SPARE_MAP=$(ECO_MAP) QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init scripts/eco_image.tcl 2>&1 | tee $(ECO_TOP)/image_eco.log
-	convert $@ -colors 64 PNG8:$@

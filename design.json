@@ -63,7 +63,7 @@
       "+test=gaps",
       "+test=phases",
       "+test=cutshort",
-      "+test=order",
+      "+test=order,clip_flags,clip_ceiling,clip_timing",
       "+test=swap",
       "+test=ring",
       "+test=reset",

@@ -1,7 +1,9 @@
 # Top level, functional mode
 
 # Core clock
-set clk_period 8.333
+# Each grade's configuration sets CLK_PERIOD, 8.333 ns at 120 MHz and 7.142 ns at 140 MHz. The port delays
+# below stay at their absolute values in both grades.
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

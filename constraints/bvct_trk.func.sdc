@@ -1,7 +1,9 @@
 # Tracker partition, functional mode
 
 # Core clock
-create_clock -name clk -period 8.333 [get_ports clk]
+# Each grade's configuration sets CLK_PERIOD, 8.333 ns at 120 MHz and 7.142 ns at 140 MHz.
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -26,12 +28,12 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Port budgets
-# The top owns 60% of the period on each boundary path and the partition 40%: the top's side crosses up to
-# 400 um of channel to the broadcast and return registers south of the partition, while the partition's side
-# ends at a register next to its pin.
+# The top owns 60% of the period on each boundary path and the partition 40%, 4.285 and 2.857 ns at 140 MHz.
+# The top's side crosses up to 400 um of channel to the broadcast and return registers south of the partition,
+# while the partition's side ends at a register next to its pin.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set outside [expr {0.6 * 8.333}]
+set outside [expr {0.6 * $clk_period}]
 
 # Broadcast inputs
 set_input_delay {*}$core -max $outside [get_ports bc_*]

@@ -17,7 +17,8 @@ module bvct_egress (
 
     output reg          eg_valid,
     output reg  [139:0] eg_data,
-    output reg  [2:0]   saturation_increment
+    output reg  [2:0]   saturation_increment,
+    output reg  [3:0]   clip_event
 );
 
     // Return registers, one next to each partition
@@ -58,6 +59,15 @@ module bvct_egress (
         end else begin
             eg_valid             <= header_valid;
             saturation_increment <= header_valid ? clipped_count : 3'd0;
+        end
+    end
+
+    // Clipped victim lines of the word, one bit a line, in step with the saturation increment
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clip_event <= 4'd0;
+        end else begin
+            clip_event <= header_valid ? clipped : 4'd0;
         end
     end
 

@@ -21,6 +21,7 @@ module bvct_registers (
     input  wire        sweep_active,
     input  wire        order_error,
     input  wire [2:0]  saturation_increment,
+    input  wire [3:0]  clip_event,
 
     // Controls
     output reg  [15:0] p_init,
@@ -197,13 +198,29 @@ module bvct_registers (
         end
     end
 
+    // Clip flags, STATUS bits 7 to 4
+    // A clip event sets the flag of its victim line at the edge where the
+    // saturation counter counts it, also when the counter is saturated. A
+    // STATUS write clears the flags whose bits it writes with 1, and a set
+    // wins over a clear in the same cycle.
+    reg  [3:0] clipped_flags;
+    wire [3:0] clipped_clear = {4{write & select_status}} & access_data[7:4];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clipped_flags <= 4'd0;
+        end else begin
+            clipped_flags <= clip_event | (clipped_flags & ~clipped_clear);
+        end
+    end
+
     // Read data
     reg [15:0] read_value;
 
     always @(*) begin
         read_value = 16'd0;
         if (select_status) begin
-            read_value = {12'd0, sweep_active, init_busy, swap_pending, active_table};
+            read_value = {8'd0, clipped_flags, sweep_active, init_busy, swap_pending, active_table};
         end
         if (select_p_init) begin
             read_value = p_init;

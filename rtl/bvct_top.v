@@ -254,6 +254,7 @@ module bvct_top (
 
     // Egress
     wire [2:0] saturation_increment;
+    wire [3:0] clip_event;
 
     bvct_egress u_egress (
         .clk                  (clk),
@@ -267,7 +268,8 @@ module bvct_top (
         .header_last          (header_last),
         .eg_valid             (eg_valid),
         .eg_data              (eg_data),
-        .saturation_increment (saturation_increment)
+        .saturation_increment (saturation_increment),
+        .clip_event           (clip_event)
     );
 
     // Register ring
@@ -365,6 +367,7 @@ module bvct_top (
         .sweep_active         (sweep_active),
         .order_error          (order_error),
         .saturation_increment (saturation_increment),
+        .clip_event           (clip_event),
         .p_init               (p_init),
         .q_init               (q_init),
         .r_init               (r_init),

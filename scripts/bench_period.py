@@ -7,12 +7,12 @@ limits included, is read from the same files as the configuration itself, so onl
 bench's clock changes. Both files are generated into the output folder and are not
 committed.
 
-    bench_period.py signoff/bvct_top_eco.toml 7.142 build/ci/period_7_142/config
+    bench_period.py signoff/bvct_top.toml 7.142 build/ci/period_7_142/config
 
 With --test and --ring-offsets, the copy's bench holds only that test, once at each
 phase of ring_clk (its first edge at each offset in ns):
 
-    bench_period.py --test clip_timing --ring-offsets 0.5,3.717 signoff/bvct_top_eco.toml 8.4 OUT
+    bench_period.py --test clip_timing --ring-offsets 0.5,3.717 signoff/bvct_top.toml 8.4 OUT
 """
 
 import argparse

@@ -1,118 +1,13 @@
-# Top-level sign-off
-include = "signoff/bvct_top.limits.toml"
+# Top-level sign-off, 120 MHz grade
+include = ["signoff/bvct_top.limits.toml", "signoff/bvct_top.common.toml"]
 design = "design.json"
 patience = 4
-
-[files]
-synth = "build/bvct_top/synth.v"
-def = "build/bvct_top/6_final.def"
-gds = "build/bvct_top/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/bvct_top.func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bvct_top.shift.sdc"]
-
-[[macro]]
-name = "bvct_trk"
-lef = "build/bvct_trk/final/bvct_trk.lef"
-gds = "build/bvct_trk/6_final.gds"
-lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, "u_trk*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan; the stitched top segments drive the partitions' scan inputs, which feed only scan muxes that scan_en holds off in functional mode"
-
-# Drive and load of every port
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Scan chains: a quarter of the period for the tester at each end
-[[timing.port]]
-name = "scan_*"
-input_pct = [0, 25]
-output_pct = [0, 25]
-
-# Scan shift keeps the functional delays of the data ports
-[[timing.port]]
-name = "in_*"
-modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = "eg_*"
-modes = ["shift"]
-output_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 18.0]
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 18.0]
-
-# Ring crossing: handshake controls and status levels
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers.core_ready", "u_ring_crossing.acknowledge", "u_ring_crossing.request", "u_sequencer.swap_pending"]
-reason = "each control and status level crosses through its own two-stage synchronizer"
-
-# Ring crossing: request held while the request level is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
-reason = "held steady from before the request rises until the synchronized acknowledge, and read only behind the synchronized request"
-
-# Ring crossing: answer held while the acknowledge level is high
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_crossing.answer_data", "u_ring_crossing.answer_refused"]
-reason = "held steady while the acknowledge is high, and read only behind the synchronized acknowledge"
-
-# Reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
-reason = "the ring reset is asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset is asserted asynchronously and released through its synchronizer"
-
-# Scan shift
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
-reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
-
-# Line initialization faults, each leaving out one of its gatings
-[[fault]]
-patch = "tests/faults/line_table_select_cleared.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_swap_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_prefetch_reloaded.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_tables_overwritten.patch"
-fails = "bench"

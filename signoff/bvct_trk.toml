@@ -1,35 +1,13 @@
-# Tracker partition sign-off
-include = "signoff/bvct_trk.limits.toml"
+# Tracker partition sign-off, 120 MHz grade
+include = ["signoff/bvct_trk.limits.toml", "signoff/bvct_trk.common.toml"]
 design = "designs/bvct_trk.json"
 patience = 3
-
-[files]
-synth = "build/bvct_trk/synth.v"
-def = "build/bvct_trk/6_final.def"
-gds = "build/bvct_trk/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/bvct_trk.func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bvct_trk.shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan"
-
-# Port budgets of the partition: the top owns 60% of each boundary path
-[[timing.port]]
-name = "*"
-input_pct = [0, 60]
-output_pct = [0, 60]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# The table SRAM of the top, which the testbench around the partition needs
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

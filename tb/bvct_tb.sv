@@ -49,6 +49,7 @@ module bvct_tb;
     logic [7:0] tag;
     bit first;
     bit last;
+    logic [3:0] clipped;
     int seq;
   } expected_t;
 
@@ -70,6 +71,8 @@ module bvct_tb;
     longint time_ps;
     bit lost;
     bit dropped;
+    logic [3:0] clipped_may0;
+    logic [3:0] clipped_may1;
   } ring_record_t;
 
   // Ports
@@ -238,6 +241,20 @@ module bvct_tb;
   longint swap_taken_ps;
   bit model_line_hold;
 
+  // Clip flags: the values that each flag may hold now, after every set, clear and reset
+  // seen so far. A flag may hold both values only where a set met a clear at a distance
+  // that the ports do not fix; the next STATUS read then decides it.
+  logic [3:0] clipped_may0;
+  logic [3:0] clipped_may1;
+  logic [3:0] clipped_due;
+  int clipped_due_epoch;
+  longint clipped_set_times [LINES][$];
+  longint clipped_lost_until [LINES];
+  longint clipped_answers;
+  longint clipped_judged_one;
+  longint clipped_judged_two;
+  longint clipped_decided;
+
   function automatic void model_initialize();
     logic [31:0] table_word;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -279,6 +296,9 @@ module bvct_tb;
     model_table_address = 0;
     model_order_errors = 0;
     model_saturations = 0;
+    clipped_may0 = 4'b1111;
+    clipped_may1 = 4'd0;
+    clipped_due = 4'd0;
     model_initialize();
   endfunction
 
@@ -310,7 +330,7 @@ module bvct_tb;
 
   // Update the model with one accepted word
   function automatic void model_accept(input ingress_t word, output egress_t egress, output bit has_egress,
-                                       output bit order_error, output bit first_waits);
+                                       output bit order_error, output bit first_waits, output logic [3:0] clipped);
     int tone;
     int slot;
     bit first;
@@ -354,6 +374,7 @@ module bvct_tb;
     end
 
     egress = '0;
+    clipped = 4'd0;
     has_egress = slot < SLOTS;
     if (has_egress) begin
       table_select = model_sweep ? model_sweep_table : model_active;
@@ -369,6 +390,7 @@ module bvct_tb;
         model_variance[index] = new_variance;
         if (saturated && model_saturations < 'hFFFF)
           model_saturations++;
+        clipped[line] = saturated;
         egress[32 * line +: 16] = y_real[15:0];
         egress[32 * line + 16 +: 16] = y_imaginary[15:0];
       end
@@ -385,7 +407,7 @@ module bvct_tb;
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
     case (address)
-      STATUS: return {28'd0, model_sweep, 1'b0, model_pending, model_active[0]};
+      STATUS: return {24'd0, clipped_may1, model_sweep, 1'b0, model_pending, model_active[0]};
       P_INIT: return model_p_init;
       Q_INIT: return model_q_init;
       R_INIT: return model_r_init;
@@ -394,6 +416,139 @@ module bvct_tb;
       SATURATIONS: return model_saturations;
       default: return 32'd0;
     endcase
+  endfunction
+
+  // The ports fix the edge at which a ring access reaches the register file only to lie after
+  // the ring_clk edge that takes the request and before the one that sends its response.
+  localparam longint RING_HALF_PS = 20000;
+
+  // Set the flags of an egress word's clipped lines: the register takes them at the next
+  // rising edge of clk, unless rst_n comes first
+  function automatic void schedule_clipped(input logic [3:0] lines);
+    clipped_due |= lines;
+    clipped_due_epoch = reset_epoch;
+  endfunction
+
+  always @(posedge clk) begin
+    if (clipped_due != 4'd0) begin
+      if (rst_n === 1'b1 && clipped_due_epoch == reset_epoch)
+        for (int line = 0; line < LINES; line++)
+          if (clipped_due[line]) begin
+            clipped_may0[line] = now_ps() <= clipped_lost_until[line];
+            clipped_may1[line] = 1'b1;
+            clipped_set_times[line].push_back(now_ps());
+            // Keep the sets that a request still in flight can meet
+            while (clipped_set_times[line].size() > 0 && clipped_set_times[line][0] < now_ps() - 20000000)
+              void'(clipped_set_times[line].pop_front());
+          end
+      clipped_due = 4'd0;
+    end
+  end
+
+  // Tell whether a line's flag was set at an edge from low to high, both included
+  function automatic bit clipped_set_between(input int line, input longint low, input longint high);
+    for (int i = clipped_set_times[line].size() - 1; i >= 0; i--) begin
+      if (clipped_set_times[line][i] < low)
+        return 1'b0;
+      if (clipped_set_times[line][i] <= high)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The flags that may be open: both values possible
+  function automatic logic [3:0] clipped_open();
+    return clipped_may0 & clipped_may1;
+  endfunction
+
+  // Clear the flags written with 1, from the answer of an accepted STATUS write. The clear
+  // acts at one edge after the request was taken and before its answer left. A set before
+  // that window was cleared, a set after it stands, and a set inside it may meet the clear
+  // in its own cycle, where the set wins, or come before it: either value may follow, and
+  // the next STATUS read decides which.
+  function automatic void clear_clipped(input logic [3:0] lines, input longint sent_ps, input longint answer_ps);
+    longint low;
+    longint high;
+    low = sent_ps + RING_HALF_PS;
+    high = answer_ps - RING_HALF_PS;
+    for (int line = 0; line < LINES; line++)
+      if (lines[line]) begin
+        if (clipped_set_between(line, high, answer_ps + 1000000)) begin
+          clipped_may0[line] = 1'b0;
+          clipped_may1[line] = 1'b1;
+        end else if (clipped_set_between(line, low + 1, high - 1)) begin
+          clipped_may0[line] = 1'b1;
+          clipped_may1[line] = 1'b1;
+        end else begin
+          clipped_may0[line] = 1'b1;
+          clipped_may1[line] = 1'b0;
+        end
+      end
+  endfunction
+
+  // A STATUS write whose answer a ring reset lost may have cleared its flags or not. A request
+  // that had already crossed can still reach the register file a few clk edges after the reset,
+  // so a set in the next two ring cycles may be cleared as well.
+  function automatic void clear_clipped_lost(input logic [3:0] lines);
+    clipped_may0 |= lines;
+    for (int line = 0; line < LINES; line++)
+      if (lines[line])
+        clipped_lost_until[line] = now_ps() + 2 * 2 * RING_HALF_PS;
+  endfunction
+
+  // Judge every clip flag of every accepted STATUS read. The read sees the flags as they stood
+  // at one edge after the request was taken and before its answer left: a set before that
+  // window is seen, a set after it is not, and a set inside it may be seen or not. The value
+  // read then holds every later read until the next set or clear. A read that crossed a core
+  // reset may also see the flags cleared by it.
+  function automatic void check_clipped(input ring_record_t record, input logic [31:0] data, input bit crossed_reset,
+                                        input longint answer_ps);
+    longint low;
+    longint high;
+    bit may0;
+    bit may1;
+    bit set_inside;
+    string allowed;
+    low = record.time_ps + RING_HALF_PS;
+    high = answer_ps - RING_HALF_PS;
+    for (int line = 0; line < LINES; line++) begin
+      may0 = record.clipped_may0[line];
+      may1 = record.clipped_may1[line];
+      if (clipped_set_between(line, record.time_ps, low)) begin
+        may0 = 1'b0;
+        may1 = 1'b1;
+      end
+      set_inside = clipped_set_between(line, low + 1, high - 1);
+      if (set_inside)
+        may1 = 1'b1;
+      if (crossed_reset)
+        may0 = 1'b1;
+      if (may0 && may1)
+        clipped_judged_two++;
+      else
+        clipped_judged_one++;
+      if (!(data[4 + line] === 1'b0 && may0 || data[4 + line] === 1'b1 && may1)) begin
+        if (may0 && may1)
+          allowed = "0 or 1";
+        else
+          allowed = may1 ? "1" : "0";
+        fail($sformatf("STATUS read %h: the clip flag of victim line %0d (bit %0d) is %b, the ports allow %s",
+                       data, line, 4 + line, data[4 + line], allowed));
+      end
+
+      // Hold later reads to what this one saw, unless a set since the request was taken stands over it
+      if (!crossed_reset && !clipped_set_between(line, low + 1, answer_ps + 1000000) &&
+          clipped_may0[line] && clipped_may1[line] && (data[4 + line] === 1'b0 || data[4 + line] === 1'b1)) begin
+        clipped_may0[line] = data[4 + line] === 1'b0;
+        clipped_may1[line] = data[4 + line] === 1'b1;
+        clipped_decided++;
+      end
+    end
+  endfunction
+
+  // Leave the clip flags out where a STATUS value is compared whole
+  function automatic logic [31:0] judged_bits(input logic [7:0] address);
+    return address == STATUS ? 32'hFFFF_FF0F : 32'hFFFF_FFFF;
   endfunction
 
   // Ring-side bookkeeping
@@ -518,12 +673,13 @@ module bvct_tb;
     bit order_error;
     bit first_waits;
     bit late_refetch;
+    logic [3:0] clipped;
 
     // A first flag takes a swap still pending, also after a sweep cut short
     late_refetch = (refetch_after_sweep || model_pending) && item.word[171];
     if (late_refetch)
       refetch_after_sweep = 1'b0;
-    model_accept(item.word, egress, has_egress, order_error, first_waits);
+    model_accept(item.word, egress, has_egress, order_error, first_waits, clipped);
     accepted_count++;
     last_accept_edge = edge_number;
 
@@ -552,6 +708,7 @@ module bvct_tb;
       entry.tag = item.tag;
       entry.first = item.word[171];
       entry.last = item.word[172];
+      entry.clipped = clipped;
       entry.seq = sequence_number;
       sequence_number++;
       refetch_next = 1'b0;
@@ -602,6 +759,8 @@ module bvct_tb;
         fail($sformatf("egress word for tone %0d slot %0d: expected %h, got %h",
                        entry.tone, entry.slot, entry.word, eg_data));
       end
+      schedule_clipped(entry.clipped);
+
       // Infer the issue edge, which the egress edge follows by 23 cycles
       issue = core_cycle - 23;
       bound = issue_bound(entry, base);
@@ -895,7 +1054,7 @@ module bvct_tb;
     return EXPECT_EITHER;
   endfunction
 
-  function automatic void apply_write(input frame_t frame);
+  function automatic void apply_write(input frame_t frame, input longint sent_ps, input longint answer_ps);
     logic [31:0] data;
     bit line_request;
     data = frame[31:0];
@@ -936,20 +1095,23 @@ module bvct_tb;
       end
       ORDER_ERRORS: model_order_errors = 0;
       SATURATIONS: model_saturations = 0;
+      STATUS: clear_clipped(data[7:4], sent_ps, answer_ps);
       default: ;
     endcase
   endfunction
 
   function automatic void check_read_data(input ring_record_t record, input logic [31:0] data);
     logic [31:0] want;
+    logic [31:0] judged;
+    judged = judged_bits(record.item.frame[39:32]);
     case (record.item.data_mode)
       DATA_MODEL: begin
         want = model_read(record.item.frame[39:32]);
-        if (data !== want)
+        if ((data & judged) !== (want & judged))
           fail($sformatf("read of register %h returned %h, expected %h", record.item.frame[39:32], data, want));
       end
       DATA_EXPLICIT: begin
-        if ((data & record.item.mask) !== (record.item.expected & record.item.mask))
+        if ((data & record.item.mask & judged) !== (record.item.expected & record.item.mask & judged))
           fail($sformatf("read of register %h returned %h, expected %h under mask %h", record.item.frame[39:32],
                          data, record.item.expected, record.item.mask));
       end
@@ -1057,10 +1219,14 @@ module bvct_tb;
             overrun_count++;
           finish_result(aw.item.id, STATUS_REFUSED, frame[31:0], label);
         end else begin
+          if (aw.item.frame[43:42] == OP_READ && aw.item.frame[39:32] == STATUS) begin
+            clipped_answers++;
+            check_clipped(aw, frame[31:0], aw_crossed_reset, now_ps());
+          end
           if (aw.item.frame[43:42] == OP_READ && !aw_crossed_reset)
             check_read_data(aw, frame[31:0]);
           if (aw.item.frame[43:42] == OP_WRITE && !aw_crossed_reset)
-            apply_write(aw.item.frame);
+            apply_write(aw.item.frame, aw.time_ps, now_ps());
           finish_result(aw.item.id, STATUS_ACCEPTED, frame[31:0], label);
         end
       end else begin
@@ -1124,6 +1290,8 @@ module bvct_tb;
       record.label = label;
       record.time_ps = now_ps();
       record.dropped = ring_rst_n !== 1'b1 || label <= ring_r2;
+      record.clipped_may0 = clipped_may0;
+      record.clipped_may1 = clipped_may1;
       record.lost = 1'b0;
       sent[slot] = record;
       if (trace)
@@ -1150,10 +1318,17 @@ module bvct_tb;
   initial begin : ring_reset_watch
     forever begin
       wait (ring_rst_n === 1'b0);
+      // A STATUS write that the reset cuts off may have crossed and cleared its flags
       for (int i = 0; i < RING_SLOTS; i++)
-        if (sent_valid[i] && sent[i].label >= ring_cycle - 1)
+        if (sent_valid[i] && sent[i].label >= ring_cycle - 1) begin
           sent[i].lost = 1'b1;
+          if (is_request(sent[i].item.frame) && sent[i].item.frame[43:42] == OP_WRITE &&
+              sent[i].item.frame[39:32] == STATUS)
+            clear_clipped_lost(sent[i].item.frame[7:4]);
+        end
       if (aw_valid) begin
+        if (aw.item.frame[43:42] == OP_WRITE && aw.item.frame[39:32] == STATUS)
+          clear_clipped_lost(aw.item.frame[7:4]);
         aw_valid = 1'b0;
         finish_result(aw.item.id, STATUS_LOST, 32'd0, ring_cycle);
       end
@@ -1423,6 +1598,9 @@ module bvct_tb;
       "line_ingress": test_line_ingress();
       "line_workload": test_line_workload();
       "line_reset": test_line_reset();
+      "clip_flags": test_clip_flags();
+      "clip_ceiling": test_clip_ceiling();
+      "clip_timing": test_clip_timing();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1537,6 +1715,10 @@ module bvct_tb;
     refusals_seen = 0;
     swap_request_ps = 0;
     swap_taken_ps = 0;
+    clipped_answers = 0;
+    clipped_judged_one = 0;
+    clipped_judged_two = 0;
+    clipped_decided = 0;
     model_reset();
 
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
@@ -1577,6 +1759,11 @@ module bvct_tb;
       fail("egress words missing at the end");
     $display("checked %0d egress words, %0d ring frames, %0d not-accepted answers, in_ready low on %0d edges",
              egress_count, ring_frames_checked, refusals_seen, ready_low_edges);
+    $display("checked the clip flags at %0d STATUS reads: %0d flags judged, %0d against one allowed value and %0d against two, %0d open values decided by a read, %0d flags left unjudged",
+             clipped_answers, clipped_judged_one + clipped_judged_two, clipped_judged_one, clipped_judged_two,
+             clipped_decided, LINES * clipped_answers - clipped_judged_one - clipped_judged_two);
+    if (clipped_judged_one + clipped_judged_two != LINES * clipped_answers)
+      fail($sformatf("%0d clip flags left unjudged", LINES * clipped_answers - clipped_judged_one - clipped_judged_two));
     if (failures > 0)
       $fatal(1, "%0d failures", failures);
     $display("BENCH PASS");

@@ -774,7 +774,7 @@
         4'd2: begin
           wait_ingress();
           want = model_read(line[39:32]);
-          if (want !== line[31:0])
+          if ((want & judged_bits(line[39:32])) !== (line[31:0] & judged_bits(line[39:32])))
             fail($sformatf("bench model and tests/cases disagree on register %h: file %h, model %h",
                            line[39:32], line[31:0], want));
           reg_expect(line[39:32], line[31:0]);
@@ -1255,4 +1255,538 @@
     reg_check(P_INIT);
     push_sweep(1562 + 7);
     drain();
+  endtask
+
+  // Clip flags
+  localparam int CLIP_READ = 0;
+  localparam int CLIP_COUNT = 1;
+  localparam int CLIP_CLEAR = 2;
+  localparam int CLIP_COUNT_WRITE = 3;
+  localparam int CLIP_CLEAR_ODD = 4;
+  localparam int CLIP_BACK = 32;
+  localparam int CLIP_FIRST_DELAY = 16;
+  localparam int CLIP_DELAY_MAX = 64;
+  localparam int CLIP_PASSES = 2;
+  localparam int CLIP_STEPS = 24;
+  localparam longint CLIP_RING_PERIOD_PS = 40000;
+  localparam int CLIP_RING_LOOKS = 4000;
+
+  int clip_position;
+  longint clip_class;
+  bit clip_class_set;
+  longint clip_avoid_class;
+  longint clip_label;
+  longint clip_theta_ps;
+
+  // Times of the last rising edges of both clocks, and the clk period in ps
+  longint clip_core_edge_ps;
+  longint clip_core_period_ps;
+  longint clip_ring_edge_ps;
+
+  always @(posedge clk) begin
+    if (clip_core_edge_ps > 0)
+      clip_core_period_ps = now_ps() - clip_core_edge_ps;
+    clip_core_edge_ps = now_ps();
+  end
+
+  always @(posedge ring_clk)
+    clip_ring_edge_ps = now_ps();
+
+  // Queue one sweep-order word that clips the chosen lines, even lines in the real part and odd ones in the imaginary
+  function automatic void push_clip_word(input logic [3:0] lines);
+    int values [8];
+    for (int line = 0; line < LINES; line++) begin
+      values[2 * line] = (lines[line] && line % 2 == 0) ? COEFFICIENT_MAX : 0;
+      values[2 * line + 1] = (lines[line] && line % 2 == 1) ? COEFFICIENT_MAX : 0;
+    end
+    push_word(pack_ingress(values, clip_position / SLOTS, clip_position % SLOTS, clip_position == 0,
+                           clip_position == SWEEP_WORDS - 1), 0);
+    clip_position = (clip_position + 1) % SWEEP_WORDS;
+  endfunction
+
+  // Make the gain 1 with R at 0, so that a line estimated at the top clips
+  task automatic clip_setup();
+    reg_write(R_INIT, 32'd0);
+    reg_write(CONTROL, 32'h2);
+    wait_running();
+    clip_position = 0;
+  endtask
+
+  // Hold the model to the flags that the case expects, then read STATUS against it
+  task automatic expect_clipped(input logic [3:0] want);
+    if (clipped_open() != 4'd0 || clipped_may1 !== want)
+      fail($sformatf("bench model holds clip flags %b (open %b), the case expects %b",
+                     clipped_may1, clipped_open(), want));
+    reg_check(STATUS);
+  endtask
+
+  // Leave exactly the flags of the chosen lines set
+  task automatic clip_only(input logic [3:0] lines);
+    reg_write(STATUS, 32'h0000_00F0);
+    push_clip_word(lines);
+    drain();
+    expect_clipped(lines);
+  endtask
+
+  // Flags of each line, their clears, and what keeps and clears them
+  task automatic test_clip_flags();
+    int id;
+    int status;
+    logic [31:0] value;
+    cycle_limit = 20000;
+    start_case("clip_reset_value");
+    expect_clipped(4'b0000);
+    clip_setup();
+
+    for (int line = 0; line < LINES; line++) begin
+      start_case($sformatf("clip_line_%0d_alone", line));
+      push_clip_word(4'b0000);
+      push_clip_word(4'b0001 << line);
+      push_clip_word(4'b0000);
+      drain();
+      expect_clipped(4'b0001 << line);
+      reg_check(SATURATIONS);
+      reg_write(STATUS, 32'h0000_00F0);
+      expect_clipped(4'b0000);
+    end
+
+    start_case("clip_lines_with_others");
+    push_clip_word(4'b0101);
+    drain();
+    expect_clipped(4'b0101);
+    push_clip_word(4'b0110);
+    drain();
+    expect_clipped(4'b0111);
+    push_clip_word(4'b1001);
+    push_clip_word(4'b1111);
+    drain();
+    expect_clipped(4'b1111);
+    reg_check(SATURATIONS);
+
+    for (int line = 0; line < LINES; line++) begin
+      start_case($sformatf("clip_clear_of_line_%0d_keeps_the_others", line));
+      clip_only(4'b1111);
+      reg_write(STATUS, 32'h10 << line);
+      expect_clipped(4'b1111 & ~(4'b0001 << line));
+    end
+
+    start_case("clip_clear_of_two_lines");
+    clip_only(4'b1111);
+    reg_write(STATUS, 32'h0000_00A0);
+    expect_clipped(4'b0101);
+
+    start_case("clip_writes_with_bits_7_to_4_clear");
+    clip_only(4'b1011);
+    reg_write(STATUS, 32'h0000_0000);
+    expect_clipped(4'b1011);
+    reg_write(STATUS, 32'h0000_000F);
+    expect_clipped(4'b1011);
+    reg_write(STATUS, 32'hFFFF_FF0F);
+    expect_clipped(4'b1011);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    expect_clipped(4'b0000);
+
+    start_case("clip_kept_by_reinit");
+    clip_only(4'b0110);
+    reg_write(CONTROL, 32'h2);
+    wait_running();
+    expect_clipped(4'b0110);
+
+    start_case("clip_kept_by_line_initialization");
+    reg_write(CONTROL, line_bits(4'b1111));
+    wait_running();
+    expect_clipped(4'b0110);
+    reg_write(CONTROL, line_bits(4'b0100));
+    wait_running();
+    expect_clipped(4'b0110);
+
+    start_case("clip_kept_by_saturations_write");
+    reg_write(SATURATIONS, 32'h0000_FFFF);
+    reg_expect(SATURATIONS, 32'd0);
+    expect_clipped(4'b0110);
+
+    // A read's data field is not a write
+    start_case("clip_kept_by_reads_with_data");
+    ring_access(OP_READ, STATUS, 32'hFFFF_FFFF, EXPECT_ACCEPT, DATA_MODEL, 32'd0, status, value);
+    if (status != STATUS_ACCEPTED)
+      fail("STATUS read with data not accepted");
+    ring_access(OP_READ, SATURATIONS, 32'hFFFF_FFFF, EXPECT_ACCEPT, DATA_MODEL, 32'd0, status, value);
+    if (status != STATUS_ACCEPTED)
+      fail("SATURATIONS read with data not accepted");
+    expect_clipped(4'b0110);
+
+    start_case("clip_kept_by_clears_refused_during_initializations");
+    reg_write(CONTROL, 32'h2);
+    wait_cycles(200);
+    write_nowait(STATUS, 32'h0000_00F0, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "STATUS clear during a REINIT");
+    wait_running();
+    expect_clipped(4'b0110);
+    reg_write(CONTROL, line_bits(4'b0010));
+    wait_cycles(200);
+    write_nowait(STATUS, 32'h0000_00F0, EXPECT_REFUSE, 1'b1, id);
+    expect_status(id, STATUS_REFUSED, "STATUS clear during a line initialization");
+    wait_running();
+    expect_clipped(4'b0110);
+
+    // Write back the flags that a read returned, as software does
+    start_case("clip_set_between_read_and_clear");
+    clip_only(4'b0001);
+    reg_read(STATUS, value);
+    push_clip_word(4'b0100);
+    drain();
+    reg_write(STATUS, value & 32'h0000_00F0);
+    expect_clipped(4'b0100);
+
+    start_case("clip_cleared_by_core_reset");
+    clip_only(4'b1111);
+    core_reset(4);
+    wait_running();
+    expect_clipped(4'b0000);
+  endtask
+
+  // Flags set while SATURATIONS steps over and stays at its ceiling
+  task automatic test_clip_ceiling();
+    cycle_limit = 26000;
+    start_case("clip_ceiling_approach");
+    clip_setup();
+    for (int i = 0; i < 16383; i++)
+      push_clip_word(4'b1111);
+    drain();
+    reg_expect(SATURATIONS, 32'd65532);
+    expect_clipped(4'b1111);
+
+    start_case("clip_below_the_ceiling");
+    clip_only(4'b0011);
+    reg_expect(SATURATIONS, 32'd65534);
+
+    start_case("clip_step_over_the_ceiling");
+    clip_only(4'b1100);
+    reg_expect(SATURATIONS, 32'hFFFF);
+
+    for (int line = 0; line < LINES; line++) begin
+      start_case($sformatf("clip_line_%0d_at_the_ceiling", line));
+      clip_only(4'b0001 << line);
+      reg_expect(SATURATIONS, 32'hFFFF);
+    end
+
+    start_case("clip_every_line_at_the_ceiling");
+    clip_only(4'b1111);
+    reg_expect(SATURATIONS, 32'hFFFF);
+    reg_write(SATURATIONS, 32'd0);
+    reg_expect(SATURATIONS, 32'd0);
+    expect_clipped(4'b1111);
+  endtask
+
+  // Phase classes of a ring_clk edge against clk
+  // A request taken at the ring_clk edge of cycle L reaches the register file a fixed number of clk
+  // edges after the first clk edge that follows, as long as no edge of clk (rising or falling)
+  // coincides with that ring_clk edge or with one of the next CLIP_RING_REACH ring_clk edges, which
+  // the crossing may wait for. The phase theta of the edge after the last rising edge of clk, in ps,
+  // decides it: the points where an edge coincides cut the clk period into arcs, and every ring_clk
+  // edge whose phase lies inside one arc, or exactly on one point, is of one class. Within a class,
+  // the distance from the request's ring_clk edge to the access counts the same clk edges every time.
+  localparam int CLIP_RING_REACH = 4;
+
+  function automatic longint clip_mod(input longint value, input longint modulus);
+    return ((value % modulus) + modulus) % modulus;
+  endfunction
+
+  // The class of a phase: the cut point above it for a phase inside an arc, or -1 - theta on a point
+  function automatic longint clip_class_of(input longint theta, output longint width);
+    longint period;
+    longint cut;
+    longint above;
+    longint below;
+    longint best_above;
+    longint best_below;
+    period = clip_core_period_ps;
+    best_above = period + 1;
+    best_below = period + 1;
+    width = 0;
+    for (int reach = 0; reach <= CLIP_RING_REACH; reach++)
+      for (int half = 0; half < 2; half++) begin
+        cut = clip_mod(-reach * CLIP_RING_PERIOD_PS + half * (period / 2), period);
+        if (cut == theta)
+          return -1 - theta;
+        above = clip_mod(cut - theta, period);
+        below = clip_mod(theta - cut, period);
+        if (above < best_above)
+          best_above = above;
+        if (below < best_below)
+          best_below = below;
+      end
+    width = best_above + best_below;
+    return clip_mod(theta + best_above, period);
+  endfunction
+
+  // Choose the ring cycle of a trial's request: the first free one, far enough ahead for the clip
+  // word, whose ring_clk edge has the pass's class. The first trial of a pass sets the class,
+  // taking an arc at least a sixteenth of the clk period wide and other than the one to avoid.
+  function automatic longint clip_choose_label();
+    longint first;
+    longint edge_ps;
+    longint theta;
+    longint cls;
+    longint width;
+    first = ring_cycle + 2;
+    if (last_accepted_label + 12 > first)
+      first = last_accepted_label + 12;
+    if (ring_r2 + 3 > first)
+      first = ring_r2 + 3;
+    while (clip_ring_edge_ps + (first - ring_cycle) * CLIP_RING_PERIOD_PS <
+           now_ps() + longint'(CLIP_BACK + 3) * clip_core_period_ps)
+      first++;
+    for (longint label = first; label < first + CLIP_RING_LOOKS; label++) begin
+      edge_ps = clip_ring_edge_ps + (label - ring_cycle) * CLIP_RING_PERIOD_PS;
+      theta = clip_mod(edge_ps - clip_core_edge_ps, clip_core_period_ps);
+      cls = clip_class_of(theta, width);
+      if (clip_class_set ? cls == clip_class
+                         : (cls >= 0 && cls != clip_avoid_class && 16 * width >= clip_core_period_ps) ||
+                           label >= first + CLIP_RING_LOOKS / 2) begin
+        if (!clip_class_set) begin
+          clip_class = cls;
+          clip_class_set = 1'b1;
+        end
+        clip_theta_ps = theta;
+        return label;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Send one request after a word that clips, and tell whether the clip came before the request
+  // reached the register file. The word is taken delay - CLIP_BACK clk cycles after the first rising
+  // edge of clk that follows the request's ring_clk edge. flag_edge returns the rising edge of clk,
+  // counted from that same first edge, at which the clip set its flags, as the bench saw it.
+  // Read trials clip all four lines. A clear trial clips lines 0 and 2, or 1 and 3, with all four
+  // flags set, so the other two must be cleared whatever the timing. A SATURATIONS write must leave
+  // the flags set.
+  task automatic clip_trial(input int kind, input int delay, output bit early, output int flag_edge);
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0] lines;
+    int count;
+    longint label;
+    longint edge_ps;
+    longint first_edge_ps;
+    longint accept_ps;
+    longint set_ps;
+    int line;
+    int id;
+    int status;
+
+    // Start every clip word on slot 0 of an empty block
+    while (clip_position % SLOTS != 0)
+      push_clip_word(4'b0000);
+    drain();
+    if (kind == CLIP_READ)
+      reg_write(STATUS, 32'h0000_00F0);
+    wait_ring_idle();
+    count = model_saturations;
+
+    @(negedge ring_clk);
+    label = clip_choose_label();
+    if (label < 0) begin
+      fail($sformatf("no ring_clk edge of phase class %0d within %0d cycles", clip_class, CLIP_RING_LOOKS));
+      early = 1'b0;
+      flag_edge = -1;
+      return;
+    end
+    edge_ps = clip_ring_edge_ps + (label - ring_cycle) * CLIP_RING_PERIOD_PS;
+    first_edge_ps = edge_ps - clip_theta_ps + clip_core_period_ps;
+    accept_ps = first_edge_ps + longint'(delay - CLIP_BACK) * clip_core_period_ps;
+    case (kind)
+      CLIP_READ: ring_send(make_frame(NODE, OP_READ, 2'd0, STATUS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0, 1'b0,
+                           label, id);
+      CLIP_COUNT: ring_send(make_frame(NODE, OP_READ, 2'd0, SATURATIONS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0,
+                            1'b0, label, id);
+      CLIP_CLEAR, CLIP_CLEAR_ODD: ring_send(make_frame(NODE, OP_WRITE, 2'd0, STATUS, 32'h0000_00F0), EXPECT_ACCEPT,
+                                            DATA_ANY, 32'd0, 1'b0, 1'b0, label, id);
+      default: ring_send(make_frame(NODE, OP_WRITE, 2'd0, SATURATIONS, 32'd0), EXPECT_ACCEPT, DATA_ANY, 32'd0, 1'b0,
+                         1'b0, label, id);
+    endcase
+
+    // Queue the word at the rising edge of clk before the one that takes it
+    while (now_ps() < accept_ps - clip_core_period_ps)
+      @(posedge clk);
+    if (now_ps() != accept_ps - clip_core_period_ps)
+      fail($sformatf("the clip word missed its edge at %0d ps (now %0d ps)", accept_ps - clip_core_period_ps, now_ps()));
+    case (kind)
+      CLIP_CLEAR: lines = 4'b0101;
+      CLIP_CLEAR_ODD: lines = 4'b1010;
+      default: lines = 4'b1111;
+    endcase
+    push_clip_word(lines);
+    ring_wait(id, status, data);
+    if (status != STATUS_ACCEPTED || last_accepted_label != label)
+      fail($sformatf("request not accepted in ring cycle %0d", label));
+    drain();
+
+    // Find the edge at which the word set the flag of its first clipped line
+    flag_edge = -1;
+    line = kind == CLIP_CLEAR_ODD ? 1 : 0;
+    if (clipped_set_times[line].size() > 0) begin
+      set_ps = clipped_set_times[line][clipped_set_times[line].size() - 1];
+      if (set_ps > accept_ps)
+        flag_edge = int'((set_ps - first_edge_ps) / clip_core_period_ps);
+    end
+    if (flag_edge < 0)
+      fail("the bench saw no flag set by the clip word");
+
+    case (kind)
+      CLIP_READ: value = data;
+      CLIP_COUNT: begin
+        if (data != count && data != count + 4)
+          fail($sformatf("SATURATIONS read %0d, expected %0d or %0d", data, count, count + 4));
+        value = data == count + 4 ? 32'hF0 : 32'h0;
+      end
+      CLIP_CLEAR: begin
+        reg_read(STATUS, value);
+        if (value[5] !== 1'b0 || value[7] !== 1'b0)
+          fail($sformatf("a clear near a clip of lines 0 and 2 left the flags of lines 1 and 3 at %b%b",
+                         value[7], value[5]));
+        value = ~{24'd0, {2{value[6], value[4]}}, 4'd0};
+      end
+      CLIP_CLEAR_ODD: begin
+        reg_read(STATUS, value);
+        if (value[4] !== 1'b0 || value[6] !== 1'b0)
+          fail($sformatf("a clear near a clip of lines 1 and 3 left the flags of lines 0 and 2 at %b%b",
+                         value[6], value[4]));
+        value = ~{24'd0, {2{value[7], value[5]}}, 4'd0};
+      end
+      default: begin
+        reg_read(STATUS, value);
+        if (value[7:4] !== 4'b1111)
+          fail($sformatf("a SATURATIONS write near a clip left the clip flags at %b", value[7:4]));
+
+        // Clear the counter again, since the write and the clip's count meet at an edge the bench cannot see
+        reg_write(SATURATIONS, 32'd0);
+      end
+    endcase
+    if (value[7:4] != 4'b0000 && value[7:4] != 4'b1111)
+      fail($sformatf("the lines clipped in one word disagree: %b", value[7:4]));
+    early = value[4];
+    if (trace)
+      $display("trace: clip kind %0d delay %0d ring cycle %0d phase %0d ps class %0d flag edge %0d early %0d", kind,
+               delay, label, clip_theta_ps, clip_class, flag_edge, early);
+  endtask
+
+  function automatic string clip_side(input bit early);
+    return early ? "before" : "after";
+  endfunction
+
+  // A set and a clear in one cycle, and the counter's edge, against reads in one phase class
+  // The bench cannot see the edge at which a ring access reaches the register file. Within one
+  // phase class of the request's ring_clk edge, a clip word taken a given number of clk cycles after
+  // that edge meets the access at the same edge in every trial, so a STATUS read, a SATURATIONS read
+  // and a clear must all find the clip on the same side of the access. Each delay is read before
+  // and after the other two and judged only when both reads agree.
+  // Each pass searches for the access: it steps the clip one clk cycle later while the clip comes
+  // before the access and one earlier while it comes after, until three judged delays in a row
+  // show delay d on one side, d + 1 (or d - 1) on the other and d again on its first side. The
+  // later of the two delays then puts the clip at the edge of the access, where the clear must
+  // leave the flag set. The second pass takes another phase class where one exists. The search
+  // does not depend on the clk period or on the phase of ring_clk, and the test fails if a pass does
+  // not close within CLIP_STEPS delays or leaves delays 0 to CLIP_DELAY_MAX.
+  task automatic test_clip_timing();
+    bit read_early;
+    bit count_early;
+    bit clear_early;
+    bit read_again_early;
+    int judged;
+    int unjudged;
+    int crossings;
+    int delay;
+    int steps;
+    int seen;
+    int seen_delay [3];
+    bit seen_early [3];
+    int steps_allowed;
+    bit write_early;
+    bit clear_odd_early;
+    int clear_odd_edge;
+    int read_edge;
+    int count_edge;
+    int clear_edge;
+    int write_edge;
+    int read_again_edge;
+    cycle_limit = 60000;
+    // +clip_steps=N cuts each pass short, to see the test fail when a pass does not close
+    steps_allowed = CLIP_STEPS;
+    void'($value$plusargs("clip_steps=%d", steps_allowed));
+    start_case("clip_timing_setup");
+    clip_setup();
+    clip_avoid_class = -1;
+    judged = 0;
+    unjudged = 0;
+    crossings = 0;
+    for (int pass = 0; pass < CLIP_PASSES; pass++) begin
+      if (pass == 0)
+        delay = CLIP_FIRST_DELAY;
+      clip_class_set = 1'b0;
+      seen = 0;
+      steps = 0;
+      forever begin
+        if (steps == steps_allowed) begin
+          fail($sformatf("pass %0d found no edge where the clip meets the access within %0d delays", pass, steps_allowed));
+          break;
+        end
+        steps++;
+        start_case($sformatf("clip_timing_pass_%0d_step_%0d_delay_%0d", pass, steps, delay));
+        clip_trial(CLIP_READ, delay, read_early, read_edge);
+        clip_trial(CLIP_COUNT, delay, count_early, count_edge);
+        clip_trial(CLIP_CLEAR, delay, clear_early, clear_edge);
+        clip_trial(CLIP_COUNT_WRITE, delay, write_early, write_edge);
+        clip_trial(CLIP_CLEAR_ODD, delay, clear_odd_early, clear_odd_edge);
+        clip_trial(CLIP_READ, delay, read_again_early, read_again_edge);
+        $display("clip %s the STATUS read, %s the SATURATIONS read, %s the clears, %s the second read, flags at edge %0d (phase class %0d, last phase %0d ps of %0d)",
+                 clip_side(read_early), clip_side(count_early), clear_early == clear_odd_early ? clip_side(clear_early) : "on both sides of",
+                 clip_side(read_again_early), read_edge, clip_class, clip_theta_ps, clip_core_period_ps);
+
+        // Judge a delay only where every trial set its flags at the same edge and both reads agree
+        if (count_edge != read_edge || clear_edge != read_edge || write_edge != read_edge ||
+            clear_odd_edge != read_edge || read_again_edge != read_edge || read_early != read_again_early) begin
+          unjudged++;
+          continue;
+        end
+        judged++;
+        if (count_early != read_early)
+          fail($sformatf("SATURATIONS took the clip %s the access, the flag %s it",
+                         clip_side(count_early), clip_side(read_early)));
+        if ((clear_early || clear_odd_early) && !read_early)
+          fail("a clear in the cycle of a set removed the flag");
+        else if (clear_early != read_early || clear_odd_early != read_early)
+          fail("a clear left a flag that was set before it");
+
+        // Keep the last three judged delays and close the pass on d, d + 1 or d - 1, d
+        seen_delay[0] = seen_delay[1];
+        seen_early[0] = seen_early[1];
+        seen_delay[1] = seen_delay[2];
+        seen_early[1] = seen_early[2];
+        seen_delay[2] = read_edge;
+        seen_early[2] = read_early;
+        if (seen < 3)
+          seen++;
+        if (seen == 3 && seen_delay[0] == seen_delay[2] && seen_early[0] == seen_early[2] &&
+            seen_early[1] != seen_early[0] && seen_delay[1] == seen_delay[0] + (seen_early[0] ? 1 : -1)) begin
+          crossings++;
+          $display("pass %0d: the clip met the access at its edge at flag edge %0d, and came before it at flag edge %0d (phase class %0d)",
+                   pass, seen_early[0] ? seen_delay[1] : seen_delay[0], seen_early[0] ? seen_delay[0] : seen_delay[1],
+                   clip_class);
+          clip_avoid_class = clip_class;
+          break;
+        end
+        delay += read_early ? 1 : -1;
+        if (delay < 0 || delay > CLIP_DELAY_MAX) begin
+          fail($sformatf("pass %0d: the access lies outside the clip delays 0 to %0d", pass, CLIP_DELAY_MAX));
+          break;
+        end
+      end
+    end
+    $display("%0d delays judged, %0d left unjudged, %0d crossings of the access in %0d passes", judged, unjudged,
+             crossings, CLIP_PASSES);
+    if (crossings != CLIP_PASSES)
+      fail("a pass found no set and clear in one cycle");
   endtask

@@ -1,21 +1,9 @@
-# Top-level sign-off of release 2.1, the clip flags built from spare cells on release 2.0's routed top
-include = "signoff/bvct_top.limits.toml"
-name = "bvct_top-eco"
-design = "designs/bvct_top_eco.json"
-patience = 4
+# Top-level sign-off, common to both grades
 
 [files]
-synth = "build/eco/synth/synth.v"
-def = "build/eco/bvct_top/6_final.def"
-gds = "build/eco/bvct_top/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bvct_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bvct_top.shift.sdc"]
+synth = "build/bvct_top/synth.v"
+def = "build/bvct_top/6_final.def"
+gds = "build/bvct_top/6_final.gds"
 
 [[macro]]
 name = "bvct_trk"
@@ -101,33 +89,24 @@ modes = ["shift"]
 from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
 reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
 
-# Release 2.0's routed top is the start. The change only rewires spare cells
-# in the lower metal layers: every cell stays where it was with its master,
-# and every layer from Metal4 up is as it was.
-[frozen]
-start = "build/bvct_top/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "a metal-only change: the clip flags are spare cells of release 2.0 joined by new wiring on Metal1 to Metal3 and Via1 to Via2"
+# Line initialization faults, each leaving out one of its gatings
+[[fault]]
+patch = "tests/faults/line_table_select_cleared.patch"
+fails = "bench"
 
-# The change's own targets: not one cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
+[[fault]]
+patch = "tests/faults/line_swap_dropped.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_removed"
-max = 0
+[[fault]]
+patch = "tests/faults/line_prefetch_reloaded.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_moved"
-max = 0
+[[fault]]
+patch = "tests/faults/line_tables_overwritten.patch"
+fails = "bench"
 
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Clip flag faults, each leaving out one part of the new behaviour
+# Clip flag faults, each leaving out one part of the flags' behaviour
 [[fault]]
 patch = "tests/faults/clip_clear_dropped.patch"
 fails = "bench"

@@ -1,31 +1,31 @@
 {
   "top": "bvct_top",
   "files": [
-    "build/eco/src/rtl/bvct_clock_gate.v",
-    "build/eco/src/rtl/bvct_bank_ram.v",
-    "build/eco/src/rtl/bvct_trk_stage.v",
-    "build/eco/src/rtl/bvct_trk_delay.v",
-    "build/eco/src/rtl/bvct_trk_divider.v",
-    "build/eco/src/rtl/bvct_trk_multiplier.v",
-    "build/eco/src/rtl/bvct_trk.v",
-    "build/eco/src/rtl/bvct_sync.v",
-    "build/eco/src/rtl/bvct_reset_sync.v",
-    "build/eco/src/rtl/bvct_table_ram.v",
-    "build/eco/src/rtl/bvct_ingress.v",
-    "build/eco/src/rtl/bvct_sequencer.v",
-    "build/eco/src/rtl/bvct_qr_table.v",
-    "build/eco/src/rtl/bvct_registers.v",
-    "build/eco/src/rtl/bvct_ring_crossing.v",
-    "build/eco/src/rtl/bvct_ring_node.v",
-    "build/eco/src/rtl/bvct_egress.v",
-    "build/eco/src/rtl/bvct_top.v"
+    "rtl/bvct_clock_gate.v",
+    "rtl/bvct_bank_ram.v",
+    "rtl/bvct_trk_stage.v",
+    "rtl/bvct_trk_delay.v",
+    "rtl/bvct_trk_divider.v",
+    "rtl/bvct_trk_multiplier.v",
+    "rtl/bvct_trk.v",
+    "rtl/bvct_sync.v",
+    "rtl/bvct_reset_sync.v",
+    "rtl/bvct_table_ram.v",
+    "rtl/bvct_ingress.v",
+    "rtl/bvct_sequencer.v",
+    "rtl/bvct_qr_table.v",
+    "rtl/bvct_registers.v",
+    "rtl/bvct_ring_crossing.v",
+    "rtl/bvct_ring_node.v",
+    "rtl/bvct_egress.v",
+    "rtl/bvct_top.v"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.142,
+      "target_ns": 7.142
     },
     {
       "port": "ring_clk",
@@ -48,14 +48,14 @@
   "bench": {
     "top": "bvct_tb",
     "files": [
-      "build/eco/src/tb/bvct_tb_pkg.sv",
-      "build/eco/src/tb/bvct_tb.sv"
+      "tb/bvct_tb_pkg.sv",
+      "tb/bvct_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "tb"
     ],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/bvct_model.py",
+  "model": "model/bvct_model.py",
   "macros": [
     "bvct_trk",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
