@@ -247,7 +247,7 @@ proc stage {liberty cell related load} {
 # Size a typical logic stage on the critical path.
 # A repaired path is made of two-drive gates, each with a fan-out of three. At 52% utilization four such
 # cells fit in a square of about 8 um, so their net spans about 17 um; 20 um is taken.
-set period 8.333
+set period $::env(CLK_PERIOD)
 set uncertainty 0.25
 set logic_cell sg13g2_nand2_2
 set stage_wire_um 20.0

@@ -48,10 +48,10 @@ set ::kit_fit_capacitance {Metal1 0.682 Metal2 0.682 Metal3 0.682 Metal4 0.682 M
 set_dont_use $::kit_dont_use
 
 # Setup margins by stage, in ns
-# A critical path holds 67 stages of sg13g2_nand2_2 at 0.120 ns, each with a fan-out of three and 20 um of wire.
-# Routed: sign-off extracts the slow corner with 12% more capacitance than the rules, 0.108 ns over such a path.
-# Clock tree built: the routed detour over the Steiner trees, 2% of wire as measured on bvct_trk, adds 0.025 ns.
+# A critical path holds 57 stages of sg13g2_nand2_2 at 0.120 ns, each with a fan-out of three and 20 um of wire.
+# Routed: sign-off extracts the slow corner with 12% more capacitance than the rules, 0.092 ns over such a path.
+# Clock tree built: the routed detour over the Steiner trees, 2% of wire as measured on bvct_trk, adds 0.021 ns.
 # Placed: the unbuilt tree hides one leaf stage of skew and the derates on two tree stages, 0.142 ns more.
-set ::kit_setup_margin(place) 0.275
-set ::kit_setup_margin(clock) 0.133
-set ::kit_setup_margin(route) 0.108
+set ::kit_setup_margin(place) 0.255
+set ::kit_setup_margin(clock) 0.113
+set ::kit_setup_margin(route) 0.092
