@@ -20,6 +20,7 @@ fail() {
 # Check the inputs from the repository's root
 [ -e .git ] && [ -d rtl ] || fail "run from the repository's root"
 git cat-file -e "$release^{commit}" 2>/dev/null || fail "no commit $release"
+git cat-file -e "$release:eco/rtl.patch" 2>/dev/null || fail "release $release has no eco/rtl.patch"
 ls "$revision_rtl"/*.v > /dev/null 2>&1 || fail "no RTL in $revision_rtl"
 for command in "$SYNTH" "$EQUIV" yosys patch; do
     command -v "$command" > /dev/null || fail "$command is not on PATH"
@@ -35,7 +36,6 @@ echo "equiv_rtl: $level of $revision_rtl against release $release in $work"
 # Rebuild the release's RTL, with the change that its eco/rtl.patch carried
 echo "equiv_rtl: extracting $release and applying its eco/rtl.patch"
 git archive "$release" rtl eco | tar -x -C "$work/release"
-[ -f "$work/release/eco/rtl.patch" ] || fail "release $release has no eco/rtl.patch"
 patch -s -p1 -d "$work/release" < "$work/release/eco/rtl.patch"
 
 # Pick the slow views, as synthesis reads them, and the level's clocks and resets
