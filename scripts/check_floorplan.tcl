@@ -338,7 +338,7 @@ if {[info exists scan_links]} {
 }
 
 # Count the design's flops. The spare flops are left out by name, since they
-# are on no chain and their clock is tied low. A spare flop that the map uses
+# are on no chain and their reset is tied low. A spare flop that the map uses
 # is a register of the design and must be on a chain.
 set scan_total 0
 set plain_total 0
@@ -458,6 +458,25 @@ if {$map_given} {
     puts "used spares: [dict size $spare_map], [tcl::mathop::+ {*}[lmap kind $mix_kinds {set left($kind)}]] left unused"
 }
 puts "clusters: [dict size $clusters], complete: $complete"
+
+# Hold each cluster to a clock leaf with room for two more sinks under the
+# fanout limit of 8 within 100 um of its centre, once the tree is built
+stage_banner "leaves beside the spare clusters"
+if {[llength [clock_leaves $spare_clock_port]] == 0} {
+    puts "no $spare_clock_port tree at $stage: the leaves are judged from 3_cts on"
+} else {
+    set with_room 0
+    foreach row [spare_leaf_room $spare_clock_port 8 100.0] {
+        lassign $row cluster net distance loads room
+        puts [format "cluster %2d: leaf %-26s %6.1f um from the centre, %d of 8 pins" $cluster $net $distance $loads]
+        if {$room} {
+            incr with_room
+        } else {
+            miss "spare cluster $cluster has no $spare_clock_port leaf with room for two sinks within 100 um"
+        }
+    }
+    puts "clusters with a leaf with room within 100 um: $with_room of [dict size $clusters]"
+}
 if {[dict size $clusters] == 0} {
     miss "no spare clusters at this level"
 }

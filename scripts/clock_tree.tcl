@@ -50,10 +50,8 @@ foreach corner {slow fast} {
 }
 extract_for_timing $rules_file
 
-# Collect the flip-flop and bank clock pins. Every flop is a sink but the
-# spare flops, which are left out by name because their clock is tied low.
-# A spare flop that the spare map uses is a register like any other. A
-# register of the design that no clock reaches still fails below.
+# Collect the flip-flop and bank clock pins. Every flop is a sink, the spare
+# flops too, whose leaves keep room beside each cluster.
 set block [ord::get_db_block]
 set spare_map [dict create]
 if {[info exists ::env(SPARE_MAP)]} {
@@ -70,19 +68,17 @@ foreach inst [$block getInsts] {
     } elseif {[$master isSequential] && [regexp {^sg13g2_s?df} [$master getName]]} {
         if {[dict exists $spare_map [$inst getName]]} {
             incr used_flops
-            lappend flop_pins [get_pins [$inst getName]/CLK]
         } elseif {[string match spare_* [$inst getName]]} {
             incr spare_flops
-        } else {
-            lappend flop_pins [get_pins [$inst getName]/CLK]
         }
+        lappend flop_pins [get_pins [$inst getName]/CLK]
     }
 }
 puts "sinks: [llength $flop_pins] flip-flops, [llength $bank_pins] banks"
 if {[info exists ::env(SPARE_MAP)]} {
-    puts "unused spare flops left out by name: $spare_flops, used spare flops among the sinks: $used_flops"
+    puts "unused spare flops among the sinks: $spare_flops, used spare flops among the sinks: $used_flops"
 } else {
-    puts "spare flops left out by name: $spare_flops"
+    puts "spare flops among the sinks: $spare_flops"
 }
 if {[llength $flop_pins] == 0 || [llength $bank_pins] == 0} {
     fail "no clock sinks found"

@@ -109,10 +109,8 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort $partitions]
 
-# Take each clock's sinks from its registers. A flop on neither clock must
-# be a spare, named spare_*, whose clock is tied low, and any other fails.
-# A spare flop that the spare map uses must be on a clock, and with a map an
-# unused one must not.
+# Take each clock's sinks from its registers. Every flop must be on a clock,
+# the spare flops on clk too, whose leaves keep room beside each cluster.
 set spare_map [dict create]
 if {[info exists ::env(SPARE_MAP)]} {
     set spare_map [read_spare_map $::env(SPARE_MAP)]
@@ -135,41 +133,24 @@ foreach clock {clk ring_clk} {
 }
 set spare_flops 0
 set unclocked {}
-set used_clocked {}
-set unused_clocked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
     if {[$master isBlock] || ![regexp {^sg13g2_s?df} [$master getName]]} {
         continue
     }
-    if {[dict exists $spare_map $name]} {
-        if {[dict exists $clocked $name]} {
-            lappend used_clocked "$name on [dict get $clocked $name]"
-        } else {
-            lappend unclocked $name
-        }
-    } elseif {[dict exists $clocked $name]} {
-        if {[info exists ::env(SPARE_MAP)] && [string match spare_* $name]} {
-            lappend unused_clocked $name
-        }
-    } elseif {[string match spare_* $name]} {
-        incr spare_flops
-    } else {
+    if {![dict exists $clocked $name]} {
         lappend unclocked $name
+    } elseif {[string match spare_* $name] && ![dict exists $spare_map $name]} {
+        if {[dict get $clocked $name] ne "clk"} {
+            lappend unclocked "$name on [dict get $clocked $name]"
+        }
+        incr spare_flops
     }
 }
-if {[info exists ::env(SPARE_MAP)]} {
-    puts [string trimright "used spare flops among the sinks: [llength $used_clocked] [join [lrange $used_clocked 0 4] {, }]"]
-    puts "flops on no clock: $spare_flops unused spares, left out by name, and [llength $unclocked] others"
-} else {
-    puts "flops on no clock: $spare_flops spares, left out by name, and [llength $unclocked] others"
-}
+puts "spare flops among the clk sinks: $spare_flops, flops on no clock or a spare on another: [llength $unclocked]"
 if {[llength $unclocked] > 0} {
-    fail "[llength $unclocked] flops are on no clock: [lrange $unclocked 0 4]"
-}
-if {[llength $unused_clocked] > 0} {
-    fail "[llength $unused_clocked] spare flops that the map leaves unused are on a clock: [lrange $unused_clocked 0 4]"
+    fail "[llength $unclocked] flops are on no clock, or spares off clk: [lrange $unclocked 0 4]"
 }
 puts "sinks of clk: [llength $partitions] partitions, [llength $table_pins] tables"
 if {[llength $partitions] != 4 || [llength $table_pins] != 2} {

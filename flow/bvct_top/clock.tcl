@@ -88,8 +88,12 @@ puts "trunk: [llength $trunk_cells] buffers of $trunk_cell, taps at [lmap tap $t
 # Build the strip's trees and that of ring_clk. The tree builder counts the
 # trunk and each partition's insertion delay from its timing view, and
 # balances the strip's registers against them. The Liberty fanout limit of 8
-# binds clock nets too, so a leaf takes 8 sinks at most.
-clock_tree_synthesis_bounded 0.15 -sink_clustering_size 8
+# binds clock nets too, and a leaf takes 6 sinks at most, so that the leaf
+# beside each spare cluster keeps two places for registers that a change makes
+# from spares.
+# A leaf spans 80 um at most, so that the leaf of each cluster's clocked spare
+# flop stands within 100 um of the cluster, 150 um from the next one.
+clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80
 estimate_parasitics -placement
 
 # Return the mean late arrival at the registers of clk

@@ -13,10 +13,14 @@ foreach inst [$block getInsts] {
 }
 set bank_pins [lsort $bank_pins]
 
-# Build the tree. The Liberty fanout limit of 8 binds clock nets too, so a
-# leaf takes 8 sinks at most. Without a skew limit the builder spends skew on
-# timing, which the partition's port budgets cannot follow.
-clock_tree_synthesis_bounded 0.15 -sink_clustering_size 8
+# Build the tree. The Liberty fanout limit of 8 binds clock nets too, and a
+# leaf takes 6 sinks at most, so that the leaf beside each spare cluster keeps
+# two places for registers that a change makes from spares. Without a skew
+# limit the builder spends skew on timing, which the partition's port budgets
+# cannot follow.
+# A leaf spans 80 um at most, so that the leaf of each cluster's clocked spare
+# flop stands within 100 um of the cluster, 150 um from the next one.
+clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80
 estimate_parasitics -placement
 
 # Return the mean late arrival at the register clock pins, banks left out

@@ -107,5 +107,6 @@ check_macros
 global_connect
 check_supplies
 check_spares
+check_spare_leaf_room
 
 write_stage 3_cts

@@ -1,5 +1,8 @@
 # Spare cell clusters
 
+# The clock leaf procs walk the tree with the scan library's procs
+source [file join [file dirname [info script]] scan.tcl]
+
 # Cluster content: kind, cell and count, in layout order
 set spare_kinds {
     flop  sg13g2_sdfrbpq_1 1
@@ -12,6 +15,8 @@ set spare_kinds {
     oai21 sg13g2_o21ai_1   1
 }
 set spare_tie_master sg13g2_tielo
+set spare_clock_port clk
+set spare_clock_pin CLK
 set spare_tie_fanout 8
 set spare_cluster_width 19.2
 
@@ -26,11 +31,11 @@ proc spare_gates {} {
     return $gates
 }
 
-# List the input pins of a cell, supplies left out
+# List the data input pins of a cell, supplies and clock left out
 proc spare_inputs {master_name} {
     set pins {}
     foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne $::spare_clock_pin} {
             lappend pins [$mterm getName]
         }
     }
@@ -146,7 +151,8 @@ proc spare_row_orient {y x0 x1} {
 }
 
 # Make cluster number at a lower left corner, with its cells on the rows,
-# tie nets wired and every cell but the flop kept from repair
+# tie nets wired, the flop on the clock and every cell but the flop kept
+# from repair
 proc make_spare_cluster {number x y} {
     set block [ord::get_db_block]
     set prefix spare_c$number
@@ -178,6 +184,17 @@ proc make_spare_cluster {number x y} {
     foreach gate [spare_gates] {
         if {![string match flop* [lindex $gate 0]]} {
             lappend kept ${prefix}_[lindex $gate 0]
+        }
+    }
+
+    # Clock the flop, so that the tree builds a leaf beside the cluster and a
+    # change can use the flop without a clock edit. Its data and reset inputs
+    # stay tied low.
+    set clock_net [[$block findBTerm $::spare_clock_port] getNet]
+    foreach gate [spare_gates] {
+        set pin [[$block findInst ${prefix}_[lindex $gate 0]] findITerm $::spare_clock_pin]
+        if {$pin ne "NULL"} {
+            $pin connect $clock_net
         }
     }
 
@@ -496,6 +513,7 @@ proc check_spares {{map_file ""}} {
         set used [read_spare_map $map_file]
     }
     set ties [spare_tie_loads]
+    set clock_nets [lmap net [buffered_nets [[$block findBTerm $::spare_clock_port] getNet]] {$net getName}]
     set faults 0
     set cells 0
     set tie_nets 0
@@ -560,7 +578,12 @@ proc check_spares {{map_file ""}} {
                     puts "spare ${prefix}_$name/[$mterm getName] drives $net_name"
                     incr faults
                 }
-                if {[$mterm getIoType] eq "INPUT" && ![string match ${prefix}_tie*_net $net_name]} {
+                if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq $::spare_clock_pin} {
+                    if {$net_name ni $clock_nets} {
+                        puts "spare ${prefix}_$name/[$mterm getName] is on $net_name, off the $::spare_clock_port tree"
+                        incr faults
+                    }
+                } elseif {[$mterm getIoType] eq "INPUT" && ![string match ${prefix}_tie*_net $net_name]} {
                     puts "spare ${prefix}_$name/[$mterm getName] is on $net_name"
                     incr faults
                 }
@@ -636,5 +659,109 @@ proc check_spares {{map_file ""}} {
         puts "spares: every cluster as inserted"
     } else {
         puts "spares: [dict size $used] used as mapped, every other cell as inserted"
+    }
+}
+
+# Return the centre of each spare cluster as a list of cluster, x and y in um
+proc spare_cluster_centres {} {
+    set block [ord::get_db_block]
+    set sums [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} {
+            lassign [inst_center $inst] x y
+            dict lappend sums $cluster [list $x $y]
+        }
+    }
+    set centres {}
+    foreach cluster [lsort -integer [dict keys $sums]] {
+        set points [dict get $sums $cluster]
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        lappend centres [list $cluster [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    return $centres
+}
+
+# Return the leaves of a clock port's ungated tree as a list of net, driver,
+# x and y of the driver in um, and the count of pins the net drives. A leaf is
+# a tree net that reaches the clock pin of a register.
+proc clock_leaves {clock_port} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [lrange [buffered_nets [[$block findBTerm $clock_port] getNet]] 1 end] {
+        set loads 0
+        set registers 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+                set master [[$iterm getInst] getMaster]
+                if {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+                    incr registers
+                }
+            }
+        }
+        if {$registers == 0 || $driver eq ""} {
+            continue
+        }
+        lassign [inst_center $driver] x y
+        lappend leaves [list [$net getName] [$driver getName] $x $y $loads]
+    }
+    return $leaves
+}
+
+# Return, for each spare cluster, the nearest leaf within reach that has room
+# for two more sinks under the fanout limit, or else the nearest leaf, as a
+# list of cluster, net, distance in um, pins driven and whether it has room
+proc spare_leaf_room {clock_port limit reach} {
+    set leaves [clock_leaves $clock_port]
+    set rows {}
+    foreach centre [spare_cluster_centres] {
+        lassign $centre cluster cx cy
+        set best_room {}
+        set best_any {}
+        foreach leaf $leaves {
+            lassign $leaf net driver x y loads
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$best_any eq "" || $distance < [lindex $best_any 1]} {
+                set best_any [list $net $distance $loads]
+            }
+            if {$loads <= $limit - 2 && $distance <= $reach} {
+                if {$best_room eq "" || $distance < [lindex $best_room 1]} {
+                    set best_room [list $net $distance $loads]
+                }
+            }
+        }
+        if {$best_room ne ""} {
+            lappend rows [concat $cluster $best_room 1]
+        } elseif {$best_any ne ""} {
+            lappend rows [concat $cluster $best_any 0]
+        } else {
+            lappend rows [list $cluster "" 0.0 0 0]
+        }
+    }
+    return $rows
+}
+
+# Report the leaf beside each spare cluster, and stop unless each has room for
+# two more sinks under the fanout limit of 8 within 100 um of the cluster's centre
+proc check_spare_leaf_room {} {
+    set misses 0
+    foreach row [spare_leaf_room $::spare_clock_port 8 100.0] {
+        lassign $row cluster net distance loads room
+        puts [format "spare cluster %2d: leaf %-26s %6.1f um away, %d of 8 pins%s" \
+            $cluster $net $distance $loads [expr {$room ? "" : ", no room within 100 um"}]]
+        if {!$room} {
+            incr misses
+        }
+    }
+    if {$misses > 0} {
+        fail "$misses spare clusters have no $::spare_clock_port leaf with room for two sinks within 100 um"
     }
 }
