@@ -125,7 +125,7 @@ final-trk: build/bvct_trk/6_final.gds
 final-views-trk: $(foreach corner,$(CORNERS),build/bvct_trk/final/bvct_trk_$(corner).lib)
 image-trk: doc/images/bvct_trk_route.png
 
-BACK_END_INPUTS = flow/lib/common.tcl flow/lib/spares.tcl $(KIT) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+BACK_END_INPUTS = flow/lib/common.tcl flow/lib/spares.tcl flow/lib/scan.tcl $(KIT) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $(eval $(call stamp,build/bvct_trk/3_cts.sum,build/bvct_trk/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_trk/clock.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_route.sum,build/bvct_trk/3_cts.odb flow/lib/route.tcl $(call BACK_END_INPUTS,bvct_trk),))
@@ -446,7 +446,10 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 .PHONY: handoff handoff-unlist
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := bvct_trk bvct_top
-HANDOFF_MODES := func shift
+# Hand-off modes: func is the 120 MHz grade's functional mode, func_140 the 140 MHz grade's
+HANDOFF_MODES := func func_140 shift
+handoff_sdc_mode = $(if $(filter func_140,$(1)),func,$(1))
+handoff_sdc_period = $(if $(filter func_140,$(1)),7.142,8.333)
 HANDOFF_RELEASE := 3.0
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
@@ -502,13 +505,20 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/work/$(1)/gds.sum
 	$(PYTHON_EXE) scripts/handoff_gds.py $(5)/6_final.gds --top $(1) $(addprefix --require ,$(4)) \
 		$(foreach gds,$(filter %.gds,$(3)),--block $(basename $(notdir $(gds)))=$(gds)) --out $$@
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1)_slow.spef
+endef
+
+# Resolved constraints of level $(1) for hand-off mode $(2), from the mode's constraints file at the
+# grade's clk period; $(3) adds environment words and $(4) names the final database's folder
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: constraints/$(1).$(call handoff_sdc_mode,$(2)).sdc scripts/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1)_slow.spef
 	@mkdir -p $$(@D)
-	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$$* SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ BUILD=$(5) $(2),$(HANDOFF)/work/$(1)/sdc_$$*.log)
+	$(call run_layout_script_log,$(1),scripts/handoff_sdc.tcl,MODE=$(call handoff_sdc_mode,$(2)) CLK_PERIOD=$(call handoff_sdc_period,$(2)) SPEF=$(HANDOFF)/$(1)/$(1)_slow.spef SDC_OUT=$$@ BUILD=$(4) $(3),$(HANDOFF)/work/$(1)/sdc_$(2).log)
 endef
 
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
 $(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_trk,$(mode),,build/bvct_trk)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_top,$(mode),$(HANDOFF_PARTITION_VIEWS),build/bvct_top)))
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:

@@ -26,7 +26,7 @@ set text [read $handle]
 close $handle
 file delete $body
 set handle [open $sdc_out w]
-puts $handle "# $design, mode $mode"
+puts $handle "# $design, mode $mode, clk at $::env(CLK_PERIOD) ns in the functional mode"
 puts $handle "# Written by scripts/handoff_sdc.tcl from constraints/$design.$mode.sdc on the final database with"
 puts $handle "# its slow extraction, so each port budget names the reference register that the block was signed off with."
 puts -nonewline $handle $text
