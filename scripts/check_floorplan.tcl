@@ -619,8 +619,9 @@ if {[dict exists $reach_blocks $level]} {
     }
 }
 
-# Check that every spare input is tied low, every output open, and the tie
-# fanout. A used spare is held to its map by the stages' own spare check instead.
+# Check that every spare input is tied low but the flop's clock, which must be
+# on the clk tree, every output open, and the tie fanout. A used spare is held
+# to its map by the stages' own spare check instead.
 stage_banner "spare ties"
 set tie_fanout_limit 8
 set ties 0
@@ -632,6 +633,8 @@ set untied {}
 set outputs 0
 set connected {}
 set used_spares 0
+set clocked_flops 0
+set clock_tree_nets [lmap net [buffered_nets [[$block findBTerm $spare_clock_port] getNet]] {$net getName}]
 foreach inst $spares {
     if {[dict exists $spare_map [$inst getName]]} {
         incr used_spares
@@ -662,6 +665,12 @@ foreach inst $spares {
             if {$fanout > $tie_fanout_limit} {
                 incr over_limit
             }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $spare_clock_pin} {
+            if {$net ne "NULL" && [$net getName] in $clock_tree_nets} {
+                incr clocked_flops
+            } else {
+                lappend untied "$pin off the $spare_clock_port tree"
+            }
         } elseif {[$iterm isInputSignal]} {
             incr inputs
             set low 0
@@ -683,11 +692,11 @@ foreach inst $spares {
         }
     }
 }
-puts "spare inputs: $inputs, tied low: [expr {$inputs - [llength $untied]}]"
+puts "spare inputs: $inputs and $clocked_flops flop clocks, tied low: [expr {$inputs - [llength $untied]}], clocks on the $spare_clock_port tree: $clocked_flops"
 puts "spare outputs: $outputs, open: [expr {$outputs - [llength $connected]}]"
 puts "tie cells: $ties, largest fanout $worst_fanout at [expr {$worst_tie eq "" ? "none" : $worst_tie}] (limit $tie_fanout_limit)"
 if {[llength $untied] > 0} {
-    miss "[llength $untied] spare inputs are not tied low: [lrange $untied 0 4]"
+    miss "[llength $untied] spare inputs are not tied low or on the clock: [lrange $untied 0 4]"
 }
 if {[llength $connected] > 0} {
     miss "[llength $connected] spare outputs are on a net: [lrange $connected 0 4]"

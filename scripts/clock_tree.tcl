@@ -50,8 +50,8 @@ foreach corner {slow fast} {
 }
 extract_for_timing $rules_file
 
-# Collect the flip-flop and bank clock pins. Every flop is a sink, the spare
-# flops too, whose leaves keep room beside each cluster.
+# Collect the flip-flop and bank clock pins. The spare flops hang on leaves
+# of their own and hold no data, so their arrival is left out of the skew.
 set block [ord::get_db_block]
 set spare_map [dict create]
 if {[info exists ::env(SPARE_MAP)]} {
@@ -70,15 +70,16 @@ foreach inst [$block getInsts] {
             incr used_flops
         } elseif {[string match spare_* [$inst getName]]} {
             incr spare_flops
+            continue
         }
         lappend flop_pins [get_pins [$inst getName]/CLK]
     }
 }
 puts "sinks: [llength $flop_pins] flip-flops, [llength $bank_pins] banks"
 if {[info exists ::env(SPARE_MAP)]} {
-    puts "unused spare flops among the sinks: $spare_flops, used spare flops among the sinks: $used_flops"
+    puts "unused spare flops left out of the skew: $spare_flops, used spare flops among the sinks: $used_flops"
 } else {
-    puts "spare flops among the sinks: $spare_flops"
+    puts "spare flops left out of the skew: $spare_flops"
 }
 if {[llength $flop_pins] == 0 || [llength $bank_pins] == 0} {
     fail "no clock sinks found"

@@ -46,29 +46,6 @@ proc late_slew {pin scene} {
     return $slew
 }
 
-# Return the partition's latest insertion delay at a clock slew, from the
-# max_clock_tree_path table of its timing view
-proc partition_insertion {lib_file slew} {
-    set handle [open $lib_file]
-    set text [read $handle]
-    close $handle
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
-        $text -> template values]} {
-        fail "$lib_file has no max_clock_tree_path table"
-    }
-    if {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
-        fail "$lib_file has no template $template"
-    }
-    set slews [split $index ,]
-    set delays [split $values ,]
-    for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
-    set s0 [lindex $slews $i-1]
-    set s1 [lindex $slews $i]
-    set d0 [lindex $delays $i-1]
-    set d1 [lindex $delays $i]
-    return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-}
-
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -109,8 +86,9 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort $partitions]
 
-# Take each clock's sinks from its registers. Every flop must be on a clock,
-# the spare flops on clk too, whose leaves keep room beside each cluster.
+# Take each clock's sinks from its registers. Every flop must be on a clock.
+# The spare flops must be on clk, where they hang on leaves of their own and
+# hold no data, so their arrival is left out of the skew.
 set spare_map [dict create]
 if {[info exists ::env(SPARE_MAP)]} {
     set spare_map [read_spare_map $::env(SPARE_MAP)]
@@ -122,8 +100,11 @@ foreach clock {clk ring_clk} {
         set inst [$block findInst [get_full_name [get_property $pin instance]]]
         set master [$inst getMaster]
         if {![$master isBlock] && [regexp {^sg13g2_s?df} [$master getName]]} {
-            lappend flop_pins($clock) $pin
             dict set clocked [$inst getName] $clock
+            if {[string match spare_* [$inst getName]] && ![dict exists $spare_map [$inst getName]]} {
+                continue
+            }
+            lappend flop_pins($clock) $pin
         }
     }
     puts "sinks of $clock: [llength $flop_pins($clock)] flip-flops"
@@ -148,7 +129,7 @@ foreach inst [$block getInsts] {
         incr spare_flops
     }
 }
-puts "spare flops among the clk sinks: $spare_flops, flops on no clock or a spare on another: [llength $unclocked]"
+puts "spare flops on clk, left out of the skew: $spare_flops, flops on no clock or a spare on another: [llength $unclocked]"
 if {[llength $unclocked] > 0} {
     fail "[llength $unclocked] flops are on no clock, or spares off clk: [lrange $unclocked 0 4]"
 }

@@ -93,7 +93,10 @@ puts "trunk: [llength $trunk_cells] buffers of $trunk_cell, taps at [lmap tap $t
 # from spares.
 # A leaf spans 80 um at most, so that the leaf of each cluster's clocked spare
 # flop stands within 100 um of the cluster, 150 um from the next one.
-clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80
+# Bound the skew to 0.10 ns. At 0.15 ns the tree took its whole bound among
+# the ungated leaves, and the gated branches of the ring crossing and the
+# lanes under u_trk0 and u_trk1 came out 0.28 ns apart once routed.
+clock_tree_synthesis_bounded 0.10 -sink_clustering_size 6 -sink_clustering_max_diameter 80
 estimate_parasitics -placement
 
 # Return the mean late arrival at the registers of clk
@@ -211,6 +214,70 @@ foreach pin_name $table_pins {
     puts [format "table clock %-32s on %-22s through %-13s at %.2f of the way leads by %.3f ns, slew %.3f ns" \
         $pin_name $net_name $cell $share $lead $slew]
 }
+
+# Return a partition's registers' arrival at the slow corner less the mean
+# arrival at its broadcast and return registers
+proc partition_offset {partition} {
+    regexp {(\d+)$} $partition -> k
+    set lanes {}
+    foreach pin [all_registers -clock $::clock_port -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match "u_sequencer.g_broadcast\\\[$k\\\].*" $name]
+            || [string match "u_egress.g_return\\\[$k\\\].*" $name]} {
+            lappend lanes [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $lanes] == 0} {
+        fail "no broadcast or return register under $partition"
+    }
+    set pin [get_pins $partition/$::clock_port]
+    set inside [partition_insertion $::partition_lib [get_property $pin slew_max_rise]]
+    return [expr {[get_property $pin arrival_max_rise] + $inside - [tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+}
+
+# Bring each partition's registers to its lanes. The trunk stands before the
+# strip's tree, which balances the strip against the partitions but cannot
+# make a partition later than its tap, and the partitions came out 0.14 to 0.19
+# ns early. A partition over 50 ps early gets a delay stage beside its tap, the
+# cell of the list that leaves it nearest its lanes.
+set partition_lib [lsearch -inline $lib_files(slow) *$partition_master*]
+set tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+foreach partition [lsort -index 0 $partitions] {
+    set name [lindex $partition 0]
+    set offset [partition_offset $name]
+    if {$offset > -0.05} {
+        puts [format "partition %s lies %+.3f ns from its lanes" $name $offset]
+        continue
+    }
+    set pin_name $name/$clock_port
+    set net [[$block findITerm $pin_name] getNet]
+    lassign [inst_center [[net_driver $net] getInst]] tap_x tap_y
+    $net setDoNotTouch 0
+    set best {}
+    foreach cell $tap_cells {
+        trial_begin
+        insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location [list $tap_x $tap_y] \
+            -buffer_name clock_tap_delay -net_name clock_tap_delay
+        estimate_parasitics -placement
+        set trial [partition_offset $name]
+        trial_undo
+        if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+            set best [list $cell $trial]
+        }
+    }
+    lassign $best cell
+    set delay [insert_buffer -buffer_cell $cell -load_pins [list $pin_name] -location [list $tap_x $tap_y] \
+        -buffer_name clock_tap_delay -net_name clock_tap_delay]
+    estimate_parasitics -placement
+    $net setDoNotTouch 1
+    set delay_net [[[$block findInst [get_full_name $delay]] findITerm X] getNet]
+    route_nets_on_layers Metal4-Metal5 [get_nets [$delay_net getName]]
+    set_dont_touch $delay
+    $delay_net setDoNotTouch 1
+    lappend trunk_nets [$delay_net getName]
+    puts [format "partition %s lay %+.3f ns from its lanes, %+.3f ns behind %s" $name $offset [partition_offset $name] $cell]
+}
+detailed_placement
 
 # Keep the strip's trees on Metal2 to Metal5 too, through the clock gates
 set clock_nets {}

@@ -96,6 +96,10 @@ set channel_limit 40.0
 
 # Spare cell clusters, one on each grid point with room
 set spare_pitch 150.0
+# Let a point that a table takes slide up to 50 um along its line. The ingress
+# pin registers east of table 1 otherwise lie up to 155 um from a cluster at
+# 140 MHz, where placement keeps them nearer their pins on the south edge.
+set spare_slide 50.0
 
 # Scan chains: eight clk chains through a top segment into u_trk0, one ring_clk chain
 set scan_enable scan_en

@@ -373,3 +373,26 @@ proc write_stage {name} {
     write_def $::build_dir/$name.def
     puts "wrote $::build_dir/$name.odb and .def"
 }
+
+# Return the partition's latest insertion delay at a clock slew, from the
+# max_clock_tree_path table of its timing view
+proc partition_insertion {lib_file slew} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
+        $text -> template values]} {
+        fail "$lib_file has no max_clock_tree_path table"
+    }
+    if {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+        fail "$lib_file has no template $template"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+    set s0 [lindex $slews $i-1]
+    set s1 [lindex $slews $i]
+    set d0 [lindex $delays $i-1]
+    set d1 [lindex $delays $i]
+    return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+}

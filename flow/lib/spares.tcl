@@ -204,6 +204,23 @@ proc make_spare_cluster {number x y} {
     set_dont_touch [get_nets $nets]
 }
 
+# Return why a cluster with its lower left corner at x and y cannot stand
+# there, or an empty string if it lies on rows clear of every keep-out
+proc spare_place_fault {x y width height keep_outs} {
+    for {set row_y $y} {$row_y < $y + $height} {incr row_y $::spare_row_height} {
+        if {[spare_row_orient $row_y $x [expr {$x + $width}]] eq ""} {
+            return "off the rows"
+        }
+    }
+    set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    foreach keep_out $keep_outs {
+        if {[boxes_overlap $box $keep_out]} {
+            return "in a keep-out"
+        }
+    }
+    return ""
+}
+
 # Place a cluster on each point of a grid over the rows that has room for it
 proc insert_spares {} {
     set block [ord::get_db_block]
@@ -248,6 +265,7 @@ proc insert_spares {} {
 
     # Put a cluster on each point where it lies on rows clear of every keep-out
     set keep_outs [spare_keep_outs]
+    set slide [expr {[info exists ::spare_slide] ? [ord::microns_to_dbu $::spare_slide] : 0}]
     set number 0
     for {set j 0} {$j < $lines} {incr j} {
         for {set i 0} {$i < $columns} {incr i} {
@@ -255,29 +273,28 @@ proc insert_spares {} {
             set grid_y [expr {$y_first + $j * $pitch}]
             set x [expr {$x_min + (($grid_x - $width / 2 - $x_min) / $site_width) * $site_width}]
             set y [expr {$y_min + round(double($grid_y - $height / 2 - $y_min) / $::spare_row_height) * $::spare_row_height}]
-            set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
             set point [format "%.1f %.1f" [ord::dbu_to_microns $grid_x] [ord::dbu_to_microns $grid_y]]
-
-            set on_rows 1
-            for {set row_y $y} {$row_y < $y + $height} {incr row_y $::spare_row_height} {
-                if {[spare_row_orient $row_y $x [expr {$x + $width}]] eq ""} {
-                    set on_rows 0
+            set fault [spare_place_fault $x $y $width $height $keep_outs]
+            if {$fault ne ""} {
+                # Slide a point that a macro takes along its line, where the level allows it
+                set slid ""
+                for {set step $site_width} {$step <= $slide} {incr step $site_width} {
+                    foreach shifted [list [expr {$x + $step}] [expr {$x - $step}]] {
+                        if {$slid eq "" && [spare_place_fault $shifted $y $width $height $keep_outs] eq ""} {
+                            set slid $shifted
+                        }
+                    }
+                    if {$slid ne ""} {
+                        break
+                    }
                 }
-            }
-            if {!$on_rows} {
-                puts "spare point $point: off the rows"
-                continue
-            }
-            set clear 1
-            foreach keep_out $keep_outs {
-                if {[boxes_overlap $box $keep_out]} {
-                    set clear 0
-                    break
+                if {$slid eq ""} {
+                    puts "spare point $point: $fault"
+                    continue
                 }
-            }
-            if {!$clear} {
-                puts "spare point $point: in a keep-out"
-                continue
+                puts [format "spare point %s: %s, slid %.1f um along its line" $point $fault \
+                    [ord::dbu_to_microns [expr {$slid - $x}]]]
+                set x $slid
             }
 
             make_spare_cluster $number $x $y
