@@ -8,7 +8,7 @@ FLOW_PERIOD := 7.142
 export CLK_PERIOD := $(FLOW_PERIOD)
 QUOTIENT_WIDTH ?= 18
 EQUIV_BUDGET ?= 3600
-TRK_REPORT ?= build/signoff/bvct_trk/report.json
+TRK_REPORT ?= build/signoff/bvct_trk_140/report.json
 
 include tools/tools.mk
 
@@ -429,7 +429,7 @@ signoff: signoff-trk signoff-top signoff-trk-140 signoff-top-140 measure-trk mea
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
 .PHONY: correlate-top
-TOP_REPORT ?= build/signoff/bvct_top/report.json
+TOP_REPORT ?= build/signoff/bvct_top_140/report.json
 $(eval $(call stamp,build/bvct_top/6_final.rcx.sum,build/bvct_top/6_final.def scripts/extract_rcx.tcl,))
 
 build/bvct_top/6_final.rcx.spef: build/bvct_top/6_final.rcx.sum

@@ -117,7 +117,7 @@ try {
 check_constrained
 
 # Stop on a port budget that counts from a partition's register
-set constraints_file $build_dir/flat_constraints.$mode.$corner.sdc
+set constraints_file $build_dir/flat_constraints.$mode.$corner.$::env(CLK_PERIOD).sdc
 write_sdc -no_timestamp -digits 6 $constraints_file
 set handle [open $constraints_file]
 set written [read $handle]
@@ -197,7 +197,7 @@ if {$unannotated > 0} {
 }
 
 # Report the worst paths
-set report_file $build_dir/flat_timing.$mode.$corner.rpt
+set report_file $build_dir/flat_timing.$mode.$corner.$::env(CLK_PERIOD).rpt
 set worst_count 10
 with_output_to_variable setup_paths {
     report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3

@@ -21,6 +21,14 @@ if {![regexp {"setup_slack_ns":\s*(-?[0-9.eE+-]+)} $text -> signed_off]} {
     fail "the sign-off report has no setup_slack_ns"
 }
 
+# Compare only at the clk period that the constraints are read at
+if {![regexp {"period_clk_ns":\s*([0-9.eE+-]+)} $text -> report_period]} {
+    fail "the sign-off report has no period_clk_ns"
+}
+if {abs($report_period - $::env(CLK_PERIOD)) > 0.0005} {
+    fail "the sign-off report is at $report_period ns, the constraints at $::env(CLK_PERIOD) ns"
+}
+
 # Read the final netlist with both modes at the slow and fast corners
 foreach corner {slow fast} {
     foreach lib $lib_files($corner) {
