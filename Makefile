@@ -395,7 +395,7 @@ flat-timing: $(CHECK_NETLISTS) $(CHECK_SPEFS)
 		for run in $(FLAT_RUNS); do \
 			echo "==== clk at $$period ns"; \
 			$(call run_check_script,bvct_top,$(CHECKS)/flat,CLK_PERIOD=$$period CHECKS=$(CHECKS) MODE=$${run%.*} CORNER=$${run#*.} $(if $(FLAT_SDC),SDC=$(FLAT_SDC)),scripts/flat_timing.tcl,$(CHECKS)/flat/$$run.$$period.log) \
-				| grep -E '^(====|linked|constrained|parasitics|setup|hold|FAIL|FLAT|wrote)' || failed="$$failed $$run.$$period"; \
+				| grep -E '^(====|linked|constrained|parasitics|setup|hold|ports|FAIL|FLAT|wrote)' || failed="$$failed $$run.$$period"; \
 		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FLAT TIMING FAIL:$$failed"; exit 1; fi; \

@@ -194,7 +194,9 @@ derives each margin from the slow Liberty. A typical stage of a repaired
 path is an ``sg13g2_nand2_2`` with a fan-out of three and 20 um of signal
 wire. Four such cells at 52% utilization fit in a square of about 8 um, and
 their net spans about 17 um. With the fitted wire values the stage takes
-0.120 ns, and 67 stages fill the period less the 0.25 ns uncertainty.
+0.120 ns. The layout is built at the 140 MHz grade's 7.142 ns, which the
+generator reads from ``CLK_PERIOD``, and 57 stages fill that period less the
+0.25 ns uncertainty (67 at 8.333 ns, for releases up to 2.1).
 
 .. list-table:: Setup margins
    :header-rows: 1
@@ -203,17 +205,17 @@ their net spans about 17 um. With the fitted wire values the stage takes
      - Margin
      - Reason
    * - After routing
-     - 0.108 ns
+     - 0.092 ns (0.108 ns at 8.333 ns)
      - Sign-off extracts the slow corner with 12% more capacitance than the
-       rules, which costs 0.108 ns over the 67 stages.
+       rules, which costs 0.092 ns over the 57 stages.
    * - After the clock tree
-     - 0.133 ns
+     - 0.113 ns (0.133 ns)
      - Routed wire carries 2.5% more capacitance than the Steiner trees that
-       placement and the clock tree stage price, 0.025 ns more. On the
+       placement and the clock tree stage price, 0.021 ns more. On the
        partition the trees came to 84.41 pF before the fit, about 57.6 pF
        with it, against 59.02 pF extracted.
    * - At placement
-     - 0.275 ns
+     - 0.255 ns (0.275 ns)
      - The unbuilt tree hides one leaf stage of skew, an ``sg13g2_buf_8``
        driving eight flip-flops over 60 um of clock wire (0.118 ns), and the
        5% early and late derates on two tree stages below the common point,

@@ -231,6 +231,20 @@ set hold_total [sta::total_negative_slack -min]
 puts [format "setup %s %s: worst slack %.3f ns, total %.3f ns, %s" $mode $corner $setup_slack $setup_total [worst_path_text max]]
 puts [format "hold  %s %s: worst slack %.3f ns, total %.3f ns, %s" $mode $corner $hold_slack $hold_total [worst_path_text min]]
 
+# Print the worst setup slack of the data ports against their budgets
+proc port_slack {label args} {
+    set path [lindex [find_timing_paths -path_delay max {*}$args -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        fail "no timed path for the $label"
+    }
+    puts [format "ports %s: worst setup slack %.3f ns, %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+port_slack "ingress inputs" -from [get_ports {in_valid in_data*}]
+port_slack "in_ready and egress outputs" -to [get_ports {in_ready eg_*}]
+port_slack "ring inputs" -from [get_ports ring_in_*]
+port_slack "ring outputs" -to [get_ports ring_out_*]
+
 if {$setup_slack < 0 || $hold_slack < 0} {
     fail [format "negative slack in %s at the %s corner: setup %.3f ns, hold %.3f ns" $mode $corner $setup_slack $hold_slack]
 }
