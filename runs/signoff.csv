@@ -22,7 +22,7 @@ bvct_top_140,exceptions,27
 bvct_top_140,hold_slack_ns,0.08236
 bvct_top_140,max_delays_ns,47.142
 bvct_top_140,period_ns,7.142
-bvct_top_140,power_mw,181.829
+bvct_top_140,power_mw,208.032
 bvct_top_140,setup_slack_ns,0.367425
 bvct_top_140,synth_cells,4959
 bvct_top_140,timed_endpoints,14459

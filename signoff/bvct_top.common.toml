@@ -5,12 +5,6 @@ synth = "build/bvct_top/synth.v"
 def = "build/bvct_top/6_final.def"
 gds = "build/bvct_top/6_final.gds"
 
-[[macro]]
-name = "bvct_trk"
-lef = "build/bvct_trk/final/bvct_trk.lef"
-gds = "build/bvct_trk/6_final.gds"
-lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
-
 [[inserted]]
 hold = { scan_en = 0, "u_trk*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

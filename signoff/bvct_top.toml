@@ -11,3 +11,11 @@ vars = { CLK_PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/bvct_top.shift.sdc"]
+
+# The partition, with the power of its own sign-off run at this grade
+[[macro]]
+name = "bvct_trk"
+lef = "build/bvct_trk/final/bvct_trk.lef"
+gds = "build/bvct_trk/6_final.gds"
+lib = { slow = "build/bvct_trk/final/bvct_trk_slow.lib", typical = "build/bvct_trk/final/bvct_trk_typ.lib", fast = "build/bvct_trk/final/bvct_trk_fast.lib" }
+report = "build/signoff/bvct_trk/report.json"
