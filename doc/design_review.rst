@@ -397,11 +397,10 @@ seven findings below.
 Release 3.0
 -----------
 
-Release 3.0 is to be a 140 MHz grade of the block (``clk`` at 7.142 ns) on
-one layout that still meets every 120 MHz limit. The review of its plan gave
-five findings. F5 concerns the bench, which must be ready for both periods
-before it is locked, and is closed here; F1 to F4 belong to the 140 MHz
-work itself and follow with it.
+Release 3.0 is a 140 MHz grade of the block (``clk`` at 7.142 ns) on one
+layout that still meets every 120 MHz limit. The review of its plan gave five
+findings. F5 concerns the bench, which had to be ready for both periods
+before it was locked. F1 to F4 belong to the 140 MHz work itself.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +411,53 @@ work itself and follow with it.
      - Severity
      - Fix
      - Test or run
+   * - F1
+     - A carry-save multiplier registers a sum and a carry vector where
+       release 2.1 registers one resolved sum. The old registers lose their
+       partners, the proof against release 2.1 falls back to the whole
+       multiplier across a register stage, and each partition gains about
+       240 scan flops.
+     - high
+     - Every register of release 2.1 keeps its contents in the same cycle,
+       and timing fixes stay inside a stage. A register that must move
+       needs a named sequential equivalence method first. At 7.142 ns no
+       path class missed by 5% of the period at placement, so the RTL was not
+       changed for timing.
+     - the folded RTL of both levels proved equal to release 2.1's
+       (``make equiv-rtl-top`` and ``make equiv-rtl-trk``, run rtl-equiv-2);
+       the worst paths by unit and class at placement (``make worst-paths``,
+       run speed-place-1)
+   * - F2
+     - Port budgets scaled to 39.6% and 45% of 7.142 ns leave the
+       neighbours 2.83 and 3.21 ns, but their clock-to-output and wires do
+       not shrink: the ingress needs 7.364 ns against 6.892 ns, and a
+       receiver built for 3.75 ns is 0.536 ns short at the egress.
+     - high
+     - The 140 MHz limits keep 3.3 ns in and 3.75 ns out, and the top's
+       constraints keep those delays at both grades.
+     - sign-off of ``bvct_top_140`` with the locked port budgets (run
+       grade-signoff-1)
+   * - F3
+     - The dynamic current rises by 1.167 at 140 MHz with the grid kept, so
+       a level above 1.29% at 120 MHz would miss 1.5%.
+     - medium
+     - Release 2.1's drops of 0.063% and 0.101% scale to about 0.074% and
+       0.118%, so the grid stays.
+     - static IR drop of both levels in the sign-off of ``bvct_trk_140`` and
+       ``bvct_top_140`` (run grade-signoff-1)
+   * - F4
+     - A bench item that fails at 140 MHz could stand as a listed miss while
+       the grade claims SIGNOFF PASS. The swap window lasts 85.7 ns at 140
+       MHz, about 2.1 ring cycles, so a ring request can land in another
+       phase of the sweep.
+     - medium
+     - A bench failure at 140 MHz is a design fault, fixed in the RTL with
+       the locked bench unchanged, and the grade is not signed off until
+       then.
+     - every bench run at ``+period_ns=7.142``, the swap and ring runs among
+       them, in CI (``make function-top-140`` and ``make function-trk-140``)
+       and in the sign-off of both 140 MHz configurations (run
+       grade-signoff-1)
    * - F5
      - Release 2.1's bench at a ``clk`` period of 7.142 ns: the clip run
        fails in ``clip_timing`` with ``14 delays judged, 0 crossings of the
@@ -432,7 +478,8 @@ work itself and follow with it.
        run fails on a flag left unjudged. The interface page now says what a
        read at the edge of a clip returns. The bench's watchdog scales with
        the clock that paces the test, and its time is read in ps.
-     - the clip run at 7.142 and 8.333 ns in CI (``make bench-period`` and
-       ``make function-eco``); the clip test at ten periods from 7.0 to
+     - the clip run at 7.142 and 8.333 ns in CI (``make function-top-140``
+       and ``make function-top``); the clip test at ten periods from 7.0 to
        8.4 ns and eight phases of ``ring_clk`` (``make clip-sweep``); the five
-       clip faults at 7.142 ns (``make faults-period``); run bench-periods-1
+       clip faults at both periods in sign-off; runs bench-periods-1 and
+       grade-signoff-1

@@ -40,10 +40,10 @@ the column and the band along the south edge.
      - west
 
 No placement row lies within 10 um of a bank, and rows shorter than 20 um
-beside a bank are removed. At placement the standard cells take 54.0% of the
-core less the banks and their halos, or 53.1% without the spare cells,
-against the target of 52% +- 4. The target is judged with the spares,
-because they take row space like any other cell.
+beside a bank are removed. The standard cells at placement must take
+52% +- 4 of the core less the banks and their halos. In release 3.0 they
+take 54.1%, or 53.2% without the spare cells (run own-checks-7). The target
+is judged with the spares, because they take row space like any other cell.
 
 .. image:: images/bvct_trk_place.png
    :width: 50%
@@ -201,7 +201,8 @@ the metal layers alone. A cluster holds twelve gates and four tie-low cells.
      - ``sg13g2_sdfrbpq_1``
      - 1
      - The design's own scan flop with reset, so that a new register can
-       take the reset net and join a chain like any other.
+       take the reset net and join a chain like any other. Its clock pin is
+       on ``clk``.
    * - ``mux``
      - ``sg13g2_mux2_1``
      - 2
@@ -225,15 +226,15 @@ the metal layers alone. A cluster holds twelve gates and four tie-low cells.
    * - ``tie``
      - ``sg13g2_tielo``
      - 4
-     - The 30 inputs of the gates, 8, 8, 8 and 6 on the four cells, within
-       the fanout limit of 8.
+     - The 29 data inputs of the gates, 8, 8, 8 and 5 on the four cells,
+       within the fanout limit of 8.
 
 Each spare is named ``spare_c<N>_<kind><k>``, with the cluster N and the
 count k within the kind from 0, for example ``spare_c3_mux1``. The tie nets
-are ``spare_c<N>_tie<k>_net``. Every input of a spare is tied low and every
-output is left open. The flop's clock, reset, data, scan data and scan
-enable are all low, so it sits in reset with its clock low, and no chain
-holds it.
+are ``spare_c<N>_tie<k>_net``. Every data input of a spare is tied low and
+every output is left open. The flop's clock pin is on ``clk``, while its
+reset, data, scan data and scan enable are low, so it sits in reset and no
+chain holds it. In release 2.1 the flop's clock was tied low as well.
 
 The placement stage inserts the clusters with ``flow/lib/spares.tcl`` after
 the incremental global placement that follows scan stitching. A cluster goes
@@ -244,9 +245,50 @@ The gates, tie cells and tie nets are ``dont_touch``, so repair and resizing
 leave them alone. The flops are not, because a ``dont_touch`` flop has been
 seen to stop the tree builder (ODB-0370). The placement stage and every
 later stage (clock tree, routing and ECO) check each cluster as inserted and
-stop if a spare, its cell, a tie or a tie net has changed, or if a spare
-output has been connected. A metal-only change runs the same check against
-its spare map, as described under `Using the spares`_.
+stop if a spare, its cell, a tie or a tie net has changed, if a spare output
+has been connected, or if a flop's clock pin is off the ``clk`` tree.
+
+Leaves beside the clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is a sink of the ``clk`` tree, so the tree builder puts a
+leaf near every cluster. At both levels a leaf takes six sinks at most and
+spans 80 um at most (``-sink_clustering_size 6`` and
+``-sink_clustering_max_diameter 80`` in ``flow/bvct_trk/clock.tcl`` and
+``flow/bvct_top/clock.tcl``). A leaf therefore keeps two places under the
+fanout limit of 8, and the leaf that holds a cluster's flop lies within
+about 100 um of the cluster. A register that a change makes from the flop
+stays on that leaf, so the change needs no edit of the clock tree, and the
+leaf can still take two more sinks.
+
+The clock stage (``check_spare_leaf_room`` in ``flow/lib/spares.tcl``) and
+the floorplan check (section "leaves beside the spare clusters") list the
+nearest leaf of each cluster that has room for two more sinks within 100 um
+of the cluster's centre, and fail where a cluster has none.
+
+.. list-table:: Leaves beside the clusters
+   :header-rows: 1
+
+   * - Level
+     - Clusters with a leaf with room, routed (run own-checks-7)
+     - Distance from the cluster's centre (run spare-leaves-1)
+     - Pins on the leaf, of 8 (run spare-leaves-1)
+   * - partition
+     - 25 of 25
+     - 6.0 to 80.4 um
+     - 1 to 4
+   * - top
+     - 41 of 41
+     - 8 to 77 um, the 40 clusters before the slide
+     - 1 to 5
+
+In the partition 23 of the 25 leaves beside a cluster drive the spare flop
+alone. Leaves of six sinks were not enough by themselves. The tree builder
+then grouped the lone spare flops of several clusters under one leaf whose
+buffer stood up to 226 um from a cluster, and only 10 of the partition's 25
+clusters had room. The bound of 80 um on a leaf's span gave all 25. Release
+2.1's top, with leaves of up to eight sinks, had such room beside four
+clusters only.
 
 Pitch and count
 ~~~~~~~~~~~~~~~
@@ -260,11 +302,12 @@ cluster to the pitch.
 
 The grid holds as many points in each direction as the rows' extent holds
 whole pitches, and it is centred on the rows. A cluster goes on every point
-where it lies on rows clear of every macro, halo, blockage and region.
-Points over a macro stay empty, and no cluster moves to make up for them.
+where it lies on rows clear of every macro, halo, blockage and region. At
+the top a point that fails may slide along its line, a site at a time, up to
+``spare_slide`` (50 um), and takes the nearest place that is clear. The
+partition sets no slide, so the points over its banks stay empty.
 
-.. list-table:: Spare cells of the routed levels (runs trk-signoff-3,
-   top-signoff-6 and own-checks-5)
+.. list-table:: Spare cells of release 3.0 (run spare-leaves-1)
    :header-rows: 1
 
    * - Level
@@ -272,39 +315,44 @@ Points over a macro stay empty, and no cluster moves to make up for them.
      - Points off the rows
      - Clusters
      - Cells
-     - Area (um2)
-     - Farthest register (um)
    * - partition
      - 5 x 7 from 115.2, 79.2
      - 10, on banks 1 and 2
      - 25
      - 400
-     - 4,990
-     - 106.6
    * - top
      - 23 x 2 from 80.2, 136.7
-     - 6, over the tables
-     - 40
-     - 640
-     - 7,983
-     - 149.3
+     - 5 over the tables, and one on table 1's halo that slides 45.6 um
+       east
+     - 41
+     - 656
    * - chip, four partitions and the top
      -
      -
-     - 140
-     - 2,240
-     - 27,943
-     -
+     - 141
+     - 2,256
 
-The spares raise the partition's utilization at placement from 53.1% to
-54.0% and the top's from 17.0% to 17.6%. The plan estimated about 55
-clusters at the top from the area of its rows. The grid holds two lines in
-the top's 416 um of rows, though, and the tables take six points, so the top
-has 40. Its farthest register, ``u_ingress.pin_data[47]``, lies 149.3 um from
-cluster 3, only 0.7 um inside the limit. A grid rounded to the nearest
-count (23 x 3 at the top) put its outer lines in the lanes and in the band
-along the tables, gave 35 clusters and left the farthest register 529.5 um
-from a cluster, so it was not used (run spares-1).
+The plan estimated about 55 clusters at the top from the area of its rows.
+The grid holds two lines in the top's 416 um of rows, though, and the tables
+take six points. In release 2.1 the top had 40 clusters, and its farthest
+register, ``u_ingress.pin_data[47]``, lay 149.3 um from cluster 3 (run
+own-checks-6). At 140 MHz placement keeps the ingress pin registers east of
+table 1 nearer their pins on the south edge, and two of them lay 154.2 um
+from the nearest cluster (``u_ingress.pin_data[46]`` among them, run
+spare-leaves-1). The setup variable ``spare_slide`` was added for them. The
+point at 1280.2, 136.7 um, on table 1's halo, slides 45.6 um east, and no
+other point of the top lies within 50 um of a clear place, so the top has
+41 clusters. Clusters are numbered in grid order, so the slid one is
+cluster 3, and each later cluster is numbered one higher than in release
+2.1. On the routed levels of release 3.0 the farthest register lies
+106.1 um from its nearest cluster in the partition (``u_issue.q[7]``, cluster
+1) and 148.1 um at the top (``u_ingress.pin_data[167]``, cluster 7), within
+the pitch of 150 um (run own-checks-7).
+
+A grid rounded to the nearest count (23 x 3 at the top) put its outer lines
+in the lanes and in the band along the tables, gave 35 clusters and left the
+farthest register 529.5 um from a cluster, so it was not used (run
+spares-1).
 
 Reach at the top
 ~~~~~~~~~~~~~~~~
@@ -375,11 +423,16 @@ NAND2 and NOR2.
      -
      - 88
 
-On the routed top 33 of the 40 clusters lie within reach, 29 of them near
-the sequencer, 11 near the register file and 10 near the ring crossing
-(run own-checks-5). A cluster near two blocks counts once.
+On release 3.0's routed top 33 of the 41 clusters lie within reach, 29 of
+them near the sequencer, 9 near the register file and 15 near the ring
+crossing (run own-checks-7). A cluster near two blocks counts once. On
+release 2.0's top it was 33 of 40 as well (run own-checks-5). The floorplan
+check counts the reach again on every placed and routed top and fails where
+a kind falls short of the need. The table gives the 33 clusters' spares by
+kind.
 
-.. list-table:: Spares within reach at the top against the need
+.. list-table:: Spares within reach on release 3.0's top against the need
+   (run own-checks-7)
    :header-rows: 1
 
    * - Kind
@@ -413,211 +466,42 @@ NOR2 each. The AOI21 and OAI21 are left out of the need and serve as margin.
 Using the spares
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 is the first change made with the spares. It builds the clip
-flags of ``STATUS`` from 41 spares of release 2.0's routed top, and every
-cell keeps its place and master (run eco-top-4). The partition's spares are
-not used.
+Release 2.1 (commit 52bb152) was the first change made with the spares. It
+built the clip flags of ``STATUS`` from 41 spares of release 2.0's routed
+top, with every cell in its place and master, and changed only Metal1 to
+Metal3 and Via1 to Via2 (run eco-top-4). A change script listed each new
+gate and register in a kind of the mix with the net on each pin. The
+metal-only ECO stage mapped each onto the nearest free spare of its kind,
+hung every new register on a clock net chosen for hold, stitched it into a
+chain and routed only the new wiring among the held old wires. It wrote a
+spare map of every used spare, which the project checks of the changed top
+read. Release 2.0's top had room under the fanout limit on four leaves only,
+so five of the eight new registers hung one level above the leaves behind a
+pair of inverting spares, and the ``clk`` skew rose from 0.157 ns to
+0.194 ns (run own-checks-6). The change script, the spare map and the make
+targets that ran the stage are kept in that commit, and release 2.1
+rebuilds from it.
 
-A change is written as a Tcl file such as ``flow/eco/clip_flags.tcl``. It
-lists each gate and register of the new logic in a kind of the mix, with the
-name of the gate or register that it implements and the net on each pin. The
-nets of the start that carry the register file's strobes are found by
-simulating the start's netlist (``flow/eco/find_taps.py``). The metal-only
-ECO stage (``flow/lib/metal_eco.tcl``) reads the routed start, sources the
-change with the procedures of ``flow/lib/eco_spares.tcl``, and stops if a
-cell was added, removed, moved or resized.
+Release 3.0 folds the clip flags into the RTL, so its layouts hold them as
+ordinary cells and every spare of both levels is unused. Its spare flops are
+clocked from a leaf with room beside their own cluster, so a new register
+made from one needs no clock pair and no clock edit.
 
-Gates
-^^^^^
-
-The change names an anchor where its signals meet. For the clip flags it
-lies midway between ``u_registers.saturations[0]`` and
-``u_egress.saturation_increment[0]``. Where buffers copy a signal of the
-start onto several nets, the copy with a pin nearest the anchor is tapped.
-The gate with the most placed neighbours is mapped first. Each gate goes
-onto the free spare of its kind whose centre lies nearest the centre of its
-placed pins, and a net of the start counts there with its pin nearest the
-anchor only. An input that the logic holds low stays on its cluster's tie
-net.
-
-Registers
-^^^^^^^^^
-
-A new register takes a free spare flop in a cluster that still has two
-free inverting spares, if one lies within 150 um more than the nearest free
-flop. Hold decides its clock net. The candidates are the nets of the ``clk``
-tree with room under the fanout limit of 8, other than the tables' early
-branches and the partitions' clock pins, that arrive at most 0.1 ns before
-the registers that launch the new register's data at the fast corner.
-A leaf wins over a net of the level above the leaves unless that net lies
-over 200 um nearer. A register on a net above the leaves hangs behind a pair
-of inverting spares of its own cluster, which brings its clock back among
-its neighbours'. A NOR2 whose second input stays tied low serves as the
-second inverter where the cluster has no second free inverter.
-
-Release 2.0's top had room on four leaves only. Three new registers hang on
-leaves and the other five behind a pair. Pairs taken from far clusters, or no
-pairs at all, widened the ``clk`` skew past the limit of 0.20 ns in trials
-(run eco-top-4). With pairs of their own clusters the skew at the slow corner
-is 0.194 ns, against 0.157 ns before, and table 1's clock leads by 0.746 ns
-(run own-checks-6).
-
-Each new register goes into a ``clk`` chain in front of a register on the
-same clock net, best one whose chain predecessor is on that net too or
-arrives at most 0.05 ns earlier. Where no register on the net serves, it goes
-in front of the nearest core register whose clock arrives no more than 0.1 ns
-after its own. The chain grows by one. The register takes its reset from the
-nearest net of the core reset tree with room under the fanout limit, and its
-scan enable from the nearest such net of the ``scan_en`` tree.
-
-Before routing, the stage times the edited netlist in both modes, with the
-start's extraction on every old net and no wire on the new ones, which makes
-the new nets' hold pessimistic. It stops on negative hold slack and on a pin
-over its fanout limit.
-
-Wiring
-^^^^^^
-
-``flow/lib/held_wires.py`` keeps every old wire. It cuts back the stub of
-each pin that left a net and holds every other old wire as a blockage.
-``flow/lib/eco_route.tcl`` then routes only the new nets and branches, on
-Metal2 and Metal3 with pin access on Metal1, and each branch joins its old
-net at one tap on a Metal2 or Metal3 wire or via. A spare tie net that lost
-loads is routed again whole on Metal1 to Metal3, because its old wire
-crosses the pins that the used spares now need. So is an old net whose wire
-runs over a pin that left it, if the net lies below Metal4. Wires from
-Metal4 up are never cut. The check stage (``flow/lib/metal_eco_check.tcl``)
-reads the result back, holds it to the
-start's cells and to the committed spare map, and checks its routes,
-antennas, timing and electrical limits. For the clip flags 113 nets changed
-on Metal1 to Metal3 and Via1 to Via2 alone, with no router marker
-(run eco-top-4).
-
-``make final-eco`` runs these steps on release 2.0's routed top in
-``build/eco/bvct_top`` and writes its ``6_final`` database, DEF and GDS.
-
-Spare map
-^^^^^^^^^
-
-The stage writes a spare map of every spare that the change used, and
-``eco/spare_map.txt`` holds the committed copy. Lines that begin with ``#``
-are comments. Every other line gives the spare, its kind, the cell that it
-implements and each signal pin as ``pin=net``, sorted by pin, for example::
-
-   spare_c4_nand20 nand2 u_registers.clipped_clear_n[3] A=eco_status_write B=net1616 Y=eco_clear_n3
-
-A spare of a clock pair implements the register's name followed by
-``.clock_pair``. A spare that the map does not list is unused and must stay
-as inserted. The build stops with ``SPARE MAP FAIL`` when the written map
-(``build/eco/bvct_top/spare_map.txt``) differs from the committed one, so a
-change of the flow or the start that moves a gate onto another spare shows
-at once.
-
-The checks in the table below read the map. A used spare is held to the nets
-of its line and counted as the register or gate that it implements, and every
-other spare is held as inserted. Without a map each check works as on release
-2.0. A level changed with its spares then fails the spare check and the
-floorplan check, but passes the clock tree measurement and the scan shift
-check, which count a used flop as a register (run check-bad-6). Always check
-such a level against its map.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - What it does with the map
-   * - spare check of the ECO stages
-     - holds each used spare to the nets of its line with ``dont_touch``
-       cleared, and every other spare, tie cell and tie net as inserted
-   * - floorplan check (``make check-eco``)
-     - counts the used flops as registers on the chains, and the spares
-       left kind by kind
-   * - clock tree measurement of the top (``make measure-eco``)
-     - takes the used flops as sinks, and fails on an unused flop that a
-       clock reaches
-   * - scan shift (``make project-checks-eco``)
-     - requires every used flop on a chain, and fails on an unused flop that
-       a chain holds
-   * - clock arrivals on touched nets (``make measure-eco``)
-     - lists the clock arrival of every old register under the clock nets
-       that the map's registers and clock pairs hang on, on release 2.0's
-       top (``leaf_arrivals_start.log``) and on the changed one
-       (``leaf_arrivals.log``)
-
-The first four were seen to fail on bad inputs, among them a used spare
-wired against its map, a map line that does not parse and a map that leaves
-a used flop unused (run check-bad-6). The arrival lists judge nothing and
-are compared by reading them.
-
-The floorplan check keeps each cluster's centre as inserted, so using a
-spare moves no centre. The farthest register of the changed top,
-``u_ingress.pin_data[47]``, still lies 149.3 um from cluster 3, which now
-holds a used flop with its two clock pair inverters, an AOI21 and two
-multiplexers (run own-checks-6).
-
-.. list-table:: Spares of the top after release 2.1 (run own-checks-6)
-   :header-rows: 1
-
-   * - Kind
-     - Used
-     - Left
-     - Left within 150 um of the control logic
-   * - flop
-     - 8
-     - 32
-     - 25
-   * - MUX2
-     - 8
-     - 72
-     - 58
-   * - NAND2
-     - 4
-     - 76
-     - 62
-   * - NOR2
-     - 5
-     - 75
-     - 61
-   * - INV
-     - 12
-     - 68
-     - 54
-   * - NAND3
-     - 0
-     - 40
-     -
-   * - AOI21
-     - 4
-     - 36
-     -
-   * - OAI21
-     - 0
-     - 40
-     -
-   * - all, with the 160 tie cells
-     - 41
-     - 599
-     -
-
-Reach is counted for the kinds of release 1.1's change only, and every one
-of them still covers that change's need. The 160 tie cells all stay, and
-hold every unused input low.
-
-The picture shows the part of the changed top that holds the used spares,
-marked, and the change's new nets (``make image-eco``). The registers and
-gates gather in clusters 3 to 5 and 25 to 29, between the register file and
-the egress, and the long vertical runs on Metal2 join the clusters of the
-two cell rows.
-
-.. image:: images/bvct_top_eco.png
-   :width: 100%
+The metal-only ECO library stays in ``flow/lib`` (``eco_spares.tcl``,
+``metal_eco.tcl``, ``eco_route.tcl``, ``metal_eco_check.tcl`` and
+``held_wires.py``), but no make target calls it. It was written for release
+2.1's spares, whose flop clock was tied low, so it still chooses a clock net
+and, where needed, a clock pair for each new register. It has not been run
+on release 3.0.
 
 Pictures
 ~~~~~~~~
 
 ``make image-spares`` draws each routed level with its spare cells
 highlighted, into ``doc/images/bvct_trk_spares.png`` and
-``doc/images/bvct_top_spares.png``.
+``doc/images/bvct_top_spares.png``. The pictures below were drawn from
+release 2.0's routed levels and have not been drawn again for release 3.0,
+whose top has the slid cluster beside table 1.
 
 .. image:: images/bvct_trk_spares.png
    :width: 50%
@@ -660,8 +544,10 @@ target no longer applies.
        face, pin edges, layers, order and centring, every chain traced from
        input to output with the spare flops left out by name, the spare
        clusters kind by kind, the distance from every register to its
-       nearest cluster against ``spare_pitch``, the reach at the top, every
-       spare input tied low and every output open, the tie fanout against 8,
+       nearest cluster against ``spare_pitch``, the reach at the top, a
+       ``clk`` leaf with room beside every cluster from the clock tree on,
+       every spare input but the flop's clock tied low, the flop's clock on
+       the ``clk`` tree, every output open, the tie fanout against 8,
        routing layers against the locked limits, channel widths at the top,
        and the TopMetal2 spacing of wide straps
    * - ``scripts/check_access.tcl``
@@ -676,49 +562,47 @@ build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
 Results at placement
 --------------------
 
-.. list-table:: Placements of runs trk-signoff-3 and top-signoff-6
+Release 3.0 is placed at 7.142 ns. The placement stage gives the SRAM clock
+pins no lead while the clocks are ideal, so every SRAM read shows 0.84 ns
+less than it will have. On the partition its report gave -0.197 ns (run
+speed-place-1). ``make worst-paths`` gives the SRAM clock pins the planned
+lead, and the table takes its slacks from it.
+
+.. list-table:: Final placements, slow corner (run own-checks-7)
    :header-rows: 1
 
    * - Level
-     - Worst setup slack (ns)
-     - Worst hold slack (ns)
+     - Worst setup slack at 7.142 ns, SRAM lead applied
      - Utilization with the spares (without)
-     - Global route overflow
+     - Release 2.0 and 2.1, at 8.333 ns (runs trk-signoff-3, top-signoff-6)
    * - partition
-     - +0.996
-     - -0.492
-     - 54.0% (53.1%)
-     - 0
+     - +0.482 ns (``u_multiply_im`` low to middle stage), SRAM reads +0.643 ns
+     - 54.1% (53.2%)
+     - +0.996 ns, 54.0% (53.1%)
    * - top
-     - +0.996
-     - -0.033
-     - 17.6% (17.0%)
-     - 0
+     - +0.638 ns at an SRAM input, SRAM reads +0.649 ns
+     - 17.8% (17.1%)
+     - +0.996 ns, 17.6% (17.0%)
 
-The slacks and the utilization come from the placement stage, with ideal
-clocks, and the overflow from the routing stage's global route. The stage
-measures the utilization as the floorplan check does. The access check with
+The placement stage measures the utilization as the floorplan check does.
+The Bitterling-VCT specification, section "Speed grades", gives the worst
+path of each class of the first placement at 7.142 ns. The access check with
 its trial route was last run on the placements of trk-place-3 and
 top-place-2, during the work on release 1.0, where it found no violation. It
-was not run on release 2.0's placements.
-
-At both levels the worst setup path is an SRAM read into its capture register
-(6.45 ns of clock to output at the slow corner), which is why both levels
-show the same slack. The hold misses of both levels are at SRAM data inputs
-(bank 2, and table 1 at the top) with ideal clocks, and the early SRAM
-clocks of the clock tree stage cover them.
+was not run on the placements of releases 2.0 and 3.0.
 
 Clock tree
 ----------
 
-The partition has one tree, on ``clk``. The tree builder puts at most eight
-sinks under each leaf buffer, since the Liberty fanout limit of 8 holds for
-clock nets too, and keeps the skew within 0.15 ns. From the clock tree on,
-every stage estimates wires with the kit setup's fitted values for each
-layer, which the Bitterling-VCT kit setup and correlation page derives. On
-the routed partition the estimate on global routes comes within 3.4% of the
-extraction (run own-checks-5). The spare flops' clock pins lie on tie nets,
-so the tree leaves them out.
+The partition has one tree, on ``clk``. The tree builder puts at most six
+sinks under each leaf buffer and lets a leaf span 80 um at most, so that every
+spare cluster keeps a leaf with room beside it (see `Leaves beside the
+clusters`_). The Liberty fanout limit of 8 holds for clock nets too. The skew
+is kept within 0.15 ns. The spare flops are sinks like any other register, but
+the clock tree measurement leaves them out of the skew, because they hang on
+leaves of their own and hold no data. From the clock tree on, every stage
+estimates wires with the kit setup's fitted values for each layer, which the
+Bitterling-VCT kit setup and correlation page derives.
 
 The three banks are clocked early. Their data and mask inputs need up to
 1.05 ns of hold at the slow corner, and the hold uncertainty adds 0.05 ns,
@@ -737,12 +621,17 @@ Once the tree stands, the stage reads the constraints of both modes again
 with propagated clocks, so that the port delays count from the mean register
 clock. It repairs slew, load and fanout, on ports under case analysis too, so
 that ``scan_en`` drives its 2,986 scan enables through a buffer tree with a
-fanout of 8 at most. It then repairs setup with the kit's margin of 0.133 ns
+fanout of 8 at most. It then repairs setup with the kit's margin of 0.113 ns
 and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
 legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
 by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
 
-.. list-table:: Clock tree of the routed partition (run own-checks-5)
+In release 3.0 the clock stage builds the bank leads at 0.805, 0.811 and
+0.833 ns at the slow corner (run grade-signoff-1). The routed partition
+measures as below, with its 25 spare flops left out of the skew.
+
+.. list-table:: Clock tree of release 3.0's routed partition (run
+   own-checks-7)
    :header-rows: 1
 
    * - Corner
@@ -751,15 +640,20 @@ by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
      - Skew (ns)
      - Leads of banks 0, 1 and 2 (ns)
    * - slow
-     - 1.170
-     - 1.230
-     - 0.114
-     - 0.747, 0.769, 0.752
+     - 1.456
+     - 1.509
+     - 0.146
+     - 0.790, 0.795, 0.839
    * - fast
-     - 0.549
-     - 0.592
-     - 0.071
-     - 0.329, 0.350, 0.334
+     - 0.672
+     -
+     - 0.086
+     - 0.337, 0.341, 0.390
+
+The tree is deeper than release 2.1's, whose slow corner gave a mean of
+1.170 ns and a skew of 0.114 ns (run own-checks-5). On this placement the
+tree builder kept to one family of buffers, with or without the spare flops
+and with leaves of six or eight sinks (run top-cts-6).
 
 Routing
 -------
@@ -775,7 +669,7 @@ upwards, the pitch of the cells' pins. The global router keeps back 65% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.
 On the global routes the stage repairs slew, load and fanout, on the nets of
 ports under case analysis too, then repairs timing with the routed setup
-margin of 0.108 ns and 0.1 ns of hold in hand, and routes the repaired nets
+margin of 0.092 ns and 0.1 ns of hold in hand, and routes the repaired nets
 again. It goes on to detailed routing only if no gcell edge overflows, the
 worst setup slack is above -0.1 ns and the worst hold slack above -0.05 ns.
 It then repairs antennas with 30% of each ratio in hand, routes in detail
@@ -792,8 +686,8 @@ The ECO stage times the routed partition on its extraction, with 12% more
 capacitance than the rules at the slow corner and 12% less at the fast, as
 sign-off does. It makes the level's edits among the routes and routes them.
 The partition's edit pads each bank input that comes within 0.1 ns of its
-hold time with a delay cell. On the present layout it pads two data inputs
-of bank 2. The final stage checks the routes once more, writes
+hold time with a delay cell. On release 2.0's layout it padded two data
+inputs of bank 2. The final stage checks the routes once more, writes
 ``6_final.odb`` and ``6_final.def`` and merges the layouts of the cells and
 the banks into ``6_final.gds`` with KLayout. The kit's layer map puts each
 pin on its layer's drawing and pin purposes with a label, so the pins need
@@ -827,8 +721,10 @@ functional constraints without driving cells and derates.
 Three measurements hold the routed partition to its plan. Each prints its
 figures as it runs and exits with 1 on a miss. ``make measure-trk`` runs them
 after an OpenRCX extraction of ``6_final.def``, and it compares the slack
-with the sign-off report ``build/signoff/bvct_trk/report.json``, or the one
-that ``TRK_REPORT`` names.
+with the 140 MHz sign-off report ``build/signoff/bvct_trk_140/report.json``,
+or the one that ``TRK_REPORT`` names. The report must be at the ``clk``
+period of the constraints, 7.142 ns in the flow, and the stage prediction
+fails on a report of another period.
 
 .. list-table::
    :header-rows: 1
@@ -852,37 +748,51 @@ that ``TRK_REPORT`` names.
 Results after routing
 ---------------------
 
-.. list-table:: The routed partition (runs trk-signoff-3 and own-checks-5)
+.. list-table:: Routed partition (runs grade-signoff-1 and own-checks-7)
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Worst setup slack, ``func`` and ``shift``, slow corner
-     - +0.971 ns and +10.488 ns
-   * - Worst hold slack, fast corner
+     - Release 3.0
+     - Release 2.1 (run trk-signoff-3)
+   * - Worst setup slack, ``func``, slow corner
+     - +1.276 ns at 120 MHz, +0.423 ns at 140 MHz
+     - +0.971 ns at 120 MHz
+   * - Worst setup slack, ``shift``, slow corner
+     - +10.261 ns
+     - +10.488 ns
+   * - Worst hold slack, fast corner, both grades
+     - +0.093 ns
      - +0.087 ns
-   * - Global route overflow, router markers, DRC and LVS faults
+   * - Router markers, DRC and LVS faults
      - 0
-   * - Standard-cell area, of which spares
-     - 305,667 um2, 4,990 um2
-   * - Utilization with the spares (without)
-     - 56.3% (55.4%)
-   * - Signal wire
-     - 806,533 um
+     - 0
+   * - Placed cells, of which spares
+     - 15,211, 400
+     - 14,959, 400
+   * - Standard-cell area
+     - 308,729 um2
+     - 305,667 um2
+   * - Utilization with the spares
+     - 56.9%
+     - 56.3%
+   * - Signal wire and vias
+     - 798.7 mm, 110,866
+     - 806.5 mm
    * - Capacitance on global routes against OpenRCX
+     - 60.11 pF against 61.93 pF (-2.9%)
      - 62.96 pF against 65.18 pF
    * - Worst setup slack on global routes against sign-off
-     - +1.039 ns against +0.971 ns
+     - +0.497 ns against +0.423 ns at 140 MHz (+74 ps)
+     - +1.039 ns against +0.971 ns at 120 MHz
 
-The worst setup path, and the one that limits the block's speed, is the
-middle stage of the real-part multiplier, from ``u_multiply_re.u_low.q[0]``
-to ``u_multiply_re.u_mid.q[48]``. It is a ripple-carry chain of 42 gates.
-At the slow corner the data arrive 6.67 ns after the launching clock pin
-(0.43 ns of clock to output and 6.23 ns of logic), against a setup time of
-0.35 ns and the 0.25 ns uncertainty, which leaves +0.971 ns at 120 MHz
-(run trk-signoff-3). A faster clock would need that stage split or a faster
-adder. The worst hold paths run from the broadcast inputs, whose smallest
-input delay is 0, into the issue registers at the fast corner.
+Release 2.1's partition is release 2.0's. In release 3.0 the worst setup
+path, and the one that limits the block's speed, is the real-part
+multiplier's step from the low to the middle stage
+(``u_multiply_re.u_low`` to ``u_multiply_re.u_mid``), with +0.423 ns at
+140 MHz, and the bank reads follow with +0.493 ns (run grade-signoff-1). In
+release 2.0 the same step, a ripple-carry chain of 42 gates, left +0.971 ns
+at 120 MHz. Synthesized at 7.142 ns, the multipliers' sums get wider carry
+networks (run speed-place-1).
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
@@ -893,8 +803,10 @@ Top clock and routing
 From the clock tree on, the top reads the routed partition's views from
 ``build/bvct_trk/final``, which make passes to each stage as
 ``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
-at its clock pin, 1.17 ns at the slow corner and 0.53 ns at the fast, and the
-top's trees are balanced against it. Sign-off must read the same views.
+at its clock pin (1.465 to 1.519 ns at the slow corner in release 3.0, run
+own-checks-7, against 1.17 ns in release 2.0), and the top's trees are
+balanced against it. Sign-off must read
+the same views.
 
 ``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
 along the north edge of the strip to a middle point, splits to two branch
@@ -903,9 +815,23 @@ lie the same way down the trunk and the pins see the clock within 6 ps of each
 other. The tree builder then hangs the strip's registers and clock gates on
 the port as well. It counts the trunk and each partition's insertion delay,
 and balances the strip's registers against them, the broadcast and return
-registers south of each partition among them. Each leaf takes 8 sinks at
-most, the Liberty fanout limit, and the skew bound is 0.15 ns. ``ring_clk``
-gets a tree of its own at the west end.
+registers south of each partition among them. As in the partition, each
+leaf takes six sinks at most and spans 80 um at most, which keeps room beside
+every spare cluster under the fanout limit of 8. The skew bound is 0.10 ns.
+At 0.15 ns the tree spent its whole bound among the ungated leaves, and
+once routed the ``clk`` skew was 0.284 ns, from the broadcast registers
+under ``u_trk3`` to the gated branches of the ring crossing and of the lanes
+under ``u_trk0`` and ``u_trk1`` (run top-cts-6). ``ring_clk`` gets a tree of
+its own at the west end.
+
+The trunk is built before the strip's tree, which balances the strip
+against the partitions but cannot make a partition later than its tap. The
+stage therefore compares each partition's registers with the broadcast and
+return registers of its lanes, and gives a partition that arrives more than
+50 ps early a delay stage beside its tap. It tries three buffers and three
+delay cells and keeps the one that brings the partition nearest its lanes.
+Without it the partitions came out up to 0.186 ns early once routed (run
+top-cts-6).
 
 The two table SRAMs are clocked 0.84 ns ahead of the registers, like the
 partition's banks, so that their data and mask inputs meet 1.05 ns of hold.
@@ -920,7 +846,9 @@ early nets run 886 to 1,133 um from table 0, so within 800 um only two nets
 near the root (0.21 and 0.39 ns) arrived early enough, and the best branch
 led by 1.784 ns. With the reach at 1,200 um table 0 hangs on an
 ``sg13g2_buf_4`` at 0.75 of the way along ``clknet_8_0__f_clk`` and leads by
-0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5).
+0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.0 the
+clock stage builds leads of 0.827 and 0.838 ns, and on the routed top the
+tables lead by 0.746 and 0.794 ns at the slow corner (run own-checks-7).
 
 Two settings of the placement change at this stage. The lanes that held the
 broadcast and return registers are released, because the legalizer keeps
@@ -947,7 +875,7 @@ layer's 2 um from a blockage.
 Signal nets route on Metal2 to TopMetal2. Global and detailed routing,
 antenna repair, fill and the ECO stage run as for the partition. The top's
 ECO pads each table and partition input within 0.1 ns of its hold time with a
-delay cell, and finds none on the present layout. The final GDS holds the
+delay cell, and found none on release 2.0's layout. The final GDS holds the
 top's own layout, the kit's cells, the table SRAMs and four placements of
 the partition's ``6_final.gds``.
 
@@ -992,64 +920,83 @@ its figures as it runs and exits with 1 on a miss.
        other for over 50 um where one of them is wider than 5 um
      - 5 um
 
-.. list-table:: Clocks of the routed top (run own-checks-5)
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` registers, mean and skew (ns)
-     - Partition clock pins (ns)
-     - Partitions against lanes (ns)
-     - Table leads (ns)
-     - ``ring_clk`` mean and skew (ns)
-   * - slow
-     - 2.459, 0.157
-     - 1.191 to 1.197
-     - -0.112 to -0.073
-     - 0.800, 0.743
-     - 0.561, 0.056
-   * - fast
-     - 1.101, 0.123
-     - 0.586 to 0.591
-     - -0.006 to +0.037
-     - 0.343, 0.331
-     - 0.242, 0.025
-
-Table 1's lead of 0.743 ns at the slow corner lies 0.003 ns inside its limit
-of 0.84 +- 0.1 ns. The top's hold at the tables still passed at sign-off
-(run top-signoff-6).
-
-.. list-table:: Results of the routed top (runs top-signoff-6 and own-checks-5)
+.. list-table:: Clocks of release 3.0's routed top, slow corner (run
+   own-checks-7)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Worst setup slack, slow corner
-     - +1.632 ns
-   * - Worst hold slack, fast corner
-     - +0.060 ns
-   * - Global route overflow and router markers
+     - Limit
+   * - ``clk`` registers, mean, earliest and latest insertion delay
+     - 2.563, 2.501 and 2.625 ns
+     - 3 ns
+   * - ``clk`` skew
+     - 0.124 ns (0.099 ns at the fast corner)
+     - 0.2 ns
+   * - ``ring_clk`` skew
+     - 0.049 ns
+     - 0.2 ns
+   * - Partition taps, and partition registers from the views
+     - 1.076 to 1.127 ns, and 1.465 to 1.519 ns
+     -
+   * - Partitions against lanes (``u_trk0`` to ``u_trk3``)
+     - +0.027, +0.006, +0.078 and +0.084 ns
+     - 0.15 ns
+   * - Table leads
+     - 0.746 and 0.794 ns (0.318 and 0.363 ns at the fast corner)
+     - 0.84 +- 0.1 ns
+
+The clock stage put an ``sg13g2_buf_4`` beside the taps of ``u_trk0`` and
+``u_trk1`` and an ``sg13g2_buf_1`` beside those of ``u_trk2`` and ``u_trk3``.
+In release 2.0 the ``clk`` skew was 0.157 ns and the partitions lay -0.112
+to -0.073 ns from their lanes (run own-checks-5).
+
+.. list-table:: Routed top (runs grade-signoff-1 and own-checks-7)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 2.1 (run eco-signoff-2)
+   * - Worst setup slack, ``func``, slow corner
+     - +1.558 ns at 120 MHz, +0.367 ns at 140 MHz
+     - +1.632 ns at 120 MHz
+   * - Worst setup slack, ``shift``, slow corner
+     - +20.012 ns
+     -
+   * - Worst hold slack, fast corner, both grades
+     - +0.082 ns
+     - +0.054 ns
+   * - Router markers, DRC and LVS faults
+     - 0
      - 0
    * - Channels
      - 30.24 um between partitions, 29.76 um between the tables
+     - the same
    * - Closest TopMetal2 run beside a wide line
+     - 5.62 um, over 74 runs
      - 6.42 um, over 72 runs
-   * - Standard-cell area, of which spares
-     - 227,150 um2, 7,983 um2
-   * - Utilization with the spares (without)
-     - 18.2% (17.6%)
-   * - Signal wire
-     - 1,132,462 um, of which 2,773 um on TopMetal1 and TopMetal2
+   * - Placed cells, of which spares
+     - 10,537, 656
+     - 9,786, 640
+   * - Utilization with the spares
+     - 18.9%
+     - 18.2% (release 2.0)
+   * - Signal wire and vias
+     - 1,202.5 mm, 80,201
+     - 1,142.5 mm
+   * - Clock latency and skew, sign-off
+     - 2.499 ns, 0.123 ns
+     - 2.408 ns, 0.198 ns
    * - Capacitance on global routes against OpenRCX
-     - 116.47 pF against 113.57 pF
+     - 122.92 pF against 120.83 pF (+1.7%)
+     - 116.47 pF against 113.57 pF (release 2.0)
    * - Worst setup slack on global routes against sign-off
-     - +1.653 ns against +1.632 ns
+     - +0.339 ns against +0.367 ns at 140 MHz (-28 ps)
+     - +1.653 ns against +1.632 ns (release 2.0)
 
-The worst setup path runs from table 1's clock through its 6.78 ns read
-into ``u_qr_table.capture_1``. Release 1.1 had put a gate between
-``init_active`` and each table's ``A_MEN``, which set its figure of
-+0.831 ns. Release 2.0 takes the table write enable from a register of its
-own, so that gate is gone. The worst hold path at the fast corner runs from
-``scan_in[2]`` into the scan input of ``u_egress.eg_data[46]``.
+In release 3.0 the worst setup path runs from table 0's clock through its
+read into ``u_qr_table.capture_0`` (run grade-signoff-1). In release 2.0 it
+was table 1's read into ``u_qr_table.capture_1``.
 
 .. image:: images/bvct_top_route.png
    :width: 100%
@@ -1085,9 +1032,9 @@ that ECO stay in the flow as a library for later all-layer changes.
 
 Run the stage with the place-and-route tool, with ``LEVEL``, ``BUILD``,
 ``START`` and ``EDITS`` set. The procedures create new cells and legalize
-them, so they serve all-layer changes only and take no spare cell. A
-metal-only change uses the procedures of ``flow/lib/eco_spares.tcl`` instead,
-which move no cell (`Using the spares`_). Release 1.1's ECO, run again with
+them, so they serve all-layer changes only and take no spare cell. The
+metal-only ECO library, which moves no cell, is described under `Using the
+spares`_. Release 1.1's ECO, run again with
 this library, gave a database identical byte for byte to release 1.1's. The
 Bitterling-VCT specification, section "Releases", gives the history of the
 releases, and runs eco-top-3 and eco-signoff-1 record release 1.1's ECO.
@@ -1104,10 +1051,7 @@ noise table, which fails a run when a table SRAM is read other than for a
 prefetch read of the active table, a fault that no port shows.
 ``make project-checks`` runs all four, and ``make scan-shift``,
 ``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
-one at a time. ``make project-checks-eco`` runs all four on release 2.1's
-changed top, with its spare map and the patched RTL and bench, as the
-Bitterling-VCT verification page gives in section "Project checks on the
-changed top". Each prints its progress and figures, ends with a PASS or
+one at a time. Each prints its progress and figures, ends with a PASS or
 FAIL line, and stops make on a miss or on anything it cannot run.
 
 The checks work on the routed databases of both levels. The place-and-route
@@ -1145,19 +1089,22 @@ fails too, so that an idle design cannot pass.
 
 The flat timing check, ``scripts/flat_timing.tcl``, links the top's final
 netlist with the partition's for the four instances. It reads the top's
-extraction, the partition's once for each instance, and the top's
-constraints with the clocks propagated. The extracted capacitance is scaled
-by 1.12 at the slow corner and by 0.88 at the fast, as in the routed
-levels' own timing. Each session times one mode at one corner, with the
-slow or fast Liberty of the cells and SRAMs. The check stops on a
-constraint that matches nothing, an endpoint without a constraint or a
-loaded net without parasitics, and fails on negative setup or hold slack.
-It leaves out of that count the drivers of nets with no load and no wire,
-1,776 in all. They are the banks' unused data bits 63 to 56 (96 drivers)
-and the open outputs of the spare cells (300 in each partition and 480 at
-the top). The worst path of
-each group and the ten worst endpoints of each go to
-``build/own/flat/flat_timing.MODE.CORNER.rpt``.
+extraction, the partition's once for each instance, and the top's constraints
+with the clocks propagated. The extracted capacitance is scaled by 1.12 at the
+slow corner and by 0.88 at the fast, as in the routed levels' own timing. Each
+session times one mode at one corner and one ``clk`` period, with the slow or
+fast Liberty of the cells and SRAMs. The check runs every mode and corner at
+both periods, 8.333 ns and 7.142 ns (``FLAT_PERIODS``), and passes
+``CLK_PERIOD`` to the ``func`` constraints. The check stops on a constraint
+that matches nothing, an endpoint without a constraint or a loaded net without
+parasitics, and fails on negative setup or hold slack. It leaves out of that
+count the drivers of nets with no load and no wire. They are the banks' unused
+data bits 63 to 56 (96 drivers) and the open outputs of the spare cells,
+twelve a cluster (300 in each partition and 492 at the top). Each session's
+log goes to ``build/own/flat/MODE.CORNER.PERIOD.log``. The worst path of each
+group and the ten worst endpoints of each go to
+``build/own/flat/flat_timing.MODE.CORNER.rpt``, which the second period
+overwrites, so the reports hold the 7.142 ns runs and the logs hold both.
 
 .. list-table:: Settings of the project checks
    :header-rows: 1
@@ -1171,6 +1118,9 @@ each group and the ten worst endpoints of each go to
    * - ``FLAT_RUNS``
      - ``func.slow func.fast shift.slow shift.fast``
      - the modes and corners that the flat timing check runs
+   * - ``FLAT_PERIODS``
+     - ``8.333 7.142``
+     - the ``clk`` periods at which it runs each of them
    * - ``FLAT_SDC``
      - empty
      - constraints read in place of the mode's own
@@ -1181,37 +1131,41 @@ each group and the ten worst endpoints of each go to
      - ``design.json``
      - design description whose RTL the reset check reads
 
-.. list-table:: Project checks on the routed levels (run own-checks-5)
+.. list-table:: Project checks on release 3.0's routed levels (run
+   own-checks-7)
    :header-rows: 1
 
    * - Check
      - Result
    * - Scan chains of ``bvct_trk``
-     - 8 chains of 373 or 374 flops, 2,986 in all, each shifts through, 25
-       spare flops left out by name
+     - chains 0 to 2 and 4 to 6 of 373 flops, chains 3 and 7 of 374, each
+       shifts through, the spare flops left out by name
    * - Scan chains of ``bvct_top``
-     - 8 ``clk`` chains of 1,785 or 1,789 flops, of which 293 in the top
-       segment, and a ``ring_clk`` chain of 166, each shifts through, 40
-       spare flops left out by name
-   * - X on control outputs, RTL and netlists
-     - none in 4,000 ``clk`` and 833 ``ring_clk`` cycles, with 3,016 words
-       in, 2,997 out and 52 ring responses
-   * - Table reads, the 12 bench runs on the RTL
+     - ``clk`` chains 0 to 2 and 4 to 6 of 1,786 flops, chains 3 and 7 of
+       1,790, and a ``ring_clk`` chain of 166, each shifts through
+   * - X on control outputs, RTL and final netlists at 8.333 ns
+     - none
+   * - Table reads, the bench on the RTL at 8.333 ns
      - no read outside a prefetch of the active table
    * - Flat worst setup slack, ``func``, slow and fast corners
-     - +0.971 ns, +3.674 ns
+     - +0.366 ns and +2.563 ns at 7.142 ns, +1.557 ns and +3.754 ns at
+       8.333 ns
    * - Flat worst setup slack, ``shift``, slow and fast corners
-     - +18.418 ns, +21.423 ns
+     - +17.245 ns, +21.092 ns
    * - Flat worst hold slack, both modes, slow and fast corners
-     - +0.284 ns, +0.060 ns
+     - +0.287 ns, +0.082 ns, at both periods
+   * - Flat worst port slack at 7.142 ns, slow corner
+     - ingress inputs +2.121 ns, ``in_ready`` and egress outputs +1.631 ns,
+       ring inputs +20.502 ns, ring outputs +19.947 ns
    * - Floorplan check on both routed levels
      - all targets met
 
-The worst setup path lies inside each partition, in the middle stage of the
-real-part multiplier, and equals the partition's own sign-off figure. At the
-slow corner the worst hold path runs inside a partition into the data input
-of bank 1 and equals the partition's sign-off figure. At the fast corner it
-runs from ``scan_in[2]`` into the scan input of ``u_egress.eg_data[46]`` and
-equals the top's. The port budgets count from the mean clock arrival at the
-top's own registers, as in sign-off, so the check leaves the partitions'
-registers out of that mean while it reads the constraints.
+Every mode and corner passed at both periods. In release 3.0 the flat worst
+setup path at 7.142 ns is table 0's read at the top, which comes within
+1 ps of the top's own sign-off figure of +0.367 ns (run grade-signoff-1).
+At 8.333 ns the ingress inputs and the outputs leave +3.312 ns and +2.822 ns.
+The port budgets count from the mean clock arrival at the top's own
+registers, as in sign-off, so the check leaves the partitions' registers out
+of that mean while it reads the constraints. In release 2.0 the flat worst
+setup slack was +0.971 ns at 8.333 ns, inside the partition (run
+own-checks-5).

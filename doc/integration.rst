@@ -3,120 +3,76 @@ Bitterling-VCT integration
 
 ``bvct_top`` goes into the vectoring chip as one hard block. It holds a strip
 of top-level logic, the two table SRAMs and four placements of the tracker
-partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz on IHP SG13G2.
-Each figure on this page names the run that gave it, and the runs are
-recorded under ``runs/``.
+partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz or 140 MHz on
+IHP SG13G2. Each figure on this page names the run that gave it, and the
+runs are recorded under ``runs/``.
 
-Release 2.1
+Release 3.0
 -----------
 
-Release 2.1 adds four sticky clip flags in ``STATUS`` bits 7 to 4, which
-show the victim lines that have clipped since you last cleared them. The
-Bitterling-VCT interface page gives them in section "Clip flags". The flags
-are a metal-only change of release 2.0's routed top. They are built from 41
-of the top's spare cells, every cell keeps its place and master, and only
-the wiring on Metal1 to Metal3 changes (run eco-top-4). The partition
-``bvct_trk`` is release 2.0's.
+Release 3.0 comes in two speed grades on one layout. The 120 MHz grade runs
+``clk`` at 8.333 ns as before, and the new 140 MHz grade runs it at
+7.142 ns. The function, the latency in cycles, the outline, the pins and the
+port budgets are the same in both grades, and so are the GDS, the LEF, the
+timing views, the netlists and the SPEF of the hand-off. Only the functional
+constraints differ.
 
-The top's figures on this page come from the change of run eco-top-4, its
-sign-off run eco-signoff-2 and the project checks of run own-checks-6, and
-the partition's from run trk-signoff-3. Run release-4 records the release
-runs and the hand-off built from a clean checkout.
+To take the 140 MHz grade:
 
-What changed for the chip since release 2.0:
+* Run ``clk`` at 7.142 ns. ``ring_clk`` stays at 25 MHz, and scan shift at
+  25 MHz on both clocks.
+* Time the block with ``LEVEL.func_140.sdc`` in place of ``LEVEL.func.sdc``.
+  Both are written from the same constraints file, and they differ only in
+  the ``clk`` period and in what follows from it, the scan ports' quarter of
+  the period among it.
+* Keep the port budgets given under `Port budgets`_. The functional delays
+  of the data and ring ports are the same absolute values in both grades,
+  so your side of each path keeps the time it had at 120 MHz, and the
+  block's side takes up the shorter cycle.
+* Plan the supply for the power of the grade you run (see `Supply`_).
 
-* ``STATUS`` bits 7 to 4 read the clip flags, and a write of ``STATUS``
-  clears the flags whose bits it writes with 1. Release 2.0 reads these
-  bits as 0 and ignores writes of ``STATUS``. Nothing else of the function
-  differs. The changed netlist was proved equal to the synthesis of the new
-  RTL and to the new RTL itself (run eco-signoff-2).
-* Five of the top's masks change, those of Metal1, Via1, Metal2, Via2 and
-  Metal3. Every other mask of the top and every mask of the partition is
-  release 2.0's. The table below gives the shapes.
-* Chains 1 to 4 hold the eight new registers and are one to three
-  flip-flops longer, as given under `Test mode`_.
-* The worst setup slack is +1.632 ns, as before. The worst hold slack at the
-  fast corner fell from +0.060 ns to +0.054 ns, on the same path from
-  ``scan_in[2]`` into ``u_egress.eg_data[46]``, whose clock net gained
-  loads (run eco-signoff-2).
-* Five new registers hang one level above the clock tree's leaves, behind a
-  pair of inverting spares. This widens the ``clk`` skew of the strip's
-  registers at the slow corner from 0.157 ns to 0.194 ns, within the
-  floorplan's limit of 0.20 ns, and tables 0 and 1 lead the registers by
-  0.804 ns and 0.746 ns (run own-checks-6). The ``clk`` arrivals that the
-  port budgets count from are up to 0.004 ns later, as given under
-  `Port budgets`_.
-* The power rose from 172.9 mW to 173.0 mW and the signal wire from
-  1,132,462 um to 1,142,488 um. The static IR drop of the top stays at
-  0.101%, as explained under `Static IR drop`_ (run eco-signoff-2).
+The figures of release 3.0's layout come from the sign-off of the four
+configurations (run grade-signoff-1) and the project checks at both grades
+(run own-checks-7). Sign-off passed in all four. Run release-5 records the
+release bars and the rebuild from a clean checkout.
 
-.. list-table:: Layers of the top against release 2.0 (run eco-top-4)
-   :header-rows: 1
+What changed for the chip since release 2.1:
 
-   * - Layer
-     - Shapes added
-     - Shapes removed
-   * - Metal1
-     - 327
-     - 174
-   * - Via1
-     - 203
-     - 164
-   * - Metal2
-     - 1,025
-     - 493
-   * - Via2
-     - 321
-     - 104
-   * - Metal3
-     - 616
-     - 221
-   * - Via3 to TopMetal2
-     - 0
-     - 0
+* The function is release 2.1's. The clip flags of ``STATUS`` bits 7 to 4
+  are now in the RTL, which was proved equal to release 2.1's at both
+  levels (run rtl-equiv-2).
+* Both levels were laid out again from the RTL at 7.142 ns, on release
+  2.1's outlines, power grids, clock plans and pin orders. The masks are
+  new, and so are the clock arrivals that the port budgets count from.
+* The spare flops are clocked, a leaf with room stands beside every spare
+  cluster, and the top holds 41 clusters, one more than before. No spare is
+  used, so the hand-off has no spare map.
 
-The shapes belong to 113 nets. Every layer below Metal1 is unchanged,
-because no cell was added, removed, moved or resized, and sign-off held the
-base layers and every layer from Via3 up to release 2.0's (run
-eco-signoff-2).
+Earlier releases
+----------------
 
-Release 2.0
------------
+Release 2.1 (commit 52bb152) added the clip flags as a metal-only change of
+release 2.0's routed top. It built them from 41 of the top's spares, kept
+every cell in place, and changed Metal1 to Metal3 and Via1 to Via2 only
+(run eco-top-4). Its hand-off carried a spare map and a list of the changed
+masks.
 
-Release 2.0 carries the line initialization, which ``CONTROL`` bits 5 to 2
-start, in its RTL. Release 1.1 had added it as an all-layer ECO on release
-1.0's routed top. Both levels were laid out again from the RTL on release
-1.1's outlines, power grids, clock plans and pin order, so the outline, the
-pins and the supply straps that you see are as before. Release 2.0's
-figures come from the sign-off runs trk-signoff-3 and top-signoff-6 and the
-project checks of run own-checks-5, and run release-3 records its release
-runs and the hand-off built from a clean checkout.
+Release 2.0 (commit e76f3d3) carried the line initialization, which
+``CONTROL`` bits 5 to 2 start, in its RTL, where release 1.1 had added it as
+an all-layer ECO on release 1.0's routed top. It added the spare cells and
+took the tables' write enable from a register of its own. Both levels were
+laid out again on release 1.1's outlines, power grids, clock plans and pin
+order.
 
-What changed for the chip since release 1.1:
-
-* The function is exactly release 1.1's. The top's RTL was proved equal to
-  release 1.1's patched RTL (run rtl-equiv-1).
-* The sequencer holds the tables' write enable in a register of its own, so
-  the gate that release 1.1 put in front of each table's ``A_MEN`` and
-  ``A_WEN`` is gone. The top's worst setup slack rose from +0.831 ns to
-  +1.632 ns.
-* Both levels hold spare cells, 140 clusters in the chip, described under
-  `Spare cells`_.
-* The clock trees are new, and the ``clk`` arrivals are later than release
-  1.1's. Take the figures under `Port budgets`_.
-* Every ``clk`` chain holds 293 flip-flops of the strip, so the chains are
-  1,785 or 1,789 long (1,784 to 1,794 before).
-* The static IR drop of the top rose from 0.048% to 0.101%, and the power
-  fell from 173.2 mW to 172.9 mW.
+Each release rebuilds from its own commit, as the README gives.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels from their signed-off
 databases into ``build/handoff/bvct_top/`` and ``build/handoff/bvct_trk/``.
-The top's views are release 2.1's, written from the changed top in
-``build/eco/bvct_top``, and the partition's are release 2.0's, which release
-2.1 keeps. Run release-4 records the hand-off of release 2.1. Use the top's
+Both grades use the same views but for the functional constraints, and run
+release-5 records the hand-off built from a clean checkout. Use the top's
 views to place the block. The partition's views are there for a flat check
 of the hierarchy.
 
@@ -138,19 +94,19 @@ of the hierarchy.
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - the OpenRCX extraction, with capacitance scaled by 1.12, 1 and 0.88
        as sign-off takes its corners
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode, written out resolved, so that each port
-       budget names its reference register
-   * - ``bvct_top.spare_map.txt``
-     - the top's committed spare map, one line for each used spare with the
-       cell that it implements and the net on each pin, as the
-       Bitterling-VCT floorplan page gives in section "Spare cells"
-   * - ``bvct_top.masks.txt``
-     - each layer of the top, changed or unchanged against release 2.0, with
-       the shapes added and removed
+   * - ``LEVEL.func.sdc``
+     - the functional constraints of the 120 MHz grade, ``clk`` at 8.333 ns
+   * - ``LEVEL.func_140.sdc``
+     - the functional constraints of the 140 MHz grade, ``clk`` at 7.142 ns
+   * - ``LEVEL.shift.sdc``
+     - the scan shift constraints, both clocks at 40 ns
    * - ``MANIFEST``
-     - each file with its level, corner or mode, size, checksum and the
-       commit that built it
+     - each file with its level, corner or mode, size, checksum, release
+       and the commit that built it
+
+Each SDC is written out resolved, so that each port budget names its
+reference register. The timing views are written with ``clk`` at
+7.142 ns, the flow's period, and serve both grades.
 
 The layout tool leaves the path exceptions that use ``-to`` out of the top's
 timing views. Those exceptions bound the crossings between ``clk`` and
@@ -161,12 +117,11 @@ Outline and pins
 ----------------
 
 The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
-(run top-signoff-6, as in release 1.1). The
-outline is frozen, as the specification gives in section "Outlines and RTL
-freeze". The four partitions stand in a row along the north edge,
-``u_trk0`` to ``u_trk3`` from west to east, and the strip of top-level logic
-lies below them. Release 2.1 changes neither the outline nor any pin (run
-eco-signoff-2).
+(run top-signoff-6, as in release 1.1). The outline is frozen, as the
+specification gives in section "Outlines and RTL freeze". The four partitions
+stand in a row along the north edge, ``u_trk0`` to ``u_trk3`` from west to
+east, and the strip of top-level logic lies below them. Release 3.0 keeps the
+outline and the pin plan of the earlier releases.
 
 Signal pins lie on the south and west edges only. Each is 0.20 um wide and
 reaches 0.72 um in from the edge.
@@ -276,12 +231,10 @@ to ``VSS``, so the arrays need no supply of their own.
 Both supply pins are TopMetal2 straps that run east to west across the whole
 die, 34 for ``VDD`` and 33 for ``VSS`` (run top-signoff-6). Each is 8.0 um
 wide. They alternate every 25.2 um, which leaves 17.2 um between neighbours,
-and start and end with ``VDD``. The
-lowest strap lies 9.78 um above the south edge and the highest 20.02 um
-below the north edge. The straps stop 4.80 um inside the west edge, and
-4.80 um (``VDD``) or 3.72 um (``VSS``) inside the east edge. Your grid joins
-them on TopMetal2. Release 2.1 leaves every layer from Via3 up as in release
-2.0 (run eco-signoff-2).
+and start and end with ``VDD``. The lowest strap lies 9.78 um above the
+south edge and the highest 20.02 um below the north edge. The straps stop
+4.80 um inside the west edge, and 4.80 um (``VDD``) or 3.72 um (``VSS``)
+inside the east edge. Your grid joins them on TopMetal2.
 
 Below the straps the strip has TopMetal1 straps, Metal5 straps over the
 tables and Metal1 rails. Each partition has its own grid on TopMetal1, Metal5
@@ -289,25 +242,51 @@ and Metal1, joined to the TopMetal2 straps through its TopMetal1 pins. The
 Bitterling-VCT floorplan page, section "Power grid", gives their widths and
 pitches.
 
-On the testbench's workload the block draws 173.0 mW at the typical corner,
-of which 38.8 mW in each partition (runs eco-signoff-2 and trk-signoff-3).
-Release 2.0 drew 172.9 mW and release 1.1 173.2 mW. The activity comes from
-a simulation without cell delays, so glitch power is left out.
+Sign-off gives the power of each grade on the testbench's workload at the
+typical corner. The top's figure takes in its four partitions. Plan your
+supply for the grade you run.
+
+.. list-table:: Power on the workload (run grade-signoff-1)
+   :header-rows: 1
+
+   * - Level
+     - 120 MHz
+     - 140 MHz
+     - Release 2.1, 120 MHz
+   * - ``bvct_top``, whole block
+     - 178.77 mW
+     - 208.03 mW
+     - 173.01 mW (run eco-signoff-2)
+   * - ``bvct_trk``, each
+     - 39.99 mW
+     - 46.54 mW
+     - 38.80 mW (run trk-signoff-3)
+   * - of which the clock tree, each partition
+     - 7.77 mW
+     - 9.05 mW
+     -
+   * - of which the three banks, each partition
+     - 11.65 mW
+     - 13.54 mW
+     -
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
 
 TopMetal2
 ~~~~~~~~~
 
-TopMetal2 carries the 67 supply straps and 1,886 um of signal wire in the
-strip (runs top-signoff-6 and eco-signoff-2). The partitions use no
-TopMetal2.
+TopMetal2 carries the 67 supply straps and some signal wire of the strip.
+The partitions use no TopMetal2.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one of them
 is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
-spacing to that blockage. The closest signal wire beside a strap is 6.42 um
-away over 72 runs, measured with the project's TopMetal2 spacing script on
-the layouts of releases 2.0 and 2.1 (runs own-checks-5 and own-checks-6).
+spacing to that blockage. The project's TopMetal2 spacing script holds every
+signal wire beside a strap to 5 um in ``make signoff``. On release 3.0's
+layout the closest is 5.62 um away over 74 runs (run own-checks-7), against
+6.42 um over 72 runs in releases 2.0 and 2.1.
 
 For the chip this means:
 
@@ -327,101 +306,76 @@ counted from its TopMetal2 straps, and 1.5% to each partition, counted from
 its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
 those pins and the power of the workload.
 
-.. list-table::
+.. list-table:: Static IR drop of release 3.0 (run grade-signoff-1)
    :header-rows: 1
 
    * - Level
      - Counted from
      - Limit
-     - ``VDD``
-     - ``VSS``
-     - Run
+     - ``VDD``, 120 MHz
+     - ``VSS``, 120 MHz
+     - ``VDD``, 140 MHz
+     - ``VSS``, 140 MHz
    * - top
      - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
      - 1.5%
+     - 0.086%
+     - 0.045%
      - 0.101%
-     - 0.053%
-     - eco-signoff-2
+     - 0.052%
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
-     - 0.063%
-     - 0.059%
-     - trk-signoff-3
-   * - both levels, added
-     -
-     - 3%
-     - 0.164%
-     - 0.112%
-     - eco-signoff-2, trk-signoff-3
+     - 0.062%
+     - 0.049%
+     - 0.072%
+     - 0.057%
+
+Added, the two levels drop 0.148% on ``VDD`` and 0.094% on ``VSS`` at
+120 MHz and 0.173% and 0.109% at 140 MHz, against the block's 3%. In release 2.1 the top dropped 0.101% on
+``VDD`` and the partition 0.063% at 120 MHz (runs eco-signoff-2 and
+trk-signoff-3).
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
 whole length. The drop along the straps from the points where you feed them,
 and the drop in your grid and package, are therefore not in these figures.
-The block uses 0.164% of its 3% on the worse rail, ``VDD``, and leaves
-2.836% unused. If the drop of your own grid counts within the same 3%, that
-is the most it may take at the block's straps.
+If the drop of your own grid counts within the same 3%, it may take what the
+block leaves unused at its straps, on the worse rail.
 
-The top's worst ``VDD`` point is the input buffer ``input3330`` at the
-south edge beside table 1, at the dead end of a Metal1 rail fed from one
-strap stack. Its figure doubled from release 1.1's 0.044% with almost the
-same power, and the cause is the analysis, not the grid or the load (run
-top-ir-1). Release 2.0 placed ``input3349`` and
-``u_ingress.pin_data[55]`` so that their ``VDD`` pin tabs overlap by 5 nm on
-that rail, 0.9 um west of the strap stack. The analysis merges rail and tabs
-into one polygon and slices it, and the 5 nm slice becomes a link of
-24 ohm in series with the whole 59 um stub. With ``input3349`` moved one
-site west, the same analysis gives 0.044% again.
-
-The top's figure of 0.101% stands as signed off. It is pessimistic, and the
-drop of both levels added on ``VDD`` lies about 0.057% below the table's
-0.164%. Release 2.1 keeps every cell in place, so the overlap stays and the
-top's drop of both rails is release 2.0's (run eco-signoff-2).
+On the layouts of releases 2.0 and 2.1 the top's worst ``VDD`` point was
+the input buffer ``input3330`` at the south edge beside table 1, at the dead
+end of a Metal1 rail fed from one strap stack. Its figure doubled from
+release 1.1's 0.044% with almost the same power, and the cause was the
+analysis, not the grid or the load (run top-ir-1). Release 2.0 placed
+``input3349`` and ``u_ingress.pin_data[55]`` so that their ``VDD`` pin tabs
+overlap by 5 nm on that rail, 0.9 um west of the strap stack. The analysis
+merges rail and tabs into one polygon and slices it, and the 5 nm slice
+becomes a link of 24 ohm in series with the whole 59 um stub. With
+``input3349`` moved one site west, the same analysis gives 0.044% again.
+Release 3.0's layout is new, and it has not been examined for such an
+overlap.
 
 Clocks
 ------
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz. Both enter on the west
-edge, at the heights given under Outline and pins, and they are asynchronous
-to each other, so don't balance one against the other.
+``clk`` runs at 120 MHz or 140 MHz, by grade, and ``ring_clk`` at 25 MHz.
+Both enter on the west edge, at the heights given under Outline and pins.
+They are asynchronous to each other, so don't balance one against the
+other.
 
 Inside the block ``clk`` runs along a trunk to the four partitions' clock
 pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
 of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
-section "Top clock and routing". The insertion delays below run from each
-clock pin to the strip's registers, 2,352 on ``clk`` with the eight new
-ones, and 166 on ``ring_clk`` (run eco-signoff-2).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean (ns)
-     - Latest (ns)
-   * - ``clk``
-     - slow
-     - 2.408
-     - 2.541
-   * - ``clk``
-     - fast
-     - 1.017
-     - 1.078
-   * - ``ring_clk``
-     - slow
-     - 0.545
-     - 0.586
-   * - ``ring_clk``
-     - fast
-     - 0.224
-     - 0.240
-
-At the slow corner the ``clk`` arrivals spread over 0.198 ns, against
-0.160 ns in release 2.0 (runs eco-signoff-2 and top-signoff-6). The latest
-is now ``spare_c4_flop0``, a new register on a leaf. The ``ring_clk`` tree
-is release 2.0's.
+section "Top clock and routing". The ``clk`` tree of the strip has 2,352
+registers and 41 spare flops among its sinks, and the ``ring_clk`` tree 166
+registers. The top's timing views give the insertion delay of each clock
+pin at each corner. In release 3.0 sign-off gives ``clk`` a latency of
+2.499 ns at the slow corner, a skew of 0.123 ns and a slew of 66.6 ps, and
+each partition's registers lie +0.006 to +0.084 ns from the registers of its
+lanes (runs grade-signoff-1 and own-checks-7). The trees are new, so release
+2.1's figures (2.408 ns and 0.198 ns) do not carry over.
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -435,8 +389,10 @@ Port budgets
 The block is timed with the delays below outside its ports. A largest delay
 is what your side of a path may take, from your launching edge to an input
 pin, or from an output pin to your capturing register with its setup. Every
-smallest delay is 0. The ``clk`` period is 8.333 ns in functional operation
-and both periods are 40 ns in shift.
+smallest delay is 0. The ``clk`` period is 8.333 ns at 120 MHz and
+7.142 ns at 140 MHz in functional operation, and both periods are 40 ns in
+shift. The delays are the same in both grades, apart from the scan ports'
+quarter of the period.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +423,8 @@ and both periods are 40 ns in shift.
      - 18 ns
    * - ``scan_in``, ``scan_out``
      - bit 8 ``ring_clk``, the others ``clk``
-     - a quarter of the period
+     - a quarter of the period, 2.083 ns at 120 MHz and 1.786 ns at
+       140 MHz on ``clk``, 10 ns on ``ring_clk``
      - 10 ns
    * - ``scan_en`` in
      - both
@@ -483,37 +440,21 @@ Each budget counts from the mean clock arrival at the top's own registers,
 outside ``u_trk0`` to ``u_trk3``, and names one reference register near that
 mean. The partitions' registers are left out, because sign-off times the top
 on the partition's timing views, where they are hidden. The project's flat
-timing check takes the same mean. The arrivals of run eco-signoff-2 are:
+timing check takes the same mean. Each budget in the resolved SDC of the
+hand-off names its reference register with ``-reference_pin``, so a timing
+run of the chip takes the arrival from the block's netlist and extraction.
+The arrivals differ from release 2.1's, because the clock trees are new, so
+take them from release 3.0's netlist and extraction. With the chip's side
+at these budgets, the flat timing of release 3.0 leaves at the slow corner
++2.121 ns on the ingress inputs and +1.631 ns on ``in_ready`` and the egress
+outputs at 7.142 ns, and +3.312 ns and +2.822 ns at 8.333 ns. The ring
+inputs and outputs leave +20.502 ns and +19.947 ns (run own-checks-7).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - ``clk``
-     - 2.408
-     - 1.511
-     - 1.017
-   * - ``ring_clk``
-     - 0.545
-     - 0.340
-     - 0.224
-
-Release 2.0's clock trees are new. Its ``clk`` arrivals are 0.335 ns (slow),
-0.187 ns (typical) and 0.125 ns (fast) later than release 1.1's, and its
-``ring_clk`` arrivals 0.009 to 0.018 ns earlier. In release 2.1 the new
-registers and the old ones on the clock nets that gained loads move the
-``clk`` arrivals 0.004 ns (slow), 0.003 ns (typical) and 0.001 ns (fast)
-later than release 2.0's, and the ``ring_clk`` arrivals stay. Time the
-block with the figures in this table.
-
-When you time the block in the chip, count every port delay from the clock
-at the block's clock pin plus the arrival in this table for the corner. A
-mean taken over every register of a flat netlist takes in the partitions'
-registers. On the layout of run top-signoff-4 their clocks arrived later
-than the strip's, and such a mean moved the hold on ``eg_*`` at the fast
+When you time the block in the chip, count every port delay from the clock at
+the block's clock pin plus the arrival at the reference register for the
+corner. A mean taken over every register of a flat netlist takes in the
+partitions' registers. On the layout of run top-signoff-4 their clocks arrived
+later than the strip's, and such a mean moved the hold on ``eg_*`` at the fast
 corner from +0.149 ns to +0.004 ns.
 
 Resets
@@ -569,61 +510,27 @@ shift. Run both clocks at 25 MHz (40 ns) while you shift.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
-the matching chain of ``u_trk0`` to ``u_trk3`` in turn. Release 2.1 stitched
-its eight new registers into chains 1 to 4 of the strip, and the
-partitions' chains are as before (run own-checks-6).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flip-flops
-     - Of which in the strip and in each partition
-   * - 0, 5 and 6
-     - ``clk``
-     - 1,785
-     - 293 and 373
-   * - 1 and 2
-     - ``clk``
-     - 1,787
-     - 295 and 373
-   * - 3
-     - ``clk``
-     - 1,792
-     - 296 and 374
-   * - 4
-     - ``clk``
-     - 1,786
-     - 294 and 373
-   * - 7
-     - ``clk``
-     - 1,789
-     - 293 and 374
-   * - 8
-     - ``ring_clk``
-     - 166
-     - 166 and none
-
-Release 2.0's chains were 1,785 long, or 1,789 for chains 3 and 7. Each
-output repeats its chain's input exactly the chain's length later, with no
-inversion. The unused spare flip-flops lie on no chain. The SRAMs' BIST ports
-are tied off in their wrappers, so the block offers no memory test of its
-own.
+the matching chain of ``u_trk0`` to ``u_trk3`` in turn. Chain 8 runs on
+``ring_clk`` through the strip's 166 ``ring_clk`` flip-flops alone. The
+strip's 2,352 ``clk`` flip-flops, the clip flags' registers among them, are
+split among the eight ``clk`` chains by location, and each partition holds
+2,986 flip-flops on its eight chains. ``clk`` chains 0 to 2 and 4 to 6 hold
+1,786 flip-flops each and chains 3 and 7 hold 1,790, the partitions' 373 or
+374 included, and chain 8 holds 166 (run own-checks-7). Each output
+repeats its chain's input exactly the chain's length later, with no
+inversion. The spare flip-flops lie on no chain. The SRAMs' BIST ports are
+tied off in their wrappers, so the block offers no memory test of its own.
 
 Spare cells
 -----------
 
 The block holds clusters of spare cells, so that a late fix can be made in
-the metal layers alone. Each partition holds 25 clusters and the strip 40,
-140 in the chip. Release 2.1 used 41 spares of the strip for the clip flags,
-and the spares left are the chip's ECO resource. The Bitterling-VCT
-floorplan page, section "Spare cells", gives the grid, the reach, the reason
-for each kind and how release 2.1 used them, and draws each level with its
-spares marked.
+the metal layers alone. Each partition holds 25 clusters and the strip 41,
+141 in the chip, and every spare is unused. The Bitterling-VCT floorplan
+page, section "Spare cells", gives the grid, the reach, the clock leaves and
+the reason for each kind, and draws each level with its spares marked.
 
-.. list-table:: Spares as inserted, and left after release 2.1 (runs
-   own-checks-5 and own-checks-6)
+.. list-table:: Spares as inserted
    :header-rows: 1
 
    * - Kind
@@ -631,141 +538,137 @@ spares marked.
      - In a cluster
      - In each partition
      - In the strip
-     - Left in the strip
-     - Left in the chip
+     - In the chip
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 1
      - 25
-     - 40
-     - 32
-     - 132
+     - 41
+     - 141
    * - ``mux``
      - ``sg13g2_mux2_1``
      - 2
      - 50
-     - 80
-     - 72
-     - 272
+     - 82
+     - 282
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 2
      - 50
-     - 80
-     - 76
-     - 276
+     - 82
+     - 282
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 2
      - 50
-     - 80
-     - 75
-     - 275
+     - 82
+     - 282
    * - ``inv``
      - ``sg13g2_inv_2``
      - 2
      - 50
-     - 80
-     - 68
-     - 268
+     - 82
+     - 282
    * - ``nand3``
      - ``sg13g2_nand3_1``
      - 1
      - 25
-     - 40
-     - 40
-     - 140
+     - 41
+     - 141
    * - ``aoi21``
      - ``sg13g2_a21oi_1``
      - 1
      - 25
-     - 40
-     - 36
-     - 136
+     - 41
+     - 141
    * - ``oai21``
      - ``sg13g2_o21ai_1``
      - 1
      - 25
-     - 40
-     - 40
-     - 140
+     - 41
+     - 141
    * - ``tie``
      - ``sg13g2_tielo``
      - 4
      - 100
-     - 160
-     - 160
-     - 560
+     - 164
+     - 564
    * - all
      -
      - 16
      - 400
-     - 640
-     - 599
-     - 2,199
+     - 656
+     - 2,256
 
 Each spare is named ``spare_c<N>_<kind><k>``, for example ``spare_c3_mux1``,
 and its tie net ``spare_c<N>_tie<k>_net``. Inside a partition the names take
 the instance's prefix, as in ``u_trk2/spare_c3_mux1``. The clusters stand on
-a grid of 150 um pitch over the rows, where no macro is in the way. No
-register lies farther than 106.6 um from a cluster in a partition or
-149.3 um in the strip (runs own-checks-5 and own-checks-6).
+a grid of 150 um pitch over the rows, where no macro is in the way, and at
+the top one point beside table 1 slides 45.6 um east to clear the table.
+The floorplan check holds every register within 150 um of a cluster at
+both levels.
 
-Every input of an unused spare is tied low and every output is left open.
-An unused spare flop's clock, reset and scan enable are therefore low, so it
-sits in reset with its clock low, and no chain holds it. The used spares
-are listed in the spare map ``bvct_top.spare_map.txt``, each with the cell
-that it implements and the net on each pin. The project's checks count the
-used spare flops as registers, leave the unused ones out by name, and fail
-on any other flop that no clock reaches or no chain holds.
+Every data input of a spare is tied low and every output is left open. The
+spare flop's clock pin is on ``clk``, while its reset, data, scan data and
+scan enable are low, so it sits in reset and no chain holds it. Its clock
+leaf, within 100 um of the cluster, has room for two more sinks under the
+fanout limit of 8. A register made from a spare flop therefore needs no
+clock edit. Release 2.1's spare flops had their clock tied low. The
+project's checks count the spare flops among the ``clk`` sinks, leave them
+out of the chains by name, and fail on any other flop that no clock reaches
+or no chain holds.
 
 In the hand-off views the spares are ordinary cells. The netlists
-(``LEVEL.v`` and ``LEVEL.pg.v``) list each unused spare with its inputs on
-its tie net and no net on its outputs, and each used spare on the nets of
-its map line. The GDS holds their layout, and the SPEF holds their nets. The
-abstract and the timing views show no spare. Sign-off's DRC and LVS took
-them in like any other cell (runs trk-signoff-3 and eco-signoff-2).
+(``LEVEL.v`` and ``LEVEL.pg.v``) list each spare with its data inputs on its
+tie net, the flop's clock on a ``clk`` leaf and no net on its outputs. The
+GDS holds their layout, and the SPEF holds their nets. The abstract shows
+no spare. Sign-off's DRC and LVS take them in like any other cell.
 
-To make a metal-only change, write it as a Tcl file like
-``flow/eco/clip_flags.tcl``. It lists the new gates and registers in the
-kinds of the mix, with the nets of their pins, and the procedures of
-``flow/lib/eco_spares.tcl`` map each onto the nearest free spare of its kind.
-They hang a new register on a clock net chosen for hold, with a pair of
-inverting spares where that net lies above the leaves, and take its reset and
-scan enable from nets with room under the fanout limit of 8. They stitch it
-into a chain of its clock, which then grows by one. The metal-only ECO stage
-runs the change on the routed top, routes only the new wiring on Metal1 to
-Metal3 among the held old wires, and writes the spare map, which must match
-the committed ``eco/spare_map.txt``. The stage checks the start's spares as
-inserted, and the procedures take as free every spare that the change itself
-has not used, so the stage works on release 2.0's top only. A change on top
-of release 2.1 needs both to read release 2.1's spare map first, so that no
-used spare is taken again. The make targets run the stage on the top only.
-The partitions' 1,600 spares are all unused. A change inside the partition
-changes all four placements, since the partition is hardened once.
+Release 2.1's change was made with the metal-only ECO library of the flow,
+which stays in ``flow/lib`` but has not been run on release 3.0. The
+partitions' 1,600 spares serve a change inside the partition, which changes
+all four placements, since the partition is hardened once.
 
 Speed
 -----
 
-The block meets 120 MHz at the slow corner with +0.971 ns of setup slack
-(run trk-signoff-3). That worst path lies inside every partition, in the
-middle stage of the real-part multiplier, from ``u_multiply_re.u_low.q[0]``
-to ``u_multiply_re.u_mid.q[48]``. It is a ripple-carry chain of 42 gates,
-whose data arrive 6.67 ns after the launching clock pin, and it limits the
-block's speed. The strip's own worst path, a read of table 1 with 6.78 ns of
-access time, has +1.632 ns in releases 2.0 and 2.1 (runs top-signoff-6 and
-eco-signoff-2). The flat timing of the whole block finds the partition's
-path with the same slack (runs own-checks-5 and own-checks-6).
+Release 3.0 meets both grades on one layout, and the 140 MHz grade is the
+tighter.
+
+.. list-table:: Worst slack of release 3.0 (run grade-signoff-1)
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow corner, 120 MHz
+     - Setup, slow corner, 140 MHz
+     - Hold, fast corner, both grades
+     - Release 2.1, setup and hold at 120 MHz
+   * - ``bvct_top``
+     - +1.558 ns
+     - +0.367 ns
+     - +0.082 ns
+     - +1.632 ns, +0.054 ns (run eco-signoff-2)
+   * - ``bvct_trk``
+     - +1.276 ns
+     - +0.423 ns
+     - +0.093 ns
+     - +0.971 ns, +0.087 ns (run trk-signoff-3)
+
+At 140 MHz the top's worst path is table 0's read into
+``u_qr_table.capture_0``, and the partition's is the real-part multiplier's
+step from the low to the middle stage. Flat timing of the whole block with
+the partitions' netlists gives +0.366 ns at 140 MHz and +1.557 ns at
+120 MHz (run own-checks-7).
 
 Antennas at the pins
 --------------------
 
-Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it,
-inside the outline, and each of the 200 outputs is driven by a buffer or a
-delay cell (run top-signoff-6). When you check the antenna ratio of a chip
-wire that ends on an input pin, count that diode's diffusion like a
-driver's. Sign-off found no net inside the block over its antenna ratio
-(runs eco-signoff-2 and trk-signoff-3).
+Each of the 238 input pins has an ``sg13g2_antennanp`` diode beside it, inside
+the outline, and each of the 200 outputs is driven by a buffer or a delay cell
+(run top-signoff-6), and release 3.0's flow inserts them in the same way. When
+you check the antenna ratio of a chip wire that ends on an input pin, count
+that diode's diffusion like a driver's. Sign-off checks every net inside the
+block against its antenna ratio.
 
 Left to the chip
 ----------------
@@ -781,9 +684,8 @@ Some checks were not run on the block, and they fall to the chip.
   views. DRC and LVS took them as black boxes, and timing read the kit's
   Liberty.
 * The whole layout at once. DRC and LVS of the top took each partition as a
-  black box, and the partition passed both in a run of its own
-  (trk-signoff-3). No run has checked the merged layout of both levels in
-  one piece.
+  black box, and the partition is checked in a sign-off of its own. No run
+  has checked the merged layout of both levels in one piece.
 * The supply beyond the straps. The static drop was measured with ideal
   supplies on the pins, and no package or bump model was given, as described
   under Static IR drop.

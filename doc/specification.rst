@@ -6,10 +6,11 @@ four-port G.fast vectoring chip on 512 tones. A neighbouring block correlates
 pilot sequences with each line's error feedback and sends raw estimates, four
 at a time (one per victim line, all for one tone and disturber slot). For each
 victim line the block runs a scalar Kalman update and sends the four new
-coefficients to the precoder. It is built on IHP SG13G2 at 120 MHz as two
-levels: the top level ``bvct_top`` and the tracker partition ``bvct_trk``,
-hardened once and placed four times as ``u_trk0`` to ``u_trk3``, one per
-victim line.
+coefficients to the precoder. It is built on IHP SG13G2 as two levels: the
+top level ``bvct_top`` and the tracker partition ``bvct_trk``, hardened once
+and placed four times as ``u_trk0`` to ``u_trk3``, one per victim line. One
+layout of each level serves two speed grades, 120 MHz and 140 MHz, with the
+same function and the same latency in cycles (see `Speed grades`_).
 
 The ports, word layouts, registers, arithmetic and the outcome of every
 collision are given in the Bitterling-VCT interface page. This page gives the
@@ -115,43 +116,43 @@ banks included (the Tools page, section "Synthesis"). Throughput and L are
 the same at every width, so the block uses 18, the widest accepted width,
 which comes nearest the plan. No logic is added to reach a size.
 
-.. list-table:: Sizes at ``QUOTIENT_WIDTH`` 18
+.. list-table:: Sizes at ``QUOTIENT_WIDTH`` 18 (run grade-signoff-1)
    :header-rows: 1
 
    * - Level
      - Planned
-     - Synthesized
-     - Placed
-     - Runs
+     - Synthesized, release 3.0
+     - Placed, release 3.0
+     - Placed, release 2.1
    * - ``bvct_trk``, each
      - 14,500
-     - 11,368
+     - 11,483
+     - 15,211
      - 14,959
-     - trk-signoff-3
    * - ``bvct_top``, its own cells
      - 11,000
-     - 4,932
+     - 4,959
+     - 10,537
      - 9,786
-     - top-signoff-6
    * - both levels, four partitions and the top
      - 69,000
-     - 50,404
+     - 50,891
+     - 71,381
      - 69,622
-     - trk-signoff-3, top-signoff-6
 
 The counts are of standard cells, without the 14 SRAMs and the fill cells.
 The placed counts take in what layout adds: buffers, the clock trees, hold
 cells, antenna diodes and the spare cells. The spares are 400 cells of each
-partition and 640 of the top. Sign-off's own count of all levels, 49,899,
-leaves buffers and tie cells aside.
+partition and 656 of the top (640 in release 2.1). Release 2.1's counts are
+those of runs trk-signoff-3 and eco-signoff-2.
 
-Without its spares the partition comes within 0.4% of the plan (14,559
-cells), and the top falls 1,854 cells short, so that the block without
-spares misses 69,000 by 1,618. The top holds no arithmetic. Every multiply,
-divide and sum of the update lies in the partitions, and the Q and R tables
-are SRAMs. The top's synthesized netlist is 2,510 flip-flops and 2,422 other
-cells, and its largest operators are sums of 9 to 17 bits. Most of its
-flip-flops hold words in transit.
+Without its spares the partition comes to 14,811 placed cells, 2.1% over the
+plan, and the top to 9,881, 1,119 short, so that the block without spares
+exceeds 69,000 by 125. The top holds no arithmetic. Every multiply, divide
+and sum of the update lies in the partitions, and the Q and R tables are
+SRAMs. The top's netlist is 2,518 flip-flops and 2,441 other cells, eight
+flip-flops more than release 2.0's for the clip flags, and its largest
+operators are sums of 9 to 17 bits. Most of its flip-flops hold words in transit.
 
 .. list-table:: Word registers of the top
    :header-rows: 1
@@ -251,14 +252,122 @@ for each register group with an enable. In ``func`` both ``scan_en`` and
 ``scan_mode`` are held low. In ``shift`` both clocks run at 25 MHz,
 ``scan_mode`` is held high and ``scan_en`` is timed as an input.
 
+Speed grades
+------------
+
+Release 3.0 adds a 140 MHz grade to the 120 MHz grade of the earlier
+releases. The two grades differ only in the period of ``clk`` in ``func``.
+The RTL, the outlines, the pins, the port budgets and the layout are shared,
+and so are the 25 MHz ``ring_clk``, the 25 MHz scan shift, the clock
+uncertainty, the derates, the corners and the limit of 1.5% IR drop at each
+level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Sign-off configurations
+     - Design files
+     - Hand-off constraints
+   * - 120 MHz
+     - 8.333 ns
+     - ``signoff/bvct_trk.toml``, ``signoff/bvct_top.toml``
+     - ``designs/bvct_trk.json``, ``design.json``
+     - ``LEVEL.func.sdc``
+   * - 140 MHz
+     - 7.142 ns
+     - ``signoff/bvct_trk_140.toml``, ``signoff/bvct_top_140.toml``
+     - ``designs/bvct_trk_140.json``, ``designs/bvct_top_140.json``
+     - ``LEVEL.func_140.sdc``
+
+Each configuration includes the locked limits of its own name
+(``signoff/NAME.limits.toml``) and the common file of its level
+(``signoff/LEVEL.common.toml``), which holds the files, macros, ports,
+crossings and faults of both grades. Both configurations of a level read the
+same DEF, GDS and views. The 140 MHz design files differ from the 120 MHz
+ones only in the period of ``clk``. ``make designs`` writes them with
+``scripts/grade_design.py``, and ``make check-designs`` fails in CI where a
+committed copy differs from the script's output. Sign-off passes the design
+file's ``clk`` period to every bench run as ``+period_ns``, so the 140 MHz
+configurations run the bench at 7.142 ns.
+
+The layout is built once, at 7.142 ns, because the 140 MHz constraints are
+the tighter in every mode. It must then meet the limits of both grades, and
+it passed the sign-off of all four configurations (run grade-signoff-1).
+
+.. list-table:: Worst slack of release 3.0's layout (run grade-signoff-1)
+   :header-rows: 1
+
+   * - Level
+     - ``func`` setup, slow corner, 120 MHz
+     - ``func`` setup, slow corner, 140 MHz
+     - Hold, fast corner, both grades
+   * - ``bvct_trk``
+     - +1.276 ns
+     - +0.423 ns
+     - +0.093 ns
+   * - ``bvct_top``
+     - +1.558 ns
+     - +0.367 ns
+     - +0.082 ns
+
+In release 2.1 the setup slack at 120 MHz was +0.971 ns in the partition and
++1.632 ns at the top (runs trk-signoff-3 and eco-signoff-2).
+
+The 140 MHz grade needed no change of the RTL. Synthesized at 7.142 ns and
+placed, every path class met timing at the slow corner (run speed-place-1),
+and a class would have called for an RTL change only if it had missed by
+more than 5% of the period (0.357 ns). The SRAM clock pins were given the
+planned lead of 0.84 ns, since the clocks are still ideal at placement.
+
+.. list-table:: Worst setup slack at placement, 7.142 ns (run speed-place-1)
+   :header-rows: 1
+
+   * - Path class
+     - Worst slack (ns)
+     - Worst path
+   * - Multiplier stage sums
+     - +0.477
+     - ``u_multiply_im.u_mid`` to ``u_multiply_im.u_high``
+   * - Divider digit stages
+     - +0.642
+     - stage 2 to stage 3
+   * - Bank reads
+     - +0.643
+     - bank 2 to ``u_capture2``
+   * - Table reads at the top
+     - +0.651
+     - table 0 to ``capture_0``
+   * - SRAM inputs at the top
+     - +0.581
+     - ``u_ingress.header_buffered`` to table 0's ``A_MEN``
+   * - Registers and ports of the top
+     - above +1.0
+     -
+
+The plan had projected -0.220 ns for the multipliers from their routed slack
+at 120 MHz, which assumed that the paths keep their length at the shorter
+period. Synthesis sizes the carry network of each sum to the time it has,
+and at 7.142 ns it spent 115 more cells on the partition (0.2% of its area).
+``make worst-paths`` lists the worst paths of each placed level by unit and
+by class in the same way.
+
 Constraints
 -----------
 
-Each level has one SDC file for each mode, ``constraints/LEVEL.MODE.sdc``.
-Synthesis, layout and sign-off read the same files from the project root.
-Each file sets the clocks, the derates, the case analysis, the boundary drive
-and load, the port budgets and then the exceptions, grouped by clock and
-interface.
+Each level has one SDC file for each mode, ``constraints/LEVEL.MODE.sdc``,
+for both grades. Synthesis, layout and sign-off read the same files from the
+project root. Each file sets the clocks, the derates, the case analysis, the
+boundary drive and load, the port budgets and then the exceptions, grouped
+by clock and interface.
+
+The ``func`` file takes the ``clk`` period from the environment variable
+``CLK_PERIOD``, and a session that reads it without that variable stops with
+an error. The ``func`` mode of each sign-off configuration sets it to 8.333
+or 7.142. The Makefile exports ``CLK_PERIOD`` as 7.142 (``FLOW_PERIOD``) to
+synthesis and to every layout stage, so the layout is built at the 140 MHz
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +376,7 @@ interface.
      - ``func``
      - ``shift``
    * - ``clk`` period
-     - 8.333 ns
+     - 8.333 ns (120 MHz) or 7.142 ns (140 MHz), from ``CLK_PERIOD``
      - 40 ns
    * - ``ring_clk`` period (top only)
      - 40 ns
@@ -326,15 +435,19 @@ near the mean.
      - ``bc_*``, ``rst_n``, ``rt_*``, ``scan_in``, ``scan_out``, and
        ``scan_en`` in ``shift``
      - ``clk``
-     - 60% of the period, 5.0 ns
+     - 60% of the period, 5.0 ns at 120 MHz and 4.285 ns at 140 MHz
      - 60% of the period, 24 ns
 
-Every smallest delay is 0. The top takes 60% of the period on each path across
-the partition's edge and the partition 40%, because the top's side crosses the
-channel to the broadcast and return registers while the partition's side ends
-at a register beside its pin. The partition's ``rst_n`` comes from the top's
-reset synchronizer, is released on a ``clk`` edge and is therefore timed like
-any other input.
+Every smallest delay is 0. The top's port delays are the same absolute
+values in both grades, and only the scan ports' quarter of the period
+follows ``CLK_PERIOD``. The top takes 60% of the period on each path across
+the partition's edge and the partition 40%, which leaves the partition
+3.333 ns at 120 MHz and 2.857 ns at 140 MHz. The split is the same in both
+grades, because the top's side crosses up to 400 um of channel to the
+broadcast and return registers while the partition's side ends at a register
+beside its pin. The partition's ``rst_n`` comes from the top's reset
+synchronizer, is released on a ``clk`` edge and is therefore timed like any
+other input.
 
 The exceptions are few, and each has its reason in a comment right above it.
 
@@ -392,6 +505,28 @@ to a forecast from the extraction rules. The clock tree and routing stages
 repair setup to their margins, which are derived from the slow Liberty and
 the measured detour of routed wire.
 
+The margins are derived at the flow's ``clk`` period, which
+``flow/kit/make_kit.tcl`` reads from ``CLK_PERIOD``. A typical stage of a
+repaired path, an ``sg13g2_nand2_2``, takes 0.120 ns, so a critical path
+holds 57 stages at 7.142 ns against 67 at 8.333 ns, and the margins shrink
+with the number of stages.
+
+.. list-table:: Setup margins of the stages
+   :header-rows: 1
+
+   * - Stage
+     - At 7.142 ns, release 3.0
+     - At 8.333 ns, releases 2.0 and 2.1
+   * - Placement
+     - 0.255 ns
+     - 0.275 ns
+   * - Clock tree
+     - 0.113 ns
+     - 0.133 ns
+   * - Routing
+     - 0.092 ns
+     - 0.108 ns
+
 The Bitterling-VCT kit setup and correlation page gives the cells with their
 reasons, the values, the fit and the margins, and the correlation measured
 at both levels.
@@ -402,7 +537,10 @@ Outlines and RTL freeze
 The RTL was frozen once the sign-off runs stopped calling for RTL changes.
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The outlines follow from it. Release 2.0 changes the top's RTL
-for the line initialization and keeps both outlines.
+for the line initialization and keeps both outlines. Release 3.0 folds
+release 2.1's clip flags into the top's RTL, which was proved equal to
+release 2.1's RTL at both levels (run rtl-equiv-2). It makes no RTL change
+for timing and keeps both outlines.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
@@ -410,8 +548,9 @@ standard cells of the frozen netlist fill 52% of the core less the three
 banks and their halos. At placement the cells take 288,784 um2, the core is
 1,030,071 um2 and the banks with their halos take 487,225 um2, which leaves
 542,846 um2 and gives 53.2%. That makes 334 rows, 1,262.52 um, and a die of
-830.40 x 1,262.52 um (1,048,397 um2). With the spare cells of release 2.0
-the placed utilization in the same outline is 54.0% (trk-signoff-3).
+830.40 x 1,262.52 um (1,048,397 um2). With its spare cells release 3.0's
+placed utilization in that outline is 54.1%, and 53.2% without them (run
+own-checks-7).
 
 The top's width is four partitions and three channels of 30.24 um
 (3,412.32 um) plus the margins and edge channels, 3,460.32 um or 7,209
@@ -428,13 +567,27 @@ the metal layers alone. Release 1.1's change had to rewrite every layer of
 the top, because that layout had no free gates. The clusters are placed on
 a regular grid after global placement and scan stitching, so that no spare
 joins a chain, and the detailed placer legalizes them with the other cells.
-Every spare input is tied low and every output is left open, so a spare flop
-sits in reset with its clock low. Repair and resizing leave the spare gates
-alone. Every spare instance name begins with ``spare_`` and gives the
-cluster and the kind, so that a change and a sign-off exception can find the
-spares by pattern. The Bitterling-VCT floorplan page, section "Spare cells",
-gives the mix of a cluster, the pitch, the count at each level and the
-reason for each.
+Every spare input but the flop's clock pin is tied low, and every output is
+left open. The flop's clock pin is on ``clk``, while its data, scan data,
+scan enable and reset are low, so it sits in reset and no chain holds it.
+Repair and resizing leave the spare gates alone. Every spare instance name
+begins with ``spare_`` and gives the cluster and the kind, so that a change
+and a sign-off exception can find the spares by pattern.
+
+Because the spare flops are clock sinks, the tree builder puts a leaf beside
+every cluster. Leaves take six sinks at most and span 80 um at most, so
+each cluster has a ``clk`` leaf within 100 um of its centre with room for
+two more sinks under the fanout limit of 8. A change can then make a
+register from a spare flop without editing the clock tree. Release 2.1's
+spare flops had their clocks tied low, and its top had such room beside
+four clusters only.
+
+At the top a grid point that a table SRAM takes may slide up to 50 um along
+its line to the nearest place clear of the table and its halo. One point
+slides, so the top holds 41 clusters and the partition 25. The
+Bitterling-VCT floorplan page, section "Spare cells", gives the mix of a
+cluster, the pitch, the leaves, the count at each level and the reason for
+each.
 
 Releases
 --------
@@ -460,3 +613,16 @@ Releases
        taken from a register of its own, and spare cells at both levels.
        Both levels are implemented again from the RTL, with release 1.1's
        outlines, power grids, clock plans, pin orders and limits.
+   * - 2.1
+     - 52bb152
+     - The clip flags of ``STATUS``, made as a metal-only change from spare
+       cells of release 2.0's routed top. The RTL, testbench and model
+       changes were kept as patches in ``eco/``, and the partition did not
+       change.
+   * - 3.0
+     - fd38f49
+     - The 140 MHz grade beside the 120 MHz grade, on one layout built at
+       7.142 ns. Release 2.1's clip flags are folded into the RTL,
+       testbench and model. Both levels are implemented again from the RTL,
+       with the same outlines, pins and port budgets, and the spare flops
+       are clocked.

@@ -6,9 +6,17 @@ interface page alone. It drives the ingress port, the register ring and both
 resets, predicts every egress word and every ring frame from its own model,
 and checks the timing promises of the page as the traffic runs. The bench
 instantiates the top once as ``dut`` and sees only its ports. It uses no
-parameter override, hierarchical reference, DPI or file write. Release
-2.1's bench is this bench with the clip flag tests added, as given under
-`Release 2.1 bench`_.
+parameter override, hierarchical reference, DPI or file write. It holds
+the clip flag tests of release 2.1, which release 3.0 folds into ``tb/``
+(see `Clip flag tests`_), and it runs at the ``clk`` periods of both speed
+grades, 8.333 ns and 7.142 ns.
+
+The bench's detailed figures on this page come from runs on release 2.1's
+patched sources, which release 3.0 folds into ``rtl/``, ``tb/`` and
+``model/`` (run bench-periods-1), and from the release runs named beside
+them. The results of release 3.0 itself, from the sign-off of its four
+configurations (run grade-signoff-1) and its project checks at both grades
+(run own-checks-7), are given under `Results of release 3.0`_.
 
 Files
 -----
@@ -33,13 +41,9 @@ Files
      - Generated scripts and expected egress words, read with ``$readmemh``.
    * - ``tb/bvct_tb_table_reads.sv``
      - The table read check, bound into ``bvct_qr_table`` outside sign-off.
-   * - ``tests/faults/line_*.patch``
-     - Faults of the line initialization that the bench must catch.
-   * - ``eco/rtl.patch``, ``eco/tb.patch``, ``eco/model.patch``
-     - Release 2.1's changes to the RTL, the bench and the model, which
-       ``make eco-src`` applies to copies in ``build/eco/src``.
-   * - ``tests/faults/clip_*.patch``
-     - Faults of the clip flags that the release 2.1 bench must catch.
+   * - ``tests/faults/line_*.patch``, ``tests/faults/clip_*.patch``
+     - Faults of the line initialization and of the clip flags that the
+       bench must catch, each a diff against ``rtl/``.
 
 Running the bench
 -----------------
@@ -55,12 +59,15 @@ Build the bench from the project root with every ``rtl/*.v`` file, the kit's
    obj/Vbvct_tb +test=workload +period_ns=8.333
 
 Run it once for each of the 12 runs in the table below, from the project
-root, with ``+period_ns=8.333`` last. These are the bench runs of the design
-description ``design.json``, which sign-off reads. Each run prints ``CASE``
-lines as it goes and ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with
-the reason and stops. The 12 runs take about 4 seconds together (run
-top-signoff-6). The simulator of the team runs the same file list and
-plusargs, and ``tools/`` holds its command.
+root, with ``+period_ns=8.333`` last for the 120 MHz grade or
+``+period_ns=7.142`` for the 140 MHz grade. These are the bench runs of the
+design description ``design.json``, which the 120 MHz configuration reads.
+The 140 MHz configuration reads ``designs/bvct_top_140.json``, which differs
+only in the ``clk`` period, and sign-off adds that period to every run. Each
+run prints ``CASE`` lines as it goes and ends with ``BENCH PASS``, or prints
+``BENCH FAIL`` with the reason and stops. The 12 runs take 4.3 s at 8.333 ns
+and 4.4 s at 7.142 ns (run bench-periods-1). The simulator of the team runs
+the same file list and plusargs, and ``tools/`` holds its command.
 
 Sign-off takes at most 12 runs, so two runs group several tests.
 ``+test=`` takes a comma-separated list and runs its tests one after
@@ -70,16 +77,15 @@ starts as a run of its own does, and the watchdog counts from the start of
 each test. You can run any test alone, for example ``+test=xring`` or
 ``+test=line_swap``.
 
-``+period_ns`` sets the ``clk`` period, 8.333 ns in the design description;
-the first value given counts. Each test's watchdog limit is a count of
-``clk`` cycles at 8.333 ns, and the watchdog fires only once both that many
-``clk`` cycles and that many cycles' time at 8.333 ns have passed, so a test
-paced by ``ring_clk`` gets its time at a shorter period and one paced by
-``clk`` its cycles at a longer one. Each test prints ``bench: TEST took N of
-the watchdog's L core cycles``, N being the smaller of the two counts. The
-bench reads all times in ps. Every run of the partition's, release 2.0's
-and release 2.1's benches passes at 7.142 ns as well as at 8.333 ns (run
-bench-periods-1); ``make bench-period`` runs the three at 7.142 ns.
+``+period_ns`` sets the ``clk`` period, and the first value given counts. Each
+test's watchdog limit is a count of ``clk`` cycles at 8.333 ns, and the
+watchdog fires only once both that many ``clk`` cycles and that many cycles'
+time at 8.333 ns have passed, so a test paced by ``ring_clk`` gets its time at
+a shorter period and one paced by ``clk`` its cycles at a longer one. Each
+test prints ``bench: TEST took N of the watchdog's L core cycles``, N being
+the smaller of the two counts. The bench reads all times in ps. Every run of
+the bench passes at both periods (run bench-periods-1), and CI runs it at
+both, as given under `In CI`_.
 
 You can add these plusargs while you debug a run.
 
@@ -137,19 +143,20 @@ with both resets and the initialization that follows them.
      - Sweeps cut short and restarted back to back, then a sweep stopped at
        tone 100 and restarted at tone 0 after 30 idle cycles, on a table
        whose groups 0, 25 and 26 differ.
-   * - ``+test=order``
+   * - ``+test=order,clip_flags,clip_ceiling,clip_timing``
      - ``order_wrong_successor_and_repeated_word``,
        ``order_missing_first_flag``, ``order_misplaced_last_flag``,
        ``order_slot_3``, ``order_missing_last_flag``, ``order_errors_clear``,
        ``order_first_flag_off_tone_0``, ``saturations_below_the_ceiling``,
        ``saturations_step_over_the_ceiling``,
-       ``saturations_held_at_the_ceiling``
+       ``saturations_held_at_the_ceiling``, then the cases of `Clip flag
+       tests`_
      - Each kind of order error, with ``ORDER_ERRORS`` read after each and
        cleared by a write. ``SATURATIONS`` is cleared the same way. Then a
        REINIT with ``R_INIT`` at 0 makes the gain 1, so that a line estimated
        at the top of the range clips on every update. 16,383 such words take
        ``SATURATIONS`` to 65,532, one more steps it over its ceiling to
-       65,535, and two more leave it there.
+       65,535, and two more leave it there. The clip flag tests follow.
    * - ``+test=swap``
      - ``dr6_swap_idle_before_first_sweep``, ``dr6_swap_mid_sweep``,
        ``dr6_table_data_refused_while_pending``,
@@ -212,8 +219,8 @@ with both resets and the initialization that follows them.
      - The line initialization of the Bitterling-VCT interface page, section
        "Line initialization", in every case that the page gives.
 
-All 12 runs pass, and the worst sweep of ``workload`` and ``line_workload``
-is 1,560 cycles (run top-signoff-6).
+All 12 runs pass at both periods, and the worst sweep is 1,560 cycles (run
+bench-periods-1).
 
 Line initialization tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,6 +411,12 @@ pairs to cover every such bit that an odd S can reach, and picks the
 estimates so that the egress coefficient of a first update changes when the
 last digit is one lower or one to three higher.
 
+``tests/cases`` keeps release 2.0's files. Generated again with the current
+model, which holds the clip flags, one line of ``extremes.hex`` changes,
+where the final ``STATUS`` 0x09 becomes 0xF9. The bench leaves bits 7 to 4
+out of that comparison and accepts either value, but it has not been run
+with regenerated files.
+
 What is not checked
 -------------------
 
@@ -438,13 +451,21 @@ it.
 Faults
 ------
 
-Four faults in ``tests/faults/`` each leave out one gating of the line
-initialization, and the top's sign-off configuration lists them. Each is a
-patch on the RTL, and sign-off passes only if the bench then fails, as it
-does for all four (run top-signoff-6). Run test by test on release 1.1's
-RTL, the line tests failed as below on the first three faults, and the other
-tests passed. The fourth was added with release 2.0 and has been run only
-in sign-off, where the line run failed on egress data.
+Nine faults in ``tests/faults/`` each break one rule, four of the line
+initialization and five of the clip flags. Each is a diff against ``rtl/``,
+so a change of the lines around a fault must regenerate its patch. The
+common file of the top, ``signoff/bvct_top.common.toml``, lists all nine, so
+the sign-off of both grades runs them, and sign-off passes only if the bench
+fails on each. In release 3.0 the bench caught all nine at both grades (run
+grade-signoff-1).
+
+Line initialization faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run test by test on release 1.1's RTL, the line tests failed as below on the
+first three faults, and the other tests passed. The fourth was added with
+release 2.0 and has been run only in sign-off, where the line run failed on
+egress data (run top-signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -480,22 +501,54 @@ bits 5 to 2, so no initialization starts. Seven of them stop at the
 initialization`` (or 1 cycle). ``line_refused`` fails because the read that
 must be refused while the line initialization waits is accepted.
 
+Clip flag faults
+~~~~~~~~~~~~~~~~
+
+Every clip flag fault stops the ``order`` run, in which the clip tests
+run, at 8.333 ns and at 7.142 ns (run bench-periods-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Fault
+     - What it breaks
+     - How the bench fails
+   * - ``clip_clear_dropped``
+     - A ``STATUS`` write clears no flag.
+     - A ``STATUS`` read shows line 0's flag set where it was cleared.
+   * - ``clip_clear_unwritten``
+     - A ``STATUS`` write clears every flag, also those whose bits it writes
+       with 0.
+     - A ``STATUS`` read shows line 1's flag cleared where it was kept.
+   * - ``clip_ceiling_unset``
+     - No flag is set while ``SATURATIONS`` stands at 0xFFFF.
+     - A ``STATUS`` read shows line 0's flag clear at the ceiling.
+   * - ``clip_lines_swapped``
+     - Lines 0 and 1 set each other's flags.
+     - A ``STATUS`` read shows line 1's flag where line 0's is expected.
+   * - ``clip_clear_wins``
+     - A clear wins over a set of the same flag in the same cycle.
+     - ``clip_timing`` stops with ``a clear in the cycle of a set removed
+       the flag``.
+
 Coverage and mutants
 --------------------
 
-The bench covers all 403 lines and 221 of the 223 branches (99.1%) of the
-top's RTL (run top-signoff-6). The two branches left lie in the reset
-synchronizer and the ring crossing, as on release 1.1's RTL, where it
-covered 405 of 405 lines and 221 of 223 branches.
+The bench covers all 413 lines and 227 of the 229 branches (99.1%) of the
+top's RTL with the clip flags, at both periods (run bench-periods-1). The
+two branches left lie in the reset synchronizer and the ring crossing, as on
+the RTL of releases 1.1 and 2.0.
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 29 of the 30 and all 20 of the control draw (run
-top-signoff-6), after it proved two more mutants equivalent and left them
-out of the draw. The one survivor is the first of the two below. On the RTL
-of releases 1.0 and 1.1 it caught 28 of the 30, up from 26 before the
-``rounding`` script and the last cases of the ``swap`` run were added, and
-all 20 of the control draw. Two survived. Neither changes a value at the
-ports, but only the first is equivalent.
+bench catches 29 of the 30 and all 20 of the control draw at both periods
+(run bench-periods-1), after it proved two more mutants equivalent and left
+them out of the draw. The one survivor is the first of the two below, as in
+release 2.0 (run top-signoff-6). CI runs coverage and mutants at 8.333 ns
+only. On the RTL of releases 1.0 and 1.1 the bench caught 28 of the 30, up
+from 26 before the ``rounding`` script and the last cases of the ``swap``
+run were added, and all 20 of the control draw. Two survived. Neither
+changes a value at the ports, but only the first is equivalent.
 
 * ``saturations != 16'hffff`` held at 1 in the enable of the
   ``SATURATIONS`` clock gate. At 65,535 a clipped update then clocks the
@@ -548,27 +601,32 @@ Two former survivors are now caught:
   interface page, section Initialization, where the 512-cycle
   initialization runs once every accepted word has left.
 
-Release 2.1 bench
------------------
+A second draw with ``--seed 1`` on release 2.1's RTL passed the bars as
+well. Its mutant in the clip flag logic, ``clip_event[1]`` stuck at 1, was
+caught. Of its survivors, the ``init_copy`` reset and the ``~active_table``
+read enable of table 0 are the known ones above, and ``full_start`` stuck at
+0 in the sequencer's next-group tag has not been examined (run
+eco-signoff-2).
 
-Release 2.1 adds the clip flags of ``STATUS`` bits 7 to 4, as the
+Clip flag tests
+---------------
+
+Release 2.1 added the clip flags of ``STATUS`` bits 7 to 4, as the
 Bitterling-VCT interface page gives in section "Clip flags". Its RTL, bench
-and model are patches on release 2.0's (``eco/rtl.patch``, ``eco/tb.patch``
-and ``eco/model.patch``), so that ``rtl/``, ``tb/`` and ``model/`` still
-build release 2.0. ``make eco-src`` applies them to copies in
-``build/eco/src``, which the design description ``designs/bvct_top_eco.json``
-and the sign-off configuration ``signoff/bvct_top_eco.toml`` read. Build and
-run the bench from those copies as under `Running the bench`_.
+and model changes were patches on release 2.0's sources. Release 3.0 folds
+them into ``rtl/``, ``tb/`` and ``model/``, and ``tb/`` and ``tests/cases``
+equal the locked bench, which is release 2.1's patched bench made ready for
+both periods.
 
 The bench's model sets a line's flag at the rising edge of ``clk`` after an
-egress word whose coefficient of that line was clipped, and keeps the time
-of each set. It holds, for each flag, the values that the flag may have: one
+egress word whose coefficient of that line was clipped, and keeps the time of
+each set. It holds, for each flag, the values that the flag may have: one
 value, or both where the ports leave the outcome open. Every flag of every
-accepted ``STATUS`` read of every run is judged against them. Wherever the bench compares a whole ``STATUS`` value, as a
-case's expected value, against the model or against a script of
-``tests/cases``, it leaves bits 7 to 4 out, so that only the flag check
-judges them. ``python3 build/eco/src/model/bvct_model.py check`` also runs
-the model's own clip flag check and prints ``model: clip flag check
+accepted ``STATUS`` read of every run is judged against them. Wherever the
+bench compares a whole ``STATUS`` value, as a case's expected value, against
+the model or against a script of ``tests/cases``, it leaves bits 7 to 4 out,
+so that only the flag check judges them. ``python3 model/bvct_model.py check``
+also runs the model's own clip flag check and prints ``model: clip flag check
 passed``. That check was seen to fail on a model in which the clear wins.
 
 The interface page, section "Clip flags", fixes a ring access only to an
@@ -583,12 +641,13 @@ flags or not. Where a read sees one of two allowed values on a flag whose
 value was open, that value holds for every later read until the next set or
 clear. Each run ends with ``checked the clip flags at N STATUS reads: J flags
 judged, A against one allowed value and B against two, D open values decided
-by a read, U flags left unjudged``; the bench counts the reads as their
+by a read, U flags left unjudged``. The bench counts the reads as their
 answers arrive, apart from the judging, and fails if U is not 0.
 
-Sign-off takes at most 12 runs, so the three new tests join the ``order``
-run, which becomes ``+test=order,clip_flags,clip_ceiling,clip_timing``. The
-other 11 runs are release 2.0's.
+Sign-off takes at most 12 runs, so the three clip tests join the ``order`` run
+of ``design.json``, which is
+``+test=order,clip_flags,clip_ceiling,clip_timing``. The other 11 runs are
+release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -606,18 +665,17 @@ other 11 runs are release 2.0's.
        ``clip_kept_by_saturations_write``, ``clip_kept_by_reads_with_data``,
        ``clip_kept_by_clears_refused_during_initializations``,
        ``clip_set_between_read_and_clear``, ``clip_cleared_by_core_reset``
-     - The reset value 0, then each line alone, with even lines clipped in
-       the real part and odd lines in the imaginary part, and lines together
-       (0101, 0111 and 1111). A clear of one line's bit keeps the other
-       three, and a clear of two bits keeps the other two. Writes of 0,
-       0x0F and 0xFFFFFF0F clear nothing, and 0xFFFFFFFF clears every flag
-       and leaves the low bits. The flags survive a REINIT, two line
-       initializations and a ``SATURATIONS`` write, after which the counter
-       reads 0, and reads of ``STATUS`` and ``SATURATIONS`` whose data field
-       is all ones. A clear refused during a REINIT and one refused during a line
-       initialization clear nothing. A clip between a ``STATUS`` read and the
-       write-back of the value read survives, and a core reset clears every
-       flag.
+     - The reset value 0, then each line alone, with even lines clipped in the
+       real part and odd lines in the imaginary part, and lines together
+       (0101, 0111 and 1111). A clear of one line's bit keeps the other three,
+       and a clear of two bits keeps the other two. Writes of 0, 0x0F and
+       0xFFFFFF0F clear nothing, and 0xFFFFFFFF clears every flag and leaves
+       the low bits. The flags survive a REINIT, two line initializations and
+       a ``SATURATIONS`` write, after which the counter reads 0, and reads of
+       ``STATUS`` and ``SATURATIONS`` whose data field is all ones. A clear
+       refused during a REINIT and one refused during a line initialization
+       clear nothing. A clip between a ``STATUS`` read and the write-back of
+       the value read survives, and a core reset clears every flag.
    * - ``clip_ceiling``
      - ``clip_ceiling_approach``, ``clip_below_the_ceiling``,
        ``clip_step_over_the_ceiling``, ``clip_line_0_at_the_ceiling`` to
@@ -631,56 +689,55 @@ other 11 runs are release 2.0's.
        step of the two passes
      - A set wins over a clear in the same cycle, and a flag is set at the
        edge of the counter's increment. Each trial sends its request on a
-       ``ring_clk`` edge of one phase class against ``clk`` (below) and has
-       a clip word taken ``D - 32`` ``clk`` cycles after the first rising
-       edge of ``clk`` that follows that ring edge. At each delay the bench
-       reads ``STATUS``, reads ``SATURATIONS``, clears the flags, writes
-       ``SATURATIONS``, clears the flags again and reads ``STATUS`` again.
-       The first clear's word clips lines 0 and 2 and the second's lines 1
-       and 3, each with all four flags set, so the other two lines must come
-       out cleared. After the ``SATURATIONS`` write all four flags must be
-       set. The bench takes the edge at which each word set its flags from
-       its own record of the sets. A delay is judged only where all six
-       words set their flags at the same edge and the two ``STATUS`` reads
-       agree, and then the counter and both clears must find the clip on the
-       same side of the access as the read. Each pass starts at delay 16 (the
-       second at the first's end), steps one cycle later while the clip comes
-       before the access and one earlier while it comes after, and closes
-       when three judged delays in a row set the flags at edges ``e``,
-       ``e + 1`` (or ``e - 1``) and ``e`` again, on alternate sides of the
-       access: the later edge is then the access edge. A pass that does not close within
-       24 delays, or leaves delays 0 to 64, fails the test, and so does a
-       run with fewer than two closed passes. The second pass takes another
-       phase class where one exists.
+       ``ring_clk`` edge of one phase class against ``clk`` (below) and has a
+       clip word taken ``D - 32`` ``clk`` cycles after the first rising edge
+       of ``clk`` that follows that ring edge. At each delay the bench reads
+       ``STATUS``, reads ``SATURATIONS``, clears the flags, writes
+       ``SATURATIONS``, clears the flags again and reads ``STATUS`` again. The
+       first clear's word clips lines 0 and 2 and the second's lines 1 and 3,
+       each with all four flags set, so the other two lines must come out
+       cleared. After the ``SATURATIONS`` write all four flags must be set.
+       The bench takes the edge at which each word set its flags from its own
+       record of the sets. A delay is judged only where all six words set
+       their flags at the same edge and the two ``STATUS`` reads agree, and
+       then the counter and both clears must find the clip on the same side of
+       the access as the read. Each pass starts at delay 16 (the second at the
+       first's end), steps one cycle later while the clip comes before the
+       access and one earlier while it comes after, and closes when three
+       judged delays in a row set the flags at edges ``e``, ``e + 1`` (or
+       ``e - 1``) and ``e`` again, on alternate sides of the access. The later
+       edge is then the access edge. A pass that does not close within 24
+       delays, or leaves delays 0 to 64, fails the test, and so does a run
+       with fewer than two closed passes. The second pass takes another phase
+       class where one exists.
 
 A request taken at a ``ring_clk`` edge reaches the register file a fixed
 number of ``clk`` edges after the first ``clk`` edge that follows, unless an
 edge of ``clk`` coincides with that ring edge or with one of the next four,
-which the crossing may wait for, and the same for every kind of request
-(the interface page, section "Register ring"). The bench therefore cuts the ``clk`` period
-at each phase where a rising or falling ``clk`` edge meets one of those ring
-edges, and takes all trials of a pass from ring edges whose phase lies in
-one arc between two cuts, or exactly on one cut. It reads the phase from
-the edges' times in ps, so the classes hold at any ``clk`` period and any
-phase of ``ring_clk``; ``+ring_offset_ns`` moves the first ``ring_clk`` edge
-(3.717 ns by default). Across ten periods from 7.0 to 8.4 ns and eight
-phases of ``ring_clk``, every pass closed, the access came at flag edge 6, 7
-or 8 depending on the period and the phase class, and every step tried was
-judged (run bench-periods-1).
+which the crossing may wait for, and the same for every kind of request (the
+interface page, section "Register ring"). The bench therefore cuts the ``clk``
+period at each phase where a rising or falling ``clk`` edge meets one of those
+ring edges, and takes all trials of a pass from ring edges whose phase lies in
+one arc between two cuts, or exactly on one cut. It reads the phase from the
+edges' times in ps, so the classes hold at any ``clk`` period and any phase of
+``ring_clk``. ``+ring_offset_ns`` moves the first ``ring_clk`` edge (3.717 ns
+by default). Across ten periods from 7.0 to 8.4 ns and eight phases of
+``ring_clk``, every pass closed, the access came at flag edge 6, 7 or 8
+depending on the period and the phase class, and every step tried was judged
+(run bench-periods-1).
 
-The ``clip_timing`` test of release 2.1 was seen to fail on a flag set one
-edge late (``SATURATIONS took the clip before the access, the flag after
-it``). The search was seen to fail with its passes cut to one delay
-(``+clip_steps=1``: ``pass 0 found no edge where the clip meets the access
-within 1 delays``), the fault ``clip_clear_wins`` stops it at both periods
-(``a clear in the cycle of a set removed the flag``), and the count of
-unjudged flags was seen to fail on a copy of the bench that skips the flags
-of one read (run bench-periods-1).
+The ``clip_timing`` test was seen to fail on a flag set one edge late
+(``SATURATIONS took the clip before the access, the flag after it``). The
+search was seen to fail with its passes cut to one delay (``+clip_steps=1``:
+``pass 0 found no edge where the clip meets the access within 1 delays``), the
+fault ``clip_clear_wins`` stops it at both periods (``a clear in the cycle of
+a set removed the flag``), and the count of unjudged flags was seen to fail on
+a copy of the bench that skips the flags of one read (run bench-periods-1).
 
-Results
-~~~~~~~
+Results at both periods
+~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: The release 2.1 bench through sign-off's checks (run bench-periods-1)
+.. list-table:: The clip run through sign-off's checks, on release 2.1's patched sources with the bench of commit de8133e (run bench-periods-1)
    :header-rows: 1
 
    * - Figure
@@ -715,72 +772,9 @@ Results
      - 4.3 s, against the design description's budget of 40 s
      - 4.4 s
 
-The faults are listed under `Clip flag faults`_. Release 2.0's
-configuration, which CI still runs, passes release 2.0's bench on release
-2.0's sources at both periods, and so does the partition's. Run on the release 2.1 RTL, that bench fails
-only in the ``vectors`` run, on a ``STATUS`` read whose flag bits are set.
-
-Clip flag faults
-~~~~~~~~~~~~~~~~
-
-Five faults in ``tests/faults/`` each break one rule of the clip flags. The
-configuration ``signoff/bvct_top_eco.toml`` lists them, and sign-off passes
-only if the bench fails on each. Every one stops the ``order`` run, in
-which the clip tests run, at 8.333 ns and at 7.142 ns (``make
-faults-period``, run bench-periods-1). The four faults of the line
-initialization are listed in release 2.0's configuration only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 34 42
-
-   * - Fault
-     - What it breaks
-     - How the bench fails
-   * - ``clip_clear_dropped``
-     - A ``STATUS`` write clears no flag.
-     - A ``STATUS`` read shows line 0's flag set where it was cleared.
-   * - ``clip_clear_unwritten``
-     - A ``STATUS`` write clears every flag, also those whose bits it writes
-       with 0.
-     - A ``STATUS`` read shows line 1's flag cleared where it was kept.
-   * - ``clip_ceiling_unset``
-     - No flag is set while ``SATURATIONS`` stands at 0xFFFF.
-     - A ``STATUS`` read shows line 0's flag clear at the ceiling.
-   * - ``clip_lines_swapped``
-     - Lines 0 and 1 set each other's flags.
-     - A ``STATUS`` read shows line 1's flag where line 0's is expected.
-   * - ``clip_clear_wins``
-     - A clear wins over a set of the same flag in the same cycle.
-     - ``clip_timing`` stops with ``a clear in the cycle of a set removed
-       the flag``.
-
-The fault patches are diffs against the patched RTL. A change of
-``eco/rtl.patch`` around ``bvct_registers.v`` must therefore regenerate
-them.
-
-Release 2.1 coverage and mutants
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bench covers every line and all but two branches of the release 2.1
-RTL. The two branches left are release 2.0's, in the reset synchronizer and
-the ring crossing. The one surviving mutant of the main draw is release
-2.0's known one, ``saturations != 16'hffff`` held at 1 in the enable of the
-``SATURATIONS`` clock gate, which changes no register (run eco-signoff-2).
-
-A second draw with ``--seed 1`` passed the bars as well. Its mutant in the
-new logic, ``clip_event[1]`` stuck at 1, was caught. Of its survivors, the
-``init_copy`` reset and the ``~active_table`` read enable of table 0 are the
-known ones above, and ``full_start`` stuck at 0 in the sequencer's
-next-group tag has not been examined.
-
-Release 2.1 vectors
-~~~~~~~~~~~~~~~~~~~
-
-``tests/cases`` keeps release 2.0's files. Generated again with the release
-2.1 model, one line of ``extremes.hex`` changes, where the final ``STATUS``
-0x09 becomes 0xF9. The bench leaves bits 7 to 4 out of that comparison and
-accepts either value, but it has not been run with regenerated files.
+The faults are listed under `Clip flag faults`_. The patched sources of
+this run are the RTL, bench and model that release 3.0 folds in, and the
+folded RTL was proved equal to them (run rtl-equiv-2).
 
 Weaknesses
 ~~~~~~~~~~
@@ -788,7 +782,7 @@ Weaknesses
 * The phase classes of ``clip_timing`` assume that the crossing reaches the
   register file within four ``ring_clk`` edges of taking a request and
   samples on ``clk`` edges. A crossing that waited longer would need more
-  cuts of the ``clk`` period; the test would then fail on a judged delay
+  cuts of the ``clk`` period. The test would then fail on a judged delay
   rather than pass, since every trial of a pass must agree.
 * Every accepted ``STATUS`` answer goes through the flag check, so the count
   of unjudged flags is 0 by construction. It guards against a change that
@@ -806,169 +800,211 @@ Weaknesses
   so the flag check judges nothing in them.
 
 In CI
-~~~~~
+-----
 
-``make function-eco`` applies the patches and runs sign-off's lock, design,
-bench, coverage and mutant checks on the patched copy, into
-``build/ci/function_bvct_top_eco``. ``make bench-period`` writes copies of
-the partition's, release 2.0's and release 2.1's configurations that differ
-only in a ``clk`` period of 7.142 ns (``scripts/bench_period.py``), runs the
-three benches side by side into ``build/ci/period_7_142`` and prints the
-clip run's counts. ``make ci`` includes both beside the release 2.0 jobs, so
-a change that breaks either release at either period fails CI.
-``make clip-sweep`` runs ``clip_timing`` at ten periods and eight phases of
-``ring_clk`` and judges the runs with ``scripts/clip_sweep.py``; it takes
-about 6 minutes and is not part of CI. The
-clip flag faults are not among these checks and run with the sign-off of
-the change (``make signoff-eco``). CI's table read check runs release 2.0's
-bench, and ``make project-checks-eco`` runs it on the patched one.
-
-RTL equivalence with release 1.1
---------------------------------
-
-Release 2.0 must keep the function of release 1.1 exactly. Its RTL holds the
-line initialization, and the gating of the table writes now comes from a
-register of its own, so that the registers of the two releases do not
-match one to one. ``make equiv-rtl`` therefore proves the top's RTL equal to
-release 1.1's RTL (commit 723bcf6, release 1.0's RTL with the line
-initialization applied) by comparing outputs. The equivalence tool runs
-twice on ``bvct_top``, once with each design as the golden, with the
-partitions as black boxes, and leaves every register free after reset. The
-job builds release 1.1's RTL from the repository's history, and ``tools/``
-holds its command. Only a proof passes, and a run that ends without an
-answer fails.
+``make ci``, the test command of the README, runs the bench at both periods
+through the configurations of both grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Result
-   * - Verdict
-     - equivalent, with each design as the golden in turn (run rtl-equiv-1)
-   * - Run time
-     - 3 s and 13 s for the two jobs, 16 s for the whole script on 4
-       threads
-   * - Seen to fail on a changed RTL
-     - not equivalent in both jobs, exit 1, on a copy where the current
-       group tag is cleared by ``init_start`` instead of ``full_start``. A
-       folder without RTL stops the script with exit 5.
+   * - Target
+     - What it runs
+   * - ``make check-designs``
+     - writes the 140 MHz design files again and fails where a committed
+       copy differs
+   * - ``make function-top``, ``make function-trk``
+     - sign-off's lock, design, bench, coverage and mutant checks of the
+       120 MHz configurations, at 8.333 ns
+   * - ``make function-top-140``, ``make function-trk-140``
+     - the lock, design and bench checks of the 140 MHz configurations, at
+       7.142 ns
+   * - ``make table-reads``
+     - the table read check on the RTL
+   * - ``make place-trk``, ``make check-trk``, ``make check-top``
+     - the placements and the floorplan check of both levels
+   * - ``make equiv-place-trk``
+     - the placed partition's netlist against the RTL
+   * - ``make early-trk``, ``make early-top``
+     - the early sign-off of both grades at each level
 
-Clock domain crossings are not judged by this proof. Sign-off's crossing
-check covers them.
+A change that breaks the bench at either period fails CI. Coverage and
+mutants run at 8.333 ns only, and held the same bars at 7.142 ns (run
+bench-periods-1). The nine faults are not part of CI and run in the
+sign-off of both top configurations.
+
+``make clip-sweep`` runs ``clip_timing`` alone at ten periods from 7.0 to
+8.4 ns and eight phases of ``ring_clk`` on ``signoff/bvct_top.toml``, and
+judges the 80 runs with ``scripts/clip_sweep.py``. It takes about 6 minutes
+and is not part of CI.
+
+RTL equivalence
+---------------
+
+Release 3.0 must keep the function of release 2.1 exactly. ``make
+equiv-rtl-top`` and ``make equiv-rtl-trk`` prove each level's RTL equal to
+release 2.1's, which the job rebuilds from commit 52bb152 by applying that
+release's RTL patch, so it needs the repository's history back to that
+commit. The equivalence tool runs twice on each level, once with each design
+as the golden. Registers are free, the level's resets are held for the first
+cycles, ``scan_en`` is held at 0, and the SRAMs, and at the top the four
+partitions, are compared at their pins. ``tools/`` holds the command. Only a
+proof passes, and a run that ends without an answer fails.
+
+.. list-table:: Proofs against release 2.1 (run rtl-equiv-2)
+   :header-rows: 1
+
+   * - Input
+     - Golden release 2.1
+     - Golden release 3.0
+     - Exit
+   * - RTL of ``bvct_top``
+     - equivalent, 1 s
+     - equivalent, 1 s
+     - 0
+   * - RTL of ``bvct_trk``
+     - equivalent, 7 s
+     - equivalent, 7 s
+     - 0
+   * - Partition copy whose divider takes digit 1 where the last stage's
+       compare gives 2
+     - not equivalent, 2 s
+     - not equivalent, 1 s
+     - 1
+   * - Release e76f3d3, which carries no RTL patch
+     - not run
+     - not run
+     - 5
+
+The partition's RTL did not change in release 2.1 or in the fold-in. No
+RTL change was made for timing (run speed-place-1), so these two proofs are
+the whole of the equivalence to release 2.1, and none of it rests on
+simulation. The netlists synthesized at 7.142 ns were proved equal to the
+RTL as well (``make equiv-trk`` and ``make equiv-top``, run rtl-equiv-2).
+Sign-off's own RTL check still leaves 196 of 9,844 compare points of the
+multipliers' high stages to 20,000 random cycles rather than a proof, as in
+release 2.1.
+
+Release 2.0 was proved equal to release 1.1 in the same way, by comparing
+outputs, because its table write enable comes from a register of its own
+and the registers of the two releases do not match one to one (run
+rtl-equiv-1). Clock domain crossings are not judged by these proofs.
+Sign-off's crossing check covers them.
 
 Spare cells in the project checks
 ---------------------------------
 
 Both levels hold clusters of spare cells (the Bitterling-VCT floorplan page,
 section "Spare cells"), and the name of every spare instance begins with
-``spare_``. A spare flop is a scan flop held in reset with its clock tied
-low, and no chain holds it. A check that lists every scan flop, or every
-clock pin of a flop, as a register would therefore fail on it. Each project
-check that lists registers takes its sinks from the registers that the
-clock reaches, or leaves ``spare_*`` out by name, and its output says which
-and how many spares it left out. None leaves out more than ``spare_*``, so a
-design register that no clock reaches, or that no chain holds, still fails
-the check.
+``spare_``. A spare flop is a scan flop held in reset, with its clock on
+``clk``, and no chain holds it. The clock tree measurements require every
+spare flop on ``clk`` and fail on one off it, but leave the spare flops out
+of the skew, because they hang on leaves of their own and hold no data. The
+scan shift check leaves ``spare_*`` out by name and prints how many, so a
+design register that no chain holds still fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Registers taken from
-     - Spares left out
+     - Spare flops
    * - Clock tree measurement of ``bvct_trk``
-     - every flip-flop of the level, spares left out by name
-     - 25
+     - every flip-flop of the level
+     - 25, left out of the skew
    * - Clock tree measurement of ``bvct_top``
      - the flip-flops that each clock reaches, and it fails on any other
-       flip-flop that is not a spare
-     - 40
+       flip-flop
+     - 41, on ``clk`` and left out of the skew
    * - Scan shift
      - every scan flop of the final netlist must lie on a chain, spares
        left out by name
-     - 25 in the partition, 40 at the top
+     - 25 in the partition, 41 at the top, left out
    * - Reset X check
      - none, because it judges the control outputs only
      - none
 
-The figures are those of run own-checks-5. Each changed check was seen to
-fail once on a bad input (run check-bad-5).
+Project checks at both grades
+-----------------------------
 
-Project checks on the changed top
----------------------------------
+``make project-checks`` runs the scan shift check, the reset X check, the
+table read check and the flat timing check on release 3.0's routed levels,
+and ``make signoff`` runs it after the sign-off of the four configurations.
+The Bitterling-VCT floorplan page, section "Project checks", gives how each
+check works.
 
-``make project-checks-eco`` runs the four project checks on release 2.1's
-changed top, with the committed spare map, and with the patched RTL and
-bench for the reset check and the table read check. The partition is
-release 2.0's. ``make measure-eco``, ``make correlate-eco`` and
-``make check-eco`` measure the changed top as the released one, and
-``make signoff`` runs all four besides the sign-off of the change.
-
-Each check that lists registers reads the spare map. It counts the used
-spare flops as the registers that they implement and leaves the unused ones
-out by name. The scan shift check traces a used flop's clock through its
-pair of inverting spares, and follows a NOR2 there only where its second
-input is driven by a tie-low cell. On the changed netlist with that input
-moved to a signal, the check stops with ``SCAN SHIFT FAIL: bvct_top: 1
-chains are clocked or routed wrongly`` (run check-bad-6). Run check-bad-6
-also records the bad inputs on which each check that reads the map was seen
-to fail, as the Bitterling-VCT floorplan page gives in section "Spare
-cells".
-
-.. list-table:: Project checks on the changed top (run own-checks-6)
+.. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-   * - Scan chains of ``bvct_top``, with the map
-     - 2,518 flops on chains, 8 of them used spares, and 32 unused spare
-       flops left out by name. All 9 chains shift through, the ``clk``
-       chains 1,785 to 1,792 flops long and the ``ring_clk`` chain 166.
-   * - X on control outputs, patched RTL and netlist
-     - pass on both
-   * - Table reads, the 12 runs of the patched bench on the patched RTL
-     - no read outside a prefetch of the active table
-   * - Flat timing, both modes at the slow and fast corners
-     - pass, the worst setup path inside each partition as before and the
-       worst hold path from ``scan_in[2]`` into ``u_egress.eg_data[46]``
-   * - ``clk`` tree at the slow corner
-     - mean insertion delay 2.463 ns, skew and table leads within their
-       limits
-   * - Channels, TopMetal2 spacing
-     - within 40 um, closest 6.42 um over 72 runs
-   * - Floorplan check with the map
-     - all targets met, farthest register 149.3 um from cluster 3
+     - What it runs
+     - ``clk`` period
+   * - Scan shift
+     - the 8 chains of the partition and the 9 of the top on the final
+       netlists
+     - 40 ns, as in shift
+   * - X on control outputs
+     - the RTL of ``design.json`` and the final netlists, 4,000 ``clk``
+       cycles after reset
+     - 8.333 ns, fixed in ``tests/reset/reset_xcheck_tb.sv``
+   * - Table reads
+     - the 12 bench runs of ``design.json`` on the RTL, with the checker
+       bound in
+     - 8.333 ns, the period of ``design.json``
+   * - Flat timing
+     - ``func`` and ``shift`` at the slow and fast corners
+     - 8.333 ns and 7.142 ns, eight sessions
 
-.. list-table:: Figures that moved, release 2.0 against release 2.1 (runs
-   own-checks-5 and own-checks-6)
+Only the flat timing check judges the 140 MHz grade. The bench at 7.142 ns
+runs in the sign-off and CI jobs of the 140 MHz configurations, and the
+reset and table read checks have not been run at that period.
+
+Results of release 3.0
+----------------------
+
+Sign-off passed in all four configurations on release 3.0's layouts (run
+grade-signoff-1), and every project check passed at both grades (run
+own-checks-7). The timing, power and layout figures are given in the
+Bitterling-VCT floorplan page and the Bitterling-VCT integration page.
+
+.. list-table:: Function and project checks of release 3.0 (runs
+   grade-signoff-1 and own-checks-7)
    :header-rows: 1
 
-   * - Figure
-     - Release 2.0
-     - Release 2.1
-   * - Flat setup, flat hold (ns)
-     - +0.971, +0.060
-     - +0.971, +0.054
-   * - ``clk`` skew at the slow corner, limit 0.20 ns
-     - 0.157 ns
-     - 0.194 ns
-   * - Table 0 and table 1 clock lead, slow corner, 0.84 +- 0.1 ns
-     - 0.800, 0.743 ns
-     - 0.804, 0.746 ns
-   * - Spares used, left
-     - 0, 640
-     - 41, 599
-   * - Global-route capacitance against OpenRCX
-     - +2.6%
-     - +1.95%
+   * - Check
+     - ``bvct_top``
+     - ``bvct_trk``
+   * - Bench runs, both grades
+     - all pass, the worst sweep 1,560 cycles at both periods
+     - all pass
+   * - Line and branch coverage
+     - 100% of lines, 227 of 229 branches (99.1%)
+     - 100% of lines, 100% of branches
+   * - Mutants caught
+     - 29 of 30 (96.7%), control draw 100%
+     - 29 of 30 (96.7%), control draw 85%
+   * - Faults, both grades
+     - all nine caught, four of the line initialization and five of the
+       clip flags, each by the bench
+     -
+   * - RTL check
+     -
+     - 196 of 9,844 compare points of the multipliers' high stages rest on
+       20,000 random cycles, as in release 2.1
+   * - Scan shift
+     - ``clk`` chains of 1,786 and 1,790 flops and a ``ring_clk`` chain of
+       166, ``SCAN SHIFT PASS``
+     - chains of 373 and 374 flops, ``SCAN SHIFT PASS``
+   * - X on control outputs, RTL and final netlists at 8.333 ns
+     - pass
+     -
+   * - Table reads, on the RTL at 8.333 ns
+     - ``TABLE READS PASS``
+     -
+   * - Flat timing, every mode and corner at both periods
+     - pass, worst ``func`` setup +0.366 ns at 7.142 ns and +1.557 ns at
+       8.333 ns, worst hold +0.082 ns
+     -
 
-The flat hold fell by 6 ps on the scan path into ``eg_data[46]``, whose
-clock net is among the eight that gained loads. The 276 old registers under
-those nets are clocked 0.009 to 0.082 ns later at the slow corner and 0.003
-to 0.026 ns later at the fast one (``leaf_arrivals.log`` against
-``leaf_arrivals_start.log``). The skew rose because five of the new
-registers hang one level above the leaves behind their clock pairs. The
-stage prediction of ``make correlate-eco`` reads the changed top's sign-off
-report, so run it after the sign-off of the change. Its worst setup slack on
-global routes lies 22 ps above sign-off's, against 21 ps on release 2.0
-(run eco-signoff-2).
+The release bars and the rebuild from a clean checkout are recorded by run
+release-5.

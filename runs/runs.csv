@@ -64,3 +64,12 @@ eco-signoff-2,bvct_top,signoff,1.632,0.000,0.054,0,0,227150,95e0f83
 own-checks-6,both,flat,0.971,0.000,0.054,,,,95e0f83
 release-4,bvct_trk,release,0.971,0.000,0.087,0,0,305667,52bb152
 release-4,bvct_top,release,1.632,0.000,0.054,0,0,227150,52bb152
+speed-place-1,bvct_trk,place,0.477,0.000,,0,,,3f40883+wt
+speed-place-1,bvct_top,place,0.581,0.000,,0,,,3f40883+wt
+spare-leaves-1,bvct_trk,cts,,,,,,,35674d9
+top-cts-6,bvct_top,route,0.365,0.000,0.088,0,0,,24794e1+wt
+grade-signoff-1,bvct_trk,sign-off 120 MHz,1.276,0.000,0.093,0,0,308729,891ce6c
+grade-signoff-1,bvct_trk,sign-off 140 MHz,0.423,0.000,0.093,0,0,308729,891ce6c
+grade-signoff-1,bvct_top,sign-off 120 MHz,1.558,0.000,0.082,0,0,235879,891ce6c
+grade-signoff-1,bvct_top,sign-off 140 MHz,0.367,0.000,0.082,0,0,235879,fd38f49
+own-checks-7,both,flat 140 MHz,0.366,0.000,0.082,,,,5470252
