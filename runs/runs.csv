@@ -73,3 +73,7 @@ grade-signoff-1,bvct_trk,sign-off 140 MHz,0.423,0.000,0.093,0,0,308729,891ce6c
 grade-signoff-1,bvct_top,sign-off 120 MHz,1.558,0.000,0.082,0,0,235879,891ce6c
 grade-signoff-1,bvct_top,sign-off 140 MHz,0.367,0.000,0.082,0,0,235879,fd38f49
 own-checks-7,both,flat 140 MHz,0.366,0.000,0.082,,,,5470252
+release-5,bvct_trk,release 120 MHz,1.276,0.000,0.093,0,0,308729,fd38f49
+release-5,bvct_trk,release 140 MHz,0.423,0.000,0.093,0,0,308729,fd38f49
+release-5,bvct_top,release 120 MHz,1.558,0.000,0.082,0,0,235879,fd38f49
+release-5,bvct_top,release 140 MHz,0.367,0.000,0.082,0,0,235879,fd38f49
