@@ -499,9 +499,9 @@ Pictures
 
 ``make image-spares`` draws each routed level with its spare cells
 highlighted, into ``doc/images/bvct_trk_spares.png`` and
-``doc/images/bvct_top_spares.png``. The pictures below were drawn from
-release 2.0's routed levels and have not been drawn again for release 3.0,
-whose top has the slid cluster beside table 1.
+``doc/images/bvct_top_spares.png``. The pictures below show release 3.0's
+routed levels (run grade-signoff-1), the top with the slid cluster beside
+table 1.
 
 .. image:: images/bvct_trk_spares.png
    :width: 50%
