@@ -284,8 +284,10 @@ level.
 Each configuration includes the locked limits of its own name
 (``signoff/NAME.limits.toml``) and the common file of its level
 (``signoff/LEVEL.common.toml``), which holds the files, macros, ports,
-crossings and faults of both grades. Both configurations of a level read the
-same DEF, GDS and views. The 140 MHz design files differ from the 120 MHz
+crossings and faults of both grades. The top's entry for the partition stands
+in each top configuration instead, because it names the partition's sign-off
+report of the same grade, whose power the top counts. Both configurations of
+a level read the same DEF, GDS and views. The 140 MHz design files differ from the 120 MHz
 ones only in the period of ``clk``. ``make designs`` writes them with
 ``scripts/grade_design.py``, and ``make check-designs`` fails in CI where a
 committed copy differs from the script's output. Sign-off passes the design
