@@ -69,3 +69,8 @@ max = 1562
 [[goal]]
 figure = "die_area_um2"
 max = 5886005
+
+# Workload power, typical corner: release 3.0's 208.03 mW less the row buffers' estimate
+[[goal]]
+figure = "power_mw"
+max = 193.1

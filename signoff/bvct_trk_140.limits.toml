@@ -31,3 +31,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[goal]]
 figure = "die_area_um2"
 max = 1048397
+
+# Workload power, typical corner: release 3.0's 46.54 mW less the row buffers' estimate
+[[goal]]
+figure = "power_mw"
+max = 43.0
