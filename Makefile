@@ -27,6 +27,12 @@ CORNERS := fast typ slow
 .PHONY: synth synth-trk synth-top equiv-trk equiv-top kit fit-kit
 .PHONY: floorplan-trk place-trk views-trk floorplan-top place-top FORCE
 
+# One line break, to run a recipe's lines once for each item of a list
+define newline
+
+
+endef
+
 # Content stamps
 # A stamp lists the checksums of a step's inputs and settings. It is rewritten only when they change, so a step
 # runs again on a change of content, and a fresh date alone starts nothing.
@@ -325,7 +331,6 @@ CHECK_SOURCE_bvct_top ?= build/bvct_top
 CHECK_SPARE_MAP_bvct_trk ?=
 CHECK_SPARE_MAP_bvct_top ?=
 XCHECK_DESIGN ?= design.json
-TABLE_READS_DESIGN ?= design.json
 TABLE_READS_SECONDS ?= 120
 
 # Write each level's final netlist and extraction from links to its routed database and DEF, in the
@@ -362,29 +367,35 @@ scan-shift: $(CHECK_NETLISTS)
 	$(call scan_shift_level,bvct_top)
 
 # Check the control outputs for X after reset, on the RTL and on the final netlists
+# at each grade's clk period
+XCHECK_PERIODS ?= 8.333 7.142
+
 define reset_xcheck_view
-	python3 scripts/reset_xcheck.py prepare --view $(1) --design $(XCHECK_DESIGN) $(CHECK_NETLIST_WORDS) --out $(CHECKS)/xcheck_$(1)
-	$(call run_check_simulation,$(CHECKS)/xcheck_$(1)/sim.f,reset_xcheck_tb,$(CHECKS)/xcheck_$(1)/sim.log) \
-		|| { echo "XCHECK FAIL: $(1): the simulation failed"; exit 1; }
-	python3 scripts/reset_xcheck.py judge --view $(1) --out $(CHECKS)/xcheck_$(1)
+	python3 scripts/reset_xcheck.py prepare --view $(1) --design $(XCHECK_DESIGN) $(CHECK_NETLIST_WORDS) --out $(CHECKS)/xcheck_$(1)_$(2)
+	$(call run_check_simulation,$(CHECKS)/xcheck_$(1)_$(2)/sim.f,reset_xcheck_tb +period_ns=$(2),$(CHECKS)/xcheck_$(1)_$(2)/sim.log) \
+		|| { echo "XCHECK FAIL: $(1) at $(2) ns: the simulation failed"; exit 1; }
+	python3 scripts/reset_xcheck.py judge --view $(1) --period $(2) --out $(CHECKS)/xcheck_$(1)_$(2)
 endef
 
 reset-xcheck: $(CHECK_NETLISTS)
-	$(call reset_xcheck_view,rtl)
-	$(call reset_xcheck_view,netlist)
+	$(foreach period,$(XCHECK_PERIODS),$(call reset_xcheck_view,rtl,$(period))$(newline)$(call reset_xcheck_view,netlist,$(period))$(newline))
 
-# Run every bench test on the RTL with the table read checker bound in, and judge all runs
-# before failing on any. A run that hangs is stopped after TABLE_READS_SECONDS.
-TABLE_READS := $(CHECKS)/table_reads
+# Run every bench test on the RTL with the table read checker bound in, at each grade's clk period, and judge
+# all runs of a grade before failing on any. A run that hangs is stopped after TABLE_READS_SECONDS.
+TABLE_READS_DESIGNS ?= design.json designs/bvct_top_140.json
+
+define table_reads_design
+	python3 scripts/table_reads.py prepare --design $(1) --out $(2)
+	@while read -r run top timescale plusargs; do \
+		$(call run_bench_simulation,$(2)/sim.f,$$top,$$timescale,$$plusargs,$(2)/$$run.log,$(TABLE_READS_SECONDS)); \
+		status=$$?; echo $$status > $(2)/$$run.exit; \
+		echo "table reads: ran $$run, exit status $$status"; \
+	done < $(2)/runs.txt
+	python3 scripts/table_reads.py judge --out $(2)
+endef
 
 table-reads:
-	python3 scripts/table_reads.py prepare --design $(TABLE_READS_DESIGN) --out $(TABLE_READS)
-	@while read -r run top timescale plusargs; do \
-		$(call run_bench_simulation,$(TABLE_READS)/sim.f,$$top,$$timescale,$$plusargs,$(TABLE_READS)/$$run.log,$(TABLE_READS_SECONDS)); \
-		status=$$?; echo $$status > $(TABLE_READS)/$$run.exit; \
-		echo "table reads: ran $$run, exit status $$status"; \
-	done < $(TABLE_READS)/runs.txt
-	python3 scripts/table_reads.py judge --out $(TABLE_READS)
+	$(foreach design,$(TABLE_READS_DESIGNS),$(call table_reads_design,$(design),$(CHECKS)/table_reads_$(basename $(notdir $(design))))$(newline))
 
 # Time the top flat with the partition's netlist, one mode and corner a session,
 # and list every run before failing on any

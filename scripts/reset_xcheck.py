@@ -49,8 +49,15 @@ def judge(args):
     figures = re.findall(r"^(clk cycles checked|ring_clk cycles checked|words accepted|ring frames sent).*$", text, re.M)
     if len(figures) != 4 or "XCHECK PASS" not in text:
         raise CheckError("the run found X on a control output, saw no traffic, or did not finish")
+    period = re.search(r"^clk period ([0-9.]+) ns$", text, re.M)
+    if args.period is not None and (not period or abs(float(period.group(1)) - args.period) > 1e-6):
+        raise CheckError(f"the run did not clock clk at {args.period} ns")
     for line in re.findall(r"^(?:clk cycles|ring_clk cycles|words accepted|ring frames).*$", text, re.M):
         print(f"{args.view}: {line}")
+
+
+def period_words(args):
+    return "" if args.period is None else f" at {args.period:g} ns"
 
 
 def main():
@@ -61,15 +68,16 @@ def main():
     parser.add_argument("--partition", default="build/own/bvct_trk/6_final.v")
     parser.add_argument("--netlist", default="build/own/bvct_top/6_final.v")
     parser.add_argument("--testbench", default="tests/reset/reset_xcheck_tb.sv")
+    parser.add_argument("--period", type=float)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         prepare(args) if args.step == "prepare" else judge(args)
     except (CheckError, OSError, KeyError, ValueError) as error:
-        print(f"XCHECK FAIL: {args.view}: {error}")
+        print(f"XCHECK FAIL: {args.view}{period_words(args)}: {error}")
         return 1
     if args.step == "judge":
-        print(f"XCHECK PASS: {args.view}")
+        print(f"XCHECK PASS: {args.view}{period_words(args)}")
     return 0
 
 

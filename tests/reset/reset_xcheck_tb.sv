@@ -4,7 +4,6 @@
 
 module reset_xcheck_tb;
 
-    localparam real CLK_PERIOD = 8.333;
     localparam real RING_PERIOD = 40.0;
     localparam real RING_PHASE = 13.7;
     localparam int RESET_CYCLES = 3;
@@ -60,7 +59,14 @@ module reset_xcheck_tb;
     bit done = 1'b0;
 
     // Clocks
-    always #(CLK_PERIOD / 2) clk = ~clk;
+    real clk_period = 8.333;
+
+    initial begin
+        if ($value$plusargs("period_ns=%f", clk_period)) begin
+            $display("clk period %0.3f ns", clk_period);
+        end
+        forever #(clk_period / 2) clk = ~clk;
+    end
 
     initial begin
         #(RING_PHASE);
