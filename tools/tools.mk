@@ -5,8 +5,8 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# Synthesize level $(1) into build/$(1)
-run_synthesis = $(SYNTH) tools/synth.tcl $(1) build/$(1) $(THREADS) $(QUOTIENT_WIDTH) 2>&1 | tee build/$(1)/synth.log
+# Synthesize level $(1) into build/$(1), or into folder $(2) where given
+run_synthesis = $(SYNTH) tools/synth.tcl $(1) $(or $(2),build/$(1)) $(THREADS) $(QUOTIENT_WIDTH) 2>&1 | tee $(or $(2),build/$(1))/synth.log
 
 # Run layout stage $(2) of level $(1); $(3) adds environment words, $(4) names the log
 run_layout = LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) $(3) $(PNR) -exit flow/lib/$(2).tcl 2>&1 | tee build/$(1)/$(4).log
