@@ -64,6 +64,18 @@ build/%/synth.v: build/%/synth.sum
 	$(call run_synthesis,$*)
 	@grep -E '^(cells|registers|area|worst slack)' build/$*/synth_results.txt
 
+# Synthesize the partition at each supported quotient width, each into a folder of its own
+SYNTH_WIDTHS ?= 12 14 16 18
+.PHONY: synth-widths
+synth-widths: $(foreach width,$(SYNTH_WIDTHS),build/bvct_trk_q$(width)/synth.v)
+
+$(foreach width,$(SYNTH_WIDTHS),$(eval $(call stamp,build/bvct_trk_q$(width)/synth.sum,$(RTL) constraints/bvct_trk.func.sdc tools/synth.tcl $(KIT),$(width))))
+
+build/bvct_trk_q%/synth.v: override QUOTIENT_WIDTH = $*
+build/bvct_trk_q%/synth.v: build/bvct_trk_q%/synth.sum
+	$(call run_synthesis,bvct_trk,build/bvct_trk_q$*)
+	@grep -E '^(cells|registers|area|worst slack)' build/bvct_trk_q$*/synth_results.txt
+
 # Equivalence of the synthesized netlists with the RTL
 equiv-trk: build/eq_bvct_trk/verdict.txt
 equiv-top: build/eq_bvct_top/verdict.txt

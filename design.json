@@ -12,6 +12,7 @@
     "rtl/bvct_reset_sync.v",
     "rtl/bvct_table_ram.v",
     "rtl/bvct_ingress.v",
+    "rtl/bvct_header_line.v",
     "rtl/bvct_sequencer.v",
     "rtl/bvct_qr_table.v",
     "rtl/bvct_registers.v",

@@ -412,11 +412,11 @@ module bvct_sequencer (
     endgenerate
 
     // Header delay line
-    // Stage k holds the header of the update whose broadcast registers were
-    // loaded k edges ago, so stage 22 meets the returns at the egress register.
-    reg [22:0] line_valid;
-    reg [11:0] line_header [0:22];
-    integer    k;
+    // The line's output holds the header of the update whose broadcast
+    // registers were loaded 22 edges earlier, so it meets the returns at the
+    // egress register.
+    reg  [22:0] line_valid;
+    wire [11:0] line_output;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -426,16 +426,20 @@ module bvct_sequencer (
         end
     end
 
-    always @(posedge clk) begin
-        line_header[0] <= {head_last, head_slot, head_tone};
-        for (k = 1; k < 23; k = k + 1) begin
-            line_header[k] <= line_header[k-1];
-        end
-    end
+    bvct_header_line #(
+        .WIDTH (12),
+        .DEPTH (23)
+    ) u_header_line (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .d       ({head_last, head_slot, head_tone}),
+        .q       (line_output)
+    );
 
     assign header_valid = line_valid[22];
-    assign header_last  = line_header[22][11];
-    assign header_slot  = line_header[22][10:9];
-    assign header_tone  = line_header[22][8:0];
+    assign header_last  = line_output[11];
+    assign header_slot  = line_output[10:9];
+    assign header_tone  = line_output[8:0];
 
 endmodule

@@ -244,6 +244,7 @@ module bvct_trk #(
         .QUOTIENT_WIDTH (QUOTIENT_WIDTH)
     ) u_divider (
         .clk            (clk),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .load           (pipe_valid[11:3]),
         .dividend       (prior_p1),
@@ -262,9 +263,11 @@ module bvct_trk #(
 
     bvct_trk_delay #(
         .WIDTH (109),
-        .DEPTH (9)
+        .DEPTH (9),
+        .ROWS  (1)
     ) u_divided (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .load    (pipe_valid[11:3]),
         .d       ({prior_innovation_re, prior_innovation_im, prior_coefficient_re, prior_coefficient_im,
@@ -337,6 +340,7 @@ module bvct_trk #(
         .DEPTH (3)
     ) u_multiplied (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .load    (pipe_valid[14:12]),
         .d       ({divided_p1, divided_tone, divided_slot}),
@@ -357,6 +361,7 @@ module bvct_trk #(
         .DEPTH (3)
     ) u_carried (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .load    (pipe_valid[17:15]),
         .d       (updated_fields),

@@ -4,6 +4,7 @@ module bvct_trk_divider #(
     parameter QUOTIENT_WIDTH = 16
 ) (
     input  wire                    clk,
+    input  wire                    rst_n,
     input  wire                    scan_en,
     input  wire [8:0]              load,
     input  wire [15:0]             dividend,
@@ -139,6 +140,7 @@ module bvct_trk_divider #(
                 .DEPTH (PADDING)
             ) u_pad (
                 .clk     (clk),
+                .rst_n   (rst_n),
                 .scan_en (scan_en),
                 .load    (load[8:STEPS]),
                 .d       (gain_first),
