@@ -463,6 +463,64 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 	$(call run_layout_script,bvct_top,scripts/rc_correlation.tcl,$(TOP_VIEWS) STAGE=6_final,measure_rc_correlation)
 	$(call run_layout_script,bvct_top,scripts/stage_prediction.tcl,$(TOP_VIEWS) STAGE=6_final REPORT=$(TOP_REPORT),measure_stage_prediction)
 
+# Power by group and by unit
+# Each configuration's power is taken apart from its own sign-off run: the workload activity, the typical
+# extraction and the routed DEF at the grade's clk period. The top counts each partition at its own grade's
+# figure. The routed DEF is taken as it stands and never rebuilt. This runs in OpenROAD, since the layout tool's power analysis puts the registers' clock pins at about
+# half of sign-off's figure on the same inputs.
+.PHONY: power-breakdown power-breakdown-bad
+POWER_CONFIGS := bvct_trk bvct_trk_140 bvct_top bvct_top_140
+POWER_OUT ?= build/power
+$(foreach config,$(POWER_CONFIGS),$(eval POWER_RUN_$(config) ?= build/signoff/$(config)))
+
+# Breakdown of configuration $(1), level $(2), at clk period $(3); $(4) adds environment words, $(5) arguments
+define power_breakdown
+.PHONY: power-breakdown-$(1)
+power-breakdown-$(1):
+	@mkdir -p $$(POWER_OUT)/$(1)
+	LEVEL=$(2) BUILD=build/$(2) THREADS=$$(THREADS) CLK_PERIOD=$(3) SIGNOFF_RUN=$$(POWER_RUN_$(1)) OUT=$$(POWER_OUT)/$(1) $(4) \
+		openroad -exit -no_init scripts/power_breakdown.tcl 2>&1 | tee $$(POWER_OUT)/$(1)/power.log \
+		| grep -E '^(====|activity|FAIL|wrote|Total)'
+	python3 scripts/power_breakdown.py --config $(1) --level $(2) --period $(3) --data $$(POWER_OUT)/$(1) \
+		--report $$(POWER_RUN_$(1))/report.json $(5) --out $$(POWER_OUT)/$(1)
+endef
+
+$(eval $(call power_breakdown,bvct_trk,bvct_trk,8.333,,))
+$(eval $(call power_breakdown,bvct_trk_140,bvct_trk,7.142,,))
+$(eval $(call power_breakdown,bvct_top,bvct_top,8.333,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk)/report.json))
+$(eval $(call power_breakdown,bvct_top_140,bvct_top,7.142,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk_140)/report.json))
+
+power-breakdown: $(addprefix power-breakdown-,$(POWER_CONFIGS))
+
+# Run the partition's breakdown on three bad copies of its sign-off run, each of which must fail with its
+# own message: the activity of one clock gate's pins removed, the activity file cut short, and a report whose
+# power is 2% above the figure that its own inputs give
+POWER_BAD := $(POWER_OUT)/bad
+POWER_BAD_CASES := removed:'pins have no workload activity' cut:'does not end with the loop' \
+	report:'off sign-off'
+
+power-breakdown-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)
+	@for case in removed cut report; do \
+		mkdir -p $(POWER_BAD)/$$case/activity && cp $(POWER_RUN_bvct_trk)/report.json $(POWER_BAD)/$$case/ \
+			&& ln -s $(abspath $(POWER_RUN_bvct_trk))/parasitics $(POWER_BAD)/$$case/parasitics || exit 1; \
+	done
+	grep -v 'u_write\.u_gate\.u_gate\.' $(POWER_RUN_bvct_trk)/activity/activity.tcl > $(POWER_BAD)/removed/activity/activity.tcl
+	head -n 40000 $(POWER_RUN_bvct_trk)/activity/activity.tcl > $(POWER_BAD)/cut/activity/activity.tcl
+	cp $(POWER_RUN_bvct_trk)/activity/activity.tcl $(POWER_BAD)/report/activity/
+	python3 -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+		report["figures"]["power_mw"] *= 1.02; json.dump(report, open(path, "w"), indent=1)' $(POWER_BAD)/report/report.json
+	@for entry in $(POWER_BAD_CASES); do \
+		case=$${entry%%:*}; expected=$${entry#*:}; log=$(POWER_BAD)/$$case.log; \
+		echo "power-breakdown-bad: $$case"; \
+		if $(MAKE) --no-print-directory power-breakdown-bvct_trk POWER_RUN_bvct_trk=$(POWER_BAD)/$$case \
+			POWER_OUT=$(POWER_BAD)/out_$$case > $$log 2>&1; then \
+			echo "POWER BREAKDOWN BAD FAIL: the breakdown passed on the $$case input"; exit 1; \
+		fi; \
+		grep -m1 -E '^(FAIL|POWER BREAKDOWN FAIL)' $$log; \
+		grep -q -- "$$expected" $$log || { echo "POWER BREAKDOWN BAD FAIL: the $$case input failed without '$$expected'"; exit 1; }; \
+	done; echo "POWER BREAKDOWN BAD PASS: the breakdown failed on each of removed, cut and report"
+
 # Hand-off views
 # Each level's GDS, abstract, timing views, netlists, extractions and constraints go into a folder of its own
 # under HANDOFF, so that a chip can place the top as a hard macro. The top's views are built on the partition's.
