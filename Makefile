@@ -97,6 +97,81 @@ equiv-rtl-top:
 equiv-rtl-trk:
 	$(call run_rtl_equivalence,bvct_trk)
 
+# Row buffers against release 3.0
+# The reference is release 3.0's RTL with the header line moved into a module of its own. The pin copy adds
+# the row buffers' reset input and ROWS parameter to its delay modules, so that their black boxes pair.
+ROWS_RELEASE := fd38f49
+ROWS_REFERENCE := build/rows/reference
+ROWS_PINS := build/rows/pins
+ROWS_CHAINS := 27:3 67:3
+.PHONY: rows-reference equiv-reference equiv-reference-top equiv-reference-trk
+.PHONY: equiv-rows equiv-rows-top equiv-rows-trk equiv-rows-chains equiv-rows-bad formal-rows formal-rows-bad
+
+rows-reference:
+	RELEASE=$(ROWS_RELEASE) scripts/reference_rtl.sh build/rows/release
+	RELEASE=$(ROWS_RELEASE) scripts/reference_rtl.sh $(ROWS_REFERENCE) tests/reference/header_line.patch
+	RELEASE=$(ROWS_RELEASE) scripts/reference_rtl.sh $(ROWS_PINS) tests/reference/header_line.patch \
+		tests/reference/box_pins.patch
+
+equiv-reference: equiv-reference-top equiv-reference-trk
+
+equiv-reference-top equiv-reference-trk: equiv-reference-%: rows-reference
+	$(call run_pair_equivalence,bvct_$*,build/rows/release/rtl,$(ROWS_REFERENCE)/rtl,build/eq_reference_$*,REGISTERS=paired)
+
+equiv-rows: equiv-rows-top equiv-rows-trk equiv-rows-chains
+
+equiv-rows-top: rows-reference
+	$(call run_pair_equivalence,bvct_top,$(ROWS_PINS)/rtl,rtl,build/eq_rows_top,BOXES=bvct_header_line \
+		ADDED_INPUTS=rst_n PLAIN_RTL=$(ROWS_REFERENCE)/rtl)
+
+equiv-rows-trk: rows-reference
+	$(call run_pair_equivalence,bvct_trk,$(ROWS_PINS)/rtl,rtl,build/eq_rows_trk,BOXES=bvct_trk_delay \
+		ADDED_INPUTS=rst_n PLAIN_RTL=$(ROWS_REFERENCE)/rtl)
+
+# Prove the chain form, which the partition's proof boxes with the row buffer, equal to release 3.0's at each shape
+equiv-rows-chains: rows-reference
+	@for shape in $(ROWS_CHAINS); do \
+		width=$${shape%:*}; depth=$${shape#*:}; \
+		$(call run_pair_equivalence,bvct_trk_delay,$(ROWS_PINS)/rtl,rtl,build/eq_rows_chain_$${width}x$${depth}, \
+			REGISTERS=paired CONSTANTS= GOLDEN_PARAMETERS="WIDTH=$$width DEPTH=$$depth" \
+			REVISED_PARAMETERS="WIDTH=$$width DEPTH=$$depth ROWS=0") || exit 1; \
+	done
+
+# Prove a copy whose divided delay never resets its pointer; it must be found not equivalent
+equiv-rows-bad: rows-reference
+	rm -rf build/rows/bad && mkdir -p build/rows/bad && cp -r rtl build/rows/bad/
+	patch -s -p1 -d build/rows/bad < tests/reference/bad/divided_unreset.patch
+	@status=0; $(call run_pair_equivalence,bvct_trk,$(ROWS_PINS)/rtl,build/rows/bad/rtl,build/eq_rows_bad,BOXES=bvct_trk_delay) \
+		|| status=$$?; \
+	if [ $$status -eq 1 ]; then echo "EQUIV BAD PASS: the unreset copy is not equivalent"; \
+	else echo "EQUIV BAD FAIL: the unreset copy ended with exit $$status"; exit 1; fi
+
+# Formal proofs of the row buffers, as name:sby file:task, and bad inputs, as name:sby file:task:patch
+FORMAL_ROWS := divided:delay_rows:divided header:header_rows:header valid_chain:valid_chain:trk \
+	header_settled:header_valid:settled
+FORMAL_ROWS_BAD := divided_read_off:delay_rows:divided:divided_read_off \
+	divided_write_late:delay_rows:divided:divided_write_late \
+	divided_loads_free:delay_rows:loads_free: divided_reset_free:delay_rows:reset_free: \
+	header_read_off:header_rows:header:header_read_off header_write_late:header_rows:header:header_write_late \
+	header_early:header_rows:early: \
+	valid_chain_unreset:valid_chain:trk:valid_chain_unreset valid_chain_sync_reset:valid_chain:trk:valid_chain_sync_reset \
+	header_valid_sync_reset:header_valid:settled:header_valid_sync_reset
+
+formal-rows:
+	@failed=; for job in $(FORMAL_ROWS); do \
+		IFS=: read -r name proof task <<< "$$job"; \
+		scripts/formal_rows.sh $$name $$proof $$task || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FORMAL ROWS FAIL:$$failed"; exit 1; else echo "FORMAL ROWS PASS"; fi
+
+formal-rows-bad:
+	@missed=; for job in $(FORMAL_ROWS_BAD); do \
+		IFS=: read -r name proof task patch_name <<< "$$job"; \
+		bad_patch=$${patch_name:+tests/formal/bad/$$patch_name.patch}; \
+		BAD_PATCH=$$bad_patch EXPECT=FAIL scripts/formal_rows.sh bad_$$name $$proof $$task || missed="$$missed $$name"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "FORMAL ROWS BAD FAIL, not failed:$$missed"; exit 1; else echo "FORMAL ROWS BAD PASS"; fi
+
 # Partition layout
 floorplan-trk: build/bvct_trk/1_floorplan.odb
 place-trk: build/bvct_trk/2_place.odb

@@ -891,6 +891,175 @@ and the registers of the two releases do not match one to one (run
 rtl-equiv-1). Clock domain crossings are not judged by these proofs.
 Sign-off's crossing check covers them.
 
+Row buffer proofs
+-----------------
+
+Release 3.1 replaces two delay lines with row buffers. A delay of DEPTH
+stages becomes DEPTH - 1 rows, which a one-hot pointer writes in turn, and an
+output register that reads the rows through an AND-OR mux on the same
+pointer. The pointer advances every cycle and is cleared by the level's
+``rst_n``. A row written at edge t is read at edge t + DEPTH - 1, when the
+pointer has come back to it.
+
+.. list-table:: Changed delay lines
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Width
+     - Depth
+     - Rows
+     - Loads
+   * - ``u_divided`` in ``bvct_trk``
+     - ``bvct_trk_delay`` with ``ROWS`` 1
+     - 109
+     - 9
+     - 8
+     - ``pipe_valid[11:3]``
+   * - ``u_header_line`` in ``bvct_sequencer``
+     - ``bvct_header_line``
+     - 12
+     - 23
+     - 22
+     - every cycle
+
+The proofs rest on a reference, which is release 3.0's RTL (commit fd38f49)
+with only the header line moved into a module ``bvct_header_line`` of its
+own, as a plain 23-stage chain. ``make rows-reference`` takes the release's
+RTL from the repository's history and applies
+``tests/reference/header_line.patch``. A second copy also applies
+``tests/reference/box_pins.patch``, which gives the reference's delay modules
+the row buffers' ``rst_n`` input and ``ROWS`` parameter, unused, so that the
+black boxes of both designs have the same names and pins.
+
+Equivalence
+~~~~~~~~~~~
+
+``make equiv-reference`` proves the reference equal to release 3.0 register
+for register at both levels. ``make equiv-rows`` proves the RTL equal to the
+reference with ``bvct_header_line`` (top) and ``bvct_trk_delay`` (partition)
+as black boxes, compared at their pins. Before the jobs run, the script
+checks that the boxes of the RTL differ from those of the plain reference in
+``rst_n`` alone, so the pointer's reset is the one added input. Boxing
+``bvct_trk_delay`` also boxes the unchanged chains ``u_multiplied`` (27 by 3)
+and ``u_carried`` (67 by 3), so the same target proves the module with
+``ROWS`` 0 equal to release 3.0's at those two shapes. The divider's padding
+chain is not built at ``QUOTIENT_WIDTH`` 18.
+
+Formal proofs
+~~~~~~~~~~~~~
+
+``make formal-rows`` runs four unbounded proofs with SymbiYosys and ABC's
+PDR. Each models the clock gates by the kit cell's latch function
+(``tests/formal/gate_cell.v``) and steps in half cycles. The clock toggles
+every step, the inputs change only with a rising edge, ``scan_en`` is held
+at 0, and every run starts in reset, so the pointer starts at its reset
+value. The reset may rise or fall at any other step. The rows, the release
+chain's stages and the clock gates' latches start at any value. A proof that
+ends without a verdict, or runs past 30 minutes, fails.
+
+The delay proofs take the loads under one rule, which
+``tests/formal/load_chain.sv`` states. If stage i + 1 loads at an edge,
+stage i loaded at the edge before, and ``rst_n`` stayed high from that edge
+on. No stage counts as loaded before the first edge. The reset belongs in
+the rule because the pointer's reset would break the equality if it fell
+between a row's write and its read. The partition's valid chain is cleared
+by the same reset, so no load chain spans one, and the valid chain proof
+shows exactly that.
+
+The width is cut to 2 bits in both delay proofs and the depth is kept. Each
+bit of a row buffer is its own copy of the same rows, mux and output register
+on the shared pointer and loads, so the proof for 2 bits holds for 109 and
+12, and the second bit shows that no bit reads another's row.
+
+.. list-table:: Proofs of the row buffers
+   :header-rows: 1
+
+   * - Target and task
+     - Claim
+     - Result
+   * - ``equiv-reference``
+     - the reference equals release 3.0 register for register, 948 compare
+       points at the top and 1,023 in the partition
+     - equivalent each way, 16 s in all
+   * - ``equiv-rows``
+     - the RTL equals the reference with the delay modules boxed, 963
+       compare points at the top and 1,205 in the partition, and the chain
+       form equals release 3.0's at 27 by 3 and 67 by 3
+     - equivalent each way, 22 s in all
+   * - ``formal-rows``, ``divided``
+     - the output register of ``u_divided`` (2 by 9) equals the release
+       chain's last stage on every step, from equal output registers, under
+       the load chain rule
+     - PASS, 9 s
+   * - ``formal-rows``, ``header``
+     - the header line's output (2 by 23) equals the release chain's last
+       stage on every step after 23 edges without a reset
+     - PASS, 917 s
+   * - ``formal-rows``, ``valid_chain``
+     - ``pipe_valid[11:3]`` of ``bvct_trk`` keeps the load chain rule on
+       every edge, across a reset in mid-traffic too
+     - PASS, 1 s
+   * - ``formal-rows``, ``header_settled``
+     - whenever ``header_valid`` is 1 in ``bvct_sequencer``, 23 edges have
+       passed without a reset
+     - PASS, 1 s
+
+The last two proofs make the assumptions of the first two hold in the
+design. ``line_valid`` and the header line's pointer share ``rst_n``, so a
+valid header was written after the last reset and the header line's proof
+applies to it. No compare point of the equivalence runs rests on simulation,
+and the tool's proof checker accepted every verdict.
+
+``make formal-rows-bad`` runs each proof on a bad input and passes only if
+every one of them ends with a counterexample. ``make equiv-rows-bad`` does
+the same for the partition's equivalence.
+
+.. list-table:: Bad inputs, all found to fail
+   :header-rows: 1
+
+   * - Proof
+     - Bad input
+     - Counterexample at step
+   * - ``divided``
+     - mux reads the row one past the pointer
+     - 28
+   * - ``divided``
+     - rows written by the pointer of the cycle before
+     - 18
+   * - ``divided``
+     - load chain rule dropped
+     - 1
+   * - ``divided``
+     - rule without its reset clause
+     - 20
+   * - ``header``
+     - mux reads the row one past the pointer
+     - 52
+   * - ``header``
+     - rows written by the pointer of the cycle before
+     - 48
+   * - ``header``
+     - equality claimed one edge early (22 edges)
+     - 44
+   * - ``valid_chain``
+     - ``pipe_valid`` reset to ``20'hfff00``
+     - 1
+   * - ``valid_chain``
+     - ``pipe_valid`` reset synchronously
+     - 1
+   * - ``header_settled``
+     - ``line_valid`` reset synchronously
+     - 1
+   * - ``equiv-rows-bad``
+     - ``u_divided`` with ``rst_n`` tied high
+     - not equivalent, exit 1
+
+The proofs hold ``scan_en`` at 0 and do not cover scan shifting. They do not
+judge the reset's release at a clock edge, which the reset synchronizer and
+the recovery check cover. The padding chain of the divider is not built at
+``QUOTIENT_WIDTH`` 18 and is not proved.
+
 Spare cells in the project checks
 ---------------------------------
 
