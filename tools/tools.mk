@@ -33,3 +33,7 @@ run_check_script = LEVEL=$(1) BUILD=$(2) THREADS=$(CHECK_THREADS) $(3) $(PNR) -e
 # Run the testbench of file list $(1) with top $(2) and timescale $(3), plusargs $(4), into log $(5), for at most $(6) seconds
 run_bench_simulation = timeout $(6) $(SIM) sim -nospecify --threads $(CHECK_THREADS) --timescale $(3) -f $(1) --top $(2) $(4) > $(5) 2>&1
 
+
+# Prove RTL folder $(3) equal to RTL folder $(2) at level $(1), working in $(4); $(5) adds environment words
+run_pair_equivalence = LEVEL=$(1) THREADS=$(THREADS) BUDGET=$(EQUIV_BUDGET) QUOTIENT_WIDTH=$(QUOTIENT_WIDTH) \
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(5) tools/equiv_pair.sh $(4) $(2) $(3)
