@@ -20,7 +20,16 @@ set bank_pins [lsort $bank_pins]
 # cannot follow.
 # A leaf spans 80 um at most, so that the leaf of each cluster's clocked spare
 # flop stands within 100 um of the cluster, 150 um from the next one.
-clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80
+# Name the tree cells, inverters and buffers alike. When the tree builder
+# finds no skewed tree within the bound, it builds a balanced tree of buffers
+# alone unless the cells are named, and on this partition that cost 0.35 ns of
+# insertion delay and 1.3 mW of clock power at 120 MHz.
+set tree_cells {
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+}
+clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80 \
+    -buf_list $tree_cells
 estimate_parasitics -placement
 
 # Return the mean late arrival at the register clock pins, banks left out

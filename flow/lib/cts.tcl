@@ -57,6 +57,11 @@ estimate_parasitics -placement
 stage_banner "clock tree"
 source $flow_dir/$level/clock.tcl
 
+# Bring each spare cluster's leaf within reach where the tree left it out
+if {[pull_spare_leaves $::spare_clock_port 8 100.0] > 0} {
+    estimate_parasitics -placement
+}
+
 # Time the built trees, with port delays from their mean arrival
 set ::clock_tree_built 1
 set_mode func

@@ -16,6 +16,7 @@ set spare_kinds {
 }
 set spare_tie_master sg13g2_tielo
 set spare_clock_port clk
+set spare_leaf_cell sg13g2_buf_2
 set spare_clock_pin CLK
 set spare_tie_fanout 8
 set spare_cluster_width 19.2
@@ -764,6 +765,81 @@ proc spare_leaf_room {clock_port limit reach} {
         }
     }
     return $rows
+}
+
+# Bring a leaf to each spare cluster that the tree left without one with room
+# within reach. A leaf that drives this cluster's spare flops alone has its
+# driver moved to them, and any other leaf gets a buffer at the cluster for
+# the spare flops. Spare flops lie outside every skew and arrival measure, so
+# no register's clock changes. A move can take a leaf from a neighbour, so
+# the clusters are looked at again until none lacks one. Return the count of
+# changes.
+proc pull_spare_leaves {clock_port limit reach} {
+    set block [ord::get_db_block]
+    set changes 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach row [spare_leaf_room $clock_port $limit $reach] {
+            lassign $row cluster net distance loads room
+            if {$room} {
+                continue
+            }
+            set flops {}
+            foreach inst [$block getInsts] {
+                if {[regexp "^spare_c${cluster}_" [$inst getName]] && [[$inst getMaster] isSequential]} {
+                    lappend flops $inst
+                }
+            }
+            if {[llength $flops] == 0} {
+                continue
+            }
+            set flop [lindex $flops 0]
+            set leaf [[$flop findITerm $::spare_clock_pin] getNet]
+            set driver ""
+            set others 0
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal] && [lsearch -exact $flops [$iterm getInst]] < 0} {
+                    incr others
+                }
+            }
+            lassign [$flop getLocation] x y
+            if {$driver ne "" && $others == 0} {
+                $driver setLocation $x $y
+                $driver setPlacementStatus PLACED
+                puts "spare cluster $cluster: moved leaf driver [$driver getName] to [$flop getName]"
+            } else {
+                set pins [lmap inst $flops {format %s/%s [$inst getName] $::spare_clock_pin}]
+                set buffer [insert_buffer -buffer_cell $::spare_leaf_cell -load_pins $pins \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clock_spare_leaf_c${cluster} -net_name clock_spare_leaf_c${cluster}]
+                puts "spare cluster $cluster: new leaf [get_full_name $buffer] for [llength $flops] spare flops"
+            }
+            incr moved
+        }
+        if {$moved == 0} {
+            break
+        }
+        incr changes $moved
+        legalize_around_spares
+    }
+    return $changes
+}
+
+# Legalize moved and new cells, with the spare cells kept where they stand
+proc legalize_around_spares {} {
+    set spares {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_c* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend spares $inst
+            $inst setPlacementStatus FIRM
+        }
+    }
+    detailed_placement
+    foreach inst $spares {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Report the leaf beside each spare cluster, and stop unless each has room for
