@@ -62,7 +62,12 @@ set strap_pitch_m5 20.0
 # Routing and placement
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set place_density 0.62
+# The row buffers' muxes beside the divided delay raised the placed utilization from
+# 54.1 to 55.7%, and left a few gcells of global routes a track over between
+# bank 1's captures and the delay rows. Placement swells cells where routes crowd,
+# at a lower density, and global routing keeps back less of Metal2.
+set place_density 0.60
+set place_routability 1
 set utilization_target 52.0
 set utilization_tolerance 4.0
 
@@ -77,4 +82,4 @@ for {set i 0} {$i < 8} {incr i} {
 }
 
 # Global routing capacity kept back for the detailed router, by layer
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.60 Metal3 0.5 Metal4 0.15 Metal5 0.15}

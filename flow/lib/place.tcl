@@ -20,9 +20,10 @@ if {[info exists place_padding]} {
     set_placement_padding -global -left $place_padding -right $place_padding
 }
 
-# Place once to find where the flops lie
+# Place once to find where the flops lie, swelling cells where routes crowd if the level asks for it
 stage_banner "global placement"
-global_placement -timing_driven -density $place_density
+set place_options [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # Stitch the chains by location, then place again around the new nets
 stage_banner "scan chains"
