@@ -21,7 +21,9 @@ RTL := $(sort $(wildcard rtl/*.v))
 KIT := flow/kit/sg13g2.tcl
 # The metal-only ECO's own scripts are no input of the stages that build a release
 ECO_SCRIPTS := flow/lib/eco_spares.tcl flow/lib/metal_eco.tcl flow/lib/eco_route.tcl flow/lib/metal_eco_check.tcl
-STAGE_SCRIPTS := $(filter-out $(ECO_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
+# The power recovery runs on the routed database alone, so its script is no input of the stages ahead of it
+LATE_SCRIPTS := flow/lib/recover.tcl
+STAGE_SCRIPTS := $(filter-out $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 CORNERS := fast typ slow
 
 .PHONY: synth synth-trk synth-top equiv-trk equiv-top kit fit-kit
@@ -209,11 +211,12 @@ worst-paths: build/bvct_trk/2_place.odb build/bvct_top/2_place.odb
 	$(call run_layout_script,bvct_top,scripts/worst_paths.tcl,STAGE=2_place,worst_paths)
 
 # Partition back end, stage by stage from the placement
-.PHONY: cts-trk route-trk eco-trk final-trk final-views-trk measure-trk image-trk
+.PHONY: cts-trk route-trk eco-trk recover-trk final-trk final-views-trk measure-trk image-trk
 
 cts-trk: build/bvct_trk/3_cts.odb
 route-trk: build/bvct_trk/5_route.odb
 eco-trk: build/bvct_trk/5_eco.odb
+recover-trk: build/bvct_trk/5_recover.odb
 final-trk: build/bvct_trk/6_final.gds
 final-views-trk: $(foreach corner,$(CORNERS),build/bvct_trk/final/bvct_trk_$(corner).lib)
 image-trk: doc/images/bvct_trk_route.png
@@ -223,7 +226,8 @@ BACK_END_INPUTS = flow/lib/common.tcl flow/lib/spares.tcl flow/lib/scan.tcl $(KI
 $(eval $(call stamp,build/bvct_trk/3_cts.sum,build/bvct_trk/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_trk/clock.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_route.sum,build/bvct_trk/3_cts.odb flow/lib/route.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
-$(eval $(call stamp,build/bvct_trk/6_final.sum,build/bvct_trk/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/5_recover.sum,build/bvct_trk/5_eco.odb flow/lib/recover.tcl flow/lib/eco_timing.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/6_final.sum,build/bvct_trk/5_recover.odb flow/lib/finish.tcl flow/lib/merge_gds.py $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/final/views.sum,build/bvct_trk/6_final.odb flow/lib/abstract.tcl $(call BACK_END_INPUTS,bvct_trk),))
 
 build/%/3_cts.odb: build/%/3_cts.sum
@@ -234,6 +238,13 @@ build/%/5_route.odb: build/%/5_route.sum
 
 build/%/5_eco.odb: build/%/5_eco.sum
 	$(call run_layout,$*,eco,,eco)
+
+# Recover power on the routed partition. The workload's activity, which only the report of power
+# uses, comes from the 140 MHz sign-off run of the last layout where there is one.
+TRK_ACTIVITY ?= build/signoff/bvct_trk_140/activity/activity.tcl
+
+build/bvct_trk/5_recover.odb: build/bvct_trk/5_recover.sum
+	$(call run_layout,bvct_trk,recover,ACTIVITY=$(wildcard $(TRK_ACTIVITY)),recover)
 
 build/%/6_final.odb build/%/6_final.def build/%/6_final.gds &: build/%/6_final.sum
 	$(call run_layout,$*,finish,,finish)
@@ -269,11 +280,12 @@ doc/images/bvct_trk_route.png: build/bvct_trk/image_route.sum
 	convert $@ -colors 64 PNG8:$@
 
 # Top back end, stage by stage from the placement, on the routed partition's views
-.PHONY: cts-top route-top eco-top final-top measure-top image-top
+.PHONY: cts-top route-top eco-top recover-top final-top measure-top image-top
 
 cts-top: build/bvct_top/3_cts.odb
 route-top: build/bvct_top/5_route.odb
 eco-top: build/bvct_top/5_eco.odb
+recover-top: build/bvct_top/5_recover.odb
 final-top: build/bvct_top/6_final.gds
 image-top: doc/images/bvct_top_route.png
 
@@ -284,7 +296,8 @@ TOP_BACK_END_INPUTS := $(call BACK_END_INPUTS,bvct_top) $(TRK_HANDOFF)
 $(eval $(call stamp,build/bvct_top/3_cts.sum,build/bvct_top/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_top/clock.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/5_route.sum,build/bvct_top/3_cts.odb flow/lib/route.tcl flow/bvct_top/route.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
-$(eval $(call stamp,build/bvct_top/6_final.sum,build/bvct_top/5_eco.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/5_recover.sum,build/bvct_top/5_eco.odb flow/lib/recover.tcl flow/lib/eco_timing.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/6_final.sum,build/bvct_top/5_recover.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
 
 build/bvct_top/3_cts.odb: build/bvct_top/3_cts.sum
 	$(call run_layout,bvct_top,cts,$(TOP_VIEWS),cts)
@@ -294,6 +307,11 @@ build/bvct_top/5_route.odb: build/bvct_top/5_route.sum
 
 build/bvct_top/5_eco.odb: build/bvct_top/5_eco.sum
 	$(call run_layout,bvct_top,eco,$(TOP_VIEWS),eco)
+
+TOP_ACTIVITY ?= build/signoff/bvct_top_140/activity/activity.tcl
+
+build/bvct_top/5_recover.odb: build/bvct_top/5_recover.sum
+	$(call run_layout,bvct_top,recover,$(TOP_VIEWS) ACTIVITY=$(wildcard $(TOP_ACTIVITY)),recover)
 
 build/bvct_top/6_final.odb build/bvct_top/6_final.def build/bvct_top/6_final.gds &: build/bvct_top/6_final.sum
 	$(call run_layout,bvct_top,finish,$(TOP_VIEWS),finish)

@@ -687,7 +687,37 @@ capacitance than the rules at the slow corner and 12% less at the fast, as
 sign-off does. It makes the level's edits among the routes and routes them.
 The partition's edit pads each bank input that comes within 0.1 ns of its
 hold time with a delay cell. On release 2.0's layout it padded two data
-inputs of bank 2. The final stage checks the routes once more, writes
+inputs of bank 2.
+
+The power recovery stage (``make recover-trk``) then makes cells smaller on
+the routed database. It leaves the clock tree cells and clock gates, the
+spare clusters, the delay cells of the bank leads and hold repair, the port
+buffers and the macros as they are, and every cell that case analysis holds
+constant in either mode (the ``scan_mode`` and ``scan_en`` trees). The timer
+gives a constant net no slew, but sign-off carries that slew into every gate
+the net reaches. Such nets never switch, so they hold no power to recover.
+For the same reason it keeps the logic ahead of every macro input whose last
+gate also takes a constant net, where sign-off charges the macro a longer
+setup time than the timer sees. The layout tool's power recovery resizes
+cells alone, with the routed setup margin of 0.092 ns. A second pass then
+takes each remaining cell, in name order, one drive size down at a time, as
+long as the paths through it and through the drivers of its inputs keep 0.092
+ns of setup and 0.1 ns of hold (or their start slack, where that was less)
+and no pin passes its slew, load or fanout limit. Set ``RECOVER_DOWNSIZE=0``
+to leave this pass out. The stage routes the nets of every changed or moved
+cell again from scratch, extracts the routes at the three corners as the ECO
+stage does, and gives each resized cell on a path that now misses a margin,
+or ahead of a pin beyond its limit, its start size back. It does this for
+three rounds at most. It stops on a router marker, a wiring or antenna fault,
+setup under 0.092 ns, a worst hold slack under 0.1 ns and under that of the
+start, and any pin beyond its limit. ``5_recover_cells.txt`` lists the cells
+resized by type, the area, the slacks and the power at the typical corner
+before and after. The power uses the workload's activity of the last 140 MHz
+sign-off run where there is one (``TRK_ACTIVITY`` names another file). It is
+applied only once the layout is written, since the tool's recovery weighs
+cells by activity and the layout must not depend on the last sign-off run.
+
+The final stage checks the routes once more, writes
 ``6_final.odb`` and ``6_final.def`` and merges the layouts of the cells and
 the banks into ``6_final.gds`` with KLayout. The kit's layer map puts each
 pin on its layer's drawing and pin purposes with a label, so the pins need
@@ -704,6 +734,9 @@ no copy.
      - ``5_route.odb``, and ``5_1_grt.odb`` after the global route
    * - ``make eco-trk``
      - ``5_eco.odb``
+   * - ``make recover-trk``
+     - ``5_recover.odb``, ``5_recover_cells.txt`` and the SPEF of the
+       recovered routes
    * - ``make final-trk``
      - ``6_final.odb``, ``6_final.def`` and ``6_final.gds``
    * - ``make final-views-trk``
@@ -873,7 +906,9 @@ and they run side by side for over 50 um, and the router keeps only the
 layer's 2 um from a blockage.
 
 Signal nets route on Metal2 to TopMetal2. Global and detailed routing,
-antenna repair, fill and the ECO stage run as for the partition. The top's
+antenna repair, fill, the ECO stage and the power recovery run as for the
+partition, and the recovery leaves the partitions and the tap delay stages
+alone (``TOP_ACTIVITY`` names the top's activity file). The top's
 ECO pads each table and partition input within 0.1 ns of its hold time with a
 delay cell, and found none on release 2.0's layout. The final GDS holds the
 top's own layout, the kit's cells, the table SRAMs and four placements of
@@ -890,6 +925,9 @@ the partition's ``6_final.gds``.
      - ``5_route.odb``
    * - ``make eco-top``
      - ``5_eco.odb``
+   * - ``make recover-top``
+     - ``5_recover.odb``, ``5_recover_cells.txt`` and the SPEF of the
+       recovered routes
    * - ``make final-top``
      - ``6_final.odb``, ``6_final.def`` and ``6_final.gds``
    * - ``make measure-top``

@@ -3,10 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/setup.tcl
 
-# Read the routed design as its ECO left it
-stage_banner "read 5_eco"
+# Read the routed design as the power recovery left it
+stage_banner "read 5_recover"
 read_views slow
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_recover.odb
 
 # Check the routing once more before the hand-off
 stage_banner "checks"
