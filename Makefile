@@ -419,7 +419,7 @@ check-designs:
 
 # Continuous integration: the test command of the README
 ci: check-designs function-top function-trk function-top-140 function-trk-140 table-reads place-trk check-trk check-top \
-	equiv-place-trk early-trk early-top
+	equiv-place-trk early-trk early-top synth-widths equiv-reference equiv-rows equiv-rows-bad formal-rows-bad
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
