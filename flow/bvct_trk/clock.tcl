@@ -23,10 +23,12 @@ set bank_pins [lsort $bank_pins]
 # Name the tree cells, inverters and buffers alike. When the tree builder
 # finds no skewed tree within the bound, it builds a balanced tree of buffers
 # alone unless the cells are named, and on this partition that cost 0.35 ns of
-# insertion delay and 1.3 mW of clock power at 120 MHz.
+# insertion delay and 1.3 mW of clock power at 120 MHz. Leave out the cells of
+# drive 1: a gated branch behind an sg13g2_buf_1 came 0.07 ns later once routed
+# than the tree builder had it, and took the routed skew to 0.165 ns.
 set tree_cells {
-    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 }
 clock_tree_synthesis_bounded 0.15 -sink_clustering_size 6 -sink_clustering_max_diameter 80 \
     -buf_list $tree_cells
