@@ -483,3 +483,78 @@ before it was locked. F1 to F4 belong to the 140 MHz work itself.
        8.4 ns and eight phases of ``ring_clk`` (``make clip-sweep``); the five
        clip faults at both periods in sign-off; runs bench-periods-1 and
        grade-signoff-1
+
+Release 3.1
+-----------
+
+Release 3.1 takes the workload power down at both grades with the same
+function, latency, outlines, pins, port budgets and timing limits. The
+review of its plan gave five findings, each fixed in the plan before work
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The first goals, 10% off, needed 4.74 mW off the partition at 140
+       MHz, while the plan's own estimates gave 4.5 mW. The banks hold a
+       fixed share of the partition, and the clock tree's saving had no run
+       behind it.
+     - high
+     - The goals are release 3.0's figures less the row buffer estimate of
+       ``u_divided`` alone: 43.0 / 36.9 mW a partition and 193.1 / 165.7 mW
+       for the block. The breakdown is measured first, and each measure's
+       saving comes from a run.
+     - the power breakdown by group and by unit before and after at both
+       grades (``make power-breakdown``, runs power-breakdown-1 and
+       power-breakdown-2); the power goals in the sign-off of all four
+       configurations (run grade-signoff-2)
+   * - P2
+     - Room for spare sinks within 100 um of a cluster covers nearly every
+       row of the partition, so it does not explain the tree. Leaves of 6 or
+       8 sinks kept one family of buffers at 1.26 to 1.44 ns, and the saving
+       planned for the tree had no cause behind it.
+     - high
+     - The cause of the rise from 1.148 to 1.430 ns and from 6.64 to 7.77 mW
+       is found and tried in scratch clock runs, and a saving is counted only
+       from a run. Leaf room, skew bounds and SRAM leads stay.
+     - insertion delay, skew, clock power and cluster leaf room of each
+       level before and after (runs trk-cts-7, own-checks-8 and
+       grade-signoff-2)
+   * - P3
+     - An 8:1 mux of mux4 and mux2 cells costs about 94 um2 a bit and would
+       take the partition's placement utilization to about 56.3%, over the
+       floorplan check's 52 +- 4%.
+     - medium
+     - The muxes are AND-OR on one-hot selects (about 54 um2 a bit), and
+       the 3-deep lines get rows only where the saving pays for the area.
+     - the floorplan check's utilization at placement in CI (``make
+       place-trk check-trk``): 55.8% with the spares; the 3-deep lines stay
+       chains (Bitterling-VCT specification, section "Delay lines")
+   * - P4
+     - The planned proof could not pass: the header line had no module to
+       black-box, the pointer's reset adds a box input, a reset in
+       mid-traffic breaks a rule on shifting loads, and the delay registers
+       have no reset to start from.
+     - medium
+     - A reference with the header line in a module, proved equal to
+       release 3.0; the RTL proved equal to it with the delay modules boxed
+       and ``rst_n`` named as the added input; the output registers start
+       equal, and the load rule is only that a load of stage i + 1 follows a
+       load of stage i with no reset between.
+     - ``make equiv-reference``, ``make equiv-rows`` and ``make
+       formal-rows``, with the bad inputs of ``make formal-rows-bad`` and
+       ``make equiv-rows-bad`` (run rows-proof-1)
+   * - P5
+     - Rows for fewer than three stages break the divider's padding, which
+       is 1 stage at ``QUOTIENT_WIDTH`` 16 and 2 at 14.
+     - low
+     - Rows only for three stages or more; shorter delays stay chains.
+     - synthesis at ``QUOTIENT_WIDTH`` 12, 14, 16 and 18 in CI (``make
+       synth-widths``, run synth-widths-1)

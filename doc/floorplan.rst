@@ -261,26 +261,37 @@ about 100 um of the cluster. A register that a change makes from the flop
 stays on that leaf, so the change needs no edit of the clock tree, and the
 leaf can still take two more sinks.
 
+The tree builder can still leave a cluster's spare flop on a leaf whose
+buffer stands further off. Once the tree is built, the clock stage
+(``pull_spare_leaves`` in ``flow/lib/spares.tcl``) looks for clusters
+without a leaf with room within 100 um. Where the spare flop's leaf drives
+that cluster's spare flops alone, its buffer moves to the flop, and
+otherwise a leaf buffer of its own is added beside the flop. Moving a
+buffer can take a leaf from a neighbouring cluster, so the clusters are
+looked at again after each round. Only spare flops change their clock, and
+they are left out of every skew and arrival measure. In release 3.1's
+partition the step moved the leaf buffers of clusters 23 and 24.
+
 The clock stage (``check_spare_leaf_room`` in ``flow/lib/spares.tcl``) and
 the floorplan check (section "leaves beside the spare clusters") list the
 nearest leaf of each cluster that has room for two more sinks within 100 um
 of the cluster's centre, and fail where a cluster has none.
 
-.. list-table:: Leaves beside the clusters
+.. list-table:: Leaves beside the clusters, routed (run own-checks-8)
    :header-rows: 1
 
    * - Level
-     - Clusters with a leaf with room, routed (run own-checks-7)
-     - Distance from the cluster's centre (run spare-leaves-1)
-     - Pins on the leaf, of 8 (run spare-leaves-1)
+     - Clusters with a leaf with room
+     - Distance from the cluster's centre
+     - Pins on the leaf, of 8
    * - partition
      - 25 of 25
-     - 6.0 to 80.4 um
+     - 10.6 to 98.1 um
      - 1 to 4
    * - top
      - 41 of 41
-     - 8 to 77 um, the 40 clusters before the slide
-     - 1 to 5
+     - 9.3 to 86.8 um
+     - 1 to 6
 
 In the partition 23 of the 25 leaves beside a cluster drive the spare flop
 alone. Leaves of six sinks were not enough by themselves. The tree builder
@@ -562,27 +573,30 @@ build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
 Results at placement
 --------------------
 
-Release 3.0 is placed at 7.142 ns. The placement stage gives the SRAM clock
-pins no lead while the clocks are ideal, so every SRAM read shows 0.84 ns
-less than it will have. On the partition its report gave -0.197 ns (run
-speed-place-1). ``make worst-paths`` gives the SRAM clock pins the planned
-lead, and the table takes its slacks from it.
+Releases 3.0 and 3.1 are placed at 7.142 ns. The placement stage gives the
+SRAM clock pins no lead while the clocks are ideal, so every SRAM read shows
+0.84 ns less than it will have, and on the partition its report gave -0.197
+ns in both releases. ``make worst-paths`` gives the SRAM clock pins the
+planned lead. It was run on release 3.0's placements (run speed-place-1) and
+not on release 3.1's.
 
-.. list-table:: Final placements, slow corner (run own-checks-7)
+.. list-table:: Final placements, slow corner
    :header-rows: 1
 
    * - Level
-     - Worst setup slack at 7.142 ns, SRAM lead applied
-     - Utilization with the spares (without)
-     - Release 2.0 and 2.1, at 8.333 ns (runs trk-signoff-3, top-signoff-6)
+     - Release 3.1: placement stage's worst setup slack at 7.142 ns, no SRAM
+       lead (run grade-signoff-2)
+     - Release 3.1: utilization with the spares (without)
+     - Release 3.0: worst setup slack with the SRAM lead applied, and
+       utilization (run own-checks-7)
    * - partition
-     - +0.482 ns (``u_multiply_im`` low to middle stage), SRAM reads +0.643 ns
-     - 54.1% (53.2%)
-     - +0.996 ns, 54.0% (53.1%)
+     - -0.197 ns, a bank read without its lead
+     - 55.8% (54.9%)
+     - +0.482 ns, 54.1% (53.2%)
    * - top
-     - +0.638 ns at an SRAM input, SRAM reads +0.649 ns
-     - 17.8% (17.1%)
-     - +0.996 ns, 17.6% (17.0%)
+     - -0.188 ns
+     - 18.2% (17.5%)
+     - +0.638 ns, 17.8% (17.1%)
 
 The placement stage measures the utilization as the floorplan check does.
 The Bitterling-VCT specification, section "Speed grades", gives the worst
@@ -597,7 +611,15 @@ Clock tree
 The partition has one tree, on ``clk``. The tree builder puts at most six
 sinks under each leaf buffer and lets a leaf span 80 um at most, so that every
 spare cluster keeps a leaf with room beside it (see `Leaves beside the
-clusters`_). The Liberty fanout limit of 8 holds for clock nets too. The skew
+clusters`_). The stage names the tree's cells, the inverters and buffers of
+drive 2 to 16. The tree builder first tries a tree with skew on purpose, and
+where none stays within the bound it builds a balanced tree of one family of
+cells. Left to choose, it took the buffers on release 3.0's placement, and
+the tree reached its registers 0.35 ns later and took 1.3 mW more at 120 MHz
+than one that may use inverters (run trk-cts-7). The cells of drive 1 are
+left out, because a gated branch behind an ``sg13g2_buf_1`` came 0.07 ns
+later once routed than the tree builder had it, and took the routed skew to
+0.165 ns (run trk-cts-8). The Liberty fanout limit of 8 holds for clock nets too. The skew
 is kept within 0.15 ns. The spare flops are sinks like any other register, but
 the clock tree measurement leaves them out of the skew, because they hang on
 leaves of their own and hold no data. From the clock tree on, every stage
@@ -626,12 +648,12 @@ and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
 legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
 by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
 
-In release 3.0 the clock stage builds the bank leads at 0.805, 0.811 and
-0.833 ns at the slow corner (run grade-signoff-1). The routed partition
-measures as below, with its 25 spare flops left out of the skew.
+In release 3.1 the clock stage builds the bank leads at 0.803, 0.815 and
+0.814 ns at the slow corner. The routed partition measures as below, with its
+25 spare flops left out of the skew.
 
-.. list-table:: Clock tree of release 3.0's routed partition (run
-   own-checks-7)
+.. list-table:: Clock tree of release 3.1's routed partition (run
+   own-checks-8), release 3.0's in brackets (run own-checks-7)
    :header-rows: 1
 
    * - Corner
@@ -640,20 +662,21 @@ measures as below, with its 25 spare flops left out of the skew.
      - Skew (ns)
      - Leads of banks 0, 1 and 2 (ns)
    * - slow
-     - 1.456
-     - 1.509
-     - 0.146
-     - 0.790, 0.795, 0.839
+     - 1.351 (1.456)
+     - 1.415 (1.509)
+     - 0.137 (0.146)
+     - 0.787, 0.811, 0.805 (0.790, 0.795, 0.839)
    * - fast
-     - 0.672
-     -
-     - 0.086
-     - 0.337, 0.341, 0.390
+     - 0.615 (0.672)
+     - 0.662
+     - 0.096 (0.086)
+     - 0.337, 0.364, 0.358 (0.337, 0.341, 0.390)
 
-The tree is deeper than release 2.1's, whose slow corner gave a mean of
-1.170 ns and a skew of 0.114 ns (run own-checks-5). On this placement the
-tree builder kept to one family of buffers, with or without the spare flops
-and with leaves of six or eight sinks (run top-cts-6).
+Release 2.1's tree gave a mean of 1.170 ns and a skew of 0.114 ns at the
+slow corner (run own-checks-5). The clock network of release 3.1's partition
+takes 5.29 mW at 120 MHz and 6.16 mW at 140 MHz, against 7.77 and 9.05 mW in
+release 3.0 (run grade-signoff-2); the row buffers' clock gates and the
+named tree cells share that saving (run power-breakdown-2).
 
 Routing
 -------
@@ -665,8 +688,14 @@ within the antenna ratio without diodes at the top.
 
 Signal and clock nets route on Metal2 to Metal5, within the partition's top
 routing layer Metal5, on tracks 0.48 um apart across and 0.42 um apart
-upwards, the pitch of the cells' pins. The global router keeps back 65% of
+upwards, the pitch of the cells' pins. The global router keeps back 60% of
 Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 for the detailed router.
+Release 3.0 kept back 65% of Metal2. With the row buffers of release 3.1 the
+partition's global routes came out up to 10 tracks over, between bank 1's
+capture registers and the divided line's rows, and only the three changes of
+run trk-route-6 together cleared them: 60% of Metal2 kept back, and a
+placement at a density of 0.60 (0.62 before) that swells cells where routes
+crowd.
 On the global routes the stage repairs slew, load and fanout, on the nets of
 ports under case analysis too, then repairs timing with the routed setup
 margin of 0.092 ns and 0.1 ns of hold in hand, and routes the repaired nets
@@ -698,7 +727,9 @@ gives a constant net no slew, but sign-off carries that slew into every gate
 the net reaches. Such nets never switch, so they hold no power to recover.
 For the same reason it keeps the logic ahead of every macro input whose last
 gate also takes a constant net, where sign-off charges the macro a longer
-setup time than the timer sees. The layout tool's power recovery resizes
+setup time than the timer sees. It also keeps the driver of every macro
+input, since sign-off read a bank data input's slew 1.6 ps over its limit of
+0.595 ns once that driver had been taken down. The layout tool's power recovery resizes
 cells alone, with the routed setup margin of 0.092 ns. A second pass then
 takes each remaining cell, in name order, one drive size down at a time, as
 long as the paths through it and through the drivers of its inputs keep 0.092
@@ -709,8 +740,9 @@ cell again from scratch, extracts the routes at the three corners as the ECO
 stage does, and gives each resized cell on a path that now misses a margin,
 or ahead of a pin beyond its limit, its start size back. It does this for
 three rounds at most. It stops on a router marker, a wiring or antenna fault,
-setup under 0.092 ns, a worst hold slack under 0.1 ns and under that of the
-start, and any pin beyond its limit. ``5_recover_cells.txt`` lists the cells
+setup under 0.092 ns, a worst hold slack more than 5 ps under both 0.1 ns
+and that of the start (rerouting moves a neighbour's hold by a few ps), and
+any pin beyond its limit. ``5_recover_cells.txt`` lists the cells
 resized by type, the area, the slacks and the power at the typical corner
 before and after. The power uses the workload's activity of the last 140 MHz
 sign-off run where there is one (``TRK_ACTIVITY`` names another file). It is

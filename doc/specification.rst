@@ -110,49 +110,53 @@ Size and quotient width
 
 The plan was about 14,500 placed instances in each partition and 11,000 at
 the top, 69,000 in all. The divider's quotient width moves the size most, and
-widths of 12 to 18 bits were accepted. The partition synthesizes to 8,975
-cells at ``QUOTIENT_WIDTH`` 12, 10,768 at 16 and 11,395 at 18, its three
-banks included (the Tools page, section "Synthesis"). Throughput and L are
+widths of 12 to 18 bits were accepted. With release 3.1's row buffers the
+partition synthesizes to 9,746 cells at ``QUOTIENT_WIDTH`` 12, 10,632 at 14,
+11,693 at 16 and 12,323 at 18, its three banks included (run
+synth-widths-1). Throughput and L are
 the same at every width, so the block uses 18, the widest accepted width,
 which comes nearest the plan. No logic is added to reach a size.
 
-.. list-table:: Sizes at ``QUOTIENT_WIDTH`` 18 (run grade-signoff-1)
+.. list-table:: Sizes at ``QUOTIENT_WIDTH`` 18 (run grade-signoff-2)
    :header-rows: 1
 
    * - Level
      - Planned
-     - Synthesized, release 3.0
+     - Synthesized, release 3.1
+     - Placed, release 3.1
      - Placed, release 3.0
-     - Placed, release 2.1
    * - ``bvct_trk``, each
      - 14,500
-     - 11,483
+     - 12,320
+     - 16,459
      - 15,211
-     - 14,959
    * - ``bvct_top``, its own cells
      - 11,000
-     - 4,959
+     - 5,241
+     - 10,755
      - 10,537
-     - 9,786
    * - both levels, four partitions and the top
      - 69,000
-     - 50,891
+     - 54,521
+     - 76,591
      - 71,381
-     - 69,622
 
 The counts are of standard cells, without the 14 SRAMs and the fill cells.
 The placed counts take in what layout adds: buffers, the clock trees, hold
 cells, antenna diodes and the spare cells. The spares are 400 cells of each
-partition and 656 of the top (640 in release 2.1). Release 2.1's counts are
-those of runs trk-signoff-3 and eco-signoff-2.
+partition and 656 of the top. Release 3.0's counts are those of run
+grade-signoff-1. The row buffers' AND-OR muxes, about 545 cells, and a
+larger tree and more repair buffers make up most of the partition's 1,248
+more placed cells.
 
-Without its spares the partition comes to 14,811 placed cells, 2.1% over the
-plan, and the top to 9,881, 1,119 short, so that the block without spares
-exceeds 69,000 by 125. The top holds no arithmetic. Every multiply, divide
+Without its spares the partition comes to 16,059 placed cells, 10.8% over
+the plan, and the top to 10,099, 901 short, so that the block without spares
+exceeds 69,000 by 5,335, most of it in the row buffers' muxes. The top holds no arithmetic. Every multiply, divide
 and sum of the update lies in the partitions, and the Q and R tables are
-SRAMs. The top's netlist is 2,518 flip-flops and 2,441 other cells, eight
-flip-flops more than release 2.0's for the clip flags, and its largest
-operators are sums of 9 to 17 bits. Most of its flip-flops hold words in transit.
+SRAMs. The top's netlist is 2,540 flip-flops and 2,701 other cells in
+release 3.1, 22 flip-flops more than release 3.0's for the header line's
+pointer, and its largest operators are sums of 9 to 17 bits. Most of its
+flip-flops hold words in transit.
 
 .. list-table:: Word registers of the top
    :header-rows: 1
@@ -163,8 +167,8 @@ operators are sums of 9 to 17 bits. Most of its flip-flops hold words in transit
      - 696
    * - Broadcast registers, four partitions
      - 376
-   * - Header delay line
-     - 276
+   * - Header delay line, 22 rows, output register and pointer
+     - 298
    * - Q and R words, current and next group
      - 256
    * - Ingress pin registers
@@ -177,6 +181,53 @@ operators are sums of 9 to 17 bits. Most of its flip-flops hold words in transit
 Layout then adds about 4,850 cells to the top, most of them
 repair and port buffers, the clock trees, antenna diodes and the spare
 cells.
+
+Delay lines
+-----------
+
+The words that wait beside the divider and the header that waits for the
+returns are held in row buffers. A delay of D stages is D - 1 rows and an
+output register. A one-hot pointer, cleared by the level's reset, advances
+every cycle and picks the row that is written, and through an AND-OR mux
+the row that the output register reads. A row written at edge t is read at
+edge t + D - 1, so the output register holds what the last stage of a chain
+of D registers would hold. Each row has its own clock gate, so only one row
+and the output register are clocked in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Module
+     - Bits
+     - Stages
+     - Rows
+     - Written
+   * - ``u_divided`` in each partition
+     - ``bvct_trk_delay`` with ``ROWS`` 1
+     - 109
+     - 9
+     - 8
+     - when the divider's first stage loads (``pipe_valid[3]``)
+   * - ``u_header_line`` in the sequencer
+     - ``bvct_header_line``
+     - 12
+     - 23
+     - 22
+     - every cycle
+   * - ``u_multiplied`` and ``u_carried`` in each partition
+     - ``bvct_trk_delay`` with ``ROWS`` 0
+     - 27 and 67
+     - 3
+     - none
+     - chains of gated registers
+
+Rows are used for 3 stages or more. The two 3-deep lines stay chains, since
+rows would save 0.7 to 0.9 mW a partition at 140 MHz (run
+power-breakdown-1) but their muxes would take the partition's placement
+utilization from 55.8% to about 56%, the floorplan check's ceiling. In the
+22 cycles after a reset the header line's output can differ from a chain's,
+while ``header_valid`` is low.
 
 Bank rotation
 -------------
@@ -298,7 +349,7 @@ The layout is built once, at 7.142 ns, because the 140 MHz constraints are
 the tighter in every mode. It must then meet the limits of both grades, and
 it passed the sign-off of all four configurations (run grade-signoff-1).
 
-.. list-table:: Worst slack of release 3.0's layout (run grade-signoff-1)
+.. list-table:: Worst slack of release 3.1's layout (run grade-signoff-2)
    :header-rows: 1
 
    * - Level
@@ -306,16 +357,16 @@ it passed the sign-off of all four configurations (run grade-signoff-1).
      - ``func`` setup, slow corner, 140 MHz
      - Hold, fast corner, both grades
    * - ``bvct_trk``
-     - +1.276 ns
-     - +0.423 ns
-     - +0.093 ns
+     - +0.677 ns
+     - +0.177 ns
+     - +0.095 ns
    * - ``bvct_top``
-     - +1.558 ns
-     - +0.367 ns
-     - +0.082 ns
+     - +1.572 ns
+     - +0.381 ns
+     - +0.097 ns
 
-In release 2.1 the setup slack at 120 MHz was +0.971 ns in the partition and
-+1.632 ns at the top (runs trk-signoff-3 and eco-signoff-2).
+In release 3.0 the setup slack was +1.276 / +0.423 ns in the partition and
++1.558 / +0.367 ns at the top (run grade-signoff-1).
 
 The 140 MHz grade needed no change of the RTL. Synthesized at 7.142 ns and
 placed, every path class met timing at the slow corner (run speed-place-1),
@@ -542,7 +593,9 @@ failing test. The outlines follow from it. Release 2.0 changes the top's RTL
 for the line initialization and keeps both outlines. Release 3.0 folds
 release 2.1's clip flags into the top's RTL, which was proved equal to
 release 2.1's RTL at both levels (run rtl-equiv-2). It makes no RTL change
-for timing and keeps both outlines.
+for timing and keeps both outlines. Release 3.1 turns two delay lines into
+row buffers for power, with the RTL proved equal to release 3.0's (run
+rows-proof-1), and keeps both outlines.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
@@ -550,9 +603,10 @@ standard cells of the frozen netlist fill 52% of the core less the three
 banks and their halos. At placement the cells take 288,784 um2, the core is
 1,030,071 um2 and the banks with their halos take 487,225 um2, which leaves
 542,846 um2 and gives 53.2%. That makes 334 rows, 1,262.52 um, and a die of
-830.40 x 1,262.52 um (1,048,397 um2). With its spare cells release 3.0's
-placed utilization in that outline is 54.1%, and 53.2% without them (run
-own-checks-7).
+830.40 x 1,262.52 um (1,048,397 um2). With its spare cells release 3.1's
+placed utilization in that outline is 55.8%, and 54.9% without them, with
+the row buffers' muxes (run grade-signoff-2). Release 3.0 placed at 54.1%
+and 53.2%.
 
 The top's width is four partitions and three channels of 30.24 um
 (3,412.32 um) plus the margins and edge channels, 3,460.32 um or 7,209
@@ -628,3 +682,9 @@ Releases
        testbench and model. Both levels are implemented again from the RTL,
        with the same outlines, pins and port budgets, and the spare flops
        are clocked.
+   * - 3.1
+     - 2157c6f
+     - Lower power at both grades: two delay lines as row buffers, a
+       partition clock tree of inverters and buffers, and a sizing recovery
+       stage. Both levels are implemented again from the RTL, with the same
+       outlines, pins, port budgets and limits, and power goals added.
