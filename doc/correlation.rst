@@ -1,8 +1,9 @@
 Bitterling-VCT kit setup and correlation
 ========================================
 
-Bitterling-VCT is laid out on IHP SG13G2 at 120 MHz as the top level
-``bvct_top`` with four copies of the tracker partition ``bvct_trk``.
+Bitterling-VCT is laid out on IHP SG13G2 as the top level ``bvct_top`` with
+four copies of the tracker partition ``bvct_trk``, one layout of each level
+for both speed grades.
 Synthesis and every layout step of both levels read one kit setup,
 ``flow/kit/sg13g2.tcl``. It names the cells that the flow must not use, gives
 the wire resistance and capacitance that timing uses until a level is routed
@@ -261,47 +262,75 @@ the top, and ``make signoff`` runs both.
 Results on the final runs
 -------------------------
 
-.. list-table:: Correlation on the final runs
+.. list-table:: Correlation on the final runs, slack at 140 MHz
    :header-rows: 1
 
-   * - Level
+   * - Level and release
      - Capacitance estimate (pF)
      - Extraction (pF)
      - Error
      - Worst setup slack on global routes (ns)
      - At sign-off (ns)
      - Difference (ps)
-     - Run
-     - Commit
-   * - ``bvct_trk``
-     - 62.96
-     - 65.18
-     - -3.4%
-     - +1.039
-     - +0.971
-     - +67
-     - trk-signoff-3, own-checks-5
-     - bbd238c
-   * - ``bvct_top``
-     - 116.47
-     - 113.57
-     - +2.6%
-     - +1.653
-     - +1.632
-     - +21
-     - top-signoff-6, own-checks-5
-     - 91fcef6
+     - Runs
+   * - ``bvct_trk``, 3.1
+     - 74.29
+     - 78.78
+     - -5.7%, a miss
+     - +0.148
+     - +0.177
+     - -29
+     - grade-signoff-2, own-checks-8
+   * - ``bvct_top``, 3.1
+     - 120.46
+     - 116.53
+     - +3.4%
+     - +0.238
+     - +0.381
+     - -143
+     - grade-signoff-2, own-checks-8
+   * - ``bvct_trk``, 3.0
+     - 60.11
+     - 61.93
+     - -2.9%
+     - +0.497
+     - +0.423
+     - +74
+     - grade-signoff-1, own-checks-7
+   * - ``bvct_top``, 3.0
+     - 122.92
+     - 120.83
+     - +1.7%
+     - +0.339
+     - +0.367
+     - -28
+     - grade-signoff-1, own-checks-7
 
-These are release 2.0's layouts, with the spare cells. Release 1.0's final
-runs gave -3.6% and +90 ps at the partition (trk-signoff-2) and +1.1% and
--8 ps at the top (top-signoff-5), and release 1.1's ECO'd top +0.8% and
-+86 ps (eco-signoff-1).
+Release 3.1's layouts come from the flow of commit 16343dc. Its partition
+misses the 5% target, because the kit's wire values were fitted on an
+earlier partition (see `The fit`_). The row-buffer partition routes more of
+its wire on Metal2 and Metal4, its nets over 100 um grew from 1,671 to
+2,017, and their extraction is 6% over the estimate. Up to release 3.0 the
+partition, rebuilt on the fitted values, stayed within 3.4%.
 
-The factor was fitted on the partition's earlier layout. The final partition
-is a new layout of the same level, rebuilt with the fitted values, so its row
-shows that the fit holds once the flow itself uses it, on the level it was
-taken from. The top was not fitted on, and its row is the independent check.
-Resistance is fitted at neither level and enters only the slack check.
+A refit of the wire values to this partition, which takes the fit factor
+from 0.682 to 0.723 (0.682 x 78.78 / 74.29), was tried in a scratch run. The
+partition's tree built on the refitted values came to 0.226 ns of skew once
+routed, over the partition's bound of 0.15 ns, so the fit of 0.682 was kept
+and the miss stands (run grade-signoff-2). The partition's slack prediction
+stays within 29 ps of sign-off.
+
+The top was not fitted on, and its figures are the independent check. Its
+capacitance is within 3.4% of the extraction, and its slack prediction is
+143 ps under sign-off, inside the 150 ps target.
+
+Release 2.0's layouts, with the spare cells, gave -3.4% and +67 ps at the
+partition (runs trk-signoff-3 and own-checks-5, commit bbd238c) and +2.6%
+and +21 ps at the top (runs top-signoff-6 and own-checks-5, commit
+91fcef6), at 120 MHz. Release 1.0's final runs gave -3.6% and +90 ps at the
+partition (trk-signoff-2) and +1.1% and -8 ps at the top (top-signoff-5),
+and release 1.1's ECO'd top +0.8% and +86 ps (eco-signoff-1). Resistance is
+fitted at neither level and enters only the slack check.
 
 Earlier figures
 ---------------

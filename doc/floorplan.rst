@@ -41,9 +41,10 @@ the column and the band along the south edge.
 
 No placement row lies within 10 um of a bank, and rows shorter than 20 um
 beside a bank are removed. The standard cells at placement must take
-52% +- 4 of the core less the banks and their halos. In release 3.0 they
-take 54.1%, or 53.2% without the spare cells (run own-checks-7). The target
-is judged with the spares, because they take row space like any other cell.
+52% +- 4 of the core less the banks and their halos. In release 3.1 they
+take 55.8%, or 54.9% without the spare cells (run grade-signoff-2), against
+54.1% and 53.2% in release 3.0 (run own-checks-7). The target is judged with
+the spares, because they take row space like any other cell.
 
 .. image:: images/bvct_trk_place.png
    :width: 50%
@@ -293,11 +294,11 @@ of the cluster's centre, and fail where a cluster has none.
      - 9.3 to 86.8 um
      - 1 to 6
 
-In the partition 23 of the 25 leaves beside a cluster drive the spare flop
-alone. Leaves of six sinks were not enough by themselves. The tree builder
-then grouped the lone spare flops of several clusters under one leaf whose
-buffer stood up to 226 um from a cluster, and only 10 of the partition's 25
-clusters had room. The bound of 80 um on a leaf's span gave all 25. Release
+In release 3.1's partition 20 of the 25 leaves beside a cluster drive the
+spare flop alone (23 in release 3.0). Leaves of six sinks were not enough by
+themselves. The tree builder then grouped the lone spare flops of several
+clusters under one leaf whose buffer stood up to 226 um from a cluster, and
+only 10 of the partition's 25 clusters had room. The bound of 80 um on a leaf's span gave all 25. Release
 2.1's top, with leaves of up to eight sinks, had such room beside four
 clusters only.
 
@@ -343,6 +344,9 @@ partition sets no slide, so the points over its banks stay empty.
      - 141
      - 2,256
 
+Release 3.1's routed levels hold the same 25 and 41 clusters (run
+own-checks-8).
+
 The plan estimated about 55 clusters at the top from the area of its rows.
 The grid holds two lines in the top's 416 um of rows, though, and the tables
 take six points. In release 2.1 the top had 40 clusters, and its farthest
@@ -355,10 +359,23 @@ point at 1280.2, 136.7 um, on table 1's halo, slides 45.6 um east, and no
 other point of the top lies within 50 um of a clear place, so the top has
 41 clusters. Clusters are numbered in grid order, so the slid one is
 cluster 3, and each later cluster is numbered one higher than in release
-2.1. On the routed levels of release 3.0 the farthest register lies
-106.1 um from its nearest cluster in the partition (``u_issue.q[7]``, cluster
-1) and 148.1 um at the top (``u_ingress.pin_data[167]``, cluster 7), within
-the pitch of 150 um (run own-checks-7).
+2.1.
+
+.. list-table:: Farthest register from its nearest cluster, routed levels
+   :header-rows: 1
+
+   * - Level
+     - Release 3.1 (run own-checks-8)
+     - Release 3.0 (run own-checks-7)
+   * - partition
+     - 104.4 um, ``u_multiply_variance.u_mid.q[26]`` to cluster 15
+     - 106.1 um, ``u_issue.q[7]`` to cluster 1
+   * - top
+     - 150.0 um, ``u_egress.eg_data[129]`` to cluster 8
+     - 148.1 um, ``u_ingress.pin_data[167]`` to cluster 7
+
+The top's farthest register in release 3.1 lies exactly on the pitch of
+150 um, which the floorplan check still passes.
 
 A grid rounded to the nearest count (23 x 3 at the top) put its outer lines
 in the lanes and in the band along the tables, gave 35 clusters and left the
@@ -434,41 +451,50 @@ NAND2 and NOR2.
      -
      - 88
 
-On release 3.0's routed top 33 of the 41 clusters lie within reach, 29 of
-them near the sequencer, 9 near the register file and 15 near the ring
-crossing (run own-checks-7). A cluster near two blocks counts once. On
-release 2.0's top it was 33 of 40 as well (run own-checks-5). The floorplan
-check counts the reach again on every placed and routed top and fails where
-a kind falls short of the need. The table gives the 33 clusters' spares by
-kind.
+On release 3.1's routed top 34 of the 41 clusters lie within reach, 29 of
+them near the sequencer, 9 near the register file and 5 near the ring
+crossing (run own-checks-8). A cluster near two blocks counts once. On
+release 3.0's top it was 33 of 41, with 15 near the ring crossing (run
+own-checks-7), and on release 2.0's 33 of 40 (run own-checks-5). The
+floorplan check counts the reach again on every placed and routed top and
+fails where a kind falls short of the need. The table gives the spares of
+the clusters within reach by kind.
 
-.. list-table:: Spares within reach on release 3.0's top against the need
-   (run own-checks-7)
+.. list-table:: Spares within reach on the routed top against the need
+   (runs own-checks-8 and own-checks-7)
    :header-rows: 1
 
    * - Kind
      - Needed
-     - Within reach
+     - Within reach, release 3.1
+     - Within reach, release 3.0
    * - flop
      - 5
+     - 34
      - 33
    * - MUX2
      - 17
+     - 68
      - 66
    * - NAND2
      - 7
+     - 68
      - 66
    * - NOR2
      - 34
+     - 68
      - 66
    * - INV
      - 28
+     - 68
      - 66
    * - NAND3
      - 2
+     - 34
      - 33
    * - AOI21, OAI21
      - none
+     - 34 each
      - 33 each
 
 NOR2 sets the number of clusters that must lie within reach, 17 with two
@@ -494,7 +520,8 @@ targets that ran the stage are kept in that commit, and release 2.1
 rebuilds from it.
 
 Release 3.0 folds the clip flags into the RTL, so its layouts hold them as
-ordinary cells and every spare of both levels is unused. Its spare flops are
+ordinary cells. Every spare of both levels is unused in releases 3.0 and
+3.1. Their spare flops are
 clocked from a leaf with room beside their own cluster, so a new register
 made from one needs no clock pair and no clock edit.
 
@@ -503,15 +530,15 @@ The metal-only ECO library stays in ``flow/lib`` (``eco_spares.tcl``,
 ``held_wires.py``), but no make target calls it. It was written for release
 2.1's spares, whose flop clock was tied low, so it still chooses a clock net
 and, where needed, a clock pair for each new register. It has not been run
-on release 3.0.
+on the clocked spares of releases 3.0 and 3.1.
 
 Pictures
 ~~~~~~~~
 
 ``make image-spares`` draws each routed level with its spare cells
 highlighted, into ``doc/images/bvct_trk_spares.png`` and
-``doc/images/bvct_top_spares.png``. The pictures below show release 3.0's
-routed levels (run grade-signoff-1), the top with the slid cluster beside
+``doc/images/bvct_top_spares.png``. The pictures below show release 3.1's
+routed levels (run grade-signoff-2), the top with the slid cluster beside
 table 1.
 
 .. image:: images/bvct_trk_spares.png
@@ -642,7 +669,7 @@ alone.
 Once the tree stands, the stage reads the constraints of both modes again
 with propagated clocks, so that the port delays count from the mean register
 clock. It repairs slew, load and fanout, on ports under case analysis too, so
-that ``scan_en`` drives its 2,986 scan enables through a buffer tree with a
+that ``scan_en`` drives its 2,994 scan enables through a buffer tree with a
 fanout of 8 at most. It then repairs setup with the kit's margin of 0.113 ns
 and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
 legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
@@ -813,51 +840,61 @@ fails on a report of another period.
 Results after routing
 ---------------------
 
-.. list-table:: Routed partition (runs grade-signoff-1 and own-checks-7)
+.. list-table:: Routed partition, release 3.1 (runs grade-signoff-2 and
+   own-checks-8) and release 3.0 (runs grade-signoff-1 and own-checks-7)
    :header-rows: 1
 
    * - Figure
+     - Release 3.1
      - Release 3.0
-     - Release 2.1 (run trk-signoff-3)
    * - Worst setup slack, ``func``, slow corner
+     - +0.677 ns at 120 MHz, +0.177 ns at 140 MHz
      - +1.276 ns at 120 MHz, +0.423 ns at 140 MHz
-     - +0.971 ns at 120 MHz
    * - Worst setup slack, ``shift``, slow corner
+     - +11.708 ns
      - +10.261 ns
-     - +10.488 ns
    * - Worst hold slack, fast corner, both grades
+     - +0.095 ns
      - +0.093 ns
-     - +0.087 ns
    * - Router markers, DRC and LVS faults
      - 0
      - 0
    * - Placed cells, of which spares
+     - 16,459, 400
      - 15,211, 400
-     - 14,959, 400
    * - Standard-cell area
+     - 315,920 um2
      - 308,729 um2
-     - 305,667 um2
-   * - Utilization with the spares
+   * - Utilization with the spares, routed
+     - 58.2%
      - 56.9%
-     - 56.3%
    * - Signal wire and vias
+     - 913.2 mm, 122,436
      - 798.7 mm, 110,866
-     - 806.5 mm
+   * - Static IR drop, 120 / 140 MHz
+     - 0.067% / 0.078%
+     - 0.062% / 0.072%
    * - Capacitance on global routes against OpenRCX
+     - 74.29 pF against 78.78 pF (-5.7%), over the 5% target
      - 60.11 pF against 61.93 pF (-2.9%)
-     - 62.96 pF against 65.18 pF
-   * - Worst setup slack on global routes against sign-off
-     - +0.497 ns against +0.423 ns at 140 MHz (+74 ps)
-     - +1.039 ns against +0.971 ns at 120 MHz
+   * - Worst setup slack on global routes against sign-off, 140 MHz
+     - +0.148 ns against +0.177 ns (-29 ps)
+     - +0.497 ns against +0.423 ns (+74 ps)
 
-Release 2.1's partition is release 2.0's. In release 3.0 the worst setup
-path, and the one that limits the block's speed, is the real-part
-multiplier's step from the low to the middle stage
-(``u_multiply_re.u_low`` to ``u_multiply_re.u_mid``), with +0.423 ns at
-140 MHz, and the bank reads follow with +0.493 ns (run grade-signoff-1). In
-release 2.0 the same step, a ripple-carry chain of 42 gates, left +0.971 ns
-at 120 MHz. Synthesized at 7.142 ns, the multipliers' sums get wider carry
-networks (run speed-place-1).
+In release 3.1 the worst setup path at 140 MHz, and the one that limits the
+block's speed, runs from the divider's gain register into the variance
+multiplier's low stage (``u_divider.u_gain`` to
+``u_multiply_variance.u_low``), with +0.177 ns. The real-part multiplier's
+low stage follows at +0.203 ns, from the divided line's new output register
+(``u_divided.buffer.u_out``), and the bank reads at +0.474 ns (run
+grade-signoff-2). At 120 MHz the worst figure, +0.677 ns, is the recovery
+check of ``rst_n`` at the row pointer of ``u_divided``, and the worst path
+between registers leaves +1.368 ns. In release 3.0 the worst path was the
+real-part multiplier's step from the low to the middle stage, with +0.423 ns
+at 140 MHz (run grade-signoff-1). The wire grew by 14% with the row buffers'
+muxes and the spread placement (run trk-route-6). The partition's
+capacitance correlation misses its target. The Bitterling-VCT kit setup and
+correlation page, section "Results on the final runs", gives the cause.
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
@@ -868,10 +905,10 @@ Top clock and routing
 From the clock tree on, the top reads the routed partition's views from
 ``build/bvct_trk/final``, which make passes to each stage as
 ``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
-at its clock pin (1.465 to 1.519 ns at the slow corner in release 3.0, run
-own-checks-7, against 1.17 ns in release 2.0), and the top's trees are
-balanced against it. Sign-off must read
-the same views.
+at its clock pin (1.374 to 1.426 ns at the slow corner in release 3.1, run
+own-checks-8, against 1.465 to 1.519 ns in release 3.0 and 1.17 ns in
+release 2.0), and the top's trees are balanced against it. Sign-off must
+read the same views.
 
 ``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
 along the north edge of the strip to a middle point, splits to two branch
@@ -911,9 +948,11 @@ early nets run 886 to 1,133 um from table 0, so within 800 um only two nets
 near the root (0.21 and 0.39 ns) arrived early enough, and the best branch
 led by 1.784 ns. With the reach at 1,200 um table 0 hangs on an
 ``sg13g2_buf_4`` at 0.75 of the way along ``clknet_8_0__f_clk`` and leads by
-0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.0 the
-clock stage builds leads of 0.827 and 0.838 ns, and on the routed top the
-tables lead by 0.746 and 0.794 ns at the slow corner (run own-checks-7).
+0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.1 the
+clock stage builds leads of 0.840 ns for both tables, and on the routed top
+they lead by 0.814 and 0.813 ns at the slow corner (runs grade-signoff-2 and
+own-checks-8). Release 3.0's clock stage built 0.827 and 0.838 ns, which
+came out at 0.746 and 0.794 ns once routed (run own-checks-7).
 
 Two settings of the placement change at this stage. The lanes that held the
 broadcast and return registers are released, because the legalizer keeps
@@ -990,52 +1029,67 @@ its figures as it runs and exits with 1 on a miss.
        other for over 50 um where one of them is wider than 5 um
      - 5 um
 
-.. list-table:: Clocks of release 3.0's routed top, slow corner (run
-   own-checks-7)
+.. list-table:: Clocks of release 3.1's routed top, slow corner (run
+   own-checks-8), release 3.0's in brackets (run own-checks-7)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``clk`` registers, mean, earliest and latest insertion delay
-     - 2.563, 2.501 and 2.625 ns
+     - 2.424, 2.333 and 2.537 ns (2.563, 2.501 and 2.625 ns)
      - 3 ns
    * - ``clk`` skew
-     - 0.124 ns (0.099 ns at the fast corner)
+     - 0.204 ns, a miss (0.124 ns); 0.122 ns at the fast corner (0.099 ns)
      - 0.2 ns
    * - ``ring_clk`` skew
-     - 0.049 ns
+     - 0.018 ns (0.049 ns)
      - 0.2 ns
    * - Partition taps, and partition registers from the views
-     - 1.076 to 1.127 ns, and 1.465 to 1.519 ns
+     - 1.080 to 1.127 ns, and 1.374 to 1.426 ns (1.076 to 1.127 ns, and
+       1.465 to 1.519 ns)
      -
    * - Partitions against lanes (``u_trk0`` to ``u_trk3``)
-     - +0.027, +0.006, +0.078 and +0.084 ns
+     - +0.062, +0.085, +0.063 and +0.063 ns (+0.027, +0.006, +0.078 and
+       +0.084 ns)
      - 0.15 ns
    * - Table leads
-     - 0.746 and 0.794 ns (0.318 and 0.363 ns at the fast corner)
+     - 0.814 and 0.813 ns, 0.382 and 0.358 ns at the fast corner (0.746 and
+       0.794 ns, 0.318 and 0.363 ns)
      - 0.84 +- 0.1 ns
 
-The clock stage put an ``sg13g2_buf_4`` beside the taps of ``u_trk0`` and
-``u_trk1`` and an ``sg13g2_buf_1`` beside those of ``u_trk2`` and ``u_trk3``.
-In release 2.0 the ``clk`` skew was 0.157 ns and the partitions lay -0.112
-to -0.073 ns from their lanes (run own-checks-5).
+The ``clk`` skew of release 3.1 misses the bound by 4 ps. The latest
+registers are those of ``u_ingress.entry_0``, behind a five-stage gated
+branch, and the earliest are the 22 pointer registers of the header line
+(``u_sequencer.u_header_line.select``) on the free clock. The header line's
+row gates took 276 registers off the free clock, and the tree that balances
+the strip against the partitions came out wider. Trees of named buffers, or
+of inverters and buffers, came out wider or overflowed the global route, so
+the flow keeps the tree builder's choice (run top-cts-7). Sign-off's clock
+checks and the flat timing across the hierarchy pass at both periods.
 
-.. list-table:: Routed top (runs grade-signoff-1 and own-checks-7)
+On release 3.1's top the clock stage put an ``sg13g2_buf_1`` beside the taps
+of ``u_trk0`` and ``u_trk1`` and an ``sg13g2_buf_4`` beside those of
+``u_trk2`` and ``u_trk3`` (release 3.0 had them the other way round). In
+release 2.0 the ``clk`` skew was 0.157 ns and the partitions lay -0.112 to
+-0.073 ns from their lanes (run own-checks-5).
+
+.. list-table:: Routed top, release 3.1 (runs grade-signoff-2 and
+   own-checks-8) and release 3.0 (runs grade-signoff-1 and own-checks-7)
    :header-rows: 1
 
    * - Figure
+     - Release 3.1
      - Release 3.0
-     - Release 2.1 (run eco-signoff-2)
    * - Worst setup slack, ``func``, slow corner
+     - +1.572 ns at 120 MHz, +0.381 ns at 140 MHz
      - +1.558 ns at 120 MHz, +0.367 ns at 140 MHz
-     - +1.632 ns at 120 MHz
    * - Worst setup slack, ``shift``, slow corner
+     - +20.945 ns
      - +20.012 ns
-     -
    * - Worst hold slack, fast corner, both grades
+     - +0.097 ns
      - +0.082 ns
-     - +0.054 ns
    * - Router markers, DRC and LVS faults
      - 0
      - 0
@@ -1043,30 +1097,41 @@ to -0.073 ns from their lanes (run own-checks-5).
      - 30.24 um between partitions, 29.76 um between the tables
      - the same
    * - Closest TopMetal2 run beside a wide line
+     - 6.82 um, over 68 runs
      - 5.62 um, over 74 runs
-     - 6.42 um, over 72 runs
    * - Placed cells, of which spares
+     - 10,755, 656
      - 10,537, 656
-     - 9,786, 640
-   * - Utilization with the spares
+   * - Utilization with the spares, routed
+     - 19.1%
      - 18.9%
-     - 18.2% (release 2.0)
    * - Signal wire and vias
+     - 1,203.8 mm, 82,254
      - 1,202.5 mm, 80,201
-     - 1,142.5 mm
    * - Clock latency and skew, sign-off
+     - 2.372 ns, 0.202 ns
      - 2.499 ns, 0.123 ns
-     - 2.408 ns, 0.198 ns
+   * - Static IR drop, 120 / 140 MHz
+     - 0.051% / 0.059%
+     - 0.086% / 0.101%
    * - Capacitance on global routes against OpenRCX
+     - 120.46 pF against 116.53 pF (+3.4%)
      - 122.92 pF against 120.83 pF (+1.7%)
-     - 116.47 pF against 113.57 pF (release 2.0)
    * - Worst setup slack on global routes against sign-off
+     - +0.238 ns against +0.381 ns at 140 MHz (-143 ps)
      - +0.339 ns against +0.367 ns at 140 MHz (-28 ps)
-     - +1.653 ns against +1.632 ns (release 2.0)
 
-In release 3.0 the worst setup path runs from table 0's clock through its
-read into ``u_qr_table.capture_0`` (run grade-signoff-1). In release 2.0 it
-was table 1's read into ``u_qr_table.capture_1``.
+In release 3.1 the worst setup path at both grades runs from the core reset
+synchronizer (``u_core_reset.stage2``) into the ``rst_n`` pin of ``u_trk3``
+(run grade-signoff-2). Inside the partition ``rst_n`` now also clears the
+row pointer of ``u_divided``, and the partition's timing view carries that
+recovery check as a setup time at the pin. The next paths run from the
+ingress into the broadcast registers of ``u_trk0``'s lane (+0.453 ns at
+140 MHz)
+and through table 1's read (+0.523 ns), and table 0's read leaves +0.539 ns.
+In release 3.0 the worst path ran from table 0's clock through its read into
+``u_qr_table.capture_0`` (run grade-signoff-1). The top's IR drop fell with
+its partitions' current.
 
 .. image:: images/bvct_top_route.png
    :width: 100%
@@ -1118,7 +1183,9 @@ X on the control outputs after reset, and the third times the whole chip
 with the partition's own netlist and extraction in place of its timing
 views. The fourth runs the testbench with a checker bound into the drift and
 noise table, which fails a run when a table SRAM is read other than for a
-prefetch read of the active table, a fault that no port shows.
+prefetch read of the active table, a fault that no port shows. It runs every
+bench run on the RTL of both design descriptions, ``design.json`` at
+8.333 ns and ``designs/bvct_top_140.json`` at 7.142 ns.
 ``make project-checks`` runs all four, and ``make scan-shift``,
 ``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
 one at a time. Each prints its progress and figures, ends with a PASS or
@@ -1154,7 +1221,7 @@ every ``clk`` cycle and ``ring_out_valid`` in every ``ring_clk`` cycle,
 over 4,000 ``clk`` cycles that include the initialization, one whole sweep
 and most of a second.
 It runs on the RTL of the design description and on the final netlists of
-both levels. A run in which no word leaves or no ring request is answered
+both levels, at both ``clk`` periods (``XCHECK_PERIODS``). A run in which no word leaves or no ring request is answered
 fails too, so that an idle design cannot pass.
 
 The flat timing check, ``scripts/flat_timing.tcl``, links the top's final
@@ -1171,10 +1238,9 @@ parasitics, and fails on negative setup or hold slack. It leaves out of that
 count the drivers of nets with no load and no wire. They are the banks' unused
 data bits 63 to 56 (96 drivers) and the open outputs of the spare cells,
 twelve a cluster (300 in each partition and 492 at the top). Each session's
-log goes to ``build/own/flat/MODE.CORNER.PERIOD.log``. The worst path of each
-group and the ten worst endpoints of each go to
-``build/own/flat/flat_timing.MODE.CORNER.rpt``, which the second period
-overwrites, so the reports hold the 7.142 ns runs and the logs hold both.
+log goes to ``build/own/flat/MODE.CORNER.PERIOD.log``, and the worst path of
+each group and the ten worst endpoints of each to
+``build/own/flat/flat_timing.MODE.CORNER.PERIOD.rpt``.
 
 .. list-table:: Settings of the project checks
    :header-rows: 1
@@ -1200,40 +1266,52 @@ overwrites, so the reports hold the 7.142 ns runs and the logs hold both.
    * - ``XCHECK_DESIGN``
      - ``design.json``
      - design description whose RTL the reset check reads
+   * - ``XCHECK_PERIODS``
+     - ``8.333 7.142``
+     - the ``clk`` periods of the reset check
+   * - ``TABLE_READS_DESIGNS``
+     - ``design.json designs/bvct_top_140.json``
+     - design descriptions whose RTL and period the table read check runs
 
-.. list-table:: Project checks on release 3.0's routed levels (run
-   own-checks-7)
+.. list-table:: Project checks on release 3.1's routed levels (run
+   own-checks-8), release 3.0's in brackets (run own-checks-7)
    :header-rows: 1
 
    * - Check
      - Result
    * - Scan chains of ``bvct_trk``
-     - chains 0 to 2 and 4 to 6 of 373 flops, chains 3 and 7 of 374, each
-       shifts through, the spare flops left out by name
+     - chains 0 to 2 and 4 to 6 of 374 flops, chains 3 and 7 of 375 (373
+       and 374), each shifts through, the spare flops left out by name
    * - Scan chains of ``bvct_top``
-     - ``clk`` chains 0 to 2 and 4 to 6 of 1,786 flops, chains 3 and 7 of
-       1,790, and a ``ring_clk`` chain of 166, each shifts through
-   * - X on control outputs, RTL and final netlists at 8.333 ns
-     - none
-   * - Table reads, the bench on the RTL at 8.333 ns
-     - no read outside a prefetch of the active table
+     - ``clk`` chains 0 and 4 of 1,792 flops, 1, 2, 5 and 6 of 1,793, 3 and
+       7 of 1,797 (1,786 and 1,790), and a ``ring_clk`` chain of 166, each
+       shifts through
+   * - X on control outputs, RTL and final netlists
+     - none, at 8.333 and 7.142 ns (8.333 ns only)
+   * - Table reads, the bench on the RTL
+     - no read outside a prefetch of the active table, at 8.333 and
+       7.142 ns (8.333 ns only)
    * - Flat worst setup slack, ``func``, slow and fast corners
-     - +0.366 ns and +2.563 ns at 7.142 ns, +1.557 ns and +3.754 ns at
-       8.333 ns
+     - +0.176 ns and +2.552 ns at 7.142 ns, +1.364 ns and +3.743 ns at
+       8.333 ns (+0.366, +2.563, +1.557 and +3.754 ns)
    * - Flat worst setup slack, ``shift``, slow and fast corners
-     - +17.245 ns, +21.092 ns
+     - +19.614 ns, +21.435 ns (+17.245 ns, +21.092 ns)
    * - Flat worst hold slack, both modes, slow and fast corners
-     - +0.287 ns, +0.082 ns, at both periods
+     - +0.295 ns, +0.093 ns, at both periods (+0.287 ns, +0.082 ns)
    * - Flat worst port slack at 7.142 ns, slow corner
-     - ingress inputs +2.121 ns, ``in_ready`` and egress outputs +1.631 ns,
-       ring inputs +20.502 ns, ring outputs +19.947 ns
+     - ingress inputs +2.042 ns, ``in_ready`` and egress outputs +1.478 ns,
+       ring inputs +20.944 ns, ring outputs +21.052 ns (+2.121, +1.631,
+       +20.502 and +19.947 ns)
    * - Floorplan check on both routed levels
      - all targets met
 
-Every mode and corner passed at both periods. In release 3.0 the flat worst
-setup path at 7.142 ns is table 0's read at the top, which comes within
-1 ps of the top's own sign-off figure of +0.367 ns (run grade-signoff-1).
-At 8.333 ns the ingress inputs and the outputs leave +3.312 ns and +2.822 ns.
+Every mode and corner passed at both periods. In release 3.1 the flat worst
+setup path at 7.142 ns lies inside ``u_trk1``, from the divider's gain
+register into the variance multiplier, and comes within 1 ps of the
+partition's own sign-off figure of +0.177 ns (run grade-signoff-2). At
+8.333 ns it runs from ``u_trk3``'s return register out to ``scan_out[5]``,
+and the ingress inputs and the outputs leave +3.233 ns and +2.668 ns. In
+release 3.0 the flat worst path at 7.142 ns was table 0's read at the top.
 The port budgets count from the mean clock arrival at the top's own
 registers, as in sign-off, so the check leaves the partitions' registers out
 of that mean while it reads the constraints. In release 2.0 the flat worst

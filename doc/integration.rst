@@ -671,9 +671,11 @@ tighter.
      - +0.095 ns
      - +1.276 / +0.423 ns, +0.093 ns
 
-At 140 MHz the top's worst path is table 0's read into
-``u_qr_table.capture_0``, and the partition's is the divider's gain register
-into the variance multiplier's low stage. The partition's slack fell with the
+At 140 MHz the top's worst path is the reset from the top's synchronizer
+into ``u_trk3/rst_n``, which now also clears the row pointer of
+``u_divided``, and the table reads follow at +0.523 ns. The partition's worst
+path is the divider's gain register into the variance multiplier's low
+stage. The partition's slack fell with the
 sizing recovery stage, which takes cells down a drive while paths keep the
 route margin. Flat timing of the whole block with the partitions' netlists
 gives +0.176 ns at 140 MHz and +1.364 ns at 120 MHz (run own-checks-8).

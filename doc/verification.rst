@@ -14,9 +14,10 @@ grades, 8.333 ns and 7.142 ns.
 The bench's detailed figures on this page come from runs on release 2.1's
 patched sources, which release 3.0 folds into ``rtl/``, ``tb/`` and
 ``model/`` (run bench-periods-1), and from the release runs named beside
-them. The results of release 3.0 itself, from the sign-off of its four
-configurations (run grade-signoff-1) and its project checks at both grades
-(run own-checks-7), are given under `Results of release 3.0`_.
+them. The results of release 3.1, from the sign-off of its four
+configurations (run grade-signoff-2) and its project checks at both grades
+(run own-checks-8), are given under `Results of release 3.1`_, and those of
+release 3.0 under `Results of release 3.0`_.
 
 Files
 -----
@@ -456,8 +457,8 @@ initialization and five of the clip flags. Each is a diff against ``rtl/``,
 so a change of the lines around a fault must regenerate its patch. The
 common file of the top, ``signoff/bvct_top.common.toml``, lists all nine, so
 the sign-off of both grades runs them, and sign-off passes only if the bench
-fails on each. In release 3.0 the bench caught all nine at both grades (run
-grade-signoff-1).
+fails on each. In release 3.1 the bench caught all nine at both grades (run
+grade-signoff-2), as in release 3.0 (run grade-signoff-1).
 
 Line initialization faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,7 +539,9 @@ Coverage and mutants
 The bench covers all 413 lines and 227 of the 229 branches (99.1%) of the
 top's RTL with the clip flags, at both periods (run bench-periods-1). The
 two branches left lie in the reset synchronizer and the ring crossing, as on
-the RTL of releases 1.1 and 2.0.
+the RTL of releases 1.1 and 2.0. On release 3.1's RTL, with the header
+line's rows, sign-off counts all 426 lines and 231 of the 233 branches
+(99.1%), and leaves the same two (run grade-signoff-2).
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 bench catches 29 of the 30 and all 20 of the control draw at both periods
@@ -995,7 +998,7 @@ on the shared pointer and loads, so the proof for 2 bits holds for 109 and
    * - ``formal-rows``, ``header``
      - the header line's output (2 by 23) equals the release chain's last
        stage on every step after 23 edges without a reset
-     - PASS, 917 s
+     - PASS, 415 to 917 s
    * - ``formal-rows``, ``valid_chain``
      - ``pipe_valid[11:3]`` of ``bvct_trk`` keeps the load chain rule on
        every edge, across a reset in mid-traffic too
@@ -1097,8 +1100,8 @@ Project checks at both grades
 -----------------------------
 
 ``make project-checks`` runs the scan shift check, the reset X check, the
-table read check and the flat timing check on release 3.0's routed levels,
-and ``make signoff`` runs it after the sign-off of the four configurations.
+table read check and the flat timing check on the routed levels, and
+``make signoff`` runs it after the sign-off of the four configurations.
 The Bitterling-VCT floorplan page, section "Project checks", gives how each
 check works.
 
@@ -1115,18 +1118,116 @@ check works.
    * - X on control outputs
      - the RTL of ``design.json`` and the final netlists, 4,000 ``clk``
        cycles after reset
-     - 8.333 ns, fixed in ``tests/reset/reset_xcheck_tb.sv``
+     - 8.333 ns and 7.142 ns (``XCHECK_PERIODS``)
    * - Table reads
-     - the 12 bench runs of ``design.json`` on the RTL, with the checker
-       bound in
-     - 8.333 ns, the period of ``design.json``
+     - the 12 bench runs of ``design.json`` and of
+       ``designs/bvct_top_140.json`` on the RTL, with the checker bound in
+     - 8.333 ns and 7.142 ns, the periods of the two descriptions
    * - Flat timing
      - ``func`` and ``shift`` at the slow and fast corners
      - 8.333 ns and 7.142 ns, eight sessions
 
-Only the flat timing check judges the 140 MHz grade. The bench at 7.142 ns
-runs in the sign-off and CI jobs of the 140 MHz configurations, and the
-reset and table read checks have not been run at that period.
+Every check but the scan shift judges both grades. The bench at 7.142 ns
+also runs in the sign-off and CI jobs of the 140 MHz configurations. In
+release 3.0 the reset and table read checks ran at 8.333 ns only.
+
+Results of release 3.1
+----------------------
+
+Sign-off passed in all four configurations on release 3.1's layouts, each
+with its power goal (run grade-signoff-2). The RTL was proved equal to
+release 3.0's, as given under `Row buffer proofs`_ (run rows-proof-1). The
+project checks passed at both grades but for two misses of the layout's own
+targets, which no limit of the specification covers (run own-checks-8):
+
+* The top's ``clk`` skew is 0.204 ns at the slow corner, against the
+  floorplan page's 0.20 ns. Sign-off's clock checks and the flat timing
+  across the hierarchy pass.
+* The partition's capacitance on global routes is 5.7% under its
+  extraction, against a target of 5%. The Bitterling-VCT kit setup and
+  correlation page, section "Results on the final runs", gives the cause.
+
+The Bitterling-VCT floorplan page gives the timing and layout figures.
+
+.. list-table:: Sign-off and power goals of release 3.1 (run
+   grade-signoff-2)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Workload power
+     - Goal
+   * - ``bvct_trk``, 8.333 ns
+     - SIGNOFF PASS
+     - 34.46 mW
+     - <= 36.9 mW
+   * - ``bvct_trk_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 40.10 mW
+     - <= 43.0 mW
+   * - ``bvct_top``, 8.333 ns
+     - SIGNOFF PASS
+     - 155.31 mW
+     - <= 165.7 mW
+   * - ``bvct_top_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 180.73 mW
+     - <= 193.1 mW
+
+.. list-table:: Function and project checks of release 3.1 (runs
+   grade-signoff-2, rows-proof-1 and own-checks-8)
+   :header-rows: 1
+
+   * - Check
+     - ``bvct_top``
+     - ``bvct_trk``
+   * - Bench runs, both grades
+     - all pass, the worst sweep 1,560 cycles at both periods
+     - all pass
+   * - Line and branch coverage
+     - 100% of 426 lines, 231 of 233 branches (99.1%)
+     - 100% of lines, 100% of branches
+   * - Mutants caught
+     - 29 of 30 (96.7%), control draw 100%
+     - 29 of 30 (96.7%), control draw 85%
+   * - Faults, both grades
+     - all nine caught, each by the bench
+     -
+   * - RTL check
+     -
+     - 196 of 9,868 compare points of the multipliers' high stages rest on
+       20,000 random cycles (196 of 9,844 in release 3.0)
+   * - Row buffers against release 3.0
+     - equivalent with the header line boxed, formal proofs of the header
+       line and of a settled header
+     - equivalent with ``u_divided`` boxed, formal proofs of ``u_divided``
+       and the valid chain
+   * - Scan shift
+     - ``clk`` chains of 1,792, 1,793 and 1,797 flops and a ``ring_clk``
+       chain of 166, ``SCAN SHIFT PASS``
+     - chains of 374 and 375 flops, ``SCAN SHIFT PASS``
+   * - X on control outputs, RTL and final netlists
+     - ``XCHECK PASS`` at 8.333 ns and at 7.142 ns
+     -
+   * - Table reads, on the RTL
+     - ``TABLE READS PASS`` at 8.333 ns and at 7.142 ns
+     -
+   * - Flat timing, every mode and corner at both periods
+     - pass, worst ``func`` setup +0.176 ns at 7.142 ns and +1.364 ns at
+       8.333 ns, worst hold +0.093 ns
+     -
+   * - ``clk`` skew, slow corner
+     - 0.204 ns against 0.20 ns, a miss
+     - 0.137 ns against 0.15 ns
+   * - Capacitance on global routes against OpenRCX
+     - +3.4%
+     - -5.7% against 5%, a miss
+   * - Slack on global routes against sign-off, 140 MHz
+     - -143 ps, within 150 ps
+     - -29 ps
+
+The release bars and the rebuild from a clean checkout are recorded by run
+release-6.
 
 Results of release 3.0
 ----------------------

@@ -46,8 +46,11 @@ the top, and took the flow's setup slack from +0.281 to +0.109 ns and from
 +0.529 to +0.330 ns, for 0.005 and 0.033 mW by its own count at the typical
 corner with the last sign-off run's activity. On the layout before this one,
 the partition's sign-off at 140 MHz gave +0.432 ns and 40.138 mW without the
-stage and +0.170 ns and 40.130 mW with it. The top's worst path at 140 MHz is still
-table 0's read, +0.381 ns. Hold at the fast corner is +0.095 ns in the
+stage and +0.170 ns and 40.130 mW with it. The top's worst path at both grades is
+now the reset into ``u_trk3/rst_n`` from the top's reset synchronizer, +0.381
+ns at 140 MHz (+2.188 ns in release 3.0), since the partition's reset now
+also clears the row pointer of ``u_divided``. The table reads follow at
++0.523 ns (table 1) and +0.539 ns (table 0). Hold at the fast corner is +0.095 ns in the
 partition and +0.097 ns at the top. The top's nine faults are caught at both
 grades and the bench gives 1,560 cycles a sweep at both periods.
 
