@@ -683,7 +683,7 @@ Releases
        with the same outlines, pins and port budgets, and the spare flops
        are clocked.
    * - 3.1
-     - 2157c6f
+     - dcd64cf
      - Lower power at both grades: two delay lines as row buffers, a
        partition clock tree of inverters and buffers, and a sizing recovery
        stage. Both levels are implemented again from the RTL, with the same

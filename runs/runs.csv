@@ -79,3 +79,6 @@ release-5,bvct_top,release 120 MHz,1.558,0.000,0.082,0,0,235879,fd38f49
 release-5,bvct_top,release 140 MHz,0.367,0.000,0.082,0,0,235879,fd38f49
 trk-recover-1,bvct_trk,recover 140 MHz,0.224,0.000,0.097,,0,307749,78a1928+wt
 trk-recover-1,bvct_top,recover 140 MHz,0.311,0.000,0.082,,,234433,78a1928+wt
+release-6,bvct_trk,release 140 MHz,0.177,0.000,0.095,0,0,315920,2157c6f
+release-6,bvct_top,release 120 MHz,1.572,0.000,0.097,0,0,237908,2157c6f
+release-6,bvct_top,release 140 MHz,0.381,0.000,0.097,0,0,237908,2157c6f
