@@ -44,8 +44,16 @@ and measured there:
      - inverters and buffers of drive 2 to 16
      - not routed
      - 1 track of overflow after the repair
+   * - T3, T5
+     - the tree builder's choice, skew bound 0.08 and 0.06 ns
+     - 0.210 ns, the same tree as the flow's before the ECO and recovery
+       stages
+     - no overflow
 
-Neither helped, and the flow keeps the tree builder's choice. The 0.204 ns
+None helped. The bound changes nothing, since the tree builder balances the
+tree to 100.9 ps and counts the 103.5 ps that routing may add only as a
+warning, and the other cell lists gave wider or unroutable trees. The flow
+keeps the tree builder's choice. The 0.204 ns
 stands as a miss of the project's clock tree check, an open point of the
 README. Sign-off's own clock checks pass, and flat timing across the
 hierarchy meets setup and hold at both periods (run own-checks-8).
