@@ -77,3 +77,5 @@ CI
 ``HOME`` in 15 minutes (896 s) while the release build shared the machine.
 It now also synthesizes the partition at the four quotient widths and runs
 the row buffers' equivalence and the bad inputs of their proofs.
+It passed again on a clean clone of commit 027e79d, with the machine
+otherwise idle, in 13 minutes (757 s).
