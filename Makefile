@@ -21,8 +21,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 KIT := flow/kit/sg13g2.tcl
 # The metal-only ECO's own scripts are no input of the stages that build a release
 ECO_SCRIPTS := flow/lib/eco_spares.tcl flow/lib/metal_eco.tcl flow/lib/eco_route.tcl flow/lib/metal_eco_check.tcl
-# The power recovery runs on the routed database alone, so its script is no input of the stages ahead of it
-LATE_SCRIPTS := flow/lib/recover.tcl
+# The power recovery and the clock skew balance run on the routed database alone, so their scripts are no input of the stages ahead of them
+LATE_SCRIPTS := flow/lib/recover.tcl flow/lib/skew.tcl
 STAGE_SCRIPTS := $(filter-out $(ECO_SCRIPTS) $(LATE_SCRIPTS),$(sort $(wildcard flow/lib/*.tcl)))
 CORNERS := fast typ slow
 
@@ -45,14 +45,17 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $$@"; fi
 endef
 
-# Kit setup, fitted to the partition's measured routed run
+# Kit setup, fitted layer by layer to both routed levels
 kit:
-	tclsh flow/kit/make_kit.tcl -fit_from flow/kit/fit_bvct_trk.txt
+	tclsh flow/kit/make_kit.tcl -fit_from flow/kit/fit_layers.txt
 
-# Measure the routed partition's wire capacitance for the kit's fit. Run it on
-# a routed partition, then make kit, and every stage from placement on again.
-fit-kit: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef
-	$(call run_layout_script,bvct_trk,scripts/fit_layer_rc.tcl,STAGE=6_final OUTPUT=flow/kit/fit_bvct_trk.txt,fit_layer_rc)
+# Measure both routed levels' wire capacitance, net by net, and fit the kit's
+# factors on them together. Run it on routed levels, then make kit, and every
+# stage from synthesis on again.
+fit-kit: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
+	$(call run_layout_script,bvct_trk,scripts/fit_layer_rc.tcl,STAGE=6_final TABLE=build/bvct_trk/fit_layer_rc.csv,fit_layer_rc)
+	$(call run_layout_script,bvct_top,scripts/fit_layer_rc.tcl,$(TOP_VIEWS) STAGE=6_final TABLE=build/bvct_top/fit_layer_rc.csv,fit_layer_rc)
+	python3 scripts/fit_layers.py flow/kit/fit_layers.txt bvct_trk=build/bvct_trk/fit_layer_rc.csv bvct_top=build/bvct_top/fit_layer_rc.csv
 
 # Synthesis
 synth: synth-trk synth-top
@@ -225,7 +228,7 @@ BACK_END_INPUTS = flow/lib/common.tcl flow/lib/spares.tcl flow/lib/scan.tcl $(KI
 
 $(eval $(call stamp,build/bvct_trk/3_cts.sum,build/bvct_trk/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_trk/clock.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_route.sum,build/bvct_trk/3_cts.odb flow/lib/route.tcl $(call BACK_END_INPUTS,bvct_trk),))
-$(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
+$(eval $(call stamp,build/bvct_trk/5_eco.sum,build/bvct_trk/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/lib/skew.tcl flow/bvct_trk/eco.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/5_recover.sum,build/bvct_trk/5_eco.odb flow/lib/recover.tcl flow/lib/eco_timing.tcl $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/6_final.sum,build/bvct_trk/5_recover.odb flow/lib/finish.tcl flow/lib/merge_gds.py $(call BACK_END_INPUTS,bvct_trk),))
 $(eval $(call stamp,build/bvct_trk/final/views.sum,build/bvct_trk/6_final.odb flow/lib/abstract.tcl $(call BACK_END_INPUTS,bvct_trk),))
@@ -295,7 +298,7 @@ TOP_BACK_END_INPUTS := $(call BACK_END_INPUTS,bvct_top) $(TRK_HANDOFF)
 
 $(eval $(call stamp,build/bvct_top/3_cts.sum,build/bvct_top/2_place.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/bvct_top/clock.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/5_route.sum,build/bvct_top/3_cts.odb flow/lib/route.tcl flow/bvct_top/route.tcl $(TOP_BACK_END_INPUTS),))
-$(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
+$(eval $(call stamp,build/bvct_top/5_eco.sum,build/bvct_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_timing.tcl flow/lib/skew.tcl flow/bvct_top/eco.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/5_recover.sum,build/bvct_top/5_eco.odb flow/lib/recover.tcl flow/lib/eco_timing.tcl $(TOP_BACK_END_INPUTS),))
 $(eval $(call stamp,build/bvct_top/6_final.sum,build/bvct_top/5_recover.odb flow/lib/finish.tcl flow/lib/merge_gds.py build/bvct_trk/6_final.gds $(TOP_BACK_END_INPUTS),))
 

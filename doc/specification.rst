@@ -549,9 +549,9 @@ before extraction, and the setup margin of each stage.
 
 The wire values are given for each routing layer. They come from the kit's
 extraction rules, with half the neighbouring tracks taken and half the layer
-above covered, and every layer's capacitance is scaled by one factor fitted
-on the routed partition. ``make fit-kit`` measures that factor into
-``flow/kit/fit_bvct_trk.txt``. Placement and the clock tree stage price
+above covered, and each layer's capacitance is scaled by a factor fitted by
+least squares on the long nets of both routed levels together. ``make
+fit-kit`` measures those factors into ``flow/kit/fit_layers.txt``. Placement and the clock tree stage price
 Steiner trees with the mean values of the signal and clock layers, and
 routing prices global routes layer by layer. No stage switches the estimates
 to a forecast from the extraction rules. The clock tree and routing stages

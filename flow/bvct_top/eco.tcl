@@ -1,5 +1,20 @@
 # Top level ECO
 
+# Balance the strip's clock on the extracted routes. The tree builder put
+# the tree at 0.101 ns of skew on its estimates, and the routed tree of
+# release 3.1 came to 0.204 ns, against the 0.20 ns bound of the clock tree
+# check: the header line's free leaves early, the gated branch of ingress
+# entry 0 late. Resize tree cells until the registers spread over 0.16 ns at
+# the slow corner at most, and route the resized cells' nets again.
+source $flow_dir/lib/skew.tcl
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+set skew_changes [balance_clock_skew clk 0.16 0.15]
+detailed_placement
+puts "clock skew balance: [llength $skew_changes] cells resized, [skew_unroute [lmap change $skew_changes {lindex $change 0}] $places] nets to route again"
+
 # Pad each table and partition input that comes within 0.1 ns of its hold
 # time in any scene with a delay cell. The tables need up to 1.05 ns of hold,
 # the partition's views move with each of its layouts, and the fast corner's

@@ -91,19 +91,35 @@ proc per_side {rows spacing} {
     return [expr {$c0 + $f0}]
 }
 
-# Read a routed level's measured capacitance: global-route estimates by layer
-# and by Steiner tree before fitting, and the OpenRCX extraction
+# Read the fit of the routed levels: a capacitance factor for each layer, and
+# each level's nets over 100 um priced by Steiner tree before fitting and
+# extracted by OpenRCX. The routed detour is taken over the nets of every
+# level, as the factors are.
 set measured {}
 if {$fit_from ne ""} {
+    if {[llength $fit_capacitance]} { error "give -fit_from or -fit_capacitance, not both" }
+    set fit_levels {}
     foreach line [split [read_text $fit_from] "\n"] {
-        if {[regexp {^(\S+) (\S+)$} $line -> key value]} {
-            dict set measured $key $value
+        if {[regexp {^fit (\S+) ([0-9.]+)$} $line -> layer value]} {
+            dict set fit_capacitance $layer $value
+        } elseif {[regexp {^level (\S+) nets (\d+) priced ([0-9.]+) placement ([0-9.]+) extracted ([0-9.]+) fitted ([0-9.]+) error ([-+0-9.]+)$} \
+                $line -> name nets priced placement extracted fitted error]} {
+            lappend fit_levels $name
+            foreach key {nets placement extracted} {
+                dict set measured $key [expr {([dict exists $measured $key] ? [dict get $measured $key] : 0) + [set $key]}]
+            }
+            puts [format "make_kit: %s, %d nets, rules %.2f pF, fitted %.2f pF, extraction %.2f pF, %s%%" \
+                $name $nets $priced $fitted $extracted $error]
+        } elseif {$line ne "" && ![string match "#*" $line] && ![string match "layers *" $line]} {
+            error "$fit_from: unread line '$line'"
         }
     }
-    foreach key {level nets placement extracted} {
-        if {![dict exists $measured $key]} { error "$fit_from has no $key" }
+    if {[dict size $measured] == 0} { error "$fit_from has no level" }
+    dict set measured level [join $fit_levels { and }]
+    foreach layer $routing_layers {
+        if {![dict exists $fit_capacitance $layer]} { error "$fit_from has no fit for $layer" }
     }
-    puts "make_kit: reading $fit_from"
+    puts "make_kit: reading $fit_from, fitted on [join $fit_levels { and }]"
 }
 
 # Derive capacitance per um for a wire with neighbours on both sides.
@@ -112,24 +128,6 @@ set track_use 0.5
 set cover 0.5
 set layer_count [llength $routing_layers]
 
-# Fit every layer by one factor, the extraction over the global-route estimate
-# in total. A least-squares split by layer moved Metal2 from 0.80 on the
-# partition to 0.64 on the top, more than the layers differ from each other,
-# so the split is not taken.
-if {[dict size $measured] > 0} {
-    if {[llength $fit_capacitance]} { error "give -fit_from or -fit_capacitance, not both" }
-    set estimated 0.0
-    foreach layer $routing_layers {
-        if {![dict exists $measured $layer]} { error "$fit_from has no $layer" }
-        set estimated [expr {$estimated + [dict get $measured $layer]}]
-    }
-    set common_fit [expr {[dict get $measured extracted] / $estimated}]
-    foreach layer $routing_layers {
-        dict set fit_capacitance $layer [format %.3f $common_fit]
-    }
-    puts [format "make_kit: %s, %d nets, global route %.2f pF, extraction %.2f pF, fit C %.3f" \
-        [dict get $measured level] [dict get $measured nets] $estimated [dict get $measured extracted] $common_fit]
-}
 set layer_rc {}
 foreach layer $routing_layers {
     set level [expr {[lsearch $routing_layers $layer] + 1}]
@@ -157,6 +155,7 @@ foreach layer $routing_layers {
     set fit_c [expr {[dict exists $fit_capacitance $layer] ? [dict get $fit_capacitance $layer] : 1.0}]
     set fit_r [expr {[dict exists $fit_resistance $layer] ? [dict get $fit_resistance $layer] : 1.0}]
     dict set layer_rc $layer [list [expr {$resistance * $fit_r}] [expr {$capacitance * $fit_c}] $fit_r $fit_c]
+    dict set rules_rc $layer [list $resistance $capacitance]
     puts [format "make_kit: %-9s R %.4f ohm/um  C %.4f fF/um  (fit R %.3f C %.3f)" $layer \
         [expr {$resistance * $fit_r * 1e3}] [expr {$capacitance * $fit_c * 1e3}] $fit_r $fit_c]
 }
@@ -179,6 +178,8 @@ set signal_layers {Metal2 Metal3}
 set clock_layers {Metal4 Metal5}
 lassign [mean_rc $layer_rc $signal_layers] signal_r signal_c
 lassign [mean_rc $layer_rc $clock_layers] clock_r clock_c
+lassign [mean_rc $rules_rc $signal_layers] -> signal_rules_c
+set signal_fit [expr {$signal_c / $signal_rules_c}]
 
 # Read delay tables of the slow corner
 set liberty [read_text $slow_liberty]
@@ -264,7 +265,7 @@ set route_margin [expr {$stages * ($spread_delay - $stage_delay)}]
 # Charge the routed detour over the Steiner trees that placement and the clock
 # tree stage price: measured where the fit was, else 15%
 if {[dict size $measured] > 0} {
-    set detour [expr {[dict get $measured extracted] / ([dict get $measured placement] * $common_fit)}]
+    set detour [expr {[dict get $measured extracted] / ([dict get $measured placement] * $signal_fit)}]
 } else {
     set detour 1.15
 }
@@ -317,10 +318,8 @@ lappend lines "# Wire values before routing"
 lappend lines [format "# From the kit's extraction rules, with half the neighbouring tracks taken and half the layer above covered."]
 lappend lines "# Units are kilohm and picofarad per um. The fit factors scale the rules to the extraction of a routed design."
 if {[dict size $measured] > 0} {
-    lappend lines [format "# Fitted on %s: on its %d nets over 100 um, OpenRCX gave %.2f pF against %.2f pF of global-route estimate." \
-        [dict get $measured level] [dict get $measured nets] [dict get $measured extracted] $estimated]
+    lappend lines "# Capacitance fitted layer by layer on the nets over 100 um of [join $fit_levels { and }], routed, against OpenRCX ([file tail $fit_from])."
     lappend lines "# The rules' neighbours, half the tracks taken and half the layer above covered, overstate the routed coupling."
-    lappend lines "# One factor serves every layer, since a least-squares split by layer did not hold from one level to the other."
     lappend lines "# Resistance is not fitted, because it follows the drawn width and the rules give it directly."
 }
 foreach layer $routing_layers {
@@ -339,6 +338,8 @@ foreach layer $routing_layers {
     lappend factors $layer [format %.3f [lindex [dict get $layer_rc $layer] 3]]
 }
 lappend lines "set ::kit_fit_capacitance {$factors}"
+lappend lines "# The signal wires' capacitance over the rules' mean of [join $signal_layers { and }], by which placement prices are fitted"
+lappend lines "set ::kit_fit_signal [format %.4f $signal_fit]"
 lappend lines ""
 lappend lines "# Don't-use cells"
 lappend lines "set_dont_use \$::kit_dont_use"

@@ -22,17 +22,16 @@ set ::kit_scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfr
 # Wire values before routing
 # From the kit's extraction rules, with half the neighbouring tracks taken and half the layer above covered.
 # Units are kilohm and picofarad per um. The fit factors scale the rules to the extraction of a routed design.
-# Fitted on bvct_trk: on its 1779 nets over 100 um, OpenRCX gave 59.02 pF against 86.51 pF of global-route estimate.
+# Capacitance fitted layer by layer on the nets over 100 um of bvct_trk and bvct_top, routed, against OpenRCX (fit_layers.txt).
 # The rules' neighbours, half the tracks taken and half the layer above covered, overstate the routed coupling.
-# One factor serves every layer, since a least-squares split by layer did not hold from one level to the other.
 # Resistance is not fitted, because it follows the drawn width and the rules give it directly.
-set_layer_rc -layer Metal1    -resistance 6.8750e-04 -capacitance 1.1994e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer Metal2    -resistance 4.4000e-04 -capacitance 1.3421e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer Metal3    -resistance 4.4000e-04 -capacitance 1.4543e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer Metal4    -resistance 4.4000e-04 -capacitance 1.3385e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer Metal5    -resistance 4.4000e-04 -capacitance 1.4082e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer TopMetal1 -resistance 1.0976e-05 -capacitance 1.4608e-04 ;# fit R 1.000 C 0.682
-set_layer_rc -layer TopMetal2 -resistance 5.5000e-06 -capacitance 1.0446e-04 ;# fit R 1.000 C 0.682
+set_layer_rc -layer Metal1    -resistance 6.8750e-04 -capacitance 1.2029e-04 ;# fit R 1.000 C 0.684
+set_layer_rc -layer Metal2    -resistance 4.4000e-04 -capacitance 1.4248e-04 ;# fit R 1.000 C 0.724
+set_layer_rc -layer Metal3    -resistance 4.4000e-04 -capacitance 1.3690e-04 ;# fit R 1.000 C 0.642
+set_layer_rc -layer Metal4    -resistance 4.4000e-04 -capacitance 1.4445e-04 ;# fit R 1.000 C 0.736
+set_layer_rc -layer Metal5    -resistance 4.4000e-04 -capacitance 1.3153e-04 ;# fit R 1.000 C 0.637
+set_layer_rc -layer TopMetal1 -resistance 1.0976e-05 -capacitance 1.4650e-04 ;# fit R 1.000 C 0.684
+set_layer_rc -layer TopMetal2 -resistance 5.5000e-06 -capacitance 1.0477e-04 ;# fit R 1.000 C 0.684
 set_layer_rc -via Via1    -resistance 2.0000e-02
 set_layer_rc -via Via2    -resistance 2.0000e-02
 set_layer_rc -via Via3    -resistance 2.0000e-02
@@ -40,9 +39,11 @@ set_layer_rc -via Via4    -resistance 2.0000e-02
 set_layer_rc -via TopVia1 -resistance 4.0000e-03
 set_layer_rc -via TopVia2 -resistance 2.2000e-03
 # Signal wires as the mean of Metal2 and Metal3, clock wires as the mean of Metal4 and Metal5
-set_wire_rc -signal -resistance 4.4000e-04 -capacitance 1.3982e-04
-set_wire_rc -clock -resistance 4.4000e-04 -capacitance 1.3733e-04
-set ::kit_fit_capacitance {Metal1 0.682 Metal2 0.682 Metal3 0.682 Metal4 0.682 Metal5 0.682 TopMetal1 0.682 TopMetal2 0.682}
+set_wire_rc -signal -resistance 4.4000e-04 -capacitance 1.3969e-04
+set_wire_rc -clock -resistance 4.4000e-04 -capacitance 1.3799e-04
+set ::kit_fit_capacitance {Metal1 0.684 Metal2 0.724 Metal3 0.642 Metal4 0.736 Metal5 0.637 TopMetal1 0.684 TopMetal2 0.684}
+# The signal wires' capacitance over the rules' mean of Metal2 and Metal3, by which placement prices are fitted
+set ::kit_fit_signal 0.6814
 
 # Don't-use cells
 set_dont_use $::kit_dont_use
@@ -50,8 +51,8 @@ set_dont_use $::kit_dont_use
 # Setup margins by stage, in ns
 # A critical path holds 57 stages of sg13g2_nand2_2 at 0.120 ns, each with a fan-out of three and 20 um of wire.
 # Routed: sign-off extracts the slow corner with 12% more capacitance than the rules, 0.092 ns over such a path.
-# Clock tree built: the routed detour over the Steiner trees, 2% of wire as measured on bvct_trk, adds 0.021 ns.
+# Clock tree built: the routed detour over the Steiner trees, 1% of wire as measured on bvct_trk and bvct_top, adds 0.006 ns.
 # Placed: the unbuilt tree hides one leaf stage of skew and the derates on two tree stages, 0.142 ns more.
-set ::kit_setup_margin(place) 0.255
-set ::kit_setup_margin(clock) 0.113
+set ::kit_setup_margin(place) 0.240
+set ::kit_setup_margin(clock) 0.098
 set ::kit_setup_margin(route) 0.092
