@@ -627,7 +627,7 @@ HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func func_140 shift
 handoff_sdc_mode = $(if $(filter func_140,$(1)),func,$(1))
 handoff_sdc_period = $(if $(filter func_140,$(1)),7.142,8.333)
-HANDOFF_RELEASE := 3.1
+HANDOFF_RELEASE := 3.2
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
