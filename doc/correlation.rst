@@ -17,9 +17,10 @@ Generating the setup
 ``flow/kit/make_kit.tcl`` writes the setup from the installed kit. It reads
 the platform's technology LEF, its extraction rules ``rcx_patterns.rules``
 and the slow Liberty each time it runs, so nothing of the kit is copied into
-the repository. It also reads ``flow/kit/fit_bvct_trk.txt``, the wire
-capacitance measured on the routed partition. Both generated files are
-committed with their generators. Edit the generator, never ``sg13g2.tcl``.
+the repository. It also reads ``flow/kit/fit_layers.txt``, the capacitance
+factors fitted on both routed levels. Both generated files are committed with
+their generators. Edit the generators, never ``sg13g2.tcl`` or
+``fit_layers.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +31,13 @@ committed with their generators. Edit the generator, never ``sg13g2.tcl``.
      - Writes ``flow/kit/sg13g2.tcl`` from the kit and the fit file, and
        prints each layer's values, the fit and the margins.
    * - ``make fit-kit``
-     - Runs ``scripts/fit_layer_rc.tcl`` on ``build/bvct_trk/6_final.odb``
-       and its OpenRCX extraction, and writes ``flow/kit/fit_bvct_trk.txt``.
+     - Runs ``scripts/fit_layer_rc.tcl`` on the routed partition and the
+       routed top (``build/LEVEL/6_final.odb`` and its OpenRCX extraction),
+       which writes one row a long net to ``build/LEVEL/fit_layer_rc.csv``,
+       and then ``scripts/fit_layers.py`` on both tables, which writes
+       ``flow/kit/fit_layers.txt``.
 
-To refit, run ``make fit-kit`` on a routed partition and then ``make kit``.
+To refit, run ``make fit-kit`` on routed levels and then ``make kit``.
 Synthesis and every later stage of both levels depend on the setup file, so
 make rebuilds them all on the new values.
 
@@ -91,8 +95,8 @@ covered. TopMetal2 has no layer above and is taken as open. The rules give
 coupling and fringe capacitance per side, so a wire counts both sides. A
 probe of three parallel 200 um wires on Metal3, extracted by OpenRCX with
 the same rules, gave the same coupling and fringe per side, which confirms
-how the rules are read. Every layer's capacitance is then scaled by the fit
-factor below. Via resistance comes from the technology LEF, as in
+how the rules are read. Each layer's capacitance is then scaled by its fit
+factor (see `The fit`_). Via resistance comes from the technology LEF, as in
 extraction: 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for
 TopVia2.
 
@@ -106,82 +110,110 @@ the mean of Metal4 and Metal5 for clock wires.
    * - Layer
      - Resistance (ohm/um)
      - Capacitance from the rules (fF/um)
+     - Fit factor
      - Capacitance fitted (fF/um)
    * - Metal1
      - 0.688
      - 0.176
+     - 0.684
      - 0.120
    * - Metal2
      - 0.440
      - 0.197
-     - 0.134
+     - 0.724
+     - 0.142
    * - Metal3
      - 0.440
      - 0.213
-     - 0.145
+     - 0.642
+     - 0.137
    * - Metal4
      - 0.440
      - 0.196
-     - 0.134
+     - 0.736
+     - 0.144
    * - Metal5
      - 0.440
      - 0.206
-     - 0.141
+     - 0.637
+     - 0.132
    * - TopMetal1
      - 0.011
      - 0.214
-     - 0.146
+     - 0.684
+     - 0.147
    * - TopMetal2
      - 0.0055
      - 0.153
-     - 0.104
+     - 0.684
+     - 0.105
    * - signal wires
      - 0.440
      - 0.205
+     - 0.681
      - 0.140
    * - clock wires
      - 0.440
      - 0.201
-     - 0.137
+     - 0.687
+     - 0.138
 
 The fit
 -------
 
-The rules' neighbours overstate the coupling of routed wire. The fit was
-taken on the routed partition of run trk-signoff-1 (commit 58d236e), which
-run clean-signoff-1 repeated identically at commit 3893c62.
-``scripts/fit_layer_rc.tcl`` finds the 1,779 nets with over 100 um of routed
-wire, routes the level globally as the routing stage does, and prices those
-nets one layer at a time with the rules' own values. Their global routes came
-to 86.51 pF and their OpenRCX extraction to 59.02 pF, so every layer takes the
-factor 59.02 / 86.51 = 0.682.
+The rules' neighbours overstate the coupling of routed wire. The factors are
+fitted on the routed layouts of release 3.1 (run grade-signoff-2, flow of
+commit 16343dc; run kit-fit-2). ``scripts/fit_layer_rc.tcl`` finds each
+level's nets with over 100 um of routed wire, 2,017 on the partition and
+3,165 on the top, routes the level globally as the routing stage does, and
+prices each net one layer at a time with the rules' own values.
+``scripts/fit_layers.py`` then takes one least-squares problem over the
+nets of both levels together: a factor for each layer that carries at least
+5% of the wire at both levels (Metal2 to Metal5), so that the factors times
+the rules' prices come nearest to the OpenRCX extraction net by net. The
+other layers take the ratio of all extraction to all prices, 0.684.
 
-A least-squares split by layer was tried on both levels and did not hold
-from one to the other. Metal2 moved from 0.802 on the partition to 0.644 on
-the top, more than the layers differ from each other, so one factor serves
-every layer.
-
-.. list-table:: Capacitance factors by layer, least squares
+.. list-table:: Capacitance factors by layer, least squares on release 3.1's layouts (run kit-fit-2)
    :header-rows: 1
 
    * - Layer
-     - ``bvct_trk``
-     - ``bvct_top``
+     - ``bvct_trk`` alone
+     - ``bvct_top`` alone
+     - Both, taken
    * - Metal2
-     - 0.802
-     - 0.644
+     - 0.720
+     - 0.706
+     - 0.724
    * - Metal3
-     - 0.619
-     - 0.689
+     - 0.684
+     - 0.643
+     - 0.642
    * - Metal4
-     - 0.680
-     - 0.695
+     - 0.738
+     - 0.700
+     - 0.736
    * - Metal5
-     - 0.633
-     - 0.644
-   * - ratio of the totals
-     - 0.682
-     - 0.671
+     - 0.635
+     - 0.638
+     - 0.637
+   * - Error on the partition's total
+     - -2.5%
+     - -6.0%
+     - -3.3%
+   * - Error on the top's total
+     - +2.0%
+     - -0.8%
+     - +0.1%
+
+On these layouts the levels agree layer by layer within 0.04, so the split
+by layer is taken. Up to release 3.1 one factor, 0.682, served every layer,
+fitted on the partition of run trk-signoff-1, since a split by layer on
+release 1.0's layouts gave Metal2 0.802 on the partition and 0.644 on the
+top. On release 3.1's layouts no single factor holds both levels within 5%:
+the partition routes half its long wire on Metal4 and needs at least 0.687,
+the top routes three quarters on Metal3 and Metal5 and allows 0.693 at most
+(0.682 gave -5.7% and +3.4%, the partition's own 0.723 would give -0.0% and
++9.6%).
 
 Resistance is not fitted, because it follows the drawn width and the rules
 give it directly.
@@ -210,13 +242,13 @@ generator reads from ``CLK_PERIOD``, and 57 stages fill that period less the
      - Sign-off extracts the slow corner with 12% more capacitance than the
        rules, which costs 0.092 ns over the 57 stages.
    * - After the clock tree
-     - 0.113 ns (0.133 ns)
-     - Routed wire carries 2.5% more capacitance than the Steiner trees that
-       placement and the clock tree stage price, 0.021 ns more. On the
-       partition the trees came to 84.41 pF before the fit, about 57.6 pF
-       with it, against 59.02 pF extracted.
+     - 0.098 ns (0.115 ns)
+     - Routed wire carries 0.8% more capacitance than the Steiner trees that
+       placement and the clock tree stage price, over the long nets of both
+       levels of release 3.1 (195.31 pF extracted against 193.87 pF priced
+       with the fitted signal wire), 0.006 ns more.
    * - At placement
-     - 0.255 ns (0.275 ns)
+     - 0.240 ns (0.257 ns)
      - The unbuilt tree hides one leaf stage of skew, an ``sg13g2_buf_8``
        driving eight flip-flops over 60 um of clock wire (0.118 ns), and the
        5% early and late derates on two tree stages below the common point,
@@ -225,10 +257,15 @@ generator reads from ``CLK_PERIOD``, and 57 stages fill that period less the
 The placement stage repairs no setup. Read its margin as the placed slack
 that a path needs to come through the later stages without repair.
 
-Before the fit the margins were 0.151 ns after routing, 0.364 ns after the
+The detour differs by level: the partition's long nets came to 12% over
+their Steiner trees and the top's to 6% under (run kit-fit-2). The kit
+serves both levels, so the detour is taken over both, as the factors are.
+Up to release 3.1 it was taken on the partition of trk-signoff-1 alone, 2.5%,
+which gave 0.113 ns after the clock tree and 0.255 ns at placement.
+
+Before any fit the margins were 0.151 ns after routing, 0.364 ns after the
 clock tree and 0.510 ns at placement. The unfitted wire made a stage 0.126 ns
-(63 stages a period), and 15% of wire was allowed for the detour that the
-measurement now gives as 2.5%.
+(63 stages a period), and 15% of wire was allowed for the detour.
 
 Correlation targets
 -------------------
@@ -273,6 +310,22 @@ Results on the final runs
      - At sign-off (ns)
      - Difference (ps)
      - Runs
+   * - ``bvct_trk``, 3.2
+     - 65.43
+     - 67.58
+     - -3.2%
+     - +0.312
+     - +0.232
+     - +80
+     - grade-signoff-3, own-checks-9
+   * - ``bvct_top``, 3.2
+     - 112.79
+     - 113.76
+     - -0.9%
+     - +0.339
+     - +0.281
+     - +58
+     - grade-signoff-3, own-checks-9
    * - ``bvct_trk``, 3.1
      - 74.29
      - 78.78
@@ -306,23 +359,20 @@ Results on the final runs
      - -28
      - grade-signoff-1, own-checks-7
 
-Release 3.1's layouts come from the flow of commit 16343dc. Its partition
-misses the 5% target, because the kit's wire values were fitted on an
-earlier partition (see `The fit`_). The row-buffer partition routes more of
-its wire on Metal2 and Metal4, its nets over 100 um grew from 1,671 to
-2,017, and their extraction is 6% over the estimate. Up to release 3.0 the
-partition, rebuilt on the fitted values, stayed within 3.4%.
+Release 3.2's layouts come from the flow of commit 8156520, on the
+per-layer factors fitted on release 3.1's layouts (run kit-fit-2). Neither
+level of release 3.2 was fitted on, so both figures check the fit. Both
+levels' slack on global routes now foretells more than sign-off finds, by 80
+and 58 ps.
 
-A refit of the wire values to this partition, which takes the fit factor
-from 0.682 to 0.723 (0.682 x 78.78 / 74.29), was tried in a scratch run. The
-partition's tree built on the refitted values came to 0.226 ns of skew once
-routed, over the partition's bound of 0.15 ns, so the fit of 0.682 was kept
-and the miss stands (run grade-signoff-2). The partition's slack prediction
-stays within 29 ps of sign-off.
-
-The top was not fitted on, and its figures are the independent check. Its
-capacitance is within 3.4% of the extraction, and its slack prediction is
-143 ps under sign-off, inside the 150 ps target.
+Release 3.1's layouts come from the flow of commit 16343dc, on the one
+factor of 0.682. Its partition missed the 5% target: the row-buffer
+partition routes more of its wire on Metal4 (see `The fit`_), its nets over
+100 um grew from 1,671 to 2,017, and their extraction was 6% over the
+estimate. A refit of the one factor to that partition alone, 0.723, was
+tried in a scratch run; the partition's tree built on it came to 0.226 ns of
+skew once routed, and the factor would have put the top 9.6% over its
+extraction (run kit-fit-2), so it was not taken.
 
 Release 2.0's layouts, with the spare cells, gave -3.4% and +67 ps at the
 partition (runs trk-signoff-3 and own-checks-5, commit bbd238c) and +2.6%

@@ -513,8 +513,9 @@ started.
        saving comes from a run.
      - the power breakdown by group and by unit before and after at both
        grades (``make power-breakdown``, runs power-breakdown-1 and
-       power-breakdown-2); the power goals in the sign-off of all four
-       configurations (run grade-signoff-2)
+       power-breakdown-2, and power-breakdown-3 on release 3.2's layouts);
+       the power goals in the sign-off of all four configurations (runs
+       grade-signoff-2 and grade-signoff-3)
    * - P2
      - Room for spare sinks within 100 um of a cluster covers nearly every
        row of the partition, so it does not explain the tree. Leaves of 6 or
@@ -526,7 +527,9 @@ started.
        from a run. Leaf room, skew bounds and SRAM leads stay.
      - insertion delay, skew, clock power and cluster leaf room of each
        level before and after (runs trk-cts-7, own-checks-8 and
-       grade-signoff-2)
+       grade-signoff-2); the top's skew bound, missed by 4 ps on release
+       3.1's layout, met on release 3.2's with the routed skew balance (runs
+       clock-skew-1, own-checks-9 and grade-signoff-3)
    * - P3
      - An 8:1 mux of mux4 and mux2 cells costs about 94 um2 a bit and would
        take the partition's placement utilization to about 56.3%, over the

@@ -41,9 +41,10 @@ the column and the band along the south edge.
 
 No placement row lies within 10 um of a bank, and rows shorter than 20 um
 beside a bank are removed. The standard cells at placement must take
-52% +- 4 of the core less the banks and their halos. In release 3.1 they
-take 55.8%, or 54.9% without the spare cells (run grade-signoff-2), against
-54.1% and 53.2% in release 3.0 (run own-checks-7). The target is judged with
+52% +- 4 of the core less the banks and their halos. In releases 3.1 and
+3.2 they take 55.8%, or 54.9% without the spare cells (runs grade-signoff-2
+and grade-signoff-3), against 54.1% and 53.2% in release 3.0 (run
+own-checks-7). The target is judged with
 the spares, because they take row space like any other cell.
 
 .. image:: images/bvct_trk_place.png
@@ -271,31 +272,33 @@ otherwise a leaf buffer of its own is added beside the flop. Moving a
 buffer can take a leaf from a neighbouring cluster, so the clusters are
 looked at again after each round. Only spare flops change their clock, and
 they are left out of every skew and arrival measure. In release 3.1's
-partition the step moved the leaf buffers of clusters 23 and 24.
+partition the step moved the leaf buffers of clusters 23 and 24, and in
+release 3.2's it added a leaf of its own beside cluster 0.
 
 The clock stage (``check_spare_leaf_room`` in ``flow/lib/spares.tcl``) and
 the floorplan check (section "leaves beside the spare clusters") list the
 nearest leaf of each cluster that has room for two more sinks within 100 um
 of the cluster's centre, and fail where a cluster has none.
 
-.. list-table:: Leaves beside the clusters, routed (run own-checks-8)
+.. list-table:: Leaves beside the clusters, routed (runs own-checks-9 and
+   own-checks-8)
    :header-rows: 1
 
    * - Level
      - Clusters with a leaf with room
-     - Distance from the cluster's centre
-     - Pins on the leaf, of 8
+     - Distance from the cluster's centre, release 3.2 (3.1)
+     - Pins on the leaf, of 8, release 3.2 (3.1)
    * - partition
      - 25 of 25
-     - 10.6 to 98.1 um
-     - 1 to 4
+     - 6.6 to 96.4 um (10.6 to 98.1 um)
+     - 1 to 5 (1 to 4)
    * - top
      - 41 of 41
-     - 9.3 to 86.8 um
-     - 1 to 6
+     - 5.4 to 97.5 um (9.3 to 86.8 um)
+     - 1 to 6 (1 to 6)
 
-In release 3.1's partition 20 of the 25 leaves beside a cluster drive the
-spare flop alone (23 in release 3.0). Leaves of six sinks were not enough by
+In release 3.2's partition 21 of the 25 leaves beside a cluster drive the
+spare flop alone (20 in release 3.1, 23 in release 3.0). Leaves of six sinks were not enough by
 themselves. The tree builder then grouped the lone spare flops of several
 clusters under one leaf whose buffer stood up to 226 um from a cluster, and
 only 10 of the partition's 25 clusters had room. The bound of 80 um on a leaf's span gave all 25. Release
@@ -344,8 +347,8 @@ partition sets no slide, so the points over its banks stay empty.
      - 141
      - 2,256
 
-Release 3.1's routed levels hold the same 25 and 41 clusters (run
-own-checks-8).
+Release 3.1's and 3.2's routed levels hold the same 25 and 41 clusters
+(runs own-checks-8 and own-checks-9).
 
 The plan estimated about 55 clusters at the top from the area of its rows.
 The grid holds two lines in the top's 416 um of rows, though, and the tables
@@ -365,17 +368,21 @@ cluster 3, and each later cluster is numbered one higher than in release
    :header-rows: 1
 
    * - Level
+     - Release 3.2 (run own-checks-9)
      - Release 3.1 (run own-checks-8)
      - Release 3.0 (run own-checks-7)
    * - partition
+     - 104.8 um, ``u_divider.digit_stage[7].u_stage.q[34]`` to cluster 4
      - 104.4 um, ``u_multiply_variance.u_mid.q[26]`` to cluster 15
      - 106.1 um, ``u_issue.q[7]`` to cluster 1
    * - top
+     - 148.3 um, ``u_ingress.pin_data[95]`` to cluster 8
      - 150.0 um, ``u_egress.eg_data[129]`` to cluster 8
      - 148.1 um, ``u_ingress.pin_data[167]`` to cluster 7
 
-The top's farthest register in release 3.1 lies exactly on the pitch of
-150 um, which the floorplan check still passes.
+The top's farthest register lay exactly on the pitch of 150 um in release
+3.1, and lies 1.7 um inside it in release 3.2; the floorplan check passes
+both.
 
 A grid rounded to the nearest count (23 x 3 at the top) put its outer lines
 in the lanes and in the band along the tables, gave 35 clusters and left the
@@ -451,49 +458,58 @@ NAND2 and NOR2.
      -
      - 88
 
-On release 3.1's routed top 34 of the 41 clusters lie within reach, 29 of
-them near the sequencer, 9 near the register file and 5 near the ring
-crossing (run own-checks-8). A cluster near two blocks counts once. On
-release 3.0's top it was 33 of 41, with 15 near the ring crossing (run
+On release 3.2's routed top 33 of the 41 clusters lie within reach, 30 of
+them near the sequencer, 10 near the register file and 8 near the ring
+crossing (run own-checks-9); on release 3.1's it was 34, with 29, 9 and 5
+(run own-checks-8). A cluster near two blocks counts once. On release 3.0's
+top it was 33 of 41, with 15 near the ring crossing (run
 own-checks-7), and on release 2.0's 33 of 40 (run own-checks-5). The
 floorplan check counts the reach again on every placed and routed top and
 fails where a kind falls short of the need. The table gives the spares of
 the clusters within reach by kind.
 
 .. list-table:: Spares within reach on the routed top against the need
-   (runs own-checks-8 and own-checks-7)
+   (runs own-checks-9, own-checks-8 and own-checks-7)
    :header-rows: 1
 
    * - Kind
      - Needed
+     - Within reach, release 3.2
      - Within reach, release 3.1
      - Within reach, release 3.0
    * - flop
      - 5
+     - 33
      - 34
      - 33
    * - MUX2
      - 17
+     - 66
      - 68
      - 66
    * - NAND2
      - 7
+     - 66
      - 68
      - 66
    * - NOR2
      - 34
+     - 66
      - 68
      - 66
    * - INV
      - 28
+     - 66
      - 68
      - 66
    * - NAND3
      - 2
+     - 33
      - 34
      - 33
    * - AOI21, OAI21
      - none
+     - 33 each
      - 34 each
      - 33 each
 
@@ -520,8 +536,8 @@ targets that ran the stage are kept in that commit, and release 2.1
 rebuilds from it.
 
 Release 3.0 folds the clip flags into the RTL, so its layouts hold them as
-ordinary cells. Every spare of both levels is unused in releases 3.0 and
-3.1. Their spare flops are
+ordinary cells. Every spare of both levels is unused in releases 3.0, 3.1
+and 3.2. Their spare flops are
 clocked from a leaf with room beside their own cluster, so a new register
 made from one needs no clock pair and no clock edit.
 
@@ -530,15 +546,15 @@ The metal-only ECO library stays in ``flow/lib`` (``eco_spares.tcl``,
 ``held_wires.py``), but no make target calls it. It was written for release
 2.1's spares, whose flop clock was tied low, so it still chooses a clock net
 and, where needed, a clock pair for each new register. It has not been run
-on the clocked spares of releases 3.0 and 3.1.
+on the clocked spares of releases 3.0 to 3.2.
 
 Pictures
 ~~~~~~~~
 
 ``make image-spares`` draws each routed level with its spare cells
 highlighted, into ``doc/images/bvct_trk_spares.png`` and
-``doc/images/bvct_top_spares.png``. The pictures below show release 3.1's
-routed levels (run grade-signoff-2), the top with the slid cluster beside
+``doc/images/bvct_top_spares.png``. The pictures below show release 3.2's
+routed levels (run grade-signoff-3), the top with the slid cluster beside
 table 1.
 
 .. image:: images/bvct_trk_spares.png
@@ -600,29 +616,29 @@ build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
 Results at placement
 --------------------
 
-Releases 3.0 and 3.1 are placed at 7.142 ns. The placement stage gives the
+Releases 3.0 to 3.2 are placed at 7.142 ns. The placement stage gives the
 SRAM clock pins no lead while the clocks are ideal, so every SRAM read shows
 0.84 ns less than it will have, and on the partition its report gave -0.197
-ns in both releases. ``make worst-paths`` gives the SRAM clock pins the
-planned lead. It was run on release 3.0's placements (run speed-place-1) and
-not on release 3.1's.
+ns in releases 3.0 and 3.1 and -0.195 ns in release 3.2. ``make
+worst-paths`` gives the SRAM clock pins the planned lead. It was run on
+release 3.0's placements (run speed-place-1) and not on later ones.
 
 .. list-table:: Final placements, slow corner
    :header-rows: 1
 
    * - Level
-     - Release 3.1: placement stage's worst setup slack at 7.142 ns, no SRAM
-       lead (run grade-signoff-2)
-     - Release 3.1: utilization with the spares (without)
+     - Release 3.2: placement stage's worst setup slack at 7.142 ns, no SRAM
+       lead (run grade-signoff-3), and utilization with the spares (without)
+     - Release 3.1: the same (run grade-signoff-2)
      - Release 3.0: worst setup slack with the SRAM lead applied, and
        utilization (run own-checks-7)
    * - partition
-     - -0.197 ns, a bank read without its lead
-     - 55.8% (54.9%)
+     - -0.195 ns, a bank read without its lead; 55.8% (54.9%)
+     - -0.197 ns; 55.8% (54.9%)
      - +0.482 ns, 54.1% (53.2%)
    * - top
-     - -0.188 ns
-     - 18.2% (17.5%)
+     - -0.189 ns; 18.0% (17.4%)
+     - -0.188 ns; 18.2% (17.5%)
      - +0.638 ns, 17.8% (17.1%)
 
 The placement stage measures the utilization as the floorplan check does.
@@ -643,7 +659,10 @@ drive 2 to 16. The tree builder first tries a tree with skew on purpose, and
 where none stays within the bound it builds a balanced tree of one family of
 cells. Left to choose, it took the buffers on release 3.0's placement, and
 the tree reached its registers 0.35 ns later and took 1.3 mW more at 120 MHz
-than one that may use inverters (run trk-cts-7). The cells of drive 1 are
+than one that may use inverters (run trk-cts-7). On release 3.2's
+placement and wire values it found no tree with skew on purpose and built
+a balanced tree of the named cells, inverters among them (run kit-fit-2).
+The cells of drive 1 are
 left out, because a gated branch behind an ``sg13g2_buf_1`` came 0.07 ns
 later once routed than the tree builder had it, and took the routed skew to
 0.165 ns (run trk-cts-8). The Liberty fanout limit of 8 holds for clock nets too. The skew
@@ -660,8 +679,10 @@ therefore leads the mean register clock by about 0.84 ns. The tree builder
 ignores clock latency on pins, so the stage takes the bank clock pins off
 the clock before it builds the tree. It then hangs each bank on a buffer of
 its own from a tree net. It tries every tree net that arrives early enough,
-every buffer from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, and a place beside
-the net's driver or beside the bank pin. It keeps the branch whose lead
+every buffer from ``sg13g2_buf_1`` to ``sg13g2_buf_16`` and the delay cell
+``sg13g2_dlygate4sd1_1``, and a place beside the net's driver or beside the
+bank pin. The delay cell serves where even the root net leads by too much:
+on release 3.2's tree, buffers alone gave bank 0 a lead of 0.954 ns. It keeps the branch whose lead
 comes nearest 0.84 ns with an edge sharper than 0.15 ns at the pin. The
 branch has the plain routing rule of a leaf net, and later repairs leave it
 alone.
@@ -670,17 +691,28 @@ Once the tree stands, the stage reads the constraints of both modes again
 with propagated clocks, so that the port delays count from the mean register
 clock. It repairs slew, load and fanout, on ports under case analysis too, so
 that ``scan_en`` drives its 2,994 scan enables through a buffer tree with a
-fanout of 8 at most. It then repairs setup with the kit's margin of 0.113 ns
-and hold with 0.1 ns in hand, in both modes at the slow and fast corners, and
-legalizes the placement. The stage stops on a bank lead that misses 0.84 ns
-by over 0.1 ns and on any pin beyond its slew, load or fanout limit.
+fanout of 8 at most. It then repairs setup with the kit's margin of 0.098 ns
+(0.113 ns up to release 3.1) and hold with 0.1 ns in hand, in both modes at
+the slow and fast corners, and legalizes the placement. The stage stops on a
+bank lead that misses 0.84 ns by over 0.1 ns and on any pin beyond its
+slew, load or fanout limit.
 
-In release 3.1 the clock stage builds the bank leads at 0.803, 0.815 and
-0.814 ns at the slow corner. The routed partition measures as below, with its
-25 spare flops left out of the skew.
+Routing adds skew of its own, which the tree builder only estimates. The
+ECO stage on the routed partition therefore balances the tree again on the
+extracted routes (``flow/lib/skew.tcl``, run clock-skew-1): while the
+registers spread over 0.12 ns at the slow corner, it resizes the tree
+buffer or inverter, above the earliest or the latest registers and not
+above both, that narrows the spread most, refusing a size that takes a
+register's clock slew over 0.15 ns or adds a limit violation. On release
+3.2's partition it resized nine cells, from 0.135 to 0.117 ns.
 
-.. list-table:: Clock tree of release 3.1's routed partition (run
-   own-checks-8), release 3.0's in brackets (run own-checks-7)
+In release 3.2 the clock stage builds the bank leads at 0.853, 0.888 and
+0.872 ns at the slow corner, each behind a delay cell on the root net
+(0.803, 0.815 and 0.814 ns in release 3.1). The routed partition measures as
+below, with its 25 spare flops left out of the skew.
+
+.. list-table:: Clock tree of release 3.2's routed partition (run
+   own-checks-9), release 3.1's in brackets (run own-checks-8)
    :header-rows: 1
 
    * - Corner
@@ -689,21 +721,23 @@ In release 3.1 the clock stage builds the bank leads at 0.803, 0.815 and
      - Skew (ns)
      - Leads of banks 0, 1 and 2 (ns)
    * - slow
-     - 1.351 (1.456)
-     - 1.415 (1.509)
-     - 0.137 (0.146)
-     - 0.787, 0.811, 0.805 (0.790, 0.795, 0.839)
+     - 1.459 (1.351)
+     - 1.517 (1.415)
+     - 0.118 (0.137)
+     - 0.851, 0.878, 0.859 (0.787, 0.811, 0.805)
    * - fast
-     - 0.615 (0.672)
-     - 0.662
-     - 0.096 (0.086)
-     - 0.337, 0.364, 0.358 (0.337, 0.341, 0.390)
+     - 0.690 (0.615)
+     - 0.734 (0.662)
+     - 0.080 (0.096)
+     - 0.391, 0.415, 0.396 (0.337, 0.364, 0.358)
 
-Release 2.1's tree gave a mean of 1.170 ns and a skew of 0.114 ns at the
-slow corner (run own-checks-5). The clock network of release 3.1's partition
-takes 5.29 mW at 120 MHz and 6.16 mW at 140 MHz, against 7.77 and 9.05 mW in
-release 3.0 (run grade-signoff-2); the row buffers' clock gates and the
-named tree cells share that saving (run power-breakdown-2).
+Release 3.0's tree gave a mean of 1.456 ns and a skew of 0.146 ns at the
+slow corner (run own-checks-7), and release 2.1's 1.170 and 0.114 ns (run
+own-checks-5). The clock network of release 3.2's partition takes 4.80 mW at
+120 MHz and 5.59 mW at 140 MHz, against 5.29 and 6.16 mW in release 3.1 and
+7.77 and 9.05 mW in release 3.0 (runs grade-signoff-3 and grade-signoff-2);
+release 3.1's row buffers' clock gates and named tree cells took most of
+that saving (run power-breakdown-2).
 
 Routing
 -------
@@ -840,61 +874,62 @@ fails on a report of another period.
 Results after routing
 ---------------------
 
-.. list-table:: Routed partition, release 3.1 (runs grade-signoff-2 and
-   own-checks-8) and release 3.0 (runs grade-signoff-1 and own-checks-7)
+.. list-table:: Routed partition, release 3.2 (runs grade-signoff-3 and
+   own-checks-9) and release 3.1 (runs grade-signoff-2 and own-checks-8)
    :header-rows: 1
 
    * - Figure
+     - Release 3.2
      - Release 3.1
-     - Release 3.0
    * - Worst setup slack, ``func``, slow corner
+     - +0.772 ns at 120 MHz, +0.232 ns at 140 MHz
      - +0.677 ns at 120 MHz, +0.177 ns at 140 MHz
-     - +1.276 ns at 120 MHz, +0.423 ns at 140 MHz
    * - Worst setup slack, ``shift``, slow corner
+     - +12.719 ns
      - +11.708 ns
-     - +10.261 ns
    * - Worst hold slack, fast corner, both grades
+     - +0.081 ns
      - +0.095 ns
-     - +0.093 ns
    * - Router markers, DRC and LVS faults
      - 0
      - 0
    * - Placed cells, of which spares
+     - 16,257, 400
      - 16,459, 400
-     - 15,211, 400
    * - Standard-cell area
+     - 315,023 um2
      - 315,920 um2
-     - 308,729 um2
    * - Utilization with the spares, routed
+     - 58.0%
      - 58.2%
-     - 56.9%
    * - Signal wire and vias
+     - 845.2 mm, 119,184
      - 913.2 mm, 122,436
-     - 798.7 mm, 110,866
    * - Static IR drop, 120 / 140 MHz
+     - 0.051% / 0.059%
      - 0.067% / 0.078%
-     - 0.062% / 0.072%
    * - Capacitance on global routes against OpenRCX
+     - 65.43 pF against 67.58 pF (-3.2%)
      - 74.29 pF against 78.78 pF (-5.7%), over the 5% target
-     - 60.11 pF against 61.93 pF (-2.9%)
    * - Worst setup slack on global routes against sign-off, 140 MHz
+     - +0.312 ns against +0.232 ns (+80 ps)
      - +0.148 ns against +0.177 ns (-29 ps)
-     - +0.497 ns against +0.423 ns (+74 ps)
 
-In release 3.1 the worst setup path at 140 MHz, and the one that limits the
-block's speed, runs from the divider's gain register into the variance
-multiplier's low stage (``u_divider.u_gain`` to
-``u_multiply_variance.u_low``), with +0.177 ns. The real-part multiplier's
-low stage follows at +0.203 ns, from the divided line's new output register
-(``u_divided.buffer.u_out``), and the bank reads at +0.474 ns (run
-grade-signoff-2). At 120 MHz the worst figure, +0.677 ns, is the recovery
-check of ``rst_n`` at the row pointer of ``u_divided``, and the worst path
-between registers leaves +1.368 ns. In release 3.0 the worst path was the
-real-part multiplier's step from the low to the middle stage, with +0.423 ns
-at 140 MHz (run grade-signoff-1). The wire grew by 14% with the row buffers'
-muxes and the spread placement (run trk-route-6). The partition's
-capacitance correlation misses its target. The Bitterling-VCT kit setup and
-correlation page, section "Results on the final runs", gives the cause.
+In release 3.2 the worst setup path at 140 MHz, and the one that limits the
+block's speed, runs from the divider's gain register into the
+imaginary-part multiplier's low stage (``u_divider.u_gain`` to
+``u_multiply_im.u_low``), with +0.232 ns; the same register into the
+real-part multiplier's low stage follows at +0.318 ns (run grade-signoff-3).
+At 120 MHz the worst figure, +0.772 ns, is the recovery check of ``rst_n``
+at the valid chain (``pipe_valid``). In release 3.1 the worst path at 140
+MHz ran from the divider's gain register into the variance multiplier's low
+stage, with +0.177 ns, and in release 3.0 the real-part multiplier's step
+from the low to the middle stage, with +0.423 ns (runs grade-signoff-2 and
+grade-signoff-1). Release 3.1's wire grew by 14% with the row buffers' muxes
+and the spread placement (run trk-route-6), and release 3.2's is 7% shorter
+on the per-layer wire values. The Bitterling-VCT kit setup and correlation
+page, section "Results on the final runs", gives the correlation of both
+releases.
 
 .. image:: images/bvct_trk_route.png
    :width: 50%
@@ -905,9 +940,9 @@ Top clock and routing
 From the clock tree on, the top reads the routed partition's views from
 ``build/bvct_trk/final``, which make passes to each stage as
 ``PARTITION_VIEWS``. Their timing views state the partition's insertion delay
-at its clock pin (1.374 to 1.426 ns at the slow corner in release 3.1, run
-own-checks-8, against 1.465 to 1.519 ns in release 3.0 and 1.17 ns in
-release 2.0), and the top's trees are balanced against it. Sign-off must
+at its clock pin (1.539 to 1.540 ns at the slow corner in release 3.2, run
+own-checks-9, against 1.374 to 1.426 ns in release 3.1, 1.465 to 1.519 ns
+in release 3.0 and 1.17 ns in release 2.0), and the top's trees are balanced against it. Sign-off must
 read the same views.
 
 ``clk`` enters on the west edge. A trunk of nine ``sg13g2_buf_16`` runs
@@ -948,11 +983,13 @@ early nets run 886 to 1,133 um from table 0, so within 800 um only two nets
 near the root (0.21 and 0.39 ns) arrived early enough, and the best branch
 led by 1.784 ns. With the reach at 1,200 um table 0 hangs on an
 ``sg13g2_buf_4`` at 0.75 of the way along ``clknet_8_0__f_clk`` and leads by
-0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.1 the
-clock stage builds leads of 0.840 ns for both tables, and on the routed top
-they lead by 0.814 and 0.813 ns at the slow corner (runs grade-signoff-2 and
-own-checks-8). Release 3.0's clock stage built 0.827 and 0.838 ns, which
-came out at 0.746 and 0.794 ns once routed (run own-checks-7).
+0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.2 the
+clock stage builds leads of 0.775 and 0.823 ns, and on the routed top the
+tables lead by 0.765 and 0.753 ns at the slow corner (runs grade-signoff-3
+and own-checks-9). Release 3.1's clock stage built 0.840 ns for both, which
+came out at 0.814 and 0.813 ns once routed (run own-checks-8), and release
+3.0's built 0.827 and 0.838 ns, which came out at 0.746 and 0.794 ns (run
+own-checks-7).
 
 Two settings of the placement change at this stage. The lanes that held the
 broadcast and return registers are released, because the legalizer keeps
@@ -979,9 +1016,13 @@ layer's 2 um from a blockage.
 Signal nets route on Metal2 to TopMetal2. Global and detailed routing,
 antenna repair, fill, the ECO stage and the power recovery run as for the
 partition, and the recovery leaves the partitions and the tap delay stages
-alone (``TOP_ACTIVITY`` names the top's activity file). The top's
-ECO pads each table and partition input within 0.1 ns of its hold time with a
-delay cell, and found none on release 2.0's layout. The final GDS holds the
+alone (``TOP_ACTIVITY`` names the top's activity file). The top's ECO
+first balances ``clk`` on the extracted routes as the partition's does
+(``flow/lib/skew.tcl``), to 0.16 ns at the slow corner: on release 3.1's
+routed top one buffer took the check's 0.204 ns to 0.105 ns, and release
+3.2's top came to 0.139 ns at the ECO and needed none (run clock-skew-1).
+It then pads each table and partition input within 0.1 ns of its hold time
+with a delay cell, and found none on release 2.0's layout. The final GDS holds the
 top's own layout, the kit's cells, the table SRAMs and four placements of
 the partition's ``6_final.gds``.
 
@@ -1029,67 +1070,69 @@ its figures as it runs and exits with 1 on a miss.
        other for over 50 um where one of them is wider than 5 um
      - 5 um
 
-.. list-table:: Clocks of release 3.1's routed top, slow corner (run
-   own-checks-8), release 3.0's in brackets (run own-checks-7)
+.. list-table:: Clocks of release 3.2's routed top, slow corner (run
+   own-checks-9), release 3.1's in brackets (run own-checks-8)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``clk`` registers, mean, earliest and latest insertion delay
-     - 2.424, 2.333 and 2.537 ns (2.563, 2.501 and 2.625 ns)
+     - 2.546, 2.490 and 2.614 ns (2.424, 2.333 and 2.537 ns)
      - 3 ns
    * - ``clk`` skew
-     - 0.204 ns, a miss (0.124 ns); 0.122 ns at the fast corner (0.099 ns)
+     - 0.124 ns (0.204 ns, a miss); 0.123 ns at the fast corner (0.122 ns)
      - 0.2 ns
    * - ``ring_clk`` skew
-     - 0.018 ns (0.049 ns)
+     - 0.013 ns (0.018 ns)
      - 0.2 ns
    * - Partition taps, and partition registers from the views
-     - 1.080 to 1.127 ns, and 1.374 to 1.426 ns (1.076 to 1.127 ns, and
-       1.465 to 1.519 ns)
+     - 1.055 to 1.063 ns, and 1.539 to 1.540 ns (1.080 to 1.127 ns, and
+       1.374 to 1.426 ns)
      -
    * - Partitions against lanes (``u_trk0`` to ``u_trk3``)
-     - +0.062, +0.085, +0.063 and +0.063 ns (+0.027, +0.006, +0.078 and
-       +0.084 ns)
+     - +0.038, +0.047, +0.055 and +0.090 ns (+0.062, +0.085, +0.063 and
+       +0.063 ns)
      - 0.15 ns
    * - Table leads
-     - 0.814 and 0.813 ns, 0.382 and 0.358 ns at the fast corner (0.746 and
-       0.794 ns, 0.318 and 0.363 ns)
+     - 0.765 and 0.753 ns, 0.347 and 0.317 ns at the fast corner (0.814 and
+       0.813 ns, 0.382 and 0.358 ns)
      - 0.84 +- 0.1 ns
 
-The ``clk`` skew of release 3.1 misses the bound by 4 ps. The latest
-registers are those of ``u_ingress.entry_0``, behind a five-stage gated
-branch, and the earliest are the 22 pointer registers of the header line
-(``u_sequencer.u_header_line.select``) on the free clock. The header line's
-row gates took 276 registers off the free clock, and the tree that balances
-the strip against the partitions came out wider. Trees of named buffers, or
-of inverters and buffers, came out wider or overflowed the global route, so
-the flow keeps the tree builder's choice (run top-cts-7). Sign-off's clock
-checks and the flat timing across the hierarchy pass at both periods.
+Release 3.1's ``clk`` skew missed the bound by 4 ps. Its latest registers
+were those of ``u_ingress.entry_0``, behind a five-stage gated branch, and
+its earliest the 22 pointer registers of the header line
+(``u_sequencer.u_header_line.select``) on the free clock, but the free
+clock's own leaves spread over 0.19 ns (run clock-skew-1). Trees of named
+buffers, or of inverters and buffers, came out wider or overflowed the global
+route, and tighter bounds gave the same tree (run top-cts-7). Release 3.2
+keeps the tree builder's choice and balances the routed tree in the ECO
+stage; its tree came to 0.139 ns at the ECO, under the step's 0.16 ns, and
+0.124 ns in the check. Table 1's lead of 0.753 ns lies 13 ps inside the
+lead's lower bound.
 
-On release 3.1's top the clock stage put an ``sg13g2_buf_1`` beside the taps
+On release 3.2's top the clock stage put an ``sg13g2_buf_2`` beside each
+partition's tap. On release 3.1's it put an ``sg13g2_buf_1`` beside the taps
 of ``u_trk0`` and ``u_trk1`` and an ``sg13g2_buf_4`` beside those of
-``u_trk2`` and ``u_trk3`` (release 3.0 had them the other way round). In
-release 2.0 the ``clk`` skew was 0.157 ns and the partitions lay -0.112 to
--0.073 ns from their lanes (run own-checks-5).
+``u_trk2`` and ``u_trk3``. In release 2.0 the ``clk`` skew was 0.157 ns and
+the partitions lay -0.112 to -0.073 ns from their lanes (run own-checks-5).
 
-.. list-table:: Routed top, release 3.1 (runs grade-signoff-2 and
-   own-checks-8) and release 3.0 (runs grade-signoff-1 and own-checks-7)
+.. list-table:: Routed top, release 3.2 (runs grade-signoff-3 and
+   own-checks-9) and release 3.1 (runs grade-signoff-2 and own-checks-8)
    :header-rows: 1
 
    * - Figure
+     - Release 3.2
      - Release 3.1
-     - Release 3.0
    * - Worst setup slack, ``func``, slow corner
+     - +1.472 ns at 120 MHz, +0.281 ns at 140 MHz
      - +1.572 ns at 120 MHz, +0.381 ns at 140 MHz
-     - +1.558 ns at 120 MHz, +0.367 ns at 140 MHz
    * - Worst setup slack, ``shift``, slow corner
+     - +20.619 ns
      - +20.945 ns
-     - +20.012 ns
    * - Worst hold slack, fast corner, both grades
-     - +0.097 ns
      - +0.082 ns
+     - +0.097 ns
    * - Router markers, DRC and LVS faults
      - 0
      - 0
@@ -1097,41 +1140,39 @@ release 2.0 the ``clk`` skew was 0.157 ns and the partitions lay -0.112 to
      - 30.24 um between partitions, 29.76 um between the tables
      - the same
    * - Closest TopMetal2 run beside a wide line
+     - 7.18 um, over 68 runs
      - 6.82 um, over 68 runs
-     - 5.62 um, over 74 runs
    * - Placed cells, of which spares
+     - 10,856, 656
      - 10,755, 656
-     - 10,537, 656
    * - Utilization with the spares, routed
      - 19.1%
-     - 18.9%
+     - 19.1%
    * - Signal wire and vias
+     - 1,174.1 mm, 82,736
      - 1,203.8 mm, 82,254
-     - 1,202.5 mm, 80,201
    * - Clock latency and skew, sign-off
+     - 2.484 ns, 0.132 ns
      - 2.372 ns, 0.202 ns
-     - 2.499 ns, 0.123 ns
    * - Static IR drop, 120 / 140 MHz
+     - 0.052% / 0.060%
      - 0.051% / 0.059%
-     - 0.086% / 0.101%
    * - Capacitance on global routes against OpenRCX
+     - 112.79 pF against 113.76 pF (-0.9%)
      - 120.46 pF against 116.53 pF (+3.4%)
-     - 122.92 pF against 120.83 pF (+1.7%)
    * - Worst setup slack on global routes against sign-off
+     - +0.339 ns against +0.281 ns at 140 MHz (+58 ps)
      - +0.238 ns against +0.381 ns at 140 MHz (-143 ps)
-     - +0.339 ns against +0.367 ns at 140 MHz (-28 ps)
 
-In release 3.1 the worst setup path at both grades runs from the core reset
-synchronizer (``u_core_reset.stage2``) into the ``rst_n`` pin of ``u_trk3``
-(run grade-signoff-2). Inside the partition ``rst_n`` now also clears the
-row pointer of ``u_divided``, and the partition's timing view carries that
-recovery check as a setup time at the pin. The next paths run from the
-ingress into the broadcast registers of ``u_trk0``'s lane (+0.453 ns at
-140 MHz)
-and through table 1's read (+0.523 ns), and table 0's read leaves +0.539 ns.
-In release 3.0 the worst path ran from table 0's clock through its read into
-``u_qr_table.capture_0`` (run grade-signoff-1). The top's IR drop fell with
-its partitions' current.
+In release 3.2 the worst setup path at both grades runs from the ingress's
+``header_buffered`` register into the broadcast registers of ``u_trk0``'s
+lane (+0.281 ns at 140 MHz), and the ingress pin registers into
+``u_trk3``'s lane follow at +0.303 ns (run grade-signoff-3). In release 3.1
+the worst path ran from the core reset synchronizer (``u_core_reset.stage2``)
+into the ``rst_n`` pin of ``u_trk3``, since the partition's reset also clears
+the row pointer of ``u_divided`` (run grade-signoff-2). In release 3.0 the worst path ran from
+table 0's clock through its read into ``u_qr_table.capture_0`` (run
+grade-signoff-1).
 
 .. image:: images/bvct_top_route.png
    :width: 100%

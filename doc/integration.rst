@@ -7,15 +7,16 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz or 140 MHz on
 IHP SG13G2. Each figure on this page names the run that gave it, and the
 runs are recorded under ``runs/``.
 
-Release 3.1
+Release 3.2
 -----------
 
-Release 3.1 is a lower-power revision of release 3.0. The function, the
-latency in cycles, the outline, the pins, the port budgets and both speed
-grades are release 3.0's, and one layout serves both grades. The 120 MHz
-grade runs ``clk`` at 8.333 ns, and the 140 MHz grade at 7.142 ns. The GDS,
-the LEF, the timing views, the netlists and the SPEF of the hand-off are the
-same for both grades, and only the functional constraints differ.
+Release 3.2 is release 3.1, the lower-power revision of release 3.0, laid
+out again. The RTL, the function, the latency in cycles, the outline, the
+pins, the port budgets and both speed grades are release 3.1's, and one
+layout serves both grades. The 120 MHz grade runs ``clk`` at 8.333 ns, and
+the 140 MHz grade at 7.142 ns. The GDS, the LEF, the timing views, the
+netlists and the SPEF of the hand-off are the same for both grades, and only
+the functional constraints differ.
 
 To take the 140 MHz grade:
 
@@ -31,31 +32,39 @@ To take the 140 MHz grade:
   block's side takes up the shorter cycle.
 * Plan the supply for the power of the grade you run (see `Supply`_).
 
-The figures of release 3.1's layout come from the sign-off of the four
-configurations (run grade-signoff-2) and the project checks at both grades
-(run own-checks-8). Sign-off passed in all four, power goals included. Run
-release-6 records the release bars and the rebuild from a clean checkout.
+The figures of release 3.2's layout come from the sign-off of the four
+configurations (run grade-signoff-3) and the project checks at both grades
+(run own-checks-9). Sign-off passed in all four, power goals included, and
+every project check passed. Run release-7 records the release bars and the
+rebuild from a clean checkout.
 
-What changed for the chip since release 3.0:
+What changed for the chip since release 3.1:
 
-* The block takes 155.31 mW at 120 MHz and 180.73 mW at 140 MHz on the
-  workload, against 178.77 and 208.03 mW (see `Supply`_).
-* Two delay lines are row buffers that clock one row a cycle. The function
-  is release 3.0's, and the RTL was proved equal to it (run rows-proof-1).
-  In the first 22 cycles after a reset the egress header's value under a low
-  ``eg_valid`` can differ from release 3.0's.
-* Both levels were laid out again on release 3.0's outlines, power grids,
-  clock plans and pin orders. The masks, the clock trees and so the clock
-  arrivals that the port budgets count from are new. ``ring_clk`` reaches
-  its registers 0.74 ns after its pin at the slow corner, against 1.18 ns.
-* The top's ``clk`` registers spread over 0.204 ns at the slow corner,
-  against the floorplan page's 0.20 ns, and each partition's registers lie
-  +0.062 to +0.085 ns from the registers of its lanes (run own-checks-8).
-  Sign-off and flat timing across the hierarchy pass.
+* Both levels were laid out again with the kit's wire values fitted layer
+  by layer and a clock skew balance on the routed trees (runs kit-fit-2 and
+  clock-skew-1). The masks, the clock trees and so the clock arrivals that
+  the port budgets count from are new. ``clk`` reaches the top's registers
+  2.484 ns after its pin at the slow corner (2.372 ns in release 3.1), and
+  ``ring_clk`` 0.590 ns (0.740 ns).
+* The block takes 152.17 mW at 120 MHz and 177.08 mW at 140 MHz on the
+  workload, against 155.31 and 180.73 mW (see `Supply`_).
+* The top's ``clk`` registers spread over 0.124 ns at the slow corner
+  (0.204 ns in release 3.1, over the floorplan page's 0.20 ns), and each
+  partition's registers lie +0.038 to +0.090 ns from the registers of its
+  lanes (run own-checks-9).
+* Hold at the fast corner is +0.082 ns at the top and +0.081 ns in the
+  partition, against +0.097 and +0.095 ns.
 * No spare is used, so the hand-off has no spare map.
 
 Earlier releases
 ----------------
+
+Release 3.1 (commit dcd64cf) took the block's power down at both grades:
+two delay lines became row buffers that clock one row a cycle, proved equal
+to release 3.0's RTL (run rows-proof-1), and the partition's clock tree and
+a sizing recovery stage were new. In the first 22 cycles after a reset the
+egress header's value under a low ``eg_valid`` can differ from release
+3.0's, as in release 3.2.
 
 Release 3.0 (commit fd38f49) added the 140 MHz grade on one layout that also
 meets every 120 MHz limit. It folded release 2.1's clip flags into the RTL,
@@ -131,7 +140,7 @@ The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
 (run top-signoff-6, as in release 1.1). The outline is frozen, as the
 specification gives in section "Outlines and RTL freeze". The four partitions
 stand in a row along the north edge, ``u_trk0`` to ``u_trk3`` from west to
-east, and the strip of top-level logic lies below them. Release 3.1 keeps the
+east, and the strip of top-level logic lies below them. Release 3.2 keeps the
 outline and the pin plan of the earlier releases.
 
 Signal pins lie on the south and west edges only. Each is 0.20 um wide and
@@ -257,29 +266,29 @@ Sign-off gives the power of each grade on the testbench's workload at the
 typical corner. The top's figure takes in its four partitions. Plan your
 supply for the grade you run.
 
-.. list-table:: Power on the workload (run grade-signoff-2)
+.. list-table:: Power on the workload (run grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - 120 MHz
      - 140 MHz
      - Specification's goal, 120 / 140 MHz
-     - Release 3.0, 120 / 140 MHz (run grade-signoff-1)
+     - Release 3.1, 120 / 140 MHz (run grade-signoff-2)
    * - ``bvct_top``, whole block
-     - 155.31 mW
-     - 180.73 mW
+     - 152.17 mW
+     - 177.08 mW
      - 165.7 / 193.1 mW
-     - 178.77 / 208.03 mW
+     - 155.31 / 180.73 mW
    * - ``bvct_trk``, each
-     - 34.46 mW
-     - 40.10 mW
+     - 33.72 mW
+     - 39.24 mW
      - 36.9 / 43.0 mW
-     - 39.99 / 46.54 mW
+     - 34.46 / 40.10 mW
    * - of which the clock tree, each partition
-     - 5.29 mW
-     - 6.16 mW
+     - 4.80 mW
+     - 5.59 mW
      -
-     - 7.77 / 9.05 mW
+     - 5.29 / 6.16 mW
    * - of which the three banks, each partition
      - 11.65 mW
      - 13.54 mW
@@ -300,9 +309,9 @@ is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
 spacing to that blockage. The project's TopMetal2 spacing script holds every
-signal wire beside a strap to 5 um in ``make signoff``. On release 3.1's
-layout the closest is 6.82 um away over 68 runs (run own-checks-8), against
-5.62 um over 74 runs in release 3.0.
+signal wire beside a strap to 5 um in ``make signoff``. On release 3.2's
+layout the closest is 7.18 um away over 68 runs (run own-checks-9), against
+6.82 um over 68 runs in release 3.1 and 5.62 um over 74 runs in release 3.0.
 
 For the chip this means:
 
@@ -322,7 +331,7 @@ counted from its TopMetal2 straps, and 1.5% to each partition, counted from
 its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
 those pins and the power of the workload.
 
-.. list-table:: Static IR drop of release 3.1 (run grade-signoff-2)
+.. list-table:: Static IR drop of release 3.2 (run grade-signoff-3)
    :header-rows: 1
 
    * - Level
@@ -335,22 +344,22 @@ those pins and the power of the workload.
    * - top
      - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
      - 1.5%
-     - 0.051%
-     - 0.049%
+     - 0.052%
+     - 0.047%
      - 0.060%
-     - 0.057%
+     - 0.055%
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
-     - 0.067%
-     - 0.044%
-     - 0.078%
      - 0.051%
+     - 0.046%
+     - 0.059%
+     - 0.053%
 
-Added, the two levels drop 0.118% on ``VDD`` and 0.093% on ``VSS`` at
-120 MHz and 0.138% and 0.108% at 140 MHz, against the block's 3%. In release
-3.0 the top dropped 0.086% on ``VDD`` and the partition 0.062% at 120 MHz
-(run grade-signoff-1).
+Added, the two levels drop 0.103% on ``VDD`` and 0.093% on ``VSS`` at
+120 MHz and 0.120% and 0.109% at 140 MHz, against the block's 3%. In release
+3.1 the top dropped 0.051% on ``VDD`` and the partition 0.067% at 120 MHz
+(run grade-signoff-2).
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
@@ -369,7 +378,7 @@ overlap by 5 nm on that rail, 0.9 um west of the strap stack. The analysis
 merges rail and tabs into one polygon and slices it, and the 5 nm slice
 becomes a link of 24 ohm in series with the whole 59 um stub. With
 ``input3349`` moved one site west, the same analysis gives 0.044% again.
-The layouts of releases 3.0 and 3.1 are new, and they have not been examined
+The layouts of releases 3.0 to 3.2 are new, and they have not been examined
 for such an overlap.
 
 Clocks
@@ -387,12 +396,12 @@ the registers south of them, as the Bitterling-VCT floorplan page gives in
 section "Top clock and routing". The ``clk`` tree of the strip has 2,352
 registers and 41 spare flops among its sinks, and the ``ring_clk`` tree 166
 registers. The top's timing views give the insertion delay of each clock
-pin at each corner. In release 3.1 sign-off gives ``clk`` a latency of
-2.372 ns at the slow corner, a skew of 0.202 ns and a slew of 56.9 ps, and
-``ring_clk`` a latency of 0.740 ns. Each partition's registers lie +0.062 to
-+0.085 ns from the registers of its lanes (runs grade-signoff-2 and
-own-checks-8). The trees are new, so release 3.0's figures (2.499 ns, 0.123
-ns and 1.183 ns) do not carry over.
+pin at each corner. In release 3.2 sign-off gives ``clk`` a latency of
+2.484 ns at the slow corner, a skew of 0.132 ns and a slew of 66.0 ps, and
+``ring_clk`` a latency of 0.590 ns. Each partition's registers lie +0.038 to
++0.090 ns from the registers of its lanes (runs grade-signoff-3 and
+own-checks-9). The trees are new, so release 3.1's figures (2.372 ns, 0.202
+ns and 0.740 ns) do not carry over.
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -460,12 +469,12 @@ on the partition's timing views, where they are hidden. The project's flat
 timing check takes the same mean. Each budget in the resolved SDC of the
 hand-off names its reference register with ``-reference_pin``, so a timing
 run of the chip takes the arrival from the block's netlist and extraction.
-The arrivals differ from release 3.0's, because the clock trees are new, so
-take them from release 3.1's netlist and extraction. With the chip's side
-at these budgets, the flat timing of release 3.1 leaves at the slow corner
-+2.042 ns on the ingress inputs and +1.478 ns on ``in_ready`` and the egress
-outputs at 7.142 ns, and +3.233 ns and +2.668 ns at 8.333 ns. The ring
-inputs and outputs leave +20.944 ns and +21.052 ns (run own-checks-8).
+The arrivals differ from release 3.1's, because the clock trees are new, so
+take them from release 3.2's netlist and extraction. With the chip's side
+at these budgets, the flat timing of release 3.2 leaves at the slow corner
++1.991 ns on the ingress inputs and +1.515 ns on ``in_ready`` and the egress
+outputs at 7.142 ns, and +3.182 ns and +2.706 ns at 8.333 ns. The ring
+inputs and outputs leave +20.985 ns and +20.882 ns (run own-checks-9).
 
 When you time the block in the chip, count every port delay from the clock at
 the block's clock pin plus the arrival at the reference register for the
@@ -642,43 +651,43 @@ GDS holds their layout, and the SPEF holds their nets. The abstract shows
 no spare. Sign-off's DRC and LVS take them in like any other cell.
 
 Release 2.1's change was made with the metal-only ECO library of the flow,
-which stays in ``flow/lib`` but has not been run on releases 3.0 and 3.1. The
+which stays in ``flow/lib`` but has not been run on releases 3.0 to 3.2. The
 partitions' 1,600 spares serve a change inside the partition, which changes
 all four placements, since the partition is hardened once.
 
 Speed
 -----
 
-Release 3.1 meets both grades on one layout, and the 140 MHz grade is the
+Release 3.2 meets both grades on one layout, and the 140 MHz grade is the
 tighter.
 
-.. list-table:: Worst slack of release 3.1 (run grade-signoff-2)
+.. list-table:: Worst slack of release 3.2 (run grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - Setup, slow corner, 120 MHz
      - Setup, slow corner, 140 MHz
      - Hold, fast corner, both grades
-     - Release 3.0, setup at 120 / 140 MHz and hold
+     - Release 3.1, setup at 120 / 140 MHz and hold
    * - ``bvct_top``
-     - +1.572 ns
-     - +0.381 ns
-     - +0.097 ns
-     - +1.558 / +0.367 ns, +0.082 ns
+     - +1.472 ns
+     - +0.281 ns
+     - +0.082 ns
+     - +1.572 / +0.381 ns, +0.097 ns
    * - ``bvct_trk``
-     - +0.677 ns
-     - +0.177 ns
-     - +0.095 ns
-     - +1.276 / +0.423 ns, +0.093 ns
+     - +0.772 ns
+     - +0.232 ns
+     - +0.081 ns
+     - +0.677 / +0.177 ns, +0.095 ns
 
-At 140 MHz the top's worst path is the reset from the top's synchronizer
-into ``u_trk3/rst_n``, which now also clears the row pointer of
-``u_divided``, and the table reads follow at +0.523 ns. The partition's worst
-path is the divider's gain register into the variance multiplier's low
-stage. The partition's slack fell with the
-sizing recovery stage, which takes cells down a drive while paths keep the
-route margin. Flat timing of the whole block with the partitions' netlists
-gives +0.176 ns at 140 MHz and +1.364 ns at 120 MHz (run own-checks-8).
+At 140 MHz the top's worst path runs from the ingress's ``header_buffered``
+register into the broadcast registers of ``u_trk0``'s lane. The partition's
+worst path is the divider's gain register into the imaginary-part
+multiplier's low stage. The sizing recovery stage takes cells down a drive
+while paths keep the route margin, and took the flow's slack at 140 MHz
+from +0.344 to +0.140 ns in the partition. Flat timing of the whole block
+with the partitions' netlists gives +0.231 ns at 140 MHz and +1.337 ns at
+120 MHz (run own-checks-9).
 
 Antennas at the pins
 --------------------

@@ -568,15 +568,19 @@ with the number of stages.
    :header-rows: 1
 
    * - Stage
-     - At 7.142 ns, release 3.0
+     - At 7.142 ns, release 3.2
+     - At 7.142 ns, releases 3.0 and 3.1
      - At 8.333 ns, releases 2.0 and 2.1
    * - Placement
+     - 0.240 ns
      - 0.255 ns
      - 0.275 ns
    * - Clock tree
+     - 0.098 ns
      - 0.113 ns
      - 0.133 ns
    * - Routing
+     - 0.092 ns
      - 0.092 ns
      - 0.108 ns
 
@@ -595,7 +599,9 @@ release 2.1's clip flags into the top's RTL, which was proved equal to
 release 2.1's RTL at both levels (run rtl-equiv-2). It makes no RTL change
 for timing and keeps both outlines. Release 3.1 turns two delay lines into
 row buffers for power, with the RTL proved equal to release 3.0's (run
-rows-proof-1), and keeps both outlines.
+rows-proof-1), and keeps both outlines. Release 3.2 changes no RTL: it lays
+out release 3.1's RTL again with a new fit of the kit's wire values and a
+routed clock skew balance.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the

@@ -14,10 +14,11 @@ grades, 8.333 ns and 7.142 ns.
 The bench's detailed figures on this page come from runs on release 2.1's
 patched sources, which release 3.0 folds into ``rtl/``, ``tb/`` and
 ``model/`` (run bench-periods-1), and from the release runs named beside
-them. The results of release 3.1, from the sign-off of its four
-configurations (run grade-signoff-2) and its project checks at both grades
-(run own-checks-8), are given under `Results of release 3.1`_, and those of
-release 3.0 under `Results of release 3.0`_.
+them. The results of release 3.2, from the sign-off of its four
+configurations (run grade-signoff-3) and its project checks at both grades
+(run own-checks-9), are given under `Results of release 3.2`_, those of
+release 3.1 under `Results of release 3.1`_, and those of release 3.0 under
+`Results of release 3.0`_.
 
 Files
 -----
@@ -1131,6 +1132,81 @@ Every check but the scan shift judges both grades. The bench at 7.142 ns
 also runs in the sign-off and CI jobs of the 140 MHz configurations. In
 release 3.0 the reset and table read checks ran at 8.333 ns only.
 
+Results of release 3.2
+----------------------
+
+Release 3.2 is release 3.1's RTL on new layouts, so the row buffer proofs
+are release 3.1's (run rows-proof-1). Sign-off ran the bench, coverage,
+mutants, faults and RTL check again, with release 3.1's outcome: coverage
+100% of lines and 99.1% of branches at the top, 100% of both in the
+partition, 29 of 30 mutants at each level, every fault caught. Sign-off passed in all four
+configurations, each with its power goal (run grade-signoff-3), and every
+project check passed at both grades (run own-checks-9), the two misses of
+release 3.1 among them: the top's ``clk`` skew (run clock-skew-1) and the
+partition's capacitance correlation (run kit-fit-2).
+
+.. list-table:: Sign-off and power goals of release 3.2 (run
+   grade-signoff-3)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Workload power
+     - Goal
+   * - ``bvct_trk``, 8.333 ns
+     - SIGNOFF PASS
+     - 33.72 mW
+     - <= 36.9 mW
+   * - ``bvct_trk_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 39.24 mW
+     - <= 43.0 mW
+   * - ``bvct_top``, 8.333 ns
+     - SIGNOFF PASS
+     - 152.17 mW
+     - <= 165.7 mW
+   * - ``bvct_top_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 177.08 mW
+     - <= 193.1 mW
+
+.. list-table:: Project checks of release 3.2 (run own-checks-9)
+   :header-rows: 1
+
+   * - Check
+     - ``bvct_top``
+     - ``bvct_trk``
+   * - Bench runs, coverage, mutants, faults, both grades
+     - as release 3.1: all pass, 1,560 cycles a sweep, 29 of 30 mutants,
+       all nine faults caught
+     - as release 3.1: all pass, 29 of 30 mutants
+   * - Scan shift
+     - ``clk`` chains of 1,792, 1,793 and 1,797 flops and a ``ring_clk``
+       chain of 166, ``SCAN SHIFT PASS``
+     - chains of 374 and 375 flops, ``SCAN SHIFT PASS``
+   * - X on control outputs, RTL and final netlists
+     - ``XCHECK PASS`` at 8.333 ns and at 7.142 ns
+     -
+   * - Table reads, on the RTL
+     - ``TABLE READS PASS`` at 8.333 ns and at 7.142 ns
+     -
+   * - Flat timing, every mode and corner at both periods
+     - pass, worst ``func`` setup +0.231 ns at 7.142 ns and +1.337 ns at
+       8.333 ns, worst hold +0.081 ns
+     -
+   * - ``clk`` skew, slow corner
+     - 0.124 ns against 0.20 ns
+     - 0.118 ns against 0.15 ns
+   * - Capacitance on global routes against OpenRCX
+     - -0.9%
+     - -3.2%
+   * - Slack on global routes against sign-off, 140 MHz
+     - +58 ps, within 150 ps
+     - +80 ps
+
+The release bars and the rebuild from a clean checkout are recorded by run
+release-7.
+
 Results of release 3.1
 ----------------------
 
@@ -1138,7 +1214,8 @@ Sign-off passed in all four configurations on release 3.1's layouts, each
 with its power goal (run grade-signoff-2). The RTL was proved equal to
 release 3.0's, as given under `Row buffer proofs`_ (run rows-proof-1). The
 project checks passed at both grades but for two misses of the layout's own
-targets, which no limit of the specification covers (run own-checks-8):
+targets, which no limit of the specification covers (run own-checks-8), and
+which release 3.2 clears:
 
 * The top's ``clk`` skew is 0.204 ns at the slow corner, against the
   floorplan page's 0.20 ns. Sign-off's clock checks and the flat timing

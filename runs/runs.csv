@@ -82,3 +82,13 @@ trk-recover-1,bvct_top,recover 140 MHz,0.311,0.000,0.082,,,234433,78a1928+wt
 release-6,bvct_trk,release 140 MHz,0.177,0.000,0.095,0,0,315920,2157c6f
 release-6,bvct_top,release 120 MHz,1.572,0.000,0.097,0,0,237908,2157c6f
 release-6,bvct_top,release 140 MHz,0.381,0.000,0.097,0,0,237908,2157c6f
+clock-skew-1,bvct_top,eco 140 MHz,0.531,0.000,0.083,,,,7821cb5+wt
+grade-signoff-3,bvct_trk,sign-off 120 MHz,0.772,0.000,0.081,0,0,315023,8156520
+grade-signoff-3,bvct_trk,sign-off 140 MHz,0.232,0.000,0.081,0,0,315023,8156520
+grade-signoff-3,bvct_top,sign-off 120 MHz,1.472,0.000,0.082,0,0,237637,8156520
+grade-signoff-3,bvct_top,sign-off 140 MHz,0.281,0.000,0.082,0,0,237637,8156520
+own-checks-9,both,flat 140 MHz,0.231,0.000,0.081,,,,8156520
+release-7,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,2763b57
+release-7,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,2763b57
+release-7,bvct_top,release 120 MHz,1.472,0.000,0.082,0,0,237637,2763b57
+release-7,bvct_top,release 140 MHz,0.281,0.000,0.082,0,0,237637,2763b57
