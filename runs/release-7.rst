@@ -75,3 +75,5 @@ hand-off's release name only), with an empty ``HOME`` in 14 minutes (840 s)
 while the sign-off of grade-signoff-3 shared the machine. Its placement
 check gave the partition 55.8% (54.9% without the spares) and the top 18.0%
 (17.4%).
+It passed again on a clean clone of commit 62f2105, the release tag, with
+an empty ``HOME`` and the machine otherwise idle, in 15 minutes (919 s).
