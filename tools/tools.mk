@@ -37,3 +37,5 @@ run_bench_simulation = timeout $(6) $(SIM) sim -nospecify --threads $(CHECK_THRE
 # Prove RTL folder $(3) equal to RTL folder $(2) at level $(1), working in $(4); $(5) adds environment words
 run_pair_equivalence = LEVEL=$(1) THREADS=$(THREADS) BUDGET=$(EQUIV_BUDGET) QUOTIENT_WIDTH=$(QUOTIENT_WIDTH) \
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(5) tools/equiv_pair.sh $(4) $(2) $(3)
+# Synthesize level $(1) from the RTL folder $(2) (a patched copy) into folder $(3)
+run_eco_synthesis = mkdir -p $(3) && RTL_DIR=$(2) $(SYNTH) tools/synth.tcl $(1) $(3) $(THREADS) $(QUOTIENT_WIDTH) 2>&1 | tee $(3)/synth.log
