@@ -407,7 +407,8 @@ function-trk-140:
 	signoff run signoff/bvct_trk_140.toml --only lock,design,bench --out build/ci/function_bvct_trk_140
 
 # The 140 MHz grade's design files, generated from the 120 MHz grade's and committed
-GRADE_DESIGNS := designs/bvct_top_140.json:design.json designs/bvct_trk_140.json:designs/bvct_trk.json
+GRADE_DESIGNS := designs/bvct_top_140.json:design.json designs/bvct_trk_140.json:designs/bvct_trk.json \
+	designs/bvct_top_eco_140.json:designs/bvct_top_eco.json
 
 designs:
 	@for pair in $(GRADE_DESIGNS); do python3 scripts/grade_design.py $${pair#*:} 7.142 $${pair%%:*} || exit 1; done
@@ -724,3 +725,38 @@ clip-sweep:
 	@printf '%s\n' $(CLIP_SWEEP_PERIODS) | xargs -P 4 -I PERIOD sh -c \
 		'signoff run $(CLIP_SWEEP_OUT)/config/clip_PERIOD.toml --only bench --out $(CLIP_SWEEP_OUT)/PERIOD > $(CLIP_SWEEP_OUT)/PERIOD.log 2>&1' || true
 	python3 scripts/clip_sweep.py $(CLIP_SWEEP_OUT) $(CLIP_SWEEP_PERIODS)
+
+# Release 3.3: the last order error, a metal-only change on release 3.2's routed top
+# The patches in eco/ change copies of the RTL, testbench and model in build/eco/src, so that the sources
+# above still rebuild release 3.2.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
+.PHONY: eco-src eco-synth function-eco function-eco-140
+
+$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
+	cp -r rtl tb model $(ECO)/src/
+	cp -r tests/cases $(ECO)/src/tests/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-src: $(ECO)/src/applied
+
+# Synthesize the patched RTL: the reference of the change's equivalence
+$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
+	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
+
+eco-synth: $(ECO)/synth/synth.v
+
+# Testbench, coverage and mutants of the patched copy at 120 MHz, and its testbench at 140 MHz
+function-eco: eco-src
+	signoff run signoff/bvct_top_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top_eco
+
+function-eco-140: eco-src
+	signoff run signoff/bvct_top_eco_140.toml --only lock,design,bench --out build/ci/function_bvct_top_eco_140

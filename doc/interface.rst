@@ -566,6 +566,12 @@ Registers
      - read, write clears
      - 0
      - clipped egress coefficients, 16 bits, saturating
+   * - 0x09
+     - ``LAST_ORDER_ERROR``
+     - read
+     - 0
+     - position of the most recent order error (release 3.3): bits 8 to 0
+       tone, bits 10 to 9 slot, bit 11 first flag, bit 12 last flag
    * - 0x10
      - ``OVERRUNS``
      - read, write clears
@@ -573,7 +579,7 @@ Registers
      - not-accepted answers, 16 bits, saturating, kept in the ring domain
 
 Reads of other addresses return 0 and writes to them change nothing. Both are
-accepted. Unused bits read 0. The registers at 0x00 to 0x08 live in the
+accepted. Unused bits read 0. The registers at 0x00 to 0x09 live in the
 ``clk`` domain and are reset by ``rst_n``, ``OVERRUNS`` by ``ring_rst_n``.
 
 Clip flags
@@ -626,6 +632,71 @@ those you wrote.
 Release 2.0 reads ``STATUS`` bits 7 to 4 as 0 and ignores writes to
 ``STATUS``. Nothing else differs between the two releases.
 
+Last order error
+----------------
+
+``LAST_ORDER_ERROR`` tells you where the most recent order error was. It was
+added in release 3.3. When ``ORDER_ERRORS`` rises, read it to find the tone,
+slot and flags of the word that broke the order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8 to 0
+     - tone of the word
+   * - 10 to 9
+     - slot of the word
+   * - 11
+     - first flag of the word
+   * - 12
+     - last flag of the word
+   * - 15 to 13
+     - read 0
+
+The register is loaded with the word's header at the edge at which
+``ORDER_ERRORS`` counts the word (section "Sweep order and throughput" says
+which words are order errors). It is loaded also while the counter stands at
+0xFFFF, and also at an edge at which a write clears the counter, so that the
+position of every order error is kept even where its count is not. It then
+holds that position until a later order error replaces it.
+
+Read it only while ``ORDER_ERRORS`` is not 0. The register is not cleared
+with the counter, so after a clearing write it still shows the last error
+before the write. An error at tone 0 slot 0 with no flags loads 0x0000,
+which is also the value after reset. Neither case can be told from the
+register alone.
+
+A read taken at the edge that loads the register returns the value before
+that error, and a read taken at any later edge returns the new one. The ports
+fix no closer edge than the ring request and its response, so an error
+between the two may be seen by the read or not, and every later read sees it
+until a later error replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``LAST_ORDER_ERROR``
+   * - ``rst_n``
+     - cleared to 0
+   * - order error, with ``ORDER_ERRORS`` below 0xFFFF, at 0xFFFF or written
+       at the same edge
+     - loaded with the error word's tone, slot and flags
+   * - write of ``ORDER_ERRORS``
+     - unchanged
+   * - REINIT, line initialization, table swap
+     - unchanged
+   * - ``ring_rst_n`` alone
+     - unchanged
+   * - write of ``LAST_ORDER_ERROR``
+     - accepted, unchanged; its response carries the write data like that of
+       every write
+
+Release 3.2 reads address 0x09 as 0. Nothing else differs between the two
+releases.
+
 Resets
 ------
 
@@ -640,7 +711,7 @@ Resets
      - the ingress buffer, words in flight (their egress words and
        write-backs are lost), the sweep state, the table select (table 0
        becomes active and a pending swap is dropped), the registers at 0x00 to
-       0x08, and the core side of the ring crossing. Initialization follows.
+       0x09, and the core side of the ring crossing. Initialization follows.
    * - ``ring_rst_n``
      - 3 cycles of ``ring_clk``
      - the ring node, frames in its registers, ``OVERRUNS`` and the ring

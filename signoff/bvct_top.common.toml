@@ -1,9 +1,4 @@
-# Top-level sign-off, common to both grades
-
-[files]
-synth = "build/bvct_top/synth.v"
-def = "build/bvct_top/6_final.def"
-gds = "build/bvct_top/6_final.gds"
+# Top-level sign-off, common to both grades and to release 3.3's change
 
 [[inserted]]
 hold = { scan_en = 0, "u_trk*/scan_in*" = 0 }
@@ -82,41 +77,3 @@ scheme = "other"
 modes = ["shift"]
 from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
 reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
-
-# Line initialization faults, each leaving out one of its gatings
-[[fault]]
-patch = "tests/faults/line_table_select_cleared.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_swap_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_prefetch_reloaded.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/line_tables_overwritten.patch"
-fails = "bench"
-
-# Clip flag faults, each leaving out one part of the flags' behaviour
-[[fault]]
-patch = "tests/faults/clip_clear_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_clear_unwritten.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_ceiling_unset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_lines_swapped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/clip_clear_wins.patch"
-fails = "bench"

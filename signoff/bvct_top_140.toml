@@ -1,7 +1,12 @@
 # Top-level sign-off, 140 MHz grade
-include = ["signoff/bvct_top_140.limits.toml", "signoff/bvct_top.common.toml"]
+include = ["signoff/bvct_top_140.limits.toml", "signoff/bvct_top.common.toml", "signoff/bvct_top.faults.toml"]
 design = "designs/bvct_top_140.json"
 patience = 4
+
+[files]
+synth = "build/bvct_top/synth.v"
+def = "build/bvct_top/6_final.def"
+gds = "build/bvct_top/6_final.gds"
 
 [[mode]]
 name = "func"
