@@ -544,7 +544,7 @@ signoff-top-140: final-top signoff-top signoff-trk-140
 	signoff run signoff/bvct_top_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_140
 
 signoff: signoff-trk signoff-top signoff-trk-140 signoff-top-140 measure-trk measure-top correlate-top check-final \
-	project-checks
+	project-checks signoff-eco signoff-eco-140 measure-eco correlate-eco check-eco project-checks-eco
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
@@ -628,7 +628,7 @@ HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func func_140 shift
 handoff_sdc_mode = $(if $(filter func_140,$(1)),func,$(1))
 handoff_sdc_period = $(if $(filter func_140,$(1)),7.142,8.333)
-HANDOFF_RELEASE := 3.2
+HANDOFF_RELEASE := 3.3
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -694,20 +694,33 @@ $(HANDOFF)/$(1)/$(1).$(2).sdc: constraints/$(1).$(call handoff_sdc_mode,$(2)).sd
 endef
 
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
+# Release 3.3 hands off the top as the last order error change left it, with its spare map and its list of
+# changed masks, and release 3.2's partition
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_trk,$(mode),,build/bvct_trk)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_top,$(mode),$(HANDOFF_PARTITION_VIEWS),build/bvct_top)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_top,$(mode),$(HANDOFF_PARTITION_VIEWS),build/eco/bvct_top)))
+HANDOFF_EXTRA := $(HANDOFF)/bvct_top/bvct_top.spare_map.txt $(HANDOFF)/bvct_top/bvct_top.masks.txt
+
+$(HANDOFF)/bvct_top/bvct_top.spare_map.txt: eco/spare_map.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/bvct_top/bvct_top.masks.txt: build/eco/bvct_top/6_final.gds
+	@mkdir -p $(@D)
+	cp build/eco/bvct_top/masks.txt $@
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
 	rm -f $(HANDOFF)/MANIFEST
 
 # Check that every view is there and list each with its checksum and the commit
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_EXTRA) scripts/handoff_manifest.py FORCE | handoff-unlist
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
-		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) \
+		--extra bvct_top bvct_top.spare_map.txt "spare map" '^# Spare map' \
+		--extra bvct_top bvct_top.masks.txt "changed masks" '^# Masks' --out $@
 
-handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
+handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
 
 # The clip timing test alone at clk periods across 7.0 to 8.4 ns and eight phases of ring_clk,
 # four periods at a time. Each period's configuration copy holds one run per phase.
@@ -760,3 +773,100 @@ function-eco: eco-src
 
 function-eco-140: eco-src
 	signoff run signoff/bvct_top_eco_140.toml --only lock,design,bench --out build/ci/function_bvct_top_eco_140
+
+# Release 3.3's layout: the last order error on spares of release 3.2's routed top
+# The edit writes the spare map, which is committed: the check stage holds the routed change to the
+# committed map, and eco-map-check fails when the two differ.
+.PHONY: eco-change final-eco eco-map-check
+ECO_TOP := $(ECO)/bvct_top
+ECO_MAP := eco/spare_map.txt
+ECO_CHANGE := flow/eco/last_order_error.tcl
+ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
+ECO_LEFS := $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef build/bvct_trk/final/bvct_trk.lef)
+ECO_INPUTS := build/bvct_top/6_final.odb $(ECO_SCRIPTS) flow/lib/spares.tcl flow/lib/eco_timing.tcl flow/lib/held_wires.py \
+	flow/eco/find_taps.py $(ECO_CHANGE) $(TOP_BACK_END_INPUTS)
+
+eco-change: $(ECO_TOP)/5_eco.odb
+final-eco: $(ECO_TOP)/6_final.gds
+
+# Find the nets of release 3.2 that carry the selects the change taps
+$(eval $(call stamp,$(ECO_TOP)/taps.sum,build/bvct_top/6_final.odb flow/eco/find_taps.py scripts/write_netlist.tcl,))
+
+$(ECO_TOP)/taps.txt: $(ECO_TOP)/taps.sum
+	ln -sf $(abspath build/bvct_top/6_final.odb) $(ECO_TOP)/start.odb
+	$(call run_layout_script_log,bvct_top,scripts/write_netlist.tcl,BUILD=$(ECO_TOP) STAGE=start,$(ECO_TOP)/write_netlist.log)
+	python3 flow/eco/find_taps.py --netlist $(ECO_TOP)/start.v \
+		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $@ 2>&1 | tee $(ECO_TOP)/taps.log
+
+# Edit the netlist on spares, with the taps, hold and the new nets timed before routing
+$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,$(ECO_INPUTS),))
+
+$(ECO_TOP)/eco_edited.def: $(ECO_TOP)/5_eco.sum $(ECO_TOP)/taps.txt
+	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top CHANGE=$(ECO_CHANGE) \
+		TAPS=$(ECO_TOP)/taps.txt MAP_TITLE="Spare map of the last order error in release 3.3",$(ECO_TOP)/metal_eco.log)
+
+eco-map-check: $(ECO_TOP)/map.ok
+
+$(ECO_TOP)/map.ok: $(ECO_TOP)/eco_edited.def $(ECO_MAP)
+	@diff -u $(ECO_MAP) $(ECO_TOP)/spare_map.txt && echo "SPARE MAP PASS: the edit matches $(ECO_MAP)" \
+		|| { echo "SPARE MAP FAIL: the edit differs from $(ECO_MAP)"; exit 1; }
+	@touch $@
+
+# Hold the old wires, cut back those of pins that moved, route the new ones among them, and splice
+$(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
+	python3 flow/lib/held_wires.py prepare --edited $< --plan $(ECO_TOP)/eco_plan.txt $(ECO_LEFS) \
+		--pruned $(ECO_TOP)/eco_pruned.def --scratch $(ECO_TOP)/eco_scratch.def \
+		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
+	$(call run_layout_script_log,bvct_top,flow/lib/eco_route.tcl,$(ECO_LAYOUT),$(ECO_TOP)/eco_route.log)
+	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
+		--branches $(ECO_TOP)/eco_branches.txt --out $@
+	python3 flow/lib/held_wires.py compare --before build/bvct_top/6_final.def --after $@ $(ECO_LEFS) \
+		--masks $(ECO_TOP)/masks.txt 2>&1 | tee $(ECO_TOP)/wiring.log
+
+# Check the routed change against the start and the committed map, and time it
+$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
+	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco_check.tcl,$(ECO_LAYOUT) SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/eco.log)
+
+# The final stage reads the power recovery's database, which the change takes the place of
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/5_eco.odb
+	ln -sf 5_eco.odb $(ECO_TOP)/5_recover.odb
+	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
+
+# Sign off the changed top on the partition's views, with its own configuration at each grade
+.PHONY: signoff-eco signoff-eco-140 measure-eco correlate-eco check-eco project-checks-eco image-eco
+ECO_REPORT ?= build/signoff/bvct_top_eco_140/report.json
+
+signoff-eco: final-eco eco-synth eco-src signoff-trk
+	signoff run signoff/bvct_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
+
+signoff-eco-140: final-eco eco-synth eco-src signoff-trk-140 signoff-eco
+	signoff run signoff/bvct_top_eco_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
+
+# Measure the changed top as the released one, its used spares counted by the map
+measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
+	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
+	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
+	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals.log)
+
+# Hold the changed top to the floorplan, with the spares left kind by kind and the reach
+check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)
+	$(call run_check_script,bvct_top,$(ECO_TOP),$(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),scripts/check_floorplan.tcl,$(ECO_TOP)/check_floorplan_final.log)
+
+# Correlate the changed top's extraction and stage prediction
+$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
+
+$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
+	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
+		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
+
+correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
+	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
+	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
+
+# Run the project's own checks on the changed top at both grades, with the patched RTL for the RTL views
+project-checks-eco: final-eco eco-src
+	$(MAKE) project-checks CHECKS=$(ECO)/own CHECK_SOURCE_bvct_top=$(ECO_TOP) CHECK_SPARE_MAP_bvct_top=$(ECO_MAP) \
+		XCHECK_DESIGN=designs/bvct_top_eco.json TABLE_READS_DESIGNS="designs/bvct_top_eco.json designs/bvct_top_eco_140.json"

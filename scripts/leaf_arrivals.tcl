@@ -21,7 +21,7 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 
-# Find the clock nets that the map's registers and clock pairs hang on
+# Find the clock nets that the map's registers hang on
 set touched {}
 set handle [open $map_file]
 while {[gets $handle line] >= 0} {
@@ -32,9 +32,6 @@ while {[gets $handle line] >= 0} {
     foreach pin $pins {
         lassign [split $pin =] name net
         if {$name eq "CLK" && ![string match eco_* $net]} {
-            lappend touched $net
-        }
-        if {$name eq "A" && [string match *clock_pair [lindex $line 2]] && ![string match eco_* $net]} {
             lappend touched $net
         }
     }

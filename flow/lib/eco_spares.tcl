@@ -172,66 +172,22 @@ proc eco_free_spares {kind} {
     return $free
 }
 
-# Return the free spare of a kind whose centre lies nearest a point. A flop
-# goes to a cluster that still has two free inverters if one lies within
-# 150 um more, so that a clock pair can stand beside it.
-proc eco_nearest_spare {kind x y} {
-    set ranked {}
-    foreach inst [eco_free_spares $kind] {
-        set box [$inst getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        lappend ranked [list $distance $inst]
-    }
-    if {[llength $ranked] == 0} {
-        fail "no free spare of kind $kind"
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    if {$kind eq "flop"} {
-        set limit [expr {[lindex $ranked 0 0] + [ord::microns_to_dbu 150.0]}]
-        foreach entry $ranked {
-            lassign $entry distance inst
-            if {$distance > $limit} {
-                break
-            }
-            set cluster [lindex [eco_spare_kind [$inst getName]] 0]
-            set inverters 0
-            foreach free [concat [eco_free_spares inv] [eco_free_spares nor2]] {
-                if {[lindex [eco_spare_kind [$free getName]] 0] == $cluster} {
-                    incr inverters
-                }
-            }
-            if {$inverters >= 2} {
-                return $inst
-            }
-        }
-    }
-    return [lindex $ranked 0 1]
-}
-
-# Return two free inverting spares, inverters or NOR2 gates whose second
-# input stays tied low, from the cluster nearest a point that has two
-proc eco_nearest_pair {x y} {
-    set clusters [dict create]
-    foreach kind {inv nor2} {
-        foreach inst [eco_free_spares $kind] {
-            dict lappend clusters [lindex [eco_spare_kind [$inst getName]] 0] $inst
-        }
-    }
+# Return the free spare of one of the kinds whose centre lies nearest a point
+proc eco_nearest_spare {kinds x y} {
     set best ""
     set best_distance 1e18
-    dict for {cluster insts} $clusters {
-        if {[llength $insts] < 2} {
-            continue
-        }
-        set box [[lindex $insts 0] getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$distance < $best_distance} {
-            set best [lrange $insts 0 1]
-            set best_distance $distance
+    foreach kind $kinds {
+        foreach inst [eco_free_spares $kind] {
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
-        fail "no cluster has two free inverting spares"
+        fail "no free spare of kind $kinds"
     }
     return $best
 }
@@ -363,12 +319,8 @@ proc eco_map_gates {gates} {
             }
         }
 
-        # Clock, chain, reset and scan enable of a new register, while the
-        # inverters beside it are still free for a clock pair
         if {$kind eq "flop"} {
-            eco_clock_and_chain [$inst getName] $launch $::eco_clock_nets
-            eco_attach [$inst getName] RESET_B $::eco_reset_nets
-            eco_attach [$inst getName] SCE $::eco_scan_enables
+            eco_hook_flop [$inst getName]
         }
         set waiting [lreplace $waiting $best $best]
     }
@@ -385,31 +337,8 @@ proc eco_loads {net_name} {
     return $loads
 }
 
-# Return the earliest clock arrival at the fast corner over the clock pins of
-# a net's registers
-proc eco_leaf_arrival {net_name} {
-    set scene [get_name [sta::cmd_scene]]
-    set_scene func_fast
-    set arrival 1e9
-    foreach iterm [[eco_net $net_name] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        foreach property {arrival_min_rise} {
-            set value [get_property $pin $property]
-            if {[string is double -strict $value]} {
-                set arrival [expr {min($arrival, $value)}]
-            }
-        }
-    }
-    set_scene $scene
-    return $arrival
-}
-
-# Return, of a list of nets and the nets behind buffers on them, the one with
-# a pin nearest the change's anchor, so that taps stay near the change
-proc eco_nearest_copy {net_names} {
+# Return a list of nets and the nets behind buffers on them
+proc eco_copies {net_names} {
     set copies {}
     set waiting $net_names
     while {[llength $waiting] > 0} {
@@ -426,6 +355,13 @@ proc eco_nearest_copy {net_names} {
             }
         }
     }
+    return $copies
+}
+
+# Return, of a list of nets and the nets behind buffers on them, the one with
+# a pin nearest the change's anchor, so that taps stay near the change
+proc eco_nearest_copy {net_names} {
+    set copies [eco_copies $net_names]
     set best ""
     set best_distance 1e18
     foreach name $copies {
@@ -445,136 +381,129 @@ proc eco_nearest_copy {net_names} {
     return $best
 }
 
-# Tell whether a clock net drives registers alone, as a leaf of the tree does
-proc eco_true_leaf {net_name} {
-    foreach iterm [[eco_net $net_name] getITerms] {
-        if {![$iterm isOutputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# Return the fast corner's clock arrival at a register
-proc eco_clock_arrival {inst_name} {
+# Return a register's clock arrival at the fast or slow corner of func
+proc eco_clock_arrival {inst_name {corner fast}} {
     set scene [get_name [sta::cmd_scene]]
-    set_scene func_fast
-    set arrival [get_property [get_pins $inst_name/CLK] arrival_min_rise]
+    set_scene func_$corner
+    set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+    set arrival [get_property [get_pins $inst_name/CLK] $property]
     set_scene $scene
     if {![string is double -strict $arrival]} {
-        return 1e9
+        fail "no clock arrives at $inst_name/CLK"
     }
     return $arrival
 }
 
-# Hang a new register on the nearest clock leaf with room under the fanout
-# limit, and stitch it into a clk chain in front of a register on that leaf,
-# best one whose chain predecessor is on the leaf or arrives no earlier. Hold decides
-# whether the leaf serves: where it arrives later than the registers that
-# launch the data, the stage's hold timing must show the margin.
-proc eco_clock_and_chain {flop launch_flops leaves} {
-    lassign [[eco_inst $flop] getLocation] x y
-    set limit 1e9
-    foreach launch $launch_flops {
-        set limit [expr {min($limit, [eco_leaf_arrival [eco_net_of $launch CLK]])}]
-    }
-    set best ""
-    set best_key {2 1e18}
-    foreach leaf $leaves {
-        # Leave out nets high in the tree, which arrive far earlier than the registers around
-        if {[eco_loads $leaf] >= 8 || $limit - [eco_leaf_arrival $leaf] > 0.1} {
+# Record the pins on every clock net: the nets that reach a clock pin, and
+# every net that the tree builder marked as clock
+proc eco_clock_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set clocked [expr {[$net getSigType] eq "CLOCK"}]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
+                set clocked 1
+                break
+            }
+        }
+        if {!$clocked} {
             continue
         }
-        if {![eco_true_leaf $leaf] && $limit - [eco_leaf_arrival $leaf] > 0.08} {
-            continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
-        set late [expr {[eco_leaf_arrival $leaf] > $limit}]
-        lassign [eco_driver_of $leaf] driver
-        lassign [[eco_inst $driver] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-
-        # Needs a chain link whose sink is on this leaf, best with its
-        # predecessor on the leaf too or arriving no earlier
-        set link ""
-        set link_rank 3
-        set leaf_arrival [eco_leaf_arrival $leaf]
-        foreach iterm [[eco_net $leaf] getITerms] {
-            set sink [[$iterm getInst] getName]
-            if {[$iterm isOutputSignal] || [info exists ::eco_used($sink)]} {
-                continue
-            }
-            set scan_in [[eco_inst $sink] findITerm SCD]
-            if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-                continue
-            }
-            lassign [eco_driver_of [[$scan_in getNet] getName]] previous previous_pin
-            if {$previous_pin ne "Q" || [[[eco_inst $previous] findITerm CLK] getNet] eq "NULL"} {
-                continue
-            }
-            set previous_leaf [eco_net_of $previous CLK]
-            set rank [expr {$previous_leaf eq $leaf ? 0 : ([eco_leaf_arrival $previous_leaf] >= $leaf_arrival - 0.05 ? 1 : 2)}]
-            if {$link eq "" || $rank < $link_rank} {
-                set link [list $previous $sink]
-                set link_rank $rank
-            }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
         }
-        if {$link eq ""} {
-            set link [eco_nearest_link $flop $leaf_arrival]
-            set link_rank 3
-        }
-        if {$link eq ""} {
-            continue
-        }
-        # A leaf needs no clock pair, so it wins over a nearer net within 200 um
-        set rank $distance
-        if {![eco_true_leaf $leaf]} {
-            set rank [expr {$distance + [ord::microns_to_dbu 200.0]}]
-        }
-        if {$rank < [lindex $best_key 1]} {
-            set best_distance $distance
-            set best $leaf
-            set best_link $link
-            set best_key [list $late $rank]
-            set best_rank $link_rank
-        }
+        dict set pins [$net getName] [lsort $names]
     }
-    if {$best eq ""} {
-        fail "no clock leaf with room and a chain link for $flop"
-    }
-    if {[lindex $best_key 0]} {
-        puts [format "eco: the nearest leaf with room arrives after %.3f ns for %s, so hold is timed" $limit $flop]
-    }
-    lassign $best_link previous next
-
-    # A net above the leaves arrives early: a pair of spare inverters brings
-    # the register's clock nearer to that of the registers around it
-    set clock_net $best
-    if {![eco_true_leaf $best]} {
-        lassign [[eco_inst $flop] getLocation] x y
-        lassign [eco_nearest_pair $x $y] first second
-        foreach inst [list $first $second] {
-            eco_take_spare $inst $::eco_implements($flop).clock_pair
-        }
-        eco_move_pin [$first getName] A $best
-        eco_move_pin [$first getName] Y eco_clock_${flop}_n
-        eco_move_pin [$second getName] A eco_clock_${flop}_n
-        eco_move_pin [$second getName] Y eco_clock_$flop
-        set clock_net eco_clock_$flop
-    }
-    if {$best_rank == 3} {
-        puts "eco: no chain link on $best, so $flop goes into the nearest link of another leaf"
-    }
-    eco_move_pin $flop CLK $clock_net
-    eco_move_pin $flop SCD [eco_net_of $previous Q]
-    eco_move_pin $next SCD [eco_net_of $flop Q]
-    puts [format "eco: %s on %s (fast arrival %.3f ns, launch at %.3f ns, driver %.1f um away), chain %s -> %s -> %s" \
-        $flop $best [eco_leaf_arrival $best] $limit [ord::dbu_to_microns $best_distance] $previous $flop $next]
+    return $pins
 }
 
-# Return the chain link nearest a register: a core register and the register
-# whose output feeds its scan input
-proc eco_nearest_link {flop leaf_arrival} {
+proc eco_record_clocks {} {
+    set ::eco_clock_start [eco_clock_pins]
+    puts "eco: [dict size $::eco_clock_start] clock nets recorded"
+}
+
+# Write and read back the clock record, for a later session on the routed change
+proc eco_write_clocks {file} {
+    set handle [open $file w]
+    dict for {name pins} $::eco_clock_start {
+        puts $handle [list $name $pins]
+    }
+    close $handle
+}
+
+proc eco_read_clocks {file} {
+    set ::eco_clock_start [dict create]
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        dict set ::eco_clock_start [lindex $line 0] [lindex $line 1]
+    }
+    close $handle
+    puts "eco: [dict size $::eco_clock_start] clock nets of the start read from $file"
+}
+
+# Stop if any clock net gained, lost or changed a pin
+proc eco_audit_clocks {} {
+    set now [eco_clock_pins]
+    set changed {}
+    dict for {name pins} $::eco_clock_start {
+        if {![dict exists $now $name] || [dict get $now $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    dict for {name pins} $now {
+        if {![dict exists $::eco_clock_start $name]} {
+            lappend changed $name
+        }
+    }
+    puts "eco: clock nets changed [llength $changed]"
+    if {[llength $changed] > 0} {
+        fail "the metal-only change edited [llength $changed] clock nets: [lrange $changed 0 9]"
+    }
+}
+
+# Stop unless a spare register sits on a clock net and arrives within the
+# registers' window at both corners, with margin
+proc eco_check_clock {flop} {
+    set net [[[eco_inst $flop] findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        fail "spare $flop has no clock"
+    }
+    foreach corner {slow fast} {
+        set arrival [eco_clock_arrival $flop $corner]
+        lassign $::eco_clock_window($corner) early late
+        if {$arrival < $early + $::eco_clock_margin || $arrival > $late - $::eco_clock_margin} {
+            fail [format "spare %s arrives at %.3f ns at the %s corner, outside %.3f to %.3f ns with %.3f ns of margin" \
+                $flop $arrival $corner $early $late $::eco_clock_margin]
+        }
+    }
+}
+
+# Return the layers of a net's routed wire
+proc eco_wire_layers {net_name} {
+    set wire [[eco_net $net_name] getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        lappend layers [[$decoder getLayer] getName]
+    }
+    return [lsort -unique $layers]
+}
+
+# Stitch a new register into a clk chain, between the nearest two chained
+# registers whose clocks arrive within 0.1 ns of its own at both corners, so
+# that neither scan link rests on clock skew for hold
+proc eco_stitch {flop} {
     lassign [[eco_inst $flop] getLocation] x y
+    set own_fast [eco_clock_arrival $flop fast]
+    set own_slow [eco_clock_arrival $flop slow]
     set best ""
     set best_distance 1e18
     foreach inst [[ord::get_db_block] getInsts] {
@@ -592,15 +521,44 @@ proc eco_nearest_link {flop leaf_arrival} {
             continue
         }
         lassign [eco_driver_of [[$scan_in getNet] getName]] previous previous_pin
-        if {$previous_pin ne "Q" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        if {$previous_pin ne "Q" || [info exists ::eco_used($previous)] || ![regexp $::eco_core_flops $previous]} {
             continue
         }
-        if {[eco_clock_arrival $name] <= $leaf_arrival + 0.1} {
+        # The link's old wire must lie below Metal4, so that cutting it back
+        # leaves no piece of the frozen layers open
+        if {[lindex [lsort [concat Metal1 [eco_wire_layers [eco_net_of $previous Q]]]] end] ni {Metal1 Metal2 Metal3}} {
+            continue
+        }
+        set near 1
+        foreach member [list $name $previous] {
+            if {abs([eco_clock_arrival $member fast] - $own_fast) > 0.1
+                || abs([eco_clock_arrival $member slow] - $own_slow) > 0.1} {
+                set near 0
+            }
+        }
+        if {$near} {
             set best [list $previous $name]
             set best_distance $distance
         }
     }
-    return $best
+    if {$best eq ""} {
+        fail "no chain link within 0.1 ns of the clock of $flop"
+    }
+    lassign $best previous next
+    eco_move_pin $flop SCD [eco_net_of $previous Q]
+    eco_move_pin $next SCD [eco_net_of $flop Q]
+    set ::eco_links($flop) $best
+    puts [format "eco: %s chained %s -> %s -> %s, %.1f um away, clock %.3f / %.3f ns at fast / slow" \
+        $flop $previous $flop $next [ord::dbu_to_microns $best_distance] $own_fast $own_slow]
+}
+
+# Hook a new register on its own clock, into a chain, and on reset and scan
+# enable nets with room
+proc eco_hook_flop {flop} {
+    eco_check_clock $flop
+    eco_stitch $flop
+    eco_attach $flop RESET_B $::eco_reset_nets
+    eco_attach $flop SCE $::eco_scan_enables
 }
 
 # Hang a new register's pin on the nearest net of a tree with room under the
@@ -681,4 +639,68 @@ proc eco_write_plan {file} {
     }
     close $handle
     puts "eco: wrote [llength $::eco_plan_lines] plan lines to $file"
+}
+
+# Return the worst setup slack of the paths through a list of nets
+proc eco_worst_through {nets} {
+    set worst 1e9
+    foreach path [find_timing_paths -through [get_nets $nets] -path_delay max -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst == 1e9} {
+        fail "no timed path runs through $nets"
+    }
+    return $worst
+}
+
+# Time the tapped nets before the taps: the start's extracted slack, then
+# the slack on placement estimates, against which the taps are judged
+proc eco_time_taps {nets} {
+    set ::eco_tapped $nets
+    set scene [get_name [sta::cmd_scene]]
+    set_scene func_slow
+    set ::eco_tapped_start [eco_worst_through $nets]
+    set_scene $scene
+    puts [format "tapped paths %-16s worst setup slack %7.3f ns at func_slow, extracted" "at the start" $::eco_tapped_start]
+    set ::eco_tapped_before [report_tapped "before the taps"]
+    puts "every scene before the taps, on placement estimates:"
+    report_scene_slacks
+}
+
+# Write a table of each new net and each old net with a new branch: its
+# driver, fanout and the half perimeter of its pins
+proc eco_net_table {file} {
+    set names $::eco_new_nets
+    foreach line $::eco_plan_lines {
+        if {[lindex $line 0] eq "branch" && [lsearch -exact $names [lindex $line 1]] < 0} {
+            lappend names [lindex $line 1]
+        }
+    }
+    set handle [open $file w]
+    puts $handle [format "%-34s %-4s %6s %9s  %s" net kind fanout length_um driver]
+    set longest 0
+    foreach name [lsort -dictionary $names] {
+        set net [eco_net $name]
+        set driver "-"
+        set fanout 0
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+            if {[$iterm isOutputSignal]} {
+                set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+            } else {
+                incr fanout
+            }
+        }
+        set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set longest [expr {max($longest, $length)}]
+        set kind [expr {[lsearch -exact $::eco_new_nets $name] >= 0 ? "new" : "tap"}]
+        puts $handle [format "%-34s %-4s %6d %9.1f  %s" $name $kind $fanout $length $driver]
+    }
+    close $handle
+    puts [format "eco: wrote the table of %d nets to %s, the longest %.1f um" [llength $names] $file $longest]
 }

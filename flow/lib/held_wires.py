@@ -479,13 +479,35 @@ def prepare(args):
                         if layer in ('Metal2', 'Metal3'):
                             half = layers[layer]['width'] // 2
                             candidates.append((box_distance(box, point), index, (layer, (x - half, y - half, x + half, y + half))))
+            # On a net that loses no pin a wire segment serves better than a
+            # via, where the router can leave the branch abutting the via's
+            # enclosure without a joint
+            segments = [entry for entry in candidates if len(entry[2]) == 3]
+            if segments and not removed_pins:
+                candidates = segments
+
+            # Besides the taps nearest the new pins, try those nearest each pin
+            # that left the net, where a tap can leave no end of held wire open
+            tried = sorted(candidates)[:16]
+            for removed_pin in removed_pins:
+                at = centre(removed_pin)
+                nearest = sorted(candidates, key=lambda entry: box_distance(
+                    [box for shape_layer, box in shapes[entry[1]] if shape_layer == entry[2][0]][0], at))[:8]
+                tried += [entry for entry in nearest if entry not in tried]
             best = None
-            for distance, index, segment in sorted(candidates)[:16]:
+            for distance, index, segment in tried:
                 alive = prune(net['elements'], shapes, nodes_list, kept_pins, anchors | {index}, removed_pins, keep_high=False)
                 lost_high = sum(1 for other in range(len(shapes)) if other not in alive and protected(shapes[other]))
                 alive = prune(net['elements'], shapes, nodes_list, kept_pins, anchors | {index}, removed_pins, keep_high=True)
                 ends = open_ends(nodes_list, alive, kept_pins)
                 own = [node for node in ends if node[1] == index]
+                # A via whose stack loses its lower via is left joined to its
+                # wire only by abutting enclosures, so it serves as no tap
+                if len(segment) == 2 and any(
+                        other not in alive and nodes_list[other][1] is None
+                        and set(node[1:] for node in nodes_list[other][0]) & set(node[1:] for node in nodes_list[index][0])
+                        for other in range(len(shapes))):
+                    continue
                 if len(segment) == 3 and (len(own) == 2 or any(node[0][1] % 10 or node[0][2] % 10 for node in own)):
                     continue
                 cost = (len(ends) - len(own), lost_high, distance)

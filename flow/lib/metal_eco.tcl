@@ -6,6 +6,7 @@ source $flow_dir/$level/setup.tcl
 source $flow_dir/lib/eco_spares.tcl
 set start_dir $::env(START)
 set change $::env(CHANGE)
+set map_title $::env(MAP_TITLE)
 file mkdir $build_dir
 
 # Read the routed start with both modes at the slow and fast corners
@@ -26,7 +27,7 @@ foreach mode {func shift} {
     foreach corner {slow fast} {
         define_scene ${mode}_$corner -mode $mode \
             -liberty [lmap file $lib_files($corner) {file rootname [file tail $file]}]
-        read_spef -corner ${mode}_$corner $start_dir/5_eco_$corner.spef
+        read_spef -corner ${mode}_$corner $start_dir/5_recover_$corner.spef
     }
 }
 set_scene func_slow
@@ -38,40 +39,83 @@ stage_banner "timing of the start"
 source $flow_dir/lib/eco_timing.tcl
 lassign [report_scene_slacks] start_setup start_hold
 
+# Worst setup slack at func_slow through the nets that the change taps, on
+# placement estimates of every net
+proc report_tapped {title} {
+    estimate_parasitics -placement
+    set scene [get_name [sta::cmd_scene]]
+    set_scene func_slow
+    set slack [eco_worst_through $::eco_tapped]
+    puts [format "tapped paths %-16s worst setup slack %7.3f ns at func_slow on placement estimates" $title $slack]
+    report_checks -through [get_nets $::eco_tapped] -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+    set_scene $scene
+    return $slack
+}
+
 # Make the change on spares alone
 stage_banner "edits"
 eco_record_cells
+eco_record_clocks
 eco_write_cells $build_dir/eco_cells.txt
+eco_write_clocks $build_dir/eco_clocks.txt
 source $change
 eco_audit_cells
-eco_write_map $build_dir/spare_map.txt "Spare map of the clip flags, release 2.1"
+eco_audit_clocks
+eco_write_map $build_dir/spare_map.txt $map_title
 if {[llength [info args check_spares]] > 0} {
     check_spares $build_dir/spare_map.txt
 }
 
-# Time hold before routing, with the new nets unwired
-# The start's extraction stands for every old net; the new ones have no
-# parasitics yet, which makes their data early and their hold pessimistic.
+# Time the edits before routing on placement estimates of every net, and the
+# tapped paths as the start's extraction gave them plus what the taps add
 stage_banner "timing before routing"
+set tapped_after [report_tapped "with the taps"]
+puts [format "tapped paths: %.3f ns extracted at the start, %+.3f ns from the taps, %.3f ns expected" \
+    $eco_tapped_start [expr {$tapped_after - $eco_tapped_before}] \
+    [expr {$eco_tapped_start + $tapped_after - $eco_tapped_before}]]
+if {$eco_tapped_start + $tapped_after - $eco_tapped_before < 0} {
+    fail "the taps leave the tapped paths short of setup"
+}
 lassign [report_scene_slacks] setup hold
 foreach flop [lsort [array names eco_used]] {
     if {[string match *flop* $flop]} {
+        lassign $eco_links($flop) previous next
         foreach scene {func_fast shift_fast} {
             set_scene $scene
             set slack [get_property [get_pins $flop/D] slack_min]
-            set chain_slack [get_property [get_pins $flop/SCD] slack_min]
-            puts [format "hold %-18s %-10s D %7.3f SCD %7.3f" $flop $scene $slack $chain_slack]
+            set link_in [get_property [get_pins $flop/SCD] slack_min]
+            set link_out [get_property [get_pins $next/SCD] slack_min]
+            puts [format "hold %-16s %-10s D %7.3f scan in %7.3f scan out %7.3f" $flop $scene $slack $link_in $link_out]
+            foreach value [list $slack $link_in $link_out] {
+                if {[string is double -strict $value] && $value < 0} {
+                    fail [format "%s misses hold by %.3f ns in %s before routing" $flop $value $scene]
+                }
+            }
         }
     }
 }
 set_scene func_slow
+
+# Table of every new and touched net before routing: fanout, driver and
+# the half perimeter of its pins
+eco_net_table $build_dir/eco_nets.txt
 report_checks -path_delay min -through [get_nets eco_*] -group_path_count 4 -digits 3
-report_check_types -max_fanout -violators
+report_checks -path_delay max -through [get_nets eco_*] -group_path_count 4 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$hold < 0} {
     fail [format "the edits leave %.3f ns of hold slack before routing" $hold]
 }
-if {[sta::max_fanout_violation_count] > 0} {
-    fail "the edits leave [sta::max_fanout_violation_count] pins over the fanout limit"
+# Placement estimates read worse than the start's extraction on many old
+# paths, so the setup bar before routing is held on the new nets' paths alone
+set new_setup [eco_worst_through [lsort -unique $eco_new_nets]]
+puts [format "new nets: worst setup slack %.3f ns at func_slow on placement estimates" $new_setup]
+if {$new_setup < 0} {
+    fail [format "the edits leave %.3f ns of setup slack on the new nets before routing" $new_setup]
+}
+set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+if {$over_limits > 0} {
+    fail "the edits leave $over_limits pins beyond their slew, load or fanout limits"
 }
 
 # Write the edited netlist with the start's wires, and the wiring plan

@@ -37,6 +37,8 @@ set block [ord::get_db_block]
 stage_banner "cells and spares"
 eco_read_cells $build_dir/eco_cells.txt
 eco_audit_cells
+eco_read_clocks $build_dir/eco_clocks.txt
+eco_audit_clocks
 eco_read_attributes $build_dir/eco_attributes.txt
 check_spares $spare_map
 
