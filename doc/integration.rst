@@ -84,7 +84,8 @@ took the tables' write enable from a register of its own. Both levels were
 laid out again on release 1.1's outlines, power grids, clock plans and pin
 order.
 
-Each release rebuilds from its own commit, as the README gives.
+Each release rebuilds from its own commit, as the Bitterling-VCT release
+notes give for every release.
 
 Views
 -----
