@@ -423,7 +423,8 @@ check-designs:
 
 # Continuous integration: the test command of the README
 ci: check-designs function-top function-trk function-top-140 function-trk-140 table-reads place-trk check-trk check-top \
-	equiv-place-trk early-trk early-top synth-widths equiv-reference equiv-rows equiv-rows-bad formal-rows-bad
+	equiv-place-trk early-trk early-top synth-widths equiv-reference equiv-rows equiv-rows-bad formal-rows-bad \
+	bench-last-error
 
 # Project checks on the routed levels: scan shift, reset X check and flat timing,
 # and the table read check on the RTL
@@ -773,6 +774,32 @@ function-eco: eco-src
 
 function-eco-140: eco-src
 	signoff run signoff/bvct_top_eco_140.toml --only lock,design,bench --out build/ci/function_bvct_top_eco_140
+
+# The patched bench's last order error test alone at each grade's clk period, at two phases of ring_clk,
+# both periods side by side
+.PHONY: bench-last-error
+LAST_ERROR_PERIODS := 8.333 7.142
+LAST_ERROR_OFFSETS := 0.5,21.7
+LAST_ERROR_OUT := build/ci/last_error
+
+bench-last-error: eco-src
+	@rm -rf $(LAST_ERROR_OUT) && mkdir -p $(LAST_ERROR_OUT)
+	@for period in $(LAST_ERROR_PERIODS); do \
+		python3 scripts/bench_period.py --test last_order_error --ring-offsets $(LAST_ERROR_OFFSETS) \
+			--name last_error_$$period signoff/bvct_top_eco.toml $$period $(LAST_ERROR_OUT)/config >/dev/null || exit 1; \
+	done
+	@pids=""; for period in $(LAST_ERROR_PERIODS); do \
+		signoff run $(LAST_ERROR_OUT)/config/last_error_$$period.toml --only bench --out $(LAST_ERROR_OUT)/$$period \
+			> $(LAST_ERROR_OUT)/$$period.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(LAST_ERROR_PERIODS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for period in $(LAST_ERROR_PERIODS); do \
+		echo "== last order error test at $$period ns"; \
+		grep -E '^(PASS|FAIL) |^ +fail |^SIGNOFF' $(LAST_ERROR_OUT)/$$period.log || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LAST ORDER ERROR BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "LAST ORDER ERROR BENCH PASS: $(LAST_ERROR_PERIODS) ns"
 
 # Release 3.3's layout: the last order error on spares of release 3.2's routed top
 # The edit writes the spare map, which is committed: the check stage holds the routed change to the

@@ -136,6 +136,35 @@ def evaluate(net):
         stack.pop()
 
 
+# Bias the registers behind rare cases, which random states hardly reach:
+# the order error counter saturated in half the vectors, and the header at
+# the expected successor, at the start or at the end of a sweep in a quarter
+# each, so that a net that differs from a tap only there is told apart
+def bias(pattern, bits, values):
+    for bit in range(bits):
+        net = register(pattern.format(bit))
+        value[net] = sum(((values[index] >> bit) & 1) << index for index in range(VECTORS))
+
+
+def random_bits(count):
+    return random.getrandbits(count)
+
+
+counter = [0xffff if random.random() < 0.5 else random_bits(16) for _ in range(VECTORS)]
+bias(r'u_registers\.order_errors\[{}\]\$_DFF_PP0_', 16, counter)
+expect_tones = [random_bits(9) for _ in range(VECTORS)]
+expect_slots = [random.randrange(3) for _ in range(VECTORS)]
+headers = []
+for index in range(VECTORS):
+    case = random.randrange(4)
+    tone, slot = [(expect_tones[index], expect_slots[index]), (0, 0), (511, 2), (random_bits(9), random_bits(2))][case]
+    headers.append(tone | (slot << 9) | (random_bits(2) << 11))
+bias(r'u_ingress\.expect_tone\[{}\]\$_DFF_P_', 9, expect_tones)
+bias(r'u_ingress\.expect_slot\[{}\]\$_DFF_P_', 2, expect_slots)
+for bit in range(13):
+    net = register(rf'u_ingress\.pin_data\[{160 + bit}\]\$_DFF_P_')
+    value[net] = sum(((headers[index] >> bit) & 1) << index for index in range(VECTORS))
+
 for net in list(drivers):
     evaluate(net)
 
@@ -190,6 +219,9 @@ successor = expect_valid & equal(pin[0:9], expect_tone) & equal(pin[9:11], expec
 placed = (pin[11] & at_start) | (~pin[11] & successor)
 pin_error = (~placed | (pin[12] ^ at_end)) & MASK
 functions = {
+    'pin_error': pin_error,
+    'pin_error_n': ~pin_error & MASK,
+    'pin_valid': pin_valid,
     'order_error': pin_valid & pin_error,
     'order_error_n': ~(pin_valid & pin_error) & MASK,
     'read_ok': read_ok,
@@ -220,7 +252,7 @@ with open(args.out, 'w') as out:
         if name.startswith('address_') and not nets:
             continue
         print(f'taps: {name:22s} {" ".join(nets) if nets else "none"}')
-        if not nets and name in ('order_error_n', 'read_ok', 'address_f3', 'address_08', 'address_04_n'):
+        if not nets and name in ('pin_error', 'pin_valid', 'read_ok', 'address_f3', 'address_08', 'address_04_n'):
             failed.append(name)
         out.write(f'{name} {" ".join(nets)}\n')
 if failed:

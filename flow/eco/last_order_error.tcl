@@ -2,9 +2,9 @@
 
 # The 13 registers of LAST_ORDER_ERROR, their feedback muxes and taps, the
 # load and read select trees and the read terms, written in the spare mix's
-# cells. Nets named eco_* are new; the others are release 3.2's. Nets that
-# carry the selects come from the tap file, found by simulating release
-# 3.2's netlist.
+# cells. Nets named eco_* and the registers' outputs are new; the others are
+# release 3.2's. Nets that carry the selects come from the tap file, found by
+# simulating release 3.2's netlist.
 proc tap_nets {function} {
     set handle [open $::env(TAPS)]
     set lines [split [string trim [read $handle]] \n]
@@ -74,6 +74,12 @@ proc eco_fan_out {source prefix implements pins} {
         lappend gates [list $net inv ${implements}\[$group\] [list A $source Y $net]]
     }
     eco_map_gates $gates
+}
+
+# A new register's output net takes the RTL register's name, by which the
+# equivalence checks pair the spare with it
+proc register_net {bit} {
+    return [format {u_registers.last_order_error\[%d\]} $bit]
 }
 
 set block [ord::get_db_block]
@@ -171,7 +177,7 @@ for {set index 0} {$index < 13} {incr index} {
 
     eco_take_spare $flop u_registers.last_order_error\[$bit\]
     eco_move_pin [$flop getName] D eco_next$bit
-    eco_move_pin [$flop getName] Q eco_last$bit
+    eco_move_pin [$flop getName] Q [register_net $bit]
     eco_hook_flop [$flop getName]
 
     # Feedback: load the tap at an order error, else hold. The select is
@@ -179,7 +185,7 @@ for {set index 0} {$index < 13} {incr index} {
     set mux [cluster_spare $cluster mux]
     eco_take_spare $mux u_registers.last_order_error_next\[$bit\]
     eco_move_pin [$mux getName] A0 eco_position$bit
-    eco_move_pin [$mux getName] A1 eco_last$bit
+    eco_move_pin [$mux getName] A1 [register_net $bit]
     eco_move_pin [$mux getName] X eco_next$bit
     lappend load_pins($index) [list [$mux getName] S]
 
@@ -216,14 +222,37 @@ foreach tap $bits flop $pin_flops {
 # Time every path through the header bits before they are tapped
 eco_time_taps $header_nets
 
-# Load select: order_error from an inverter beside the driver of release
-# 3.2's complement of it, then its complement again for each group of muxes
-set order_error_n [tap_net order_error_n]
-lassign [eco_driver_of $order_error_n] driver
+# Load select: order_error is the ingress's pin_valid and pin_error, which
+# release 3.2 keeps apart, since its counter takes them with the saturation.
+# A NAND2 beside pin_error's driver and an inverter give order_error, then
+# its complement for each group of muxes.
+set pin_error [lindex [tap_nets pin_error] 0]
+lassign [eco_driver_of $pin_error] driver
 lassign [[eco_inst $driver] getLocation] x y
+set gate [eco_nearest_spare nand2 $x $y]
+lassign [$gate getLocation] gate_x gate_y
+set pin_valid ""
+foreach copy [eco_copies [tap_nets pin_valid]] {
+    if {[eco_loads $copy] >= 8} {
+        continue
+    }
+    foreach iterm [[eco_net $copy] getITerms] {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
+        if {$pin_valid eq "" || $distance < $pin_valid_distance} {
+            set pin_valid $copy
+            set pin_valid_distance $distance
+        }
+    }
+}
+eco_take_spare $gate u_registers.order_error_n
+eco_move_pin [$gate getName] A $pin_valid
+eco_move_pin [$gate getName] B $pin_error
+eco_move_pin [$gate getName] Y eco_order_error_n
+lassign [$gate getLocation] x y
 set repeater [eco_nearest_spare inv $x $y]
 eco_take_spare $repeater u_registers.order_error
-eco_move_pin [$repeater getName] A $order_error_n
+eco_move_pin [$repeater getName] A eco_order_error_n
 eco_move_pin [$repeater getName] Y eco_load
 set load_pins_all {}
 for {set index 0} {$index < 13} {incr index} {
@@ -256,7 +285,7 @@ for {set bit 0} {$bit < 13} {incr bit} {
         eco_take_spare $mux u_registers.read_value\[$bit\]
         eco_move_pin $bit_gate $bit_pin eco_read_old$bit
         eco_move_pin [$mux getName] A0 eco_read_old$bit
-        eco_move_pin [$mux getName] A1 eco_last$bit
+        eco_move_pin [$mux getName] A1 [register_net $bit]
         eco_move_pin [$mux getName] X $bit_net
         lappend mux_reads [list [$mux getName] S]
         continue
@@ -266,7 +295,7 @@ for {set bit 0} {$bit < 13} {incr bit} {
     set inverter [cluster_spare [cluster_of $term] {inv nor2}]
     eco_take_spare $inverter u_registers.read_value\[$bit\]
     eco_move_pin $bit_gate $bit_pin eco_read_old$bit
-    eco_move_pin [$term getName] A2 eco_last$bit
+    eco_move_pin [$term getName] A2 [register_net $bit]
     eco_move_pin [$term getName] B1 eco_read_old$bit
     eco_move_pin [$term getName] Y eco_read_n$bit
     eco_move_pin [$inverter getName] A eco_read_n$bit
