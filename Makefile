@@ -871,12 +871,17 @@ signoff-eco: final-eco eco-synth eco-src signoff-trk
 signoff-eco-140: final-eco eco-synth eco-src signoff-trk-140 signoff-eco
 	signoff run signoff/bvct_top_eco_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
 
-# Measure the changed top as the released one, its used spares counted by the map
+# Measure the changed top as the released one, its used spares counted by the map, and the paths
+# through the tapped header bits before and after the change at each grade's clk period
 measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
 	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
 	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
 	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals.log)
+	$(foreach period,8.333 7.142,$(call run_layout_script_log,bvct_top,scripts/tapped_paths.tcl,BUILD=build/bvct_top $(TOP_VIEWS) \
+		CLK_PERIOD=$(period) STAGE=6_final SPEF_STAGE=5_recover,$(ECO_TOP)/tapped_paths_start_$(period).log)$(newline))
+	$(foreach period,8.333 7.142,$(call run_layout_script_log,bvct_top,scripts/tapped_paths.tcl,$(ECO_LAYOUT) \
+		CLK_PERIOD=$(period) STAGE=6_final SPEF_STAGE=5_eco,$(ECO_TOP)/tapped_paths_$(period).log)$(newline))
 
 # Hold the changed top to the floorplan, with the spares left kind by kind and the reach
 check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)

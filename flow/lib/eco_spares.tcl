@@ -672,8 +672,9 @@ proc eco_time_taps {nets} {
 proc eco_net_table {file} {
     set names $::eco_new_nets
     foreach line $::eco_plan_lines {
-        if {[lindex $line 0] eq "branch" && [lsearch -exact $names [lindex $line 1]] < 0} {
-            lappend names [lindex $line 1]
+        lassign [split $line " "] action name
+        if {$action eq "branch" && [lsearch -exact $names $name] < 0} {
+            lappend names $name
         }
     }
     set handle [open $file w]
