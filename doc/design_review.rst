@@ -561,3 +561,75 @@ started.
      - Rows only for three stages or more; shorter delays stay chains.
      - synthesis at ``QUOTIENT_WIDTH`` 12, 14, 16 and 18 in CI (``make
        synth-widths``, run synth-widths-1)
+
+Release 3.3
+-----------
+
+Release 3.3 adds ``LAST_ORDER_ERROR`` at 0x09 as a metal-only change on the
+clocked spares of release 3.2's routed top, with the partition unchanged.
+The review of its plan gave four findings, each fixed in the plan before
+work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A cluster holds one flop and the top's clusters stand 150 um apart,
+       so 13 registers span about 900 um and both the taps and the read nets
+       are long. The load select and the 0x09 select each reach 13 pins
+       against a fanout limit of 8, and unbuffered tap wire would hang on
+       header bits whose path family is the top's worst at 140 MHz.
+     - high
+     - Each bit's tap, register, mux and read term lie along the corridor
+       from the header registers to the read value's gates; each tap is an
+       inverting spare beside its header net's driver; each select reaches
+       its pins through inverter groups of at most 7; the tapped paths are
+       timed at 7.142 ns before and after the taps; the reach is checked
+       with the used spares taken out.
+     - the pre-route table of every new and tapped net and the tapped-path
+       timing (run eco-top-5); sign-off's ``electrical`` and ``slack``
+       checks at both grades (run eco-signoff-3); the floorplan check's
+       reach with the spare map (run own-checks-10)
+   * - L2
+     - The plan took a count of 0 with a non-zero position for an error at
+       the clearing write. An error at tone 5 slot 1 followed by a clear
+       reads count 0 and position 0x0205 with no error at the write, and an
+       error at tone 0 slot 0 with no flags loads the reset value.
+     - medium
+     - The interface page says that the register holds the most recent
+       order error since ``rst_n``, is read while ``ORDER_ERRORS`` is not
+       0, and that neither case can be told from the register alone.
+     - bench test ``last_order_error``: an error then a clear then a read,
+       an error at the clearing edge, an error at tone 0 slot 0 with no
+       flags (run last-error-bench-1)
+   * - L3
+     - The spare flops are left out of every skew and arrival measure, so
+       their clock arrival is unknown, and the plan timed hold only from
+       the ingress's leaf, not the scan links into and out of each new
+       register.
+     - medium
+     - Every spare flop's arrival is measured at both corners first, and
+       only those 10 ps or more inside the registers' window are used; each
+       register joins a chain between registers within 0.1 ns of its clock;
+       both scan links are timed in ``func`` and ``shift`` at the fast
+       corner before routing; used spares count in the skew.
+     - the arrival table and the pre-route hold report of both links of
+       each new register (run eco-top-5); the clock tree check with the
+       spare map at both grades (run own-checks-10)
+   * - L4
+     - ``response_data`` is 0 on a write or a refused access. Terms gated
+       only by the 0x09 decode would answer the position to a write of
+       0x09, and the equivalence against the patched RTL would fail on
+       ``answer_data``.
+     - low
+     - The read select carries the read mask, and the RTL patch puts the
+       term ahead of the register file's existing mask.
+     - ``equiv`` and ``rtl`` against the patched RTL and its synthesis at
+       both grades (run eco-signoff-3); the bench's write of 0x09 followed
+       by a read (run last-error-bench-1)

@@ -601,7 +601,9 @@ for timing and keeps both outlines. Release 3.1 turns two delay lines into
 row buffers for power, with the RTL proved equal to release 3.0's (run
 rows-proof-1), and keeps both outlines. Release 3.2 changes no RTL: it lays
 out release 3.1's RTL again with a new fit of the kit's wire values and a
-routed clock skew balance.
+routed clock skew balance. Release 3.3 adds ``LAST_ORDER_ERROR`` as a patch
+on release 3.2's RTL in ``eco/`` and as a metal-only change on release 3.2's
+routed top, and keeps both outlines and every base layer.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
@@ -694,3 +696,15 @@ Releases
        partition clock tree of inverters and buffers, and a sizing recovery
        stage. Both levels are implemented again from the RTL, with the same
        outlines, pins, port budgets and limits, and power goals added.
+   * - 3.2
+     - 62f2105
+     - Release 3.1's RTL laid out again, with the kit's wire capacitance
+       fitted layer by layer on both routed levels and a clock skew balance
+       on the routed trees, so that every project check passes at both
+       grades.
+   * - 3.3
+     - see the release notes
+     - ``LAST_ORDER_ERROR`` at 0x09, made as a metal-only change from the
+       clocked spare cells of release 3.2's routed top. The RTL, testbench
+       and model changes are kept as patches in ``eco/``, and the partition
+       did not change.
