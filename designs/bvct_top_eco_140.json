@@ -62,8 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
-      "+test=phases",
-      "+test=cutshort",
+      "+test=phases,cutshort",
       "+test=order,clip_flags,clip_ceiling,clip_timing",
       "+test=swap",
       "+test=ring",
