@@ -422,8 +422,9 @@ with regenerated files.
 What is not checked
 -------------------
 
-* ``ORDER_ERRORS`` and ``OVERRUNS`` are not driven to their saturation at
-  65535, which would take too long.
+* ``OVERRUNS`` is not driven to its saturation at 65535, which would take
+  too long. Release 3.3's bench drives ``ORDER_ERRORS`` there with 65,534
+  slot-3 words, which pass at one a cycle, in its ``last_order_error`` run.
 * ``STATUS`` bit 2 is not read, because every request during an
   initialization is refused.
 * The data of a read answered not accepted is not checked.
@@ -534,6 +535,108 @@ run, at 8.333 ns and at 7.142 ns (run bench-periods-1).
      - ``clip_timing`` stops with ``a clear in the cycle of a set removed
        the flag``.
 
+Last order error tests
+----------------------
+
+Release 3.3's bench is a patch on release 3.2's (``eco/tb.patch``), which
+``make eco-src`` applies to a copy in ``build/eco/src`` with the RTL and
+model patches. Its design files (``designs/bvct_top_eco.json`` and the
+140 MHz copy) add the run ``+test=last_order_error`` and join the
+``phases`` and ``cutshort`` tests in one run, since a bench holds 12 runs at
+most. Every other run is release 3.2's.
+
+The bench books every order error with the ``clk`` edge that accepted its
+word, and a core reset as a load of 0. Every accepted read of 0x09, in any
+run, is judged against the loads around its access: a load before the
+``ring_clk`` edge that takes the request must be seen, a load after the edge
+that sends the answer must not, and a load between them may be seen or not,
+as the interface page allows. Bits 31 to 13 must read 0. In the
+``last_order_error`` run each read of 0x09 comes with a read of
+``ORDER_ERRORS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it covers
+   * - ``last_error_kinds``
+     - Each kind of order error: a first flag away from tone 0 slot 0, a
+       skipped word, a repeated word, a last flag early, a missing last
+       flag and a slot of 3; errors at tone 0 and at tone 511 (0x1FFF with
+       both flags); three errors in a row taken while earlier words are
+       buffered, the last one standing; an error at tone 0 slot 0 with no
+       flags after a complete sweep, which loads 0x0000 (finding L2).
+   * - ``last_error_keeps``
+     - A clearing write of ``ORDER_ERRORS`` then a read (the position
+       stays, finding L2); other addresses read as before while a position
+       is held; writes to 0x09 change nothing (finding L4); REINIT, a line
+       initialization, swaps taken at once and at tone 508, a ring reset
+       alone and ``rst_n``.
+   * - ``last_error_ceiling``
+     - 65,534 slot-3 errors take ``ORDER_ERRORS`` to 0xFFFF; errors at the
+       ceiling still load the position, and a clear at the ceiling keeps it.
+   * - ``last_error_timing``
+     - Steps an error word one ``clk`` cycle at a time against a read of
+       0x09, a read of ``ORDER_ERRORS`` and a clearing write, in up to two
+       phase classes of the request's ``ring_clk`` edge, as ``clip_timing``
+       does. Both reads must see the error on the same side of the access.
+       At the edge where the error meets the access, the reads return the
+       values before it, while a clearing write loses the count and the
+       position is still loaded (finding L2); one edge later the count is
+       kept.
+
+The model (``eco/model.patch``) loads the position at every order error,
+also at 0xFFFF, and its own check fails on a copy that does not.
+
+Last order error faults
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven faults in ``tests/faults/last_error_*.patch`` change the patched
+copy in ``build/eco/src`` and are listed in
+``signoff/bvct_top_eco.faults.toml``, which both release 3.3
+configurations include. Each fails the ``last_order_error`` run at 8.333 ns
+and at 7.142 ns (run last-error-bench-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - What it breaks
+   * - ``last_error_position_from_head``
+     - The position is taken from the ingress's head word, a later stage.
+   * - ``last_error_load_late``
+     - The position is loaded one edge after ``ORDER_ERRORS`` counts its
+       word; only the comparison with ``ORDER_ERRORS`` catches it.
+   * - ``last_error_load_every_word``
+     - Every accepted word loads the register.
+   * - ``last_error_ceiling_unloaded``
+     - No load while ``ORDER_ERRORS`` stands at 0xFFFF.
+   * - ``last_error_cleared_by_counter_write``
+     - A write of ``ORDER_ERRORS`` clears the register.
+   * - ``last_error_clear_edge_unloaded``
+     - No load at the edge of a clearing write.
+   * - ``last_error_read_unselected``
+     - The read term loses its address select, so other addresses answer
+       the position.
+   * - ``last_error_cleared_by_reinit``
+     - REINIT clears the register.
+   * - ``last_error_cleared_by_line_init``
+     - A line initialization clears the register.
+   * - ``last_error_flags_swapped``
+     - The first and last flags change places.
+   * - ``last_error_slot_bits_swapped``
+     - The two slot bits change places.
+
+A read term left without the read mask answers the position only to a
+write of 0x09 or to a refused access. No port shows it: the ring node
+answers every write with its own copy of the write data, and the ring is
+opened only after the core can no longer refuse a read. That fault was
+planted and passed the bench at both periods, so it is not in the list, and
+the equivalence of the changed netlist with the patched RTL stands for it
+(finding L4).
+
 Coverage and mutants
 --------------------
 
@@ -543,6 +646,10 @@ two branches left lie in the reset synchronizer and the ring crossing, as on
 the RTL of releases 1.1 and 2.0. On release 3.1's RTL, with the header
 line's rows, sign-off counts all 426 lines and 231 of the 233 branches
 (99.1%), and leaves the same two (run grade-signoff-2).
+On release 3.3's patched RTL the bench covers all 433 lines and 236 of the
+238 branches (99.2%), leaving the same two, and catches 29 of the 30
+mutants, with the same survivor, and all 20 of the control draw; a second
+draw (``--seed 7``) caught 28 of 30 and 20 of 20 (run last-error-bench-1).
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 bench catches 29 of the 30 and all 20 of the control draw at both periods
@@ -831,11 +938,17 @@ through the configurations of both grades.
      - the placed partition's netlist against the RTL
    * - ``make early-trk``, ``make early-top``
      - the early sign-off of both grades at each level
+   * - ``make bench-last-error``
+     - release 3.3's ``last_order_error`` run alone at 8.333 and 7.142 ns,
+       at two phases of ``ring_clk``, side by side
 
 A change that breaks the bench at either period fails CI. Coverage and
 mutants run at 8.333 ns only, and held the same bars at 7.142 ns (run
 bench-periods-1). The nine faults are not part of CI and run in the
-sign-off of both top configurations.
+sign-off of both top configurations. Release 3.3's whole bench, coverage,
+mutants and eleven faults run in the sign-off of ``bvct_top_eco`` and
+``bvct_top_eco_140`` (``make signoff``), because together they take about
+25 minutes; CI runs the new test alone.
 
 ``make clip-sweep`` runs ``clip_timing`` alone at ten periods from 7.0 to
 8.4 ns and eight phases of ``ring_clk`` on ``signoff/bvct_top.toml``, and
