@@ -902,3 +902,14 @@ correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
 project-checks-eco: final-eco eco-src
 	$(MAKE) project-checks CHECKS=$(ECO)/own CHECK_SOURCE_bvct_top=$(ECO_TOP) CHECK_SPARE_MAP_bvct_top=$(ECO_MAP) \
 		XCHECK_DESIGN=designs/bvct_top_eco.json TABLE_READS_DESIGNS="designs/bvct_top_eco.json designs/bvct_top_eco_140.json"
+
+# Draw the changed top around its used spares and new nets
+.PHONY: image-eco
+$(eval $(call stamp,$(ECO_TOP)/image_eco.sum,$(ECO_TOP)/6_final.def $(ECO_MAP) scripts/eco_image.tcl,))
+
+image-eco: doc/images/bvct_top_eco.png
+
+doc/images/bvct_top_eco.png: $(ECO_TOP)/image_eco.sum
+	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) IMAGE=$@ SPARE_MAP=$(ECO_MAP) QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init scripts/eco_image.tcl 2>&1 | tee $(ECO_TOP)/image_eco.log
+	convert $@ -resize '960x960>' -colors 64 PNG8:$@

@@ -175,3 +175,10 @@ Attempts that failed
   corner before any edit, against +0.208 ns from the start's extraction, so
   the bar before routing is held on the new nets' paths alone (+1.107 ns),
   and the routed change is timed on its extraction.
+
+.. image:: ../doc/images/bvct_top_eco.png
+   :width: 720
+
+The picture (``make image-eco``) frames the 78 used spares, marked, with
+the change's new nets over the cells, from the register file's clusters in
+the west to the ingress's in the east.
