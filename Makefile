@@ -528,21 +528,24 @@ project-checks: scan-shift reset-xcheck table-reads flat-timing
 # each level, then the project's own measurements. Run it with make -k so that
 # every failure shows.
 .PHONY: signoff signoff-trk signoff-top
-# SIGNOFF_ARGS = --release runs the release bars at each level
+# SIGNOFF_ARGS = --release runs the release bars at each level. Sign-off runs on SIGNOFF_JOBS cores: with
+# all 15, the faults of the change's configuration compiled as many benches at once, and the machine's
+# 47 GB ran out, so one compile was killed.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff-trk: final-trk
-	signoff run signoff/bvct_trk.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_trk
+	signoff run signoff/bvct_trk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_trk
 
 signoff-top: final-top signoff-trk
-	signoff run signoff/bvct_top.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top
+	signoff run signoff/bvct_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top
 
 # The 140 MHz grade on the same layouts
 .PHONY: signoff-trk-140 signoff-top-140
 signoff-trk-140: final-trk signoff-trk
-	signoff run signoff/bvct_trk_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_trk_140
+	signoff run signoff/bvct_trk_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_trk_140
 
 signoff-top-140: final-top signoff-top signoff-trk-140
-	signoff run signoff/bvct_top_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_140
+	signoff run signoff/bvct_top_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_140
 
 signoff: signoff-trk signoff-top signoff-trk-140 signoff-top-140 measure-trk measure-top correlate-top check-final \
 	project-checks signoff-eco signoff-eco-140 measure-eco correlate-eco check-eco project-checks-eco
@@ -866,10 +869,10 @@ $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TO
 ECO_REPORT ?= build/signoff/bvct_top_eco_140/report.json
 
 signoff-eco: final-eco eco-synth eco-src signoff-trk
-	signoff run signoff/bvct_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
+	signoff run signoff/bvct_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
 
 signoff-eco-140: final-eco eco-synth eco-src signoff-trk-140 signoff-eco
-	signoff run signoff/bvct_top_eco_140.toml $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
+	signoff run signoff/bvct_top_eco_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
 
 # Measure the changed top as the released one, its used spares counted by the map, and the paths
 # through the tapped header bits before and after the change at each grade's clk period
