@@ -536,17 +536,22 @@ targets that ran the stage are kept in that commit, and release 2.1
 rebuilds from it.
 
 Release 3.0 folds the clip flags into the RTL, so its layouts hold them as
-ordinary cells. Every spare of both levels is unused in releases 3.0, 3.1
-and 3.2. Their spare flops are
-clocked from a leaf with room beside their own cluster, so a new register
-made from one needs no clock pair and no clock edit.
+ordinary cells, and every spare of both levels is unused in releases 3.0,
+3.1 and 3.2. Their spare flops are clocked from a leaf with room beside
+their own cluster, so a new register made from one needs no clock pair and
+no clock edit.
 
-The metal-only ECO library stays in ``flow/lib`` (``eco_spares.tcl``,
-``metal_eco.tcl``, ``eco_route.tcl``, ``metal_eco_check.tcl`` and
-``held_wires.py``), but no make target calls it. It was written for release
-2.1's spares, whose flop clock was tied low, so it still chooses a clock net
-and, where needed, a clock pair for each new register. It has not been run
-on the clocked spares of releases 3.0 to 3.2.
+Release 3.3 is the first change on the clocked spares. It builds
+``LAST_ORDER_ERROR`` from 78 spares in 14 clusters of release 3.2's routed
+top (run eco-top-5). The stage measures each spare flop's arrival at the
+slow and fast corners and uses only flops 10 ps or more inside the core
+registers' window; each keeps its own leaf, and the stage stops on any
+clock net edit as on any cell change. The library's clock-pair path for
+tied spares is gone. On the changed top 33 clusters still lie within reach,
+with 20 flops, 44 MUX2, 65 NAND2, 54 NOR2, 41 inverters and 32 NAND3 unused
+among them against the need above, and every cluster keeps a leaf with room
+(run own-checks-10). The Bitterling-VCT integration notes, section "Spare
+cells", give the spares used and left at both levels.
 
 Pictures
 ~~~~~~~~

@@ -7,57 +7,54 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz or 140 MHz on
 IHP SG13G2. Each figure on this page names the run that gave it, and the
 runs are recorded under ``runs/``.
 
-Release 3.2
+Release 3.3
 -----------
 
-Release 3.2 is release 3.1, the lower-power revision of release 3.0, laid
-out again. The RTL, the function, the latency in cycles, the outline, the
-pins, the port budgets and both speed grades are release 3.1's, and one
-layout serves both grades. The 120 MHz grade runs ``clk`` at 8.333 ns, and
-the 140 MHz grade at 7.142 ns. The GDS, the LEF, the timing views, the
-netlists and the SPEF of the hand-off are the same for both grades, and only
-the functional constraints differ.
+Release 3.3 is release 3.2 with one more register, ``LAST_ORDER_ERROR`` at
+0x09, which gives the tone, slot and flags of the most recent order error
+(the interface page, section "Last order error"). It was made as a
+metal-only change from 78 spare cells of release 3.2's routed top. Every
+cell stands where it stood, with its master, and only Metal1 to Metal3 and
+Via1 to Via2 changed (run eco-top-5). The partition, its views, the outline,
+the pins, the port budgets and both speed grades are release 3.2's, and the
+hand-off lists the changed masks and the spare map.
 
-To take the 140 MHz grade:
+The figures of release 3.3 come from the sign-off of the six configurations
+and the project checks on the changed top at both grades (runs
+eco-signoff-3 and own-checks-10). Run release-8 records the release bars
+and the rebuild from a clean checkout. All six configurations give SIGNOFF
+PASS with the release bars. Release 3.3 is still not signed off, because
+one project check misses on the changed top: the slack that global routes
+foretell at 140 MHz lies 232 ps from sign-off's, over the 150 ps target,
+since the change's wires add coupling that global routes do not see.
 
-* Run ``clk`` at 7.142 ns. ``ring_clk`` stays at 25 MHz, and scan shift at
-  25 MHz on both clocks.
-* Time the block with ``LEVEL.func_140.sdc`` in place of ``LEVEL.func.sdc``.
-  Both are written from the same constraints file, and they differ only in
-  the ``clk`` period and in what follows from it, the scan ports' quarter of
-  the period among it.
-* Keep the port budgets given under `Port budgets`_. The functional delays
-  of the data and ring ports are the same absolute values in both grades,
-  so your side of each path keeps the time it had at 120 MHz, and the
-  block's side takes up the shorter cycle.
-* Plan the supply for the power of the grade you run (see `Supply`_).
+What changed for the chip since release 3.2:
 
-The figures of release 3.2's layout come from the sign-off of the four
-configurations (run grade-signoff-3) and the project checks at both grades
-(run own-checks-9). Sign-off passed in all four, power goals included, and
-every project check passed. Run release-7 records the release bars and the
-rebuild from a clean checkout.
-
-What changed for the chip since release 3.1:
-
-* Both levels were laid out again with the kit's wire values fitted layer
-  by layer and a clock skew balance on the routed trees (runs kit-fit-2 and
-  clock-skew-1). The masks, the clock trees and so the clock arrivals that
-  the port budgets count from are new. ``clk`` reaches the top's registers
-  2.484 ns after its pin at the slow corner (2.372 ns in release 3.1), and
-  ``ring_clk`` 0.590 ns (0.740 ns).
-* The block takes 152.17 mW at 120 MHz and 177.08 mW at 140 MHz on the
-  workload, against 155.31 and 180.73 mW (see `Supply`_).
-* The top's ``clk`` registers spread over 0.124 ns at the slow corner
-  (0.204 ns in release 3.1, over the floorplan page's 0.20 ns), and each
-  partition's registers lie +0.038 to +0.090 ns from the registers of its
-  lanes (run own-checks-9).
-* Hold at the fast corner is +0.082 ns at the top and +0.081 ns in the
-  partition, against +0.097 and +0.095 ns.
-* No spare is used, so the hand-off has no spare map.
+* Reads of 0x09 return the position of the last order error instead of 0.
+  Nothing else at the ports differs.
+* The top's masks Metal1, Metal2, Metal3, Via1 and Via2 changed; every
+  base layer and every layer from Via3 up is release 3.2's.
+* The top's worst setup path at 140 MHz, from the ingress's
+  ``header_buffered`` register into ``u_trk0``'s lane, has +0.116 ns
+  (+0.281 ns in release 3.2). The new wires run beside its nets and add
+  about 2% to their capacitance. Hold at the fast corner is +0.081 ns
+  (+0.082 ns).
+* The block takes 152.22 mW at 120 MHz and 177.14 mW at 140 MHz on
+  the workload (152.17 and 177.08 mW).
+* Scan chains 1 to 5 of the top are longer by the 13 new registers (see
+  `Test mode`_), and the clock arrivals at the ports are unchanged, since no
+  clock net was edited.
+* 13 of the top's 41 spare flops and 65 of its other spares are used (see
+  `Spare cells`_). The partitions' spares have not been used.
 
 Earlier releases
 ----------------
+
+Release 3.2 (commit 62f2105) laid out release 3.1's RTL again with the
+kit's wire values fitted layer by layer and a clock skew balance on the
+routed trees (runs kit-fit-2 and clock-skew-1). Its top takes 152.17 mW at
+120 MHz and 177.08 mW at 140 MHz, and its ``clk`` registers spread over
+0.124 ns at the slow corner. No spare was used.
 
 Release 3.1 (commit dcd64cf) took the block's power down at both grades:
 two delay lines became row buffers that clock one row a cycle, proved equal
@@ -267,24 +264,24 @@ Sign-off gives the power of each grade on the testbench's workload at the
 typical corner. The top's figure takes in its four partitions. Plan your
 supply for the grade you run.
 
-.. list-table:: Power on the workload (run grade-signoff-3)
+.. list-table:: Power on the workload (runs eco-signoff-3 and grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - 120 MHz
      - 140 MHz
      - Specification's goal, 120 / 140 MHz
-     - Release 3.1, 120 / 140 MHz (run grade-signoff-2)
+     - Release 3.2, 120 / 140 MHz, and release 3.1 (run grade-signoff-2)
    * - ``bvct_top``, whole block
-     - 152.17 mW
-     - 177.08 mW
+     - 152.22 mW
+     - 177.14 mW
      - 165.7 / 193.1 mW
-     - 155.31 / 180.73 mW
+     - 152.17 / 177.08 mW, 155.31 / 180.73 mW
    * - ``bvct_trk``, each
      - 33.72 mW
      - 39.24 mW
      - 36.9 / 43.0 mW
-     - 34.46 / 40.10 mW
+     - 33.72 / 39.24 mW, 34.46 / 40.10 mW
    * - of which the clock tree, each partition
      - 4.80 mW
      - 5.59 mW
@@ -331,6 +328,9 @@ two levels add, the specification's limits give 1.5% of it to the top,
 counted from its TopMetal2 straps, and 1.5% to each partition, counted from
 its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
 those pins and the power of the workload.
+
+Release 3.3 changes no supply wire, and its top's drop is 0.052% at
+120 MHz and 0.060% at 140 MHz, the worse rail (run eco-signoff-3).
 
 .. list-table:: Static IR drop of release 3.2 (run grade-signoff-3)
    :header-rows: 1
@@ -401,7 +401,9 @@ pin at each corner. In release 3.2 sign-off gives ``clk`` a latency of
 2.484 ns at the slow corner, a skew of 0.132 ns and a slew of 66.0 ps, and
 ``ring_clk`` a latency of 0.590 ns. Each partition's registers lie +0.038 to
 +0.090 ns from the registers of its lanes (runs grade-signoff-3 and
-own-checks-9). The trees are new, so release 3.1's figures (2.372 ns, 0.202
+own-checks-9). Release 3.3 edits no clock net: its 13 new registers are spare
+flops that were already ``clk`` sinks, and with them counted the top's
+registers spread over 0.125 ns (run own-checks-10). The trees are new, so release 3.1's figures (2.372 ns, 0.202
 ns and 0.740 ns) do not carry over.
 
 To your tree each clock pin is a sink whose registers are reached this
@@ -539,13 +541,16 @@ The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
 the matching chain of ``u_trk0`` to ``u_trk3`` in turn. Chain 8 runs on
 ``ring_clk`` through the strip's 166 ``ring_clk`` flip-flops alone. The
-strip's 2,352 ``clk`` flip-flops, the clip flags' registers among them, are
-split among the eight ``clk`` chains by location, and each partition holds
-2,986 flip-flops on its eight chains. ``clk`` chains 0 to 2 and 4 to 6 hold
-1,786 flip-flops each and chains 3 and 7 hold 1,790, the partitions' 373 or
-374 included, and chain 8 holds 166 (run own-checks-7). Each output
-repeats its chain's input exactly the chain's length later, with no
-inversion. The spare flip-flops lie on no chain. The SRAMs' BIST ports are
+strip's ``clk`` flip-flops, the clip flags' registers and release 3.3's 13
+registers among them, are split among the eight ``clk`` chains by location,
+and each partition holds 2,994 flip-flops on its eight chains. In release
+3.3 the ``clk`` chains 0 to 7 hold 1,792, 1,796, 1,796, 1,801, 1,794, 1,794,
+1,793 and 1,797 flip-flops, the partitions' included, and chain 8 holds 166
+(run own-checks-10). Release 3.2's chains held 1,792, 1,793, 1,793, 1,797,
+1,792, 1,793, 1,793 and 1,797: each new register joined the chain of its
+neighbours, between two registers whose clocks arrive within 0.1 ns of its
+own. Each output repeats its chain's input exactly the chain's length
+later, with no inversion. The unused spare flip-flops lie on no chain. The SRAMs' BIST ports are
 tied off in their wrappers, so the block offers no memory test of its own.
 
 Spare cells
@@ -553,7 +558,8 @@ Spare cells
 
 The block holds clusters of spare cells, so that a late fix can be made in
 the metal layers alone. Each partition holds 25 clusters and the strip 41,
-141 in the chip, and every spare is unused. The Bitterling-VCT floorplan
+141 in the chip. Release 3.3 used 78 of the strip's spares for
+``LAST_ORDER_ERROR``; the partitions' spares have not been used. The Bitterling-VCT floorplan
 page, section "Spare cells", gives the grid, the reach, the clock leaves and
 the reason for each kind, and draws each level with its spares marked.
 
@@ -651,35 +657,102 @@ tie net, the flop's clock on a ``clk`` leaf and no net on its outputs. The
 GDS holds their layout, and the SPEF holds their nets. The abstract shows
 no spare. Sign-off's DRC and LVS take them in like any other cell.
 
-Release 2.1's change was made with the metal-only ECO library of the flow,
-which stays in ``flow/lib`` but has not been run on releases 3.0 to 3.2. The
-partitions' 1,600 spares serve a change inside the partition, which changes
-all four placements, since the partition is hardened once.
+Release 3.3's change was made with the metal-only ECO library of the flow
+(``flow/lib/metal_eco.tcl`` and its procedures), the first on the clocked
+spare flops: each used flop kept its clock leaf, and the stage refuses any
+clock net edit. ``bvct_top.spare_map.txt`` in the hand-off lists every used
+spare with what it implements and each pin's net, and the spares' names are
+unchanged. What is left is the chip's ECO resource:
+
+.. list-table:: Spares used and left after release 3.3 (runs eco-top-5 and own-checks-10)
+   :header-rows: 1
+
+   * - Kind
+     - Strip, used
+     - Strip, left
+     - Each partition, left
+     - Chip, left
+   * - ``flop``
+     - 13
+     - 28
+     - 25
+     - 128
+   * - ``mux``
+     - 22
+     - 60
+     - 50
+     - 260
+   * - ``nand2``
+     - 1
+     - 81
+     - 50
+     - 281
+   * - ``nor2``
+     - 12
+     - 70
+     - 50
+     - 270
+   * - ``inv``
+     - 25
+     - 57
+     - 50
+     - 257
+   * - ``nand3``
+     - 1
+     - 40
+     - 25
+     - 140
+   * - ``aoi21``
+     - 4
+     - 37
+     - 25
+     - 137
+   * - ``oai21``
+     - 0
+     - 41
+     - 25
+     - 141
+   * - all but ties
+     - 78
+     - 414
+     - 300
+     - 1,614
+
+The used spares lie in 14 clusters along the corridor from the ingress's
+header registers to the register file (clusters 3 to 8 and 25 to 32). The
+clusters within 150 um of the sequencer, the register file and the ring
+crossing still hold release 1.1's need, with 20 flops, 44 muxes, 65 NAND2,
+54 NOR2, 41 inverters and 32 NAND3 left unused among them (run
+own-checks-10). Of the 28 spare flops left at the top, 15 arrive 10 ps or
+more inside the core registers' clock window at both corners and need no
+clock work for a register (run eco-top-5). The partitions' 1,600 spares
+serve a change inside the partition, which changes all four placements,
+since the partition is hardened once.
 
 Speed
 -----
 
-Release 3.2 meets both grades on one layout, and the 140 MHz grade is the
+Release 3.3 meets both grades on one layout, and the 140 MHz grade is the
 tighter.
 
-.. list-table:: Worst slack of release 3.2 (run grade-signoff-3)
+.. list-table:: Worst slack of release 3.3 (runs eco-signoff-3 and grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - Setup, slow corner, 120 MHz
      - Setup, slow corner, 140 MHz
      - Hold, fast corner, both grades
-     - Release 3.1, setup at 120 / 140 MHz and hold
+     - Release 3.2, setup at 120 / 140 MHz and hold
    * - ``bvct_top``
-     - +1.472 ns
-     - +0.281 ns
-     - +0.082 ns
-     - +1.572 / +0.381 ns, +0.097 ns
+     - +1.307 ns
+     - +0.116 ns
+     - +0.081 ns
+     - +1.472 / +0.281 ns, +0.082 ns
    * - ``bvct_trk``
      - +0.772 ns
      - +0.232 ns
      - +0.081 ns
-     - +0.677 / +0.177 ns, +0.095 ns
+     - the same layout
 
 At 140 MHz the top's worst path runs from the ingress's ``header_buffered``
 register into the broadcast registers of ``u_trk0``'s lane. The partition's
@@ -687,8 +760,9 @@ worst path is the divider's gain register into the imaginary-part
 multiplier's low stage. The sizing recovery stage takes cells down a drive
 while paths keep the route margin, and took the flow's slack at 140 MHz
 from +0.344 to +0.140 ns in the partition. Flat timing of the whole block
-with the partitions' netlists gives +0.231 ns at 140 MHz and +1.337 ns at
-120 MHz (run own-checks-9).
+with the partitions' netlists gives +0.117 ns at 140 MHz and +1.308 ns
+at 120 MHz on release 3.3 (run own-checks-10), against +0.231 and +1.337 ns
+on release 3.2 (run own-checks-9).
 
 Antennas at the pins
 --------------------

@@ -12,8 +12,84 @@ table of targets of the current release.
 Release 3.3
 -----------
 
-Release 3.3 adds the ``LAST_ORDER_ERROR`` register at 0x09 as a metal-only
-change on release 3.2's routed top, and its figures will be added later.
+Release 3.3 adds the read-only register ``LAST_ORDER_ERROR`` at 0x09, which
+holds the tone, slot and flags of the most recent order error since
+``rst_n`` (the interface page, section "Last order error"). It is a
+metal-only change on release 3.2's routed top, built from the top's clocked
+spare cells, and the partition does not change. Release 3.2 reads 0x09 as
+0, and nothing else differs.
+
+What changed from release 3.2:
+
+* ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/model.patch`` add the
+  register, the bench's ``last_order_error`` run and the model's load to
+  copies of release 3.2's RTL, bench and model in ``build/eco/src``, as
+  release 2.1 did. The register sits on the ungated clock behind a feedback
+  mux, and its read term goes ahead of the register file's read mask.
+* ``make final-eco`` rebuilds release 3.2's top and changes it with
+  ``flow/eco/last_order_error.tcl``: 13 spare flops whose clocks arrive
+  inside the core registers' window, each with its feedback mux and a
+  receiving inverter in its own cluster along the corridor from the header
+  registers to the register file, a tap beside each header net's driver,
+  select trees of at most 7 loads a driver, and nine mux and four AND-OR
+  read terms, 78 spares in all (run eco-top-5). No cell and no clock net
+  changed, and only Metal1 to Metal3 and Via1 to Via2.
+* The ECO library refuses a clock net edit as it refuses a cell change,
+  times the paths through tapped nets before and after the taps, writes a
+  pre-route table of the new and tapped nets, reports hold on both scan
+  links of each new register, and no longer carries the clock-pair path of
+  release 2.1's tied spares. The tap finder biases its vectors to the
+  counter's saturation and to the sweep's edge cases.
+* ``bvct_top_eco`` and ``bvct_top_eco_140`` sign off the changed top at each
+  grade with the top's locked limits, a ``[frozen]`` table on release 3.2's
+  routed top, goals of 0 cells added, removed, moved or resized, the
+  patched RTL's synthesis for the equivalence and eleven faults of the new
+  behaviour.
+* ``make ci`` runs the new bench test alone at both periods
+  (``make bench-last-error``), and the README is short, with every
+  release's changes on this page.
+
+.. csv-table::
+   :header: Figure, "Release 3.2, 120 / 140 MHz", "Release 3.3, 120 / 140 MHz", Run
+   :widths: 30, 24, 30, 16
+
+   "Top setup slack, ``func``, slow corner", +1.472 / +0.281 ns, +1.307 / +0.116 ns, eco-signoff-3
+   "Top hold slack, fast corner", +0.082 ns, +0.081 ns, eco-signoff-3
+   "Workload power, typical corner", 152.17 / 177.08 mW, 152.22 / 177.14 mW, eco-signoff-3
+   "Top ``clk`` skew, slow corner, used spares counted", 0.124 ns, 0.125 ns, own-checks-10
+   "Paths through the tapped header bits, 7.142 ns", +0.208 ns, +0.124 ns, eco-top-5
+   "Spares used at the top", 0, "78 of 492, in 14 clusters", eco-top-5
+   "Routed wire of the top", "1,174,081 um", "1,195,976 um", eco-top-5
+
+The worst setup path at 140 MHz is the same one, from the ingress's
+``header_buffered`` register into ``u_trk0``'s lane, and lost 0.165 ns to
+the coupling of the new wires that run beside its nets. The global routes
+of the changed top do not see that coupling, so their slack (+0.348 ns)
+lies 232 ps from sign-off's, over the 150 ps target: release 3.3 is not
+signed off, and the miss stands in ``signoff/pending``. All six
+configurations give SIGNOFF PASS with the release bars, and every other
+project check passes. Release 3.3's
+figures come from the runs eco-top-5, last-error-bench-1, eco-signoff-3
+and own-checks-10, and run release-8 records the rebuild of all six
+configurations from a clean clone of commit 79f5237. To rebuild
+release 3.3, run::
+
+    git clone REPOSITORY bvct-3.3
+    cd bvct-3.3
+    git checkout release-3.3
+    mkdir ../bvct-3.3-build
+    ln -s ../bvct-3.3-build build
+    make -k signoff "SIGNOFF_ARGS=--release"
+    make handoff
+
+``make signoff`` builds release 3.2's two levels from synthesis to GDS,
+applies the change, runs the sign-off command on ``bvct_trk``,
+``bvct_top``, ``bvct_trk_140``, ``bvct_top_140``, ``bvct_top_eco`` and
+``bvct_top_eco_140`` one at a time, and then the project's own checks at
+both grades on release 3.2's top and on the changed top, and ends with exit
+2 on the slack prediction's miss. ``make handoff``
+hands off the changed top with its spare map and list of changed masks, and
+release 3.2's partition. Release 3.2 stays buildable from its own commit.
 
 Release 3.2
 -----------

@@ -1,5 +1,5 @@
 last-error-bench-1: release 3.3's bench, faults, coverage and mutants
-====================================================================
+=====================================================================
 
 Release 3.3's bench, model and faults (``eco/tb.patch``, ``eco/model.patch``
 and ``tests/faults/last_error_*.patch``, commit 39f84bd) were run through the

@@ -92,3 +92,11 @@ release-7,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,2763b57
 release-7,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,2763b57
 release-7,bvct_top,release 120 MHz,1.472,0.000,0.082,0,0,237637,2763b57
 release-7,bvct_top,release 140 MHz,0.281,0.000,0.082,0,0,237637,2763b57
+eco-top-5,bvct_top,metal-only change 140 MHz,0.062,0.000,0.074,0,0,237637,c6d374d
+eco-signoff-3,bvct_top,sign-off of the change 120 MHz,1.307,0.000,0.081,0,0,237637,79f5237
+eco-signoff-3,bvct_top,sign-off of the change 140 MHz,0.116,0.000,0.081,0,0,237637,79f5237
+own-checks-10,both,flat 140 MHz of the change,0.117,0.000,0.081,,,,79f5237
+release-8,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,79f5237
+release-8,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,79f5237
+release-8,bvct_top,release 3.3 120 MHz,1.307,0.000,0.081,0,0,237637,79f5237
+release-8,bvct_top,release 3.3 140 MHz,0.116,0.000,0.081,0,0,237637,79f5237
