@@ -76,4 +76,6 @@ CI
 ``make ci`` at 4 threads passed on a clean clone of commit 79f5237 with an
 empty ``HOME`` in 14 minutes (867 s) while the clean build above shared the
 machine. ``make bench-last-error`` ran the new test alone at both periods
-in it.
+in it. ``.ci/run`` (``make ci`` at 8 threads) passed again on a clean clone
+of commit 80f5944, the documents of this release, with an empty ``HOME``
+and the machine otherwise idle, in 15 minutes (906 s).
