@@ -848,7 +848,8 @@ $(ECO_TOP)/map.ok: $(ECO_TOP)/eco_edited.def $(ECO_MAP)
 $(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
 	python3 flow/lib/held_wires.py prepare --edited $< --plan $(ECO_TOP)/eco_plan.txt $(ECO_LEFS) \
 		--pruned $(ECO_TOP)/eco_pruned.def --scratch $(ECO_TOP)/eco_scratch.def \
-		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
+		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt \
+		--protect $(ECO_TOP)/eco_protected.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
 	$(call run_layout_script_log,bvct_top,flow/lib/eco_route.tcl,$(ECO_LAYOUT),$(ECO_TOP)/eco_route.log)
 	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
 		--branches $(ECO_TOP)/eco_branches.txt --out $@

@@ -10,6 +10,16 @@ LOW_CUTS = ('Via1', 'Via2')
 TAP_LENGTH = 480
 TAP_GAP = 300
 WINDOW_MARGIN = 60000
+# Halos of blockage round the held wires that the new wires keep away from:
+# 600 nm round a near-critical net leaves the two tracks beside it free of
+# new wires on Metal2 and Metal3, and 250 nm round a clock net the one track
+# beside it. The pins and taps of the new wiring are kept clear of halos by
+# 1200 nm, so that each keeps its access.
+PROTECT_HALO = 600
+CLOCK_HALO = 250
+HALO_CLEAR = 1200
+HALO_LAYERS = ('Metal2', 'Metal3')
+BUCKET = 20000
 
 
 def fail(text):
@@ -655,6 +665,50 @@ def prepare(args):
                              f'        + FIXED ( {cx} {cy} ) N ;')
             tap_pins.append(pin_name)
         route_nets.append((branch, pins, tap_pins, by_name[name]))
+    # Halos round the near-critical nets and the clock nets, whose coupling
+    # to new wires the global routes do not foretell
+    if args.protect:
+        protect = {line.split()[0] for line in open(args.protect) if line.strip() and not line.startswith('#')}
+        missing = sorted(protect - set(by_name))
+        if missing:
+            fail(f'the protected nets {" ".join(missing[:5])} are not in the edited design')
+        clears = []
+        for name, pins, tap_pins, original in route_nets:
+            for instance, pin in pins:
+                for layer, box in pin_shapes(instance, pin, components, macros):
+                    clears.append((box[0] - HALO_CLEAR, box[1] - HALO_CLEAR, box[2] + HALO_CLEAR, box[3] + HALO_CLEAR))
+        for tap in taps:
+            box = tap['tap'][1]
+            clears.append((box[0] - HALO_CLEAR, box[1] - HALO_CLEAR, box[2] + HALO_CLEAR, box[3] + HALO_CLEAR))
+        buckets = {}
+        for index, clear in enumerate(clears):
+            for bx in range(clear[0] // BUCKET, clear[2] // BUCKET + 1):
+                for by in range(clear[1] // BUCKET, clear[3] // BUCKET + 1):
+                    buckets.setdefault((bx, by), []).append(index)
+        halo_count = {'protected': 0, 'clock': 0}
+        for net in nets:
+            if net['name'] in protect:
+                halo, kind = PROTECT_HALO, 'protected'
+            elif re.search(r'\+\s*USE\s+CLOCK\b', net['header']):
+                halo, kind = CLOCK_HALO, 'clock'
+            else:
+                continue
+            for element in net['elements']:
+                for layer, box in element_shapes(element, net, geometry):
+                    if layer not in HALO_LAYERS or not touches(box, window):
+                        continue
+                    grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+                    pieces = [grown]
+                    near = {index for bx in range(grown[0] // BUCKET, grown[2] // BUCKET + 1)
+                            for by in range(grown[1] // BUCKET, grown[3] // BUCKET + 1) for index in buckets.get((bx, by), ())}
+                    for index in sorted(near):
+                        pieces = [part for piece in pieces for part in subtract(piece, clears[index])]
+                    blockages.extend((layer, piece) for piece in pieces)
+                    halo_count[kind] += len(pieces)
+        report.append(f'halos: {len(protect)} protected nets, {halo_count["protected"]} halo blockages round them '
+                      f'and {halo_count["clock"]} round clock nets')
+        print(f'halos: {len(protect)} protected nets, {halo_count["protected"]} halo blockages, '
+              f'{halo_count["clock"]} round clock nets, {len(clears)} clearances')
     pins_text = pins_match.group(2) + ('\n' + '\n'.join(pin_lines) if pin_lines else '')
     count = int(pins_match.group(1)) + len(pin_lines)
     scratch_head = scratch_head.replace(pins_match.group(0), f'\nPINS {count} ;\n{pins_text}\nEND PINS')
@@ -772,6 +826,7 @@ step.add_argument('--pruned', required=True)
 step.add_argument('--scratch', required=True)
 step.add_argument('--branches', required=True)
 step.add_argument('--report', required=True)
+step.add_argument('--protect')
 step = commands.add_parser('splice')
 step.add_argument('--pruned', required=True)
 step.add_argument('--routed', required=True)

@@ -39,6 +39,32 @@ stage_banner "timing of the start"
 source $flow_dir/lib/eco_timing.tcl
 lassign [report_scene_slacks] start_setup start_hold
 
+# The nets of every setup path at func_slow within 0.4 ns of the start's
+# worst: the new wires keep their distance from these, since the global
+# routes foretell no coupling onto them
+set_scene func_slow
+set protect_limit [expr {$start_setup + 0.4}]
+set protected {}
+set protect_paths 0
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $protect_limit] {
+    incr protect_paths
+    foreach point [get_property $path points] {
+        set net [get_net -of_objects [get_property $point pin]]
+        if {$net ne ""} {
+            lappend protected [[sta::sta_to_db_net $net] getName]
+        }
+    }
+}
+set protected [lsort -unique $protected]
+set handle [open $build_dir/eco_protected.txt w]
+puts $handle "# Nets of the [format %d $protect_paths] setup paths at func_slow with slack below [format %.3f $protect_limit] ns in the start"
+foreach name $protected {
+    puts $handle $name
+}
+close $handle
+puts [format "protected nets: %d on %d paths with setup slack below %.3f ns at func_slow" \
+    [llength $protected] $protect_paths $protect_limit]
+
 # Worst setup slack at func_slow through the nets that the change taps, on
 # placement estimates of every net
 proc report_tapped {title} {
