@@ -326,6 +326,22 @@ Results on the final runs
      - +0.281
      - +58
      - grade-signoff-3, own-checks-9
+   * - ``bvct_top``, 3.3
+     - 116.29
+     - 117.79
+     - -1.3%
+     - +0.348
+     - +0.229
+     - +119
+     - eco-signoff-4, own-checks-11
+   * - ``bvct_top``, 3.3, first routing of the change
+     - 116.29
+     - 118.01
+     - -1.5%
+     - +0.348
+     - +0.116
+     - +232
+     - eco-signoff-3, own-checks-10
    * - ``bvct_trk``, 3.1
      - 74.29
      - 78.78
@@ -373,6 +389,16 @@ estimate. A refit of the one factor to that partition alone, 0.723, was
 tried in a scratch run; the partition's tree built on it came to 0.226 ns of
 skew once routed, and the factor would have put the top 9.6% over its
 extraction (run kit-fit-2), so it was not taken.
+
+Release 3.3's change is routed by hand-held wiring, not by the flow, and
+the global routes of its final netlist see its pins and the length of its
+wires but not where they run. Its first routing ran new wires and tap
+branches beside the nets of release 3.2's worst path and beside the
+``clk`` trunk, and the coupling took sign-off's slack 165 ps down while the
+global routes' figure stayed put: the check missed by 232 ps. The change's
+routing now keeps its wires two tracks away from the nets of every setup
+path within 0.4 ns of the start's worst and one track from the clock nets
+(run eco-top-6), and the check passes with 119 ps.
 
 Release 2.0's layouts, with the spare cells, gave -3.4% and +67 ps at the
 partition (runs trk-signoff-3 and own-checks-5, commit bbd238c) and +2.6%

@@ -594,8 +594,9 @@ work started.
        with the used spares taken out.
      - the pre-route table of every new and tapped net and the tapped-path
        timing (run eco-top-5); sign-off's ``electrical`` and ``slack``
-       checks at both grades (run eco-signoff-3); the floorplan check's
-       reach with the spare map (run own-checks-10)
+       checks at both grades (runs eco-signoff-3 and eco-signoff-4); the
+       floorplan check's reach with the spare map (runs own-checks-10 and
+       own-checks-11)
    * - L2
      - The plan took a count of 0 with a non-zero position for an error at
        the clearing write. An error at tone 5 slot 1 followed by a clear
@@ -621,7 +622,7 @@ work started.
        corner before routing; used spares count in the skew.
      - the arrival table and the pre-route hold report of both links of
        each new register (run eco-top-5); the clock tree check with the
-       spare map at both grades (run own-checks-10)
+       spare map at both grades (runs own-checks-10 and own-checks-11)
    * - L4
      - ``response_data`` is 0 on a write or a refused access. Terms gated
        only by the 0x09 decode would answer the position to a write of
@@ -631,5 +632,5 @@ work started.
      - The read select carries the read mask, and the RTL patch puts the
        term ahead of the register file's existing mask.
      - ``equiv`` and ``rtl`` against the patched RTL and its synthesis at
-       both grades (run eco-signoff-3); the bench's write of 0x09 followed
+       both grades (runs eco-signoff-3 and eco-signoff-4); the bench's write of 0x09 followed
        by a read (run last-error-bench-1)

@@ -550,7 +550,7 @@ clock net edit as on any cell change. The library's clock-pair path for
 tied spares is gone. On the changed top 33 clusters still lie within reach,
 with 20 flops, 44 MUX2, 65 NAND2, 54 NOR2, 41 inverters and 32 NAND3 unused
 among them against the need above, and every cluster keeps a leaf with room
-(run own-checks-10). The Bitterling-VCT integration notes, section "Spare
+(runs own-checks-10 and own-checks-11). The Bitterling-VCT integration notes, section "Spare
 cells", give the spares used and left at both levels.
 
 Pictures

@@ -15,18 +15,16 @@ Release 3.3 is release 3.2 with one more register, ``LAST_ORDER_ERROR`` at
 (the interface page, section "Last order error"). It was made as a
 metal-only change from 78 spare cells of release 3.2's routed top. Every
 cell stands where it stood, with its master, and only Metal1 to Metal3 and
-Via1 to Via2 changed (run eco-top-5). The partition, its views, the outline,
+Via1 to Via2 changed (runs eco-top-5 and eco-top-6). The partition, its views, the outline,
 the pins, the port budgets and both speed grades are release 3.2's, and the
 hand-off lists the changed masks and the spare map.
 
 The figures of release 3.3 come from the sign-off of the six configurations
 and the project checks on the changed top at both grades (runs
-eco-signoff-3 and own-checks-10). Run release-8 records the release bars
+eco-signoff-4 and own-checks-11). Run release-9 records the release bars
 and the rebuild from a clean checkout. All six configurations give SIGNOFF
-PASS with the release bars. Release 3.3 is still not signed off, because
-one project check misses on the changed top: the slack that global routes
-foretell at 140 MHz lies 232 ps from sign-off's, over the 150 ps target,
-since the change's wires add coupling that global routes do not see.
+PASS with the release bars, and every project check passes: release 3.3 is
+signed off.
 
 What changed for the chip since release 3.2:
 
@@ -34,12 +32,14 @@ What changed for the chip since release 3.2:
   Nothing else at the ports differs.
 * The top's masks Metal1, Metal2, Metal3, Via1 and Via2 changed; every
   base layer and every layer from Via3 up is release 3.2's.
-* The top's worst setup path at 140 MHz, from the ingress's
-  ``header_buffered`` register into ``u_trk0``'s lane, has +0.116 ns
-  (+0.281 ns in release 3.2). The new wires run beside its nets and add
-  about 2% to their capacitance. Hold at the fast corner is +0.081 ns
-  (+0.082 ns).
-* The block takes 152.22 mW at 120 MHz and 177.14 mW at 140 MHz on
+* The top's worst setup path at 140 MHz has +0.229 ns (+0.281 ns in
+  release 3.2). It runs from the header register ``pin_data[170]`` through
+  the net that carries ``pin_error``, which the change taps, into
+  ``u_trk3``'s lane. Release 3.2's worst path, from ``header_buffered`` into
+  ``u_trk0``'s lane, has +0.261 ns: the new wires keep two tracks away from
+  the nets of every near-critical path. Hold at the fast corner is
+  +0.081 ns (+0.082 ns).
+* The block takes 152.21 mW at 120 MHz and 177.12 mW at 140 MHz on
   the workload (152.17 and 177.08 mW).
 * Scan chains 1 to 5 of the top are longer by the 13 new registers (see
   `Test mode`_), and the clock arrivals at the ports are unchanged, since no
@@ -264,7 +264,7 @@ Sign-off gives the power of each grade on the testbench's workload at the
 typical corner. The top's figure takes in its four partitions. Plan your
 supply for the grade you run.
 
-.. list-table:: Power on the workload (runs eco-signoff-3 and grade-signoff-3)
+.. list-table:: Power on the workload (runs eco-signoff-4 and grade-signoff-3)
    :header-rows: 1
 
    * - Level
@@ -273,8 +273,8 @@ supply for the grade you run.
      - Specification's goal, 120 / 140 MHz
      - Release 3.2, 120 / 140 MHz, and release 3.1 (run grade-signoff-2)
    * - ``bvct_top``, whole block
-     - 152.22 mW
-     - 177.14 mW
+     - 152.21 mW
+     - 177.12 mW
      - 165.7 / 193.1 mW
      - 152.17 / 177.08 mW, 155.31 / 180.73 mW
    * - ``bvct_trk``, each
@@ -330,7 +330,7 @@ its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
 those pins and the power of the workload.
 
 Release 3.3 changes no supply wire, and its top's drop is 0.052% at
-120 MHz and 0.060% at 140 MHz, the worse rail (run eco-signoff-3).
+120 MHz and 0.060% at 140 MHz, the worse rail (run eco-signoff-4).
 
 .. list-table:: Static IR drop of release 3.2 (run grade-signoff-3)
    :header-rows: 1
@@ -403,7 +403,7 @@ pin at each corner. In release 3.2 sign-off gives ``clk`` a latency of
 +0.090 ns from the registers of its lanes (runs grade-signoff-3 and
 own-checks-9). Release 3.3 edits no clock net: its 13 new registers are spare
 flops that were already ``clk`` sinks, and with them counted the top's
-registers spread over 0.125 ns (run own-checks-10). The trees are new, so release 3.1's figures (2.372 ns, 0.202
+registers spread over 0.125 ns (run own-checks-11). The trees are new, so release 3.1's figures (2.372 ns, 0.202
 ns and 0.740 ns) do not carry over.
 
 To your tree each clock pin is a sink whose registers are reached this
@@ -546,7 +546,7 @@ registers among them, are split among the eight ``clk`` chains by location,
 and each partition holds 2,994 flip-flops on its eight chains. In release
 3.3 the ``clk`` chains 0 to 7 hold 1,792, 1,796, 1,796, 1,801, 1,794, 1,794,
 1,793 and 1,797 flip-flops, the partitions' included, and chain 8 holds 166
-(run own-checks-10). Release 3.2's chains held 1,792, 1,793, 1,793, 1,797,
+(run own-checks-11). Release 3.2's chains held 1,792, 1,793, 1,793, 1,797,
 1,792, 1,793, 1,793 and 1,797: each new register joined the chain of its
 neighbours, between two registers whose clocks arrive within 0.1 ns of its
 own. Each output repeats its chain's input exactly the chain's length
@@ -664,7 +664,7 @@ clock net edit. ``bvct_top.spare_map.txt`` in the hand-off lists every used
 spare with what it implements and each pin's net, and the spares' names are
 unchanged. What is left is the chip's ECO resource:
 
-.. list-table:: Spares used and left after release 3.3 (runs eco-top-5 and own-checks-10)
+.. list-table:: Spares used and left after release 3.3 (runs eco-top-5 and own-checks-11)
    :header-rows: 1
 
    * - Kind
@@ -723,7 +723,7 @@ header registers to the register file (clusters 3 to 8 and 25 to 32). The
 clusters within 150 um of the sequencer, the register file and the ring
 crossing still hold release 1.1's need, with 20 flops, 44 muxes, 65 NAND2,
 54 NOR2, 41 inverters and 32 NAND3 left unused among them (run
-own-checks-10). Of the 28 spare flops left at the top, 15 arrive 10 ps or
+own-checks-11). Of the 28 spare flops left at the top, 15 arrive 10 ps or
 more inside the core registers' clock window at both corners and need no
 clock work for a register (run eco-top-5). The partitions' 1,600 spares
 serve a change inside the partition, which changes all four placements,
@@ -735,7 +735,7 @@ Speed
 Release 3.3 meets both grades on one layout, and the 140 MHz grade is the
 tighter.
 
-.. list-table:: Worst slack of release 3.3 (runs eco-signoff-3 and grade-signoff-3)
+.. list-table:: Worst slack of release 3.3 (runs eco-signoff-4 and grade-signoff-3)
    :header-rows: 1
 
    * - Level
@@ -744,8 +744,8 @@ tighter.
      - Hold, fast corner, both grades
      - Release 3.2, setup at 120 / 140 MHz and hold
    * - ``bvct_top``
-     - +1.307 ns
-     - +0.116 ns
+     - +1.420 ns
+     - +0.229 ns
      - +0.081 ns
      - +1.472 / +0.281 ns, +0.082 ns
    * - ``bvct_trk``
@@ -754,14 +754,15 @@ tighter.
      - +0.081 ns
      - the same layout
 
-At 140 MHz the top's worst path runs from the ingress's ``header_buffered``
-register into the broadcast registers of ``u_trk0``'s lane. The partition's
+At 140 MHz the top's worst path runs from the header register
+``pin_data[170]`` through the ``pin_error`` net, which release 3.3 taps,
+into the broadcast registers of ``u_trk3``'s lane. The partition's
 worst path is the divider's gain register into the imaginary-part
 multiplier's low stage. The sizing recovery stage takes cells down a drive
 while paths keep the route margin, and took the flow's slack at 140 MHz
 from +0.344 to +0.140 ns in the partition. Flat timing of the whole block
-with the partitions' netlists gives +0.117 ns at 140 MHz and +1.308 ns
-at 120 MHz on release 3.3 (run own-checks-10), against +0.231 and +1.337 ns
+with the partitions' netlists gives +0.228 ns at 140 MHz and +1.338 ns
+at 120 MHz on release 3.3 (run own-checks-11), against +0.231 and +1.337 ns
 on release 3.2 (run own-checks-9).
 
 Antennas at the pins

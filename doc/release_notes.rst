@@ -4,7 +4,7 @@ Bitterling-VCT release notes
 Every release of Bitterling-VCT is one commit of this repository. A clean
 clone of that commit, or of one with the same build inputs, rebuilt the
 release's final DEFs byte for byte, signed them off and wrote its hand-off
-views (runs release-1 to release-7). Each section below tells you what the
+views (runs release-1 to release-9). Each section below tells you what the
 release changed, gives its main figures with the runs that gave them, and
 lists the commands with which you rebuild it. The README gives the full
 table of targets of the current release.
@@ -33,7 +33,10 @@ What changed from release 3.2:
   registers to the register file, a tap beside each header net's driver,
   select trees of at most 7 loads a driver, and nine mux and four AND-OR
   read terms, 78 spares in all (run eco-top-5). No cell and no clock net
-  changed, and only Metal1 to Metal3 and Via1 to Via2.
+  changed, and only Metal1 to Metal3 and Via1 to Via2. The held-wire step
+  routes the new wires two tracks away from the nets of the start's setup
+  paths within 0.4 ns of its worst and one track from the clock nets (run
+  eco-top-6).
 * The ECO library refuses a clock net edit as it refuses a cell change,
   times the paths through tapped nets before and after the taps, writes a
   pre-route table of the new and tapped nets, reports hold on both scan
@@ -53,25 +56,28 @@ What changed from release 3.2:
    :header: Figure, "Release 3.2, 120 / 140 MHz", "Release 3.3, 120 / 140 MHz", Run
    :widths: 30, 24, 30, 16
 
-   "Top setup slack, ``func``, slow corner", +1.472 / +0.281 ns, +1.307 / +0.116 ns, eco-signoff-3
-   "Top hold slack, fast corner", +0.082 ns, +0.081 ns, eco-signoff-3
-   "Workload power, typical corner", 152.17 / 177.08 mW, 152.22 / 177.14 mW, eco-signoff-3
-   "Top ``clk`` skew, slow corner, used spares counted", 0.124 ns, 0.125 ns, own-checks-10
-   "Paths through the tapped header bits, 7.142 ns", +0.208 ns, +0.124 ns, eco-top-5
+   "Top setup slack, ``func``, slow corner", +1.472 / +0.281 ns, +1.420 / +0.229 ns, eco-signoff-4
+   "Top hold slack, fast corner", +0.082 ns, +0.081 ns, eco-signoff-4
+   "Workload power, typical corner", 152.17 / 177.08 mW, 152.21 / 177.12 mW, eco-signoff-4
+   "Top ``clk`` skew, slow corner, used spares counted", 0.124 ns, 0.125 ns, own-checks-11
+   "Paths through the tapped header bits, 7.142 ns", +0.208 ns, +0.132 ns, own-checks-11
+   "Slack on global routes against sign-off, 140 MHz", 58 ps, 119 ps, own-checks-11
    "Spares used at the top", 0, "78 of 492, in 14 clusters", eco-top-5
-   "Routed wire of the top", "1,174,081 um", "1,195,976 um", eco-top-5
+   "Routed wire of the top", "1,174,082 um", "1,196,263 um", eco-signoff-4
 
-The worst setup path at 140 MHz is the same one, from the ingress's
-``header_buffered`` register into ``u_trk0``'s lane, and lost 0.165 ns to
-the coupling of the new wires that run beside its nets. The global routes
-of the changed top do not see that coupling, so their slack (+0.348 ns)
-lies 232 ps from sign-off's, over the 150 ps target: release 3.3 is not
-signed off, and the miss stands in ``signoff/pending``. All six
-configurations give SIGNOFF PASS with the release bars, and every other
-project check passes. Release 3.3's
-figures come from the runs eco-top-5, last-error-bench-1, eco-signoff-3
-and own-checks-10, and run release-8 records the rebuild of all six
-configurations from a clean clone of commit 79f5237. To rebuild
+The worst setup path at 140 MHz now runs from the header register
+``pin_data[170]`` through the net that carries ``pin_error``, which the
+change taps for its order error gate, to ``g_broadcast[3].tag_valid``. A
+first routing of the change ran its wires beside release 3.2's worst path
+and took it to +0.116 ns, 232 ps from the slack that global routes foretell
+(runs eco-top-5 and eco-signoff-3); routed clear of the near-critical nets,
+the change leaves that path at +0.261 ns and the prediction 119 ps off. All
+six configurations give SIGNOFF PASS with the release bars, and every
+project check passes. Release 3.3's figures come from the runs eco-top-6,
+last-error-bench-1, eco-signoff-4 and own-checks-11, and run release-9
+records the rebuild of all six configurations from a clean clone of commit
+47c5be9. The tag ``release-3.3`` marks the signed-off state; commit ee7bc6b
+holds the first routing of the change with the prediction miss. To rebuild
 release 3.3, run::
 
     git clone REPOSITORY bvct-3.3
@@ -86,8 +92,7 @@ release 3.3, run::
 applies the change, runs the sign-off command on ``bvct_trk``,
 ``bvct_top``, ``bvct_trk_140``, ``bvct_top_140``, ``bvct_top_eco`` and
 ``bvct_top_eco_140`` one at a time, and then the project's own checks at
-both grades on release 3.2's top and on the changed top, and ends with exit
-2 on the slack prediction's miss. ``make handoff``
+both grades on release 3.2's top and on the changed top. ``make handoff``
 hands off the changed top with its spare map and list of changed masks, and
 release 3.2's partition. Release 3.2 stays buildable from its own commit.
 

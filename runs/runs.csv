@@ -100,3 +100,11 @@ release-8,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,79f5237
 release-8,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,79f5237
 release-8,bvct_top,release 3.3 120 MHz,1.307,0.000,0.081,0,0,237637,79f5237
 release-8,bvct_top,release 3.3 140 MHz,0.116,0.000,0.081,0,0,237637,79f5237
+eco-top-6,bvct_top,metal-only change routed clear 140 MHz,0.132,0.000,0.074,0,0,237637,47c5be9
+eco-signoff-4,bvct_top,sign-off of the change 120 MHz,1.420,0.000,0.081,0,0,237637,47c5be9
+eco-signoff-4,bvct_top,sign-off of the change 140 MHz,0.229,0.000,0.081,0,0,237637,47c5be9
+own-checks-11,both,flat 140 MHz of the change,0.228,0.000,0.081,,,,47c5be9
+release-9,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,47c5be9
+release-9,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,47c5be9
+release-9,bvct_top,release 3.3 120 MHz,1.420,0.000,0.081,0,0,237637,47c5be9
+release-9,bvct_top,release 3.3 140 MHz,0.229,0.000,0.081,0,0,237637,47c5be9
