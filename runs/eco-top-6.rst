@@ -40,6 +40,11 @@ Change to the flow
    eco routing: 0 markers, 0 wiring faults, 0 antenna violations
    ECO PASS
 
+The step stops when the list names a net that the edited design lacks: a
+copy of the list with one more line, ``no_such_net``, gave ``HELD WIRES
+FAIL: the protected nets no_such_net are not in the edited design`` and
+exit 1.
+
 The edited netlist is byte for byte that of eco-top-5 (same spare map). The
 routed change touches the same 192 nets; it adds 575 / 1,972 / 1,405 shapes
 on Metal1 / Metal2 / Metal3 (eco-top-5: 587 / 1,784 / 1,211), since some

@@ -67,3 +67,12 @@ Liberty and SPEF at the slow, typical and fast corners, and the SDC of
 map and its list of changed masks (Metal1, Via1, Metal2, Via2 and Metal3
 changed; Via3 and above unchanged). The manifest gives each view's size,
 checksum, release and commit.
+
+CI
+--
+
+``.ci/run`` (``make ci`` at 8 threads) passed on a clean clone of commit
+4382d80, the documents and records of this release, with an empty ``HOME``
+and the machine otherwise idle, in 15 minutes (894 s). ``make
+bench-last-error`` ran the new test alone at both periods in it, and every
+bad input of the project's own checks in CI failed as expected.
