@@ -80,12 +80,13 @@ set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 # Assert rst_n asynchronously. With the synchronizer bypassed it reaches every core flip-flop, so bound it to a
 # shift period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer releases the reset on a clock edge, so the raw input has no hold to keep.
+# Leave the removal of the raw pin untimed. In test mode the tester holds rst_n deasserted, or changes it only
+# with both clocks stopped (integration page, section "Test mode"), so no clock edge comes near its release.
 set_false_path -hold -from [get_ports rst_n]
 # Assert ring_rst_n asynchronously. With the synchronizer bypassed it reaches every ring flip-flop, so bound it to
 # a shift period.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# The synchronizer releases the reset on a clock edge, so the raw input has no hold to keep.
+# Leave the removal of the raw pin untimed, for the same test mode rule as rst_n.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring to core crossing

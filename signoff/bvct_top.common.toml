@@ -76,4 +76,4 @@ reason = "the core reset is asserted asynchronously and released through its syn
 scheme = "other"
 modes = ["shift"]
 from = ["ring_rst_n", "rst_n", "u_ring_crossing.held_address", "u_ring_crossing.held_data", "u_ring_crossing.held_write"]
-reason = "in shift the tester holds both resets and runs both clocks from one 25 MHz source, so no path here crosses between unrelated clocks"
+reason = "in test mode the tester holds both resets deasserted or changes them only with both clocks stopped, and runs both clocks from one 25 MHz source (integration page, section Test mode), so no path here crosses between unrelated clocks"
