@@ -19,7 +19,8 @@ SHELL := /bin/bash
 
 RTL := $(sort $(wildcard rtl/*.v))
 KIT := flow/kit/sg13g2.tcl
-# The metal-only ECO's own scripts are no input of the stages that build a release
+# Release 3.3's metal-only change is no longer built; its scripts run from this file at commit e2f1811 and are
+# no input of the stages that build a release
 ECO_SCRIPTS := flow/lib/eco_spares.tcl flow/lib/metal_eco.tcl flow/lib/eco_route.tcl flow/lib/metal_eco_check.tcl
 # The power recovery and the clock skew balance run on the routed database alone, so their scripts are no input of the stages ahead of them
 LATE_SCRIPTS := flow/lib/recover.tcl flow/lib/skew.tcl
@@ -57,17 +58,42 @@ fit-kit: build/bvct_trk/6_final.odb build/bvct_trk/6_final.rcx.spef build/bvct_t
 	$(call run_layout_script,bvct_top,scripts/fit_layer_rc.tcl,$(TOP_VIEWS) STAGE=6_final TABLE=build/bvct_top/fit_layer_rc.csv,fit_layer_rc)
 	python3 scripts/fit_layers.py flow/kit/fit_layers.txt bvct_trk=build/bvct_trk/fit_layer_rc.csv bvct_top=build/bvct_top/fit_layer_rc.csv
 
+# The released RTL, testbench and model
+# The patches in eco/ change copies of rtl/, tb/ and model/ in build/eco/src: release 3.3's last order
+# error and the mend of group 127's table. The top is built from that copy, and rtl/ still rebuilds release
+# 3.2's RTL.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
+.PHONY: eco-src function-eco function-eco-140
+
+$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
+
+$(ECO)/src/applied: $(ECO)/src.sum
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
+	cp -r rtl tb model $(ECO)/src/
+	cp -r tests/cases $(ECO)/src/tests/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+eco-src: $(ECO)/src/applied
+
 # Synthesis
 synth: synth-trk synth-top
 synth-trk: build/bvct_trk/synth.v
 synth-top: build/bvct_top/synth.v
 
 $(eval $(call stamp,build/bvct_trk/synth.sum,$(RTL) constraints/bvct_trk.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
-$(eval $(call stamp,build/bvct_top/synth.sum,$(RTL) constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
+$(eval $(call stamp,build/bvct_top/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
 
 build/%/synth.v: build/%/synth.sum
 	$(call run_synthesis,$*)
 	@grep -E '^(cells|registers|area|worst slack)' build/$*/synth_results.txt
+
+# The top reads the patched copy
+build/bvct_top/synth.v: build/bvct_top/synth.sum $(ECO)/src/applied
+	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,build/bvct_top)
+	@grep -E '^(cells|registers|area|worst slack)' build/bvct_top/synth_results.txt
 
 # Synthesize the partition at each supported quotient width, each into a folder of its own
 SYNTH_WIDTHS ?= 12 14 16 18
@@ -311,7 +337,7 @@ build/bvct_top/5_route.odb: build/bvct_top/5_route.sum
 build/bvct_top/5_eco.odb: build/bvct_top/5_eco.sum
 	$(call run_layout,bvct_top,eco,$(TOP_VIEWS),eco)
 
-TOP_ACTIVITY ?= build/signoff/bvct_top_140/activity/activity.tcl
+TOP_ACTIVITY ?= build/signoff/bvct_top_eco_140/activity/activity.tcl
 
 build/bvct_top/5_recover.odb: build/bvct_top/5_recover.sum
 	$(call run_layout,bvct_top,recover,$(TOP_VIEWS) ACTIVITY=$(wildcard $(TOP_ACTIVITY)),recover)
@@ -388,11 +414,12 @@ early-trk: build/bvct_trk/2_place.def
 	signoff run signoff/bvct_trk_140.toml --early build/bvct_trk/2_place.def --out build/ci/early_bvct_trk_140
 	signoff run signoff/bvct_trk.toml --early build/bvct_trk/2_place.def --out build/ci/early_bvct_trk
 
-early-top: build/bvct_top/synth.v
-	signoff run signoff/bvct_top_140.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top_140
-	signoff run signoff/bvct_top.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top
+early-top: build/bvct_top/synth.v eco-src
+	signoff run signoff/bvct_top_eco_140.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top_eco_140
+	signoff run signoff/bvct_top_eco.toml --early build/bvct_top/synth.v --out build/ci/early_bvct_top_eco
 
-# Testbench, coverage and mutants of each level at 120 MHz, and the testbench of each level at 140 MHz
+# Testbench, coverage and mutants of each level at 120 MHz, and the testbench of each level at 140 MHz.
+# function-top and function-top-140 run them on release 3.2's RTL and bench, outside CI.
 .PHONY: function-top-140 function-trk-140 designs check-designs
 function-top:
 	signoff run signoff/bvct_top.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bvct_top
@@ -422,7 +449,7 @@ check-designs:
 	done; echo "DESIGNS PASS: $(foreach pair,$(GRADE_DESIGNS),$(firstword $(subst :, ,$(pair))))"
 
 # Continuous integration: the test command of the README
-ci: check-designs function-top function-trk function-top-140 function-trk-140 table-reads place-trk check-trk check-top \
+ci: check-designs function-eco function-trk function-eco-140 function-trk-140 table-reads place-trk check-trk check-top \
 	equiv-place-trk early-trk early-top synth-widths equiv-reference equiv-rows equiv-rows-bad formal-rows-bad \
 	bench-last-error
 
@@ -440,7 +467,7 @@ CHECK_SOURCE_bvct_trk ?= build/bvct_trk
 CHECK_SOURCE_bvct_top ?= build/bvct_top
 CHECK_SPARE_MAP_bvct_trk ?=
 CHECK_SPARE_MAP_bvct_top ?=
-XCHECK_DESIGN ?= design.json
+XCHECK_DESIGN ?= designs/bvct_top_eco.json
 TABLE_READS_SECONDS ?= 120
 
 # Write each level's final netlist and extraction from links to its routed database and DEF, in the
@@ -487,12 +514,12 @@ define reset_xcheck_view
 	python3 scripts/reset_xcheck.py judge --view $(1) --period $(2) --out $(CHECKS)/xcheck_$(1)_$(2)
 endef
 
-reset-xcheck: $(CHECK_NETLISTS)
+reset-xcheck: $(CHECK_NETLISTS) eco-src
 	$(foreach period,$(XCHECK_PERIODS),$(call reset_xcheck_view,rtl,$(period))$(newline)$(call reset_xcheck_view,netlist,$(period))$(newline))
 
 # Run every bench test on the RTL with the table read checker bound in, at each grade's clk period, and judge
 # all runs of a grade before failing on any. A run that hangs is stopped after TABLE_READS_SECONDS.
-TABLE_READS_DESIGNS ?= design.json designs/bvct_top_140.json
+TABLE_READS_DESIGNS ?= designs/bvct_top_eco.json designs/bvct_top_eco_140.json
 
 define table_reads_design
 	python3 scripts/table_reads.py prepare --design $(1) --out $(2)
@@ -504,7 +531,7 @@ define table_reads_design
 	python3 scripts/table_reads.py judge --out $(2)
 endef
 
-table-reads:
+table-reads: eco-src
 	$(foreach design,$(TABLE_READS_DESIGNS),$(call table_reads_design,$(design),$(CHECKS)/table_reads_$(basename $(notdir $(design))))$(newline))
 
 # Time the top flat with the partition's netlist, one mode and corner a session,
@@ -526,8 +553,9 @@ project-checks: scan-shift reset-xcheck table-reads flat-timing
 
 # Full sign-off: both levels from a clean build to GDS, the sign-off command at
 # each level, then the project's own measurements. Run it with make -k so that
-# every failure shows.
-.PHONY: signoff signoff-trk signoff-top
+# every failure shows. The top signs off with the configurations of the patched
+# RTL, bvct_top_eco and bvct_top_eco_140.
+.PHONY: signoff signoff-trk signoff-eco signoff-eco-140
 # SIGNOFF_ARGS = --release runs the release bars at each level. Sign-off runs on SIGNOFF_JOBS cores: with
 # all 15, the faults of the change's configuration compiled as many benches at once, and the machine's
 # 47 GB ran out, so one compile was killed.
@@ -536,24 +564,24 @@ SIGNOFF_JOBS ?= 8
 signoff-trk: final-trk
 	signoff run signoff/bvct_trk.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_trk
 
-signoff-top: final-top signoff-trk
-	signoff run signoff/bvct_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top
+signoff-eco: final-top eco-src signoff-trk
+	signoff run signoff/bvct_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
 
 # The 140 MHz grade on the same layouts
-.PHONY: signoff-trk-140 signoff-top-140
+.PHONY: signoff-trk-140
 signoff-trk-140: final-trk signoff-trk
 	signoff run signoff/bvct_trk_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_trk_140
 
-signoff-top-140: final-top signoff-top signoff-trk-140
-	signoff run signoff/bvct_top_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_140
+signoff-eco-140: final-top eco-src signoff-eco signoff-trk-140
+	signoff run signoff/bvct_top_eco_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
 
-signoff: signoff-trk signoff-top signoff-trk-140 signoff-top-140 measure-trk measure-top correlate-top check-final \
-	project-checks signoff-eco signoff-eco-140 measure-eco correlate-eco check-eco project-checks-eco
+signoff: signoff-trk signoff-eco signoff-trk-140 signoff-eco-140 measure-trk measure-top correlate-top check-final \
+	project-checks
 
 # Correlate the routed top: wire capacitance on global routes against
 # OpenRCX, and the slack foretold on global routes against sign-off's
 .PHONY: correlate-top
-TOP_REPORT ?= build/signoff/bvct_top_140/report.json
+TOP_REPORT ?= build/signoff/bvct_top_eco_140/report.json
 $(eval $(call stamp,build/bvct_top/6_final.rcx.sum,build/bvct_top/6_final.def scripts/extract_rcx.tcl,))
 
 build/bvct_top/6_final.rcx.spef: build/bvct_top/6_final.rcx.sum
@@ -570,7 +598,7 @@ correlate-top: build/bvct_top/6_final.odb build/bvct_top/6_final.rcx.spef
 # figure. The routed DEF is taken as it stands and never rebuilt. This runs in OpenROAD, since the layout tool's power analysis puts the registers' clock pins at about
 # half of sign-off's figure on the same inputs.
 .PHONY: power-breakdown power-breakdown-bad
-POWER_CONFIGS := bvct_trk bvct_trk_140 bvct_top bvct_top_140
+POWER_CONFIGS := bvct_trk bvct_trk_140 bvct_top_eco bvct_top_eco_140
 POWER_OUT ?= build/power
 $(foreach config,$(POWER_CONFIGS),$(eval POWER_RUN_$(config) ?= build/signoff/$(config)))
 
@@ -588,8 +616,8 @@ endef
 
 $(eval $(call power_breakdown,bvct_trk,bvct_trk,8.333,,))
 $(eval $(call power_breakdown,bvct_trk_140,bvct_trk,7.142,,))
-$(eval $(call power_breakdown,bvct_top,bvct_top,8.333,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk)/report.json))
-$(eval $(call power_breakdown,bvct_top_140,bvct_top,7.142,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk_140)/report.json))
+$(eval $(call power_breakdown,bvct_top_eco,bvct_top,8.333,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk)/report.json))
+$(eval $(call power_breakdown,bvct_top_eco_140,bvct_top,7.142,$(TOP_VIEWS),--partition-report $$(POWER_RUN_bvct_trk_140)/report.json))
 
 power-breakdown: $(addprefix power-breakdown-,$(POWER_CONFIGS))
 
@@ -632,7 +660,7 @@ HANDOFF_LEVELS := bvct_trk bvct_top
 HANDOFF_MODES := func func_140 shift
 handoff_sdc_mode = $(if $(filter func_140,$(1)),func,$(1))
 handoff_sdc_period = $(if $(filter func_140,$(1)),7.142,8.333)
-HANDOFF_RELEASE := 3.3
+HANDOFF_RELEASE := 3.4
 HANDOFF_PARTITION := $(foreach corner,$(CORNERS),$(HANDOFF)/bvct_trk/bvct_trk_$(corner).lib) \
 	$(HANDOFF)/bvct_trk/bvct_trk.lef $(HANDOFF)/bvct_trk/bvct_trk.gds
 # The top's setup finds the partition's views relative to the repository, so name the folder that way.
@@ -698,33 +726,20 @@ $(HANDOFF)/$(1)/$(1).$(2).sdc: constraints/$(1).$(call handoff_sdc_mode,$(2)).sd
 endef
 
 $(eval $(call handoff_level,bvct_trk,,,RM_IHPSG13_1P_512x64_c2_bm_bist,build/bvct_trk))
-# Release 3.3 hands off the top as the last order error change left it, with its spare map and its list of
-# changed masks, and release 3.2's partition
-$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/eco/bvct_top))
+$(eval $(call handoff_level,bvct_top,$(HANDOFF_PARTITION_VIEWS),$(HANDOFF_PARTITION),RM_IHPSG13_1P_512x32_c2_bm_bist,build/bvct_top))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_trk,$(mode),,build/bvct_trk)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_top,$(mode),$(HANDOFF_PARTITION_VIEWS),build/eco/bvct_top)))
-HANDOFF_EXTRA := $(HANDOFF)/bvct_top/bvct_top.spare_map.txt $(HANDOFF)/bvct_top/bvct_top.masks.txt
-
-$(HANDOFF)/bvct_top/bvct_top.spare_map.txt: eco/spare_map.txt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/bvct_top/bvct_top.masks.txt: build/eco/bvct_top/6_final.gds
-	@mkdir -p $(@D)
-	cp build/eco/bvct_top/masks.txt $@
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,bvct_top,$(mode),$(HANDOFF_PARTITION_VIEWS),build/bvct_top)))
 
 # Remove the manifest first, so that a run that fails leaves none
 handoff-unlist:
 	rm -f $(HANDOFF)/MANIFEST
 
 # Check that every view is there and list each with its checksum and the commit
-$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_EXTRA) scripts/handoff_manifest.py FORCE | handoff-unlist
+$(HANDOFF)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) scripts/handoff_manifest.py FORCE | handoff-unlist
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --levels $(HANDOFF_LEVELS) \
-		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) \
-		--extra bvct_top bvct_top.spare_map.txt "spare map" '^# Spare map' \
-		--extra bvct_top bvct_top.masks.txt "changed masks" '^# Masks' --out $@
+		--corners $(CORNERS) --modes $(HANDOFF_MODES) --release $(HANDOFF_RELEASE) --out $@
 
-handoff: final-trk final-eco handoff-unlist $(HANDOFF)/MANIFEST
+handoff: final-trk final-top handoff-unlist $(HANDOFF)/MANIFEST
 
 # The clip timing test alone at clk periods across 7.0 to 8.4 ns and eight phases of ring_clk,
 # four periods at a time. Each period's configuration copy holds one run per phase.
@@ -733,43 +748,15 @@ CLIP_SWEEP_PERIODS := 7.0 7.142 7.3 7.5 7.7 7.9 8.0 8.2 8.333 8.4
 CLIP_SWEEP_OFFSETS := 0.5,3.717,9.1,15.3,21.7,28.9,34.2,39.6
 CLIP_SWEEP_OUT := build/clip_sweep
 
-clip-sweep:
+clip-sweep: eco-src
 	@rm -rf $(CLIP_SWEEP_OUT) && mkdir -p $(CLIP_SWEEP_OUT)
 	@for period in $(CLIP_SWEEP_PERIODS); do \
 		python3 scripts/bench_period.py --test clip_timing --ring-offsets $(CLIP_SWEEP_OFFSETS) \
-			--name clip_$$period signoff/bvct_top.toml $$period $(CLIP_SWEEP_OUT)/config >/dev/null || exit 1; \
+			--name clip_$$period signoff/bvct_top_eco.toml $$period $(CLIP_SWEEP_OUT)/config >/dev/null || exit 1; \
 	done
 	@printf '%s\n' $(CLIP_SWEEP_PERIODS) | xargs -P 4 -I PERIOD sh -c \
 		'signoff run $(CLIP_SWEEP_OUT)/config/clip_PERIOD.toml --only bench --out $(CLIP_SWEEP_OUT)/PERIOD > $(CLIP_SWEEP_OUT)/PERIOD.log 2>&1' || true
 	python3 scripts/clip_sweep.py $(CLIP_SWEEP_OUT) $(CLIP_SWEEP_PERIODS)
-
-# Release 3.3: the last order error, a metal-only change on release 3.2's routed top
-# The patches in eco/ change copies of the RTL, testbench and model in build/eco/src, so that the sources
-# above still rebuild release 3.2.
-ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL) $(sort $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*))
-.PHONY: eco-src eco-synth function-eco function-eco-140
-
-$(eval $(call stamp,$(ECO)/src.sum,$(ECO_SOURCES) $(ECO_PATCHES),))
-
-$(ECO)/src/applied: $(ECO)/src.sum
-	rm -rf $(ECO)/src && mkdir -p $(ECO)/src/tests
-	cp -r rtl tb model $(ECO)/src/
-	cp -r tests/cases $(ECO)/src/tests/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-eco-src: $(ECO)/src/applied
-
-# Synthesize the patched RTL: the reference of the change's equivalence
-$(eval $(call stamp,$(ECO)/synth.sum,$(ECO)/src.sum constraints/bvct_top.func.sdc tools/synth.tcl $(KIT),$(QUOTIENT_WIDTH)))
-
-$(ECO)/synth/synth.v: $(ECO)/synth.sum $(ECO)/src/applied
-	$(call run_eco_synthesis,bvct_top,$(ECO)/src/rtl,$(ECO)/synth)
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/synth_results.txt
-
-eco-synth: $(ECO)/synth/synth.v
 
 # Testbench, coverage and mutants of the patched copy at 120 MHz, and its testbench at 140 MHz
 function-eco: eco-src
@@ -803,117 +790,3 @@ bench-last-error: eco-src
 	done; \
 	if [ -n "$$failed" ]; then echo "LAST ORDER ERROR BENCH FAIL:$$failed"; exit 1; fi; \
 	echo "LAST ORDER ERROR BENCH PASS: $(LAST_ERROR_PERIODS) ns"
-
-# Release 3.3's layout: the last order error on spares of release 3.2's routed top
-# The edit writes the spare map, which is committed: the check stage holds the routed change to the
-# committed map, and eco-map-check fails when the two differ.
-.PHONY: eco-change final-eco eco-map-check
-ECO_TOP := $(ECO)/bvct_top
-ECO_MAP := eco/spare_map.txt
-ECO_CHANGE := flow/eco/last_order_error.tcl
-ECO_LAYOUT := BUILD=$(ECO_TOP) $(TOP_VIEWS)
-ECO_LEFS := $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef build/bvct_trk/final/bvct_trk.lef)
-ECO_INPUTS := build/bvct_top/6_final.odb $(ECO_SCRIPTS) flow/lib/spares.tcl flow/lib/eco_timing.tcl flow/lib/held_wires.py \
-	flow/eco/find_taps.py $(ECO_CHANGE) $(TOP_BACK_END_INPUTS)
-
-eco-change: $(ECO_TOP)/5_eco.odb
-final-eco: $(ECO_TOP)/6_final.gds
-
-# Find the nets of release 3.2 that carry the selects the change taps
-$(eval $(call stamp,$(ECO_TOP)/taps.sum,build/bvct_top/6_final.odb flow/eco/find_taps.py scripts/write_netlist.tcl,))
-
-$(ECO_TOP)/taps.txt: $(ECO_TOP)/taps.sum
-	ln -sf $(abspath build/bvct_top/6_final.odb) $(ECO_TOP)/start.odb
-	$(call run_layout_script_log,bvct_top,scripts/write_netlist.tcl,BUILD=$(ECO_TOP) STAGE=start,$(ECO_TOP)/write_netlist.log)
-	python3 flow/eco/find_taps.py --netlist $(ECO_TOP)/start.v \
-		--liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $@ 2>&1 | tee $(ECO_TOP)/taps.log
-
-# Edit the netlist on spares, with the taps, hold and the new nets timed before routing
-$(eval $(call stamp,$(ECO_TOP)/5_eco.sum,$(ECO_INPUTS),))
-
-$(ECO_TOP)/eco_edited.def: $(ECO_TOP)/5_eco.sum $(ECO_TOP)/taps.txt
-	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco.tcl,$(ECO_LAYOUT) START=build/bvct_top CHANGE=$(ECO_CHANGE) \
-		TAPS=$(ECO_TOP)/taps.txt MAP_TITLE="Spare map of the last order error in release 3.3",$(ECO_TOP)/metal_eco.log)
-
-eco-map-check: $(ECO_TOP)/map.ok
-
-$(ECO_TOP)/map.ok: $(ECO_TOP)/eco_edited.def $(ECO_MAP)
-	@diff -u $(ECO_MAP) $(ECO_TOP)/spare_map.txt && echo "SPARE MAP PASS: the edit matches $(ECO_MAP)" \
-		|| { echo "SPARE MAP FAIL: the edit differs from $(ECO_MAP)"; exit 1; }
-	@touch $@
-
-# Hold the old wires, cut back those of pins that moved, route the new ones among them, and splice
-$(ECO_TOP)/eco_spliced.def: $(ECO_TOP)/eco_edited.def
-	python3 flow/lib/held_wires.py prepare --edited $< --plan $(ECO_TOP)/eco_plan.txt $(ECO_LEFS) \
-		--pruned $(ECO_TOP)/eco_pruned.def --scratch $(ECO_TOP)/eco_scratch.def \
-		--branches $(ECO_TOP)/eco_branches.txt --report $(ECO_TOP)/eco_held.txt \
-		--protect $(ECO_TOP)/eco_protected.txt 2>&1 | tee $(ECO_TOP)/held_wires.log
-	$(call run_layout_script_log,bvct_top,flow/lib/eco_route.tcl,$(ECO_LAYOUT),$(ECO_TOP)/eco_route.log)
-	python3 flow/lib/held_wires.py splice --pruned $(ECO_TOP)/eco_pruned.def --routed $(ECO_TOP)/eco_routed.def \
-		--branches $(ECO_TOP)/eco_branches.txt --out $@
-	python3 flow/lib/held_wires.py compare --before build/bvct_top/6_final.def --after $@ $(ECO_LEFS) \
-		--masks $(ECO_TOP)/masks.txt 2>&1 | tee $(ECO_TOP)/wiring.log
-
-# Check the routed change against the start and the committed map, and time it
-$(ECO_TOP)/5_eco.odb: $(ECO_TOP)/eco_spliced.def $(ECO_TOP)/map.ok
-	$(call run_layout_script_log,bvct_top,flow/lib/metal_eco_check.tcl,$(ECO_LAYOUT) SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/eco.log)
-
-# The final stage reads the power recovery's database, which the change takes the place of
-$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds &: $(ECO_TOP)/5_eco.odb
-	ln -sf 5_eco.odb $(ECO_TOP)/5_recover.odb
-	$(call run_layout_script_log,bvct_top,flow/lib/finish.tcl,$(ECO_LAYOUT),$(ECO_TOP)/finish.log)
-
-# Sign off the changed top on the partition's views, with its own configuration at each grade
-.PHONY: signoff-eco signoff-eco-140 measure-eco correlate-eco check-eco project-checks-eco image-eco
-ECO_REPORT ?= build/signoff/bvct_top_eco_140/report.json
-
-signoff-eco: final-eco eco-synth eco-src signoff-trk
-	signoff run signoff/bvct_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco
-
-signoff-eco-140: final-eco eco-synth eco-src signoff-trk-140 signoff-eco
-	signoff run signoff/bvct_top_eco_140.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/bvct_top_eco_140
-
-# Measure the changed top as the released one, its used spares counted by the map, and the paths
-# through the tapped header bits before and after the change at each grade's clk period
-measure-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_MAP)
-	$(call run_layout_script_log,bvct_top,scripts/channels_top.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_channels.log)
-	$(call run_layout_script_log,bvct_top,scripts/clock_tree_top.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/measure_clock_tree.log)
-	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(ECO_TOP)/6_final.gds --top bvct_top 2>&1 | tee $(ECO_TOP)/measure_topmetal2.log
-	$(call run_layout_script_log,bvct_top,scripts/leaf_arrivals.tcl,$(ECO_LAYOUT) STAGE=6_final SPARE_MAP=$(ECO_MAP),$(ECO_TOP)/leaf_arrivals.log)
-	$(foreach period,8.333 7.142,$(call run_layout_script_log,bvct_top,scripts/tapped_paths.tcl,BUILD=build/bvct_top $(TOP_VIEWS) \
-		CLK_PERIOD=$(period) STAGE=6_final SPEF_STAGE=5_recover,$(ECO_TOP)/tapped_paths_start_$(period).log)$(newline))
-	$(foreach period,8.333 7.142,$(call run_layout_script_log,bvct_top,scripts/tapped_paths.tcl,$(ECO_LAYOUT) \
-		CLK_PERIOD=$(period) STAGE=6_final SPEF_STAGE=5_eco,$(ECO_TOP)/tapped_paths_$(period).log)$(newline))
-
-# Hold the changed top to the floorplan, with the spares left kind by kind and the reach
-check-eco: $(ECO_TOP)/6_final.odb $(ECO_MAP)
-	$(call run_check_script,bvct_top,$(ECO_TOP),$(TOP_VIEWS) STAGE=6_final SPARE_MAP=$(ECO_MAP),scripts/check_floorplan.tcl,$(ECO_TOP)/check_floorplan_final.log)
-
-# Correlate the changed top's extraction and stage prediction
-$(eval $(call stamp,$(ECO_TOP)/6_final.rcx.sum,$(ECO_TOP)/6_final.def scripts/extract_rcx.tcl,))
-
-$(ECO_TOP)/6_final.rcx.spef: $(ECO_TOP)/6_final.rcx.sum
-	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) STAGE=6_final \
-		openroad -exit -no_init scripts/extract_rcx.tcl 2>&1 | tee $(ECO_TOP)/extract_rcx.log
-
-correlate-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.rcx.spef
-	$(call run_layout_script_log,bvct_top,scripts/rc_correlation.tcl,$(ECO_LAYOUT) STAGE=6_final,$(ECO_TOP)/measure_rc_correlation.log)
-	$(call run_layout_script_log,bvct_top,scripts/stage_prediction.tcl,$(ECO_LAYOUT) STAGE=6_final REPORT=$(ECO_REPORT),$(ECO_TOP)/measure_stage_prediction.log)
-
-# Run the project's own checks on the changed top at both grades, with the patched RTL for the RTL views
-project-checks-eco: final-eco eco-src
-	$(MAKE) project-checks CHECKS=$(ECO)/own CHECK_SOURCE_bvct_top=$(ECO_TOP) CHECK_SPARE_MAP_bvct_top=$(ECO_MAP) \
-		XCHECK_DESIGN=designs/bvct_top_eco.json TABLE_READS_DESIGNS="designs/bvct_top_eco.json designs/bvct_top_eco_140.json"
-
-# Draw the changed top around its used spares and new nets
-.PHONY: image-eco
-$(eval $(call stamp,$(ECO_TOP)/image_eco.sum,$(ECO_TOP)/6_final.def $(ECO_MAP) scripts/eco_image.tcl,))
-
-image-eco: doc/images/bvct_top_eco.png
-
-doc/images/bvct_top_eco.png: $(ECO_TOP)/image_eco.sum
-	LEVEL=bvct_top THREADS=$(THREADS) $(ECO_LAYOUT) IMAGE=$@ SPARE_MAP=$(ECO_MAP) QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init scripts/eco_image.tcl 2>&1 | tee $(ECO_TOP)/image_eco.log
-	convert $@ -resize '960x960>' -colors 64 PNG8:$@

@@ -1,5 +1,55 @@
-# Faults of release 3.3's last order error, each leaving out one part of its behaviour
+# Faults of the patched top's RTL, common to both grades
 
+# The top's faults are planted in rtl/ and carried into the patched copy by make eco-src, except the prefetch
+# fault, whose lines the mend of group 127 changes, so it is planted in the copy itself.
+
+# Line initialization faults, each leaving out one of its gatings
+[[fault]]
+patch = "tests/faults/line_table_select_cleared.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_swap_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_prefetch_reloaded_patched.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_tables_overwritten.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Clip flag faults, each leaving out one part of the flags' behaviour
+[[fault]]
+patch = "tests/faults/clip_clear_dropped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_clear_unwritten.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_ceiling_unset.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_lines_swapped.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clip_clear_wins.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Release 3.3's last order error, each fault leaving out one part of its behaviour
 [[fault]]
 patch = "tests/faults/last_error_position_from_head.patch"
 fails = "bench"

@@ -1,4 +1,4 @@
-# Release 3.3's top sign-off, 140 MHz grade
+# Sign-off of the top built from the patched RTL, 140 MHz grade
 include = ["signoff/bvct_top_140.limits.toml", "signoff/bvct_top.common.toml", "signoff/bvct_top_eco.common.toml", "signoff/bvct_top_eco.faults.toml"]
 design = "designs/bvct_top_eco_140.json"
 patience = 4
