@@ -503,7 +503,7 @@ test".
      - What it clears
    * - ``rst_n``
      - 3 cycles of ``clk``
-     - the ``clk`` domain, the registers at 0x00 to 0x08 among it, after
+     - the ``clk`` domain, the registers at 0x00 to 0x09 among it, after
        which the block initializes
    * - ``ring_rst_n``
      - 3 cycles of ``ring_clk``
@@ -521,9 +521,9 @@ leaves the other running, and the Bitterling-VCT interface page, section
    ``in_ready`` rises at most 520 ``clk`` cycles after the synchronized
    release, and the block takes words from then on.
 #. Once ``ring_rst_n`` is released the ring node drops frames for two ring
-   cycles and answers requests for node 3 not accepted for two more. It also
-   answers them not accepted while the core is in reset or initializing, so
-   the ring master must retry them.
+   cycles and answers requests for node 3 not accepted for one more, except
+   those of ``OVERRUNS``. It also answers them not accepted while the core is
+   in reset or initializing, so the ring master must retry them.
 
 Test mode
 ---------
@@ -532,10 +532,15 @@ Every flip-flop of the block is a scan flip-flop. In functional operation
 hold ``scan_en`` and ``scan_mode`` low.
 
 For a test, hold ``scan_mode`` high throughout. It bypasses both reset
-synchronizers, so each reset pin then reaches its flip-flops directly. Raise
-``scan_en`` to shift and lower it to capture. Every clock gate takes
-``scan_en`` on its test enable, so every register is clocked while you
-shift. Run both clocks at 25 MHz (40 ns) while you shift.
+synchronizers, so each reset pin then reaches its flip-flops directly, and
+the shift constraints leave the release of ``rst_n`` and ``ring_rst_n``
+untimed. While ``scan_mode`` is high, hold both resets deasserted or change
+them only while both clocks are stopped, because a reset released near a
+clock edge can let flip-flops leave reset a cycle apart. Raise ``scan_en`` to
+shift and lower it to capture. Every clock gate takes ``scan_en`` on its test
+enable, so every register is clocked while you shift. Run both clocks from
+one 25 MHz (40 ns) source while you shift. The shift sign-off waives the
+paths between the two domains on that condition.
 
 The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through

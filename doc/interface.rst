@@ -94,7 +94,8 @@ Top-level ports
      - in
      - west
      - static
-     - test mode, bypasses the reset synchronizers
+     - test mode, bypasses the reset synchronizers (see the Bitterling-VCT
+       integration page, section "Test mode")
    * - ``scan_in``, ``scan_out``
      - 9, 9
      - in, out
@@ -203,7 +204,9 @@ first flag and its last word the last flag. You can pause the stream with
 
 A word is in order when it has the first flag at tone 0 slot 0, or has no
 first flag and is the successor of the previous accepted word, and its last
-flag is set exactly at tone 511 slot 2. Any other word is an order error. An
+flag is set exactly at tone 511 slot 2. Any other word is an order error.
+Tone 511 slot 2, a word with slot 3 and a core reset leave no predecessor, so
+the next word is in order only with the first flag at tone 0 slot 0. An
 order error is counted in ``ORDER_ERRORS``. It still updates its tone and slot
 (a slot of 3 updates nothing and still gives no egress word), but it is issued
 only after every write-back in flight has landed, so that no update reads a
@@ -215,16 +218,28 @@ ended with a misplaced last flag.
 
 In a stream without gaps the block takes one word every cycle. After a gap, a
 word waits at most two cycles for its bank. After an order error or a sweep
-cut short it waits for the write-backs in flight (at most 20 cycles), and
-for the Q and R of its tone group when those are not yet fetched (at most 6
-more cycles, or 7 when a swap is taken before it). The Q and R of the next
-tone group are fetched only once the first word of a group issues, so the
-word that opens the next group after an order error can wait until 7 cycles
-after the error word issued. A word that waits for its Q and R while
-write-backs are in flight can then wait up to two more cycles for its bank.
+cut short it waits for the write-backs in flight (at most 20 cycles).
+
+A word also waits for the Q and R of its tone group when those are not yet
+fetched, as after an order error, a sweep cut short or a swap. A fetch takes
+at most 6 cycles, and a swap taken before the word adds one. A swap or a fetch
+that becomes due while another fetch is under way waits for it, up to 6
+cycles, so each of these waits can be up to 6 cycles longer. A word after such
+a swap waits at most 13 cycles for its Q and R. The Q and R of the next tone
+group are fetched only once the first word of a group issues, so the word that
+opens the next group after an order error can wait until 7 cycles after the
+error word issued. A word that waits for its Q and R while write-backs are in
+flight can then wait up to two more cycles for its bank. Sweeps in order, sent
+one after another, never meet the longer waits.
+
 A sweep sent without gaps, and without a swap taken at its start, takes at
 most 1,562 cycles from the edge that accepts its first word to the edge after
-which its last egress word is valid, counting both.
+which its last egress word is valid, counting both, when it follows a reset,
+a REINIT or a sweep that ended in order. After a sweep that was cut short or
+ended with a misplaced last flag, its first word waits for the write-backs
+still in flight and for group 0 when that was not prefetched. Once those
+write-backs have landed the sweep takes at most 1,566 cycles, as the first
+sweep after a line initialization that followed a cut sweep does.
 
 ``in_ready`` is low while ``rst_n`` is asserted, during initialization and
 while a requested initialization waits. Otherwise it is high whenever the
@@ -273,12 +288,17 @@ Initialization
 After ``rst_n`` is released, or after a write of 1 to ``CONTROL`` bit 1
 (REINIT) once every accepted word has left and every write-back has landed,
 the block runs a 512-cycle initialization. It sets every coefficient of every
-victim line, tone and slot to 0 and every variance to ``P_INIT``, and sets Q
-and R of every victim line and tone group in both tables to ``Q_INIT`` and
-``R_INIT``. Table 0 becomes active and a pending swap request is dropped.
-The values are those of the registers when the initialization starts, so you
-can write them and then start a REINIT. ``in_ready`` rises at the end of the
-initialization, at most 520 cycles after the synchronized reset is released.
+victim line, tone and slot to 0 and every variance to ``P_INIT``, sets Q and R
+of every victim line and tone group in both tables to ``Q_INIT`` and
+``R_INIT``, and makes table 0 active. The values are those of the registers
+when the initialization starts, so you can write them and then start a
+REINIT. ``in_ready`` rises at the end of the initialization, at most 520
+cycles after the synchronized reset is released.
+
+Until a REINIT's initialization starts, a pending swap, also one requested in
+the same write, is taken by the usual rules (see Drift and noise tables). The
+initialization drops it if it is still pending. A REINIT leaves the sweep
+state and the sweep order check as they are.
 
 Line initialization
 -------------------
@@ -330,21 +350,22 @@ Every update after a line initialization therefore uses the Q and R of the
 active table for every line and tone group, exactly as if no initialization
 had run, and a sweep cut short by the drain can resume in order.
 
-From the accepted request until the line initialization ends, every ring
-request other than those of ``OVERRUNS`` is answered not accepted and counts
-in ``OVERRUNS``, as during a REINIT, and you must retry it. Two
-initialization requests therefore never meet, and only requests in one
-write combine. A REINIT and a line initialization in one write run the full
-initialization.
+From the accepted request until the line initialization ends, ring requests
+other than those of ``OVERRUNS`` are answered not accepted and count in
+``OVERRUNS``, as during a REINIT, and you must retry them. A request accepted
+near the end reaches the register file after it (see Register ring), so two
+initialization requests never meet, and only requests in one write combine. A
+REINIT and a line initialization in one write run the full initialization.
 
 Swaps
 ~~~~~
 
 A swap request that is pending when a line initialization is requested, or
-that comes with it in the same ``CONTROL`` write, stays pending until the
-line initialization ends. It is taken neither at once nor at tone 508 in the
-meantime. After the end it is taken by the rules of the section Drift and
-noise tables. A sweep cut short by the drain is still in progress.
+that comes with it in the same ``CONTROL`` write, stays pending until the line
+initialization ends. It is taken neither at once nor at the first update in
+group 127 in the meantime. After the end it is taken by the rules of the
+section Drift and noise tables. A sweep cut short by the drain is still in
+progress.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +428,16 @@ initialization or was requested before it.
      - a + 8
      - 7
      - e + 32
-   * - First flag, no sweep in progress
+   * - First flag, or any word of tone group 0, no sweep in progress
      - yes
      - the later of a + 1 and e + 8
      - 0 to 6
+     - e + 31
+   * - No first flag, a tone group other than 0, no sweep in progress
+     - yes
+     - e + 8 for a = e + 1, e + 14 for a = e + 2 to e + 7, a + 7 from
+       a = e + 8 on
+     - 6 to 11
      - e + 31
 
 A sweep sent without gaps after a line initialization between two sweeps,
@@ -429,18 +456,25 @@ tone group g, is Q in bits 15 to 0 and R in bits 31 to 16, at address
 ``TABLE_ADDRESS`` and ``TABLE_DATA``. A write of 1 to ``CONTROL`` bit 0 (SWAP)
 requests a swap of the two tables.
 
-A sweep always uses one table. A pending swap request is taken at once when
-no sweep is in progress. During a sweep it is taken at the latest when the
-first update of tone 508 issues, which is when the next sweep's group 0 is
-fetched, and always before the first update of the next sweep. Every update
-of the next sweep then uses the new table. A request that comes between tone
-508 and the end of a sweep is taken when the sweep ends, and can delay the
-next sweep by up to 7 cycles, one to swap and six to fetch group 0 again
-from the new table, and by two more for its bank while write-backs are in
-flight. So can a request that is taken at once before the first word of a
-sweep that follows idle cycles. A sweep is in
-progress from the issue of a word with the first flag to the issue of a word
-with the last flag.
+A pending swap request is taken at once when no sweep is in progress, and
+before a word with the first flag. During a sweep it is taken when the
+sweep's first update in tone group 127 issues, which is when group 0 is
+fetched for the next sweep. In a sweep in order that is the update of tone
+508 slot 0, and the sweep's later updates of group 127 still use the old
+table, so a sweep in order always uses one table. In a sweep with order
+errors the swap is taken at its first update in group 127 as well, and its
+later updates, up to the next first flag, may use either table. Every update
+of the next sweep uses the new table.
+
+A request that comes after that update is taken when the sweep ends, or
+before the next word with the first flag. It can delay the next sweep by up
+to 7 cycles, one to swap and six to fetch group 0 again from the new table,
+and by two more for its bank while write-backs are in flight. So can a
+request that is taken at once before the first word of a sweep that follows
+idle cycles. A swap that has to wait for a fetch under way delays the next
+word longer, as given in Sweep order and throughput. A sweep is in progress
+from the issue of a word with the first flag to the issue of a word with the
+last flag.
 
 From the swap request until the swap, writes to ``TABLE_DATA`` are answered
 not accepted and change nothing, and the master must retry them. A second
@@ -481,8 +515,8 @@ Every frame is 48 bits:
    * - 39 to 32
      - register address
    * - 31 to 0
-     - data: write data, read data in a read's response, the write data in a
-       write's response
+     - data: write data, read data in an accepted read's response and 0 in a
+       refused one, the write data in a write's response
 
 A frame that ``ring_in`` shows in cycle n of ``ring_clk`` appears on
 ``ring_out`` in cycle n + 2, unchanged, unless it is a write or read for node 3.
@@ -490,20 +524,26 @@ Such a frame is taken by the block, and the block always sends one response
 for it. The response keeps the node, address and operation's data fields as
 described above.
 
-A request is answered not accepted, in its own slot at cycle n + 2, when the
-previous accepted request has not been answered and finished, when the core is
-in reset or initializing, or when it is a ``TABLE_DATA`` write while a swap
-is pending. Every not-accepted answer counts in ``OVERRUNS``. A request that is
-accepted crosses to the ``clk`` domain by a four-phase request and acknowledge
-handshake with held data, and its response leaves in the first ring cycle from
-n + 5 on in which no other frame leaves. With an idle ring it leaves by
-cycle n + 8. The ``clk`` edge at which an accepted request reaches the
+A request other than one of ``OVERRUNS`` is answered not accepted, in its own
+slot at cycle n + 2, when the previous accepted request has not been answered
+and finished, when the core is in reset or initializing, when it is a
+``TABLE_DATA`` write while a swap is pending, or when it comes in the first
+ring cycle that forwards frames after a ring reset (see Resets). A request
+taken less than half a ring cycle before ``in_ready`` rises at the end of an
+initialization may be accepted, and it reaches the register file after the
+end. Every not-accepted answer counts in ``OVERRUNS``. Reads and writes of
+``OVERRUNS`` are answered in their own slot at n + 2 and are never refused.
+
+A request that is accepted crosses to the ``clk`` domain by a four-phase
+request and acknowledge handshake with held data. Its response is ready in
+cycle n + 5 to n + 8 and leaves in the first ring cycle from then on in which
+no other frame leaves. The ``clk`` edge at which an accepted request reaches the
 register file depends only on where the ``ring_clk`` edge that takes it falls
-against ``clk``: requests of every kind and register whose ``ring_clk`` edges
-fall at the same phase of ``clk`` reach it the same number of ``clk`` edges
-after their ``ring_clk`` edge. A request that comes 12 or more cycles after the previous
-accepted one, to a core that is running, is always accepted. Reads and writes
-of ``OVERRUNS`` are answered in their own slot at n + 2 and are never refused.
+against ``clk``. Requests of every kind and register whose ``ring_clk``
+edges fall at the same phase of ``clk`` reach it the same number of ``clk``
+edges after their ``ring_clk`` edge. A request that comes 12 or more cycles
+after the previous accepted one, once that one's response has left, to a core
+that is running, is always accepted.
 
 Registers
 ---------
@@ -581,6 +621,8 @@ Registers
 Reads of other addresses return 0 and writes to them change nothing. Both are
 accepted. Unused bits read 0. The registers at 0x00 to 0x09 live in the
 ``clk`` domain and are reset by ``rst_n``, ``OVERRUNS`` by ``ring_rst_n``.
+A write that clears ``ORDER_ERRORS`` or ``SATURATIONS`` at the edge at which
+it would count leaves 0, and that count is lost.
 
 Clip flags
 ----------
@@ -621,8 +663,8 @@ those you wrote.
      - all cleared
    * - accepted write of ``STATUS``
      - the flags written with 1 cleared, unless set in the same cycle
-   * - write of ``STATUS`` answered not accepted, as every request during an
-       initialization is
+   * - write of ``STATUS`` answered not accepted, as requests during an
+       initialization are
      - unchanged
    * - REINIT, line initialization
      - unchanged
@@ -724,14 +766,19 @@ Both resets are asserted asynchronously and released on the second rising
 edge of their own clock. While ``rst_n`` is asserted ``eg_valid`` and
 ``in_ready`` are low. While ``ring_rst_n`` is asserted and for two ring
 cycles after it is released, ``ring_out_valid`` is low and frames on
-``ring_in`` are dropped without an answer. In the next two ring cycles frames
-are forwarded as usual, and a request for node 3 is answered not accepted,
-because the ring side cannot yet see the core's acknowledge.
+``ring_in`` are dropped without an answer. In the next ring cycle frames are
+forwarded as usual, and a request for node 3 other than one of ``OVERRUNS``
+is answered not accepted, because the ring side cannot yet see the core's
+acknowledge. From the ring cycle after that, requests are taken as usual.
 
-A reset of one domain alone leaves the other running. After ``rst_n`` alone a
-request that was in the crossing is answered not accepted, and the ring keeps
-forwarding frames throughout. After ``ring_rst_n`` alone the core keeps
-updating. A write that had already crossed takes effect, and its response is
+A reset of one domain alone leaves the other running. After ``rst_n`` alone
+the ring keeps forwarding frames throughout. The ring side sees the core
+reset through a two-stage synchronizer, in the ring cycle that starts with the
+second ``ring_clk`` edge after ``rst_n`` is asserted. A request that
+``ring_in`` showed in cycle n and that the reset cuts before its answer is
+answered not accepted in the first ring cycle from n + 3 on, once the ring
+side sees the reset, in which no other frame leaves. After ``ring_rst_n``
+alone the core keeps updating. A write that had already crossed takes effect, and its response is
 lost. The ring side starts no new request until the core side has finished
 the previous handshake.
 

@@ -254,8 +254,17 @@ words of the group after it are read in four cycles. A word is issued only
 when its group's four words from the applicable table are present. After
 initialization, a swap while idle, an order error or a sweep cut short, the
 sequencer fetches the group of the waiting word and holds issue until it is
-loaded. A pending swap request is taken when the prefetch of group 0 starts,
-at the first update of tone 508, or at once while no sweep is in progress.
+loaded. A swap or a fetch that becomes due while another fetch runs waits
+for it.
+
+A pending swap request is taken at once while no sweep is in progress or
+before a word with the first flag. During a sweep it is taken at the sweep's
+first update in group 127, when the prefetch of group 0 starts, so group 0
+comes from the new table. The current group still holds group 127 of the old
+table for the rest of the sweep. A word with the first flag never uses those
+words, and they are dropped when that word does not replace them. The
+Bitterling-VCT interface page, section "Drift and noise tables", gives which
+table each update uses.
 
 Initialization and REINIT
 -------------------------
