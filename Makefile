@@ -765,28 +765,31 @@ function-eco: eco-src
 function-eco-140: eco-src
 	signoff run signoff/bvct_top_eco_140.toml --only lock,design,bench --out build/ci/function_bvct_top_eco_140
 
-# The patched bench's last order error test alone at each grade's clk period, at two phases of ring_clk,
-# both periods side by side
+# The patched bench's tests of its changes alone, the last order error and the first word after a swap taken
+# at the wrap, at each grade's clk period and two phases of ring_clk. Both periods run side by side, on two
+# cores each.
 .PHONY: bench-last-error
+LAST_ERROR_TESTS := last_order_error,swap_wrap_first
 LAST_ERROR_PERIODS := 8.333 7.142
 LAST_ERROR_OFFSETS := 0.5,21.7
+LAST_ERROR_JOBS := 2
 LAST_ERROR_OUT := build/ci/last_error
 
 bench-last-error: eco-src
 	@rm -rf $(LAST_ERROR_OUT) && mkdir -p $(LAST_ERROR_OUT)
 	@for period in $(LAST_ERROR_PERIODS); do \
-		python3 scripts/bench_period.py --test last_order_error --ring-offsets $(LAST_ERROR_OFFSETS) \
+		python3 scripts/bench_period.py --test $(LAST_ERROR_TESTS) --ring-offsets $(LAST_ERROR_OFFSETS) \
 			--name last_error_$$period signoff/bvct_top_eco.toml $$period $(LAST_ERROR_OUT)/config >/dev/null || exit 1; \
 	done
 	@pids=""; for period in $(LAST_ERROR_PERIODS); do \
-		signoff run $(LAST_ERROR_OUT)/config/last_error_$$period.toml --only bench --out $(LAST_ERROR_OUT)/$$period \
-			> $(LAST_ERROR_OUT)/$$period.log 2>&1 & pids="$$pids $$!"; \
+		signoff run $(LAST_ERROR_OUT)/config/last_error_$$period.toml --only bench -j $(LAST_ERROR_JOBS) \
+			--out $(LAST_ERROR_OUT)/$$period > $(LAST_ERROR_OUT)/$$period.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=""; set -- $(LAST_ERROR_PERIODS); \
 	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
 	for period in $(LAST_ERROR_PERIODS); do \
-		echo "== last order error test at $$period ns"; \
+		echo "== $(LAST_ERROR_TESTS) at $$period ns"; \
 		grep -E '^(PASS|FAIL) |^ +fail |^SIGNOFF' $(LAST_ERROR_OUT)/$$period.log || failed="$$failed $$period"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "LAST ORDER ERROR BENCH FAIL:$$failed"; exit 1; fi; \
-	echo "LAST ORDER ERROR BENCH PASS: $(LAST_ERROR_PERIODS) ns"
+	if [ -n "$$failed" ]; then echo "PATCHED BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "PATCHED BENCH PASS: $(LAST_ERROR_TESTS) at $(LAST_ERROR_PERIODS) ns"

@@ -64,7 +64,7 @@
       "+test=gaps",
       "+test=phases,cutshort",
       "+test=order,clip_flags,clip_ceiling,clip_timing",
-      "+test=swap",
+      "+test=swap,swap_wrap_first",
       "+test=ring",
       "+test=reset",
       "+test=xcore,xring",

@@ -541,9 +541,10 @@ Last order error tests
 Release 3.3's bench is a patch on release 3.2's (``eco/tb.patch``), which
 ``make eco-src`` applies to a copy in ``build/eco/src`` with the RTL and
 model patches. Its design files (``designs/bvct_top_eco.json`` and the
-140 MHz copy) add the run ``+test=last_order_error`` and join the
-``phases`` and ``cutshort`` tests in one run, since a bench holds 12 runs at
-most. Every other run is release 3.2's.
+140 MHz copy) add the run ``+test=last_order_error``, join the ``phases``
+and ``cutshort`` tests in one run, since a bench holds 12 runs at most, and
+run the test ``swap_wrap_first`` after ``swap`` (see `Swap at the wrap
+tests`_). Every other run is release 3.2's.
 
 The bench books every order error with the ``clk`` edge that accepted its
 word, and a core reset as a load of 0. Every accepted read of 0x09, in any
@@ -636,6 +637,117 @@ opened only after the core can no longer refuse a read. That fault was
 planted and passed the bench at both periods, so it is not in the list, and
 the equivalence of the changed netlist with the patched RTL stands for it
 (finding L4).
+
+Swap at the wrap tests
+----------------------
+
+A swap that is pending during a sweep is taken when the first update of tone
+508 issues, and the rest of that sweep keeps the old table's Q and R for
+group 127. A word with the first flag at tones 508 to 511 is an order error
+that starts the next sweep, and every update of that sweep must use the new
+table, as the interface page gives in section "Drift and noise tables".
+The patched sequencer (``eco/rtl.patch``) marks the current group as the old
+table's when it takes a swap at the wrap. A first flag misses that group and
+fetches group 127 again from the new table, a first word with slot 3 drops
+it, and each broadcast set keeps its own copy of the mark for its select.
+
+The test ``swap_wrap_first`` runs after ``swap`` in one run of the release
+3.3 design files (``+test=swap,swap_wrap_first``). Each case sends an old
+sweep in order from tone 0, pauses it, writes SWAP and reads ``STATUS``
+(0xA or 0xB), and goes on. The old sweep either ends with its last word or
+is cut after tone 508, so the swap is taken at its first update of tone 508.
+The new sweep's first word follows in the next cycle and carries the first
+flag. Its successors run to tone 511 slot 2, which carries the last flag,
+and a first word with slot 3 is followed by slot 0 of its own tone. After
+each case ``STATUS`` must show the other table active with no sweep in
+progress, and ``ORDER_ERRORS`` is read against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - What it covers
+   * - ``swap_wrap_first_from_the_initial_tables``
+     - Table 0 holds ``Q_INIT`` and ``R_INIT`` in every word and table 1's
+       group 127 holds 0x0010_2000 (Q 0x2000, R 0x0010). The swap is
+       requested in a pause after tone 399, and the new sweep opens at tone
+       509 slot 0 right after the old sweep's last word.
+   * - ``swap_wrap_first_after_the_end_at_tone_508_slot_0`` to
+       ``_tone_511_slot_3``
+     - A first word at each tone from 508 to 511 and each slot from 0 to 3,
+       right after the old sweep's last word. The swap is requested after
+       tone 399, 507, 200 or 450, by the first word's slot.
+   * - ``swap_wrap_first_cut_after_tone_508_slot_C_at_tone_T_slot_S``
+     - The same 16 first words, each cutting the old sweep after tone 508
+       slot C, where C is T + S modulo 3.
+   * - ``swap_wrap_first_after_the_end_and_a_pause_at_tone_509_slot_0``,
+       ``swap_wrap_first_cut_and_a_pause_at_tone_511_slot_1``
+     - The first word comes 40 idle cycles after the old sweep, with no
+       write-back in flight, so it waits only for its Q and R. It must
+       issue within 6 cycles of its acceptance.
+   * - ``swap_wrap_first_after_a_line_initialization``
+     - The swap is requested after tone 300 slot 0 and waits through a
+       line initialization of lines 1 and 2. The sweep resumes in order at
+       tone 300 slot 1, accepted 1 and issued 2 cycles after ``in_ready``
+       rises, and the swap is taken at its tone 508. The new sweep opens at
+       tone 510 slot 2.
+
+After the first case, table 0's group 127 gets words of its own (Q 0x0800
+to 0x0100, R 0x0020 to 0x0100), so that in both tables group 127 differs
+from group 0 and from the other table's group 127. A first word that took
+the old table's group 127, or group 0 of either table, would then give other
+coefficients. The scoreboard judges every egress word against the bench's
+model, which opens a sweep on the table that is active at its first flag and
+keeps the old sweep's words of group 127 on the old table. The same model
+catches an old sweep whose last words of group 127 use the new table. Both
+models, the bench's and ``model/bvct_model.py``, already hold the rule, so
+neither is changed.
+
+The bench prints the stall of the new sweep's first egress word. Right
+after the old sweep, the first word waits for the write-backs in flight and
+issues 21 cycles after the word before it, a stall of 20 cycles against 26
+allowed. After a slot-3 first word, the next word issues 28 cycles after
+the word before, a stall of 26 against 33 allowed. After the pause, the
+first word's stall is 6 cycles, the most that the page allows.
+
+The test does not move the swap request to the cycle of the first update of
+tone 508, and it cuts the old sweep only within tone 508.
+
+Swap at the wrap faults
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four faults in ``tests/faults/wrap_*.patch`` each leave out one part of the
+mend in the patched sequencer. They are listed in
+``signoff/bvct_top_eco.faults.toml`` with the last order error faults. Each
+fails the test ``swap_wrap_first`` run alone at 8.333 ns and at 7.142 ns
+(run wrap-bench-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Fault
+     - Left out
+     - How the test fails
+   * - ``wrap_first_hits_old_group``
+     - A first flag no longer misses the old table's group 127.
+     - egress data of tone 509 slot 0 in the first case
+   * - ``wrap_slot3_first_keeps_old_group``
+     - A first word with slot 3 no longer drops that group.
+     - egress data of tone 508 slot 0 after the first word at tone 508
+       slot 3
+   * - ``wrap_broadcast_ignores_old_mark``
+     - The broadcast sets select the current group without their copy of
+       the mark.
+     - egress data of tone 509 slot 0 in the first case
+   * - ``wrap_old_sweep_misses_group``
+     - Every word misses the marked group, not only a first flag, so the
+       old sweep fetches group 127 again from the new table.
+     - the old sweep's word of tone 508 slot 1 is missing at its latest
+       edge, since it stalls 12 cycles where none are allowed. With
+       ``+keep_going`` the old sweep's words from tone 508 slot 2 on also
+       fail on egress data.
 
 Coverage and mutants
 --------------------
@@ -939,16 +1051,17 @@ through the configurations of both grades.
    * - ``make early-trk``, ``make early-top``
      - the early sign-off of both grades at each level
    * - ``make bench-last-error``
-     - release 3.3's ``last_order_error`` run alone at 8.333 and 7.142 ns,
-       at two phases of ``ring_clk``, side by side
+     - release 3.3's tests ``last_order_error`` and ``swap_wrap_first``
+       alone at 8.333 and 7.142 ns, at two phases of ``ring_clk``, both
+       periods side by side on two cores each
 
 A change that breaks the bench at either period fails CI. Coverage and
 mutants run at 8.333 ns only, and held the same bars at 7.142 ns (run
 bench-periods-1). The nine faults are not part of CI and run in the
 sign-off of both top configurations. Release 3.3's whole bench, coverage,
-mutants and eleven faults run in the sign-off of ``bvct_top_eco`` and
-``bvct_top_eco_140`` (``make signoff``), because together they take about
-25 minutes; CI runs the new test alone.
+mutants and fifteen faults run in the sign-off of ``bvct_top_eco`` and
+``bvct_top_eco_140`` (``make signoff``), because together they take more
+than 25 minutes; CI runs the two tests of release 3.3 alone.
 
 ``make clip-sweep`` runs ``clip_timing`` alone at ten periods from 7.0 to
 8.4 ns and eight phases of ``ring_clk`` on ``signoff/bvct_top.toml``, and

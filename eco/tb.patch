@@ -129,7 +129,33 @@
    endfunction
  
    // Ring-side bookkeeping
-@@ -1223,6 +1302,8 @@
+@@ -614,6 +693,11 @@
+   int line_first_issue;
+   longint last_flag_issue;
+ 
++  // Wait of the next word that opens a sweep, or that follows a slot-3 word
++  bit opening_due;
++  int opening_stall;
++  int opening_allowed;
++
+   longint sweep_first_accept [TAGS];
+   int sweep_limit [TAGS];
+   int sweep_measured [TAGS];
+@@ -782,6 +866,13 @@
+         $display("first word after the line initialization: tone %0d slot %0d accepted %0d and issued %0d cycles after in_ready rose",
+                  entry.tone, entry.slot, line_first_accept, line_first_issue);
+       end
++      if (opening_due && (entry.first || entry.after_slot3)) begin
++        opening_due = 1'b0;
++        opening_stall = int'(issue - base);
++        opening_allowed = int'(bound - base);
++        $display("first egress word of the new sweep, tone %0d slot %0d: stalled %0d cycles, %0d allowed, issued %0d cycles after the word before",
++                 entry.tone, entry.slot, opening_stall, opening_allowed, have_issue ? issue - last_issue : -1);
++      end
+       if (entry.last)
+         last_flag_issue = issue;
+       if (entry.waits || entry.refetch || !have_issue ||
+@@ -1223,6 +1314,8 @@
              clipped_answers++;
              check_clipped(aw, frame[31:0], aw_crossed_reset, now_ps());
            end
@@ -138,15 +164,26 @@
            if (aw.item.frame[43:42] == OP_READ && !aw_crossed_reset)
              check_read_data(aw, frame[31:0]);
            if (aw.item.frame[43:42] == OP_WRITE && !aw_crossed_reset)
-@@ -1601,6 +1682,7 @@
+@@ -1601,6 +1694,8 @@
        "clip_flags": test_clip_flags();
        "clip_ceiling": test_clip_ceiling();
        "clip_timing": test_clip_timing();
 +      "last_order_error": test_last_order_error();
++      "swap_wrap_first": test_swap_wrap_first();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -1719,6 +1801,10 @@
+@@ -1675,6 +1770,9 @@
+     line_first_accept = -1;
+     line_first_issue = -1;
+     last_flag_issue = 0;
++    opening_due = 1'b0;
++    opening_stall = -1;
++    opening_allowed = -1;
+     last_egress_edge = 0;
+     last_accept_edge = 0;
+     accepted_count = 0;
+@@ -1719,6 +1817,10 @@
      clipped_judged_one = 0;
      clipped_judged_two = 0;
      clipped_decided = 0;
@@ -157,7 +194,7 @@
      model_reset();
  
      $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clock_period);
-@@ -1764,6 +1850,8 @@
+@@ -1764,6 +1866,8 @@
               clipped_decided, LINES * clipped_answers - clipped_judged_one - clipped_judged_two);
      if (clipped_judged_one + clipped_judged_two != LINES * clipped_answers)
        fail($sformatf("%0d clip flags left unjudged", LINES * clipped_answers - clipped_judged_one - clipped_judged_two));
@@ -177,7 +214,7 @@
      reg_check(8'h0F);
      reg_check(8'h11);
      reg_check(8'hFF);
-@@ -1790,3 +1790,385 @@
+@@ -1790,3 +1790,507 @@
      if (crossings != CLIP_PASSES)
        fail("a pass found no set and clear in one cycle");
    endtask
@@ -562,4 +599,126 @@
 +    last_error_keeps();
 +    last_error_ceiling();
 +    last_error_timing();
++  endtask
++
++  // Swap at the wrap, with the next sweep's first word in group 127
++  localparam int WRAP_PAUSE = 40;
++  localparam int WRAP_FETCH_WAIT = 6;
++  localparam logic [31:0] WRAP_WORD = 32'h0010_2000;
++
++  // Queue a sweep from one tone and slot, with the first flag, to tone 511 slot 2 with the last flag.
++  // A slot-3 first word is followed by slot 0 of its own tone.
++  function automatic void push_wrap_sweep(input int tone, input int slot);
++    int start;
++    push_header(tone, slot, 1'b1, tone == TONES - 1 && slot == 2);
++    start = tone * SLOTS + (slot == 3 ? 0 : slot + 1);
++    for (int position = start; position < SWEEP_WORDS; position++)
++      push_header(position / SLOTS, position % SLOTS, 1'b0, position == SWEEP_WORDS - 1);
++  endfunction
++
++  // Send an old sweep in order to tone swap_tone, request the swap in a pause, and go on to its last
++  // word (cut_slot < 0) or to tone 508 slot cut_slot. The new sweep follows after idle cycles.
++  task automatic wrap_case(input string name, input int swap_tone, input int cut_slot, input int idle,
++                           input int tone, input int slot);
++    int old_table;
++    start_case(name);
++    old_table = model_active;
++    push_tones(0, swap_tone, 1'b1, 1'b0, 0);
++    wait_ingress();
++    reg_write(CONTROL, 32'h1);
++    reg_expect(STATUS, 32'hA | old_table);
++
++    // Take the swap at the first update of tone 508
++    if (cut_slot < 0) begin
++      push_tones(swap_tone + 1, TONES - 1, 1'b0, 1'b1, 0);
++    end else begin
++      push_tones(swap_tone + 1, 507, 1'b0, 1'b0, 0);
++      for (int cut = 0; cut <= cut_slot; cut++)
++        push_header(508, cut, 1'b0, 1'b0);
++    end
++
++    // Open the new sweep in group 127
++    push_idle(idle);
++    opening_due = 1'b1;
++    push_wrap_sweep(tone, slot);
++    drain();
++    if (opening_due)
++      fail("no word of the new sweep left the block");
++    if (idle >= WRAP_PAUSE && opening_stall > WRAP_FETCH_WAIT)
++      fail($sformatf("the first word after %0d idle cycles waited %0d cycles for its Q and R, more than %0d",
++                     idle, opening_stall, WRAP_FETCH_WAIT));
++    reg_expect(STATUS, old_table ^ 1);
++    reg_check(ORDER_ERRORS);
++  endtask
++
++  // Request the swap before tone 508 at a tone of its own for each slot of the first word
++  function automatic int wrap_swap_tone(input int slot);
++    case (slot)
++      0: return 399;
++      1: return 507;
++      2: return 200;
++      default: return 450;
++    endcase
++  endfunction
++
++  // Hold the swap through a line initialization and take it at tone 508 of the resumed sweep
++  task automatic wrap_line_resume();
++    int old_table;
++    start_case("swap_wrap_first_after_a_line_initialization");
++    old_table = model_active;
++    push_tones(0, 299, 1'b1, 1'b0, 0);
++    push_header(300, 0, 1'b0, 1'b0);
++    drain();
++    reg_write(CONTROL, 32'h1);
++    reg_expect(STATUS, 32'hA | old_table);
++    reg_write(CONTROL, line_bits(4'b0110));
++    push_header(300, 1, 1'b0, 1'b0);
++    push_header(300, 2, 1'b0, 1'b0);
++    push_tones(301, 507, 1'b0, 1'b0, 0);
++    wait_running();
++    drain();
++    expect_after_line(1, 2);
++    reg_expect(STATUS, 32'hA | old_table);
++
++    opening_due = 1'b1;
++    push_tones(508, TONES - 1, 1'b0, 1'b1, 0);
++    push_wrap_sweep(510, 2);
++    drain();
++    if (opening_due)
++      fail("no word of the new sweep left the block");
++    reg_expect(STATUS, old_table ^ 1);
++    reg_check(ORDER_ERRORS);
++  endtask
++
++  // First words at tones 508 to 511 after a swap taken at the wrap
++  task automatic test_swap_wrap_first();
++    cycle_limit = 100000;
++    start_case("swap_wrap_first_setup");
++    reg_write(TABLE_ADDRESS, 32'd508);
++    for (int line = 0; line < LINES; line++)
++      reg_write(TABLE_DATA, WRAP_WORD);
++    reg_check(TABLE_ADDRESS);
++    wrap_case("swap_wrap_first_from_the_initial_tables", 399, -1, 0, 509, 0);
++
++    // Give table 0's group 127 words of its own, so that in both tables group 127 differs from group 0
++    reg_write(TABLE_ADDRESS, 32'd508);
++    for (int line = 0; line < LINES; line++)
++      reg_write(TABLE_DATA, {16'h0020 << line, 16'h0800 >> line});
++    reg_check(TABLE_ADDRESS);
++
++    for (int tone = 508; tone < TONES; tone++)
++      for (int slot = 0; slot <= SLOTS; slot++)
++        wrap_case($sformatf("swap_wrap_first_after_the_end_at_tone_%0d_slot_%0d", tone, slot),
++                  wrap_swap_tone(slot), -1, 0, tone, slot);
++
++    for (int tone = 508; tone < TONES; tone++)
++      for (int slot = 0; slot <= SLOTS; slot++)
++        wrap_case($sformatf("swap_wrap_first_cut_after_tone_508_slot_%0d_at_tone_%0d_slot_%0d", (tone + slot) % 3,
++                            tone, slot), wrap_swap_tone(3 - slot), (tone + slot) % 3, 0, tone, slot);
++
++    // With no write-backs in flight the first word waits only for its Q and R
++    wrap_case("swap_wrap_first_after_the_end_and_a_pause_at_tone_509_slot_0", 399, -1, WRAP_PAUSE, 509, 0);
++    wrap_case("swap_wrap_first_cut_and_a_pause_at_tone_511_slot_1", 300, 1, WRAP_PAUSE, 511, 1);
++
++    wrap_line_resume();
 +  endtask

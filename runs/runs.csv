@@ -108,3 +108,4 @@ release-9,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,47c5be9
 release-9,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,47c5be9
 release-9,bvct_top,release 3.3 120 MHz,1.420,0.000,0.081,0,0,237637,47c5be9
 release-9,bvct_top,release 3.3 140 MHz,0.229,0.000,0.081,0,0,237637,47c5be9
+wrap-bench-1,bvct_top,bench,,,,,,,0167fac+wt

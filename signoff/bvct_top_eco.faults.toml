@@ -93,3 +93,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/last_error_slot_bits_swapped.patch"
 fails = "bench"
+
+# Faults of the first word after a swap taken at the wrap, each leaving out one part of its mend
+
+[[fault]]
+patch = "tests/faults/wrap_first_hits_old_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wrap_slot3_first_keeps_old_group.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wrap_broadcast_ignores_old_mark.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wrap_old_sweep_misses_group.patch"
+fails = "bench"
