@@ -109,3 +109,10 @@ release-9,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,47c5be9
 release-9,bvct_top,release 3.3 120 MHz,1.420,0.000,0.081,0,0,237637,47c5be9
 release-9,bvct_top,release 3.3 140 MHz,0.229,0.000,0.081,0,0,237637,47c5be9
 wrap-bench-1,bvct_top,bench,,,,,,,0167fac+wt
+wrap-top-1,bvct_top,place,-0.189,-11.562,0.019,0,,239005,09f1bd0
+wrap-top-1,bvct_top,route 140 MHz,0.475,0.000,0.080,0,0,239005,09f1bd0
+wrap-top-1,bvct_top,recover 140 MHz,0.135,0.000,0.082,0,0,239005,09f1bd0
+wrap-signoff-1,bvct_trk,sign-off 120 MHz,0.772,0.000,0.081,0,0,315023,09f1bd0
+wrap-signoff-1,bvct_trk,sign-off 140 MHz,0.232,0.000,0.081,0,0,315023,09f1bd0
+wrap-signoff-1,bvct_top,sign-off 120 MHz,1.253,0.000,0.063,0,0,239005,09f1bd0
+wrap-signoff-1,bvct_top,sign-off 140 MHz,0.258,0.000,0.063,0,0,239005,09f1bd0
