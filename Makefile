@@ -434,8 +434,8 @@ function-trk-140:
 	signoff run signoff/bvct_trk_140.toml --only lock,design,bench --out build/ci/function_bvct_trk_140
 
 # The 140 MHz grade's design files, generated from the 120 MHz grade's and committed
-GRADE_DESIGNS := designs/bvct_top_140.json:design.json designs/bvct_trk_140.json:designs/bvct_trk.json \
-	designs/bvct_top_eco_140.json:designs/bvct_top_eco.json
+# Release 3.2's top pair, designs/bvct_top_140.json from design.json, is generated at commit e2f1811.
+GRADE_DESIGNS := designs/bvct_trk_140.json:designs/bvct_trk.json designs/bvct_top_eco_140.json:designs/bvct_top_eco.json
 
 designs:
 	@for pair in $(GRADE_DESIGNS); do python3 scripts/grade_design.py $${pair#*:} 7.142 $${pair%%:*} || exit 1; done

@@ -310,7 +310,15 @@ Results on the final runs
      - At sign-off (ns)
      - Difference (ps)
      - Runs
-   * - ``bvct_trk``, 3.2
+   * - ``bvct_top``, 3.4
+     - 115.89
+     - 116.72
+     - -0.7%
+     - not recorded
+     - +0.258
+     - within 18
+     - wrap-signoff-1
+   * - ``bvct_trk``, 3.2 and 3.4
      - 65.43
      - 67.58
      - -3.2%
@@ -375,6 +383,13 @@ Results on the final runs
      - -28
      - grade-signoff-1, own-checks-7
 
+Release 3.4's top comes from the flow of commit 09f1bd0, which is release
+3.2's flow with the top's synthesis on the patched RTL, on the same
+per-layer factors (run wrap-top-1). No fit used that layout, so its figures
+check the fit as well. Its slack on global routes came within 18 ps of
+sign-off's, but the figure itself was not recorded. The partition of
+release 3.4 is release 3.2's, rebuilt byte for byte.
+
 Release 3.2's layouts come from the flow of commit 8156520, on the
 per-layer factors fitted on release 3.1's layouts (run kit-fit-2). Neither
 level of release 3.2 was fitted on, so both figures check the fit. Both
@@ -390,15 +405,15 @@ tried in a scratch run; the partition's tree built on it came to 0.226 ns of
 skew once routed, and the factor would have put the top 9.6% over its
 extraction (run kit-fit-2), so it was not taken.
 
-Release 3.3's change is routed by hand-held wiring, not by the flow, and
-the global routes of its final netlist see its pins and the length of its
-wires but not where they run. Its first routing ran new wires and tap
-branches beside the nets of release 3.2's worst path and beside the
+Release 3.3's metal-only change was routed by hand-held wiring, not by the
+flow, and the global routes of its final netlist saw its pins and the
+length of its wires but not where they ran. Its first routing ran new wires
+and tap branches beside the nets of release 3.2's worst path and beside the
 ``clk`` trunk, and the coupling took sign-off's slack 165 ps down while the
-global routes' figure stayed put: the check missed by 232 ps. The change's
-routing now keeps its wires two tracks away from the nets of every setup
-path within 0.4 ns of the start's worst and one track from the clock nets
-(run eco-top-6), and the check passes with 119 ps.
+global routes' figure stayed put, so the check missed by 232 ps. The
+change's final routing kept its wires two tracks away from the nets of every
+setup path within 0.4 ns of the start's worst and one track from the clock
+nets (run eco-top-6), and the check passed with 119 ps.
 
 Release 2.0's layouts, with the spare cells, gave -3.4% and +67 ps at the
 partition (runs trk-signoff-3 and own-checks-5, commit bbd238c) and +2.6%

@@ -297,13 +297,15 @@ of the cluster's centre, and fail where a cluster has none.
      - 5.4 to 97.5 um (9.3 to 86.8 um)
      - 1 to 6 (1 to 6)
 
-In release 3.2's partition 21 of the 25 leaves beside a cluster drive the
-spare flop alone (20 in release 3.1, 23 in release 3.0). Leaves of six sinks were not enough by
-themselves. The tree builder then grouped the lone spare flops of several
+Release 3.4's routed top also has such a leaf beside all 41 clusters (run
+wrap-signoff-1), and its partition is release 3.2's. In release 3.2's
+partition 21 of the 25 leaves beside a cluster drive the spare flop alone
+(20 in release 3.1, 23 in release 3.0). Leaves of six sinks were not enough
+by themselves. The tree builder then grouped the lone spare flops of several
 clusters under one leaf whose buffer stood up to 226 um from a cluster, and
-only 10 of the partition's 25 clusters had room. The bound of 80 um on a leaf's span gave all 25. Release
-2.1's top, with leaves of up to eight sinks, had such room beside four
-clusters only.
+only 10 of the partition's 25 clusters had room. The bound of 80 um on a
+leaf's span gave all 25. Release 2.1's top, with leaves of up to eight
+sinks, had such room beside four clusters only.
 
 Pitch and count
 ~~~~~~~~~~~~~~~
@@ -347,8 +349,8 @@ partition sets no slide, so the points over its banks stay empty.
      - 141
      - 2,256
 
-Release 3.1's and 3.2's routed levels hold the same 25 and 41 clusters
-(runs own-checks-8 and own-checks-9).
+The routed levels of releases 3.1, 3.2 and 3.4 hold the same 25 and 41
+clusters (runs own-checks-8, own-checks-9 and wrap-signoff-1).
 
 The plan estimated about 55 clusters at the top from the area of its rows.
 The grid holds two lines in the top's 416 um of rows, though, and the tables
@@ -368,21 +370,24 @@ cluster 3, and each later cluster is numbered one higher than in release
    :header-rows: 1
 
    * - Level
+     - Release 3.4 (run wrap-signoff-1)
      - Release 3.2 (run own-checks-9)
      - Release 3.1 (run own-checks-8)
      - Release 3.0 (run own-checks-7)
    * - partition
+     - release 3.2's layout
      - 104.8 um, ``u_divider.digit_stage[7].u_stage.q[34]`` to cluster 4
      - 104.4 um, ``u_multiply_variance.u_mid.q[26]`` to cluster 15
      - 106.1 um, ``u_issue.q[7]`` to cluster 1
    * - top
+     - 148.4 um, ``u_egress.eg_data[71]``
      - 148.3 um, ``u_ingress.pin_data[95]`` to cluster 8
      - 150.0 um, ``u_egress.eg_data[129]`` to cluster 8
      - 148.1 um, ``u_ingress.pin_data[167]`` to cluster 7
 
 The top's farthest register lay exactly on the pitch of 150 um in release
-3.1, and lies 1.7 um inside it in release 3.2; the floorplan check passes
-both.
+3.1, 1.7 um inside it in release 3.2 and 1.6 um inside it in release 3.4.
+The floorplan check passes all three.
 
 A grid rounded to the nearest count (23 x 3 at the top) put its outer lines
 in the lanes and in the band along the tables, gave 35 clusters and left the
@@ -465,8 +470,9 @@ crossing (run own-checks-9); on release 3.1's it was 34, with 29, 9 and 5
 top it was 33 of 41, with 15 near the ring crossing (run
 own-checks-7), and on release 2.0's 33 of 40 (run own-checks-5). The
 floorplan check counts the reach again on every placed and routed top and
-fails where a kind falls short of the need. The table gives the spares of
-the clusters within reach by kind.
+fails where a kind falls short of the need. It passed on release 3.4's
+routed top (run wrap-signoff-1), whose counts that run does not record. The
+table gives the spares of the clusters within reach by kind.
 
 .. list-table:: Spares within reach on the routed top against the need
    (runs own-checks-9, own-checks-8 and own-checks-7)
@@ -541,17 +547,31 @@ ordinary cells, and every spare of both levels is unused in releases 3.0,
 their own cluster, so a new register made from one needs no clock pair and
 no clock edit.
 
-Release 3.3 is the first change on the clocked spares. It builds
-``LAST_ORDER_ERROR`` from 78 spares in 14 clusters of release 3.2's routed
-top (run eco-top-5). The stage measures each spare flop's arrival at the
-slow and fast corners and uses only flops 10 ps or more inside the core
-registers' window; each keeps its own leaf, and the stage stops on any
-clock net edit as on any cell change. The library's clock-pair path for
-tied spares is gone. On the changed top 33 clusters still lie within reach,
-with 20 flops, 44 MUX2, 65 NAND2, 54 NOR2, 41 inverters and 32 NAND3 unused
-among them against the need above, and every cluster keeps a leaf with room
-(runs own-checks-10 and own-checks-11). The Bitterling-VCT integration notes, section "Spare
-cells", give the spares used and left at both levels.
+Release 3.3 (commit e2f1811) was the first change on the clocked spares. It
+built ``LAST_ORDER_ERROR`` from 78 spares in 14 clusters of release 3.2's
+routed top (run eco-top-5) with the metal-only ECO library
+(``flow/lib/metal_eco.tcl`` and its procedures). The stage measured each
+spare flop's arrival at the slow and fast corners and used only flops 10 ps
+or more inside the core registers' window. Each kept its own leaf, and the
+stage stopped on any clock net edit as on any cell change. Its hand-off
+carried a spare map and a list of the changed masks.
+
+Release 3.4 lays the top out again from the patched RTL, release 3.3's
+register with the mend of the sequencer, and uses no spare at either level,
+so every spare is unused again. The metal-only ECO library and release
+3.3's change are not part of the build or CI. Their files stay in the tree:
+
+* the change scripts in ``flow/eco/`` and the spare map
+  ``eco/spare_map.txt``
+* the library and its routing and checks, ``flow/lib/metal_eco.tcl``,
+  ``metal_eco_check.tcl``, ``eco_route.tcl``, ``eco_spares.tcl`` and
+  ``held_wires.py``
+* the scripts that drew and measured the change, ``scripts/eco_image.tcl``,
+  ``leaf_arrivals.tcl`` and ``tapped_paths.tcl``
+
+They run from the Makefile of commit e2f1811, from which release 3.3
+rebuilds. The Bitterling-VCT integration page, section "Spare cells", gives
+the spares at both levels.
 
 Pictures
 ~~~~~~~~
@@ -560,7 +580,7 @@ Pictures
 highlighted, into ``doc/images/bvct_trk_spares.png`` and
 ``doc/images/bvct_top_spares.png``. The pictures below show release 3.2's
 routed levels (run grade-signoff-3), the top with the slid cluster beside
-table 1.
+table 1. The top's picture has not been drawn again for release 3.4.
 
 .. image:: images/bvct_trk_spares.png
    :width: 50%
@@ -621,7 +641,7 @@ build, with ``IMAGE`` naming the picture and ``QT_QPA_PLATFORM=offscreen``.
 Results at placement
 --------------------
 
-Releases 3.0 to 3.2 are placed at 7.142 ns. The placement stage gives the
+Releases 3.0 to 3.4 are placed at 7.142 ns. The placement stage gives the
 SRAM clock pins no lead while the clocks are ideal, so every SRAM read shows
 0.84 ns less than it will have, and on the partition its report gave -0.197
 ns in releases 3.0 and 3.1 and -0.195 ns in release 3.2. ``make
@@ -632,16 +652,19 @@ release 3.0's placements (run speed-place-1) and not on later ones.
    :header-rows: 1
 
    * - Level
-     - Release 3.2: placement stage's worst setup slack at 7.142 ns, no SRAM
-       lead (run grade-signoff-3), and utilization with the spares (without)
+     - Release 3.4: placement stage's worst setup slack at 7.142 ns, no SRAM
+       lead (run wrap-top-1), and utilization with the spares (without)
+     - Release 3.2: the same (run grade-signoff-3)
      - Release 3.1: the same (run grade-signoff-2)
      - Release 3.0: worst setup slack with the SRAM lead applied, and
        utilization (run own-checks-7)
    * - partition
+     - release 3.2's placement
      - -0.195 ns, a bank read without its lead; 55.8% (54.9%)
      - -0.197 ns; 55.8% (54.9%)
      - +0.482 ns, 54.1% (53.2%)
    * - top
+     - -0.189 ns; 18.3% (17.6%)
      - -0.189 ns; 18.0% (17.4%)
      - -0.188 ns; 18.2% (17.5%)
      - +0.638 ns, 17.8% (17.1%)
@@ -879,6 +902,10 @@ fails on a report of another period.
 Results after routing
 ---------------------
 
+Release 3.4's partition is release 3.2's, rebuilt byte for byte from the
+same inputs (DEF sha256 ``4b2ac921...``, run wrap-top-1), so the figures of
+release 3.2 below are those of the current partition.
+
 .. list-table:: Routed partition, release 3.2 (runs grade-signoff-3 and
    own-checks-9) and release 3.1 (runs grade-signoff-2 and own-checks-8)
    :header-rows: 1
@@ -988,13 +1015,14 @@ early nets run 886 to 1,133 um from table 0, so within 800 um only two nets
 near the root (0.21 and 0.39 ns) arrived early enough, and the best branch
 led by 1.784 ns. With the reach at 1,200 um table 0 hangs on an
 ``sg13g2_buf_4`` at 0.75 of the way along ``clknet_8_0__f_clk`` and leads by
-0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). In release 3.2 the
-clock stage builds leads of 0.775 and 0.823 ns, and on the routed top the
-tables lead by 0.765 and 0.753 ns at the slow corner (runs grade-signoff-3
-and own-checks-9). Release 3.1's clock stage built 0.840 ns for both, which
-came out at 0.814 and 0.813 ns once routed (run own-checks-8), and release
-3.0's built 0.827 and 0.838 ns, which came out at 0.746 and 0.794 ns (run
-own-checks-7).
+0.857 ns, and table 1 leads by 0.833 ns (run top-cts-5). On release 3.4's
+routed top the tables lead by 0.753 and 0.830 ns at the slow corner (run
+wrap-signoff-1). In release 3.2 the clock stage built leads of 0.775 and
+0.823 ns, and on the routed top the tables led by 0.765 and 0.753 ns (runs
+grade-signoff-3 and own-checks-9). Release 3.1's clock stage built 0.840 ns
+for both, which came out at 0.814 and 0.813 ns once routed (run
+own-checks-8), and release 3.0's built 0.827 and 0.838 ns, which came out
+at 0.746 and 0.794 ns (run own-checks-7).
 
 Two settings of the placement change at this stage. The lanes that held the
 broadcast and return registers are released, because the legalizer keeps
@@ -1026,6 +1054,8 @@ first balances ``clk`` on the extracted routes as the partition's does
 (``flow/lib/skew.tcl``), to 0.16 ns at the slow corner: on release 3.1's
 routed top one buffer took the check's 0.204 ns to 0.105 ns, and release
 3.2's top came to 0.139 ns at the ECO and needed none (run clock-skew-1).
+Release 3.4's top was within the target at the ECO as well, and the step
+resized nothing (run wrap-top-1).
 It then pads each table and partition input within 0.1 ns of its hold time
 with a delay cell, and found none on release 2.0's layout. The final GDS holds the
 top's own layout, the kit's cells, the table SRAMs and four placements of
@@ -1075,46 +1105,47 @@ its figures as it runs and exits with 1 on a miss.
        other for over 50 um where one of them is wider than 5 um
      - 5 um
 
-.. list-table:: Clocks of release 3.2's routed top, slow corner (run
-   own-checks-9), release 3.1's in brackets (run own-checks-8)
+.. list-table:: Clocks of release 3.4's routed top, slow corner (run
+   wrap-signoff-1), release 3.2's in brackets (run own-checks-9)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - ``clk`` registers, mean, earliest and latest insertion delay
-     - 2.546, 2.490 and 2.614 ns (2.424, 2.333 and 2.537 ns)
+     - 2.735, 2.675 and 2.818 ns (2.546, 2.490 and 2.614 ns); mean 1.229 ns
+       at the fast corner
      - 3 ns
    * - ``clk`` skew
-     - 0.124 ns (0.204 ns, a miss); 0.123 ns at the fast corner (0.122 ns)
+     - 0.143 ns (0.124 ns); at the fast corner not recorded (0.123 ns)
      - 0.2 ns
-   * - ``ring_clk`` skew
-     - 0.013 ns (0.018 ns)
-     - 0.2 ns
+   * - ``ring_clk`` insertion delay and skew
+     - 0.905 ns, 0.037 ns (skew 0.013 ns)
+     - 0.2 ns skew
    * - Partition taps, and partition registers from the views
-     - 1.055 to 1.063 ns, and 1.539 to 1.540 ns (1.080 to 1.127 ns, and
-       1.374 to 1.426 ns)
+     - taps not recorded, and 1.539 to 1.540 ns from release 3.2's views
+       (1.055 to 1.063 ns, and 1.539 to 1.540 ns)
      -
    * - Partitions against lanes (``u_trk0`` to ``u_trk3``)
-     - +0.038, +0.047, +0.055 and +0.090 ns (+0.062, +0.085, +0.063 and
-       +0.063 ns)
+     - +0.042 to +0.078 ns (+0.038, +0.047, +0.055 and +0.090 ns)
      - 0.15 ns
    * - Table leads
-     - 0.765 and 0.753 ns, 0.347 and 0.317 ns at the fast corner (0.814 and
-       0.813 ns, 0.382 and 0.358 ns)
+     - 0.753 and 0.830 ns, 0.352 and 0.418 ns at the fast corner (0.765 and
+       0.753 ns, 0.347 and 0.317 ns)
      - 0.84 +- 0.1 ns
 
-Release 3.1's ``clk`` skew missed the bound by 4 ps. Its latest registers
-were those of ``u_ingress.entry_0``, behind a five-stage gated branch, and
-its earliest the 22 pointer registers of the header line
-(``u_sequencer.u_header_line.select``) on the free clock, but the free
-clock's own leaves spread over 0.19 ns (run clock-skew-1). Trees of named
-buffers, or of inverters and buffers, came out wider or overflowed the global
-route, and tighter bounds gave the same tree (run top-cts-7). Release 3.2
-keeps the tree builder's choice and balances the routed tree in the ECO
-stage; its tree came to 0.139 ns at the ECO, under the step's 0.16 ns, and
-0.124 ns in the check. Table 1's lead of 0.753 ns lies 13 ps inside the
-lead's lower bound.
+Release 3.1's ``clk`` skew missed the bound by 4 ps (0.204 ns, run
+own-checks-8). Its latest registers were those of ``u_ingress.entry_0``,
+behind a five-stage gated branch, and its earliest the 22 pointer registers
+of the header line (``u_sequencer.u_header_line.select``) on the free clock,
+but the free clock's own leaves spread over 0.19 ns (run clock-skew-1).
+Trees of named buffers, or of inverters and buffers, came out wider or
+overflowed the global route, and tighter bounds gave the same tree (run
+top-cts-7). Release 3.2 keeps the tree builder's choice and balances the
+routed tree in the ECO stage. Its tree came to 0.139 ns at the ECO, under
+the step's 0.16 ns, and 0.124 ns in the check. Table 0's lead of 0.753 ns in
+release 3.4 lies 13 ps inside the lead's lower bound, as table 1's did in
+release 3.2.
 
 On release 3.2's top the clock stage put an ``sg13g2_buf_2`` beside each
 partition's tap. On release 3.1's it put an ``sg13g2_buf_1`` beside the taps
@@ -1122,52 +1153,73 @@ of ``u_trk0`` and ``u_trk1`` and an ``sg13g2_buf_4`` beside those of
 ``u_trk2`` and ``u_trk3``. In release 2.0 the ``clk`` skew was 0.157 ns and
 the partitions lay -0.112 to -0.073 ns from their lanes (run own-checks-5).
 
-.. list-table:: Routed top, release 3.2 (runs grade-signoff-3 and
-   own-checks-9) and release 3.1 (runs grade-signoff-2 and own-checks-8)
+.. list-table:: Routed top, release 3.4 (run wrap-signoff-1), release 3.2
+   (runs grade-signoff-3 and own-checks-9) and release 3.1 (runs
+   grade-signoff-2 and own-checks-8)
    :header-rows: 1
 
    * - Figure
+     - Release 3.4
      - Release 3.2
      - Release 3.1
    * - Worst setup slack, ``func``, slow corner
+     - +1.253 ns at 120 MHz, +0.258 ns at 140 MHz
      - +1.472 ns at 120 MHz, +0.281 ns at 140 MHz
      - +1.572 ns at 120 MHz, +0.381 ns at 140 MHz
    * - Worst setup slack, ``shift``, slow corner
+     - not recorded
      - +20.619 ns
      - +20.945 ns
    * - Worst hold slack, fast corner, both grades
+     - +0.063 ns
      - +0.082 ns
      - +0.097 ns
    * - Router markers, DRC and LVS faults
      - 0
      - 0
+     - 0
    * - Channels
+     - 30.24 um between partitions
      - 30.24 um between partitions, 29.76 um between the tables
      - the same
    * - Closest TopMetal2 run beside a wide line
+     - 5.62 um
      - 7.18 um, over 68 runs
      - 6.82 um, over 68 runs
    * - Placed cells, of which spares
+     - 10,840, 656
      - 10,856, 656
      - 10,755, 656
    * - Utilization with the spares, routed
+     - not recorded
      - 19.1%
      - 19.1%
    * - Signal wire and vias
+     - 1,189.2 mm, vias not recorded
      - 1,174.1 mm, 82,736
      - 1,203.8 mm, 82,254
    * - Clock latency and skew, sign-off
+     - not recorded
      - 2.484 ns, 0.132 ns
      - 2.372 ns, 0.202 ns
    * - Static IR drop, 120 / 140 MHz
+     - 0.052% / 0.061%
      - 0.052% / 0.060%
      - 0.051% / 0.059%
    * - Capacitance on global routes against OpenRCX
+     - 115.89 pF against 116.72 pF (-0.7%)
      - 112.79 pF against 113.76 pF (-0.9%)
      - 120.46 pF against 116.53 pF (+3.4%)
    * - Worst setup slack on global routes against sign-off
+     - within 18 ps of +0.258 ns at 140 MHz
      - +0.339 ns against +0.281 ns at 140 MHz (+58 ps)
      - +0.238 ns against +0.381 ns at 140 MHz (-143 ps)
+
+Sign-off counts 5,312 synthesized cells in release 3.4's top. Its power
+recovery resized 183 scan flops to drive 1, for 0.138 mW at the typical
+corner, and took the flow's setup slack at 140 MHz from +0.475 to
++0.135 ns, within the route margin (run wrap-top-1). The worst path of
+release 3.4's sign-off was not recorded.
 
 In release 3.2 the worst setup path at both grades runs from the ingress's
 ``header_buffered`` register into the broadcast registers of ``u_trk0``'s
@@ -1177,7 +1229,7 @@ the worst path ran from the core reset synchronizer (``u_core_reset.stage2``)
 into the ``rst_n`` pin of ``u_trk3``, since the partition's reset also clears
 the row pointer of ``u_divided`` (run grade-signoff-2). In release 3.0 the worst path ran from
 table 0's clock through its read into ``u_qr_table.capture_0`` (run
-grade-signoff-1).
+grade-signoff-1). The picture shows release 3.4's routed top.
 
 .. image:: images/bvct_top_route.png
    :width: 100%
@@ -1213,12 +1265,13 @@ that ECO stay in the flow as a library for later all-layer changes.
 
 Run the stage with the place-and-route tool, with ``LEVEL``, ``BUILD``,
 ``START`` and ``EDITS`` set. The procedures create new cells and legalize
-them, so they serve all-layer changes only and take no spare cell. The
-metal-only ECO library, which moves no cell, is described under `Using the
-spares`_. Release 1.1's ECO, run again with
-this library, gave a database identical byte for byte to release 1.1's. The
-Bitterling-VCT specification, section "Releases", gives the history of the
-releases, and runs eco-top-3 and eco-signoff-1 record release 1.1's ECO.
+them, so they serve all-layer changes only and take no spare cell. Release
+1.1's ECO, run again with this library, gave a database identical byte for
+byte to release 1.1's. The Bitterling-VCT specification, section
+"Releases", gives the history of the releases, and runs eco-top-3 and
+eco-signoff-1 record release 1.1's ECO. The metal-only ECO library, which
+moves no cell, is described under `Using the spares`_ and runs from the
+Makefile of commit e2f1811.
 
 Project checks
 --------------
@@ -1230,8 +1283,9 @@ with the partition's own netlist and extraction in place of its timing
 views. The fourth runs the testbench with a checker bound into the drift and
 noise table, which fails a run when a table SRAM is read other than for a
 prefetch read of the active table, a fault that no port shows. It runs every
-bench run on the RTL of both design descriptions, ``design.json`` at
-8.333 ns and ``designs/bvct_top_140.json`` at 7.142 ns.
+bench run on the patched RTL of both design descriptions,
+``designs/bvct_top_eco.json`` at 8.333 ns and
+``designs/bvct_top_eco_140.json`` at 7.142 ns.
 ``make project-checks`` runs all four, and ``make scan-shift``,
 ``make reset-xcheck``, ``make flat-timing`` and ``make table-reads`` run them
 one at a time. Each prints its progress and figures, ends with a PASS or
@@ -1266,9 +1320,10 @@ rising edge of each clock on, it checks ``in_ready`` and ``eg_valid`` in
 every ``clk`` cycle and ``ring_out_valid`` in every ``ring_clk`` cycle,
 over 4,000 ``clk`` cycles that include the initialization, one whole sweep
 and most of a second.
-It runs on the RTL of the design description and on the final netlists of
-both levels, at both ``clk`` periods (``XCHECK_PERIODS``). A run in which no word leaves or no ring request is answered
-fails too, so that an idle design cannot pass.
+It runs on the patched RTL of the design description and on the final
+netlists of both levels, at both ``clk`` periods (``XCHECK_PERIODS``). A run
+in which no word leaves or no ring request is answered fails too, so that an
+idle design cannot pass.
 
 The flat timing check, ``scripts/flat_timing.tcl``, links the top's final
 netlist with the partition's for the four instances. It reads the top's
@@ -1310,46 +1365,67 @@ each group and the ten worst endpoints of each to
      - the final netlists
      - netlists that the simulations read instead
    * - ``XCHECK_DESIGN``
-     - ``design.json``
+     - ``designs/bvct_top_eco.json``
      - design description whose RTL the reset check reads
    * - ``XCHECK_PERIODS``
      - ``8.333 7.142``
      - the ``clk`` periods of the reset check
    * - ``TABLE_READS_DESIGNS``
-     - ``design.json designs/bvct_top_140.json``
+     - ``designs/bvct_top_eco.json designs/bvct_top_eco_140.json``
      - design descriptions whose RTL and period the table read check runs
 
-.. list-table:: Project checks on release 3.1's routed levels (run
-   own-checks-8), release 3.0's in brackets (run own-checks-7)
+.. list-table:: Project checks on the routed levels of release 3.4 (run
+   wrap-signoff-1) and release 3.1 (run own-checks-8), release 3.0's in
+   brackets (run own-checks-7)
    :header-rows: 1
 
    * - Check
-     - Result
+     - Release 3.4
+     - Release 3.1
    * - Scan chains of ``bvct_trk``
+     - release 3.2's partition, 2,994 flops on its eight chains
      - chains 0 to 2 and 4 to 6 of 374 flops, chains 3 and 7 of 375 (373
        and 374), each shifts through, the spare flops left out by name
    * - Scan chains of ``bvct_top``
+     - ``clk`` chains 0 to 2 and 4 to 6 of 1,795 flops, 3 and 7 of 1,799,
+       and a ``ring_clk`` chain of 166, each shifts through
      - ``clk`` chains 0 and 4 of 1,792 flops, 1, 2, 5 and 6 of 1,793, 3 and
        7 of 1,797 (1,786 and 1,790), and a ``ring_clk`` chain of 166, each
        shifts through
    * - X on control outputs, RTL and final netlists
+     - none, at 8.333 and 7.142 ns
      - none, at 8.333 and 7.142 ns (8.333 ns only)
    * - Table reads, the bench on the RTL
+     - no read outside a prefetch of the active table, the bench's 12 runs
+       at 8.333 and 7.142 ns
      - no read outside a prefetch of the active table, at 8.333 and
        7.142 ns (8.333 ns only)
    * - Flat worst setup slack, ``func``, slow and fast corners
+     - +0.136 ns at 7.142 ns and +1.029 ns at 8.333 ns at the slow corner,
+       the fast corner not recorded
      - +0.176 ns and +2.552 ns at 7.142 ns, +1.364 ns and +3.743 ns at
        8.333 ns (+0.366, +2.563, +1.557 and +3.754 ns)
    * - Flat worst setup slack, ``shift``, slow and fast corners
+     - +20.825 ns at the slow corner, the fast corner not recorded
      - +19.614 ns, +21.435 ns (+17.245 ns, +21.092 ns)
-   * - Flat worst hold slack, both modes, slow and fast corners
-     - +0.295 ns, +0.093 ns, at both periods (+0.287 ns, +0.082 ns)
+   * - Flat worst hold slack, fast corner
+     - +0.063 ns
+     - +0.093 ns at both periods (+0.082 ns), +0.295 ns at the slow corner
+       (+0.287 ns)
    * - Flat worst port slack at 7.142 ns, slow corner
+     - ingress inputs +1.814 ns, ``in_ready`` and egress outputs +1.525 ns,
+       the ring ports not recorded
      - ingress inputs +2.042 ns, ``in_ready`` and egress outputs +1.478 ns,
        ring inputs +20.944 ns, ring outputs +21.052 ns (+2.121, +1.631,
        +20.502 and +19.947 ns)
    * - Floorplan check on both routed levels
      - all targets met
+     - all targets met
+
+In release 3.4 the flat worst ``func`` setup path at both periods runs from
+the last flop of chain 2 in ``u_trk3`` (``u_trk3/u_issue.q[64]``) to the
+port ``scan_out[2]``, which the scan ports' budget of a quarter period
+holds in ``func`` as well.
 
 Every mode and corner passed at both periods. In release 3.1 the flat worst
 setup path at 7.142 ns lies inside ``u_trk1``, from the divider's gain

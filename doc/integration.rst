@@ -7,48 +7,61 @@ partition ``bvct_trk``, 14 SRAMs in all, and runs at 120 MHz or 140 MHz on
 IHP SG13G2. Each figure on this page names the run that gave it, and the
 runs are recorded under ``runs/``.
 
-Release 3.3
+Release 3.4
 -----------
 
-Release 3.3 is release 3.2 with one more register, ``LAST_ORDER_ERROR`` at
-0x09, which gives the tone, slot and flags of the most recent order error
-(the interface page, section "Last order error"). It was made as a
-metal-only change from 78 spare cells of release 3.2's routed top. Every
-cell stands where it stood, with its master, and only Metal1 to Metal3 and
-Via1 to Via2 changed (runs eco-top-5 and eco-top-6). The partition, its views, the outline,
-the pins, the port budgets and both speed grades are release 3.2's, and the
-hand-off lists the changed masks and the spare map.
+Release 3.4 is release 3.3 with a mend of the sequencer. In release 3.3 a
+new sweep whose first word fell in tone group 127, after a swap taken at the
+first update of group 127, was updated with the old table's Q and R. The
+mend marks the current group as the old table's, so that such a word
+fetches its group from the new table, as the interface page gives in
+section "Drift and noise tables" (run wrap-bench-1). It adds five
+flip-flops, ``cur_old`` in the sequencer and ``tag_old`` in each of the four
+broadcast sets.
 
-The figures of release 3.3 come from the sign-off of the six configurations
-and the project checks on the changed top at both grades (runs
-eco-signoff-4 and own-checks-11). Run release-9 records the release bars
-and the rebuild from a clean checkout. All six configurations give SIGNOFF
-PASS with the release bars, and every project check passes: release 3.3 is
-signed off.
+Release 3.4 is not a metal-only change. The top is laid out again by the
+normal flow from the patched RTL, which is release 3.3's RTL with the mend
+(run wrap-top-1). The partition is release 3.2's, rebuilt byte for byte from
+the same inputs. No spare cell of either level is used. The outline, the
+pins, the port budgets and both speed grades are those of the earlier
+releases.
 
-What changed for the chip since release 3.2:
+The figures of release 3.4 come from the sign-off of the four
+configurations (``bvct_trk``, ``bvct_trk_140``, ``bvct_top_eco`` and
+``bvct_top_eco_140``) and the project checks on the new top at both grades
+(run wrap-signoff-1). All four configurations give SIGNOFF PASS, and every
+project check passes. That run's bench lacks the test ``swap_wrap_first``.
+Run release-10 rebuilds the release from a clean checkout and repeats every
+check with that test, and its result is not yet recorded.
 
-* Reads of 0x09 return the position of the last order error instead of 0.
-  Nothing else at the ports differs.
-* The top's masks Metal1, Metal2, Metal3, Via1 and Via2 changed; every
-  base layer and every layer from Via3 up is release 3.2's.
-* The top's worst setup path at 140 MHz has +0.229 ns (+0.281 ns in
-  release 3.2). It runs from the header register ``pin_data[170]`` through
-  the net that carries ``pin_error``, which the change taps, into
-  ``u_trk3``'s lane. Release 3.2's worst path, from ``header_buffered`` into
-  ``u_trk0``'s lane, has +0.261 ns: the new wires keep two tracks away from
-  the nets of every near-critical path. Hold at the fast corner is
-  +0.081 ns (+0.082 ns).
-* The block takes 152.21 mW at 120 MHz and 177.12 mW at 140 MHz on
-  the workload (152.17 and 177.08 mW).
-* Scan chains 1 to 5 of the top are longer by the 13 new registers (see
-  `Test mode`_), and the clock arrivals at the ports are unchanged, since no
-  clock net was edited.
-* 13 of the top's 41 spare flops and 65 of its other spares are used (see
-  `Spare cells`_). The partitions' spares have not been used.
+What changed for the chip since release 3.3:
+
+* After a swap taken at the first update of group 127, a new sweep whose
+  first word falls in group 127 uses the new table's Q and R. Nothing else
+  at the ports differs.
+* The top is a new layout, built from its RTL like release 3.2's, so take
+  every view of the top from release 3.4's hand-off. The hand-off carries
+  no spare map and no list of changed masks.
+* The top's worst setup slack at the slow corner is +1.253 ns at 120 MHz
+  and +0.258 ns at 140 MHz (+1.420 and +0.229 ns in release 3.3). Hold at
+  the fast corner is +0.063 ns (+0.081 ns).
+* The block takes 152.37 mW at 120 MHz and 177.31 mW at 140 MHz on the
+  workload (152.21 and 177.12 mW).
+* The clock trees of the top are new, so the clock arrivals and the scan
+  chains' lengths differ (see `Clocks`_ and `Test mode`_).
+* No spare is used at either level (see `Spare cells`_).
 
 Earlier releases
 ----------------
+
+Release 3.3 (commit e2f1811) added ``LAST_ORDER_ERROR`` at 0x09, which
+gives the tone, slot and flags of the most recent order error (the
+interface page, section "Last order error"). It was made as a metal-only
+change from 78 spare cells of release 3.2's routed top, with every cell in
+place and only Metal1 to Metal3 and Via1 to Via2 changed (runs eco-top-5
+and eco-top-6). Its hand-off carried a spare map and a list of the changed
+masks. Its layout is rebuilt from that commit, whose Makefile holds the
+metal-only change's steps.
 
 Release 3.2 (commit 62f2105) laid out release 3.1's RTL again with the
 kit's wire values fitted layer by layer and a clock skew balance on the
@@ -89,10 +102,10 @@ Views
 
 ``make handoff`` writes the views of both levels from their signed-off
 databases into ``build/handoff/bvct_top/`` and ``build/handoff/bvct_trk/``.
-Both grades use the same views but for the functional constraints, and run
-release-5 records the hand-off built from a clean checkout. Use the top's
-views to place the block. The partition's views are there for a flat check
-of the hierarchy.
+The hand-off of release 3.4 holds release 3.4's top and release 3.2's
+partition, and its manifest gives release 3.4. Both grades use the same
+views but for the functional constraints. Use the top's views to place the
+block. The partition's views are there for a flat check of the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +151,7 @@ The block is 3,460.32 um wide and 1,701.00 um high, with its long side south
 (run top-signoff-6, as in release 1.1). The outline is frozen, as the
 specification gives in section "Outlines and RTL freeze". The four partitions
 stand in a row along the north edge, ``u_trk0`` to ``u_trk3`` from west to
-east, and the strip of top-level logic lies below them. Release 3.2 keeps the
+east, and the strip of top-level logic lies below them. Release 3.4 keeps the
 outline and the pin plan of the earlier releases.
 
 Signal pins lie on the south and west edges only. Each is 0.20 um wide and
@@ -264,37 +277,38 @@ Sign-off gives the power of each grade on the testbench's workload at the
 typical corner. The top's figure takes in its four partitions. Plan your
 supply for the grade you run.
 
-.. list-table:: Power on the workload (runs eco-signoff-4 and grade-signoff-3)
+.. list-table:: Power on the workload (run wrap-signoff-1)
    :header-rows: 1
 
    * - Level
      - 120 MHz
      - 140 MHz
      - Specification's goal, 120 / 140 MHz
-     - Release 3.2, 120 / 140 MHz, and release 3.1 (run grade-signoff-2)
+     - Release 3.3, 120 / 140 MHz (run eco-signoff-4)
    * - ``bvct_top``, whole block
-     - 152.21 mW
-     - 177.12 mW
+     - 152.37 mW
+     - 177.31 mW
      - 165.7 / 193.1 mW
-     - 152.17 / 177.08 mW, 155.31 / 180.73 mW
+     - 152.21 / 177.12 mW
    * - ``bvct_trk``, each
      - 33.72 mW
      - 39.24 mW
      - 36.9 / 43.0 mW
-     - 33.72 / 39.24 mW, 34.46 / 40.10 mW
+     - the same
    * - of which the clock tree, each partition
      - 4.80 mW
      - 5.59 mW
      -
-     - 5.29 / 6.16 mW
+     - the same
    * - of which the three banks, each partition
      - 11.65 mW
      - 13.54 mW
      -
-     - 11.65 / 13.54 mW
+     - the same
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out.
+The partition's split into clock tree and banks is that of run
+grade-signoff-3. The activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 TopMetal2
 ~~~~~~~~~
@@ -307,9 +321,10 @@ is wider than 5 um and they run side by side for over 50 um. Every strap is
 wider than 5 um, so the rule applies beside each of them. The router is kept
 out of TopMetal2 for 3 um beside each strap and adds the layer's own 2 um of
 spacing to that blockage. The project's TopMetal2 spacing script holds every
-signal wire beside a strap to 5 um in ``make signoff``. On release 3.2's
-layout the closest is 7.18 um away over 68 runs (run own-checks-9), against
-6.82 um over 68 runs in release 3.1 and 5.62 um over 74 runs in release 3.0.
+signal wire beside a strap to 5 um in ``make signoff``. On release 3.4's
+layout the closest is 5.62 um away (run wrap-signoff-1). On release 3.2's
+layout, which release 3.3 kept, it was 7.18 um over 68 runs (run
+own-checks-9).
 
 For the chip this means:
 
@@ -329,38 +344,31 @@ counted from its TopMetal2 straps, and 1.5% to each partition, counted from
 its own TopMetal1 pins. Sign-off measures each level with ideal supplies on
 those pins and the power of the workload.
 
-Release 3.3 changes no supply wire, and its top's drop is 0.052% at
-120 MHz and 0.060% at 140 MHz, the worse rail (run eco-signoff-4).
-
-.. list-table:: Static IR drop of release 3.2 (run grade-signoff-3)
+.. list-table:: Static IR drop of release 3.4 on the worse rail (run
+   wrap-signoff-1, the partition's run grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - Counted from
      - Limit
-     - ``VDD``, 120 MHz
-     - ``VSS``, 120 MHz
-     - ``VDD``, 140 MHz
-     - ``VSS``, 140 MHz
+     - 120 MHz
+     - 140 MHz
+     - Release 3.3, 120 / 140 MHz (run eco-signoff-4)
    * - top
      - 34 ``VDD`` and 33 ``VSS`` straps on TopMetal2
      - 1.5%
      - 0.052%
-     - 0.047%
-     - 0.060%
-     - 0.055%
+     - 0.061%
+     - 0.052% / 0.060%
    * - partition
      - 11 ``VDD`` and 10 ``VSS`` straps on TopMetal1
      - 1.5%
      - 0.051%
-     - 0.046%
      - 0.059%
-     - 0.053%
+     - the same
 
-Added, the two levels drop 0.103% on ``VDD`` and 0.093% on ``VSS`` at
-120 MHz and 0.120% and 0.109% at 140 MHz, against the block's 3%. In release
-3.1 the top dropped 0.051% on ``VDD`` and the partition 0.067% at 120 MHz
-(run grade-signoff-2).
+Added, the two levels drop at most 0.103% at 120 MHz and 0.120% at
+140 MHz, against the block's 3%.
 
 The two levels take the whole 3% between them, and none of it is set aside
 for the chip. The measurement holds every strap at the ideal supply along its
@@ -379,7 +387,7 @@ overlap by 5 nm on that rail, 0.9 um west of the strap stack. The analysis
 merges rail and tabs into one polygon and slices it, and the 5 nm slice
 becomes a link of 24 ohm in series with the whole 59 um stub. With
 ``input3349`` moved one site west, the same analysis gives 0.044% again.
-The layouts of releases 3.0 to 3.2 are new, and they have not been examined
+The top's layouts from release 3.0 on are new, and none has been examined
 for such an overlap.
 
 Clocks
@@ -394,17 +402,32 @@ Inside the block ``clk`` runs along a trunk to the four partitions' clock
 pins and through a tree to the strip's registers, and ``ring_clk`` has a tree
 of its own at the west end. The partitions' registers are balanced against
 the registers south of them, as the Bitterling-VCT floorplan page gives in
-section "Top clock and routing". The ``clk`` tree of the strip has 2,352
+section "Top clock and routing". The ``clk`` tree of the strip has 2,392
 registers and 41 spare flops among its sinks, and the ``ring_clk`` tree 166
 registers. The top's timing views give the insertion delay of each clock
-pin at each corner. In release 3.2 sign-off gives ``clk`` a latency of
-2.484 ns at the slow corner, a skew of 0.132 ns and a slew of 66.0 ps, and
-``ring_clk`` a latency of 0.590 ns. Each partition's registers lie +0.038 to
-+0.090 ns from the registers of its lanes (runs grade-signoff-3 and
-own-checks-9). Release 3.3 edits no clock net: its 13 new registers are spare
-flops that were already ``clk`` sinks, and with them counted the top's
-registers spread over 0.125 ns (run own-checks-11). The trees are new, so release 3.1's figures (2.372 ns, 0.202
-ns and 0.740 ns) do not carry over.
+pin at each corner.
+
+.. list-table:: Clocks of release 3.4's top (run wrap-signoff-1)
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` registers, mean insertion delay
+     - 2.735 ns (earliest 2.675 ns, latest 2.818 ns)
+     - 1.229 ns
+   * - ``clk`` skew
+     - 0.143 ns (limit 0.20 ns)
+     -
+   * - ``ring_clk`` registers, insertion delay and skew
+     - 0.905 ns, 0.037 ns
+     -
+   * - Partitions' registers against the registers of their lanes
+     - +0.042 to +0.078 ns
+     -
+
+The top's trees are new in release 3.4, so the arrivals of releases 3.2
+and 3.3 do not carry over.
 
 To your tree each clock pin is a sink whose registers are reached this
 insertion delay later. Balance the chip's registers that exchange data with the
@@ -472,12 +495,11 @@ on the partition's timing views, where they are hidden. The project's flat
 timing check takes the same mean. Each budget in the resolved SDC of the
 hand-off names its reference register with ``-reference_pin``, so a timing
 run of the chip takes the arrival from the block's netlist and extraction.
-The arrivals differ from release 3.1's, because the clock trees are new, so
-take them from release 3.2's netlist and extraction. With the chip's side
-at these budgets, the flat timing of release 3.2 leaves at the slow corner
-+1.991 ns on the ingress inputs and +1.515 ns on ``in_ready`` and the egress
-outputs at 7.142 ns, and +3.182 ns and +2.706 ns at 8.333 ns. The ring
-inputs and outputs leave +20.985 ns and +20.882 ns (run own-checks-9).
+The arrivals differ from release 3.3's, because the top's clock trees are
+new, so take them from release 3.4's netlist and extraction. With the chip's
+side at these budgets, the flat timing of release 3.4 leaves +1.814 ns on
+the ingress inputs and +1.525 ns on ``in_ready`` and the egress outputs at
+7.142 ns and the slow corner (run wrap-signoff-1).
 
 When you time the block in the chip, count every port delay from the clock at
 the block's clock pin plus the arrival at the reference register for the
@@ -546,27 +568,24 @@ The nine chains run from ``scan_in[i]`` to ``scan_out[i]`` on the west edge.
 Each ``clk`` chain passes through its segment of the strip and then through
 the matching chain of ``u_trk0`` to ``u_trk3`` in turn. Chain 8 runs on
 ``ring_clk`` through the strip's 166 ``ring_clk`` flip-flops alone. The
-strip's ``clk`` flip-flops, the clip flags' registers and release 3.3's 13
-registers among them, are split among the eight ``clk`` chains by location,
-and each partition holds 2,994 flip-flops on its eight chains. In release
-3.3 the ``clk`` chains 0 to 7 hold 1,792, 1,796, 1,796, 1,801, 1,794, 1,794,
-1,793 and 1,797 flip-flops, the partitions' included, and chain 8 holds 166
-(run own-checks-11). Release 3.2's chains held 1,792, 1,793, 1,793, 1,797,
-1,792, 1,793, 1,793 and 1,797: each new register joined the chain of its
-neighbours, between two registers whose clocks arrive within 0.1 ns of its
-own. Each output repeats its chain's input exactly the chain's length
-later, with no inversion. The unused spare flip-flops lie on no chain. The SRAMs' BIST ports are
-tied off in their wrappers, so the block offers no memory test of its own.
+strip's 2,392 ``clk`` flip-flops are split among the eight ``clk`` chains by
+location, and each partition holds 2,994 flip-flops on its eight chains. In
+release 3.4 the ``clk`` chains 0 to 7 hold 1,795, 1,795, 1,795, 1,799,
+1,795, 1,795, 1,795 and 1,799 flip-flops, the partitions' included, and
+chain 8 holds 166 (run wrap-signoff-1). Each output repeats its chain's
+input exactly the chain's length later, with no inversion. The spare
+flip-flops lie on no chain. The SRAMs' BIST ports are tied off in their
+wrappers, so the block offers no memory test of its own.
 
 Spare cells
 -----------
 
 The block holds clusters of spare cells, so that a late fix can be made in
 the metal layers alone. Each partition holds 25 clusters and the strip 41,
-141 in the chip. Release 3.3 used 78 of the strip's spares for
-``LAST_ORDER_ERROR``; the partitions' spares have not been used. The Bitterling-VCT floorplan
-page, section "Spare cells", gives the grid, the reach, the clock leaves and
-the reason for each kind, and draws each level with its spares marked.
+141 in the chip. Release 3.4 uses no spare at either level, so every spare
+in the table below is free. The Bitterling-VCT floorplan page, section
+"Spare cells", gives the grid, the reach, the clock leaves and the reason
+for each kind, and draws each level with its spares marked.
 
 .. list-table:: Spares as inserted
    :header-rows: 1
@@ -662,113 +681,60 @@ tie net, the flop's clock on a ``clk`` leaf and no net on its outputs. The
 GDS holds their layout, and the SPEF holds their nets. The abstract shows
 no spare. Sign-off's DRC and LVS take them in like any other cell.
 
-Release 3.3's change was made with the metal-only ECO library of the flow
-(``flow/lib/metal_eco.tcl`` and its procedures), the first on the clocked
-spare flops: each used flop kept its clock leaf, and the stage refuses any
-clock net edit. ``bvct_top.spare_map.txt`` in the hand-off lists every used
-spare with what it implements and each pin's net, and the spares' names are
-unchanged. What is left is the chip's ECO resource:
+On release 3.4's top every one of the 41 clusters has a ``clk`` leaf with
+room within 100 um, and the farthest register, ``u_egress.eg_data[71]``,
+lies 148.4 um from its nearest cluster. The clusters within reach of the
+sequencer, the register file and the ring crossing hold enough spares of
+each kind for a change the size of release 1.1's (floorplan check, run
+wrap-signoff-1). The partitions' 1,600 spares serve a change inside the
+partition, which changes all four placements, since the partition is
+hardened once.
 
-.. list-table:: Spares used and left after release 3.3 (runs eco-top-5 and own-checks-11)
-   :header-rows: 1
-
-   * - Kind
-     - Strip, used
-     - Strip, left
-     - Each partition, left
-     - Chip, left
-   * - ``flop``
-     - 13
-     - 28
-     - 25
-     - 128
-   * - ``mux``
-     - 22
-     - 60
-     - 50
-     - 260
-   * - ``nand2``
-     - 1
-     - 81
-     - 50
-     - 281
-   * - ``nor2``
-     - 12
-     - 70
-     - 50
-     - 270
-   * - ``inv``
-     - 25
-     - 57
-     - 50
-     - 257
-   * - ``nand3``
-     - 1
-     - 40
-     - 25
-     - 140
-   * - ``aoi21``
-     - 4
-     - 37
-     - 25
-     - 137
-   * - ``oai21``
-     - 0
-     - 41
-     - 25
-     - 141
-   * - all but ties
-     - 78
-     - 414
-     - 300
-     - 1,614
-
-The used spares lie in 14 clusters along the corridor from the ingress's
-header registers to the register file (clusters 3 to 8 and 25 to 32). The
-clusters within 150 um of the sequencer, the register file and the ring
-crossing still hold release 1.1's need, with 20 flops, 44 muxes, 65 NAND2,
-54 NOR2, 41 inverters and 32 NAND3 left unused among them (run
-own-checks-11). Of the 28 spare flops left at the top, 15 arrive 10 ps or
-more inside the core registers' clock window at both corners and need no
-clock work for a register (run eco-top-5). The partitions' 1,600 spares
-serve a change inside the partition, which changes all four placements,
-since the partition is hardened once.
+The metal-only ECO library (``flow/lib/metal_eco.tcl`` and its
+procedures), with which release 3.3 built its change from the spares, and
+release 3.3's change scripts are not part of release 3.4's build. They run
+from the Makefile of commit e2f1811.
 
 Speed
 -----
 
-Release 3.3 meets both grades on one layout, and the 140 MHz grade is the
+Release 3.4 meets both grades on one layout, and the 140 MHz grade is the
 tighter.
 
-.. list-table:: Worst slack of release 3.3 (runs eco-signoff-4 and grade-signoff-3)
+.. list-table:: Worst slack of release 3.4 (run wrap-signoff-1, the
+   partition's run grade-signoff-3)
    :header-rows: 1
 
    * - Level
      - Setup, slow corner, 120 MHz
      - Setup, slow corner, 140 MHz
      - Hold, fast corner, both grades
-     - Release 3.2, setup at 120 / 140 MHz and hold
+     - Release 3.3 (run eco-signoff-4), setup at 120 / 140 MHz and hold
    * - ``bvct_top``
-     - +1.420 ns
-     - +0.229 ns
-     - +0.081 ns
-     - +1.472 / +0.281 ns, +0.082 ns
+     - +1.253 ns
+     - +0.258 ns
+     - +0.063 ns
+     - +1.420 / +0.229 ns, +0.081 ns
    * - ``bvct_trk``
      - +0.772 ns
      - +0.232 ns
      - +0.081 ns
      - the same layout
 
-At 140 MHz the top's worst path runs from the header register
-``pin_data[170]`` through the ``pin_error`` net, which release 3.3 taps,
-into the broadcast registers of ``u_trk3``'s lane. The partition's
-worst path is the divider's gain register into the imaginary-part
-multiplier's low stage. The sizing recovery stage takes cells down a drive
-while paths keep the route margin, and took the flow's slack at 140 MHz
-from +0.344 to +0.140 ns in the partition. Flat timing of the whole block
-with the partitions' netlists gives +0.228 ns at 140 MHz and +1.338 ns
-at 120 MHz on release 3.3 (run own-checks-11), against +0.231 and +1.337 ns
-on release 3.2 (run own-checks-9).
+The partition's worst path is the divider's gain register into the
+imaginary-part multiplier's low stage. The sizing recovery stage takes
+cells down a drive while paths keep the route margin. It took the flow's
+slack at 140 MHz from +0.344 to +0.140 ns in the partition, and at the top
+it resized 183 scan flops, saving 0.138 mW, and took it from +0.475 to
++0.135 ns (run wrap-top-1).
+
+Flat timing of the whole block with the partitions' netlists gives, at the
+slow corner, a ``func`` setup slack of +0.136 ns at 140 MHz and +1.029 ns at
+120 MHz and a ``shift`` setup slack of +20.825 ns. Hold at the fast corner
+is +0.063 ns (run wrap-signoff-1). Its worst ``func`` path runs from the
+last flop of chain 2 in ``u_trk3`` (``u_trk3/u_issue.q[64]``) to the port
+``scan_out[2]``, which the scan ports' budget of a quarter period holds in
+``func`` as well.
 
 Antennas at the pins
 --------------------

@@ -332,19 +332,31 @@ level.
      - Hand-off constraints
    * - 120 MHz
      - 8.333 ns
-     - ``signoff/bvct_trk.toml``, ``signoff/bvct_top.toml``
-     - ``designs/bvct_trk.json``, ``design.json``
+     - ``signoff/bvct_trk.toml``, ``signoff/bvct_top_eco.toml``
+     - ``designs/bvct_trk.json``, ``designs/bvct_top_eco.json``
      - ``LEVEL.func.sdc``
    * - 140 MHz
      - 7.142 ns
-     - ``signoff/bvct_trk_140.toml``, ``signoff/bvct_top_140.toml``
-     - ``designs/bvct_trk_140.json``, ``designs/bvct_top_140.json``
+     - ``signoff/bvct_trk_140.toml``, ``signoff/bvct_top_eco_140.toml``
+     - ``designs/bvct_trk_140.json``, ``designs/bvct_top_eco_140.json``
      - ``LEVEL.func_140.sdc``
 
-Each configuration includes the locked limits of its own name
-(``signoff/NAME.limits.toml``) and the common file of its level
-(``signoff/LEVEL.common.toml``), which holds the files, macros, ports,
-crossings and faults of both grades. The top's entry for the partition stands
+The top's configurations and design files take their names from the
+patches in ``eco/``, whose RTL ``make eco-src`` copies to
+``build/eco/src``. Their design files list that patched RTL, from which the
+top's synthesis reads. Release 3.2's top configurations
+(``signoff/bvct_top.toml`` and ``bvct_top_140.toml``, with ``design.json``
+and ``designs/bvct_top_140.json``) are no longer signed off, and they run
+from the Makefile of commit e2f1811.
+
+Each configuration includes the locked limits of its level and grade
+(``signoff/bvct_trk.limits.toml``, ``bvct_trk_140.limits.toml``,
+``bvct_top.limits.toml`` and ``bvct_top_140.limits.toml``) and the common
+file of its level (``signoff/LEVEL.common.toml``), which holds what both
+grades share. The top's configurations also include
+``signoff/bvct_top_eco.common.toml``, which names the files of the layout
+built from the patched RTL, and ``signoff/bvct_top_eco.faults.toml``, which
+holds the top's faults. The top's entry for the partition stands
 in each top configuration instead, because it names the partition's sign-off
 report of the same grade, whose power the top counts. Both configurations of
 a level read the same DEF, GDS and views. The 140 MHz design files differ from the 120 MHz
@@ -356,9 +368,10 @@ configurations run the bench at 7.142 ns.
 
 The layout is built once, at 7.142 ns, because the 140 MHz constraints are
 the tighter in every mode. It must then meet the limits of both grades, and
-it passed the sign-off of all four configurations (run grade-signoff-1).
+release 3.4's layouts pass the sign-off of all four configurations (run
+wrap-signoff-1).
 
-.. list-table:: Worst slack of release 3.1's layout (run grade-signoff-2)
+.. list-table:: Worst slack of release 3.4's layouts (run wrap-signoff-1)
    :header-rows: 1
 
    * - Level
@@ -366,16 +379,18 @@ it passed the sign-off of all four configurations (run grade-signoff-1).
      - ``func`` setup, slow corner, 140 MHz
      - Hold, fast corner, both grades
    * - ``bvct_trk``
-     - +0.677 ns
-     - +0.177 ns
-     - +0.095 ns
+     - +0.772 ns
+     - +0.232 ns
+     - +0.081 ns
    * - ``bvct_top``
-     - +1.572 ns
-     - +0.381 ns
-     - +0.097 ns
+     - +1.253 ns
+     - +0.258 ns
+     - +0.063 ns
 
-In release 3.0 the setup slack was +1.276 / +0.423 ns in the partition and
-+1.558 / +0.367 ns at the top (run grade-signoff-1).
+In release 3.1 the setup slack was +0.677 / +0.177 ns in the partition and
++1.572 / +0.381 ns at the top, with +0.095 and +0.097 ns of hold (run
+grade-signoff-2). In release 3.0 it was +1.276 / +0.423 ns in the partition
+and +1.558 / +0.367 ns at the top (run grade-signoff-1).
 
 The 140 MHz grade needed no change of the RTL. Synthesized at 7.142 ns and
 placed, every path class met timing at the slow corner (run speed-place-1),
@@ -612,7 +627,12 @@ rows-proof-1), and keeps both outlines. Release 3.2 changes no RTL: it lays
 out release 3.1's RTL again with a new fit of the kit's wire values and a
 routed clock skew balance. Release 3.3 adds ``LAST_ORDER_ERROR`` as a patch
 on release 3.2's RTL in ``eco/`` and as a metal-only change on release 3.2's
-routed top, and keeps both outlines and every base layer.
+routed top, and keeps both outlines and every base layer. Release 3.4 mends
+the sequencer in the same patch, for a new sweep whose first word falls in
+tone group 127 after a swap taken at the first update of that group. The
+reason is a failing bench test (run wrap-bench-1). The mend adds five
+flip-flops. The top is laid out again from the patched RTL with both
+outlines kept, and the partition is release 3.2's.
 
 The partition's width is set by bank 0 in R0 (784.48 um) with its halo and
 the core margins, 830.40 um or 1,730 sites. Its height is chosen so that the
@@ -712,8 +732,15 @@ Releases
        on the routed trees, so that every project check passes at both
        grades.
    * - 3.3
-     - see the release notes
+     - e2f1811
      - ``LAST_ORDER_ERROR`` at 0x09, made as a metal-only change from the
        clocked spare cells of release 3.2's routed top. The RTL, testbench
        and model changes are kept as patches in ``eco/``, and the partition
        did not change.
+   * - 3.4
+     - see the release notes
+     - A mend of release 3.3's sequencer, so that a new sweep whose first
+       word falls in group 127, after a swap taken at the first update of
+       that group, uses the new table. The top is laid out again by the flow
+       from the patched RTL in ``eco/`` and uses no spare cell. The partition
+       is release 3.2's, rebuilt byte for byte.
