@@ -314,9 +314,9 @@ Results on the final runs
      - 115.89
      - 116.72
      - -0.7%
-     - not recorded
+     - +0.276
      - +0.258
-     - within 18
+     - +18
      - wrap-signoff-1
    * - ``bvct_trk``, 3.2 and 3.4
      - 65.43
@@ -387,7 +387,7 @@ Release 3.4's top comes from the flow of commit 09f1bd0, which is release
 3.2's flow with the top's synthesis on the patched RTL, on the same
 per-layer factors (run wrap-top-1). No fit used that layout, so its figures
 check the fit as well. Its slack on global routes came within 18 ps of
-sign-off's, but the figure itself was not recorded. The partition of
+sign-off's. The partition of
 release 3.4 is release 3.2's, rebuilt byte for byte.
 
 Release 3.2's layouts come from the flow of commit 8156520, on the

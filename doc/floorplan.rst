@@ -1117,13 +1117,13 @@ its figures as it runs and exits with 1 on a miss.
        at the fast corner
      - 3 ns
    * - ``clk`` skew
-     - 0.143 ns (0.124 ns); at the fast corner not recorded (0.123 ns)
+     - 0.143 ns (0.124 ns); 0.098 ns at the fast corner (0.123 ns)
      - 0.2 ns
    * - ``ring_clk`` insertion delay and skew
      - 0.905 ns, 0.037 ns (skew 0.013 ns)
      - 0.2 ns skew
    * - Partition taps, and partition registers from the views
-     - taps not recorded, and 1.539 to 1.540 ns from release 3.2's views
+     - 1.259 to 1.266 ns, and 1.539 to 1.543 ns from release 3.2's views
        (1.055 to 1.063 ns, and 1.539 to 1.540 ns)
      -
    * - Partitions against lanes (``u_trk0`` to ``u_trk3``)
@@ -1167,7 +1167,7 @@ the partitions lay -0.112 to -0.073 ns from their lanes (run own-checks-5).
      - +1.472 ns at 120 MHz, +0.281 ns at 140 MHz
      - +1.572 ns at 120 MHz, +0.381 ns at 140 MHz
    * - Worst setup slack, ``shift``, slow corner
-     - not recorded
+     - +20.883 ns
      - +20.619 ns
      - +20.945 ns
    * - Worst hold slack, fast corner, both grades
@@ -1191,15 +1191,15 @@ the partitions lay -0.112 to -0.073 ns from their lanes (run own-checks-5).
      - 10,856, 656
      - 10,755, 656
    * - Utilization with the spares, routed
-     - not recorded
+     - 19.2%
      - 19.1%
      - 19.1%
    * - Signal wire and vias
-     - 1,189.2 mm, vias not recorded
+     - 1,189.2 mm, 83,054
      - 1,174.1 mm, 82,736
      - 1,203.8 mm, 82,254
    * - Clock latency and skew, sign-off
-     - not recorded
+     - 2.659 ns, 0.143 ns
      - 2.484 ns, 0.132 ns
      - 2.372 ns, 0.202 ns
    * - Static IR drop, 120 / 140 MHz
@@ -1218,8 +1218,12 @@ the partitions lay -0.112 to -0.073 ns from their lanes (run own-checks-5).
 Sign-off counts 5,312 synthesized cells in release 3.4's top. Its power
 recovery resized 183 scan flops to drive 1, for 0.138 mW at the typical
 corner, and took the flow's setup slack at 140 MHz from +0.475 to
-+0.135 ns, within the route margin (run wrap-top-1). The worst path of
-release 3.4's sign-off was not recorded.
++0.135 ns, within the route margin (run wrap-top-1). The worst setup path
+of release 3.4's sign-off at 140 MHz runs from the ingress's
+``header_pointer[1]`` register to ``g_broadcast[3].q_q[9]`` (+0.258 ns), and
+at 120 MHz from ``u_trk3``'s last flop of scan chain 2 to ``scan_out[2]``
+(+1.253 ns), whose port budget is a quarter of the period (run
+wrap-signoff-1).
 
 In release 3.2 the worst setup path at both grades runs from the ingress's
 ``header_buffered`` register into the broadcast registers of ``u_trk0``'s
@@ -1401,12 +1405,12 @@ each group and the ten worst endpoints of each to
      - no read outside a prefetch of the active table, at 8.333 and
        7.142 ns (8.333 ns only)
    * - Flat worst setup slack, ``func``, slow and fast corners
-     - +0.136 ns at 7.142 ns and +1.029 ns at 8.333 ns at the slow corner,
-       the fast corner not recorded
+     - +0.136 ns and +2.563 ns at 7.142 ns, +1.029 ns and +3.754 ns at
+       8.333 ns
      - +0.176 ns and +2.552 ns at 7.142 ns, +1.364 ns and +3.743 ns at
        8.333 ns (+0.366, +2.563, +1.557 and +3.754 ns)
    * - Flat worst setup slack, ``shift``, slow and fast corners
-     - +20.825 ns at the slow corner, the fast corner not recorded
+     - +20.825 ns, +21.409 ns
      - +19.614 ns, +21.435 ns (+17.245 ns, +21.092 ns)
    * - Flat worst hold slack, fast corner
      - +0.063 ns
@@ -1414,7 +1418,7 @@ each group and the ten worst endpoints of each to
        (+0.287 ns)
    * - Flat worst port slack at 7.142 ns, slow corner
      - ingress inputs +1.814 ns, ``in_ready`` and egress outputs +1.525 ns,
-       the ring ports not recorded
+       ring inputs +20.959 ns, ring outputs +20.825 ns
      - ingress inputs +2.042 ns, ``in_ready`` and egress outputs +1.478 ns,
        ring inputs +20.944 ns, ring outputs +21.052 ns (+2.121, +1.631,
        +20.502 and +19.947 ns)

@@ -11,14 +11,16 @@ the clip flag tests of release 2.1, which release 3.0 folds into ``tb/``
 (see `Clip flag tests`_), and it runs at the ``clk`` periods of both speed
 grades, 8.333 ns and 7.142 ns.
 
-The bench's detailed figures on this page come from runs on release 2.1's
-patched sources, which release 3.0 folds into ``rtl/``, ``tb/`` and
-``model/`` (run bench-periods-1), and from the release runs named beside
-them. The results of release 3.2, from the sign-off of its four
-configurations (run grade-signoff-3) and its project checks at both grades
-(run own-checks-9), are given under `Results of release 3.2`_, those of
-release 3.1 under `Results of release 3.1`_, and those of release 3.0 under
-`Results of release 3.0`_.
+The current release, 3.4, runs the bench of ``tb/`` with the patches of
+``eco/tb.patch`` on the RTL of ``rtl/`` with ``eco/rtl.patch``, in the copy
+that ``make eco-src`` writes to ``build/eco/src`` (see `Last order error
+tests`_ and `Swap at the wrap tests`_). The bench's detailed figures on this
+page come from runs on release 2.1's patched sources, which release 3.0
+folds into ``rtl/``, ``tb/`` and ``model/`` (run bench-periods-1), and from
+the release runs named beside them. The results of release 3.4 are given
+under `Results of release 3.4`_, those of release 3.2 under `Results of
+release 3.2`_, those of release 3.1 under `Results of release 3.1`_, and
+those of release 3.0 under `Results of release 3.0`_.
 
 Files
 -----
@@ -63,9 +65,12 @@ Build the bench from the project root with every ``rtl/*.v`` file, the kit's
 Run it once for each of the 12 runs in the table below, from the project
 root, with ``+period_ns=8.333`` last for the 120 MHz grade or
 ``+period_ns=7.142`` for the 140 MHz grade. These are the bench runs of the
-design description ``design.json``, which the 120 MHz configuration reads.
-The 140 MHz configuration reads ``designs/bvct_top_140.json``, which differs
-only in the ``clk`` period, and sign-off adds that period to every run. Each
+design description ``design.json``, which release 3.2's 120 MHz configuration
+reads. The 140 MHz configuration reads ``designs/bvct_top_140.json``, which
+differs only in the ``clk`` period, and sign-off adds that period to every
+run. For release 3.4 use the same commands on the files of
+``build/eco/src`` after ``make eco-src``, with the runs of
+``designs/bvct_top_eco.json`` and ``designs/bvct_top_eco_140.json``. Each
 run prints ``CASE`` lines as it goes and ends with ``BENCH PASS``, or prints
 ``BENCH FAIL`` with the reason and stops. The 12 runs take 4.3 s at 8.333 ns
 and 4.4 s at 7.142 ns (run bench-periods-1). The simulator of the team runs
@@ -1036,14 +1041,15 @@ through the configurations of both grades.
    * - ``make check-designs``
      - writes the 140 MHz design files again and fails where a committed
        copy differs
-   * - ``make function-top``, ``make function-trk``
+   * - ``make function-eco``, ``make function-trk``
      - sign-off's lock, design, bench, coverage and mutant checks of the
-       120 MHz configurations, at 8.333 ns
-   * - ``make function-top-140``, ``make function-trk-140``
+       120 MHz configurations ``bvct_top_eco`` and ``bvct_trk``, at
+       8.333 ns
+   * - ``make function-eco-140``, ``make function-trk-140``
      - the lock, design and bench checks of the 140 MHz configurations, at
        7.142 ns
    * - ``make table-reads``
-     - the table read check on the RTL
+     - the table read check on the patched RTL
    * - ``make place-trk``, ``make check-trk``, ``make check-top``
      - the placements and the floorplan check of both levels
    * - ``make equiv-place-trk``
@@ -1051,20 +1057,20 @@ through the configurations of both grades.
    * - ``make early-trk``, ``make early-top``
      - the early sign-off of both grades at each level
    * - ``make bench-last-error``
-     - release 3.3's tests ``last_order_error`` and ``swap_wrap_first``
-       alone at 8.333 and 7.142 ns, at two phases of ``ring_clk``, both
+     - the tests ``last_order_error`` and ``swap_wrap_first`` alone at
+       8.333 and 7.142 ns, at two phases of ``ring_clk``, both
        periods side by side on two cores each
 
 A change that breaks the bench at either period fails CI. Coverage and
 mutants run at 8.333 ns only, and held the same bars at 7.142 ns (run
-bench-periods-1). The nine faults are not part of CI and run in the
-sign-off of both top configurations. Release 3.3's whole bench, coverage,
-mutants and fifteen faults run in the sign-off of ``bvct_top_eco`` and
-``bvct_top_eco_140`` (``make signoff``), because together they take more
-than 25 minutes; CI runs the two tests of release 3.3 alone.
+bench-periods-1). The faults are not part of CI, because together they take
+more than 25 minutes. The top's nine, release 3.3's eleven and the mend's
+run in the sign-off of ``bvct_top_eco`` and ``bvct_top_eco_140`` (``make
+signoff``). ``make function-top`` and ``make function-top-140`` still run
+release 3.2's bench on its RTL, outside CI.
 
 ``make clip-sweep`` runs ``clip_timing`` alone at ten periods from 7.0 to
-8.4 ns and eight phases of ``ring_clk`` on ``signoff/bvct_top.toml``, and
+8.4 ns and eight phases of ``ring_clk`` on ``signoff/bvct_top_eco.toml``, and
 judges the 80 runs with ``scripts/clip_sweep.py``. It takes about 6 minutes
 and is not part of CI.
 
@@ -1343,12 +1349,13 @@ check works.
        netlists
      - 40 ns, as in shift
    * - X on control outputs
-     - the RTL of ``design.json`` and the final netlists, 4,000 ``clk``
-       cycles after reset
+     - the RTL of ``designs/bvct_top_eco.json`` and the final netlists,
+       4,000 ``clk`` cycles after reset
      - 8.333 ns and 7.142 ns (``XCHECK_PERIODS``)
    * - Table reads
-     - the 12 bench runs of ``design.json`` and of
-       ``designs/bvct_top_140.json`` on the RTL, with the checker bound in
+     - the 12 bench runs of ``designs/bvct_top_eco.json`` and of
+       ``designs/bvct_top_eco_140.json`` on the patched RTL, with the
+       checker bound in
      - 8.333 ns and 7.142 ns, the periods of the two descriptions
    * - Flat timing
      - ``func`` and ``shift`` at the slow and fast corners
@@ -1357,6 +1364,67 @@ check works.
 Every check but the scan shift judges both grades. The bench at 7.142 ns
 also runs in the sign-off and CI jobs of the 140 MHz configurations. In
 release 3.0 the reset and table read checks ran at 8.333 ns only.
+
+Results of release 3.4
+----------------------
+
+Release 3.4 is release 3.3's RTL with the mend of group 127's table, on a
+new top layout and release 3.2's partition. Sign-off ran the patched
+bench with ``swap_wrap_first``, coverage, mutants, the 25 faults and the
+RTL check on the top, and passed in all four configurations with the
+release bars, each with its power goal (run release-10). Every project check
+passed at both grades (run wrap-signoff-1).
+
+.. list-table:: Sign-off and power goals of release 3.4 (run release-10)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Workload power
+     - Goal
+   * - ``bvct_trk``, 8.333 ns
+     - SIGNOFF PASS
+     - 33.72 mW
+     - <= 36.9 mW
+   * - ``bvct_trk_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 39.24 mW
+     - <= 43.0 mW
+   * - ``bvct_top_eco``, 8.333 ns
+     - SIGNOFF PASS
+     - 152.37 mW
+     - <= 165.7 mW
+   * - ``bvct_top_eco_140``, 7.142 ns
+     - SIGNOFF PASS
+     - 177.31 mW
+     - <= 193.1 mW
+
+.. list-table:: Project checks of release 3.4 (run wrap-signoff-1)
+   :header-rows: 1
+
+   * - Check
+     - ``bvct_top``
+   * - Bench runs, coverage, mutants, faults, both grades
+     - MUTANTS_LINE
+   * - Scan shift
+     - ``clk`` chains of 1,795 and 1,799 flops and a ``ring_clk`` chain of
+       166, ``SCAN SHIFT PASS``
+   * - X on control outputs, patched RTL and final netlists
+     - ``XCHECK PASS`` at 8.333 ns and at 7.142 ns
+   * - Table reads, on the patched RTL
+     - ``TABLE READS PASS`` at 8.333 ns and at 7.142 ns
+   * - Flat timing, every mode and corner at both periods
+     - pass, worst ``func`` setup +0.136 ns at 7.142 ns and +1.029 ns at
+       8.333 ns, worst hold +0.063 ns
+   * - ``clk`` skew, slow corner
+     - 0.143 ns against 0.20 ns
+   * - Capacitance on global routes against OpenRCX
+     - -0.7%
+   * - Slack on global routes against sign-off, 140 MHz
+     - 18 ps, within 150 ps
+
+The partition is release 3.2's, byte for byte, and its results are those
+under `Results of release 3.2`_.
 
 Results of release 3.2
 ----------------------
