@@ -657,15 +657,16 @@ fetches group 127 again from the new table, a first word with slot 3 drops
 it, and each broadcast set keeps its own copy of the mark for its select.
 
 The test ``swap_wrap_first`` runs after ``swap`` in one run of the release
-3.3 design files (``+test=swap,swap_wrap_first``). Each case sends an old
+3.3 design files (``+test=swap,swap_wrap_first``). Each swap case sends an old
 sweep in order from tone 0, pauses it, writes SWAP and reads ``STATUS``
 (0xA or 0xB), and goes on. The old sweep either ends with its last word or
 is cut after tone 508, so the swap is taken at its first update of tone 508.
 The new sweep's first word follows in the next cycle and carries the first
 flag. Its successors run to tone 511 slot 2, which carries the last flag,
 and a first word with slot 3 is followed by slot 0 of its own tone. After
-each case ``STATUS`` must show the other table active with no sweep in
-progress, and ``ORDER_ERRORS`` is read against the model.
+each swap case ``STATUS`` must show the other table active with no sweep in
+progress, and ``ORDER_ERRORS`` is read against the model. The last four
+cases, in the current group, take no swap.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +698,15 @@ progress, and ``ORDER_ERRORS`` is read against the model.
        tone 300 slot 1, accepted 1 and issued 2 cycles after ``in_ready``
        rises, and the swap is taken at its tone 508. The new sweep opens at
        tone 510 slot 2.
+   * - ``swap_wrap_first_current_group_cut_after_tone_201_at_tone_202_slot_0``,
+       ``_slot_3``, ``_cut_after_tone_509_at_tone_510_slot_2``,
+       ``_tone_511_slot_3``
+     - No swap is requested. A sweep in order is cut after tone 201 or 509
+       slot 1 and drained, and 40 idle cycles later a first word opens a
+       sweep in the same group (50 or 127). Its group is current and holds
+       the active table's words, so neither the first word nor the word
+       after a slot-3 first word may wait. Each must issue at the first edge
+       after its acceptance, a stall of 0.
 
 After the first case, table 0's group 127 gets words of its own (Q 0x0800
 to 0x0100, R 0x0020 to 0x0100), so that in both tables group 127 differs
@@ -716,13 +726,22 @@ allowed. After a slot-3 first word, the next word issues 28 cycles after
 the word before, a stall of 26 against 33 allowed. After the pause, the
 first word's stall is 6 cycles, the most that the page allows.
 
+The cases in the current group hold the word to a tighter bound than the
+scoreboard does. The scoreboard allows an order error 6 cycles for a fetch of
+its Q and R, because it does not track which group is current. With no
+write-back in flight and the group current, the interface page leaves no
+wait at all, and the mended sequencer issues each of these words with a
+stall of 0. A sequencer that takes every current group for the old table's
+fetches the group again and stalls the word 6 cycles, which only these
+cases catch.
+
 The test does not move the swap request to the cycle of the first update of
 tone 508, and it cuts the old sweep only within tone 508.
 
 Swap at the wrap faults
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Four faults in ``tests/faults/wrap_*.patch`` each leave out one part of the
+Five faults in ``tests/faults/wrap_*.patch`` each break one part of the
 mend in the patched sequencer. They are listed in
 ``signoff/bvct_top_eco.faults.toml`` with the last order error faults. Each
 fails the test ``swap_wrap_first`` run alone at 8.333 ns and at 7.142 ns
@@ -753,6 +772,12 @@ fails the test ``swap_wrap_first`` run alone at 8.333 ns and at 7.142 ns
        edge, since it stalls 12 cycles where none are allowed. With
        ``+keep_going`` the old sweep's words from tone 508 slot 2 on also
        fail on egress data.
+   * - ``wrap_first_always_old``
+     - The mark is taken as set for every current group, so a first flag
+       misses the group and a first word with slot 3 drops it also without
+       a swap at the wrap.
+     - tone 202 slot 0 in the first current group case stalls 6 cycles,
+       where 0 are allowed
 
 Coverage and mutants
 --------------------
@@ -1065,7 +1090,7 @@ A change that breaks the bench at either period fails CI. Coverage and
 mutants run at 8.333 ns only, and held the same bars at 7.142 ns (run
 bench-periods-1). The faults are not part of CI, because together they take
 more than 25 minutes. The top's nine, release 3.3's eleven and the mend's
-run in the sign-off of ``bvct_top_eco`` and ``bvct_top_eco_140`` (``make
+five run in the sign-off of ``bvct_top_eco`` and ``bvct_top_eco_140`` (``make
 signoff``). ``make function-top`` and ``make function-top-140`` still run
 release 3.2's bench on its RTL, outside CI.
 

@@ -214,7 +214,7 @@
      reg_check(8'h0F);
      reg_check(8'h11);
      reg_check(8'hFF);
-@@ -1790,3 +1790,507 @@
+@@ -1790,3 +1790,537 @@
      if (crossings != CLIP_PASSES)
        fail("a pass found no set and clear in one cycle");
    endtask
@@ -604,6 +604,7 @@
 +  // Swap at the wrap, with the next sweep's first word in group 127
 +  localparam int WRAP_PAUSE = 40;
 +  localparam int WRAP_FETCH_WAIT = 6;
++  localparam int WRAP_CURRENT_WAIT = 0;
 +  localparam logic [31:0] WRAP_WORD = 32'h0010_2000;
 +
 +  // Queue a sweep from one tone and slot, with the first flag, to tone 511 slot 2 with the last flag.
@@ -690,6 +691,29 @@
 +    reg_check(ORDER_ERRORS);
 +  endtask
 +
++  // Cut a sweep in order after tone cut_tone slot 1, pause, and open a sweep in the same group.
++  // With no swap since its fetch the group stays current, so after the pause the first word, or the
++  // word after a slot-3 first word, waits neither for write-backs nor for its Q and R.
++  task automatic wrap_current_case(input int cut_tone, input int tone, input int slot);
++    start_case($sformatf("swap_wrap_first_current_group_cut_after_tone_%0d_at_tone_%0d_slot_%0d", cut_tone, tone,
++                         slot));
++    push_tones(0, cut_tone - 1, 1'b1, 1'b0, 0);
++    push_header(cut_tone, 0, 1'b0, 1'b0);
++    push_header(cut_tone, 1, 1'b0, 1'b0);
++    drain();
++    push_idle(WRAP_PAUSE);
++    opening_due = 1'b1;
++    push_wrap_sweep(tone, slot);
++    drain();
++    if (opening_due)
++      fail("no word of the new sweep left the block");
++    if (opening_stall > WRAP_CURRENT_WAIT)
++      fail($sformatf("the word opening group %0d after %0d idle cycles stalled %0d cycles, more than %0d, with its Q and R current",
++                     tone / 4, WRAP_PAUSE, opening_stall, WRAP_CURRENT_WAIT));
++    reg_check(STATUS);
++    reg_check(ORDER_ERRORS);
++  endtask
++
 +  // First words at tones 508 to 511 after a swap taken at the wrap
 +  task automatic test_swap_wrap_first();
 +    cycle_limit = 100000;
@@ -721,4 +745,10 @@
 +    wrap_case("swap_wrap_first_cut_and_a_pause_at_tone_511_slot_1", 300, 1, WRAP_PAUSE, 511, 1);
 +
 +    wrap_line_resume();
++
++    // First words in the current group with no swap since its fetch
++    wrap_current_case(201, 202, 0);
++    wrap_current_case(201, 202, 3);
++    wrap_current_case(509, 510, 2);
++    wrap_current_case(509, 511, 3);
 +  endtask

@@ -55,6 +55,12 @@ Before and after
    * - ``wrap_old_sweep_misses_group``
      - FAIL, the old sweep's tone 508 slot 1 missing at its latest edge
      - FAIL, the same
+   * - Sequencer of bbaf069, test with the current group cases
+     - PASS, 40 cases
+     - PASS, 40 cases
+   * - ``wrap_first_always_old``
+     - FAIL, tone 202 slot 0 stalls 6 cycles of 0
+     - FAIL, the same
 
 On the release before the mend the first case stops on the first egress
 word of the new sweep. Every victim line differs from the update with table
@@ -111,6 +117,51 @@ and issued 2 cycles after ``in_ready`` rises, as the page gives.
    == last_order_error,swap_wrap_first at 7.142 ns
    PASS  bench        8 of 8 items passed, 282 s
    RELEASE 3.3 BENCH PASS: last_order_error,swap_wrap_first at 8.333 7.142 ns
+
+Current group cases
+-------------------
+
+Sign-off's mutant check on the patched RTL left ``cur_old`` held at 1 in
+``old_first`` of the sequencer as a survivor. Every first word then misses
+the current group and fetches it again, and a first word with slot 3 drops
+the group. The data stay right, since the group is fetched again from the
+same table, and the 6-cycle stall fits the scoreboard's bound for an order
+error. Four cases were added to ``swap_wrap_first``. Each cuts a sweep in
+order after tone 201 or 509 slot 1, drains it, and after 40 idle cycles
+opens a sweep in the same group with no swap, at slot 0, 2 or 3. The word
+that opens the sweep must issue with a stall of 0. The mutant was added as
+the fault ``wrap_first_always_old``. These runs were made at commit d1e4dd2
+with the working tree's changes, in the same way as the faults above.
+
+.. code-block:: text
+
+   mended, 8.333 ns and 7.142 ns alike:
+   first egress word of the new sweep, tone 202 slot 0: stalled 0 cycles, 6 allowed, issued 91 cycles after the word before
+   first egress word of the new sweep, tone 202 slot 0: stalled 0 cycles, 14 allowed, issued 92 cycles after the word before
+   first egress word of the new sweep, tone 510 slot 2: stalled 0 cycles, 6 allowed, issued 91 cycles after the word before
+   first egress word of the new sweep, tone 511 slot 0: stalled 0 cycles, 14 allowed, issued 92 cycles after the word before
+   wrap_first_always_old, 8.333 ns:
+   first egress word of the new sweep, tone 202 slot 0: stalled 6 cycles, 6 allowed, issued 97 cycles after the word before
+   BENCH FAIL the word opening group 50 after 40 idle cycles stalled 6 cycles, more than 0, with its Q and R current (core cycle 67844, ring cycle 14135, 565416063)
+
+The fault fails on the first new case at both periods. The test now uses
+73,206 of its 100,000-cycle watchdog at 8.333 ns and 63,783 at 7.142 ns.
+The fault's stall in the other three new cases is not known, since it was
+not run with ``+keep_going``. ``make bench-last-error`` then passed in 4
+minutes 2 seconds, with a stall of 0 in all four cases at both periods and
+both phases of ``ring_clk``:
+
+.. code-block:: text
+
+   == last_order_error,swap_wrap_first at 8.333 ns
+   PASS  bench        8 of 8 items passed, 234 s
+   == last_order_error,swap_wrap_first at 7.142 ns
+   PASS  bench        8 of 8 items passed, 240 s
+   PATCHED BENCH PASS: last_order_error,swap_wrap_first at 8.333 7.142 ns
+
+The whole bench and sign-off's faults and mutants checks were not run with
+the new cases, so the survivor is not yet shown caught in sign-off's own
+count.
 
 The bench's model and ``model/bvct_model.py`` open each sweep on the table
 that is active at its first flag. A check of the Python model on the same

@@ -111,3 +111,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/wrap_old_sweep_misses_group.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/wrap_first_always_old.patch"
+fails = "bench"
