@@ -31,8 +31,10 @@ configurations (``bvct_trk``, ``bvct_trk_140``, ``bvct_top_eco`` and
 ``bvct_top_eco_140``) and the project checks on the new top at both grades
 (run wrap-signoff-1). All four configurations give SIGNOFF PASS, and every
 project check passes. That run's bench lacks the test ``swap_wrap_first``.
-Run release-10 rebuilds the release from a clean checkout and repeats every
-check with that test, and its result is not yet recorded.
+Run release-10 rebuilt the release from a clean checkout of commit e82b611
+and repeated every check with that test and the release bars: all four
+configurations give SIGNOFF PASS, every project check passes, and the final
+DEFs equal those of run wrap-signoff-1 byte for byte.
 
 What changed for the chip since release 3.3:
 

@@ -4,10 +4,86 @@ Bitterling-VCT release notes
 Every release of Bitterling-VCT is one commit of this repository. A clean
 clone of that commit, or of one with the same build inputs, rebuilt the
 release's final DEFs byte for byte, signed them off and wrote its hand-off
-views (runs release-1 to release-9). Each section below tells you what the
+views (runs release-1 to release-10). Each section below tells you what the
 release changed, gives its main figures with the runs that gave them, and
 lists the commands with which you rebuild it. The README gives the full
 table of targets of the current release.
+
+Release 3.4
+-----------
+
+Release 3.4 mends a fault of release 3.3's sequencer. After a swap taken at
+the first update of tone group 127, a new sweep whose first word fell in
+group 127 (an order error at tones 508 to 511) updated that word and the
+rest of the group with the old table's Q and R, and every later update of
+those coefficients started from the wrong variance. Every update of the
+next sweep now uses the new table, as the interface page, section "Drift
+and noise tables", requires. A sweep in order is unchanged and still takes
+1,560 cycles.
+
+What changed from release 3.3:
+
+* ``eco/rtl.patch`` marks the current group as the old table's when the
+  swap is taken at the wrap. A word with the first flag misses that group
+  and fetches it from the new table, a first word with slot 3 drops it, and
+  each broadcast set keeps its own copy of the mark for its select. The old
+  sweep's remaining words of group 127 keep the old table. The mend adds
+  five flip-flops.
+* The top is laid out again from the patched RTL by release 3.2's flow,
+  rather than changed on spares, so that release 3.3's register and the
+  mend are built from the RTL (run wrap-top-1). The partition is release 3.2's, rebuilt byte for byte, and
+  no spare of either level is used. ``bvct_top_eco`` and
+  ``bvct_top_eco_140`` sign off the new top without release 3.3's
+  ``[frozen]`` table and cell goals, and carry the top's nine faults beside
+  release 3.3's eleven and the mend's five.
+* The bench test ``swap_wrap_first`` sends a first word at each tone of
+  group 127 and each slot after a swap at the wrap, after the old sweep's
+  end and cutting it, and fails on release 3.3's RTL (run wrap-bench-1).
+  CI runs it beside ``last_order_error``, and CI's function checks of the
+  top run on the patched copy.
+* The top's shift constraints keep the removal from ``rst_n`` and
+  ``ring_rst_n`` untimed, now with the test mode rule of the integration
+  page as their reason: while ``scan_mode`` is high, both resets stay
+  deasserted or change only with both clocks stopped.
+* The interface, integration and specification pages state the waits of a
+  swap or fetch behind another fetch, the ring node's one refusing cycle
+  after ``ring_rst_n``, and several rules that they had left open.
+* The hand-off holds the new top and carries no spare map or list of
+  changed masks. Release 3.3's metal-only change and release 3.2's top
+  configurations stay in the tree outside the build and CI.
+
+.. csv-table::
+   :header: Figure, "Release 3.3, 120 / 140 MHz", "Release 3.4, 120 / 140 MHz", Run
+   :widths: 30, 24, 30, 16
+
+   "Top setup slack, ``func``, slow corner", +1.420 / +0.229 ns, +1.253 / +0.258 ns, release-10
+   "Top hold slack, fast corner", +0.081 ns, +0.063 ns, release-10
+   "Workload power, typical corner", 152.21 / 177.12 mW, 152.37 / 177.31 mW, release-10
+   "Top ``clk`` skew, slow corner", 0.125 ns, 0.143 ns, wrap-signoff-1
+   "Table clock leads, slow corner", "0.766, 0.753 ns", "0.753, 0.830 ns", wrap-signoff-1
+   "Slack on global routes against sign-off, 140 MHz", 119 ps, 18 ps, wrap-signoff-1
+   "Spares used at the top", "78 of 492, in 14 clusters", 0, wrap-top-1
+   "Routed wire of the top", "1,196,263 um", "1,189,173 um", release-10
+
+Release 3.4's figures come from the runs wrap-top-1, wrap-bench-1 and
+wrap-signoff-1, and run release-10 records the rebuild of all four
+configurations from a clean clone of commit e82b611 with the release
+bars. The tag ``release-3.4`` marks the signed-off state. To rebuild
+release 3.4, run::
+
+    git clone REPOSITORY bvct-3.4
+    cd bvct-3.4
+    git checkout release-3.4
+    mkdir ../bvct-3.4-build
+    ln -s ../bvct-3.4-build build
+    make -k signoff "SIGNOFF_ARGS=--release"
+    make handoff
+
+``make signoff`` builds the partition and the top from synthesis to GDS,
+runs the sign-off command on ``bvct_trk``, ``bvct_top_eco``,
+``bvct_trk_140`` and ``bvct_top_eco_140`` one at a time, and then the
+project's own checks at both grades. Release 3.3 and its metal-only change
+stay buildable from the tag ``release-3.3``.
 
 Release 3.3
 -----------

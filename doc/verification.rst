@@ -342,9 +342,11 @@ slot of 0 to 2.
        cycles for Q and R after an order error or a first flag that waits, and
        six cycles after a swap while idle or after tone 508.
    * - Sweep time
-     - A sweep sent without gaps takes at most 1,562 cycles, counted from the
-       edge that accepts its first word to the edge after which its last
-       egress word is valid. Sweeps started after idle take exactly 1,560.
+     - A sweep sent without gaps after a reset, a REINIT or a sweep that
+       ended in order takes at most 1,562 cycles, counted from the edge that
+       accepts its first word to the edge after which its last egress word
+       is valid. Sweeps started after idle take exactly 1,560. The bench
+       measures the bound on sweeps that follow complete sweeps.
    * - ``in_ready``
      - It is low while ``rst_n`` is asserted and during the initialization,
        rises 511 to 520 cycles after the synchronized release, stays low
@@ -792,6 +794,12 @@ On release 3.3's patched RTL the bench covers all 433 lines and 236 of the
 238 branches (99.2%), leaving the same two, and catches 29 of the 30
 mutants, with the same survivor, and all 20 of the control draw; a second
 draw (``--seed 7``) caught 28 of 30 and 20 of 20 (run last-error-bench-1).
+On release 3.4's RTL the bench covers all 437 lines and 236 of the 238
+branches, leaving the same two. The first draw on it left one survivor,
+``cur_old`` held at 1 where it meets the first flag, which only lengthened a
+first word's wait (run wrap-signoff-1). With the current group cases of
+``swap_wrap_first`` the bench catches 30 of 30 and 20 of 20 (run
+release-10).
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 bench catches 29 of the 30 and all 20 of the control draw at both periods
@@ -1430,7 +1438,9 @@ passed at both grades (run wrap-signoff-1).
    * - Check
      - ``bvct_top``
    * - Bench runs, coverage, mutants, faults, both grades
-     - MUTANTS_LINE
+     - all pass, 1,560 cycles a sweep, 437 of 437 lines and 236 of 238
+       branches, 30 of 30 mutants and 20 of 20 in control logic, all 25
+       faults caught (run release-10)
    * - Scan shift
      - ``clk`` chains of 1,795 and 1,799 flops and a ``ring_clk`` chain of
        166, ``SCAN SHIFT PASS``
