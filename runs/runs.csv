@@ -116,3 +116,7 @@ wrap-signoff-1,bvct_trk,sign-off 120 MHz,0.772,0.000,0.081,0,0,315023,09f1bd0
 wrap-signoff-1,bvct_trk,sign-off 140 MHz,0.232,0.000,0.081,0,0,315023,09f1bd0
 wrap-signoff-1,bvct_top,sign-off 120 MHz,1.253,0.000,0.063,0,0,239005,09f1bd0
 wrap-signoff-1,bvct_top,sign-off 140 MHz,0.258,0.000,0.063,0,0,239005,09f1bd0
+release-10,bvct_trk,release 120 MHz,0.772,0.000,0.081,0,0,315023,e82b611
+release-10,bvct_trk,release 140 MHz,0.232,0.000,0.081,0,0,315023,e82b611
+release-10,bvct_top,release 3.4 120 MHz,1.253,0.000,0.063,0,0,239005,e82b611
+release-10,bvct_top,release 3.4 140 MHz,0.258,0.000,0.063,0,0,239005,e82b611
