@@ -776,10 +776,10 @@ the ring keeps forwarding frames throughout. The ring side sees the core
 reset through a two-stage synchronizer, in the ring cycle that starts with the
 second ``ring_clk`` edge after ``rst_n`` is asserted. A request that
 ``ring_in`` showed in cycle n and that the reset cuts before its answer is
-answered not accepted in the first ring cycle from n + 3 on, once the ring
-side sees the reset, in which no other frame leaves. After ``ring_rst_n``
-alone the core keeps updating. A write that had already crossed takes effect, and its response is
-lost. The ring side starts no new request until the core side has finished
+answered not accepted in a ring cycle from n + 3 on in which no other frame
+leaves, at the latest in the first such cycle after the one in which the ring
+side sees the reset. After ``ring_rst_n`` alone the core keeps updating. A
+write that had already crossed takes effect, and its response is lost. The ring side starts no new request until the core side has finished
 the previous handshake.
 
 Tracker partition ports

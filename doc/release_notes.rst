@@ -85,6 +85,15 @@ runs the sign-off command on ``bvct_trk``, ``bvct_top_eco``,
 project's own checks at both grades. Release 3.3 and its metal-only change
 stay buildable from the tag ``release-3.3``.
 
+After the tag, the interface page, section "Resets", gives the answer to a
+ring request that a core reset cuts as a bound rather than a single cycle:
+it leaves in a ring cycle from n + 3 on in which no other frame leaves, at
+the latest in the first such cycle after the one in which the ring side
+sees the reset. The RTL answers so already, since the answer waits for the
+synchronized core level and then passes the node's output register. Only
+the page changed; the design, its figures and the hand-off views are
+release 3.4's.
+
 Release 3.3
 -----------
 
